@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------
+# Makefile - build, test and implementation targets
+# ------------------------------------------------------------------
+PYTHON ?= python3
+BUILD  ?= build
+
+.PHONY: all test lint model-test tables
+
+all: test
+
+# generated tables
+tables:
+	$(PYTHON) -m model.selt.tables
+
+# unit fragments add their own targets and extend these lists
+TEST_TARGETS :=
+LINT_TARGETS :=
+
+include $(sort $(wildcard mk/*.mk))
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+lint: $(LINT_TARGETS)
+
+test: model-test lint $(TEST_TARGETS)
