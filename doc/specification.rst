@@ -244,14 +244,485 @@ flagged.
 8 Coherent Averager
 ===================
 
-Each port's averager holds 1024 tones of 36-bit I and Q sums (1024 x 72).
-A measurement averages 2^n kept symbols, with n = ``AVG_LOG2`` from 0 to
-16. The first kept symbol of a measurement is written, the others are
-added. A sum that would leave the 36-bit range saturates (Section 6) and
-sets the port's sticky overflow flag. With 18-bit transform outputs, the
-sums cannot saturate for any n up to 16, because they need at most 34
-bits.
+8.1 Accumulation
+----------------
 
-The sums are normalized to the per-symbol scale of n = 16 before
-calibration, that is shifted left by 16 - n. A normalized value fits in
-34 bits and loses no bit of the sum.
+Each port's averager holds 1024 tones of 36-bit I and Q sums (1024 x 72)
+and takes the tones of its own port from the lane, one tone per cycle.
+After ``avg_start`` it skips ``avg_settle`` complete symbols (0 to 255) and
+then accumulates 2^n symbols, with n = ``avg_log2`` from 0 to 16. A symbol
+counts from its first tone (``tone_first``), so a symbol in progress at
+``avg_start`` is ignored. The first accumulated symbol is written into the
+sums and every later one is added tone by tone:
+
+.. code-block:: text
+
+   S[k] = sat36(S[k] + X[k])
+
+X[k] is the lane output of Section 7 and sat36 is the symmetric saturation
+of Section 6. A saturation sets the port's sticky ``avg_overflow`` flag,
+which ``avg_start`` clears. ``avg_done`` is asserted after the last tone of
+the last symbol and stays asserted until the next ``avg_start``. Symbols
+that arrive after that are not added. After ``avg_abort`` the sums are
+not used.
+
+8.2 Headroom
+------------
+
+The lane output is saturated to 18 bits, so every tone satisfies
+``|X[k]| <= 2^17 - 1``. The following table gives the largest sum that this
+allows.
+
+===== ==================== ==============
+n     Largest ``|S|``      Signed width
+===== ==================== ==============
+0     131,071              18 bits
+4     2,097,136            22 bits
+8     33,554,176           26 bits
+12    536,866,816          30 bits
+16    8,589,869,056        34 bits
+===== ==================== ==============
+
+A sum of legal lane outputs therefore never saturates, and
+``avg_overflow`` stays clear for every n up to 16. The flag and the two
+spare bits are kept for the quiet-line noise mode. With the test symbol
+through a unit echo a tone is about 27,150 (Section 7.3), so a full-scale
+reference tone at n = 16 reaches about 1.78e9, which is 32 bits with the
+sign.
+
+8.3 Normalization
+-----------------
+
+Sums taken with different n are brought to the scale of n = 16 before
+calibration:
+
+.. code-block:: text
+
+   Xn[k] = S[k] << (16 - n)
+
+The shift is exact and Xn fits in 34 bits. The n of each sum comes from
+the averager for the measurement and from the stored record for a
+reference (Section 9.1).
+
+9 Stored Formats
+================
+
+9.1 Sum record
+--------------
+
+A reference or a measurement is stored as the full 36-bit sums, so storage
+adds no rounding of its own. A record holds 8 words of 16 bits per tone,
+and tone t occupies words 8t to 8t + 7 of the slot. The following table
+gives the words of one tone.
+
+====== ===================================================================
+Word   Contents
+====== ===================================================================
+0      I[15:0]
+1      I[31:16]
+2      I[35:32] in bits 3 to 0, bits 15 to 4 equal to I[35]
+3      Q[15:0]
+4      Q[31:16]
+5      Q[35:32] in bits 3 to 0, bits 15 to 4 equal to Q[35]
+6      ``avg_log2`` in bits 4 to 0, bits 15 to 5 zero
+7      bit 0 ``avg_overflow`` at the time of the store, bits 15 to 1 zero
+====== ===================================================================
+
+The engine writes the same words 6 and 7 for every tone. A reader takes
+I[35:32] and Q[35:32] from bits 3 to 0 of words 2 and 5 and takes
+``avg_log2`` from tone 0.
+
+9.2 Gamma record
+----------------
+
+The corrected reflection of Section 10 is stored as 4 words per tone, tone
+t at words 4t to 4t + 3, as given in the following table.
+
+====== ===================================================================
+Word   Contents
+====== ===================================================================
+0      re[15:0]
+1      re[17:16] in bits 1 and 0, bits 15 to 2 equal to re[17]
+2      im[15:0]
+3      im[17:16] in bits 1 and 0, bits 15 to 2 equal to im[17]
+====== ===================================================================
+
+9.3 Reflectogram record
+-----------------------
+
+The reflectogram of Section 11 is stored as 2 words per sample in natural
+order, sample n at words 2n and 2n + 1. Word 0 holds r[15:0] and word 1
+holds r[17:16] in bits 1 and 0 with bits 15 to 2 equal to r[17].
+
+9.4 Address map
+---------------
+
+Every address in the following table is a 16-bit word address in the
+SDRAM. A port's slots do not overlap any other record.
+
+======================= ============================== ===============
+Record                  First word                     Words used
+======================= ============================== ===============
+Reference (standard s)  (3 x port + s) x 8192          8192
+Measurement sums        0x048000 + port x 8192         8192
+Gamma                   0x060000 + port x 4096         4096
+Reflectogram            0x06C000 + port x 4096         4096
+======================= ============================== ===============
+
+The standard number s is 0 for open, 1 for short and 2 for load.
+
+10 Calibration
+==============
+
+10.1 Correction
+---------------
+
+Calibration removes the front end with the averaged responses of the open,
+short and load standards of the port (O, S and L) and the measurement M.
+The ideal standards are +1, -1 and 0, so with D = M - L, A = O - L and
+B = S - L the corrected reflection of a tone is
+
+.. code-block:: text
+
+   Gamma = D (A - B) / ((A + B) D - 2 A B)
+
+Every step is exact integer arithmetic up to the denominator shift of step
+5 below, and Gamma is stored with ``GAMMA_FRAC`` fraction bits (Q2.16 by
+default, one equals 65536).
+
+10.2 Algorithm
+--------------
+
+Each tone t from 0 to 1023 is computed as follows. Products are exact
+complex products.
+
+1. The four sums are normalized (Section 8.3) to On, Sn, Ln and Mn.
+2. ``D = Mn - Ln``, ``A = On - Ln`` and ``B = Sn - Ln``.
+3. ``num = D (A - B)`` and ``den = (A + B) D - 2 A B``.
+4. The tone is masked when ``max(|den.re|, |den.im|) < 2^DEN_FLOOR``.
+   Tone 0 is always masked. A masked tone has Gamma = 0 and sets no
+   saturation flag.
+5. The shift k is the smallest k >= 0 for which both parts of
+   ``den >> k`` lie within +-(2^17 - 1). Then ``den_k = den >> k`` and
+   ``num_k = sat36(num >> k)``. Both shifts truncate.
+6. ``p = den_k.re^2 + den_k.im^2``.
+7. The two parts of Gamma are
+
+   .. code-block:: text
+
+      Gamma.re = sat18(divq(num_k.re den_k.re + num_k.im den_k.im, p))
+      Gamma.im = sat18(divq(num_k.im den_k.re - num_k.re den_k.im, p))
+      divq(x, p) = sign(x) floor(|x| 2^GAMMA_FRAC / p)
+
+   The quotient is formed by the divider wrapper. p is never zero for a
+   tone that is not masked, because den is then nonzero and keeps at least
+   one bit after the shift.
+
+10.3 Widths
+-----------
+
+The following table gives the signed width of each value. The widths hold
+for every legal input, because the normalized sums are bounded by
+Section 8.2.
+
+=============================== ============ ==============================
+Value                           Width        Note
+=============================== ============ ==============================
+On, Sn, Ln, Mn                  34
+D, A, B                         35
+A + B, A - B                    36
+num                             71
+den                             72
+k                               6 unsigned   0 to 55
+den_k                           18           symmetric
+num_k                           36           saturated
+num_k den_k sums                54
+p                               35 unsigned
+Gamma                           18           saturated, Q2.16 by default
+=============================== ============ ==============================
+
+10.4 Settings and results
+-------------------------
+
+The following table gives the settings of the calibration.
+
+=============== ========== ========= =====================================
+Setting         Width      Default   Meaning
+=============== ========== ========= =====================================
+``DEN_FLOOR``   7          48        mask floor exponent, 0 to 75
+``GAMMA_FRAC``  parameter  16        fraction bits of Gamma
+=============== ========== ========= =====================================
+
+Because ``|den| < 2^71``, a floor of 71 or more masks every tone. The
+default of 48 lies between the driven and the empty tones. With the front
+end of ``model/selt/line.py``, tones 2 to 1022 of the test symbol give den
+of 61 or 62 bits, while tones 1 and 1023, which the symbol does not drive,
+give 36 to 48 bits for 4 to 20 LSB of converter noise and n of 0 or 6.
+
+The following table gives the results of one calibration of a port.
+
+=================== ======= ================================================
+Result              Width   Meaning
+=================== ======= ================================================
+``mask_count``      10      masked tones among 1 to 1023
+``mask_flag``       1       ``mask_count`` is not zero
+``cal_overflow``    1       a saturation of num_k or Gamma in an unmasked tone
+=================== ======= ================================================
+
+10.5 Precision
+--------------
+
+Truncating den to 18 bits and the quotient to ``GAMMA_FRAC`` bits leaves an
+error of about 2 LSB of Gamma against the same formula in floating point.
+The following table gives the Gamma error over tones 2 to 1022 for 1 km of
+0.4 mm cable through the front end of ``model/selt/line.py``.
+
+============ ============ ================ ================
+Noise        n            Error rms        Error max
+============ ============ ================ ================
+none         2 or 6       14.6 LSB         38 LSB
+4 LSB        2            53.6 LSB         214 LSB
+4 LSB        6            13.2 LSB         32 LSB
+4 LSB        10           3.7 LSB          10 LSB
+============ ============ ================ ================
+
+Without noise every kept symbol repeats the same lane rounding error, so
+averaging cannot remove it. Converter noise decorrelates that error, and
+the Gamma error then falls with the square root of the symbol count.
+
+11 Reflectogram, Events and Loop Length
+=======================================
+
+11.1 Window
+-----------
+
+Gamma is tapered over the tones before the inverse transform:
+
+.. code-block:: text
+
+   Gw[k] = sat18(round16(Gamma[k] w[k]))      k = 0 to 1023
+
+round16 is the rounding of Section 6 by 16 bits. The window is a half-Hann
+taper that falls to zero toward tone 1024, with a sin^2 rise over the
+lowest twelve tones so that the masked DC tone and the weak tones below the
+test symbol do not leave a step:
+
+.. code-block:: text
+
+   w[k] = round_away(65536 h[k] (1 + cos(pi k / 1024)) / 2)
+   h[k] = sin^2(pi k / 24) for k < 12, otherwise 1
+
+round_away rounds half away from zero. The table is generated by
+``model/selt/tables.py`` into ``rtl/rom/window_1024.hex``, one 18-bit
+unsigned entry per line. Over the tones the taper makes the response to a
+single reflection a Hann pulse with a main lobe of plus or minus two
+samples.
+
+11.2 Transform
+--------------
+
+The windowed values are extended to a 2048-point Hermitian sequence:
+
+.. code-block:: text
+
+   x[k]        = conj(Gw[k])     k = 0 to 1023
+   x[1024]     = 0
+   x[2048 - k] = Gw[k]           k = 1 to 1023
+
+The sequence passes through the transform of Section 7 with stages 0 to 8
+scaled and stages 9 and 10 unscaled (``REFLECTOGRAM_SCALE_MASK`` = 0x1FF).
+Scaling every stage left the far end of 3 km of 0.4 mm cable at about
+2 LSB, so the last two stages keep their growth. A short at the port can
+then saturate, which is flagged. The reflectogram is the real
+part of the output, r[n] = Re(y[p]) with n = bitrev11(p), 18 bits. The
+imaginary part is zero apart from rounding and is dropped. A saturation in
+the window product or in the transform sets ``refl_overflow``.
+
+r is the windowed impulse response of the reflection in Q2.16, so a flat
+reflection of +1 at zero distance gives r[0] = 32,768 with this window.
+One sample of round trip is 28.3 ns. The following table gives the peaks
+for open loops of ``model/selt/line.py`` with its front end calibrated out,
+n = 6 and 4 LSB of converter noise. The far-end peak is the ideal
+difference against a loop too long to return an echo, and the largest
+value is the near-end reflection.
+
+============== =================== ================ ================
+Loop           Far-end peak        Far-end sample   Largest ``|r|``
+============== =================== ================ ================
+300 m, 0.4 mm  1,546               109              5,200
+3 km, 0.4 mm   2.3                 1194             5,236
+300 m, 0.5 mm  1,797               105              4,344
+3 km, 0.5 mm   11.1                1172             4,389
+============== =================== ================ ================
+
+In the same runs r differed from the ideal windowed response by 0.62 to
+0.65 LSB rms, which is what the transform's rounding alone gives from exact
+Gamma (0.63 to 0.66 LSB rms). The far end of 3 km of 0.4 mm cable is
+therefore above the rounding but lies on the near-end tail, which is about
+15 LSB at that sample.
+
+11.3 Events
+-----------
+
+An event is a local extremum of r above a distance-dependent threshold.
+Sample n is a candidate when ``max(SEARCH_START, 1) <= n <= min(SEARCH_STOP,
+2046)``. With a = r[n - 1], b = r[n] and c = r[n + 1], a candidate is an
+event when ``|b| >= T[n >> 5]`` and either of these holds:
+
+* maximum: b > 0, b > a and b >= c,
+* minimum: b < 0, b < a and b <= c.
+
+A flat top of two or more equal samples therefore gives one event, at its
+first sample. The position is interpolated to 1/16 sample:
+
+.. code-block:: text
+
+   delta    = trunc(8 (a - c) / (a - 2b + c))
+   position = 16 n + delta
+
+trunc rounds toward zero. The denominator is never zero for an event, and
+delta always lies in -8 to 8. The engine reports the first eight events in
+increasing n and counts all events. The following table gives the event
+settings and results.
+
+=================== ======== ===============================================
+Name                Width    Meaning
+=================== ======== ===============================================
+``SEARCH_START``    11       first sample searched
+``SEARCH_STOP``     11       last sample searched
+``T[0..63]``        18       threshold table, unsigned, one entry per 32
+                             samples
+``position``        16       unsigned, 1/16 sample
+``amplitude``       18       r[n], signed
+``polarity``        1        0 for a maximum, 1 for a minimum
+``event_count``     8        all events found, saturating at 255
+=================== ======== ===============================================
+
+Unused entries of the eight are zero. The search needs r in natural order
+and three samples of history, so it runs at one sample per cycle.
+
+11.4 Loop length
+----------------
+
+The loop length is read from a delay-to-length table per cable type, which
+the host loads. Entry i holds a position p_i, a length l_i in decimetres
+and a slope s_i computed by the host, with positions rising. For the
+position p of the selected event, entry i is the last with p_i <= p, or
+entry 0 when p lies below p_0:
+
+.. code-block:: text
+
+   length_dm = l_i + (((p - p_i) s_i + 2^15) >> 16)
+
+The shift is arithmetic, so a position below p_0 extrapolates entry 0. The
+following table gives the table fields.
+
+=========== ============ ==================================================
+Field       Width        Meaning
+=========== ============ ==================================================
+p_i         16           position in 1/16 sample, unsigned
+l_i         16           length in decimetres, unsigned
+s_i         18           decimetres per 1/16 sample in Q.16, below 2^17
+=========== ============ ==================================================
+
+The table holds 1 to 16 entries. The selected event and the table
+contents are defined by the loop-length rule of ``model/selt/length.py``.
+
+12 Test Vectors
+===============
+
+12.1 Generator
+--------------
+
+The model writes stimulus and expected results for the RTL benches:
+
+.. code-block:: text
+
+   python3 -m model.selt.vectors --out DIR [--case NAME] [--short] [--seed N]
+   python3 -m model.selt.vectors --out DIR --verify
+
+``--case`` selects one of ``lane``, ``averager``, ``calibration``,
+``reflectogram`` and ``engine`` and may be repeated. Without it every case
+is written. ``--short`` keeps few symbols and small n for CI, and every
+symbol still has 2048 samples. ``--verify`` reads a written folder back,
+recomputes every expected file from the stimulus files with the model and
+fails on any difference. ``make vectors-short`` writes and checks the short
+set in ``build/vectors/short``, and ``make vectors`` adds the full set in
+``build/vectors/full``.
+
+Every file is readable by ``$readmemh``. A file starts with one comment
+line and then holds one value per line, in hexadecimal with as many digits
+as its width needs. A negative value is written in two's complement of the
+field width. Where a line holds several fields they are concatenated with
+the first named field in the most significant bits. ``manifest.json`` in
+the same folder lists every file, its case settings and the expected flags
+and counts.
+
+12.2 Files
+----------
+
+The following table gives the files of each case. PP is the two-digit port
+number, STD is one of ``open``, ``short``, ``load`` and ``line``, and NAME
+is the sub-case name from the manifest. The engine case uses NAME
+``eng_pPP`` for its results and ``eng`` for its threshold table.
+
+=============================== ======= =======================================
+File                            Width   Line contents
+=============================== ======= =======================================
+``lane_in_pPP.hex``             16      receive sample, sign-extended, 2048
+                                        lines per symbol
+``lane_out_pPP.hex``            46      {tone[9:0], I[17:0], Q[17:0]} in lane
+                                        output order, 1024 lines per symbol
+``NAME_in.hex`` (averager)      46      as ``lane_out``, settle symbols first
+                                        and one extra symbol after the last
+``NAME_sum.hex`` (averager)     72      {I[35:0], Q[35:0]}, tones 0 to 1023
+``NAME_open.hex``, ``_short``,  16      sum record image (Section 9.1)
+``_load``
+``NAME_meas.hex``               72      {I[35:0], Q[35:0]}, averager read port
+``NAME_gamma.hex``              16      Gamma record image (Section 9.2)
+``NAME_mask.hex``               1       mask of tones 0 to 1023
+``NAME_detail.hex``             115     {k[6:0], den_k.re, den_k.im, num_k.re,
+                                        num_k.im}, zero for masked tones
+``NAME_threshold.hex``          18      T[0] to T[63]
+``NAME_windowed.hex``           36      {Gw.re, Gw.im}, tones 0 to 1023
+``NAME_r.hex``                  16      reflectogram record image (Section 9.3)
+``NAME_events.hex``             35      {polarity, amplitude[17:0],
+                                        position[15:0]}, eight lines
+``eng_pPP_STD_fir.hex``         32      echo FIR taps from delay 0
+``eng_pPP_STD_echo.hex``        16      one period of the echo, 2048 lines
+``eng_pPP_STD_ref.hex``         16      expected reference record
+=============================== ======= =======================================
+
+12.3 Cases
+----------
+
+The following table gives what each case covers.
+
+=============== ============================================================
+Case            Contents
+=============== ============================================================
+lane            noisy echoes of the test symbol per port, with one constant
+                full-scale symbol on the last port to saturate the lane
+averager        random and full-scale tone streams at several n and settle
+                counts, with one symbol past the end that must be ignored
+calibration     a synthetic front end with a different n per standard, the
+                same sums with a floor inside the used tones, and full-range
+                random sums with hand-made tones that mask, saturate num_k
+                and saturate Gamma
+reflectogram    a calibrated synthetic line, noise that saturates
+                ``event_count``, and full-scale Gamma
+engine          all twelve ports from an integer echo FIR per standard,
+                through capture, averaging, storage, calibration,
+                reflectogram and events
+=============== ============================================================
+
+In the engine case the echo of the standard STD is
+
+.. code-block:: text
+
+   e[i] = sat14(round(sum_j h[j] x[(i - j) mod 2048], q))
+
+with x the test symbol, h the FIR, q the ``fir_shift`` of the manifest and
+round the rounding of Section 6. The receive sample at counter value c is
+e[(c - L) mod 2048], so every kept window of either mode equals e and both
+modes give the expected results.

@@ -12,7 +12,7 @@ PAIRS = 5
 
 # Stage scaling masks (bit s set: stage s halves its outputs)
 LANE_SCALE_MASK = (1 << 3) | (1 << 5) | (1 << 7)
-REFLECTOGRAM_SCALE_MASK = (1 << STAGES) - 1
+REFLECTOGRAM_SCALE_MASK = (1 << 9) - 1
 
 # Quarter q of a radix-2^2 block holds bins 4k + QUARTER_BIN[q]
 QUARTER_EXPONENT = (0, 2, 1, 3)

@@ -22,7 +22,7 @@ package selt_pkg;
 
   // transform scaling (bit s set: stage s halves)
   localparam logic [10:0] LANE_SCALE_MASK         = 11'b000_1010_1000;
-  localparam logic [10:0] REFLECTOGRAM_SCALE_MASK = 11'b111_1111_1111;
+  localparam logic [10:0] REFLECTOGRAM_SCALE_MASK = 11'b001_1111_1111;
 
   // register bus
   localparam int REG_ADDR_W  = 32;

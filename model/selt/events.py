@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------
+# events.py - reflectogram event search
+# ------------------------------------------------------------------
+from dataclasses import dataclass
+
+import numpy as np
+
+N_SAMPLES = 2048
+THRESHOLD_ENTRIES = 64
+THRESHOLD_SHIFT = 5
+THRESHOLD_W = 18
+EVENTS_REPORTED = 8
+COUNT_MAX = 255
+DELTA_LIMIT = 8
+FIRST_CANDIDATE = 1
+LAST_CANDIDATE = N_SAMPLES - 2
+
+
+@dataclass(frozen=True)
+class Event:
+    index: int
+    position: int
+    amplitude: int
+    polarity: int
+
+    @property
+    def delta(self):
+        return self.position - 16 * self.index
+
+
+def interpolate(a, b, c):
+    """Parabolic offset of the extremum in 1/16 sample, toward zero, clamped."""
+    numerator = 8 * (a - c)
+    denominator = a - 2 * b + c
+    magnitude = abs(numerator) // abs(denominator)
+    delta = -magnitude if (numerator < 0) != (denominator < 0) else magnitude
+    return max(-DELTA_LIMIT, min(DELTA_LIMIT, delta))
+
+
+def is_event(a, b, c, threshold):
+    if abs(b) < threshold:
+        return 0
+    if b > 0 and b > a and b >= c:
+        return 1
+    if b < 0 and b < a and b <= c:
+        return -1
+    return 0
+
+
+def search(r, thresholds, search_start, search_stop):
+    """Returns (events, count): the first eight events and the saturated count.
+
+    Candidates are n = max(search_start, 1) .. min(search_stop, 2046).
+    """
+    r = [int(v) for v in r]
+    thresholds = [int(v) for v in thresholds]
+    if len(r) != N_SAMPLES or len(thresholds) != THRESHOLD_ENTRIES:
+        raise ValueError("need 2048 samples and 64 thresholds")
+    events = []
+    count = 0
+    first = max(search_start, FIRST_CANDIDATE)
+    last = min(search_stop, LAST_CANDIDATE)
+    for n in range(first, last + 1):
+        a, b, c = r[n - 1], r[n], r[n + 1]
+        sign = is_event(a, b, c, thresholds[n >> THRESHOLD_SHIFT])
+        if sign == 0:
+            continue
+        count = min(count + 1, COUNT_MAX)
+        if len(events) < EVENTS_REPORTED:
+            position = 16 * n + interpolate(a, b, c)
+            events.append(Event(n, position, b, 0 if sign > 0 else 1))
+    return events, count
+
+
+def thresholds_flat(level):
+    return np.full(THRESHOLD_ENTRIES, level, dtype=np.int64)
