@@ -106,6 +106,42 @@ echo is periodic, any other L gives a cyclic shift of the captured symbol
 and a linear phase on every tone, which calibration removes only if L is
 the same for the references and the measurement.
 
+3.4 Speed Bridge
+----------------
+
+Each port has a speed bridge ``selt_bridge`` from the link clock to
+core_clk. It holds two symbol slots of 2048 16-bit samples (4096 x 16 in
+four block RAMs). The link writes every sample of a capture window with
+its window index and the kept flag of that window. A kept window that
+starts while the next slot is free is written into it, and the slot
+becomes ready when sample 2047 has been written. The slots are filled and
+read in turn. A kept window that finds the next slot still full is
+dropped and sets the sticky ``overrun`` flag. A window whose index
+sequence breaks, because the link stopped or was reset in mid-window,
+never becomes ready, and the next window reuses its slot.
+
+The lane always sees the oldest ready slot. Its ports are listed below.
+
+================ ======= ======================================================
+Port             Width   Meaning
+================ ======= ======================================================
+core_time        16      shared core_clk counter, the same for all bridges
+slot_ready       1       the oldest slot holds a complete kept window
+slot_stamp       16      ``core_time`` 2 to 4 cycles after its last write
+rd_en, rd_addr   1, 11   read sample ``rd_addr`` of the oldest ready slot
+rd_data          16      sign-extended sample, 2 cycles after ``rd_en``
+slot_release     1       free the oldest slot, ignored when none is ready
+overrun          1       sticky, a kept window was dropped
+slot_abort       1       the bridge is held in reset, a read in progress is lost
+================ ======= ======================================================
+
+A release shows on ``slot_ready`` and ``slot_stamp`` in the next cycle.
+A reset of either side clears both sides. Each side leaves reset three
+cycles of its own clock after both resets are released, so ``slot_ready``
+stays low until both sides are out of reset. A write or a release in
+those three cycles is ignored. The link never sends a window that early,
+because it trains and aligns after every reset of its own.
+
 4 Front-End Link
 ================
 
@@ -150,6 +186,134 @@ copy. The sample counter starts and the link reports ready only after the
 link has acknowledged the settings and the refill. Any later settings
 change is carried by the same handshake and is taken at a symbol
 boundary.
+
+4.5 Implementation
+------------------
+
+The link ``selt_fe_link`` is built from the ECP5 primitives below. The
+clock lane is deserialized from its own LVDS pair, which the board drives
+with the same forwarded clock as the PLL input pair. nextpnr packs an
+IDDR71B only when it is the single load of its pad, so the PLL input pair
+cannot also feed the clock lane gearbox.
+
+=============== ================================== ===========================
+Primitive       Setting                            Use
+=============== ================================== ===========================
+EHXPLLL         CLKI_DIV 1, CLKFB_DIV 7,           VCO 494.592 MHz, CLKOP is
+                CLKOP_DIV 2, CLKOS_DIV 2,          the feedback, CLKOS gives
+                feedback CLKOP, dynamic phase on   feN_eclk
+ECLKSYNCB       STOP from the supervisor           edge clock start and stop
+CLKDIVF         DIV 3.5                            feN_sclk, word alignment
+IDDR71B         clock lane, 4 RX data lanes        7:1 receive, A or C sites
+ODDR71B         TX clock, 4 TX data lanes          7:1 transmit, A/B pairs
+=============== ================================== ===========================
+
+Phase training starts from the PLL's reset phase. At each of eight steps
+the link waits 32 feN_sclk cycles and then observes ``2 * 2^TRAIN_LOG2``
+frames. A step is stable when every clock lane word is the complement of
+the one before, which holds at any word alignment and fails when a bit is
+sampled on an edge. The longest run of stable steps is taken cyclically,
+so a run that crosses the end of the sweep keeps its physical position.
+Its middle is a step from 0 to 14 counted from the reset phase, where 8
+and above lie one bit later. The link moves the phase there with further
+single steps and holds it. Training fails when no step is stable. With
+``TRAIN_LOG2`` = 4 it takes about 560 feN_sclk cycles.
+
+Each ``ALIGNWD`` pulse holds CLKDIVF for one feN_eclk period, which moves
+the frame boundary by two bits, so seven pulses visit every position. The
+link pulses, waits 32 cycles and checks ``2 * 2^TRAIN_LOG2`` frames for
+``1111111`` and ``0000000`` in turn. It gives up after 14 pulses. After
+alignment a clock lane word that differs from the expected one for four
+frames in a row is a link fault.
+
+The sample counter, TX read and capture window follow Section 3. The TX
+copy (2048 x 14, ``selt_ram_2clk``) is written in core_clk and read one
+frame ahead in feN_sclk. A port whose TX enable is clear sends zero. The
+fixed pipeline delays, measured in the link testbench, are listed below.
+
+============================= ================================ ============
+From                          To                               Delay
+============================= ================================ ============
+feN_sclk edge that starts     TX clock rising edge of s[k] at  29.9 ns,
+counter value k               the pins                         2.11 cycles
+first bit of a sample at the  window output of that sample     70.1 ns,
+RX pins                                                        4.95 cycles
+============================= ================================ ============
+
+With the testbench front end, which takes each decoded TX sample into its
+converter at its next slot, the round trip is the front end's echo delay
+plus 4 samples, the same on all four ports and after every relock.
+
+4.6 Link Reset and Clock Loss
+-----------------------------
+
+A supervisor in core_clk owns the PLL reset, the edge clock STOP, the
+CLKDIVF and gearbox reset and the release of the feN_sclk reset. Its
+states are listed below.
+
+=========== ======================================================== ============
+State       Action                                                   Leaves after
+=========== ======================================================== ============
+RESET       PLL, CLKDIVF and gearboxes in reset, STOP high           64 cycles
+LOCK        PLL out of reset, waits for LOCK                         LOCK, or
+                                                                     2^20 cycles
+                                                                     to RESET
+UNRESET     releases CLKDIVF and the gearboxes, edge clock stopped   16 cycles
+START       releases STOP                                            16 cycles
+CHECK       waits for one complete clock monitor window              monitor
+UP          releases the feN_sclk reset                              a fault
+=========== ======================================================== ============
+
+The clock monitor counts both edges of feN_sclk divided by 16 over 512
+core_clk cycles and expects 83 at 54 MHz, within 10%. A lost LOCK, a
+monitor count out of range and a link fault (training failed, no
+alignment, framing lost) all return the supervisor to RESET and set the
+lost flags in ``link_status``. A front end that loses its clock therefore
+retrains and realigns by itself when the clock returns.
+
+Settings cross to feN_sclk with a four-phase request and acknowledge. The
+20-bit payload register in core_clk has no reset and changes only while
+the request is low and acknowledged low, so a core reset never changes it
+under a capture. Every bring-up, after a release of the link reset or a
+core reset, runs the steps below.
+
+1. The link trains, aligns and waits. A request that is already high is
+   acknowledged and discarded, and only after the request has been seen
+   low is the link armed.
+2. While the link is not running, the core side raises
+   ``txcopy_refill_req``. The player writes addresses 0 to 2047 in order,
+   repeating while the request is high, and the request drops after a
+   complete pass.
+3. When the link is armed and the refill is complete, the core side takes
+   the current settings into the payload and raises the request.
+4. The link takes the payload, starts the sample counter at the next
+   first-half frame and reports running. ``link_ready`` follows.
+
+The core side holds a session level that is low from a core reset until
+the link has left the running state. A link that sees it low stops the
+counter, silences its transmitters and waits again, keeping its trained
+phase and alignment, so a core reset alone ends with the register file's
+reset settings in every link. A settings change while running is
+acknowledged at once and takes effect in the sample after counter modulo
+2048 equals 2047. A window in progress finishes with the settings of its
+start. TX copy writes are taken while the link is not running or while
+all its TX enables are clear and no change is pending, which the link
+shows on ``txcopy_accept``.
+
+The status bits are listed below.
+
+====== ===================================================================
+Bit    Meaning
+====== ===================================================================
+0      PLL LOCK
+1      phase trained
+2      word aligned
+3      armed, waiting for settings
+4      running, sample counter started
+5      ``txcopy_refill_req``
+6      link lost since it was last ready
+7      link lost since the last ``status_clear`` or core reset
+====== ===================================================================
 
 5 Test Symbol
 =============
@@ -256,6 +420,22 @@ quarter of the twiddle table (m = 0 to 511, ``rtl/lane/twiddle_512.hex``)
 through ``selt_rom``. The other quarters follow exactly from
 ``W^(m + 512 q) = (-j)^q W^m``. Pair 4 multiplies by 46341 with shifts and
 adds. One lane uses 9 block RAMs and 16 multipliers.
+
+A stage or rotator that cannot leave the 18-bit range for samples of
+``INPUT_W`` bits has no saturation logic, which leaves the results
+unchanged. The bound grows by two per unscaled stage and by 92683/65536
+per rotation. With the 14-bit samples of the lane, stages 0 to 3 and the
+rotator of pair 0 need none. The parameters of the core are listed below.
+
+============== ============ ==================================================
+Parameter      Lane value   Meaning
+============== ============ ==================================================
+SCALE_MASK     0x0A8        bit s set: stage s halves its outputs
+REAL_INPUT     1            ``in_im`` is taken as zero, the first delay is real
+INPUT_W        14           samples must fit this many bits
+TAG_W          2            width of ``in_tag`` and ``out_tag``
+TWIDDLE_FILE   (default)    quarter twiddle table read by ``selt_rom``
+============== ============ ==================================================
 
 The core moves one step (an advance) for every sample it takes. A symbol
 is the sample taken with ``in_first`` and the 2047 valid samples after it.
@@ -650,21 +830,30 @@ first sample. The position is interpolated to 1/16 sample:
    position = 16 n + delta
 
 trunc rounds toward zero. The denominator is never zero for an event, and
-delta always lies in -8 to 8. The engine reports the first eight events in
-increasing n and counts all events. The following table gives the event
-settings and results.
+delta always lies in -8 to 8.
+
+Rounding on the broad echo of a long loop gives many small extrema of one
+polarity, which would fill the eight event slots before the loop end. An
+extremum of the same polarity as the last event and at most
+``MERGE_DISTANCE`` samples after it therefore replaces that event when its
+magnitude is larger and is dropped otherwise. The distance is measured from
+the last event as replaced. Any other extremum is a new event. The engine
+reports the first eight events in increasing n and counts every event.
+Once a ninth event has been found, no later extremum can replace the
+eighth. The following table gives the event settings and results.
 
 =================== ======== ===============================================
 Name                Width    Meaning
 =================== ======== ===============================================
 ``SEARCH_START``    11       first sample searched
 ``SEARCH_STOP``     11       last sample searched
+``MERGE_DISTANCE``  8        merge distance in samples, 48 after reset
 ``T[0..63]``        18       threshold table, unsigned, one entry per 32
                              samples
 ``position``        16       unsigned, 1/16 sample
 ``amplitude``       18       r[n], signed
 ``polarity``        1        0 for a maximum, 1 for a minimum
-``event_count``     8        all events found, saturating at 255
+``event_count``     8        events found after merging, saturating at 255
 =================== ======== ===============================================
 
 Unused entries of the eight are zero. The search needs r in natural order
@@ -796,3 +985,264 @@ with x the test symbol, h the FIR, q the ``fir_shift`` of the manifest and
 round the rounding of Section 6. The receive sample at counter value c is
 e[(c - L) mod 2048], so every kept window of either mode equals e and both
 modes give the expected results.
+
+13 Line Model and Loop Length
+=============================
+
+The synthetic line generator in ``model/selt/line.py`` produces the receive
+samples of one port for a loop or a calibration standard. The loop-length
+rule in ``model/selt/length.py`` selects the loop end from the event list
+of Section 11.3 and converts its position with the table of Section 11.4.
+
+13.1 Cable model
+----------------
+
+Every cable section uses the parametric two-port model (BT0 form) of ETSI
+TR 101 830-2, Spectral management on metallic access networks, Part 2:
+Technical methods for performance evaluations, clause on cable models. Per
+metre, with w = 2 pi f and c the speed of light:
+
+.. code-block:: text
+
+   Zs = j w Linf + Rs0 (1 - qs qx + sqrt(qs^2 qx^2 + 2 x (qs^2 + x qy) / (qs^2 / qx + x qy)))
+   Yp = j w C0 ((1 - qc) (1 + j w / wd)^(-2 phi / pi) + qc)
+   x = j w / ws,  Linf = Z0inf / (c eta_vf),  C0 = 1 / (c eta_vf Z0inf)
+   qs = 1 / (qH^2 qL),  ws = qH^2 4 pi Rs0 / mu0,  wd = 2 pi fd
+
+The parameter values are the project's own and are not taken from a table
+of that document. Rs0 is the loop resistance of copper at the nominal
+conductor diameter, and eta_vf, qL and qH were chosen so that the 0.4 mm
+pair has a group delay of 5.4, 5.0 and 4.8 us/km at 200 kHz, 1 MHz and
+2 MHz. The following table gives the values.
+
+======= ======= ======== ============ ===== ===== ==== ==== ===== ===== =====
+Gauge   Z0inf   eta_vf   Rs0          qL    qH    qx   qy   qc    phi   fd
+======= ======= ======== ============ ===== ===== ==== ==== ===== ===== =====
+0.4 mm  125 ohm 0.740    0.2744 ohm/m 3.0   0.30  1    0    0.95  0.03  1 MHz
+0.5 mm  120 ohm 0.750    0.1756 ohm/m 3.0   0.30  1    0    0.95  0.03  1 MHz
+======= ======= ======== ============ ===== ===== ==== ==== ===== ===== =====
+
+The following table gives the secondary figures that result.
+
+============================== ============ ============
+Figure                         0.4 mm       0.5 mm
+============================== ============ ============
+Group delay at 200 kHz         5.42 us/km   5.29 us/km
+Group delay at 1 MHz           4.98 us/km   4.84 us/km
+Group delay at 2 MHz           4.83 us/km   4.72 us/km
+Attenuation at 100 kHz         7.9 dB/km    5.7 dB/km
+Attenuation at 1 MHz           25.2 dB/km   23.2 dB/km
+Attenuation at 10 MHz          122.7 dB/km  106.8 dB/km
+abs(Z0) at 35 kHz              206 ohm      177 ohm
+abs(Z0) at 1 MHz               146 ohm      138 ohm
+============================== ============ ============
+
+13.2 Loops
+----------
+
+A loop is a chain of sections from the calibration plane outward. A
+bridged tap is a stub in parallel at a point of the chain, with an open,
+shorted or resistive end. The far end of the loop is open, shorted or a
+resistance. A section of length l has the chain matrix
+
+.. code-block:: text
+
+   [ cosh(g l)        Z0 sinh(g l) ]
+   [ sinh(g l) / Z0   cosh(g l)    ]
+
+with Z0 = sqrt(Zs / Yp) and g = sqrt(Zs Yp). A tap is a shunt element
+whose admittance is the input admittance of the stub. The input admittance
+Y of the whole chain gives the reflection against the 100 ohm reference:
+
+.. code-block:: text
+
+   Gamma = (1 - 100 Y) / (1 + 100 Y)
+
+The cable's own impedance differs from 100 ohm, most of all at the lowest
+tones, so every loop also shows a near-end reflection whose tail decays
+over several hundred samples of the reflectogram.
+
+13.3 Front end and converters
+-----------------------------
+
+The front end is a two-port between the converters and the calibration
+plane. The line driver and its back-match resistance drive the line
+through a transformer and a coupling capacitor. A hybrid subtracts a
+replica of the drive that does not match the line, so a direct near-end
+echo remains for every load. The receive path has a second-order low-pass,
+a first-order high-pass and a converter delay. The measured echo per tone
+is
+
+.. code-block:: text
+
+   E = e00 + e01 Gamma / (1 - e11 Gamma)
+   e11 = (Zsrc - 100) / (Zsrc + 100)
+   e01 = H v (1 - e11^2) / 2
+   e00 = H (v (1 - e11) / 2 - rho)
+
+Zsrc and v are the source impedance and the open-circuit voltage ratio at
+the calibration plane, rho is the replica ratio and H is the receive path.
+The standards are ideal (+1, -1 and 0). The following table gives the
+element values, referred to the line side.
+
+=========================== ============== ===========================
+Element                     Value          Note
+=========================== ============== ===========================
+Back-match resistance       92 ohm         in series with the driver
+Winding resistance          3 ohm
+Leakage inductance          0.25 uH        in series
+Magnetizing inductance      0.8 mH         shunt
+Winding capacitance         40 pF          shunt
+Coupling capacitor          220 nF         in series, line side
+Replica ratio               0.45           first-order roll-off at 30 MHz
+Receive low-pass            22 MHz         Butterworth, second order
+Receive high-pass           10 kHz         first order
+Converter delay             3.3 samples
+Receive gain                1.5
+=========================== ============== ===========================
+
+With these values an open standard gives a largest echo sample of about
+6,300, inside the 14-bit range.
+
+The echo of one symbol period is an integer FIR with 24-bit taps:
+
+.. code-block:: text
+
+   h[j] = round(2^q irfft(E)[j])          j = 0 to 2047
+   e[i] = sat14(round(sum_j h[j] x[(i - j) mod 2048], q))
+
+x is the test symbol, which is the 14-bit DAC input itself, so the DAC adds
+no rounding of its own. q is the largest shift that keeps every tap within 24
+bits, and the convolution and rounding are those of Section 12.3
+(``line.echo_fir`` and ``capture.periodic_echo``). Converter noise is
+Gaussian with a given rms in LSB and a given seed. It is added to the FIR
+sum at its own resolution, that is scaled by 2^q, before the rounding, so
+the converter step sees echo plus noise and its error averages out over
+symbols. Without noise the samples equal the FIR echo exactly. A converter
+clock offset of a given ppm evaluates E at tone frequencies scaled by
+1 + ppm x 1e-6, so every delay counted in samples scales by the same
+factor.
+
+13.4 Loop-end rule
+------------------
+
+The loop end is chosen among the reported events. For an event at position
+p, T(p) is the threshold entry ``T[(p >> 4) >> 5]`` of Section 11.3. The
+rule has three steps:
+
+1. The strongest event s is the one with the largest ``|a| / T(p)``. Event
+   i replaces the current s when ``|a_i| T(p_s) > |a_s| T(p_i)``, so the
+   first of equal events is kept.
+2. Event i is a candidate when ``4 |a_i| T(p_s) >= 3 |a_s| T(p_i)``.
+3. The loop end is the candidate with the largest position. Without events
+   there is no loop length.
+
+The products need at most 38 bits, and the rule takes two passes over the
+eight events with one 18 x 18 multiplier. Because the thresholds follow the
+far-end amplitude of the cable (Section 13.5), ``|a| / T(p)`` compares
+reflections as if they were at the same distance. Multiple echoes between
+the near and the far end, and the side lobes of the far-end echo, stay
+below 3/4 of the loop end and are not candidates. A bridged tap gives a tap
+end and a loop end of about equal weight, and the later of the two is the
+loop end when the tap ends before the loop does.
+
+13.5 Thresholds and tables
+--------------------------
+
+Each cable type has its own threshold table and delay-to-length table,
+generated by ``python3 -m model.selt.length`` (``make length-tables``) into
+``tests/cases/length_table_0p4mm.json`` and
+``tests/cases/length_table_0p5mm.json``. The generator measures straight
+loops of the cable through the integer engine, with O, S and L references
+and the measurement at n = 6, 1 LSB rms of converter noise, prototype mode
+and a round trip of 137 samples. The reflectogram uses the window and the
+scale mask of Section 11, and the event search starts at sample 8.
+
+Threshold entry e covers samples 32e to 32e + 31 and is the largest of
+three values:
+
+* a quarter of the far-end peak of an open loop whose echo lies at the
+  last sample of the entry,
+* 1.5 times the largest ``|r|`` of a 9 km loop (no far-end echo) in the
+  entry from sample 8,
+* 6 LSB.
+
+The second value keeps the near-end tail out of the events. The third lies
+above the reflectogram noise between two measurements of one loop, which is
+0.7 LSB rms and at most 4 LSB over 1600 samples.
+
+The delay-to-length table is fitted to the loop-end positions of 31 open
+loops from 30 m to 3.5 km. Breakpoints are placed from the shortest loop outward,
+and each segment is extended while every point it covers stays within half
+the limit of Section 13.6 (1% or 2.5 m). The 0.4 mm table has 6 entries and
+the 0.5 mm table has 4. On 0.4 mm cable the length per sample of round trip
+falls from 2.93 m at 50 m to 2.55 m at 3 km, because a long loop returns
+only its lowest tones, which travel slowest. A single velocity therefore
+cannot meet the limit over the whole range.
+
+The rule expects each echo to give one event. In a long loop the far-end
+echo is a broad pulse with several local extrema from the reflectogram
+rounding, which the merging of Section 11.3 folds into one event.
+
+13.6 Results
+------------
+
+The loop-length limit is 2% of the true length or 5 m, whichever is
+larger. The following table gives the results of
+``python3 -m model.experiments.loop_length`` for 35 loops from 50 m to
+3 km with n = 6 and 1 LSB rms of converter noise. The loops are straight
+0.4 mm and 0.5 mm loops with open, shorted and resistive ends, gauge
+changes and bridged taps, six of them at a converter clock offset of plus
+or minus 50 ppm.
+
+============================ ==================
+Loops                        Within the limit
+============================ ==================
+All 35                       29
+29 without bridged taps      29
+6 with bridged taps          0
+============================ ==================
+
+Five of the six loops with a bridged tap read long by 0.64 to 0.77 of the
+tap length, because the stub loads the line like a shunt capacitance and
+delays the low tones that carry the far-end echo. In the sixth the tap ends
+beyond the loop end, and the tap end is taken as the loop end. Before the
+event search merged nearby extrema, the broad echoes of loops longer than
+about 1.5 km filled the event slots, and 11 of the 29 loops without taps
+missed.
+
+The averaged noise floor follows the symbol count up to n = 16 with 36-bit
+sums (``python3 -m model.experiments.noise_floor``). With an open-standard
+echo and 2 LSB rms of noise, every one of 65,536 symbols transformed, the
+floor against an independent mean of 65,536 symbols falls from -66.0 dB at
+n = 0 to -111.0 dB at n = 16, within 0.3 dB of noise alone and the
+variance of that mean. Narrower sums saturate first. A 30-bit sum stops the
+floor at n = 15 and a 31-bit sum at n = 16, and 32 bits or more follow it
+to n = 16 with this echo, whose largest tone uses 16 bits. A tone at the
+lane's full scale needs 34 bits at n = 16 (Section 8.2).
+
+The lane rounds half up, which leaves a bias on every tone that averaging
+keeps. It is 2.4 LSB rms over the used tones and up to 20 LSB at the lowest
+tones, -79.6 dB against the mean tone. The bias is the same in every sum of
+noisy symbols, so it cancels in D, A and B of Section 10.
+
+Gamma from calibration follows the quotient width until the 18-bit field
+saturates (``python3 -m model.experiments.quotient_width``). The following
+table gives the error against the same quotient in double precision over
+the 35 loops, with Gamma brought to 16 fraction bits for the reflectogram.
+
+================ ================= ================= ================
+``GAMMA_FRAC``   Gamma error rms   r error rms       Within the limit
+================ ================= ================= ================
+8                -50.0 dB          11.0 LSB          26 of 35
+12               -74.0 dB          1.5 LSB           29 of 35
+16               -96.6 dB          1.5 LSB           29 of 35
+17               -100.0 dB         1.5 LSB           28 of 35
+18               -32.6 dB          120 LSB           25 of 35
+================ ================= ================= ================
+
+From 12 bits the reflectogram error is that of the transform's own
+rounding. At 17 bits the field holds only +-1, and from 18 bits it clips
+real reflections. ``GAMMA_FRAC`` = 16 is therefore kept. The loop at 3 km
+of 0.4 mm cable lies at the edge of detection and passes or misses with the
+rounding (28 of 35 at 13 and 17 bits).

@@ -14,6 +14,8 @@ COUNT_MAX = 255
 DELTA_LIMIT = 8
 FIRST_CANDIDATE = 1
 LAST_CANDIDATE = N_SAMPLES - 2
+MERGE_DISTANCE = 48
+MERGE_DISTANCE_W = 8
 
 
 @dataclass(frozen=True)
@@ -47,10 +49,13 @@ def is_event(a, b, c, threshold):
     return 0
 
 
-def search(r, thresholds, search_start, search_stop):
+def search(r, thresholds, search_start, search_stop, merge_distance=MERGE_DISTANCE):
     """Returns (events, count): the first eight events and the saturated count.
 
-    Candidates are n = max(search_start, 1) .. min(search_stop, 2046).
+    Candidates are n = max(search_start, 1) .. min(search_stop, 2046). An
+    extremum of the same polarity as the last event and at most
+    merge_distance samples after it replaces that event when it is larger
+    and is dropped otherwise, so only distinct events are kept and counted.
     """
     r = [int(v) for v in r]
     thresholds = [int(v) for v in thresholds]
@@ -58,6 +63,7 @@ def search(r, thresholds, search_start, search_stop):
         raise ValueError("need 2048 samples and 64 thresholds")
     events = []
     count = 0
+    last_event = None
     first = max(search_start, FIRST_CANDIDATE)
     last = min(search_stop, LAST_CANDIDATE)
     for n in range(first, last + 1):
@@ -65,10 +71,22 @@ def search(r, thresholds, search_start, search_stop):
         sign = is_event(a, b, c, thresholds[n >> THRESHOLD_SHIFT])
         if sign == 0:
             continue
+        event = Event(n, 16 * n + interpolate(a, b, c), b, 0 if sign > 0 else 1)
+
+        # merge into the last event
+        if (last_event is not None and last_event.polarity == event.polarity
+                and n - last_event.index <= merge_distance):
+            if abs(b) > abs(last_event.amplitude):
+                if events and events[-1] is last_event:
+                    events[-1] = event
+                last_event = event
+            continue
+
+        # new distinct event
         count = min(count + 1, COUNT_MAX)
+        last_event = event
         if len(events) < EVENTS_REPORTED:
-            position = 16 * n + interpolate(a, b, c)
-            events.append(Event(n, position, b, 0 if sign > 0 else 1))
+            events.append(event)
     return events, count
 
 

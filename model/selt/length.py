@@ -27,7 +27,7 @@ SEARCH_START = 8
 THRESHOLD_FRACTION = 0.25
 THRESHOLD_TAIL_MARGIN = 1.5
 THRESHOLD_FLOOR = 6
-MERGE_DISTANCE = 48
+MERGE_DISTANCE = events.MERGE_DISTANCE
 
 # Table derivation runs
 DERIVE_LENGTHS = (30, 40, 50, 60, 75, 90, 110, 130, 160, 200, 250, 300, 370, 450, 550, 650,
@@ -78,42 +78,6 @@ def choose_event(found, thresholds):
         if candidate and event.position > chosen.position:
             chosen = event
     return chosen
-
-
-def search_merged(r, thresholds, search_start, search_stop, distance=None):
-    """Event search that merges nearby extrema of one polarity.
-
-    It is events.search with one change: an extremum within `distance`
-    samples of the last kept event and of the same polarity replaces that
-    event when it is larger and is dropped otherwise. Rounding noise on the
-    broad echo of a long loop gives dozens of local extrema, which fill
-    the eight event slots before the loop end is reached.
-    """
-    distance = MERGE_DISTANCE if distance is None else distance
-    r = [int(v) for v in r]
-    found = []
-    count = 0
-    first = max(search_start, events.FIRST_CANDIDATE)
-    last = min(search_stop, events.LAST_CANDIDATE)
-    for n in range(first, last + 1):
-        a, b, c = r[n - 1], r[n], r[n + 1]
-        sign = events.is_event(a, b, c, int(thresholds[n >> events.THRESHOLD_SHIFT]))
-        if sign == 0:
-            continue
-        polarity = 0 if sign > 0 else 1
-        event = events.Event(n, 16 * n + events.interpolate(a, b, c), b, polarity)
-        previous = found[-1] if found else None
-        if (previous is not None and previous.polarity == polarity
-                and n - previous.index <= distance):
-            if abs(b) > abs(previous.amplitude):
-                found[-1] = event
-            continue
-        count = min(count + 1, events.COUNT_MAX)
-        if len(found) < events.EVENTS_REPORTED:
-            found.append(event)
-        else:
-            break
-    return found, count
 
 
 # ------------------------------------------------------------------
@@ -180,7 +144,7 @@ def measure(loop, settings, avg_log2=DERIVE_LOG2, noise_lsb=DERIVE_NOISE_LSB, se
             ppm=0.0, front_end=None, port=0):
     """O, S and L references and the loop through the integer engine."""
     config = line.EchoConfig(loop, front_end or line.FrontEnd(), ppm)
-    kept = settings_kept(avg_log2)
+    kept = 1 << avg_log2
     streams = {}
     for index, name in enumerate(("open", "short", "load", "line")):
         load = loop if name == "line" else name
@@ -189,18 +153,11 @@ def measure(loop, settings, avg_log2=DERIVE_LOG2, noise_lsb=DERIVE_NOISE_LSB, se
     return engine.run_port(engine.Engine(settings), port, streams, avg_log2)
 
 
-def settings_kept(avg_log2):
-    return 1 << avg_log2
-
-
-def merged_length(result, cable_table):
-    """Loop-end event and length from the reflectogram with merged events."""
+def reflectogram_length(r, cable_table):
+    """Loop length in decimetres from a reflectogram with the cable's settings."""
     thresholds = cable_table["thresholds"]
-    found, _ = search_merged(result.r, thresholds, SEARCH_START, events.LAST_CANDIDATE)
-    event = choose_event(found, thresholds)
-    if event is None:
-        return None, None
-    return event, position_to_length(event.position, cable_table["table"])
+    found, count = events.search(r, thresholds, SEARCH_START, events.LAST_CANDIDATE)
+    return loop_length(found, count, cable_table["table"], thresholds)
 
 
 # ------------------------------------------------------------------
@@ -214,9 +171,9 @@ def _straight(gauge, length, end="open"):
 def derive_thresholds(gauge):
     """Threshold per 32-sample entry from the gauge's own open-end events.
 
-    Each entry is a fraction of the smallest loop-end amplitude inside it,
-    but at least twice the near-end tail of an endless cable there and
-    never below a fixed floor.
+    Each entry is a fraction of the loop-end amplitude at its last sample,
+    but at least a margin above the near-end tail of an endless cable
+    there and never below a fixed floor.
     """
     flat = events.thresholds_flat(1 << 17)
     settings = engine_settings(thresholds=flat)
@@ -279,7 +236,7 @@ def derive_table(gauge):
     points = []
     for index, length in enumerate(DERIVE_LENGTHS):
         result = measure(_straight(gauge, length), settings, seed=DERIVE_SEED + 10 * index + 5)
-        found, _ = search_merged(result.r, thresholds, SEARCH_START, settings.search_stop)
+        found, _ = events.search(result.r, thresholds, SEARCH_START, settings.search_stop)
         event = choose_event(found, thresholds)
         if event is not None:
             points.append((event.position, 10.0 * length))

@@ -32,8 +32,9 @@ class Cable:
     metallic access networks, Part 2: Technical methods for performance
     evaluations, clause on cable models. The values below are the project's
     own for PE-insulated pairs. Rs0 follows from copper at the nominal
-    conductor diameter and eta_vf, q_l and q_h were set so that the 0.4 mm
-    pair has the group delay given in the specification (Section 13).
+    conductor diameter, and eta_vf, q_l and q_h were set so that the 0.4 mm
+    pair has a group delay of 5.4, 5.0 and 4.8 us/km at 200 kHz, 1 MHz and
+    2 MHz.
     """
     name: str
     z0_inf: float

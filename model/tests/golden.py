@@ -311,9 +311,11 @@ def interpolate(a, b, c):
     return quotient if (numerator < 0) == (denominator < 0) else -quotient
 
 
-def search(r, thresholds, start, stop):
+def search(r, thresholds, start, stop, merge=48):
     """Returns (list of (position, amplitude, polarity), count)."""
     events, count = [], 0
+    previous = None
+    previous_kept = False
     for n in range(max(start, 1), min(stop, N - 2) + 1):
         a, b, c = r[n - 1], r[n], r[n + 1]
         if abs(b) < thresholds[n >> 5]:
@@ -324,9 +326,18 @@ def search(r, thresholds, start, stop):
             polarity = 1
         else:
             continue
+        record = (16 * n + interpolate(a, b, c), b, polarity)
+        if previous is not None and previous[1] == polarity and n - previous[0] <= merge:
+            if abs(b) > abs(previous[2]):
+                previous = (n, polarity, b)
+                if previous_kept:
+                    events[-1] = record
+            continue
         count = min(count + 1, 255)
-        if len(events) < 8:
-            events.append((16 * n + interpolate(a, b, c), b, polarity))
+        previous = (n, polarity, b)
+        previous_kept = len(events) < 8
+        if previous_kept:
+            events.append(record)
     return events, count
 
 

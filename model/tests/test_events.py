@@ -16,9 +16,10 @@ def flat(level=0):
     return [level] * 64
 
 
-def search(r, thresholds=None, start=1, stop=2046):
+def search(r, thresholds=None, start=1, stop=2046, merge=0):
     found, count = events.search(np.asarray(r, dtype=np.int64),
-                                 np.asarray(thresholds or flat(), dtype=np.int64), start, stop)
+                                 np.asarray(thresholds or flat(), dtype=np.int64), start, stop,
+                                 merge_distance=merge)
     return [(e.position, e.amplitude, e.polarity) for e in found], count
 
 
@@ -138,5 +139,39 @@ def test_random_reflectograms(seed):
     r = np.repeat(r[::4], 4) if seed % 2 else r
     thresholds = rng.integers(0, 1 << 17, 64)
     start, stop = sorted(rng.integers(0, N, 2))
-    found, count = search(r, list(thresholds), int(start), int(stop))
-    assert (found, count) == golden.search(list(r), list(thresholds), int(start), int(stop))
+    for merge in (0, 48):
+        found, count = search(r, list(thresholds), int(start), int(stop), merge)
+        assert (found, count) == golden.search(list(r), list(thresholds), int(start), int(stop),
+                                               merge)
+
+
+# ------------------------------------------------------------------
+# Merging of nearby extrema
+# ------------------------------------------------------------------
+
+def test_larger_extremum_of_same_polarity_replaces_last_event():
+    r = peaks({100: 300, 130: 500, 200: 400})
+    assert search(r, merge=48) == ([(16 * 130, 500, 0), (16 * 200, 400, 0)], 2)
+
+
+def test_smaller_extremum_of_same_polarity_is_dropped():
+    r = peaks({100: 500, 148: 300, 149: 0, 160: -200})
+    assert search(r, merge=48) == ([(16 * 100, 500, 0), (16 * 160, -200, 1)], 2)
+
+
+def test_merge_distance_is_inclusive_and_follows_the_replacement():
+    r = peaks({100: 300, 148: 301, 196: 302, 245: 100})
+    assert search(r, merge=48) == ([(16 * 196, 302, 0), (16 * 245, 100, 0)], 2)
+
+
+def test_opposite_polarity_never_merges():
+    r = peaks({100: 300, 110: -300, 120: 300})
+    assert search(r, merge=48)[1] == 3
+
+
+def test_ninth_event_ends_merging_into_the_eighth():
+    values = {100 * (i + 1): 300 for i in range(9)}
+    values[920] = 900
+    found, count = search(peaks(values), merge=48)
+    assert count == 9
+    assert found[7] == (16 * 800, 300, 0)

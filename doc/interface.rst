@@ -1,0 +1,503 @@
+=====================================================
+SELT Prototype Interface
+=====================================================
+
+1 Pins
+======
+
+1.1 Pin list
+------------
+
+The image is placed on an LFE5U-85F in the CABGA554 package. Every port of
+``selt_top`` has a pin, an I/O standard and a pull or termination setting
+in ``constr/selt_top.lpf``, and ``flow/check_pins.py`` checks each pin
+against the package data. A differential port is named by its true pin
+(PIO A or C), and its complement is the B or D pin of the same pair.
+
+The following table gives the pins of the board clock, reset and status.
+
+=============== ===== ==== ========== ===================================
+Port            Dir   Pin  Standard   Use
+=============== ===== ==== ========== ===================================
+``osc_clk``     in    W25  LVCMOS25   27 MHz oscillator, LRC_GPLL0T_IN
+``button_n``    in    AB24 LVCMOS33   reset button, pull-up, low resets
+``led[0]``      out   P23  LVCMOS25   board PLL locked
+``led[3:1]``    out   P22  LVCMOS25   front ends 0 to 2 ready
+                      P21
+                      N23
+``led[4]``      out   R23  LVCMOS25   Ethernet host port out of reset
+``led[5]``      out   T22  LVCMOS25   measurement running
+``led[6]``      out   R21  LVCMOS25   a bridge overran
+``led[7]``      out   T23  LVCMOS25   heartbeat, 0.8 Hz
+=============== ===== ==== ========== ===================================
+
+The following table gives the front-end pins. Data pair k of front end N
+is port 4N + k. Receive pairs have the 100 ohm differential termination
+on, transmit pairs use true LVDS output buffers.
+
+====================== ===== =============== =============== ===============
+Port                   Dir   Front end 0     Front end 1     Front end 2
+====================== ===== =============== =============== ===============
+``fe_rx_clk[N]``       in    C2              W2              C25
+``fe_rx_clk_lane[N]``  in    N6              R6              N21
+``fe_rx_data[4N]``     in    C4              U6              C23
+``fe_rx_data[4N+1]``   in    B1              W5              B26
+``fe_rx_data[4N+2]``   in    E3              R3              E24
+``fe_rx_data[4N+3]``   in    E4              T2              E23
+``fe_tx_data[4N]``     out   D4              V4              D23
+``fe_tx_data[4N+1]``   out   D2              W4              D25
+``fe_tx_data[4N+2]``   out   F2              T3              F25
+``fe_tx_data[4N+3]``   out   F5              P2              F22
+``fe_tx_clk[N]``       out   J6              V1              J21
+``fe_reset_n[N]``      out   H4 (LVCMOS25)   U1 (LVCMOS25)   H23 (LVCMOS25)
+Bank                         7 (left)        6 (left)        2 (right)
+Clock input                  ULC_GPLL0T_IN   LLC_GPLL0T_IN   URC_GPLL0T_IN
+====================== ===== =============== =============== ===============
+
+The following table gives the Ethernet PHY pins (bank 0, LVCMOS25).
+
+================== ===== ========== ======================================
+Port               Dir   Pin        Use
+================== ===== ========== ======================================
+``phy_clk125``     in    A12        125 MHz PHY reference, PCLKT0_0
+``rgmii_rxc``      in    E11        receive clock, PCLKT0_1
+``rgmii_rx_ctl``   in    A10
+``rgmii_rxd[3:0]`` in    B10 C10    bits 3 to 0
+                         D10 E10
+``rgmii_txc``      out   B8
+``rgmii_tx_ctl``   out   C8
+``rgmii_txd[3:0]`` out   C9 D9      bits 3 to 0
+                         D8 E8
+``phy_mdc``        out   A8         held low, management not used
+``phy_mdio``       inout A9         high impedance, pull-up
+``phy_reset_n``    out   B4         low during the power-on reset
+================== ===== ========== ======================================
+
+The following table gives the SDRAM pins (bank 1, LVCMOS33, fast slew,
+8 mA).
+
+=================== ===== ====================================================
+Port                Dir   Pins
+=================== ===== ====================================================
+``sdram_clk``       out   A23
+``sdram_cke``       out   D22
+``sdram_cs_n``      out   C21
+``sdram_ras_n``     out   D21
+``sdram_cas_n``     out   E21
+``sdram_we_n``      out   C22
+``sdram_ba[1:0]``   out   B21 A22
+``sdram_a[12:0]``   out   A21 A19 A18 B19 C19 D19 E19 D18 C18 E17 D17 C17 B17
+``sdram_dqm[1:0]``  out   A24 B23
+``sdram_dq[15:0]``  inout A17 A16 C16 B16 E16 D16 A15 A14 B14 B13 C14 C13 D14
+                          D13 E14 E13
+=================== ===== ====================================================
+
+1.2 Bank plan
+-------------
+
+The following table gives the VCCIO of every bank and the pins used. LVDS
+inputs need no particular VCCIO, but the LVDS outputs of the front ends
+need 2.5 V in banks 2, 6 and 7.
+
+==== ====== ====== ====== ===============================================
+Bank Side   VCCIO  Used   Contents
+==== ====== ====== ====== ===============================================
+0    top    2.5 V  16/32  RGMII, MDC, MDIO, PHY reset, PHY clock
+1    top    3.3 V  39/40  SDRAM
+2    right  2.5 V  23/32  front end 2
+3    right  2.5 V  9/48   oscillator, status LEDs
+4    bottom 3.3 V  1/14   reset button
+6    left   2.5 V  23/48  front end 1
+7    left   2.5 V  23/32  front end 0
+8    config 3.3 V  0/13   configuration flash (not in the design)
+==== ====== ====== ====== ===============================================
+
+Each front end uses 11 pairs and one single-ended pin. Its 5 transmit
+pairs take 5 of the 8 A/B pairs of its bank, its clock takes the
+dedicated PLL input pair, and its 4 receive pairs take C/D pairs. The
+forwarded clock also arrives on a second pair (``fe_rx_clk_lane``), which
+is deserialized as the clock lane, because the PLL input pad cannot also
+feed an input gearbox. The image has 101 ports on 134 package pins.
+
+2 Register Map
+==============
+
+2.1 Access
+----------
+
+The register file is the slave of the register bus (32-bit byte address,
+32-bit data, core_clk, one transfer outstanding). Every register is 32 bits
+wide and word aligned. The address space is 0x0000 to 0x3FFF. Bits not
+listed read as zero and are ignored on write. A write to a read-only
+register is accepted without effect.
+
+A request gets an error response, with read data zero and no effect, in
+these cases:
+
+* the address is not word aligned, is above 0x3FFF or is not listed below,
+* the engine is in reset (core domain) and the register is not in the
+  always-accessible group (0x0000 to 0x000C),
+* a write to a settings register (marked S) while ``SEQ_STATUS.BUSY`` is
+  set, which also sets ``SEQ_ERROR.SETTINGS_REJECTED``,
+* a write to the symbol window while ``SEQ_STATUS.SYMBOL_WRITE_ALLOWED``
+  is clear, which also sets ``SEQ_ERROR.SYMBOL_REJECTED``.
+
+The response is valid in the second core cycle after the cycle in which
+the request is taken for a register, the third for a result word and the
+fourth for a table or symbol access. A table access also waits while
+post-processing reads the table, and a symbol access while a TX copy is
+refilled (at most 2050 cycles) or while a ready link is taking a settings
+change.
+
+Access types are RO (read only), RW (read and write), W1P (write 1 for a
+single pulse, reads 0), W1C (sticky, write 1 to clear) and S (settings
+register, RW, written only while the sequencer is idle).
+
+2.2 Host write against hardware update
+--------------------------------------
+
+The sequencer and the links never write a host RW register, so only the
+sticky bits and the command bits can meet on one address. The outcomes
+are fixed as follows.
+
+* A hardware set of a W1C bit in the same cycle as a host clear of it
+  leaves the bit set, so no event is lost.
+* ``SEQ_CONTROL.START`` while the sequencer is not idle (including its
+  last cycle) starts nothing and sets ``SEQ_ERROR.START_BUSY``.
+* A write with ``START`` clears ``SEQ_STATUS.DONE`` in the same cycle.
+  ``DONE`` is set again at the end of that run.
+* ``SEQ_CONTROL.ABORT`` while idle has no effect.
+* A result word written by post-processing in the cycle in which the host
+  reads it returns the old word.
+* A write to ``RESET`` takes effect after its response has been taken.
+  From the response until the engine is out of reset, every request to an
+  engine register gets an error response.
+
+2.3 Always-accessible registers
+-------------------------------
+
+The following table gives the registers that work in every reset state
+except a reset of the Ethernet domain.
+
+====== ================ ====== ========== =========================================
+Offset Name             Access Reset      Fields
+====== ================ ====== ========== =========================================
+0x0000 ID               RO     0x53454C54 constant "SELT"
+0x0004 BUILD            RO     0x010C0300 [0] SILICON_MODE (0 in the image),
+                                          [11:8] front ends (3), [23:16] ports
+                                          (12), [31:24] revision (1)
+0x0008 RESET            W1P    0          [0] CORE, [1] MEM, [2] ETH, [3] FE0,
+                                          [4] FE1, [5] FE2: reset that domain.
+                                          Read: the same bits show which domains
+                                          are in reset now
+0x000C CLOCK_STATUS     RO     0          [0] board PLL locked, [3:1] front-end
+                                          clock present (0 to 2), [6:4]
+                                          front end ready
+====== ================ ====== ========== =========================================
+
+2.4 Link and sequencer registers
+--------------------------------
+
+The following table gives the registers of the links and of the sequencer.
+They are reset by a reset of the core domain.
+
+====== ================ ====== ========== =========================================
+Offset Name             Access Reset      Fields
+====== ================ ====== ========== =========================================
+0x0010 SCRATCH          RW     0          [31:0] free for bus tests
+0x0020 ROUND_TRIP       S      0          [10:0] L, window start in samples
+0x0024 TX_ENABLE        S      0xFFF      [11:0] port may transmit during a run
+0x0028 RX_ENABLE        S      0xFFF      [11:0] port captures
+0x002C LINK_CONTROL     S      0x6        [3:0] TRAIN_LOG2, phase training dwell
+                                          of 2^(n+1) frames, [6:4] FE_RESET,
+                                          drives ``fe_reset_n[N]`` low
+0x0030 LINK_STATUS0     RO/W1C 0          [0] PLL lock, [1] trained, [2]
+0x0034 LINK_STATUS1                       aligned, [3] armed, [4] running, [5]
+0x0038 LINK_STATUS2                       refill active, [6] lost since last
+                                          ready, [7] lost (sticky), [8] ready,
+                                          [9] ready seen by the sequencer,
+                                          [10] clock present, [11] watchdog
+                                          reset active, [16] LOST, W1C (clears
+                                          [7]), [31:24] times ready, saturating
+0x0040 SEQ_CONTROL      RW/W1P 0          [0] START (W1P), [1] ABORT (W1P),
+                                          [4] OPERATION: 0 measure, 1 store
+                                          reference, [9:8] STANDARD: 0 open,
+                                          1 short, 2 load
+0x0044 SEQ_STATUS       RO/W1C 0          [0] BUSY, [1] DONE (W1C), [2]
+                                          SYMBOL_WRITE_ALLOWED, [7:4] state,
+                                          [27:16] ports still active
+0x0048 SEQ_ERROR        W1C    0          [0] START_BUSY, [1] BAD_STANDARD,
+                                          [2] BAD_AVG_LOG2, [3] NO_PORT, [4]
+                                          NO_REFERENCE, [5] FRONT_END_LOST, [6]
+                                          POST_ERROR, [7] ABORTED, [8]
+                                          SETTINGS_REJECTED, [9] SYMBOL_REJECTED
+0x004C PORT_MASK        S      0          [11:0] ports of the next run
+0x0050 AVG_LOG2         S      0          [4:0] n, 2^n symbols averaged, 0 to 16
+0x0054 SETTLE           S      2          [7:0] kept symbols skipped first
+0x0058 DEN_FLOOR        S      48         [6:0] calibration mask floor exponent
+0x005C SEARCH_WINDOW    S      0x07FE0001 [10:0] SEARCH_START, [26:16]
+                                          SEARCH_STOP
+0x0060 REF_OPEN         RO     0          [11:0] open reference stored, per port
+0x0064 REF_SHORT        RO     0          [11:0] short reference stored
+0x0068 REF_LOAD         RO     0          [11:0] load reference stored
+0x0070 PORT_FLAGGED     RO     0xFFF      [11:0] port's front end not ready
+====== ================ ====== ========== =========================================
+
+A reference is marked stored when its STORE_REF command ends without
+error. Every mark is cleared by a change of ``ROUND_TRIP``, by a reset of
+the memory domain and by a reset of the core domain, because the stored
+references then no longer match the capture or may be lost.
+
+2.5 Tables
+----------
+
+The tables are settings (S), held in block RAM with no reset. The
+following table gives them.
+
+=============== ====== ================================================
+Offset          Name   Contents
+=============== ====== ================================================
+0x0400 + 4i     T[i]   i = 0 to 63, [17:0] event threshold for samples
+                       32i to 32i + 31, unsigned. Reads return bit 17
+                       repeated in [31:18]
+0x0500 + 16i    P[i]   i = 0 to 15, [15:0] position p_i, 1/16 sample
+0x0504 + 16i    LEN[i] [15:0] length l_i in decimetres
+0x0508 + 16i    SL[i]  [16:0] slope s_i, decimetres per 1/16 sample, Q.16
+0x050C + 16i           unused, RW
+=============== ====== ================================================
+
+The delay-to-length table ends at the first entry whose position is not
+above that of the entry before it.
+
+2.6 Per-port results
+--------------------
+
+Port p (0 to 11) has 20 result words at 0x1000 + 0x80 p + 4w. They are
+written by post-processing at the end of each CALIBRATE of the port and
+are not reset. ``FLAGS.RESULT`` shows whether they belong to the last
+run. The following table gives the words.
+
+======= ================ ================================================
+Word w  Name             Fields
+======= ================ ================================================
+2e      EVENT_POSITION   e = 0 to 7, [15:0] position in 1/16 sample,
+                         [16] polarity, 0 maximum, 1 minimum
+2e + 1  EVENT_AMPLITUDE  [31:0] r[n], sign-extended from 18 bits
+16      EVENT_COUNT      [7:0] events found (saturating at 255), [11:8]
+                         events reported, [12] loop length valid
+17      LOOP_LENGTH      [31:0] length in decimetres
+18      MASKED_COUNT     [9:0] masked tones among 1 to 1023
+19      FLAGS            [0] LOST, [1] ABORTED, [2] AVG_OVERFLOW, [3]
+                         NO_REFERENCE, [4] POST_ERROR, [5] RESULT,
+                         [8] LANE_OVERFLOW, [16] CAL_OVERFLOW, [17]
+                         MASK_FLAG, [18] REFLECTOGRAM_OVERFLOW, [19]
+                         REFERENCE_OVERFLOW, [20] MEASUREMENT_OVERFLOW
+======= ================ ================================================
+
+Bits [8:0] of FLAGS come from the sequencer and the lanes and are valid
+for the last run of the port. They are cleared by ``START``, except
+LANE_OVERFLOW, which holds the lane's sticky flag since that start.
+Bits [31:16] are written with the other words.
+
+2.7 Symbol window
+-----------------
+
+The test symbol is held in 2048 words at 0x2000 + 4i (i = 0 to 2047),
+[13:0] two's complement sample i. Reads return the sample sign-extended
+to 32 bits. A write changes the player's master copy and, in the same
+cycle, the TX copy of every ready link. A link that is not ready gets the
+whole master copy before it becomes ready again. Writes are allowed only
+while ``SEQ_STATUS.SYMBOL_WRITE_ALLOWED`` is set, which is while the
+sequencer is idle and every running link has taken the last settings
+change.
+
+3 Engine Boundary
+=================
+
+3.1 Measurement sequence
+------------------------
+
+A run is started by a write of ``SEQ_CONTROL`` with ``START`` set. The
+sequencer takes ``PORT_MASK``, ``OPERATION`` and ``STANDARD``, drops every
+port whose front end is not ready (``LOST``) and, for a measurement,
+every port without all three references (``NO_REFERENCE``). With no port
+left the run ends at once with ``NO_PORT``. A standard of 3 or an
+``AVG_LOG2`` above 16 ends it with ``BAD_STANDARD`` or ``BAD_AVG_LOG2``.
+
+The run then goes through these steps:
+
+1. The transmitters of the active ports are enabled (``TX_ENABLE`` and
+   the mask) and the sequencer waits 8192 core cycles with every used
+   link ready, which covers the symbol boundary at which a link takes a
+   settings change.
+2. Every active averager is started with ``SETTLE`` and ``AVG_LOG2`` and
+   the sequencer waits for all of them.
+3. The transmitters are stopped.
+4. Port by port in increasing order, STORE_REF(port, STANDARD) or
+   STORE_MEAS(port) then CALIBRATE(port) is given to post-processing,
+   each after the previous one has ended.
+5. ``BUSY`` falls and ``DONE`` is set.
+
+A front end that stops being ready during steps 1 and 2 has its active
+ports aborted at their averagers, removed from the run and marked
+``LOST``. The other ports continue. ``ABORT`` stops the run after the
+command in progress, marks every port without a result ``ABORTED`` and
+sets ``SEQ_ERROR.ABORTED``.
+
+3.2 Domain resets
+-----------------
+
+A write of ``RESET`` resets each selected domain alone for 16 core cycles,
+after the response to the write has been taken. The effect of each domain
+reset is given in the specification, Section 17.3, and the supervision of
+the front ends in its Section 16.4. The reset button and a loss of lock of
+the board PLL reset every domain.
+
+4 Host Protocol
+===============
+
+4.1 Addressing
+--------------
+
+The host port answers on one MAC address, one IPv4 address and one UDP
+port, set by the parameters of ``selt_eth_host``. The following table
+gives the values of the image.
+
+================ ======================= ==========================
+Parameter        Value                   Use
+================ ======================= ==========================
+``LOCAL_MAC``    02:53:45:4C:54:01       frames to it or to broadcast
+``LOCAL_IP``     192.168.1.50            ARP target, IPv4 destination
+``LOCAL_PORT``   4660                    UDP destination of requests
+================ ======================= ==========================
+
+An ARP request (operation 1, Ethernet and IPv4) for ``LOCAL_IP`` is
+answered with an ARP reply to the sender. A request is an IPv4 datagram
+without options (header length 5), not fragmented (MF 0, offset 0), of
+protocol 17, to ``LOCAL_IP`` and ``LOCAL_PORT``. Its header checksum must
+be correct, and its UDP checksum must be correct unless it is zero. Any
+other frame is dropped without reply, as is a frame with a bad FCS, a
+frame shorter than 64 or longer than 1522 bytes, and a frame with a VLAN
+tag. The reply goes to the MAC address, IPv4 address and UDP port that the
+request came from, with source port ``LOCAL_PORT``, DF set, TTL 64,
+identification 0 and UDP checksum 0.
+
+4.2 Request
+-----------
+
+The request is the UDP payload. Every field is big-endian. The following
+table gives the request header.
+
+====== ===== ============ ====================================================
+Offset Bytes Field        Value
+====== ===== ============ ====================================================
+0      2     MAGIC        0x5E17, otherwise the datagram is dropped
+2      2     SESSION      chosen by the host per session
+4      2     SEQUENCE     advanced by one per new request of the session
+6      2     COUNT        number of items, 0 to 120
+8      12 n  items        item k at offset 8 + 12 k
+====== ===== ============ ====================================================
+
+The UDP payload must be exactly 8 + 12 COUNT bytes long. The following
+table gives the item format.
+
+====== ===== ============ ====================================================
+Offset Bytes Field        Value
+====== ===== ============ ====================================================
+0      1     OPCODE       see the opcode table
+1      1     reserved     ignored
+2      2     LENGTH       words of a block read, 1 to 256, otherwise ignored
+4      4     ADDRESS      register byte address (bits 1:0 zero) or SDRAM
+                          word address (bits 31:24 zero)
+8      4     DATA         value of a register write, otherwise ignored
+====== ===== ============ ====================================================
+
+The following table gives the opcodes.
+
+====== ============== ======================================================
+Opcode Name           Action
+====== ============== ======================================================
+0x01   REG_READ       one register bus read of ADDRESS
+0x02   REG_WRITE      one register bus write of DATA to ADDRESS
+0x03   BLOCK_READ     LENGTH SDRAM words from ADDRESS upward, ADDRESS +
+                      LENGTH at most 2^24
+====== ============== ======================================================
+
+4.3 Reply
+---------
+
+The reply is the UDP payload of the answer. The following table gives the
+reply header.
+
+====== ===== ============ ====================================================
+Offset Bytes Field        Value
+====== ===== ============ ====================================================
+0      2     MAGIC        0x5E17
+2      2     SESSION      copied from the request
+4      2     SEQUENCE     copied from the request
+6      1     STATUS       see the status table
+7      1     FLAGS        bit 0 FRESH: nothing was kept when the request ran
+8      2     COUNT        items in the reply, COUNT of the request when STATUS
+                          is OK or ITEM_ERROR, otherwise 0
+10     ...   item results in request order
+====== ===== ============ ====================================================
+
+The following table gives the format of one item result.
+
+====== ====== ============ ===================================================
+Offset Bytes  Field        Value
+====== ====== ============ ===================================================
+0      1      OPCODE       copied from the item
+1      1      ITEM_STATUS  see the item status table
+2      2      BYTES        data bytes that follow: 4, 0 or 2 LENGTH
+4      BYTES  DATA         REG_READ value, or the block words in address
+                           order, each big-endian
+====== ====== ============ ===================================================
+
+The following table gives the request status.
+
+====== ============== ======================================================
+Value  Name           Meaning
+====== ============== ======================================================
+0x00   OK             every item ran without error
+0x01   BAD_REQUEST    length, COUNT, opcode, alignment or block range wrong,
+                      no item ran
+0x02   TOO_LONG       the reply would exceed 1472 bytes, no item ran
+0x03   ITEM_ERROR     every item ran, at least one has a nonzero status
+====== ============== ======================================================
+
+The following table gives the item status.
+
+====== ============== ======================================================
+Value  Name           Meaning
+====== ============== ======================================================
+0x00   OK             done
+0x01   BUS_ERROR      ``reg_rsp_error``: unmapped, or the target in reset,
+                      read value 0
+0x02   BUS_RESET      core_clk in reset, the access may or may not have
+                      been made, read value 0
+0x03   MEM_ABORT      the block read was aborted by a memory reset, words
+                      not delivered read as 0
+====== ============== ======================================================
+
+4.4 Limits
+----------
+
+The reply payload is 10 bytes plus 4 + BYTES per item and may not exceed
+1472 bytes, so that the reply fits one 1514-byte frame. One block read
+item carries at most 256 words, and one reply at most 725 block words
+(three items of 256, 256 and 213 words). Larger reads take several
+requests. Requests are taken one at a time, and the next frame is taken
+only after the reply has been sent.
+
+4.5 Ordering
+------------
+
+The items of one request run in order, each after the previous one has
+finished, so a read after a write of the same register returns the
+written value. A request runs only after the previous one has finished.
+A block read and engine or trace writes to the same SDRAM words meet in
+the memory arbiter, and their order there is free, so a block read of a
+region that a running measurement writes may return a mix of old and new
+words. The repeat rule and its limits are given in the specification,
+Sections 15.2 and 15.3.

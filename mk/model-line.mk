@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# model-line.mk - line model, length tables and model experiments
+# ------------------------------------------------------------------
+.PHONY: length-tables model-line-check model-results
+
+TEST_TARGETS += model-line-check
+
+# delay-to-length tables in tests/cases
+length-tables:
+	$(PYTHON) -m model.selt.length
+
+model-line-check:
+	$(PYTHON) -m model.experiments.line_check
+
+# Every experiment runs even when an earlier one reports a miss, and the
+# target fails at the end if any did.
+model-results: model-line-check
+	mkdir -p $(BUILD)/model-line
+	status=0; \
+	$(PYTHON) -m model.experiments.loop_length || status=1; \
+	$(PYTHON) -m model.experiments.noise_floor || status=1; \
+	$(PYTHON) -m model.experiments.quotient_width || status=1; \
+	exit $$status
