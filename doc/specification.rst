@@ -236,13 +236,31 @@ From                          To                               Delay
 ============================= ================================ ============
 feN_sclk edge that starts     TX clock rising edge of s[k] at  29.9 ns,
 counter value k               the pins                         2.11 cycles
-first bit of a sample at the  window output of that sample     70.1 ns,
-RX pins                                                        4.95 cycles
+first bit of a sample at the  window output of that sample     70.2 ns,
+RX pins                                                        4.96 cycles
 ============================= ================================ ============
 
 With the testbench front end, which takes each decoded TX sample into its
 converter at its next slot, the round trip is the front end's echo delay
 plus 4 samples, the same on all four ports and after every relock.
+
+The data lanes are sampled at the phase trained on the clock lane, so
+their skew against the clock lane must fit in the eye left at that phase.
+The budget is derived below. The gearbox window and the jitter are
+assumed figures, not data sheet values.
+
+===================================================== ============
+Item                                                  Value
+===================================================== ============
+bit time                                              2022 ps
+gearbox setup plus hold (assumed)                     240 ps
+half a phase step, each side                          126 ps
+peak jitter of clock and data (assumed), each side    80 ps
+lane skew allowed against the clock lane              +-685 ps
+===================================================== ============
+
+A lane beyond this allowance needs its own DELAYF, which the link does not
+instantiate.
 
 4.6 Link Reset and Clock Loss
 -----------------------------
@@ -423,9 +441,11 @@ adds. One lane uses 9 block RAMs and 16 multipliers.
 
 A stage or rotator that cannot leave the 18-bit range for samples of
 ``INPUT_W`` bits has no saturation logic, which leaves the results
-unchanged. The bound grows by two per unscaled stage and by 92683/65536
-per rotation. With the 14-bit samples of the lane, stages 0 to 3 and the
-rotator of pair 0 need none. The parameters of the core are listed below.
+unchanged. The bound is kept on the complex magnitude. It doubles in an
+unscaled stage, grows by at most 65537/65536 in a rotation and by 0.71
+for each rounding. With the 14-bit samples of the lane, stages 0 to 3 and
+the rotators of pairs 0 and 1 need none. The parameters of the core are
+listed below.
 
 ============== ============ ==================================================
 Parameter      Lane value   Meaning
@@ -469,7 +489,9 @@ overflow         1       sticky, any saturated symbol since reset
 
 The lane ``selt_echo_lane`` starts a slot in the cycle after it is chosen
 and reads it in 2048 consecutive cycles, so slots that are ready follow
-each other with no idle cycle. A slot is chosen in the last read cycle of
+each other with no idle cycle. The three bridges share one ``rd_addr``
+bus and ``rd_en`` selects the port, and only the low 14 bits of
+``rd_data`` are used. A slot is chosen in the last read cycle of
 the previous one or in any idle cycle. The stamps are compared modulo
 2^16 and equal stamps go to the lower port. A port is not chosen from the
 start of its read until 4 cycles after its release, so its bridge must
@@ -1246,3 +1268,305 @@ rounding. At 17 bits the field holds only +-1, and from 18 bits it clips
 real reflections. ``GAMMA_FRAC`` = 16 is therefore kept. The loop at 3 km
 of 0.4 mm cable lies at the edge of detection and passes or misses with the
 rounding (28 of 35 at 13 and 17 bits).
+
+15 Host Port
+============
+
+15.1 Design
+-----------
+
+The host port gives a host computer the register bus and SDRAM block
+reads over UDP on IPv4, through an RGMII PHY at 1000 Mb/s full duplex. It
+answers ARP requests for its own address and a request protocol on one
+UDP port, and it drops every other frame. The frame formats, opcodes and
+limits are given in the interface document, Section 4.
+
+The port runs in three clock domains. The receive side of the MAC runs on
+eth_rx_clk, the PHY's RXC. Everything else on the Ethernet side runs on
+eth_tx_clk, the PHY's 125 MHz reference, which is free-running while the
+link is down. The register bus runs on core_clk.
+
+The following table gives the blocks of ``selt_eth_host`` and their clocks.
+
+======================= ============ =============================================
+Block                   Clock        Contents
+======================= ============ =============================================
+``selt_eth_rgmii_rx``   eth_rx_clk   DELAYG and IDDRX1F on RXD and RX_CTL
+``selt_eth_mac_rx``     eth_rx_clk   preamble and SFD, FCS check, address filter,
+                                     64 to 1522 bytes
+``selt_eth_rx_ring``    both         2048 x 9 frame ring, commit or discard per frame
+``selt_eth_engine``     eth_tx_clk   copy, ARP and IPv4/UDP checks, repeat rule,
+                                     item execution, kept state
+``selt_eth_mac_tx``     eth_tx_clk   reply and ARP frames, FCS, 12-byte gap
+``selt_eth_rgmii_tx``   eth_tx_clk   ODDRX1F on TXD, TX_CTL and TXC
+``selt_eth_reg_master`` both         request and response FIFOs to core_clk
+======================= ============ =============================================
+
+A frame that passes the MAC checks is committed to the ring. The engine
+copies one committed frame at a time into its request buffer (2048 x 8)
+and checks the IPv4 header checksum, the UDP checksum when it is not
+zero, the lengths and the request format while it copies. The items of a
+request that runs are executed in order, and their results are written to
+the reply buffer (1024 x 16), which then holds the stored reply. The
+transmitter sends the reply from that buffer. The engine takes no new
+frame while the transmitter is busy, because the next request would
+overwrite the reply buffer under it (Section 15.4).
+
+The following table gives the ports of ``selt_eth_host``. The register bus
+follows the shared register bus contract and the memory ports follow the
+client side of ``selt_mem_client_port``, which ``selt_top`` instantiates.
+
+======================== ===== ============ ======================================
+Port                     Dir   Clock        Use
+======================== ===== ============ ======================================
+``rgmii_rxc``            in                 PHY receive clock, eth_rx_clk
+``rgmii_rxd[3:0]``       in    eth_rx_clk   receive data, both edges
+``rgmii_rx_ctl``         in    eth_rx_clk   RX_DV on the rising edge, RX_DV xor
+                                            RX_ER on the falling edge
+``phy_clk125``           in                 PHY 125 MHz reference, eth_tx_clk
+``rgmii_txc``            out   eth_tx_clk   transmit clock, edge-aligned
+``rgmii_txd[3:0]``       out   eth_tx_clk   transmit data, both edges
+``rgmii_tx_ctl``         out   eth_tx_clk   TX_EN on both edges
+``eth_rx_rst_n``         in    eth_rx_clk   domain reset, released synchronously
+``eth_tx_rst_n``         in    eth_tx_clk   domain reset, released synchronously
+``core_clk``             in                 register bus clock
+``core_rst_n``           in    core_clk     domain reset, released synchronously
+``reg_req_*``            both  core_clk     register request, one outstanding
+``reg_rsp_*``            both  core_clk     register response, ready while waiting
+``mem_req_*``            both  eth_tx_clk   block read request, write always 0
+``mem_rd_valid``,        in,   eth_tx_clk   block read words, always taken while
+``mem_rd_ready``,        out,               a read is in flight
+``mem_rd_data[15:0]``    in
+``mem_wr_*``             both  eth_tx_clk   unused, valid and data held low
+``mem_abort``            in    eth_tx_clk   the read in flight was aborted
+======================== ===== ============ ======================================
+
+15.2 Repeat rule
+----------------
+
+The port keeps the session and sequence number of the last request that
+ran, together with its reply. Sequence numbers are compared in serial
+number arithmetic modulo 2^16, with d = (sequence - kept sequence)
+mod 2^16. The following table gives the outcome of a request that passes
+every frame check.
+
+================================= ===============================================
+Condition                         Outcome
+================================= ===============================================
+nothing kept (after a port reset) run, reply flag ``FRESH`` set
+session differs from the kept one run, kept sequence and reply replaced
+same session, d = 0               answered from the stored reply, not run
+same session, 1 <= d <= 32767     run
+same session, d >= 32768          dropped without reply
+================================= ===============================================
+
+A request that is run replaces the kept session, sequence and reply only
+after its last item and its reply header are written. A request with a
+valid header and a bad item list runs with status ``BAD_REQUEST`` and no
+item, so its repeats get the same reply. All items of a request are
+executed even when an earlier item fails.
+
+15.3 Host rules
+---------------
+
+The repeat rule alone does not make a request run at most once. Model
+checking (Section 15.4) found three cases in which a correct port runs a
+request twice or answers it with another request's reply. The host
+software must keep the rules in the following table. The maximum datagram
+lifetime on the host link is taken as 100 ms, which holds for a direct
+cable or a switched LAN without routers.
+
+==== ================================================ ================================
+Rule Host obligation                                  Case it prevents
+==== ================================================ ================================
+H1   wait 200 ms after the last datagram of a session a late request of the old session
+     before the first request of a new session        runs again after the new one
+H2   never reuse the previous session number (keep    the first request of the new
+     a counter across runs)                           session gets the old reply
+H3   issue at most 32,768 requests in any 100 ms      an old duplicate looks newer
+                                                      after the sequence wraps
+H4   one host at a time                               two sessions alternate, so each
+                                                      looks new to the port
+==== ================================================ ================================
+
+A reset of the eth_tx_clk domain forgets the kept state, so a request that
+ran before the reset runs again when the host retries it. The first reply
+after such a reset carries the ``FRESH`` flag. A host that sees ``FRESH``
+on a retry must treat the request as possibly run twice.
+
+15.4 Protocol model checking
+----------------------------
+
+Two Murphi models in ``model/murphi`` were checked with Rumur
+(``make model``, outside CI). The message model has one host that can
+restart with a new session, a network that loses, duplicates, delays and
+reorders datagrams, and the port with the repeat rule. Every request
+swaps its own identity into one register and returns the old value, so a
+reply can be matched to the execution that made it. It checks that no
+request runs twice, that no request runs after a newer one, that every
+reply taken by the host is the reply of its own request with its own
+data, that the stored reply belongs to the kept request, and that the
+host can always finish its session (a Rumur liveness property). The
+pipeline model steps the engine cycle by cycle through copy, decision,
+execution, reply header, kept state update and transmission, with the
+receive ring, a receive reset and the reply buffer shared with the
+transmitter. It checks every decision against the repeat rule applied
+atomically, that a repeat always finds a complete stored reply, and that
+the transmitter reads only the reply of the request it was started for.
+
+The following table gives the model sizes and the results of the run.
+
+============== ======================================== ======== ========= ======
+Model          Size                                     States   Rules     Time
+============== ======================================== ======== ========= ======
+host_protocol  sequence modulo 4, 3 sessions, 6         26,505   153,710   < 1 s
+               requests per session, 3 datagrams
+               in flight
+host_pipeline  sequence modulo 4, 2 sessions, ring of   19,929   358,722   1 s
+               2 frames, copy 1, execute 2, transmit 4
+               cycles
+============== ======================================== ======== ========= ======
+
+Each host rule and the transmitter stall was removed in turn, and each
+removal gave a counterexample. Rumur does not return the same trace on
+every run, so the table gives the shortest trace seen over five runs. The
+following table gives them with the testbench case that replays each one
+on the RTL.
+
+==================== ====== ================================== ============================
+Rule removed         Steps  Counterexample                     Testbench case
+==================== ====== ================================== ============================
+H1 quiet restart     6      a request of session 2 is still in late request of an earlier
+                            flight when the host restarts, the session runs again, as
+                            first request of session 3 runs,   specified
+                            then the late one runs after it
+H2 fresh session     7      restart reuses the kept session,   reused session and sequence
+                            its sequence 1 gets the old reply  answered from the stored
+                                                               reply
+H3 lifetime bound    14     an old duplicate arrives after the sequence exactly half the
+                            sequence has wrapped and runs      space ahead dropped, just
+                            again                              under half runs
+port reset allowed   6      a retry after a port reset runs    retry after a port reset
+                            twice                              runs again and carries
+                                                               ``FRESH``
+transmitter stall    12     the next request executes while    long reply intact while the
+                            the reply is on the wire and       next request waits
+                            overwrites it
+==================== ====== ================================== ============================
+
+The H1, H2 and port reset cases show the port doing what the rule says,
+which is the hazard that the host rule removes. The H3 and stall cases
+check that the RTL keeps the rule.
+
+The models leave out the frame checks (a damaged frame is a lost one),
+ARP, the item list (one register swap per request), the register and
+memory crossings, a second concurrent host (covered by H4, which
+behaves as H1 without the quiet time), resets of core_clk and mem_clk, and
+sequence numbers wider than two bits. The pipeline model leaves out the
+eth_tx_clk reset, which clears all of its state.
+
+15.5 Resets
+-----------
+
+Each domain reset alone has the effect given in the following table. Both
+sides of the frame ring and of the register FIFOs are cleared when either
+side is reset, and neither side is ready until both are out of reset.
+
+=============== ============================================= =================================
+Reset           Effect                                        Transfer in flight
+=============== ============================================= =================================
+eth_rx_clk      MAC receive and the frame ring cleared        a frame being received or copied
+                                                              is lost and never run
+eth_tx_clk      engine, kept state, reply buffer,             items already run stay run, no
+                transmitter, ring and register FIFOs cleared  reply is sent
+core_clk        register FIFOs cleared                        the item ends with status
+                                                              ``BUS_RESET``, the access may or
+                                                              may not have been made
+mem_clk         handled by the memory client port             block read ends with
+                                                              ``MEM_ABORT``, missing words zero
+=============== ============================================= =================================
+
+A register item started while core_clk is in reset ends at once with
+``BUS_RESET``. A block read waits while the memory client port is not
+ready.
+
+15.6 Crossings
+--------------
+
+The following table gives the crossings of the host port.
+
+===================== ======================= ===============================================
+From                  To                      Method
+===================== ======================= ===============================================
+eth_rx_clk            eth_tx_clk              frame ring in ``selt_ram_2clk``, committed and
+                                              read pointers in Gray code stepped by one per
+                                              cycle through ``selt_sync``
+eth_tx_clk            core_clk                ``selt_fifo_async``, 65 bits, 2 deep
+core_clk              eth_tx_clk              ``selt_fifo_async``, 33 bits, 2 deep
+eth_tx_clk            mem_clk                 ``selt_mem_client_port``
+===================== ======================= ===============================================
+
+15.7 RGMII timing budget
+------------------------
+
+The RGMII specification (version 2.0, timing table) asks for TskewT of
+-0.5 to 0.5 ns at a transmitter that does not delay its clock, and for a
+receiver that accepts data 1.0 ns before and after its clock edge
+(TsetupR and TholdR), which a clock delayed from data by 1.0 to 2.6 ns
+(TskewR) gives. The PHY is set to add its internal delay in both
+directions and then drives data at least 1.0 ns either side of RXC. Figures
+marked (a) are assumed for the board or the device and must be confirmed.
+
+The following table gives the receive budget at one IDDRX1F edge (half
+period 4.0 ns).
+
+====================================================== ===========
+Item                                                   Value
+====================================================== ===========
+Data valid before RXC at the PHY pins                  1.0 ns
+Data valid after RXC at the PHY pins                   1.0 ns
+Trace mismatch, RXC against RXD (a)                    0.1 ns
+RXC tree insertion delay less DELAYG data delay (a)    0 +/- 0.3 ns
+IDDRX1F setup or hold (a)                              0.3 ns
+Setup margin                                           0.3 ns
+Hold margin                                            0.3 ns
+====================================================== ===========
+
+The data delay is ``DATA_DELAY_TAPS`` = 100 DELAYG steps, taken as 25 ps
+each (a), to match an RXC insertion delay of 2.5 ns (a) from the PCLK pin
+to the IOLOGIC. Both figures must be taken from the routed image before
+the first board test.
+
+The transmit side sends TXC from an ODDRX1F edge-aligned with TXD and
+TX_CTL, and the PHY delays TXC internally. The following table gives the
+transmit budget against TskewT.
+
+====================================================== ===========
+Item                                                   Value
+====================================================== ===========
+Allowed skew at the PHY input (TskewT)                 +/- 0.5 ns
+ODDRX1F output skew in one bank (a)                    +/- 0.2 ns
+Trace mismatch, TXC against TXD (a)                    +/- 0.1 ns
+Margin                                                 0.2 ns
+====================================================== ===========
+
+15.8 Resources and timing
+-------------------------
+
+Out of context the host port uses 3,105 LUT4, 2,448 flip-flops, 3 EBR
+(ring, request buffer and reply buffer) and no multiplier, against a
+budget of 3,800 LUT and 6 EBR. Each clock was timed at four thirds of its
+frequency on seeds 1 to 3. The following table gives the routed figures.
+
+=========== ========== ================= ==========
+Clock       Target     Seeds 1 to 3      Result
+=========== ========== ================= ==========
+eth_rx_clk  166.7 MHz  187.0 to 201.9    met
+eth_tx_clk  166.7 MHz  140.1 to 147.8    missed
+core_clk    72.0 MHz   152.1 to 176.5    met
+=========== ========== ================= ==========
+
+eth_tx_clk meets its own 125 MHz with at least 12% to spare but misses the
+four-thirds aim. Its worst paths start at block RAM outputs, which take
+5.05 ns without the EBR output register that the memory wrappers do not
+offer. The run and its history are recorded in ``runs/ooc-eth.md``.

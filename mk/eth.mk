@@ -1,0 +1,93 @@
+# ------------------------------------------------------------------
+# eth.mk - Ethernet host port lint, test, timing and models
+# ------------------------------------------------------------------
+ETH_BUILD   := $(BUILD)/eth
+ETH_RTL     := rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv rtl/lib/selt_fifo_async.sv \
+               rtl/eth/selt_eth_pkg.sv \
+               $(filter-out rtl/eth/selt_eth_pkg.sv,$(sort $(wildcard rtl/eth/*.sv)))
+ETH_GENERIC := rtl/lib/generic/selt_ram_sdp.sv rtl/lib/generic/selt_ram_2clk.sv
+ETH_FPGA    := rtl/lib/fpga/selt_ram_sdp.sv rtl/lib/fpga/selt_ram_2clk.sv
+ETH_ECP5    := tests/eth/eth_ecp5_models.sv
+ETH_BENCH   := $(filter-out $(ETH_ECP5),$(sort $(wildcard tests/eth/*.sv)))
+
+.PHONY: eth-lint eth-test eth-ooc eth-mutants model
+
+LINT_TARGETS += eth-lint
+TEST_TARGETS += eth-test
+
+# ==================================================================
+# Lint and bench
+# ==================================================================
+
+eth-lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-PINCONNECTEMPTY --top-module selt_eth_host \
+	  $(ETH_GENERIC) $(ETH_ECP5) $(ETH_RTL)
+
+eth-test:
+	mkdir -p $(ETH_BUILD)/bench
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module eth_tb \
+	  -Mdir $(ETH_BUILD)/bench -o eth_tb \
+	  $(ETH_GENERIC) $(ETH_ECP5) $(ETH_RTL) $(ETH_BENCH)
+	timeout 150 $(ETH_BUILD)/bench/eth_tb $(ETH_TEST_ARGS) | tee $(ETH_BUILD)/bench/eth_tb.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(ETH_BUILD)/bench/eth_tb.log
+
+# each planted bug must make the bench fail, outside CI
+eth-mutants:
+	$(PYTHON) tests/eth/eth_mutants.py
+
+# ==================================================================
+# Out-of-context timing at 4/3 of 125 MHz
+# ==================================================================
+
+# IDDRX1F and ODDRX1F pack only onto package pins, so the out-of-context
+# run places the bench models of them in the fabric instead.
+ETH_SEED ?= 1
+
+eth-ooc:
+	mkdir -p $(ETH_BUILD)/ooc
+	yosys -q -l $(ETH_BUILD)/ooc/yosys.log -p "read_slang --allow-use-before-declare \
+	  $(ETH_FPGA) $(ETH_ECP5) $(ETH_RTL) --top selt_eth_host; \
+	  synth_ecp5 -top selt_eth_host -json $(ETH_BUILD)/ooc/eth.json"
+	printf '%s\n' 'ctx.addClock("rgmii_rxc", 166.67)' 'ctx.addClock("phy_clk125", 166.67)' \
+	  'ctx.addClock("core_clk", 72.0)' > $(ETH_BUILD)/ooc/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(ETH_SEED) \
+	  --json $(ETH_BUILD)/ooc/eth.json --pre-pack $(ETH_BUILD)/ooc/clocks.py \
+	  --report $(ETH_BUILD)/ooc/report-$(ETH_SEED).json --log $(ETH_BUILD)/ooc/nextpnr-$(ETH_SEED).log
+
+# ==================================================================
+# Murphi models, outside CI
+# ==================================================================
+
+# Each model must pass as written. Each variant drops one rule and must
+# give its counterexample, so the checks are seen to fail. A variant that
+# times out or ends without the expected error stops the target.
+ETH_MODEL_BUILD    := $(ETH_BUILD)/model
+ETH_MODEL_VARIANTS := host_protocol:QUIET_RESTART:false:twice,after \
+                      host_protocol:FRESH_SESSION:false:another.request,data.differs \
+                      host_protocol:LIFETIME_BOUND:false:twice,after,another.request \
+                      host_protocol:PORT_RESETS:1:twice \
+                      host_pipeline:HOLD_UNTIL_TX_DONE:false:another.reply
+
+model:
+	mkdir -p $(ETH_MODEL_BUILD)
+	set -e; for name in host_protocol host_pipeline; do \
+	  rumur --deadlock-detection stuck model/murphi/$$name.m -o $(ETH_MODEL_BUILD)/$$name.c; \
+	  cc -O2 -mcx16 -o $(ETH_MODEL_BUILD)/$$name $(ETH_MODEL_BUILD)/$$name.c -lpthread; \
+	  timeout 300 $(ETH_MODEL_BUILD)/$$name -t 2 > $(ETH_MODEL_BUILD)/$$name.log 2>&1; \
+	  grep -q 'No error found' $(ETH_MODEL_BUILD)/$$name.log; \
+	  echo "$$name: pass, $$(grep 'states,' $(ETH_MODEL_BUILD)/$$name.log)"; \
+	done
+	set -e; for variant in $(ETH_MODEL_VARIANTS); do \
+	  name=$${variant%%:*}; rest=$${variant#*:}; constant=$${rest%%:*}; rest=$${rest#*:}; \
+	  value=$${rest%%:*}; expect=$${rest#*:}; \
+	  copy=$(ETH_MODEL_BUILD)/$$name-$$constant; \
+	  sed "s/^\(  $$constant *:\) [a-z0-9]*;/\1 $$value;/" model/murphi/$$name.m > $$copy.m; \
+	  if cmp -s model/murphi/$$name.m $$copy.m; then echo "$$constant not found"; exit 1; fi; \
+	  rumur --deadlock-detection stuck $$copy.m -o $$copy.c; \
+	  cc -O2 -mcx16 -o $$copy $$copy.c -lpthread; \
+	  status=0; timeout 300 $$copy -t 1 > $$copy.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$$name with $$constant = $$value: exit $$status, no counterexample"; exit 1; fi; \
+	  grep -q -E "$$(echo $$expect | sed 's/,/|/g')" $$copy.log; \
+	  echo "$$name with $$constant = $$value: counterexample of $$(grep -c '^Rule' $$copy.log) steps," \
+	    "$$(grep -A2 'error trace for' $$copy.log | tail -1 | sed 's/.*: //')"; \
+	done

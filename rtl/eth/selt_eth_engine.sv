@@ -1,0 +1,737 @@
+// ------------------------------------------------------------------
+// selt_eth_engine.sv - request parser, repeat rule and executor
+// ------------------------------------------------------------------
+module selt_eth_engine
+  import selt_eth_pkg::*;
+#(
+  parameter logic [31:0] LOCAL_IP   = 32'hC0_A8_01_32,
+  parameter logic [15:0] LOCAL_PORT = 16'd4660
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // receive ring
+  input  logic        ring_alive,
+  input  logic        ring_frame_ready,
+  input  logic        ring_available,
+  output logic        ring_rd_en,
+  input  logic [7:0]  ring_rd_data,
+  input  logic        ring_rd_last,
+  output logic        ring_release,
+  output logic [10:0] ring_release_count,
+
+  // transmitter
+  output logic        tx_start,
+  output logic        tx_arp,
+  output logic [47:0] tx_peer_mac,
+  output logic [31:0] tx_peer_ip,
+  output logic [15:0] tx_peer_port,
+  output logic [9:0]  tx_payload_words,
+  input  logic        tx_busy,
+  input  logic        reply_rd_en,
+  input  logic [9:0]  reply_rd_addr,
+  output logic [15:0] reply_rd_data,
+
+  // register bus master
+  input  logic        bus_alive,
+  input  logic        bus_abort,
+  output logic        bus_waiting,
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic        cmd_write,
+  output logic [31:0] cmd_addr,
+  output logic [31:0] cmd_wdata,
+  input  logic        rsp_valid,
+  input  logic [31:0] rsp_rdata,
+  input  logic        rsp_error,
+
+  // memory client
+  output logic        mem_req_valid,
+  input  logic        mem_req_ready,
+  output logic [23:0] mem_req_addr,
+  output logic [8:0]  mem_req_len,
+  input  logic        mem_rd_valid,
+  output logic        mem_rd_ready,
+  input  logic [15:0] mem_rd_data,
+  input  logic        mem_abort
+);
+
+  typedef enum logic [4:0] {
+    IDLE, COPY, CHECK, CLASSIFY, DECIDE, FETCH, DISPATCH,
+    REG_WAIT, MEM_REQUEST, MEM_DATA, ITEM_HEADER, NEXT_ITEM, REPLY_HEADER,
+    UPDATE, SEND, SEND_WAIT, DRAIN
+  } state_t;
+
+  state_t state;
+
+  // ================================================================
+  // Request and reply buffers
+  // ================================================================
+
+  logic        request_wr_en;
+  logic [10:0] request_wr_addr;
+  logic [7:0]  request_wr_data;
+  logic        request_rd_en;
+  logic [10:0] request_rd_addr;
+  logic [7:0]  request_rd_data;
+
+  selt_ram_sdp #(.WIDTH(8), .DEPTH(2048)) request_buffer (
+    .clk     (clk),
+    .wr_en   (request_wr_en),
+    .wr_addr (request_wr_addr),
+    .wr_data (request_wr_data),
+    .rd_en   (request_rd_en),
+    .rd_addr (request_rd_addr),
+    .rd_data (request_rd_data)
+  );
+
+  logic        reply_wr_en;
+  logic [9:0]  reply_wr_addr;
+  logic [15:0] reply_wr_data;
+
+  selt_ram_sdp #(.WIDTH(16), .DEPTH(1024)) reply_buffer (
+    .clk     (clk),
+    .wr_en   (reply_wr_en),
+    .wr_addr (reply_wr_addr),
+    .wr_data (reply_wr_data),
+    .rd_en   (reply_rd_en),
+    .rd_addr (reply_rd_addr),
+    .rd_data (reply_rd_data)
+  );
+
+  // ================================================================
+  // Receive parse state
+  // ================================================================
+
+  logic        byte_valid;
+  logic        copy_valid;
+  logic [7:0]  data;
+  logic        data_last;
+  logic [10:0] index;
+  logic [15:0] ether_type;
+  logic        arp_ok;
+  logic        ip_ok;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [15:0] udp_checksum;
+  logic [17:0] ip_sum_high;
+  logic [17:0] ip_sum_low;
+  logic [19:0] udp_sum_high;
+  logic [19:0] udp_sum_low;
+  logic [16:0] ip_folded;
+  logic [16:0] udp_folded;
+  logic [47:0] peer_mac;
+  logic [31:0] peer_ip;
+  logic [15:0] peer_port;
+  logic [47:0] arp_mac;
+  logic [31:0] arp_ip;
+  logic [15:0] magic;
+  logic [15:0] session;
+  logic [15:0] sequence_number;
+  logic [15:0] item_total;
+  logic [3:0]  item_byte;
+  logic [7:0]  parse_opcode;
+  logic [15:0] parse_length;
+  logic [23:0] parse_address;
+  logic        items_bad;
+  logic [15:0] reply_bytes;
+  logic        reply_too_long;
+  logic [10:0] udp_last;
+  logic        in_udp;
+  logic        in_items;
+  logic [49:0] at;
+  logic        after_header;
+  logic        lengths_ok;
+  logic        arp_length_ok;
+  logic        format_bad;
+  logic        session_match;
+  logic [1:0]  check_step;
+  logic [25:0] ip_total;
+  logic [27:0] udp_total;
+  logic [16:0] udp_extra;
+  logic [10:0] frame_need;
+  logic [15:0] ip_expected;
+  logic [15:0] items_bytes;
+  logic [15:0] item_reply_bytes;
+  logic [24:0] block_end;
+
+  // ================================================================
+  // Kept state
+  // ================================================================
+
+  logic        kept_valid;
+  logic [15:0] kept_session;
+  logic [15:0] kept_sequence;
+  logic [9:0]  kept_words;
+  logic [15:0] sequence_delta;
+
+  // ================================================================
+  // Execution state
+  // ================================================================
+
+  logic [7:0]  status;
+  logic [7:0]  flags;
+  logic [6:0]  items_left;
+  logic [10:0] item_addr;
+  logic [3:0]  fetch_count;
+  logic [1:0]  fetch_stage;
+  logic [7:0]  fetched;
+  logic [95:0] item_bytes;
+  logic [7:0]  item_status;
+  logic        item_failed;
+  logic [9:0]  item_base;
+  logic [9:0]  write_ptr;
+  logic [31:0] read_value;
+  logic [8:0]  words_left;
+  logic [2:0]  header_step;
+
+  wire [7:0]  item_opcode  = item_bytes[95:88];
+  wire [14:0] item_length  = item_bytes[78:64];
+  wire [31:0] item_address = item_bytes[63:32];
+  wire [31:0] item_data    = item_bytes[31:0];
+
+  assign ring_rd_en      = state == COPY && ring_available;
+  // Block RAMs are read every cycle, so no hold mux sits on their slow output.
+  assign request_rd_en   = 1'b1;
+  assign request_rd_addr = item_addr + 11'(fetch_count);
+  assign mem_rd_ready    = state == MEM_DATA;
+  assign bus_waiting     = state == REG_WAIT;
+
+  // ================================================================
+  // Engine
+  // ================================================================
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state              <= IDLE;
+      byte_valid         <= 1'b0;
+      copy_valid         <= 1'b0;
+      data               <= '0;
+      data_last          <= 1'b0;
+      ring_release_count <= '0;
+      index              <= '0;
+      ether_type         <= '0;
+      arp_ok             <= 1'b0;
+      ip_ok              <= 1'b0;
+      ip_length          <= '0;
+      udp_length         <= '0;
+      udp_checksum       <= '0;
+      ip_sum_high        <= '0;
+      ip_sum_low         <= '0;
+      udp_sum_high       <= '0;
+      udp_sum_low        <= '0;
+      ip_folded          <= '0;
+      udp_folded         <= '0;
+      peer_mac           <= '0;
+      peer_ip            <= '0;
+      peer_port          <= '0;
+      arp_mac            <= '0;
+      arp_ip             <= '0;
+      magic              <= '0;
+      session            <= '0;
+      sequence_number    <= '0;
+      item_total         <= '0;
+      item_byte          <= '0;
+      parse_opcode       <= '0;
+      parse_length       <= '0;
+      parse_address      <= '0;
+      items_bad          <= 1'b0;
+      reply_bytes        <= '0;
+      reply_too_long     <= 1'b0;
+      udp_last           <= '0;
+      in_udp             <= 1'b0;
+      in_items           <= 1'b0;
+      at                 <= '0;
+      after_header       <= 1'b0;
+      lengths_ok         <= 1'b0;
+      arp_length_ok      <= 1'b0;
+      format_bad         <= 1'b0;
+      session_match      <= 1'b0;
+      check_step         <= '0;
+      ip_total           <= '0;
+      udp_total          <= '0;
+      udp_extra          <= '0;
+      frame_need         <= '0;
+      ip_expected        <= '0;
+      items_bytes        <= '0;
+      item_reply_bytes   <= '0;
+      block_end          <= '0;
+      sequence_delta     <= '0;
+      kept_valid         <= 1'b0;
+      kept_session       <= '0;
+      kept_sequence      <= '0;
+      kept_words         <= '0;
+      status             <= '0;
+      flags              <= '0;
+      items_left         <= '0;
+      item_addr          <= '0;
+      fetch_count        <= '0;
+      fetch_stage        <= '0;
+      fetched            <= '0;
+      item_bytes         <= '0;
+      item_status        <= '0;
+      item_failed        <= 1'b0;
+      item_base          <= '0;
+      write_ptr          <= '0;
+      read_value         <= '0;
+      words_left         <= '0;
+      header_step        <= '0;
+      ring_release       <= 1'b0;
+      request_wr_en      <= 1'b0;
+      request_wr_addr    <= '0;
+      request_wr_data    <= '0;
+      reply_wr_en        <= 1'b0;
+      reply_wr_addr      <= '0;
+      reply_wr_data      <= '0;
+      tx_start           <= 1'b0;
+      tx_arp             <= 1'b0;
+      tx_peer_mac        <= '0;
+      tx_peer_ip         <= '0;
+      tx_peer_port       <= '0;
+      tx_payload_words   <= '0;
+      cmd_valid          <= 1'b0;
+      cmd_write          <= 1'b0;
+      cmd_addr           <= '0;
+      cmd_wdata          <= '0;
+      mem_req_valid      <= 1'b0;
+      mem_req_addr       <= '0;
+      mem_req_len        <= '0;
+    end else begin
+      // Block RAM outputs are slow, so they land in flops with no logic in front.
+      data      <= ring_rd_data;
+      data_last <= ring_rd_last;
+      fetched   <= request_rd_data;
+
+      ring_release  <= 1'b0;
+      request_wr_en <= 1'b0;
+      reply_wr_en   <= 1'b0;
+      tx_start      <= 1'b0;
+
+      case (state)
+
+        // ------------------------------------------------------------
+        // Take a frame
+        // ------------------------------------------------------------
+
+        IDLE: begin
+          byte_valid <= 1'b0;
+          copy_valid <= 1'b0;
+          if (ring_frame_ready) begin
+            state          <= COPY;
+            index          <= '0;
+            arp_ok         <= 1'b1;
+            ip_ok          <= 1'b1;
+            in_udp         <= 1'b0;
+            in_items       <= 1'b0;
+            at             <= 50'd1;
+            after_header   <= 1'b0;
+            ip_sum_high    <= '0;
+            ip_sum_low     <= '0;
+            udp_sum_high   <= '0;
+            udp_sum_low    <= '0;
+            udp_length     <= 16'd8;
+            item_byte      <= '0;
+            item_total     <= '0;
+            items_bad      <= 1'b0;
+            reply_bytes    <= 16'(HEADER_BYTES);
+            reply_too_long <= 1'b0;
+          end
+        end
+
+        // The RAM output is registered before use, so up to two bytes past
+        // the end of the frame are read and then given back by the release.
+        COPY: begin
+          byte_valid <= ring_rd_en;
+          copy_valid <= byte_valid;
+
+          if (!ring_alive) begin
+            state <= IDLE;
+          end else if (copy_valid) begin
+            request_wr_en   <= 1'b1;
+            request_wr_addr <= index;
+            request_wr_data <= data;
+            index           <= index + 1'b1;
+            at              <= {at[48:0], 1'b0};
+            if (at[40]) after_header <= 1'b1;
+
+            // link and network headers
+            if (|at[11:6])  peer_mac   <= {peer_mac[39:0], data};
+            if (|at[13:12]) ether_type <= {ether_type[7:0], data};
+
+            if (at[14] && data != 8'h00) arp_ok <= 1'b0;
+            if (at[15] && data != 8'h01) arp_ok <= 1'b0;
+            if (at[16] && data != 8'h08) arp_ok <= 1'b0;
+            if (at[17] && data != 8'h00) arp_ok <= 1'b0;
+            if (at[18] && data != 8'h06) arp_ok <= 1'b0;
+            if (at[19] && data != 8'h04) arp_ok <= 1'b0;
+            if (at[20] && data != 8'h00) arp_ok <= 1'b0;
+            if (at[21] && data != 8'h01) arp_ok <= 1'b0;
+            if (|at[27:22]) arp_mac <= {arp_mac[39:0], data};
+            if (|at[31:28]) arp_ip  <= {arp_ip[23:0], data};
+            for (int k = 0; k < 4; k++)
+              if (at[38+k] && data != LOCAL_IP[8*(3-k) +: 8]) arp_ok <= 1'b0;
+
+            if (at[14] && data != 8'h45)      ip_ok <= 1'b0;
+            if (at[20] && data[5:0] != 6'd0)  ip_ok <= 1'b0;
+            if (at[21] && data != 8'h00)      ip_ok <= 1'b0;
+            if (at[23] && data != 8'd17)      ip_ok <= 1'b0;
+            for (int k = 0; k < 4; k++)
+              if (at[30+k] && data != LOCAL_IP[8*(3-k) +: 8]) ip_ok <= 1'b0;
+            for (int k = 0; k < 2; k++)
+              if (at[36+k] && data != LOCAL_PORT[8*(1-k) +: 8]) ip_ok <= 1'b0;
+
+            if (|at[17:16]) ip_length       <= {ip_length[7:0], data};
+            if (|at[29:26]) peer_ip         <= {peer_ip[23:0], data};
+            if (|at[35:34]) peer_port       <= {peer_port[7:0], data};
+            if (|at[39:38]) udp_length      <= {udp_length[7:0], data};
+            if (|at[41:40]) udp_checksum    <= {udp_checksum[7:0], data};
+            if (|at[43:42]) magic           <= {magic[7:0], data};
+            if (|at[45:44]) session         <= {session[7:0], data};
+            if (|at[47:46]) sequence_number <= {sequence_number[7:0], data};
+            if (|at[49:48]) item_total      <= {item_total[7:0], data};
+
+            // checksums, high and low bytes kept apart and folded at the end
+            if (|at[33:14]) begin
+              if (index[0]) ip_sum_low  <= ip_sum_low  + 18'(data);
+              else          ip_sum_high <= ip_sum_high + 18'(data);
+            end
+            if (at[25]) in_udp <= 1'b1;
+            if (at[40]) udp_last <= 11'd33 + 11'(udp_length);
+            if (after_header && index == udp_last) begin
+              in_udp   <= 1'b0;
+              in_items <= 1'b0;
+            end
+            if (in_udp) begin
+              if (index[0]) udp_sum_low  <= udp_sum_low  + 20'(data);
+              else          udp_sum_high <= udp_sum_high + 20'(data);
+            end
+
+            // request items
+            if (at[49] && udp_last > 11'd49) in_items <= 1'b1;
+            if (in_items) begin
+              item_byte <= (item_byte == 4'd11) ? 4'd0 : item_byte + 1'b1;
+              case (item_byte)
+                4'd0: parse_opcode <= data;
+                4'd2: parse_length[15:8] <= data;
+                4'd3: parse_length[7:0]  <= data;
+                4'd4: if (parse_opcode == OP_BLOCK_READ && data != 8'h00) items_bad <= 1'b1;
+                4'd5: parse_address[23:16] <= data;
+                4'd6: parse_address[15:8]  <= data;
+                4'd7: parse_address[7:0]   <= data;
+                4'd8: begin
+                  block_end <= 25'(parse_address) + 25'(parse_length);
+                  case (parse_opcode)
+                    OP_REG_READ:   item_reply_bytes <= 16'd8;
+                    OP_REG_WRITE:  item_reply_bytes <= 16'd4;
+                    OP_BLOCK_READ: item_reply_bytes <= 16'd4 + {parse_length[14:0], 1'b0};
+                    default:       item_reply_bytes <= 16'd0;
+                  endcase
+                end
+                4'd11: begin
+                  reply_bytes <= reply_bytes + item_reply_bytes;
+                  case (parse_opcode)
+                    OP_REG_READ, OP_REG_WRITE:
+                      if (parse_address[1:0] != 2'd0) items_bad <= 1'b1;
+                    OP_BLOCK_READ:
+                      if (parse_length == 16'd0 || parse_length > 16'(MAX_BLOCK_WORDS)
+                          || (block_end[24] && block_end[23:0] != 24'd0))
+                        items_bad <= 1'b1;
+                    default: items_bad <= 1'b1;
+                  endcase
+                end
+                default: ;
+              endcase
+            end
+            if (data_last) begin
+              ring_release       <= 1'b1;
+              ring_release_count <= index + 1'b1;
+              state              <= CHECK;
+              check_step         <= '0;
+            end
+          end
+        end
+
+        // ------------------------------------------------------------
+        // Check the frame
+        // ------------------------------------------------------------
+
+        // Sums and lengths are checked in four steps, one adder deep each.
+        CHECK: begin
+          check_step <= check_step + 1'b1;
+          case (check_step)
+            2'd0: begin
+              ip_total      <= {ip_sum_high, 8'd0} + 26'(ip_sum_low);
+              udp_total     <= {udp_sum_high, 8'd0} + 28'(udp_sum_low);
+              udp_extra     <= 17'd17 + 17'(udp_length);
+              frame_need    <= 11'd18 + 11'(ip_length);
+              ip_expected   <= udp_length + 16'd20;
+              items_bytes   <= {item_total[12:0], 3'd0} + {item_total[13:0], 2'd0};
+              arp_length_ok <= index >= 11'd64;
+              if (reply_bytes > 16'(MAX_REPLY_BYTES)) reply_too_long <= 1'b1;
+            end
+            2'd1: begin
+              udp_total  <= udp_total + 28'(udp_extra);
+              ip_folded  <= 17'(ip_total[15:0]) + 17'(ip_total[25:16]);
+              lengths_ok     <= udp_length >= 16'd16 && ip_length == ip_expected
+                             && frame_need <= index && ip_length[15:11] == 5'd0;
+              format_bad     <= items_bad || item_total > 16'(MAX_ITEMS)
+                             || udp_length != 16'd16 + items_bytes;
+              session_match  <= kept_valid && session == kept_session;
+              sequence_delta <= sequence_number - kept_sequence;
+            end
+            2'd2: begin
+              ip_folded  <= 17'(ip_folded[15:0]) + 17'(ip_folded[16]);
+              udp_folded <= 17'(udp_total[15:0]) + 17'(udp_total[27:16]);
+            end
+            default: begin
+              udp_folded <= 17'(udp_folded[15:0]) + 17'(udp_folded[16]);
+              state      <= CLASSIFY;
+            end
+          endcase
+        end
+
+        CLASSIFY: begin
+          logic arp_request;
+          logic host_request;
+          arp_request  = ether_type == TYPE_ARP && arp_ok && arp_length_ok;
+          host_request = ether_type == TYPE_IPV4 && ip_ok && lengths_ok
+                      && ip_folded[15:0] == 16'hFFFF
+                      && (udp_checksum == 16'h0000 || udp_folded[15:0] == 16'hFFFF)
+                      && magic == HOST_MAGIC;
+
+          tx_peer_mac <= arp_request ? arp_mac : peer_mac;
+          tx_peer_ip  <= arp_request ? arp_ip  : peer_ip;
+
+          if (arp_request) begin
+            tx_arp <= 1'b1;
+            state  <= SEND;
+          end else if (host_request) begin
+            tx_arp       <= 1'b0;
+            tx_peer_port <= peer_port;
+            state        <= DECIDE;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        // ------------------------------------------------------------
+        // Repeat rule
+        // ------------------------------------------------------------
+
+        DECIDE: begin
+          flags       <= kept_valid ? 8'h00 : FLAG_FRESH;
+          items_left  <= item_total[6:0];
+          item_addr   <= 11'(ITEMS_OFFSET);
+          item_failed <= 1'b0;
+          write_ptr   <= 10'(HEADER_BYTES / 2);
+          header_step <= '0;
+
+          if (!session_match) begin
+            state <= NEXT_ITEM;
+          end else if (sequence_delta == 16'd0) begin
+            tx_payload_words <= kept_words;
+            state            <= SEND;
+          end else if (!sequence_delta[15]) begin
+            state <= NEXT_ITEM;
+          end else begin
+            state <= IDLE;
+          end
+
+          if (format_bad)
+            status <= STATUS_BAD;
+          else if (reply_too_long)
+            status <= STATUS_TOO_LONG;
+          else
+            status <= STATUS_OK;
+        end
+
+        // ------------------------------------------------------------
+        // Items
+        // ------------------------------------------------------------
+
+        NEXT_ITEM: begin
+          if (status != STATUS_OK || items_left == 7'd0) begin
+            state <= REPLY_HEADER;
+          end else begin
+            state       <= FETCH;
+            fetch_count <= '0;
+            fetch_stage <= '0;
+            item_base   <= write_ptr;
+          end
+        end
+
+        FETCH: begin
+          fetch_count <= fetch_count + 1'b1;
+          fetch_stage <= {fetch_stage[0], fetch_count < 4'd12};
+          if (fetch_stage[1]) item_bytes <= {item_bytes[87:0], fetched};
+          if (fetch_count == 4'd13) begin
+            state     <= DISPATCH;
+            item_addr <= item_addr + 11'(ITEM_BYTES);
+          end
+        end
+
+        DISPATCH: begin
+          item_status <= ITEM_OK;
+          read_value  <= '0;
+          case (item_opcode)
+            OP_BLOCK_READ: begin
+              mem_req_valid <= 1'b1;
+              mem_req_addr  <= item_address[23:0];
+              mem_req_len   <= item_length[8:0];
+              words_left    <= item_length[8:0];
+              write_ptr     <= item_base + 10'd2;
+              state         <= MEM_REQUEST;
+            end
+            default: begin
+              if (bus_alive) begin
+                cmd_valid <= 1'b1;
+                cmd_write <= item_opcode == OP_REG_WRITE;
+                cmd_addr  <= item_address;
+                cmd_wdata <= item_data;
+                state     <= REG_WAIT;
+              end else begin
+                item_status <= ITEM_BUS_RESET;
+                state       <= ITEM_HEADER;
+              end
+            end
+          endcase
+        end
+
+        // A reset of core_clk clears the crossing, so a lost response shows
+        // as an abort or bus_alive low and never as a hang.
+        REG_WAIT: begin
+          if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
+          if (!bus_alive || bus_abort) begin
+            cmd_valid   <= 1'b0;
+            item_status <= ITEM_BUS_RESET;
+            state       <= ITEM_HEADER;
+          end else if (rsp_valid) begin
+            item_status <= rsp_error ? ITEM_BUS_ERROR : ITEM_OK;
+            read_value  <= rsp_error ? 32'd0 : rsp_rdata;
+            state       <= ITEM_HEADER;
+          end
+        end
+
+        MEM_REQUEST: begin
+          if (mem_abort) begin
+            mem_req_valid <= 1'b0;
+            item_status   <= ITEM_MEM_ABORT;
+            state         <= DRAIN;
+          end else if (mem_req_ready) begin
+            mem_req_valid <= 1'b0;
+            state         <= MEM_DATA;
+          end
+        end
+
+        MEM_DATA: begin
+          if (mem_abort) begin
+            item_status <= ITEM_MEM_ABORT;
+            state       <= DRAIN;
+          end else if (mem_rd_valid) begin
+            reply_wr_en   <= 1'b1;
+            reply_wr_addr <= write_ptr;
+            reply_wr_data <= mem_rd_data;
+            write_ptr     <= write_ptr + 1'b1;
+            words_left    <= words_left - 1'b1;
+            if (words_left == 9'd1) state <= ITEM_HEADER;
+          end
+        end
+
+        // words an aborted block read did not deliver read as zero
+        DRAIN: begin
+          if (words_left == 9'd0) begin
+            state <= ITEM_HEADER;
+          end else begin
+            reply_wr_en   <= 1'b1;
+            reply_wr_addr <= write_ptr;
+            reply_wr_data <= '0;
+            write_ptr     <= write_ptr + 1'b1;
+            words_left    <= words_left - 1'b1;
+          end
+        end
+
+        ITEM_HEADER: begin
+          reply_wr_en <= 1'b1;
+          header_step <= header_step + 1'b1;
+          case (header_step)
+            3'd0: begin
+              reply_wr_addr <= item_base;
+              reply_wr_data <= {item_opcode, item_status};
+              if (item_status != ITEM_OK) item_failed <= 1'b1;
+            end
+            3'd1: begin
+              reply_wr_addr <= item_base + 10'd1;
+              reply_wr_data <= (item_opcode == OP_BLOCK_READ) ? {item_length, 1'b0}
+                             : (item_opcode == OP_REG_READ)   ? 16'd4 : 16'd0;
+              if (item_opcode != OP_REG_READ) begin
+                header_step <= '0;
+                items_left  <= items_left - 1'b1;
+                state       <= NEXT_ITEM;
+                if (item_opcode == OP_REG_WRITE) write_ptr <= item_base + 10'd2;
+              end
+            end
+            3'd2: begin
+              reply_wr_addr <= item_base + 10'd2;
+              reply_wr_data <= read_value[31:16];
+            end
+            default: begin
+              reply_wr_addr <= item_base + 10'd3;
+              reply_wr_data <= read_value[15:0];
+              write_ptr     <= item_base + 10'd4;
+              header_step   <= '0;
+              items_left    <= items_left - 1'b1;
+              state         <= NEXT_ITEM;
+            end
+          endcase
+        end
+
+        // ------------------------------------------------------------
+        // Reply header and kept state
+        // ------------------------------------------------------------
+
+        REPLY_HEADER: begin
+          reply_wr_en   <= 1'b1;
+          reply_wr_addr <= 10'(header_step);
+          header_step   <= header_step + 1'b1;
+          case (header_step)
+            3'd0:    reply_wr_data <= HOST_MAGIC;
+            3'd1:    reply_wr_data <= session;
+            3'd2:    reply_wr_data <= sequence_number;
+            3'd3:    reply_wr_data <= {(status == STATUS_OK && item_failed) ? STATUS_ITEM : status, flags};
+            default: begin
+              reply_wr_data <= (status == STATUS_OK) ? item_total : 16'd0;
+              state         <= UPDATE;
+            end
+          endcase
+          if (status != STATUS_OK) write_ptr <= 10'(HEADER_BYTES / 2);
+        end
+
+        UPDATE: begin
+          kept_valid       <= 1'b1;
+          kept_session     <= session;
+          kept_sequence    <= sequence_number;
+          kept_words       <= write_ptr;
+          tx_payload_words <= write_ptr;
+          state            <= SEND;
+        end
+
+        // ------------------------------------------------------------
+        // Transmit
+        // ------------------------------------------------------------
+
+        SEND: begin
+          tx_start <= 1'b1;
+          state    <= SEND_WAIT;
+        end
+
+        // The engine takes no frame while a reply is on the wire, because
+        // the next request would overwrite the reply buffer under it.
+        SEND_WAIT:
+          if (!tx_start && !tx_busy) state <= IDLE;
+
+        default:
+          state <= IDLE;
+      endcase
+    end
+
+endmodule
