@@ -4,6 +4,7 @@
 module selt_ram_2clk #(
   parameter int  WIDTH  = 16,
   parameter int  DEPTH  = 4096,
+  parameter bit  OUTPUT_REG = 1'b0,
   localparam int ADDR_W = $clog2(DEPTH)
 ) (
   input  logic              wr_clk,
@@ -18,10 +19,19 @@ module selt_ram_2clk #(
 
   (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
 
+  logic [WIDTH-1:0] read_word;
+
+  // optional output register, one more cycle of read latency
+  if (OUTPUT_REG) begin : g_output_reg
+    always_ff @(posedge rd_clk) rd_data <= read_word;
+  end else begin : g_no_output_reg
+    assign rd_data = read_word;
+  end
+
   always_ff @(posedge wr_clk)
     if (wr_en) mem[wr_addr] <= wr_data;
 
   always_ff @(posedge rd_clk)
-    if (rd_en) rd_data <= mem[rd_addr];
+    if (rd_en) read_word <= mem[rd_addr];
 
 endmodule

@@ -5,6 +5,7 @@ module selt_ram_sdp #(
   parameter int    WIDTH     = 18,
   parameter int    DEPTH     = 1024,
   parameter string INIT_FILE = "",
+  parameter bit    OUTPUT_REG = 1'b0,
   localparam int   ADDR_W    = $clog2(DEPTH)
 ) (
   input  logic              clk,
@@ -20,9 +21,18 @@ module selt_ram_sdp #(
 
   initial if (INIT_FILE != "") $readmemh(INIT_FILE, mem);
 
+  logic [WIDTH-1:0] read_word;
+
+  // optional output register, one more cycle of read latency
+  if (OUTPUT_REG) begin : g_output_reg
+    always_ff @(posedge clk) rd_data <= read_word;
+  end else begin : g_no_output_reg
+    assign rd_data = read_word;
+  end
+
   always_ff @(posedge clk) begin
     if (wr_en) mem[wr_addr] <= wr_data;
-    if (rd_en) rd_data <= mem[rd_addr];
+    if (rd_en) read_word <= mem[rd_addr];
   end
 
 endmodule
