@@ -4,13 +4,16 @@
 PYTHON ?= python3
 BUILD  ?= build
 
-.PHONY: all test lint model-test tables
+.PHONY: all test lint model-test tables tables-check
 
 all: test
 
 # generated tables
 tables:
 	$(PYTHON) -m model.selt.tables
+
+tables-check:
+	$(PYTHON) -m model.selt.tables --check
 
 # unit fragments add their own targets and extend these lists
 TEST_TARGETS :=
@@ -23,4 +26,4 @@ model-test:
 
 lint: $(LINT_TARGETS)
 
-test: model-test lint $(TEST_TARGETS)
+test: tables-check model-test lint $(TEST_TARGETS)

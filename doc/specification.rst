@@ -194,7 +194,11 @@ The link ``selt_fe_link`` is built from the ECP5 primitives below. The
 clock lane is deserialized from its own LVDS pair, which the board drives
 with the same forwarded clock as the PLL input pair. nextpnr packs an
 IDDR71B only when it is the single load of its pad, so the PLL input pair
-cannot also feed the clock lane gearbox.
+cannot also feed the clock lane gearbox. The two links on the left side
+need edge clocks 0 and 1 with their own CLKDIVF. nextpnr gives edge clock
+1 only to a clock that passes an ECLKBRIDGECS, so one of the two left
+links is built with ``EDGE_BRIDGE`` set, which inserts the bridge between
+the PLL and the ECLKSYNCB.
 
 =============== ================================== ===========================
 Primitive       Setting                            Use
@@ -202,6 +206,7 @@ Primitive       Setting                            Use
 EHXPLLL         CLKI_DIV 1, CLKFB_DIV 7,           VCO 494.592 MHz, CLKOP is
                 CLKOP_DIV 2, CLKOS_DIV 2,          the feedback, CLKOS gives
                 feedback CLKOP, dynamic phase on   feN_eclk
+ECLKBRIDGECS    only with ``EDGE_BRIDGE``          selects edge clock 1
 ECLKSYNCB       STOP from the supervisor           edge clock start and stop
 CLKDIVF         DIV 3.5                            feN_sclk, word alignment
 IDDR71B         clock lane, 4 RX data lanes        7:1 receive, A or C sites
@@ -573,6 +578,49 @@ The shift is exact and Xn fits in 34 bits. The n of each sum comes from
 the averager for the measurement and from the stored record for a
 reference (Section 9.1).
 
+8.4 Implementation
+------------------
+
+Each port has its own ``selt_averager``. Its sums are held in a 1024 x 72
+simple dual-port RAM (``selt_ram_sdp``, 4 EBR) with I in bits 71 to 36 and
+Q in bits 35 to 0. A tone of the port is read, added and written back in a
+four-cycle loop: input register, RAM read, RAM output register, add and
+saturate with the write. The averager takes one tone per cycle. The same
+tone can come back only one symbol (1024 tones) later, because every
+symbol carries each tone once in the same bit-reversed order, so the loop
+needs no bypass.
+
+The following table gives the averager ports besides the lane tone stream
+of Section 7.3.
+
+=================== ===== ====== ============================================
+Signal              Dir   Width  Meaning
+=================== ===== ====== ============================================
+``avg_start``       in    1      pulse, latches ``avg_settle`` and ``avg_log2``
+``avg_settle``      in    8      complete symbols skipped
+``avg_log2``        in    5      n, a value above 16 is taken as 16
+``avg_abort``       in    1      pulse, clears ``avg_busy`` and ``avg_done``
+``avg_busy``        out   1      from ``avg_start`` to the last tone
+``avg_done``        out   1      held until the next ``avg_start``
+``avg_overflow``    out   1      sticky, cleared by ``avg_start``
+``avg_log2_used``   out   5      n of the last start, for the stored record
+``rd_en``           in    1      read one tone of the sums
+``rd_tone``         in    10     tone to read
+``rd_valid``        out   1      two cycles after ``rd_en``, low when refused
+``rd_data``         out   72     {I, Q}, two cycles after ``rd_en``
+=================== ===== ====== ============================================
+
+A read shares the RAM read port with the accumulation, which has no
+backpressure. A read issued in a cycle in which the averager takes a tone
+of its port is refused and returns with ``rd_valid`` low, and the reader
+issues it again. A read during accumulation returns each tone either
+before or after the current symbol was added, so the order between a read
+and an update of the same tone is free.
+
+A build parameter ``SUM_W`` (36) sets the sum width. The benches run a
+22-bit copy next to the 36-bit one to exercise saturation, which legal
+lane outputs cannot reach at 36 bits (Section 8.2).
+
 9 Stored Formats
 ================
 
@@ -759,6 +807,92 @@ Without noise every kept symbol repeats the same lane rounding error, so
 averaging cannot remove it. Converter noise decorrelates that error, and
 the Gamma error then falls with the square root of the symbol count.
 
+10.6 Implementation
+-------------------
+
+Calibration runs in ``selt_calibration``, one tone at a time, on a
+sequential datapath around one 35 x 35 multiplier (4 MULT18X18D) and four
+72-bit accumulators. The twelve real products of D A, D B and A B are
+accumulated into num = DA - DB and den = DA + DB - 2AB, so the sums A + B
+and A - B are never formed. The following table gives the steps of one
+tone.
+
+==================== ============ ==========================================
+Step                 Cycles       Work
+==================== ============ ==========================================
+Normalize            4            one standard per cycle through two shifters
+Differences          1            D, A and B, 35 bits
+Products             16           12 products, 3 pipeline cycles
+Floor                1            mask test on den
+Shift                0 to 13      by 8 while den >> 7 is out of range, then by 1
+Saturate             1            num_k and den_k
+Quotient terms       14           10 products for the two numerators and p
+Divide               2 x 19       real part, then imaginary part (2 x 2
+                                  with the generic divider)
+Output               2            Gamma, mask and flags
+==================== ============ ==========================================
+
+A tone takes at most 93 cycles with the FPGA divider and 57 cycles with
+the generic one. Every operand of the multiplier fits 35 bits, so it is
+built from four signed 18 x 18 partial products with their own output
+registers, and num_k enters the quotient terms as two parts. The range
+tests of the shift and of sat36 look at the bits above the limit, and the
+floor test compares den with a mask decoded from ``DEN_FLOOR``, so no
+test needs a carry chain.
+
+The normalized sums are kept to 34 bits. A record whose sums lie outside
+Section 8.2 therefore wraps, while the model computes with unbounded
+integers. A stored ``avg_log2`` above 16 is taken as 16, where the model
+rejects the record.
+
+The divider wrapper ``selt_div`` divides an unsigned dividend by an
+unsigned divisor. Its quotient is floor(dividend / divisor) when that is
+below 2^QUOTIENT_W, and otherwise all ones with ``overflow`` set, which
+includes a zero divisor. The FPGA variant is a radix-2 restoring divider
+whose first step tries the divisor at weight 2^QUOTIENT_W, so ``done``
+follows ``start`` by QUOTIENT_W + 2 cycles. The generic variant divides
+in one cycle. Both give the same quotient and flag, and a user waits for
+``done``. The following table gives the ports.
+
+=============== ===== ============== =======================================
+Signal          Dir   Width          Meaning
+=============== ===== ============== =======================================
+``start``       in    1              takes the operands, ignored while busy
+``dividend``    in    DIVIDEND_W     unsigned
+``divisor``     in    DIVISOR_W      unsigned
+``busy``        out   1              FPGA variant only, 0 in the generic one
+``done``        out   1              pulse, quotient and flag valid
+``quotient``    out   QUOTIENT_W     held until the next start
+``overflow``    out   1              quotient saturated
+=============== ===== ============== =======================================
+
+Calibration uses DIVIDEND_W = 53 + ``GAMMA_FRAC``, DIVISOR_W = 35 and
+QUOTIENT_W = 17, so saturation to 18 bits is the divider's own overflow.
+
+``selt_postproc`` takes the commands of the sequencer one at a time. The
+following table gives the memory traffic of each command, with the times
+seen on the bench behind a memory that stalls at random.
+
+=============== ================================================= ==========
+Command         Bursts                                            Cycles
+=============== ================================================= ==========
+``STORE_REF``   32 writes of 256 words from the averager sums     9,900
+``STORE_MEAS``  32 writes of 256 words from the averager sums     9,900
+``CALIBRATE``   192 reads of 128 words, 16 + 16 writes of 256     136,000
+=============== ================================================= ==========
+
+A store reads the port's sums through the averager read mux one tone
+ahead of the words it writes. ``CALIBRATE`` reads the three references in
+chunks of 16 tones, one 128-word burst per standard, unpacks them into a
+64 x 72 staging RAM (2 EBR) and takes the measurement from the port's
+averager. Gamma goes into the Gamma store of Section 11.5, and after the
+last tone the Gamma record is written from there.
+
+A ``mem_abort`` during a burst ends the command with ``cmd_error``. The
+unit first lets the tone in the calibration engine and a running
+transform finish, so the next command starts clean. ``cmd_ready`` stays
+low in reset and in the first cycle after it.
+
 11 Reflectogram, Events and Loop Length
 =======================================
 
@@ -907,6 +1041,95 @@ s_i         18           decimetres per 1/16 sample in Q.16, below 2^17
 
 The table holds 1 to 16 entries. The selected event and the table
 contents are defined by the loop-length rule of ``model/selt/length.py``.
+
+11.5 Implementation
+-------------------
+
+``selt_reflectogram`` keeps Gamma in a 1024 x 36 store (2 EBR) written by
+the calibration engine. A run reads the store and the window ROM, forms
+the window products in two MULT18X18D and feeds the Hermitian sequence of
+Section 11.2 to ``selt_fft_sdf`` (``REFLECTOGRAM_SCALE_MASK``) at one
+sample per cycle, then flushes the transform. The transform output is
+written back into the same store, because output positions 2m and
+2m + 1 hold samples n = bitrev11(2m) and n + 1024, which form one word at
+address n. The reorder to natural order therefore needs no memory of its
+own, and Gamma must be written to the SDRAM before the run. The samples
+are then read out in natural order, one every two cycles, because each
+goes to the SDRAM as two words. A run takes about 8,900 cycles.
+
+``selt_event_search`` takes the samples as a stream with backpressure. It
+holds the stream for two cycles at the start of every block of 32
+candidates to read that block's threshold, which is taken as unsigned. It
+tracks the last event, also past the eighth, for the merge rule of
+Section 11.3, keeps the eight reported events with their neighbours a and
+c, and interpolates them after the last sample through a ``selt_div``
+with a 4-bit quotient. The search sees one sample every two cycles here,
+because it runs in step with the SDRAM write.
+
+``selt_loop_length`` applies the loop-end rule of ``model/selt/length.py``
+to the reported events. The strongest event has the largest ``|a| / T``
+of its own entry, decided by cross products, and the first one wins a
+tie. Every event with ``4 |a| T_s >= 3 |a_s| T`` is a candidate, and the
+candidate with the largest position is the loop end. The table scan stops at the
+first entry whose position does not rise above the one before, or after
+16 entries, so an unused entry must hold a position of zero. Without an
+event no length is reported.
+
+The thresholds and the length table are read from the register file's
+table RAM, one word per cycle with one cycle of latency. The following
+table gives the word addresses.
+
+=============== ============================================================
+Word            Contents
+=============== ============================================================
+0 to 63         T[i] in bits 17 to 0
+64 + 4i         p_i in bits 15 to 0
+65 + 4i         l_i in bits 15 to 0
+66 + 4i         s_i in bits 16 to 0
+67 + 4i         not read
+=============== ============================================================
+
+After a calibration the unit writes 20 words per port into the register
+file's result RAM. The following table gives the words.
+
+=============== ============================================================
+Word            Contents
+=============== ============================================================
+2e (e = 0..7)   event e: position in bits 15 to 0, polarity in bit 16
+2e + 1          event e: amplitude, sign-extended
+16              ``event_count`` in bits 7 to 0, events reported in bits 11
+                to 8, length valid in bit 12
+17              ``length_dm``, signed, zero when not valid
+18              ``mask_count`` in bits 9 to 0
+19              bit 16 ``cal_overflow``, bit 17 ``mask_flag``, bit 18
+                ``refl_overflow``, bit 19 overflow flag of a reference
+                record, bit 20 ``avg_overflow`` of the measurement
+=============== ============================================================
+
+Unreported events are written as zero. The register file fills bits 15 to
+0 of word 19 with its own port flags.
+
+The following table gives the settings that ``selt_postproc`` takes from
+the register file.
+
+======================= ====== ==============================================
+Port                    Width  Meaning
+======================= ====== ==============================================
+``cfg_den_floor``       7      ``DEN_FLOOR``
+``cfg_search_start``    11     ``SEARCH_START``
+``cfg_search_stop``     11     ``SEARCH_STOP``
+``cfg_merge_distance``  8      ``MERGE_DISTANCE``
+``table_rd_en``         1      out, table read
+``table_rd_addr``       7      out, word address of the table above
+``table_rd_data``       32     in, one cycle after ``table_rd_en``
+``result_wr_en``        1      out, result word write
+``result_wr_port``      4      out, port
+``result_wr_index``     5      out, word 0 to 19
+``result_wr_data``      32     out, result word
+======================= ====== ==============================================
+
+``GAMMA_FRAC``, ``SCALE_MASK`` and the window ROM file are build
+parameters of ``selt_postproc``.
 
 12 Test Vectors
 ===============

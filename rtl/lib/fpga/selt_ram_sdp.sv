@@ -4,7 +4,7 @@
 module selt_ram_sdp #(
   parameter int    WIDTH     = 18,
   parameter int    DEPTH     = 1024,
-  parameter string INIT_FILE = "",
+  parameter        INIT_FILE = "",
   parameter bit    OUTPUT_REG = 1'b0,
   localparam int   ADDR_W    = $clog2(DEPTH)
 ) (

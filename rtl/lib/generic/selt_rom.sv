@@ -4,7 +4,7 @@
 module selt_rom #(
   parameter int    WIDTH     = 36,
   parameter int    DEPTH     = 2048,
-  parameter string INIT_FILE = "",
+  parameter        INIT_FILE = "",
   localparam int   ADDR_W    = $clog2(DEPTH)
 ) (
   input  logic              clk,
