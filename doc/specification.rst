@@ -204,8 +204,8 @@ the PLL and the ECLKSYNCB.
 Primitive       Setting                            Use
 =============== ================================== ===========================
 EHXPLLL         CLKI_DIV 1, CLKFB_DIV 7,           VCO 494.592 MHz, CLKOP is
-                CLKOP_DIV 2, CLKOS_DIV 2,          the feedback, CLKOS gives
-                feedback CLKOP, dynamic phase on   feN_eclk
+                CLKOP_DIV 2, CLKOS_DIV 2,          the feedback, CLKOS is
+                dynamic phase on CLKOS             feN_eclk
 ECLKBRIDGECS    only with ``EDGE_BRIDGE``          selects edge clock 1
 ECLKSYNCB       STOP from the supervisor           edge clock start and stop
 CLKDIVF         DIV 3.5                            feN_sclk, word alignment
