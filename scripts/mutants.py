@@ -4,7 +4,6 @@
 # ------------------------------------------------------------------
 import argparse
 import csv
-import os
 import random
 import re
 import shutil
@@ -224,9 +223,7 @@ def apply(row, tree):
     return index + 1
 
 
-def run_one(row, timeout, build):
-    """Returns (caught, message) for one planted fault."""
-    tree = Path(build) / "mutants" / row["id"]
+def copy_tree(tree):
     if tree.exists():
         shutil.rmtree(tree)
     tree.mkdir(parents=True)
@@ -236,20 +233,43 @@ def run_one(row, timeout, build):
             target = tree / name
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(source, target)
+
+
+def run_check(tree, check, timeout):
+    """Returns the exit status of one check in a tree, or None on a time-out."""
+    command = ["make", "-C", str(tree), check, "BUILD=" + str(tree / "build")]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return None
+    (tree / "check.log").write_text(result.stdout + result.stderr)
+    return result.returncode
+
+
+def run_baseline(check, timeout, build):
+    """A fault counts as caught only where its check passes on the clean tree."""
+    tree = Path(build) / "mutants" / ("clean-" + check)
+    copy_tree(tree)
+    status = run_check(tree, check, timeout)
+    return status == 0, "clean tree {} {}".format(
+        check, "passes" if status == 0 else "FAILS ({})".format(tree / "check.log"))
+
+
+def run_one(row, timeout, build):
+    """Returns (caught, message) for one planted fault."""
+    tree = Path(build) / "mutants" / row["id"]
+    copy_tree(tree)
     try:
         line_number = apply(row, tree)
     except RuntimeError as error:
         return False, "MISSED {}: {}".format(row["id"], error)
     start = time.time()
-    command = ["make", "-C", str(tree), row["check"], "BUILD=" + str(tree / "build")]
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return False, "MISSED {} {} timed out after {} s".format(row["id"], row["check"], timeout)
-    (tree / "check.log").write_text(result.stdout + result.stderr)
+    status = run_check(tree, row["check"], timeout)
     where = "{} {}:{} {}".format(row["id"], row["file"], line_number, row["operator"])
     seconds = time.time() - start
-    if result.returncode == 0:
+    if status is None:
+        return False, "MISSED {} {} timed out after {} s".format(where, row["check"], timeout)
+    if status == 0:
         return False, "MISSED {} survived {} ({:.0f} s)".format(where, row["check"], seconds)
     return True, "caught {} by {} ({:.0f} s)".format(where, row["check"], seconds)
 
@@ -259,8 +279,16 @@ def run(ids, timeout, build, jobs):
     if not rows:
         print("mutants: 0 passed, 1 failed")
         sys.exit("run: no active rows in " + str(TABLE))
+    checks = sorted({row["check"] for row in rows})
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda row: run_one(row, timeout, build), rows))
+        baselines = dict(zip(checks, pool.map(lambda c: run_baseline(c, timeout, build), checks)))
+        for clean, message in baselines.values():
+            print(message)
+        rows_run = [row for row in rows if baselines[row["check"]][0]]
+        results = list(pool.map(lambda row: run_one(row, timeout, build), rows_run))
+    for row in rows:
+        if not baselines[row["check"]][0]:
+            results.append((False, "MISSED {}: its check fails on the clean tree".format(row["id"])))
     for _, message in results:
         print(message)
     caught = sum(1 for ok, _ in results if ok)
