@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------
+# selt_link_ooc.lpf - front end 0 pins and clocks, bank 7
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Clocks at four thirds of their frequency
+# ------------------------------------------------------------------
+# With one link the one-bit vector ports lose their index in the netlist,
+# so they are named here without it.
+FREQUENCY PORT "fe_rx_clk" 47.104 MHz;
+FREQUENCY PORT "core_clk"  72.000 MHz;
+
+# ------------------------------------------------------------------
+# Front end 0, receive (clock on the PLL input pair and on a second
+# pair for its gearbox)
+# ------------------------------------------------------------------
+LOCATE COMP "fe_rx_clk"      SITE "C2";
+LOCATE COMP "fe_rx_clk_lane" SITE "H4";
+LOCATE COMP "fe_rx_data[0]"  SITE "C4";
+LOCATE COMP "fe_rx_data[1]"  SITE "B1";
+LOCATE COMP "fe_rx_data[2]"  SITE "E3";
+LOCATE COMP "fe_rx_data[3]"  SITE "E4";
+IOBUF  PORT "fe_rx_clk"      IO_TYPE=LVDS;
+IOBUF  PORT "fe_rx_clk_lane" IO_TYPE=LVDS;
+IOBUF  PORT "fe_rx_data[0]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_rx_data[1]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_rx_data[2]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_rx_data[3]"  IO_TYPE=LVDS;
+
+# ------------------------------------------------------------------
+# Front end 0, transmit (A/B pairs only)
+# ------------------------------------------------------------------
+LOCATE COMP "fe_tx_data[0]"  SITE "D4";
+LOCATE COMP "fe_tx_data[1]"  SITE "D2";
+LOCATE COMP "fe_tx_data[2]"  SITE "F2";
+LOCATE COMP "fe_tx_data[3]"  SITE "F5";
+LOCATE COMP "fe_tx_clk"      SITE "J6";
+IOBUF  PORT "fe_tx_data[0]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_tx_data[1]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_tx_data[2]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_tx_data[3]"  IO_TYPE=LVDS;
+IOBUF  PORT "fe_tx_clk"      IO_TYPE=LVDS;
+
+# ------------------------------------------------------------------
+# Front end 0, reset
+# ------------------------------------------------------------------
+LOCATE COMP "fe_reset_n"     SITE "M6";
+IOBUF  PORT "fe_reset_n"     IO_TYPE=LVCMOS25;
+
+# ------------------------------------------------------------------
+# Stand-in core pins, bank 0
+# ------------------------------------------------------------------
+LOCATE COMP "core_clk"       SITE "E11";
+LOCATE COMP "core_rst_pin_n" SITE "A10";
+LOCATE COMP "cfg_serial"     SITE "A11";
+LOCATE COMP "status_out"     SITE "B10";
+IOBUF  PORT "core_clk"       IO_TYPE=LVCMOS25;
+IOBUF  PORT "core_rst_pin_n" IO_TYPE=LVCMOS25;
+IOBUF  PORT "cfg_serial"     IO_TYPE=LVCMOS25;
+IOBUF  PORT "status_out"     IO_TYPE=LVCMOS25;

@@ -1,0 +1,147 @@
+// ------------------------------------------------------------------
+// selt_fe_model.sv - four-port LVDS front end with echo loop
+// ------------------------------------------------------------------
+module selt_fe_model (
+  output logic       rx_clk,
+  output logic       rx_clk_lane,
+  output logic [3:0] rx_data,
+  input  logic       tx_clk,
+  input  logic [3:0] tx_data
+);
+
+  // ------------------------------------------------------------------
+  // Board and converter settings, written by the testbench
+  // ------------------------------------------------------------------
+  real ppm             = 40.0;
+  real jitter_ps       = 40.0;
+  real pll_pin_skew_ps = 200.0;
+  real lane_skew_ps    = 500.0;
+  real data_skew_ps [4] = '{500.0, 500.0, 500.0, 500.0};
+  real tx_skew_ps   [4] = '{0.0, 0.0, 0.0, 0.0};
+  int  echo_delay   [4] = '{5, 6, 7, 8};
+  bit  clock_on         = 1'b1;
+  bit  track_margin     = 1'b0;
+
+  real bit_ps;
+  real slot_ps;
+
+  function automatic real jitter();
+    return jitter_ps * (2.0 * (real'($urandom % 10001) / 10000.0) - 1.0);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Echo path
+  // ------------------------------------------------------------------
+  // Each decoded TX sample is taken into the converter at the next slot
+  // start and comes back echo_delay slots later.
+  logic [13:0] tx_latest [4];
+  real         tx_latest_time;
+  logic [13:0] echo_line [4][$];
+  logic [13:0] slot_value [4];
+  real         margin_min = 1.0e9;
+  real         margin_max = -1.0e9;
+  longint      slot_count;
+
+  task automatic next_slot();
+    real margin;
+    margin = $realtime - tx_latest_time;
+    if (track_margin) begin
+      if (margin < margin_min) margin_min = margin;
+      if (margin > margin_max) margin_max = margin;
+    end
+    for (int p = 0; p < 4; p++) begin
+      echo_line[p].push_back(tx_latest[p]);
+      slot_value[p] = (echo_line[p].size() > echo_delay[p]) ? echo_line[p].pop_front() : 14'h0;
+    end
+    slot_count++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Forwarded clock and receive lanes
+  // ------------------------------------------------------------------
+  // Lane 0 is the PLL input pair, lane 1 the clock lane pair and lanes 2
+  // to 5 the data pairs. Each lane replays its own queue of transitions,
+  // so skew and jitter never reorder edges within a lane.
+  real  slot_start;
+  real  sent_time  [16384];
+  real  edge_time  [6][$];
+  logic edge_value [6][$];
+  logic [5:0] lane_out = '0;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : lanes
+    initial forever begin
+      real  at;
+      logic value;
+      wait (edge_time[lane].size() != 0);
+      at    = edge_time[lane].pop_front();
+      value = edge_value[lane].pop_front();
+      if (at > $realtime) #(at - $realtime);
+      lane_out[lane] = value;
+    end
+  end
+
+  assign rx_clk      = lane_out[0];
+  assign rx_clk_lane = lane_out[1];
+  assign rx_data     = lane_out[5:2];
+
+  task automatic send(input int lane, input real delay, input logic value);
+    edge_time[lane].push_back($realtime + delay + 60.0);
+    edge_value[lane].push_back(value);
+  endtask
+
+  initial begin
+    real when;
+    for (int p = 0; p < 4; p++) tx_latest[p] = '0;
+    tx_latest_time = 0.0;
+    when = 1000.0;
+    forever begin
+      bit_ps  = 1.0e12 / (35.328e6 * 14.0) * (1.0 + ppm * 1.0e-6);
+      slot_ps = 14.0 * bit_ps;
+      if (!clock_on) begin
+        send(0, pll_pin_skew_ps, 1'b0);
+        send(1, lane_skew_ps, 1'b0);
+        wait (clock_on);
+        when = $realtime + real'($urandom % 30000);
+      end
+      #(when - $realtime);
+      slot_start = $realtime;
+      next_slot();
+      sent_time[int'(slot_value[0])] = slot_start;
+      for (int k = 0; k < 14; k++) begin
+        if (k != 0) #(when - $realtime);
+        send(0, pll_pin_skew_ps + jitter(), k < 7);
+        send(1, lane_skew_ps + jitter(), k < 7);
+        for (int p = 0; p < 4; p++) send(2 + p, data_skew_ps[p] + jitter(), slot_value[p][13 - k]);
+        when = when + bit_ps;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Transmit decoder
+  // ------------------------------------------------------------------
+  // Samples each TX lane in the middle of its bits, timed from the rising
+  // edge of the forwarded TX clock.
+  logic [13:0] tx_word [4];
+  real         tx_edge;
+  real         tx_edge_of [16384];
+  int          tx_samples;
+
+  initial forever begin
+    @(posedge tx_clk);
+    tx_edge = $realtime;
+    for (int k = 0; k < 14; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        real at;
+        at = tx_edge + (real'(k) + 0.5) * bit_ps + tx_skew_ps[p];
+        if (at > $realtime) #(at - $realtime);
+        tx_word[p][13 - k] = tx_data[p];
+      end
+    end
+    for (int p = 0; p < 4; p++) tx_latest[p] = tx_word[p];
+    tx_latest_time = $realtime;
+    tx_edge_of[int'(tx_word[0])] = tx_edge;
+    tx_samples++;
+  end
+
+endmodule
