@@ -8,9 +8,12 @@ Design Review Table
 The plan was reviewed twice before design work by reading it against the
 requirements. The first round worked rates, buffer depths, crossings,
 resources and pins through concrete cases and found seven faults (R1 to
-R7). The second round found four more cases (C1 to C4). Each row below
-gives the failing case, its severity, the fix and the test or run that
-covers it. A row stays open until that test or run exists and passes.
+R7). The second round found four more cases (C1 to C4). The changes that
+design work made to the plan (Section 2) were reviewed in the same way,
+with only the requirements, the plan and the list of changes, and that
+round found eight faults (A1 to A8). Each row gives the failing case, its
+severity, the fix and the test or run that covers it. A row stays open
+until that test or run exists and passes.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -138,3 +141,125 @@ covers it. A row stays open until that test or run exists and passes.
      - Model loop-length run over the full range of lengths, gauges and
        gauge changes with one table per cable and no retuning.
      - open
+   * - A1
+     - Training runs on a second copy of the forwarded clock, which
+       reaches the device through a fan-out buffer. A buffer delay of
+       0.6 ns leaves 0.41 ns of the 2.022 ns bit on one side of the data
+       eye, and 1.011 ns or more samples every data lane one bit late
+       while the clock lane still reads clean.
+     - high
+     - Train each data lane with a DELAYF eye scan and enter the copy's
+       delay and spread in the receive budget as assumed figures.
+     - Link bench with 0.6 ns and 1.1 ns of delay on the clock copy.
+     - open
+   * - A2
+     - On a bridged tap the second-order echoes (tap end then loop end)
+       return 16/27 of an open end at the loop length plus the tap
+       length. They are the strongest and last event, so the loop-end
+       rule reports that sum.
+     - high
+     - Judge each candidate against the amplitude an open end would give
+       behind the junctions already found, and flag ambiguity.
+     - Model loop-length run with single and double bridged taps.
+     - open
+   * - A3
+     - A tap end and the loop end 18 samples apart with one polarity are
+       merged into one event, so the loop end can be lost.
+     - medium
+     - Size the merge distance from the event pulse width, or merge only
+       extrema under the window's side-lobe envelope.
+     - Model loop-length run with a long tap ending close to the loop
+       end.
+     - open
+   * - A4
+     - A request that the port ran just before its own reset is run again
+       when the host retries it, because the reset cleared the kept
+       session.
+     - medium
+     - After a port reset, answer every request with FRESH set and run
+       none until the host opens a session explicitly.
+     - Host port bench with a reset between the run of a request and its
+       reply.
+     - open
+   * - A5
+     - A core reset alone sends the reset value of L to every link, so
+       the next measurement is 37 samples off its references with no
+       flag to the host.
+     - medium
+     - Count core resets in a register that every reply can read, and
+       keep L with each stored reference so that calibration refuses a
+       mismatch.
+     - Engine bench with a core reset between the references and the
+       measurement.
+     - open
+   * - A6
+     - A host symbol write during a link's refill leaves the returning
+       link with a mix of two symbols.
+     - medium
+     - Refuse symbol writes while any refill runs, or restart the refill
+       when the master copy changed during it.
+     - Player bench with a symbol write in mid-refill.
+     - open
+   * - A7
+     - A tone above 1023 LSB (-18 dBFS) or a symbol of fewer than 64
+       tones overflows the 18-bit transform.
+     - medium
+     - Every butterfly and rotation saturates symmetrically and sets the
+       port's sticky overflow flag, in the model and the RTL. The
+       per-tone limit is stated in the specification (7.3).
+     - Transform bench with full-scale tones (make lane-test) and the
+       model tests of the saturation flag.
+     - closed
+   * - A8
+     - The calibration time per port (136,000 cycles) did not reconcile
+       with 93 cycles per tone, and the 18-bit denominator limits Gamma
+       to about -93 dB relative error.
+     - low
+     - The specification gives the per-port cycle count with its parts.
+       The quotient-width run shows that the reflectogram error stops at
+       the transform's own rounding from 12 fraction bits, below the
+       denominator's limit.
+     - Calibration bench cycle counts (make dsp-test) and the
+       quotient-width run (make model-results).
+     - open
+
+2 Changes to the Plan
+=====================
+
+The following changes were made to the plan during design. Each has its
+reason in the specification section named.
+
+.. list-table:: Changes to the plan
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Change
+     - Reason
+     - Section
+   * - The clock lane of each front end is deserialized from a second
+       LVDS pair that carries a copy of the forwarded clock.
+     - The place-and-route tool's packer accepts an IDDR71B only on a pad
+       with no other load, and the forwarded-clock pad also feeds the
+       PLL.
+     - 4.5
+   * - Front end 0's edge clock passes through an ECLKBRIDGECS.
+     - Both left links otherwise ask for the same CLKDIVF.
+     - 4.5
+   * - Each link holds its own TX copy, refilled from the player's master
+       copy after every link reset.
+     - A link that returns after a symbol load must not play the old
+       symbol, and a link in reset must not block the others.
+     - 4.4
+   * - Host requests carry a session number.
+     - A restarted host tool that numbers from 1 must neither get stale
+       replies nor be locked out.
+     - 15
+   * - A delay-to-length table per cable type replaces the velocity
+       register, and the event search merges nearby extrema.
+     - The group delay of the cable depends on frequency, and long loops
+       are measured by their lowest tones.
+     - 11.3, 13
+   * - The SDRAM also holds the measurement sums and the corrected
+       reflection of every port.
+     - The host reads them back for comparison with the model.
+     - 9

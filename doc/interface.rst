@@ -349,7 +349,7 @@ sets ``SEQ_ERROR.ABORTED``.
 
 A write of ``RESET`` resets each selected domain alone for 16 core cycles,
 after the response to the write has been taken. The effect of each domain
-reset is given in the specification, Section 17.3, and the supervision of
+reset is given in the specification, Section 17.2, and the supervision of
 the front ends in its Section 16.4. The reset button and a loss of lock of
 the board PLL reset every domain.
 

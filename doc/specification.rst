@@ -419,7 +419,10 @@ their tone index and port tag, in bit-reversed order, so no reorder memory
 is needed. These are the even output positions. Bins 1024 to 2047 are
 dropped. With the test symbol at the ADC input through a unit echo, every
 used tone has a magnitude of about 27,150, which leaves a headroom of
-13.7 dB to saturation.
+13.7 dB to saturation. The headroom holds for broadband echoes only. A
+single tone saturates above an amplitude of 1023 LSB (-18 dBFS) at the
+ADC, and a symbol of fewer than 64 tones at full scale saturates as well.
+Saturation sets the port's sticky overflow flag.
 
 7.4 Lane schedule
 -----------------
@@ -945,26 +948,12 @@ r is the windowed impulse response of the reflection in Q2.16, so a flat
 reflection of +1 at zero distance gives r[0] = 129,540 with this window,
 which is w[0] + 2 (w[1] + ... + w[1023]) = 66,322,468 divided by 2^9 for the
 nine scaled stages.
-One sample of round trip is 28.3 ns. The following table gives the peaks
-for open loops of ``model/selt/line.py`` with its front end calibrated out,
-n = 6 and 4 LSB of converter noise. The far-end peak is the ideal
-difference against a loop too long to return an echo, and the largest
-value is the near-end reflection.
-
-============== =================== ================ ================
-Loop           Far-end peak        Far-end sample   Largest ``|r|``
-============== =================== ================ ================
-300 m, 0.4 mm  1,546               109              5,200
-3 km, 0.4 mm   2.3                 1194             5,236
-300 m, 0.5 mm  1,797               105              4,344
-3 km, 0.5 mm   11.1                1172             4,389
-============== =================== ================ ================
-
-In the same runs r differed from the ideal windowed response by 0.62 to
-0.65 LSB rms, which is what the transform's rounding alone gives from exact
-Gamma (0.63 to 0.66 LSB rms). The far end of 3 km of 0.4 mm cable is
-therefore above the rounding but lies on the near-end tail, which is about
-15 LSB at that sample.
+One sample of round trip is 28.3 ns. With every stage scaled (mask 0x7FF)
+and the plain half-Hann window, the far end of 3 km of 0.4 mm cable was
+about 2 LSB on a near-end tail of 15 LSB, which is why the mask and the
+window rise were chosen. With the present mask the reflectogram differs
+from the same computation in double precision by 1.5 LSB rms for
+``GAMMA_FRAC`` = 16 (``make model-results``, quotient-width run).
 
 11.3 Events
 -----------
@@ -1793,3 +1782,499 @@ eth_tx_clk meets its own 125 MHz with at least 12% to spare but misses the
 four-thirds aim. Its worst paths start at block RAM outputs, which take
 5.05 ns without the EBR output register that the memory wrappers do not
 offer. The run and its history are recorded in ``runs/ooc-eth.md``.
+
+14 SDRAM
+========
+
+14.1 Design
+-----------
+
+One 256-Mbit x16 SDR SDRAM holds the stored records of Section 9 and the
+trace ring. Its controller, arbiter and three client ports run on mem_clk
+at 108 MHz. The engine port crosses from core_clk and the host port from
+eth_tx_clk (``host_clk``), each through ``selt_mem_client_port``.
+The trace writer port crosses from core_clk inside the arbiter. Every
+crossing is a ``selt_fifo_async`` with the reset rule of Section 14.8.
+
+The controller closes the row after every burst (close per burst). The
+three clients stream long bursts into unrelated regions, so a following
+burst would rarely hit the open row. Closing keeps every burst at a fixed
+cost, needs no per-bank state and lets a refresh start as soon as a burst
+ends. A burst uses the full-page mode of the device. One READ or WRITE
+command starts it, a BURST TERMINATE ends it after the requested words and
+a PRECHARGE of all banks closes the row. A request of 1 to 256 words that
+crosses the end of a 512-word row is split into two bursts.
+
+14.2 Word map
+-------------
+
+A 24-bit word address is split as row, bank and column, so consecutive
+rows of 512 words rotate through the four banks. The following table gives
+the split.
+
+============== ========== ===================
+Field          Bits       Device lines
+============== ========== ===================
+Row            23 to 11   A12 to A0 at ACTIVE
+Bank           10 to 9    BA1, BA0
+Column         8 to 0     A8 to A0 at READ or WRITE
+============== ========== ===================
+
+The stored records use the map of Section 9.4, words 0x000000 to
+0x07BFFF. The trace ring runs from 0x080000 to 0xFFFFFF (16,252,928
+words) and wraps to 0x080000. A trace burst never crosses a 256-word
+boundary, so it never crosses the end of the ring.
+
+14.3 Device timing
+------------------
+
+The figures come from the data sheet "256Mb: x4, x8, x16 SDRAM"
+(MT48LC16M16A2), Table 12, Electrical Characteristics and Recommended AC
+Operating Conditions, for the -6A and -7E grades, and from its Features
+list and address table. The controller uses the slower grade of each
+figure and CAS latency 3, which both grades allow at 108 MHz (tCK(3) at
+least 6 ns and 7 ns). One mem_clk cycle is 9.259 ns. The following table
+gives the figures and the cycles used.
+
+================ ========== ========== ============== ================
+Parameter        -6A        -7E        Used           Cycles
+================ ========== ========== ============== ================
+tRCD             18 ns      15 ns      18 ns          2 (18.5 ns)
+tRP              18 ns      15 ns      18 ns          2 (18.5 ns)
+tRC              60 ns      60 ns      60 ns          7 (64.8 ns)
+tRAS min         42 ns      37 ns      42 ns          5 (46.3 ns)
+tWR              12 ns      14 ns      14 ns          2 (18.5 ns)
+tRFC             60 ns      66 ns      66 ns          8 (74.1 ns)
+tRRD             12 ns      14 ns      14 ns          one bank open
+tAC (CL 3)       5.4 ns     5.4 ns     5.4 ns         pin budget
+tOH              3.0 ns     3.0 ns     3.0 ns         pin budget
+tAS, tCMS, tDS   1.5 ns     1.5 ns     1.5 ns         pin budget
+tAH, tCMH, tDH   0.8 ns     0.8 ns     0.8 ns         pin budget
+tREF             64 ms      64 ms      8192 rows      768 per refresh
+================ ========== ========== ============== ================
+
+tMRD is taken as 2 clock cycles and the power-up wait as 100 us. Neither
+figure was found in the tables searched, so both are assumed, and the
+controller waits 200 us (21,600 cycles) after its reset before the first
+command. The benches shorten this wait to 300 cycles.
+
+14.4 Commands
+-------------
+
+After reset the controller holds CKE low for one cycle, then issues
+COMMAND INHIBIT for the power-up wait, PRECHARGE ALL, two AUTO REFRESH and
+LOAD MODE REGISTER with 0x037 (full page, sequential, CAS latency 3, burst
+writes). A reset of mem_clk alone repeats the whole sequence. CKE is low
+and DQM high while the controller is in reset, so a burst that was running
+writes nothing.
+
+A burst of N words in one row takes the following cycles, counted from the
+ACTIVE command. Writes and reads have the same pattern.
+
+=========== ============================================================
+Cycle       Command
+=========== ============================================================
+0           ACTIVE
+2           READ or WRITE, first word (write data in the same cycle)
+2 to N + 1  one word per cycle
+N + 2       BURST TERMINATE (DQM high on a write)
+N + 3       PRECHARGE ALL, at least 5 cycles after ACTIVE
+N + 5       next ACTIVE or AUTO REFRESH, at least 7 cycles after ACTIVE
+=========== ============================================================
+
+A burst therefore costs N + 5 cycles, 261 cycles for 256 words. A read
+word leaves the input register 7 cycles after its column cycle: two
+register stages to the pin, CAS latency 3, the capture edge one cycle
+after the data edge and the hand-over register of the input cell.
+
+A refresh is due every 768 cycles (7.11 us). It is issued before the next
+burst is taken and costs 10 cycles. A burst already taken delays it by at
+most 266 cycles, so every span of eight refresh intervals stays below
+8 x 7.8125 us and any 64 ms holds at least 8,184 refreshes. The SDRAM
+model checks this rule.
+
+14.5 Bandwidth budget
+---------------------
+
+The peak is 108 Mword/s, 1,728 Mb/s. The trace needs 16 bits per core_clk
+cycle, 54 Mword/s or 864 Mb/s. The following table gives the share of the
+mem_clk cycles at the worst trace burst length of 128 words.
+
+========================= ==================================== ===========
+Use                       Arithmetic                           Cycles/s
+========================= ==================================== ===========
+Trace                     54.0 M words x (128 + 5) / 128       56.11 M
+Refresh                   108 M / 768 x 10                     1.41 M
+Left for engine and host  108 M - 56.11 M - 1.41 M             50.48 M
+Engine and host words     50.48 M x 256 / 261                  49.51 M
+========================= ==================================== ===========
+
+With the trace running, the engine and the host share 49.5 Mword/s
+(792 Mb/s) in 256-word bursts. A host block read at gigabit line rate
+needs 957 Mb/s of payload (59.8 Mword/s), so it is throttled to what is
+left, about 396 Mb/s while the engine also streams. Without the trace the
+host and the engine share the whole 1,728 Mb/s.
+
+The system testbench measured, over 60 us windows at the client ports,
+a host read rate of 887 Mb/s and an engine rate of 768 Mb/s without the
+trace, and 478 Mb/s and 490 Mb/s with the trace at 864 Mb/s, with no trace
+word lost. The engine rate counts the words it wrote and read.
+
+14.6 Trace FIFO depth
+---------------------
+
+A trace burst is requested when 128 words are stored and takes what is
+stored, up to 256 words. The worst wait of a request is a burst of each
+other client and a refresh, each of which may have been taken just before
+it. The following table gives the wait in mem_clk cycles.
+
+================================== =========================================
+Item                               Cycles
+================================== =========================================
+Longest engine burst               256 + 5, + 5 when split at a row end: 266
+Longest host burst                 266
+Refresh                            10
+Level and request registers        4
+Total wait                         546
+================================== =========================================
+
+The trace adds 0.5 word per mem_clk cycle, so 273 words arrive during the
+wait, on top of the 128 that raised the request. With 4 words of crossing
+delay the level peaks at 405 words. The FIFO has 1,024 words, one block
+RAM of 1024 x 18, which leaves 619 words. A full FIFO drops the word,
+counts it in ``trace_lost`` and sets the sticky ``trace_gap``. The trace
+is never held back and never stalls the engine.
+
+14.7 Arbitration
+----------------
+
+The arbiter grants one burst whenever the controller is ready, by these
+rules:
+
+1. A trace burst when 128 words are stored, or when fewer are stored and
+   no word has arrived for 512 cycles.
+2. Otherwise the engine and the host alternate, one burst each per round.
+   A host block read is capped at one burst of at most 256 words per
+   round, so it waits behind every engine burst.
+3. A client is offered only when its whole burst can run without a stall:
+   every write word is already in its FIFO, or its read FIFO has room for
+   every read word.
+4. A refresh that is due is served before the next grant.
+
+14.8 Resets
+-----------
+
+Every dual-clock FIFO clears both of its sides when either side is reset.
+The reset side raises a busy level at once, so the other side stops being
+ready within three of its clock cycles, and then runs a four-phase request
+and acknowledge with the other side. Both pointers are zeroed only while
+the other side is known to be clear, so no side sees a pointer jump while
+it is active. Both ports stay not ready until both sides are out of reset
+and the handshake has ended. A side whose own reset did not start the
+clear pulses its abort output once if its user had a transfer in flight
+or a word was lost.
+
+The following table gives the outcome of each domain reset alone. The
+system testbench checks the engine and host outcomes, not the trace
+flags.
+
+================ =========================================================
+Reset            Outcome
+================ =========================================================
+mem_clk          Controller reinitializes the SDRAM. The engine and the
+                 host get ``abort`` for any transfer in flight, a read
+                 delivers no word after its abort, and a write is left
+                 partly done. Trace words in the FIFO are lost and set
+                 ``trace_gap``.
+core_clk         The engine side and the trace side clear. A read burst
+                 already running is dropped at the mem_clk side, a write
+                 burst is finished with DQM high. The host port is
+                 undisturbed.
+host reset       The host port clears in the same way. The engine is
+                 undisturbed.
+================ =========================================================
+
+A write counts as in flight until its completion toggle, sent after its
+last word reached the pins, has come back to the client side.
+
+14.9 Pin timing
+---------------
+
+The SDRAM clock leaves through an ODDRX1F on the PLL output
+``sdram_pll_clk``, which must lag mem_clk by 6.656 ns (two VCO periods and
+seven eighths of one at a 432 MHz VCO). Commands, addresses, DQM and write
+data leave through ODDRX1F cells on mem_clk, and read data is captured by
+IDDRX1F cells on mem_clk four cycles after the READ leaves the pin. The
+following table gives the budget. Figures marked assumed are not taken
+from a data sheet and must be replaced by the figures of the ECP5 and
+ECP5-5G Family Data Sheet, External Switching Characteristics, and of the
+board.
+
+============================================ ============== ===========
+Figure                                       Value          Source
+============================================ ============== ===========
+mem_clk period T                             9.259 ns
+SDRAM clock lag                              6.656 ns       PLL setting
+Clock to data output skew, both ways         0.7 ns         assumed
+Clock output and board there and back, K     1.5 to 3.5 ns  assumed
+Input register setup at the pin              0.5 ns         assumed
+Input register hold at the pin               1.0 ns         assumed
+============================================ ============== ===========
+
+The margins follow from the figures of Section 14.3, as given in the
+following table.
+
+================== =================================== ==========
+Check              Arithmetic                          Margin
+================== =================================== ==========
+Command setup      6.656 - 0.7 - 1.5                   4.46 ns
+Command hold       9.259 - 6.656 - 0.7 - 0.8           1.10 ns
+Read data setup    2T - 6.656 - 3.5 - 5.4 - 0.5        2.46 ns
+Read data hold     6.656 + 1.5 + 3.0 - T - 1.0         0.90 ns
+================== =================================== ==========
+
+At a lag of 4.630 ns (half a cycle) the read data hold margin would be
+-1.13 ns, which is why the SDRAM clock does not sit at 180 degrees.
+
+16 Sequencer and Control
+========================
+
+16.1 Measurement sequence
+-------------------------
+
+The sequencer runs one measurement at a time over a port mask. It plays
+the test symbol on the active ports, lets every averager skip ``SETTLE``
+kept symbols and accumulate 2^n more, stops the transmitters and then
+gives the post-processing unit, port by port, either STORE_REF(port,
+standard) or STORE_MEAS(port) followed by CALIBRATE(port). The registers
+and the order of the steps are given in the interface document, Section
+3.1.
+
+A front end that stops being ready while its ports are playing or
+averaging has those ports aborted at their averagers and removed from the
+run, and the other ports finish. After the averaging has ended, a loss no
+longer affects the run, because the sums are held in core_clk.
+
+16.2 Settings to the links
+--------------------------
+
+Each link takes its settings (L, TX and RX enables, the kept-symbol rule)
+through a request and acknowledge handshake. The link's own core side
+sends all of them unconditionally after every release of the link reset
+and after every core reset, and the link reports ready only after it has
+taken them and its TX copy has been refilled. The sequencer also pulses
+``cfg_update`` to every link after a core reset and whenever a link
+becomes ready, so a link never runs with settings older than the register
+file.
+
+A later change (the transmit enables at the start and end of a run, or a
+host write of a settings register while idle) is taken at a symbol
+boundary. The handshake gives the core side no acknowledge, so the
+sequencer treats a change as taken after 8192 core cycles with the link
+ready. Two symbols take 2 x 2048 / 35.328 MHz = 115.9 us, which is 6261
+core cycles, and the handshake crossing adds fewer than 20. No run starts
+and no symbol write is allowed while a change to a running link is
+outstanding.
+
+16.3 Test-symbol player
+-----------------------
+
+The player holds the master copy of the symbol (2048 x 14 bits, one block
+RAM pair) and writes the TX copy of every link. A host write goes to the
+master and, in the same cycle, to every ready link. It waits until every
+ready link accepts writes, and a link that is not ready never blocks it.
+
+A link asks for a refill after each release of its reset
+(``txcopy_refill_req``). The player then reads the master from address 0
+to 2047 and writes each word to that link only, one word per cycle, and
+the link counts the in-order pass before it reports ready. A returning
+front end therefore plays the current symbol. Host symbol accesses wait
+during a pass (at most 2050 cycles). A pass is abandoned when the request
+falls and is run again in full on the next request. Links are served one
+at a time, the lowest requesting index first.
+
+16.4 Front-end supervision
+--------------------------
+
+Each link supervises its own forwarded clock, PLL lock, training and
+alignment, and retrains after a loss without a reload of the device. The
+clock monitor in core_clk checks each link independently. Bit 3 of a
+counter on ``fe_sclk`` is synchronized into core_clk, and both of its
+edges are counted over 16384 core cycles. The expected count is
+70.656 MHz / 8 x 16384 / 54 MHz = 2680, and a window within 2680 +- 168
+(6.25%) is good. Three good windows make the clock present, and two bad
+windows in a row make it absent.
+
+The monitor resets a link for 256 core cycles when the link reports ready
+while its clock is absent or its lock, training or alignment is lost, and
+when a link with its clock present has not become ready for 2^22 core
+cycles (77.7 ms). It then waits another 2^22 cycles before it can act
+again. Because the reset is a timed pulse, a link can always release its
+PLL and restart the clock that the monitor counts.
+
+17 Clocks, Resets and Crossings
+===============================
+
+17.1 Board PLL
+--------------
+
+The board PLL (EHXPLLL at the LRC corner) is fed by the 27 MHz oscillator
+on its dedicated input W25. Its feedback comes from CLKOP. The following
+table gives its settings.
+
+=============== ======= ===================================================
+Parameter       Value   Result
+=============== ======= ===================================================
+CLKI_DIV        1       phase detector at 27 MHz
+CLKFB_DIV       2       CLKOP = 27 x 2 = 54 MHz (core_clk)
+CLKOP_DIV       8       VCO = 54 x 8 = 432 MHz
+CLKOS_DIV       4       CLKOS = 108 MHz (mem_clk)
+CLKOS2_DIV      4       CLKOS2 = 108 MHz (SDRAM clock pin)
+CLKOP_CPHASE    7       zero phase
+CLKOS_CPHASE    3       zero phase
+CLKOS2_CPHASE   5       two VCO periods after CLKOS
+CLKOS2_FPHASE   7       seven eighths of a VCO period more, 6.656 ns in all
+=============== ======= ===================================================
+
+All figures lie inside the limits of the ECP5 and ECP5-5G Family Data
+Sheet (sysCLOCK PLL timing): phase detector input 3.125 to 400 MHz, VCO
+400 to 800 MHz, output 3.125 to 400 MHz, dividers 1 to 128. Because
+CLKOS and CLKOS2 share the divider, their phase difference is exactly the
+difference of their phase settings, 2 7/8 VCO periods (6.656 ns, 259
+degrees), which is the lag that the SDRAM pin budget of Section 14.9
+needs.
+
+17.2 Resets
+-----------
+
+Every domain has its own reset, asserted asynchronously and released
+through a three-flop synchronizer (``selt_reset_sync``) in its own clock.
+The reset button and the lock of the board PLL form the power-on reset,
+which resets every domain. Each domain can also be reset alone through
+the ``RESET`` register. A software reset is stretched to 16 core cycles
+and driven from a core_clk flop, so its assertion never glitches. The
+Ethernet reset is issued 4096 core cycles (75.9 us) after the response to
+its write, so the reply leaves the PHY first. Link resets stay in core_clk
+because each link synchronizes its own and sequences its PLL, edge clock
+and divider from it.
+
+The following table gives what a reset of each domain alone does.
+
+====== ========================================== ==============================
+Domain Cleared                                    Not affected
+====== ========================================== ==============================
+core   sequencer, player, averagers, lanes,       board PLL, memory domain,
+       post-processing, register settings and     serial side and PLL of every
+       status, read sides of the bridges (both    link, Ethernet host port,
+       sides of every bridge slot are emptied),   register bus slave, SDRAM
+       core sides of the links. Every link then   contents, symbol master copy
+       takes all settings again and is refilled   and TX copies
+       before it is ready. Stored reference
+       marks are cleared
+mem    SDRAM controller and arbiter, memory side  engine state except the
+       of every client FIFO. A transfer in        reference marks, which are
+       flight is aborted with a flag to its       cleared, so references must
+       client, and both sides of each FIFO are    be stored again
+       emptied
+eth    receive, transmit and core sides of the    engine, memory domain
+       Ethernet host port, which is the
+       register bus master
+feN    link N: its PLL, gearing, training, and    other links, every other
+       the write sides of its four bridges. Its   domain
+       ports are flagged and aborted as for a
+       lost clock, and it retrains and is
+       refilled on release
+====== ========================================== ==============================
+
+During a core reset every register outside the always-accessible group
+answers with an error, and from the response to a write of ``RESET.CORE``
+until the engine is out of reset as well. No port accepts a transfer while
+the logic behind it is in reset.
+
+17.3 Crossings
+--------------
+
+The following table gives every clock crossing of the image. Each one is
+bounded on the routed design by ``flow/check_timing.py``, which fails when
+the worst path of a pair of clocks is longer than one period of the faster
+of the two.
+
+==================== ==================== =========================================
+From                 To                   Method
+==================== ==================== =========================================
+feN_sclk             core_clk             bridge dual-clock RAM with slot toggle,
+                                          link status through two flops
+core_clk             feN_sclk             settings payload held stable, taken by a
+                                          request and acknowledge handshake
+core_clk             feN_sclk             TX copy dual-clock RAM, written only while
+                                          the transmitter is stopped or in a refill
+feN_sclk             core_clk             clock monitor tap through two flops
+core_clk             mem_clk              gray-pointer FIFOs of the client ports
+mem_clk              core_clk             gray-pointer FIFOs of the client ports,
+                                          memory reset state through two flops
+eth_rx_clk, eth_tx   core_clk, mem_clk    gray-pointer FIFOs of the host port
+board PLL lock       core_clk             two flops
+any reset source     each domain          ``selt_reset_sync``
+==================== ==================== =========================================
+
+18 Pin and Bank Plan
+====================
+
+The pins are listed in the interface document, Section 1. They follow
+four rules, which ``flow/check_pins.py`` checks against the package data
+of the Trellis database for every pin of the LPF:
+
+1. Every front end sits in one bank of one side, left or right (front end
+   0 in bank 7, 1 in bank 6, 2 in bank 2), because its mezzanine
+   connector is there.
+2. Every LVDS output uses the A pin of an A/B pair of a left or right
+   bank with VCCIO 2.5 V, because only those pairs have true LVDS output
+   buffers. LVDS inputs use the true pin (A or C) of a pair whose
+   complement is free.
+3. Each front-end forwarded clock enters on the GPLL0 input pair of its
+   corner (C2 ULC, W2 LLC, C25 URC), the oscillator on W25 (LRC), the
+   PHY reference on A12 (PCLKT0_0) and the RGMII receive clock on E11
+   (PCLKT0_1).
+4. Each single-ended standard matches the VCCIO of its bank (LVCMOS25 at
+   2.5 V, LVCMOS33 at 3.3 V).
+
+A front end needs 5 transmit pairs, its clock input pair and a second
+clock pair for the clock lane, because nextpnr packs an input gearbox only
+as the single load of its pad. Bank 7 and bank 2 each hold 8 A/B pairs,
+of which the clock input takes one and the transmitters five, so the 4
+receive pairs and the clock lane go to C/D pairs. Bank 6 has 12 A/B
+pairs, and its clock input is itself a C/D pair (W2/W3). The image has
+101 ports on 134 pins: 69 for the front ends, 16 for the PHY, 39 for the
+SDRAM, 8 LEDs, the oscillator and the button.
+
+19 Resource Plan
+================
+
+The following table gives the resource plan of the image next to the
+figures of the first whole-design synthesis and placement.
+
+=============================== =========== ======= ======= =======
+Unit                            Count       LUT     EBR     MULT18
+=============================== =========== ======= ======= =======
+Front-end link and bridge       3 + 12      8,400   48      0
+Test-symbol player              1           800     6       0
+Echo transform lane             4           16,000  40      64
+Per-tone coherent averager      12          10,800  48      0
+Calibration                     1           4,500   6       16
+Reflectogram and event search   1           5,000   10      20
+Trace capture and SDRAM         1           3,500   6       0
+Ethernet host port              1           3,800   6       0
+Sequencer, clocks and resets    1           2,000   2       0
+Plan total                                  54,800  172     100
+Image, first synthesis                      52,826  163     91
+Device                                      83,640  208     156
+=============================== =========== ======= ======= =======
+
+The image LUT figure is the packed TRELLIS_COMB count (LUT4 cells and two
+per CCU2C carry cell). The trace unit is not built, so its share of the
+trace and SDRAM row is absent. The image uses 40,348 of 83,640
+flip-flops. The player holds one
+master copy (2 EBR) and each link its own TX copy (2 EBR), which the plan
+counts with the player. The register file adds a 128-word table RAM and a
+512-word result RAM (1 EBR each). The board PLL of Section 17.1 is the fourth
+PLL, so all four are used.
