@@ -1941,7 +1941,8 @@ Total wait                         546
 The trace adds 0.5 word per mem_clk cycle, so 273 words arrive during the
 wait, on top of the 128 that raised the request. With 4 words of crossing
 delay the level peaks at 405 words. The FIFO has 1,024 words, one block
-RAM of 1024 x 18, which leaves 619 words. A full FIFO drops the word,
+RAM of 1024 x 18, and stops taking words at 1,023, which leaves 618
+words. A full FIFO drops the word,
 counts it in ``trace_lost`` and sets the sticky ``trace_gap``. The trace
 is never held back and never stalls the engine.
 
@@ -2212,7 +2213,8 @@ feN_sclk             core_clk             clock monitor tap through two flops
 core_clk             mem_clk              gray-pointer FIFOs of the client ports
 mem_clk              core_clk             gray-pointer FIFOs of the client ports,
                                           memory reset state through two flops
-eth_rx_clk, eth_tx   core_clk, mem_clk    gray-pointer FIFOs of the host port
+eth_rx_clk, eth_tx   core_clk, mem_clk    gray-pointer FIFOs of the host port and
+                                          of its memory client port
 board PLL lock       core_clk             two flops
 any reset source     each domain          ``selt_reset_sync``
 ==================== ==================== =========================================
