@@ -36,23 +36,35 @@ eth-mutants:
 	$(PYTHON) tests/eth/eth_mutants.py
 
 # ==================================================================
-# Out-of-context timing at 4/3 of 125 MHz
+# Out-of-context timing at 4/3 of 125 MHz, seeds side by side
 # ==================================================================
 
 # IDDRX1F and ODDRX1F pack only onto package pins, so the out-of-context
-# run places the bench models of them in the fabric instead.
-ETH_SEED ?= 1
+# run places the bench models of them in the fabric instead. Seeds run two
+# at a time on one netlist, and every seed must report routed timing.
+ETH_OOC   := $(ETH_BUILD)/ooc
+ETH_SEEDS ?= 1 2 3 4
 
 eth-ooc:
-	mkdir -p $(ETH_BUILD)/ooc
-	yosys -q -l $(ETH_BUILD)/ooc/yosys.log -p "read_slang --allow-use-before-declare \
+	mkdir -p $(ETH_OOC)
+	yosys -q -l $(ETH_OOC)/yosys.log -p "read_slang --allow-use-before-declare \
 	  $(ETH_FPGA) $(ETH_ECP5) $(ETH_RTL) --top selt_eth_host; \
-	  synth_ecp5 -top selt_eth_host -json $(ETH_BUILD)/ooc/eth.json"
+	  synth_ecp5 -top selt_eth_host -json $(ETH_OOC)/eth.json"
 	printf '%s\n' 'ctx.addClock("rgmii_rxc", 166.67)' 'ctx.addClock("phy_clk125", 166.67)' \
-	  'ctx.addClock("core_clk", 72.0)' > $(ETH_BUILD)/ooc/clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(ETH_SEED) \
-	  --json $(ETH_BUILD)/ooc/eth.json --pre-pack $(ETH_BUILD)/ooc/clocks.py \
-	  --report $(ETH_BUILD)/ooc/report-$(ETH_SEED).json --log $(ETH_BUILD)/ooc/nextpnr-$(ETH_SEED).log
+	  'ctx.addClock("core_clk", 72.0)' > $(ETH_OOC)/clocks.py
+	status=0; \
+	for seed in $(ETH_SEEDS); do rm -f $(ETH_OOC)/nextpnr-$$seed.log $(ETH_OOC)/report-$$seed.json; done; \
+	printf '%s\n' $(ETH_SEEDS) | xargs -P 2 -I {} \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed {} \
+	  --json $(ETH_OOC)/eth.json --pre-pack $(ETH_OOC)/clocks.py \
+	  --report $(ETH_OOC)/report-{}.json --log $(ETH_OOC)/nextpnr-{}.log > /dev/null 2>&1 || status=1; \
+	for seed in $(ETH_SEEDS); do \
+	  if ! grep -q 'Routing complete' $(ETH_OOC)/nextpnr-$$seed.log 2>/dev/null; then \
+	    echo "seed $$seed: no routed timing"; status=1; continue; fi; \
+	  grep 'Max frequency' $(ETH_OOC)/nextpnr-$$seed.log | tail -3 \
+	    | sed "s/^[A-Za-z]*: *Max frequency for clock */seed $$seed /"; \
+	done; \
+	exit $$status
 
 # ==================================================================
 # Murphi models, outside CI

@@ -57,7 +57,7 @@ module selt_eth_engine
 );
 
   typedef enum logic [4:0] {
-    IDLE, COPY, CHECK, CLASSIFY, DECIDE, FETCH, DISPATCH,
+    IDLE, COPY, CHECK, CLASSIFY, DECIDE, FETCH, DECODE, DISPATCH,
     REG_WAIT, MEM_REQUEST, MEM_DATA, ITEM_HEADER, NEXT_ITEM, REPLY_HEADER,
     UPDATE, SEND, SEND_WAIT, DRAIN
   } state_t;
@@ -75,7 +75,7 @@ module selt_eth_engine
   logic [10:0] request_rd_addr;
   logic [7:0]  request_rd_data;
 
-  selt_ram_sdp #(.WIDTH(8), .DEPTH(2048)) request_buffer (
+  selt_ram_sdp #(.WIDTH(8), .DEPTH(2048), .OUTPUT_REG(1'b1)) request_buffer (
     .clk     (clk),
     .wr_en   (request_wr_en),
     .wr_addr (request_wr_addr),
@@ -89,12 +89,12 @@ module selt_eth_engine
   logic [9:0]  reply_wr_addr;
   logic [15:0] reply_wr_data;
 
-  selt_ram_sdp #(.WIDTH(16), .DEPTH(1024)) reply_buffer (
+  selt_ram_sdp #(.WIDTH(16), .DEPTH(1024), .OUTPUT_REG(1'b1)) reply_buffer (
     .clk     (clk),
     .wr_en   (reply_wr_en),
     .wr_addr (reply_wr_addr),
     .wr_data (reply_wr_data),
-    .rd_en   (reply_rd_en),
+    .rd_en   (reply_rd_en && !reply_wr_en),
     .rd_addr (reply_rd_addr),
     .rd_data (reply_rd_data)
   );
@@ -103,10 +103,20 @@ module selt_eth_engine
   // Receive parse state
   // ================================================================
 
-  logic        byte_valid;
+  logic [2:0]  copy_stage;
   logic        copy_valid;
   logic [7:0]  data;
   logic        data_last;
+  logic        match_00;
+  logic        match_01;
+  logic        match_04;
+  logic        match_06;
+  logic        match_08;
+  logic        match_11;
+  logic        match_45;
+  logic        match_offset;
+  logic [3:0]  match_ip;
+  logic [1:0]  match_port;
   logic [10:0] index;
   logic [15:0] ether_type;
   logic        arp_ok;
@@ -145,7 +155,20 @@ module selt_eth_engine
   logic        arp_length_ok;
   logic        format_bad;
   logic        session_match;
-  logic [1:0]  check_step;
+  logic [2:0]  check_step;
+  logic        type_arp;
+  logic        type_ipv4;
+  logic        magic_ok;
+  logic        udp_long_enough;
+  logic        ip_length_small;
+  logic        too_many_items;
+  logic        ip_length_match;
+  logic        frame_long_enough;
+  logic [15:0] udp_expected;
+  logic        ip_sum_ok;
+  logic        udp_sum_ok;
+  logic        arp_request;
+  logic        host_request;
   logic [25:0] ip_total;
   logic [27:0] udp_total;
   logic [16:0] udp_extra;
@@ -153,6 +176,9 @@ module selt_eth_engine
   logic [15:0] ip_expected;
   logic [15:0] items_bytes;
   logic [15:0] item_reply_bytes;
+  logic        length_bad;
+  logic        range_bad;
+  logic        item_bad;
   logic [24:0] block_end;
 
   // ================================================================
@@ -170,11 +196,15 @@ module selt_eth_engine
   // ================================================================
 
   logic [7:0]  status;
+  logic        status_ok;
+  logic        item_block;
+  logic        item_read;
+  logic        item_write;
   logic [7:0]  flags;
   logic [6:0]  items_left;
   logic [10:0] item_addr;
   logic [3:0]  fetch_count;
-  logic [1:0]  fetch_stage;
+  logic [2:0]  fetch_stage;
   logic [7:0]  fetched;
   logic [95:0] item_bytes;
   logic [7:0]  item_status;
@@ -191,11 +221,13 @@ module selt_eth_engine
   wire [31:0] item_data    = item_bytes[31:0];
 
   assign ring_rd_en      = state == COPY && ring_available;
-  // Block RAMs are read every cycle, so no hold mux sits on their slow output.
-  assign request_rd_en   = 1'b1;
+  assign copy_valid      = copy_stage[2];
+
+  // A read enable that is the inverse of the write enable shows synthesis
+  // that the ports never collide, so it adds no bypass logic behind the
+  // slow block RAM output. The engine never reads a buffer it is writing.
+  assign request_rd_en   = !request_wr_en;
   assign request_rd_addr = item_addr + 11'(fetch_count);
-  assign mem_rd_ready    = state == MEM_DATA;
-  assign bus_waiting     = state == REG_WAIT;
 
   // ================================================================
   // Engine
@@ -204,10 +236,19 @@ module selt_eth_engine
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       state              <= IDLE;
-      byte_valid         <= 1'b0;
-      copy_valid         <= 1'b0;
+      copy_stage         <= '0;
       data               <= '0;
       data_last          <= 1'b0;
+      match_00           <= 1'b0;
+      match_01           <= 1'b0;
+      match_04           <= 1'b0;
+      match_06           <= 1'b0;
+      match_08           <= 1'b0;
+      match_11           <= 1'b0;
+      match_45           <= 1'b0;
+      match_offset       <= 1'b0;
+      match_ip           <= '0;
+      match_port         <= '0;
       ring_release_count <= '0;
       index              <= '0;
       ether_type         <= '0;
@@ -248,6 +289,19 @@ module selt_eth_engine
       format_bad         <= 1'b0;
       session_match      <= 1'b0;
       check_step         <= '0;
+      type_arp           <= 1'b0;
+      type_ipv4          <= 1'b0;
+      magic_ok           <= 1'b0;
+      udp_long_enough    <= 1'b0;
+      ip_length_small    <= 1'b0;
+      too_many_items     <= 1'b0;
+      ip_length_match    <= 1'b0;
+      frame_long_enough  <= 1'b0;
+      udp_expected       <= '0;
+      ip_sum_ok          <= 1'b0;
+      udp_sum_ok         <= 1'b0;
+      arp_request        <= 1'b0;
+      host_request       <= 1'b0;
       ip_total           <= '0;
       udp_total          <= '0;
       udp_extra          <= '0;
@@ -255,6 +309,9 @@ module selt_eth_engine
       ip_expected        <= '0;
       items_bytes        <= '0;
       item_reply_bytes   <= '0;
+      length_bad         <= 1'b0;
+      range_bad          <= 1'b0;
+      item_bad           <= 1'b0;
       block_end          <= '0;
       sequence_delta     <= '0;
       kept_valid         <= 1'b0;
@@ -262,6 +319,12 @@ module selt_eth_engine
       kept_sequence      <= '0;
       kept_words         <= '0;
       status             <= '0;
+      status_ok          <= 1'b0;
+      item_block         <= 1'b0;
+      item_read          <= 1'b0;
+      item_write         <= 1'b0;
+      bus_waiting        <= 1'b0;
+      mem_rd_ready       <= 1'b0;
       flags              <= '0;
       items_left         <= '0;
       item_addr          <= '0;
@@ -297,10 +360,23 @@ module selt_eth_engine
       mem_req_addr       <= '0;
       mem_req_len        <= '0;
     end else begin
-      // Block RAM outputs are slow, so they land in flops with no logic in front.
+      // RAM output registers feed flops with no logic in front
       data      <= ring_rd_data;
       data_last <= ring_rd_last;
       fetched   <= request_rd_data;
+
+      // The header byte compares run a cycle ahead, so the parser sees
+      // each one as a flop beside data.
+      match_00     <= ring_rd_data == 8'h00;
+      match_01     <= ring_rd_data == 8'h01;
+      match_04     <= ring_rd_data == 8'h04;
+      match_06     <= ring_rd_data == 8'h06;
+      match_08     <= ring_rd_data == 8'h08;
+      match_11     <= ring_rd_data == 8'h11;
+      match_45     <= ring_rd_data == 8'h45;
+      match_offset <= ring_rd_data[5:0] == 6'd0;
+      for (int k = 0; k < 4; k++) match_ip[k]   <= ring_rd_data == LOCAL_IP[8*(3-k) +: 8];
+      for (int k = 0; k < 2; k++) match_port[k] <= ring_rd_data == LOCAL_PORT[8*(1-k) +: 8];
 
       ring_release  <= 1'b0;
       request_wr_en <= 1'b0;
@@ -314,8 +390,7 @@ module selt_eth_engine
         // ------------------------------------------------------------
 
         IDLE: begin
-          byte_valid <= 1'b0;
-          copy_valid <= 1'b0;
+          copy_stage <= '0;
           if (ring_frame_ready) begin
             state          <= COPY;
             index          <= '0;
@@ -338,11 +413,11 @@ module selt_eth_engine
           end
         end
 
-        // The RAM output is registered before use, so up to two bytes past
-        // the end of the frame are read and then given back by the release.
+        // A byte reaches the parser three cycles after its read, so up to
+        // three bytes past the end of the frame are read and then given
+        // back by the release.
         COPY: begin
-          byte_valid <= ring_rd_en;
-          copy_valid <= byte_valid;
+          copy_stage <= {copy_stage[1:0], ring_rd_en};
 
           if (!ring_alive) begin
             state <= IDLE;
@@ -358,27 +433,27 @@ module selt_eth_engine
             if (|at[11:6])  peer_mac   <= {peer_mac[39:0], data};
             if (|at[13:12]) ether_type <= {ether_type[7:0], data};
 
-            if (at[14] && data != 8'h00) arp_ok <= 1'b0;
-            if (at[15] && data != 8'h01) arp_ok <= 1'b0;
-            if (at[16] && data != 8'h08) arp_ok <= 1'b0;
-            if (at[17] && data != 8'h00) arp_ok <= 1'b0;
-            if (at[18] && data != 8'h06) arp_ok <= 1'b0;
-            if (at[19] && data != 8'h04) arp_ok <= 1'b0;
-            if (at[20] && data != 8'h00) arp_ok <= 1'b0;
-            if (at[21] && data != 8'h01) arp_ok <= 1'b0;
+            if (at[14] && !match_00) arp_ok <= 1'b0;
+            if (at[15] && !match_01) arp_ok <= 1'b0;
+            if (at[16] && !match_08) arp_ok <= 1'b0;
+            if (at[17] && !match_00) arp_ok <= 1'b0;
+            if (at[18] && !match_06) arp_ok <= 1'b0;
+            if (at[19] && !match_04) arp_ok <= 1'b0;
+            if (at[20] && !match_00) arp_ok <= 1'b0;
+            if (at[21] && !match_01) arp_ok <= 1'b0;
             if (|at[27:22]) arp_mac <= {arp_mac[39:0], data};
             if (|at[31:28]) arp_ip  <= {arp_ip[23:0], data};
             for (int k = 0; k < 4; k++)
-              if (at[38+k] && data != LOCAL_IP[8*(3-k) +: 8]) arp_ok <= 1'b0;
+              if (at[38+k] && !match_ip[k]) arp_ok <= 1'b0;
 
-            if (at[14] && data != 8'h45)      ip_ok <= 1'b0;
-            if (at[20] && data[5:0] != 6'd0)  ip_ok <= 1'b0;
-            if (at[21] && data != 8'h00)      ip_ok <= 1'b0;
-            if (at[23] && data != 8'd17)      ip_ok <= 1'b0;
+            if (at[14] && !match_45)     ip_ok <= 1'b0;
+            if (at[20] && !match_offset) ip_ok <= 1'b0;
+            if (at[21] && !match_00)     ip_ok <= 1'b0;
+            if (at[23] && !match_11)     ip_ok <= 1'b0;
             for (int k = 0; k < 4; k++)
-              if (at[30+k] && data != LOCAL_IP[8*(3-k) +: 8]) ip_ok <= 1'b0;
+              if (at[30+k] && !match_ip[k]) ip_ok <= 1'b0;
             for (int k = 0; k < 2; k++)
-              if (at[36+k] && data != LOCAL_PORT[8*(1-k) +: 8]) ip_ok <= 1'b0;
+              if (at[36+k] && !match_port[k]) ip_ok <= 1'b0;
 
             if (|at[17:16]) ip_length       <= {ip_length[7:0], data};
             if (|at[29:26]) peer_ip         <= {peer_ip[23:0], data};
@@ -414,7 +489,7 @@ module selt_eth_engine
                 4'd0: parse_opcode <= data;
                 4'd2: parse_length[15:8] <= data;
                 4'd3: parse_length[7:0]  <= data;
-                4'd4: if (parse_opcode == OP_BLOCK_READ && data != 8'h00) items_bad <= 1'b1;
+                4'd4: if (parse_opcode == OP_BLOCK_READ && !match_00) items_bad <= 1'b1;
                 4'd5: parse_address[23:16] <= data;
                 4'd6: parse_address[15:8]  <= data;
                 4'd7: parse_address[7:0]   <= data;
@@ -427,17 +502,20 @@ module selt_eth_engine
                     default:       item_reply_bytes <= 16'd0;
                   endcase
                 end
+                // item verdict over the data bytes, one compare deep per byte
+                4'd9: begin
+                  length_bad <= parse_length == 16'd0 || parse_length > 16'(MAX_BLOCK_WORDS);
+                  range_bad  <= block_end[24] && block_end[23:0] != 24'd0;
+                end
+                4'd10:
+                  case (parse_opcode)
+                    OP_REG_READ, OP_REG_WRITE: item_bad <= parse_address[1:0] != 2'd0;
+                    OP_BLOCK_READ:             item_bad <= length_bad || range_bad;
+                    default:                   item_bad <= 1'b1;
+                  endcase
                 4'd11: begin
                   reply_bytes <= reply_bytes + item_reply_bytes;
-                  case (parse_opcode)
-                    OP_REG_READ, OP_REG_WRITE:
-                      if (parse_address[1:0] != 2'd0) items_bad <= 1'b1;
-                    OP_BLOCK_READ:
-                      if (parse_length == 16'd0 || parse_length > 16'(MAX_BLOCK_WORDS)
-                          || (block_end[24] && block_end[23:0] != 24'd0))
-                        items_bad <= 1'b1;
-                    default: items_bad <= 1'b1;
-                  endcase
+                  if (item_bad) items_bad <= 1'b1;
                 end
                 default: ;
               endcase
@@ -455,50 +533,58 @@ module selt_eth_engine
         // Check the frame
         // ------------------------------------------------------------
 
-        // Sums and lengths are checked in four steps, one adder deep each.
+        // Sums, lengths and field compares take six steps, so every step
+        // is one adder or one compare deep and the verdict is a flop.
         CHECK: begin
           check_step <= check_step + 1'b1;
           case (check_step)
-            2'd0: begin
-              ip_total      <= {ip_sum_high, 8'd0} + 26'(ip_sum_low);
-              udp_total     <= {udp_sum_high, 8'd0} + 28'(udp_sum_low);
-              udp_extra     <= 17'd17 + 17'(udp_length);
-              frame_need    <= 11'd18 + 11'(ip_length);
-              ip_expected   <= udp_length + 16'd20;
-              items_bytes   <= {item_total[12:0], 3'd0} + {item_total[13:0], 2'd0};
-              arp_length_ok <= index >= 11'd64;
+            3'd0: begin
+              ip_total        <= {ip_sum_high, 8'd0} + 26'(ip_sum_low);
+              udp_total       <= {udp_sum_high, 8'd0} + 28'(udp_sum_low);
+              udp_extra       <= 17'd17 + 17'(udp_length);
+              frame_need      <= 11'd18 + 11'(ip_length);
+              ip_expected     <= udp_length + 16'd20;
+              items_bytes     <= {item_total[12:0], 3'd0} + {item_total[13:0], 2'd0};
+              arp_length_ok   <= index >= 11'd64;
+              type_arp        <= ether_type == TYPE_ARP;
+              type_ipv4       <= ether_type == TYPE_IPV4;
+              magic_ok        <= magic == HOST_MAGIC;
+              udp_long_enough <= udp_length >= 16'd16;
+              ip_length_small <= ip_length[15:11] == 5'd0;
+              too_many_items  <= item_total > 16'(MAX_ITEMS);
               if (reply_bytes > 16'(MAX_REPLY_BYTES)) reply_too_long <= 1'b1;
             end
-            2'd1: begin
-              udp_total  <= udp_total + 28'(udp_extra);
-              ip_folded  <= 17'(ip_total[15:0]) + 17'(ip_total[25:16]);
-              lengths_ok     <= udp_length >= 16'd16 && ip_length == ip_expected
-                             && frame_need <= index && ip_length[15:11] == 5'd0;
-              format_bad     <= items_bad || item_total > 16'(MAX_ITEMS)
-                             || udp_length != 16'd16 + items_bytes;
-              session_match  <= kept_valid && session == kept_session;
-              sequence_delta <= sequence_number - kept_sequence;
+            3'd1: begin
+              udp_total         <= udp_total + 28'(udp_extra);
+              ip_folded         <= 17'(ip_total[15:0]) + 17'(ip_total[25:16]);
+              ip_length_match   <= ip_length == ip_expected;
+              frame_long_enough <= frame_need <= index;
+              udp_expected      <= 16'd16 + items_bytes;
+              session_match     <= kept_valid && session == kept_session;
+              sequence_delta    <= sequence_number - kept_sequence;
             end
-            2'd2: begin
+            3'd2: begin
               ip_folded  <= 17'(ip_folded[15:0]) + 17'(ip_folded[16]);
               udp_folded <= 17'(udp_total[15:0]) + 17'(udp_total[27:16]);
+              lengths_ok <= udp_long_enough && ip_length_match && frame_long_enough && ip_length_small;
+              format_bad <= items_bad || too_many_items || udp_length != udp_expected;
+            end
+            3'd3: begin
+              udp_folded <= 17'(udp_folded[15:0]) + 17'(udp_folded[16]);
+              ip_sum_ok  <= ip_folded[15:0] == 16'hFFFF;
+            end
+            3'd4: begin
+              udp_sum_ok  <= (udp_checksum == 16'h0000 || udp_folded[15:0] == 16'hFFFF);
+              arp_request <= type_arp && arp_ok && arp_length_ok;
             end
             default: begin
-              udp_folded <= 17'(udp_folded[15:0]) + 17'(udp_folded[16]);
-              state      <= CLASSIFY;
+              host_request <= type_ipv4 && ip_ok && lengths_ok && ip_sum_ok && udp_sum_ok && magic_ok;
+              state        <= CLASSIFY;
             end
           endcase
         end
 
         CLASSIFY: begin
-          logic arp_request;
-          logic host_request;
-          arp_request  = ether_type == TYPE_ARP && arp_ok && arp_length_ok;
-          host_request = ether_type == TYPE_IPV4 && ip_ok && lengths_ok
-                      && ip_folded[15:0] == 16'hFFFF
-                      && (udp_checksum == 16'h0000 || udp_folded[15:0] == 16'hFFFF)
-                      && magic == HOST_MAGIC;
-
           tx_peer_mac <= arp_request ? arp_mac : peer_mac;
           tx_peer_ip  <= arp_request ? arp_ip  : peer_ip;
 
@@ -537,6 +623,7 @@ module selt_eth_engine
             state <= IDLE;
           end
 
+          status_ok <= !format_bad && !reply_too_long;
           if (format_bad)
             status <= STATUS_BAD;
           else if (reply_too_long)
@@ -550,7 +637,7 @@ module selt_eth_engine
         // ------------------------------------------------------------
 
         NEXT_ITEM: begin
-          if (status != STATUS_OK || items_left == 7'd0) begin
+          if (!status_ok || items_left == 7'd0) begin
             state <= REPLY_HEADER;
           end else begin
             state       <= FETCH;
@@ -562,39 +649,44 @@ module selt_eth_engine
 
         FETCH: begin
           fetch_count <= fetch_count + 1'b1;
-          fetch_stage <= {fetch_stage[0], fetch_count < 4'd12};
-          if (fetch_stage[1]) item_bytes <= {item_bytes[87:0], fetched};
-          if (fetch_count == 4'd13) begin
-            state     <= DISPATCH;
+          fetch_stage <= {fetch_stage[1:0], fetch_count < 4'd12};
+          if (fetch_stage[2]) item_bytes <= {item_bytes[87:0], fetched};
+          if (fetch_count == 4'd14) begin
+            state     <= DECODE;
             item_addr <= item_addr + 11'(ITEM_BYTES);
           end
+        end
+
+        // The opcode is decoded into flops first, because the dispatch
+        // enables fan out to the whole register command.
+        DECODE: begin
+          item_block <= item_opcode == OP_BLOCK_READ;
+          item_read  <= item_opcode == OP_REG_READ;
+          item_write <= item_opcode == OP_REG_WRITE;
+          state      <= DISPATCH;
         end
 
         DISPATCH: begin
           item_status <= ITEM_OK;
           read_value  <= '0;
-          case (item_opcode)
-            OP_BLOCK_READ: begin
-              mem_req_valid <= 1'b1;
-              mem_req_addr  <= item_address[23:0];
-              mem_req_len   <= item_length[8:0];
-              words_left    <= item_length[8:0];
-              write_ptr     <= item_base + 10'd2;
-              state         <= MEM_REQUEST;
-            end
-            default: begin
-              if (bus_alive) begin
-                cmd_valid <= 1'b1;
-                cmd_write <= item_opcode == OP_REG_WRITE;
-                cmd_addr  <= item_address;
-                cmd_wdata <= item_data;
-                state     <= REG_WAIT;
-              end else begin
-                item_status <= ITEM_BUS_RESET;
-                state       <= ITEM_HEADER;
-              end
-            end
-          endcase
+          if (item_block) begin
+            mem_req_valid <= 1'b1;
+            mem_req_addr  <= item_address[23:0];
+            mem_req_len   <= item_length[8:0];
+            words_left    <= item_length[8:0];
+            write_ptr     <= item_base + 10'd2;
+            state         <= MEM_REQUEST;
+          end else if (bus_alive) begin
+            cmd_valid   <= 1'b1;
+            cmd_write   <= item_write;
+            cmd_addr    <= item_address;
+            cmd_wdata   <= item_data;
+            bus_waiting <= 1'b1;
+            state       <= REG_WAIT;
+          end else begin
+            item_status <= ITEM_BUS_RESET;
+            state       <= ITEM_HEADER;
+          end
         end
 
         // A reset of core_clk clears the crossing, so a lost response shows
@@ -603,9 +695,11 @@ module selt_eth_engine
           if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
           if (!bus_alive || bus_abort) begin
             cmd_valid   <= 1'b0;
+            bus_waiting <= 1'b0;
             item_status <= ITEM_BUS_RESET;
             state       <= ITEM_HEADER;
           end else if (rsp_valid) begin
+            bus_waiting <= 1'b0;
             item_status <= rsp_error ? ITEM_BUS_ERROR : ITEM_OK;
             read_value  <= rsp_error ? 32'd0 : rsp_rdata;
             state       <= ITEM_HEADER;
@@ -619,21 +713,26 @@ module selt_eth_engine
             state         <= DRAIN;
           end else if (mem_req_ready) begin
             mem_req_valid <= 1'b0;
+            mem_rd_ready  <= 1'b1;
             state         <= MEM_DATA;
           end
         end
 
         MEM_DATA: begin
           if (mem_abort) begin
-            item_status <= ITEM_MEM_ABORT;
-            state       <= DRAIN;
+            mem_rd_ready <= 1'b0;
+            item_status  <= ITEM_MEM_ABORT;
+            state        <= DRAIN;
           end else if (mem_rd_valid) begin
             reply_wr_en   <= 1'b1;
             reply_wr_addr <= write_ptr;
             reply_wr_data <= mem_rd_data;
             write_ptr     <= write_ptr + 1'b1;
             words_left    <= words_left - 1'b1;
-            if (words_left == 9'd1) state <= ITEM_HEADER;
+            if (words_left == 9'd1) begin
+              mem_rd_ready <= 1'b0;
+              state        <= ITEM_HEADER;
+            end
           end
         end
 
@@ -661,13 +760,13 @@ module selt_eth_engine
             end
             3'd1: begin
               reply_wr_addr <= item_base + 10'd1;
-              reply_wr_data <= (item_opcode == OP_BLOCK_READ) ? {item_length, 1'b0}
-                             : (item_opcode == OP_REG_READ)   ? 16'd4 : 16'd0;
-              if (item_opcode != OP_REG_READ) begin
+              reply_wr_data <= item_block ? {item_length, 1'b0}
+                             : item_read  ? 16'd4 : 16'd0;
+              if (!item_read) begin
                 header_step <= '0;
                 items_left  <= items_left - 1'b1;
                 state       <= NEXT_ITEM;
-                if (item_opcode == OP_REG_WRITE) write_ptr <= item_base + 10'd2;
+                if (item_write) write_ptr <= item_base + 10'd2;
               end
             end
             3'd2: begin
@@ -697,13 +796,13 @@ module selt_eth_engine
             3'd0:    reply_wr_data <= HOST_MAGIC;
             3'd1:    reply_wr_data <= session;
             3'd2:    reply_wr_data <= sequence_number;
-            3'd3:    reply_wr_data <= {(status == STATUS_OK && item_failed) ? STATUS_ITEM : status, flags};
+            3'd3:    reply_wr_data <= {(status_ok && item_failed) ? STATUS_ITEM : status, flags};
             default: begin
-              reply_wr_data <= (status == STATUS_OK) ? item_total : 16'd0;
+              reply_wr_data <= status_ok ? item_total : 16'd0;
               state         <= UPDATE;
             end
           endcase
-          if (status != STATUS_OK) write_ptr <= 10'(HEADER_BYTES / 2);
+          if (!status_ok) write_ptr <= 10'(HEADER_BYTES / 2);
         end
 
         UPDATE: begin

@@ -54,13 +54,17 @@ module selt_eth_mac_tx
   logic [31:0]  crc;
   logic [7:0]   frame_byte;
   logic [15:0]  buffer_word;
+  logic         feeding;
+  logic         header_load;
+  logic [7:0]   next_byte;
+  logic         next_last;
 
   assign busy = state != IDLE;
 
-  // The block RAM output is slow, so it is read every cycle, registered
-  // and addressed two bytes ahead.
+  // The reply word takes three cycles through the RAM, its output register
+  // and buffer_word, so the buffer is read every cycle three bytes ahead.
   assign buffer_rd_en   = 1'b1;
-  assign buffer_rd_addr = 10'((index - 11'd40) >> 1);
+  assign buffer_rd_addr = 10'((index - 11'd39) >> 1);
 
   // ================================================================
   // Frame byte
@@ -99,8 +103,35 @@ module selt_eth_mac_tx
       tx_data       <= '0;
       tx_enable     <= 1'b0;
       buffer_word   <= '0;
+      feeding       <= 1'b0;
+      header_load   <= 1'b0;
+      next_byte     <= '0;
+      next_last     <= 1'b0;
     end else begin
       buffer_word <= buffer_rd_data;
+      header_load <= 1'b0;
+
+      // The header shifts every cycle and is loaded on the cycle before
+      // the feed starts, so its 336 flops need no hold enable.
+      header <= {header[327:0], 8'h00};
+
+      // The feed runs one byte ahead of the wire, so the CRC and the
+      // transmit byte start from a flop and not from the byte select.
+      if (feeding) begin
+        next_byte  <= frame_byte;
+        next_last  <= bytes_left == 11'd1;
+        index      <= index + 1'b1;
+        bytes_left <= bytes_left - 1'b1;
+        if (index == 11'd41) begin
+          in_header  <= 1'b0;
+          in_payload <= payload_left != 11'd0;
+        end
+        if (in_payload) begin
+          payload_left <= payload_left - 1'b1;
+          if (payload_left == 11'd1) in_payload <= 1'b0;
+        end
+        if (bytes_left == 11'd1) feeding <= 1'b0;
+      end
 
       case (state)
         IDLE: begin
@@ -140,7 +171,10 @@ module selt_eth_mac_tx
           tx_enable <= 1'b1;
           tx_data   <= (count == 4'd7) ? 8'hD5 : 8'h55;
           count     <= count + 1'b1;
-          if (count == 4'd0) begin
+
+          // header load on a registered strobe
+          if (count == 4'd5) header_load <= 1'b1;
+          if (header_load) begin
             if (is_arp)
               header <= {mac, LOCAL_MAC, TYPE_ARP, 16'h0001, TYPE_IPV4, 8'd6, 8'd4, 16'h0002,
                          LOCAL_MAC, LOCAL_IP, mac, ip};
@@ -150,29 +184,22 @@ module selt_eth_mac_tx
                          LOCAL_PORT, port, udp_length, 16'h0000};
             payload_left <= payload_bytes;
           end
+          if (count == 4'd6) begin
+            feeding    <= 1'b1;
+            index      <= '0;
+            in_header  <= 1'b1;
+            in_payload <= 1'b0;
+          end
           if (count == 4'd7) begin
-            state     <= FRAME;
-            index     <= '0;
-            crc       <= '1;
-            in_header <= 1'b1;
+            state <= FRAME;
+            crc   <= '1;
           end
         end
 
         FRAME: begin
-          tx_data    <= frame_byte;
-          crc        <= crc32_byte(crc, frame_byte);
-          header     <= {header[327:0], 8'h00};
-          index      <= index + 1'b1;
-          bytes_left <= bytes_left - 1'b1;
-          if (index == 11'd41) begin
-            in_header  <= 1'b0;
-            in_payload <= payload_left != 11'd0;
-          end
-          if (in_payload) begin
-            payload_left <= payload_left - 1'b1;
-            if (payload_left == 11'd1) in_payload <= 1'b0;
-          end
-          if (bytes_left == 11'd1) begin
+          tx_data <= next_byte;
+          crc     <= crc32_byte(crc, next_byte);
+          if (next_last) begin
             state <= FCS;
             count <= '0;
           end

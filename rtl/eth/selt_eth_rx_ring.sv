@@ -121,7 +121,7 @@ module selt_eth_rx_ring #(
   logic [ADDR_W-1:0] rd_addr;
 
   // read every cycle, the engine tracks which words are valid
-  selt_ram_2clk #(.WIDTH(9), .DEPTH(DEPTH)) frames (
+  selt_ram_2clk #(.WIDTH(9), .DEPTH(DEPTH), .OUTPUT_REG(1'b1)) frames (
     .wr_clk  (rx_clk),
     .wr_en   (wr_valid && !wr_full && wr_rst_n),
     .wr_addr (wr_ptr[ADDR_W-1:0]),
@@ -148,7 +148,6 @@ module selt_eth_rx_ring #(
     .clk (tx_clk), .rst_n (rd_rst_n), .d (published_wr_gray), .q (commit_gray_sync)
   );
 
-  assign rd_frame_ready = rd_rst_n && (rd_ptr != commit_at_rd);
   // The level is a cycle old, so a read in that cycle is taken off it.
   assign rd_available   = rd_rst_n && (level[PTR_W-1:1] != '0 || (level[0] && !read_before));
   assign rd_addr        = rd_next[ADDR_W-1:0];
@@ -162,10 +161,15 @@ module selt_eth_rx_ring #(
       commit_at_rd      <= '0;
       level             <= '0;
       read_before       <= 1'b0;
+      rd_frame_ready    <= 1'b0;
     end else begin
       commit_at_rd <= from_gray(commit_gray_sync);
       level        <= commit_at_rd - rd_next;
       read_before  <= rd_en && rd_available && !rd_release;
+
+      // The flag trails a release by a cycle, which is harmless because
+      // the engine is still checking that frame.
+      rd_frame_ready <= rd_ptr != commit_at_rd;
 
       // reads past the end of a frame are taken back by the release
       if (rd_release) begin

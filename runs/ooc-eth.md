@@ -1,76 +1,130 @@
 # Host port out of context
 
 `make eth-ooc` synthesizes `selt_eth_host` with `synth_ecp5` and places and routes it with
-`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context`. The clocks are set at four
-thirds of their own frequency: eth_rx_clk (`rgmii_rxc`) and eth_tx_clk (`phy_clk125`, reported
-as `rgmii_txc`) at 166.7 MHz, core_clk at 72 MHz. IDDRX1F, ODDRX1F and DELAYG pack only onto
-package pins, so this run places the bench models of them in the fabric, and the pin timing is
-not part of it. Seed 1 is the make target; seeds 2 and 3 were run by hand on the same netlist.
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 to 4, two at a
+time on the same netlist. The clocks are set at four thirds of their own frequency: eth_rx_clk
+(`rgmii_rxc`) and eth_tx_clk (`phy_clk125`, reported as `rgmii_txc`) at 166.7 MHz, core_clk at
+72 MHz. IDDRX1F, ODDRX1F and DELAYG pack only onto package pins, so this run places the bench
+models of them in the fabric, and the pin timing is not part of it. The target fails when a
+clock misses its figure or a seed gives no routed timing.
 
-## Result
+## 1 Result
 
-The table gives the routed figures of the final netlist.
+The table gives the routed figures before and after the changes below. The figures before
+were taken again on the unchanged sources with the present RAM wrappers. They differ from the
+earlier record (140.1, 147.8 and 144.9 MHz for eth_tx_clk on seeds 1 to 3) by placement noise.
 
-| Clock       | Target    | Seed 1     | Seed 2     | Seed 3     |
-|-------------|-----------|------------|------------|------------|
-| eth_rx_clk  | 166.7 MHz | 201.9 MHz  | 187.0 MHz  | 190.3 MHz  |
-| eth_tx_clk  | 166.7 MHz | 140.1 MHz  | 147.8 MHz  | 144.9 MHz  |
-| core_clk    | 72.0 MHz  | 157.0 MHz  | 152.1 MHz  | 176.5 MHz  |
+| Clock      | Target    | Seed | Before    | After     |
+|------------|-----------|------|-----------|-----------|
+| eth_tx_clk | 166.7 MHz | 1    | 147.7 MHz | 156.5 MHz |
+|            |           | 2    | 130.4 MHz | 156.5 MHz |
+|            |           | 3    | 143.4 MHz | 153.3 MHz |
+|            |           | 4    | 141.5 MHz | 154.3 MHz |
+| eth_rx_clk | 166.7 MHz | 1    | 194.5 MHz | 188.2 MHz |
+|            |           | 2    | 188.4 MHz | 190.8 MHz |
+|            |           | 3    | 196.2 MHz | 182.0 MHz |
+|            |           | 4    | 175.0 MHz | 195.3 MHz |
+| core_clk   | 72.0 MHz  | 1    | 164.6 MHz | 154.0 MHz |
+|            |           | 2    | 172.6 MHz | 182.9 MHz |
+|            |           | 3    | 183.9 MHz | 192.3 MHz |
+|            |           | 4    | 166.4 MHz | 158.7 MHz |
 
-The resources of the final netlist are below the budget of 3,800 LUT and 6 EBR.
-
-| Resource   | Used  | Budget |
-|------------|-------|--------|
-| LUT4       | 3,105 | 3,800  |
-| TRELLIS_FF | 2,448 |        |
-| DP16KD     | 3     | 6      |
-| MULT18X18D | 0     | 0      |
+eth_tx_clk still misses the four-thirds target on every seed. On all four seeds the worst path
+is now a block RAM output into the output register of its own wrapper, with no logic between.
 
 ```
-Info:     Total LUT4s:      3105/83640     3%
-Info: 	              DP16KD:       3/    208     1%
-Info: Max frequency for clock 'rgmii_rxc': 201.94 MHz (PASS at 166.69 MHz)
-ERROR: Max frequency for clock 'rgmii_txc': 140.08 MHz (FAIL at 166.69 MHz)
+seed 1 'rgmii_txc': 156.54 MHz (FAIL at 166.69 MHz)
+  clk-to-q  5.05  5.05 Source ring.frames.mem.0.0.DOB7
+  routing   1.34  6.39 Net ring.frames.read_word[7]
+seed 3 'rgmii_txc': 153.26 MHz (FAIL at 166.69 MHz)
+  clk-to-q  5.05  5.05 Source engine.reply_buffer.mem.0.0.DOB8
+  routing   1.48  6.53 Net engine.reply_buffer.read_word[8]
 ```
 
-eth_tx_clk misses the four-thirds target on every seed and meets its own 125 MHz with 12% to
-18% to spare. The worst cross-domain paths (Gray pointers and FIFO words into their first
-synchronizer stage) are 1.09 to 1.30 ns on seed 1.
+The worst crossing paths stay between 1.06 and 1.32 ns. The resources stay below the budget
+of 3,800 LUT and 6 EBR.
 
-## Cause and fixes
+| Resource   | Before | After | Budget |
+|------------|--------|-------|--------|
+| LUT4       | 3,019  | 2,995 | 3,800  |
+| TRELLIS_FF | 2,460  | 2,493 |        |
+| DP16KD     | 3      | 3     | 6      |
 
-The first run failed both Ethernet clocks. Its worst path ran from the block RAM output of the
-reply buffer through the transmit byte mux into the CRC, and the DP16KD clock-to-output alone
-is 5.05 ns on grade 7, since the wrappers give no output register. Every RAM output now lands in
-a flop with no logic in front (the reply word is read two bytes ahead, the ring byte and the
-request byte are registered before use), the RAMs are read every cycle so no hold mux sits on
-their output, the end of a frame is given back by a byte count instead of a stopped read, and
-every check that chained two adders (IP and UDP sums, lengths, reply size, block range) takes
-one adder per cycle. The copy decodes its byte position from a one-hot shift register instead of
-comparing the byte index with forty constants.
+## 2 Cause and fixes
 
-The table gives eth_tx_clk and eth_rx_clk on seed 1 through the main steps.
+Before the changes the worst path on seeds 1 and 3 ran from the parser byte through six LUT
+levels to a parse enable (6.77 and 6.97 ns), on seed 2 through six levels to the enable of the
+frame verdict (7.67 ns), and on seed 4 from the reply buffer output (5.05 ns clock to output)
+through a LUT that yosys places behind a single-clock RAM to emulate read-before-write
+(7.07 ns). That LUT is added whenever yosys cannot prove that the read and write ports of one
+clock never meet at one address. Both engine buffers now take a read enable that is the
+inverse of their write enable, which proves it, and the engine never reads a buffer that it
+is writing. The LUT is gone from all three RAMs.
 
-| Step                                                                  | eth_tx_clk | eth_rx_clk |
-|-----------------------------------------------------------------------|------------|------------|
-| first run                                                             | 83.3 MHz   | 103.2 MHz  |
-| ring byte registered, release by count, ring pointers converted early | 92.1 MHz   | 172.9 MHz  |
-| reply word registered two bytes ahead                                 | 121.8 MHz  | 172.8 MHz  |
-| register crossing on `selt_fifo_async`, transmit phase flags          | 124.2 MHz  | 164.4 MHz  |
-| frame verdict in its own cycle, UDP window flags, ring full flag      | 133.9 MHz  | 201.3 MHz  |
-| sums, lengths and header checksum one adder per cycle                 | 148.5 MHz  | 179.6 MHz  |
-| one-hot byte position, item counter, RAM outputs straight into flops  | 140.1 MHz  | 201.9 MHz  |
+All three RAMs now set `OUTPUT_REG`, and each read pipeline takes the extra cycle. A ring byte
+reaches the request parser three cycles after its read, so up to three bytes past the end of a
+frame are read and then given back by the release. The item fetch waits three cycles per byte,
+and the transmitter addresses the reply buffer three bytes ahead instead of two.
 
-On seed 1 the final worst path runs from the registered ring byte through the field decode of
-the copy to the enable of the item count, 7.14 ns with 5.39 ns of routing. On seeds 2 and 3 it
-starts at the reply buffer output (5.05 ns), passes the read-during-write LUT that yosys places
-behind a single-clock RAM, and ends at the transmit byte flop. The RAM paths can only be
-shortened by the EBR output register, which needs an option in `selt_ram_sdp` and
-`selt_ram_2clk`. A run with `synth_ecp5 -no-rw-check` removed the read-during-write LUTs and
-gave 153.8, 149.0 and 142.0 MHz on seeds 1 to 3, with the RAM output and its routing alone on
-the worst paths, still short. The make target keeps the plain `synth_ecp5` of the image flow.
+The table gives the logic paths that the reports showed and the change that cut each.
 
-## Not checked here
+| Path                                             | Change                                                                |
+|--------------------------------------------------|-----------------------------------------------------------------------|
+| parser byte compares into the ARP and IP checks  | compares made a cycle ahead on the ring output, flags beside the byte |
+| item check on its last byte                      | length and range checked on byte 9, item verdict on byte 10           |
+| frame verdict in one cycle                       | compares and sums over six check steps, verdict in flops              |
+| transmit byte select into the CRC                | a feed stage builds the next byte one cycle ahead in a flop           |
+| load and hold select on the 336 header flops     | header shifts every cycle and loads on a registered strobe            |
+| opcode compare into the register command enables | new DECODE state registers the opcode flags                           |
+| status compares on the reply header              | `status_ok` flag set in DECIDE                                        |
+| `bus_waiting` and `mem_rd_ready` state decode    | both driven from flops                                                |
+| ring frame-ready compare into the idle state     | `rd_frame_ready` registered in the ring                               |
 
-Hold time, the RGMII pin timing (IDDRX1F, ODDRX1F and DELAYG are fabric models in this run),
-and the routed delay of the crossings in the full image were not checked by this run.
+The wrapper output register does not shorten the RAM path, because it is a fabric flop. Yosys
+maps every inferred DP16KD with `REGMODE_B = "NOREG"` and has no way to ask for the EBR output
+register, so the 5.05 ns clock to output stays and leaves 0.95 ns of route to the first flop
+at 166.7 MHz. A bare 1024 x 16 wrapper with the same flop routes at 5.99 ns (166.8 MHz) with
+the flop one tile from the EBR, and the full design routes it in 1.3 to 1.5 ns. No change in
+the host port sources can close this path.
+
+A trial run checked the fix in the wrapper. A build copy of `selt_ram_sdp` and `selt_ram_2clk`
+that instantiates DP16KD with `REGMODE_B = "OUTREG"` when `OUTPUT_REG` is set (0.84 ns clock
+to output in nextpnr's database) was placed with the host port sources of each step. The copy
+is not part of the sources and was not simulated. The table gives eth_tx_clk on seeds 1 to 4
+through the steps, with the present wrappers and with the trial copy. A dash marks a step that
+was not placed.
+
+| Step                                                 | Present wrappers (MHz)        | EBR output register (MHz)     |
+|------------------------------------------------------|-------------------------------|-------------------------------|
+| before                                               | 147.7 / 130.4 / 143.4 / 141.5 | -                             |
+| `OUTPUT_REG`, read pipelines, collision-free enables | 147.8 / 151.6 / 151.9 / 149.7 | 166.3 / 152.4 / 163.0 / 166.7 |
+| transmit feed stage, six check steps                 | -                             | 157.8 / 157.8 / 157.8 / 152.1 |
+| status and opcode flags, decodes from flops          | 142.1 / 155.5 / 155.4 / 148.3 | -                             |
+| registered frame-ready                               | 145.9 / 149.7 / 150.5 / 143.0 | 178.4 / 185.7 / 172.3 / 172.9 |
+| parser compares ahead, item verdict over three bytes | 159.1 / 155.2 / 153.3 / 149.7 | 153.4 / 165.5 / 167.7 / 159.7 |
+| DECODE state                                         | -                             | 152.5 / 171.1 / 164.8 / 167.6 |
+| header without hold enable (final)                   | 156.5 / 156.5 / 153.3 / 154.3 | 179.9 / 178.2 / 176.9 / 188.1 |
+
+The trial swings by up to 26 MHz between steps, because most of each path is routing and the
+wide enables (the 64-bit register command, the 336-bit header) were placed far apart. With
+those two enables cut, the final trial passes on all four seeds with 6% to 13% to spare. Its
+worst paths end at the reply buffer write data on seeds 2 to 4 and at the parser index enable
+on seed 1, 5.32 to 5.65 ns.
+
+## 3 Checks
+
+`make eth-lint` is clean and `make eth-test` gives 61 passed, 0 failed. `make eth-mutants`
+catches all seven of its mutants. Planted errors in the new pipelines each failed the bench:
+the reply read two bytes ahead (31 failed checks), item bytes taken a cycle early (16), ring
+bytes taken a cycle early (32), the byte feed started a cycle early (34), the block range check
+dropped (2) and the ARP target address check dropped (1). A seed given as `x` made
+`make eth-ooc` stop with "seed x: no routed timing", so a seed that does not route cannot pass
+unseen.
+
+## 4 Not checked
+
+eth_tx_clk fails at 166.7 MHz on all four seeds until the wrapper maps `OUTPUT_REG` onto the
+EBR output register. The bench sends no IPv4 header with a wrong version byte, so dropping that
+check went unnoticed by it (61 passed), before and after these changes. Hold time, the RGMII
+pin timing and the routed delay of the crossings in the full image were not checked by this
+run.
