@@ -75,6 +75,17 @@ class CalibrationResult:
         return self.num_saturated + self.gamma_saturated != 0
 
 
+class RoundTripMismatch(ValueError):
+    """References and measurement captured with different L."""
+
+
+def check_round_trip(reference_round_trips, meas_round_trip):
+    """Raises RoundTripMismatch unless every reference has the measurement's L."""
+    if any(int(value) != int(meas_round_trip) for value in reference_round_trips):
+        raise RoundTripMismatch("references at L = {}, measurement at L = {}".format(
+            ", ".join(str(int(value)) for value in reference_round_trips), meas_round_trip))
+
+
 def normalize_sums(sums, avg_log2):
     if not 0 <= avg_log2 <= AVG_LOG2_MAX:
         raise ValueError("avg_log2 must be 0..16")
@@ -131,8 +142,15 @@ def calibrate_tone(open_value, short_value, load_value, meas_value, den_floor,
 
 
 def calibrate(open_sums, short_sums, load_sums, meas_sums, open_log2, short_log2,
-              load_log2, meas_log2, den_floor=DEN_FLOOR_DEFAULT, gamma_frac=GAMMA_FRAC):
-    """Gamma of every tone from the four (I, Q) sum arrays and their n."""
+              load_log2, meas_log2, den_floor=DEN_FLOOR_DEFAULT, gamma_frac=GAMMA_FRAC,
+              round_trips=None):
+    """Gamma of every tone from the four (I, Q) sum arrays and their n.
+
+    round_trips, when given, holds the L of open, short, load and the
+    measurement, and any difference raises RoundTripMismatch.
+    """
+    if round_trips is not None:
+        check_round_trip(round_trips[:3], round_trips[3])
     if not 0 <= den_floor <= DEN_FLOOR_MAX:
         raise ValueError("den_floor must be 0..75")
     inputs = [normalize_sums(open_sums, open_log2), normalize_sums(short_sums, short_log2),

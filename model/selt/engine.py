@@ -42,8 +42,11 @@ class PortResult:
     events: list
     event_count: int
     length_dm: object = None
+    round_trip_error: bool = False
 
     def same_as(self, other):
+        if self.round_trip_error or other.round_trip_error:
+            return self.round_trip_error == other.round_trip_error
         return (np.array_equal(self.calibration.gamma_re, other.calibration.gamma_re)
                 and np.array_equal(self.calibration.gamma_im, other.calibration.gamma_im)
                 and np.array_equal(self.calibration.mask, other.calibration.mask)
@@ -92,7 +95,7 @@ class Engine:
     # stores
     def _record(self, port):
         (sum_i, sum_q), avg_log2, overflow = self.sums[port]
-        return refstore.pack_sums(sum_i, sum_q, avg_log2, overflow)
+        return refstore.pack_sums(sum_i, sum_q, avg_log2, overflow, self.settings.round_trip)
 
     def store_ref(self, port, standard):
         self.memory.write(refstore.ref_address(port, standard), self._record(port))
@@ -103,17 +106,25 @@ class Engine:
     def load_ref(self, port, standard):
         words = self.memory.read(refstore.ref_address(port, standard),
                                  refstore.N_TONES * refstore.SUM_WORDS)
-        return refstore.unpack_sums(words)
+        return refstore.unpack_sums(words), refstore.unpack_round_trip(words)
 
     # calibration and reflectogram
     def calibrate(self, port):
+        """Results of one port, or only round_trip_error with nothing written."""
         settings = self.settings
-        refs = [self.load_ref(port, standard) for standard in refstore.STANDARDS]
+        stored = [self.load_ref(port, standard) for standard in refstore.STANDARDS]
+        refs = [record for record, _ in stored]
+        round_trips = [round_trip for _, round_trip in stored] + [settings.round_trip]
         (meas_i, meas_q), meas_log2, _ = self.sums[port]
-        result = calibration.calibrate((refs[0][0], refs[0][1]), (refs[1][0], refs[1][1]),
-                                       (refs[2][0], refs[2][1]), (meas_i, meas_q),
-                                       refs[0][2], refs[1][2], refs[2][2], meas_log2,
-                                       settings.den_floor, settings.gamma_frac)
+        try:
+            result = calibration.calibrate((refs[0][0], refs[0][1]), (refs[1][0], refs[1][1]),
+                                           (refs[2][0], refs[2][1]), (meas_i, meas_q),
+                                           refs[0][2], refs[1][2], refs[2][2], meas_log2,
+                                           settings.den_floor, settings.gamma_frac,
+                                           round_trips)
+        except calibration.RoundTripMismatch:
+            return PortResult(port, None, None, None, None, False, [], 0, None,
+                              round_trip_error=True)
         self.memory.write(refstore.gamma_address(port),
                           refstore.pack_gamma(result.gamma_re, result.gamma_im))
 

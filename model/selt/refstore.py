@@ -8,6 +8,8 @@ N_SAMPLES = 2048
 SUM_W = 36
 GAMMA_W = 18
 REFLECTOGRAM_W = 18
+ROUND_TRIP_W = 11
+LOG2_BITS = 5
 
 SUM_WORDS = 8
 GAMMA_WORDS = 4
@@ -76,12 +78,14 @@ def _top_word_valid(words, width):
 # Sum record, 8 words per tone
 # ------------------------------------------------------------------
 
-def pack_sums(sum_i, sum_q, avg_log2, overflow=False):
+def pack_sums(sum_i, sum_q, avg_log2, overflow=False, round_trip=0):
     """Returns 8192 unsigned 16-bit words, tone t at words 8t .. 8t + 7."""
+    if not 0 <= round_trip < 1 << ROUND_TRIP_W:
+        raise ValueError("round trip must be 0..2047")
     words = np.zeros((N_TONES, SUM_WORDS), dtype=np.int64)
     words[:, 0:3] = np.stack(_split(sum_i, SUM_W), axis=1)
     words[:, 3:6] = np.stack(_split(sum_q, SUM_W), axis=1)
-    words[:, 6] = avg_log2
+    words[:, 6] = round_trip << LOG2_BITS | avg_log2
     words[:, 7] = FLAG_OVERFLOW if overflow else 0
     return words.reshape(-1)
 
@@ -100,13 +104,18 @@ def unpack_sums(words, check=False):
             raise ValueError("sum record top words are not sign extensions")
         if np.any(words[:, 6] != words[0, 6]) or np.any(words[:, 7] != words[0, 7]):
             raise ValueError("sum record header words differ between tones")
-        if not 0 <= words[0, 6] <= 16:
+        if not 0 <= words[0, 6] & 0x1F <= 16:
             raise ValueError("sum record avg_log2 out of range")
     sum_i = _join(fields_i, SUM_W)
     sum_q = _join(fields_q, SUM_W)
     avg_log2 = int(words[0, 6]) & 0x1F
     overflow = bool(words[0, 7] & FLAG_OVERFLOW)
     return sum_i, sum_q, avg_log2, overflow
+
+
+def unpack_round_trip(words):
+    """The L with which a sum record was stored, from tone 0."""
+    return int(words[6]) >> LOG2_BITS & ((1 << ROUND_TRIP_W) - 1)
 
 
 # ------------------------------------------------------------------

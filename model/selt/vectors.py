@@ -191,18 +191,21 @@ def case_averager(writer, short, rng):
     writer.case("averager", entry)
 
 
-def _calibration_files(writer, name, refs, meas, logs, den_floor, gamma_frac):
+def _calibration_files(writer, name, refs, meas, logs, den_floor, gamma_frac, round_trip):
     result = calibration.calibrate(refs[0], refs[1], refs[2], meas, *logs,
-                                   den_floor=den_floor, gamma_frac=gamma_frac)
+                                   den_floor=den_floor, gamma_frac=gamma_frac,
+                                   round_trips=(round_trip,) * 4)
     detail_columns = [
         ([d.shift for d in result.details], calibration.SHIFT_W),
         ([d.den_re for d in result.details], 18), ([d.den_im for d in result.details], 18),
         ([d.num_re for d in result.details], 36), ([d.num_im for d in result.details], 36),
     ]
-    entry = {"den_floor": den_floor, "gamma_frac": gamma_frac, "meas_log2": logs[3]}
+    entry = {"den_floor": den_floor, "gamma_frac": gamma_frac, "meas_log2": logs[3],
+             "round_trip": round_trip}
     for standard, sums, avg_log2 in zip(refstore.STANDARD_NAMES, refs, logs):
         entry[standard] = writer.words("{}_{}.hex".format(name, standard),
-                                       refstore.pack_sums(sums[0], sums[1], avg_log2), 16)
+                                       refstore.pack_sums(sums[0], sums[1], avg_log2,
+                                                          round_trip=round_trip), 16)
     entry.update({
         "meas": writer.columns(name + "_meas.hex", sum_columns(*meas)),
         "gamma": writer.words(name + "_gamma.hex",
@@ -233,11 +236,11 @@ def case_calibration(writer, short, rng):
     sums = [averaged_sums(echoes[name], n, 16, rng)
             for name, n in zip(("open", "short", "load", "line"), logs)]
     entry["cal_line"], _ = _calibration_files(writer, "cal_line", sums[:3], sums[3], logs,
-                                              den_floor, gamma_frac)
+                                              den_floor, gamma_frac, 37)
 
     # floor in the middle of the used tones
     entry["cal_floor"], _ = _calibration_files(writer, "cal_floor", sums[:3], sums[3], logs,
-                                               61, gamma_frac)
+                                               61, gamma_frac, 37)
 
     # full-scale random sums at n = 16, then hand-made saturating tones
     limit = 65536 * 131071
@@ -252,7 +255,7 @@ def case_calibration(writer, short, rng):
     open_sums[0][3], short_sums[0][3], meas_sums[0][3] = 1 << 30, -(1 << 30), -(1 << 31)
     open_sums[0][4], short_sums[0][4], meas_sums[0][4] = 1, 0, 0
     entry["cal_random"], _ = _calibration_files(writer, "cal_random", full[:3], full[3],
-                                                (16, 16, 16, 16), 0, gamma_frac)
+                                                (16, 16, 16, 16), 0, gamma_frac, 2047)
     writer.case("calibration", entry)
 
 
@@ -445,16 +448,24 @@ def verify(directory):
         _same(name + " overflow", bool(flags.get("overflow")), entry["overflow"], misses)
 
     for name, entry in cases.get("calibration", {}).items():
-        refs, logs = [], []
+        refs, logs, round_trips = [], [], []
         for standard in refstore.STANDARD_NAMES:
             words = _unsigned(out / entry[standard], 16)
             sum_i, sum_q, avg_log2, _ = refstore.unpack_sums(words, check=True)
             refs.append((sum_i, sum_q))
             logs.append(avg_log2)
+            round_trips.append(refstore.unpack_round_trip(words))
         meas = read_hex(out / entry["meas"], [36, 36])
-        result = calibration.calibrate(*refs, (meas[0].astype(np.int64), meas[1].astype(np.int64)),
-                                       *logs, entry["meas_log2"], den_floor=entry["den_floor"],
-                                       gamma_frac=entry["gamma_frac"])
+        try:
+            result = calibration.calibrate(*refs, (meas[0].astype(np.int64),
+                                                   meas[1].astype(np.int64)),
+                                           *logs, entry["meas_log2"],
+                                           den_floor=entry["den_floor"],
+                                           gamma_frac=entry["gamma_frac"],
+                                           round_trips=round_trips + [entry["round_trip"]])
+        except calibration.RoundTripMismatch:
+            misses.append(name + " round trip")
+            continue
         gamma = refstore.unpack_gamma(_unsigned(out / entry["gamma"], 16))
         _same(name + " gamma re", result.gamma_re, gamma[0], misses)
         _same(name + " gamma im", result.gamma_im, gamma[1], misses)

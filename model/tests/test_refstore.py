@@ -12,14 +12,14 @@ SUM_LIMIT = (1 << 35) - 1
 LEGAL_SUM = 65536 * ((1 << 17) - 1)
 
 
-def sum_words(i_value, q_value, avg_log2, overflow):
+def sum_words(i_value, q_value, avg_log2, overflow, round_trip):
     """The eight words of one tone, field by field."""
     words = []
     for value in (i_value, q_value):
         words.append(value & 0xFFFF)
         words.append(value >> 16 & 0xFFFF)
         words.append((value >> 32 & 0xF) | (0xFFF0 if value < 0 else 0))
-    words.append(avg_log2 & 0x1F)
+    words.append(round_trip << 5 | avg_log2 & 0x1F)
     words.append(1 if overflow else 0)
     return words
 
@@ -39,25 +39,35 @@ def edge_sums():
 # Sum record
 # ------------------------------------------------------------------
 
-@pytest.mark.parametrize("avg_log2, overflow", [(16, False), (0, True), (7, False)])
-def test_sum_record_layout(avg_log2, overflow):
+@pytest.mark.parametrize("avg_log2, overflow, round_trip",
+                         [(16, False, 0), (0, True, 2047), (7, False, 37)])
+def test_sum_record_layout(avg_log2, overflow, round_trip):
     sum_i, sum_q = edge_sums()
-    words = refstore.pack_sums(sum_i, sum_q, avg_log2, overflow)
+    words = refstore.pack_sums(sum_i, sum_q, avg_log2, overflow, round_trip)
     assert len(words) == 8192
     expected = []
     for t in range(TONES):
-        expected += sum_words(int(sum_i[t]), int(sum_q[t]), avg_log2, overflow)
+        expected += sum_words(int(sum_i[t]), int(sum_q[t]), avg_log2, overflow, round_trip)
     assert [int(w) for w in words] == expected
 
 
-@pytest.mark.parametrize("avg_log2, overflow", [(16, False), (16, True), (0, False), (5, True)])
-def test_sum_record_round_trip(avg_log2, overflow):
+@pytest.mark.parametrize("avg_log2, overflow, round_trip",
+                         [(16, False, 37), (16, True, 0), (0, False, 2047), (5, True, 1024)])
+def test_sum_record_round_trip(avg_log2, overflow, round_trip):
     sum_i, sum_q = edge_sums()
-    words = refstore.pack_sums(sum_i, sum_q, avg_log2, overflow)
-    got_i, got_q, got_log2, got_overflow = refstore.unpack_sums(words)
+    words = refstore.pack_sums(sum_i, sum_q, avg_log2, overflow, round_trip)
+    got_i, got_q, got_log2, got_overflow = refstore.unpack_sums(words, check=True)
     assert got_i.tolist() == sum_i.tolist()
     assert got_q.tolist() == sum_q.tolist()
     assert (got_log2, got_overflow) == (avg_log2, overflow)
+    assert refstore.unpack_round_trip(words) == round_trip
+
+
+@pytest.mark.parametrize("round_trip", [-1, 2048])
+def test_round_trip_outside_eleven_bits_rejected(round_trip):
+    sum_i, sum_q = edge_sums()
+    with pytest.raises(ValueError):
+        refstore.pack_sums(sum_i, sum_q, 16, False, round_trip)
 
 
 def test_reader_takes_only_the_field_bits():

@@ -72,16 +72,16 @@ def words(folder, name):
 
 
 def sum_record(record):
-    """Section 9.1 record to (I, Q, avg_log2)."""
+    """Section 9.1 record to (I, Q, avg_log2, L)."""
     tones = [record[8 * t:8 * t + 8] for t in range(1024)]
     for tone in tones:
         for word in (tone[2], tone[5]):
             assert word >> 4 in (0, 0xFFF) and (word >> 4 == 0xFFF) == bool(word >> 3 & 1)
         assert tone[6] == tones[0][6] and tone[7] == tones[0][7]
-        assert tone[6] >> 5 == 0 and tone[7] >> 1 == 0
+        assert tone[7] >> 1 == 0
     sums_i = [golden.signed(t[0] | t[1] << 16 | (t[2] & 0xF) << 32, 36) for t in tones]
     sums_q = [golden.signed(t[3] | t[4] << 16 | (t[5] & 0xF) << 32, 36) for t in tones]
-    return sums_i, sums_q, tones[0][6] & 0x1F
+    return sums_i, sums_q, tones[0][6] & 0x1F, tones[0][6] >> 5
 
 
 def eighteen_bit_record(record, per_item):
@@ -196,6 +196,7 @@ def test_calibration_case(folder, manifest):
         references = [sum_record(words(folder, entry[standard]))
                       for standard in ("open", "short", "load")]
         meas = read(folder, entry["meas"])
+        assert [reference[3] for reference in references] == [entry["round_trip"]] * 3
         logs = tuple(reference[2] for reference in references) + (entry["meas_log2"],)
         expected = golden.calibrate(*[(r[0], r[1]) for r in references], meas, logs,
                                     entry["den_floor"], entry["gamma_frac"])
@@ -259,7 +260,8 @@ def test_engine_case(folder, manifest, port):
                       [scale * v for v in golden.natural(im)[:1024]])
         if name != "line":
             record = sum_record(words(folder, files[name + "_ref"]))
-            assert record == (sums[name][0], sums[name][1], entry["avg_log2"])
+            assert record == (sums[name][0], sums[name][1], entry["avg_log2"],
+                              entry["round_trip"])
 
     logs = (entry["avg_log2"],) * 4
     expected = golden.calibrate(sums["open"], sums["short"], sums["load"], sums["line"], logs,
@@ -289,3 +291,15 @@ def test_verify_passes_and_catches_a_changed_file(tmp_path):
     lines[50] = format(int(lines[50], 16) ^ 1, "04x")
     path.write_text("\n".join(lines) + "\n")
     assert vectors.verify(out)
+
+
+def test_verify_catches_a_reference_at_another_round_trip(tmp_path):
+    out = tmp_path / "calibration"
+    vectors.main(["--out", str(out), "--short", "--case", "calibration", "--seed", "3"])
+    path = out / "cal_line_short.hex"
+    lines = path.read_text().splitlines()
+    for tone in range(1024):
+        line = 1 + 8 * tone + 6
+        lines[line] = format(int(lines[line], 16) + (1 << 5), "04x")
+    path.write_text("\n".join(lines) + "\n")
+    assert vectors.verify(out) == ["cal_line round trip"]

@@ -42,6 +42,7 @@ module selt_postproc #(
   input  logic         mem_abort,
 
   // settings from the register file
+  input  logic [10:0]  cfg_round_trip,
   input  logic [6:0]   cfg_den_floor,
   input  logic [10:0]  cfg_search_start,
   input  logic [10:0]  cfg_search_stop,
@@ -80,8 +81,9 @@ module selt_postproc #(
   state_t     state;
   mem_state_t mem_state;
 
-  logic [3:0] port;
-  logic       failed;
+  logic [3:0]  port;
+  logic [10:0] round_trip;
+  logic        failed;
 
   // ----------------------------------------------------------------
   // Averager read mux
@@ -201,6 +203,7 @@ module selt_postproc #(
   logic [15:0] store_word;
 
   function automatic logic [15:0] sum_word(input logic [71:0] sums, input logic [2:0] field,
+                                           input logic [10:0] round_trip_value,
                                            input logic [4:0] log2, input logic overflow);
     case (field)
       3'd0:    return sums[51:36];
@@ -209,12 +212,13 @@ module selt_postproc #(
       3'd3:    return sums[15:0];
       3'd4:    return sums[31:16];
       3'd5:    return {{12{sums[35]}}, sums[35:32]};
-      3'd6:    return {11'd0, log2};
+      3'd6:    return {round_trip_value, log2};
       default: return {15'd0, overflow};
     endcase
   endfunction
 
-  assign store_word = sum_word(store_current, store_field, avg_log2_used[port], avg_overflow[port]);
+  assign store_word = sum_word(store_current, store_field, round_trip, avg_log2_used[port],
+                               avg_overflow[port]);
 
   // ----------------------------------------------------------------
   // Reference staging
@@ -234,6 +238,7 @@ module selt_postproc #(
   logic [71:0] staging_rd_data;
   logic [4:0]  ref_log2 [3];
   logic        ref_overflow;
+  logic        round_trip_error;
 
   always_ff @(posedge clk)
     if (state == LOAD_CHUNK && word_in) begin
@@ -256,6 +261,16 @@ module selt_postproc #(
       ref_overflow <= 1'b0;
     else if (state == LOAD_CHUNK && word_in && chunk == '0 && load_word == 7'd7 && rd_data[0])
       ref_overflow <= 1'b1;
+
+  // references against the current L
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      round_trip_error <= 1'b0;
+    else if (state == IDLE)
+      round_trip_error <= 1'b0;
+    else if (state == LOAD_CHUNK && word_in && chunk == '0 && load_word == 7'd6
+             && rd_data[15:5] != round_trip)
+      round_trip_error <= 1'b1;
 
   assign staging_wr_en   = state == LOAD_CHUNK && word_in && load_word[2:0] == 3'd5;
   assign staging_wr_addr = {load_standard, load_word[6:3]};
@@ -524,6 +539,7 @@ module selt_postproc #(
     if (!rst_n) begin
       state            <= IDLE;
       port             <= '0;
+      round_trip       <= '0;
       failed           <= 1'b0;
       cmd_done         <= 1'b0;
       cmd_error        <= 1'b0;
@@ -575,8 +591,9 @@ module selt_postproc #(
         case (state)
           IDLE:
             if (cmd_valid && cmd_ready) begin
-              port   <= cmd_port;
-              failed <= 1'b0;
+              port       <= cmd_port;
+              round_trip <= cfg_round_trip;
+              failed     <= 1'b0;
               if (cmd_op == OP_CALIBRATE) begin
                 chunk         <= '0;
                 load_standard <= '0;
@@ -639,7 +656,11 @@ module selt_postproc #(
           LOAD_CHUNK: begin
             if (word_in) load_word <= load_word + 7'd1;
             if (burst_done) begin
-              if (load_standard == 2'd2) begin
+              if (load_standard == 2'd2 && round_trip_error) begin
+                failed       <= 1'b1;
+                result_index <= '0;
+                state        <= RESULTS;
+              end else if (load_standard == 2'd2) begin
                 load_standard <= '0;
                 chunk_tone    <= '0;
                 gathering     <= 1'b1;
@@ -784,7 +805,9 @@ module selt_postproc #(
 
   always_comb begin
     result_word = '0;
-    if (result_index < 5'd16) begin
+    if (round_trip_error) begin
+      if (result_index == 5'd19) result_word[21] = 1'b1;
+    end else if (result_index < 5'd16) begin
       if (result_index[0] == 1'b0)
         result_word = {15'd0, event_polarity[result_index[3:1]], event_position[result_index[3:1]]};
       else

@@ -32,6 +32,10 @@ FAULTS = [
     ("postproc_memory.txt", 8193 * 4 + 4097 + 900, 0, "+1", "postproc",
      "FAIL reflectogram record"),
     ("postproc_results.txt", 17, 0, "+1", "postproc", "FAIL result words"),
+    ("postproc_round_trip.txt", 20, 0, "00000000", "postproc",
+     "FAIL calibration at the reset round trip result words"),
+    ("postproc_round_trip.txt", 41 + 1 + 6, 0, "+20", "postproc",
+     "FAIL short reference at another round trip record"),
 ]
 
 

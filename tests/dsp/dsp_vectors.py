@@ -385,6 +385,9 @@ def write_length_cases(out, count=300):
 # Post-processing unit
 # ------------------------------------------------------------------
 POSTPROC_PORT = 7
+POSTPROC_ROUND_TRIP = 37
+RESET_ROUND_TRIP = 0
+OTHER_ROUND_TRIP = 1061
 LENGTH_TABLE = [(120, 30, 90000), (1600, 2100, 75000), (6000, 7100, 70000),
                 (14000, 15600, 68000), (26000, 28000, 66000)]
 
@@ -398,12 +401,41 @@ def table_words(thresholds, table):
     return words + rows
 
 
+def result_words(result, overflow):
+    """The twenty result words of one port."""
+    if result.round_trip_error:
+        return [0] * 19 + [1 << 21]
+    cal = result.calibration
+    found = result.events
+    words = []
+    for slot in range(8):
+        if slot < len(found):
+            words += [(found[slot].polarity << 16) | found[slot].position,
+                      found[slot].amplitude & 0xFFFFFFFF]
+        else:
+            words += [0, 0]
+    length_valid = result.length_dm is not None
+    words.append((int(length_valid) << 12) | (len(found) << 8) | result.event_count)
+    words.append((result.length_dm & 0xFFFFFFFF) if length_valid else 0)
+    words.append(cal.mask_count)
+    flags = (int(cal.overflow) | int(cal.mask_flag) << 1 | int(result.reflectogram_overflow) << 2
+             | int(any(overflow[:3])) << 3 | int(overflow[3]) << 4)
+    words.append(flags << 16)
+    return words
+
+
+def record_region(model, address, count=8192):
+    lines = ["{:06x} {:04x}".format(address, count)]
+    return lines + ["{:04x}".format(int(w)) for w in model.memory.read(address, count)]
+
+
 def write_postproc(out):
     log2s = (16, 16, 16, 4)
     sums = error_box_sums(51, log2s, line_delay=180.0)
     thresholds = np.maximum(700 - 30 * np.arange(64), 40)
     thresholds[0] = 5000
-    settings = engine.Settings(thresholds=thresholds, search_start=3, search_stop=2000,
+    settings = engine.Settings(round_trip=POSTPROC_ROUND_TRIP, thresholds=thresholds,
+                               search_start=3, search_stop=2000,
                                length_settings={"table": LENGTH_TABLE,
                                                 "thresholds": list(thresholds)})
     model = engine.Engine(settings)
@@ -424,8 +456,9 @@ def write_postproc(out):
                   for i, q in zip(sums[standard][0], sums[standard][1])]
     (out / "postproc_sums.txt").write_text("\n".join(lines) + "\n")
 
-    config = ["{:02x} {:03x} {:03x} {:02x}".format(settings.den_floor, settings.search_start,
-                                                   settings.search_stop, events.MERGE_DISTANCE)]
+    config = ["{:02x} {:03x} {:03x} {:02x} {:03x}".format(
+        settings.den_floor, settings.search_start, settings.search_stop, events.MERGE_DISTANCE,
+        settings.round_trip)]
     config += ["{:08x}".format(w) for w in table_words(thresholds, LENGTH_TABLE)]
     (out / "postproc_config.txt").write_text("\n".join(config) + "\n")
 
@@ -438,25 +471,41 @@ def write_postproc(out):
         lines += ["{:04x}".format(int(w)) for w in model.memory.read(address, count)]
     (out / "postproc_memory.txt").write_text("\n".join(lines) + "\n")
 
-    cal = result.calibration
-    found = result.events
-    words = []
-    for slot in range(8):
-        if slot < len(found):
-            words += [(found[slot].polarity << 16) | found[slot].position,
-                      found[slot].amplitude & 0xFFFFFFFF]
-        else:
-            words += [0, 0]
-    length_valid = result.length_dm is not None
-    words.append((int(length_valid) << 12) | (len(found) << 8) | result.event_count)
-    words.append((result.length_dm & 0xFFFFFFFF) if length_valid else 0)
-    words.append(cal.mask_count)
-    flags = (int(cal.overflow) | int(cal.mask_flag) << 1 | int(result.reflectogram_overflow) << 2
-             | int(any(overflow[:3])) << 3 | int(overflow[3]) << 4)
-    words.append(flags << 16)
+    words = result_words(result, overflow)
     (out / "postproc_results.txt").write_text("\n".join("{:08x}".format(w) for w in words) + "\n")
-    return ["postproc: port {} events {} count {} length {} masked {} flags {:x}".format(
-        port, len(found), result.event_count, result.length_dm, cal.mask_count, flags)]
+    summary = ["postproc: port {} events {} count {} length {} masked {} flags {:x}".format(
+        port, len(result.events), result.event_count, result.length_dm,
+        result.calibration.mask_count, words[19] >> 16)]
+
+    # the links at the reset value of L after a core reset
+    model.settings.round_trip = RESET_ROUND_TRIP
+    reset = model.calibrate(port)
+
+    # the short reference again at another L, then the measurement at the stored L
+    model.settings.round_trip = OTHER_ROUND_TRIP
+    model.sums[port] = ((sums[1][0], sums[1][1]), log2s[1], overflow[1])
+    model.store_ref(port, 1)
+    short_region = record_region(model, refstore.ref_address(port, 1))
+    model.settings.round_trip = POSTPROC_ROUND_TRIP
+    model.sums[port] = ((sums[3][0], sums[3][1]), log2s[3], overflow[3])
+    other = model.calibrate(port)
+
+    # short stored again at the stored L
+    model.sums[port] = ((sums[1][0], sums[1][1]), log2s[1], overflow[1])
+    model.store_ref(port, 1)
+    model.sums[port] = ((sums[3][0], sums[3][1]), log2s[3], overflow[3])
+    again = model.calibrate(port)
+    if not (reset.round_trip_error and other.round_trip_error and again.same_as(result)):
+        raise RuntimeError("round-trip cases do not behave as the specification says")
+
+    lines = ["{:03x} {:03x}".format(RESET_ROUND_TRIP, OTHER_ROUND_TRIP)]
+    lines += ["{:08x}".format(w) for w in result_words(reset, overflow)]
+    lines += ["{:08x}".format(w) for w in result_words(other, overflow)]
+    lines += short_region
+    (out / "postproc_round_trip.txt").write_text("\n".join(lines) + "\n")
+    summary.append("postproc: round trip {} stored, {} and {} refused".format(
+        POSTPROC_ROUND_TRIP, RESET_ROUND_TRIP, OTHER_ROUND_TRIP))
+    return summary
 
 
 # ------------------------------------------------------------------

@@ -27,6 +27,7 @@ module tb_postproc;
   logic        rd_valid, rd_ready;
   logic [15:0] rd_data;
   logic        mem_abort;
+  logic [10:0] cfg_round_trip;
   logic [6:0]  cfg_den_floor;
   logic [10:0] cfg_search_start, cfg_search_stop;
   logic [7:0]  cfg_merge_distance;
@@ -85,6 +86,7 @@ module tb_postproc;
   logic        abort_armed;
   int          abort_burst;
   int          abort_after;
+  int          words_written;
 
   always @(posedge clk) begin
     mem_abort <= 1'b0;
@@ -103,6 +105,7 @@ module tb_postproc;
       if (wr_valid && wr_ready) begin
         memory[burst_addr]  <= wr_data;
         written[burst_addr] <= 1'b1;
+        words_written       <= words_written + 1;
         burst_addr <= burst_addr + 1;
         burst_left <= burst_left - 1;
         if (burst_left == 1) in_burst <= 1'b0;
@@ -140,11 +143,14 @@ module tb_postproc;
   // ----------------------------------------------------------------
   string vector_dir;
   int    passed, failed;
-  int    sums_file, config_file, memory_file, results_file;
+  int    sums_file, config_file, memory_file, results_file, round_trip_file;
   int    log2_value, overflow_value, value;
   int    region_addr, region_len, region_errors;
   logic [35:0] sum_i, sum_q;
   logic [31:0] expected_results [20];
+  logic [31:0] reset_results [20];
+  logic [31:0] other_results [20];
+  logic [10:0] reset_round_trip, other_round_trip, stored_round_trip;
 
   task automatic check(input string what, input logic condition);
     if (condition) begin
@@ -186,12 +192,18 @@ module tb_postproc;
     avg_overflow = overflow_value != 0 ? 12'hFFF : 12'h000;
   endtask
 
+  // sums of one standard, the file read again from its start
+  task automatic reload_sums(input int standard);
+    void'($rewind(sums_file));
+    for (int s = 0; s <= standard; s++) load_sums(s);
+  endtask
+
   // compares the memory image of the next region in the expected file
-  task automatic check_region(input string name);
-    if ($fscanf(memory_file, "%h %h", region_addr, region_len) != 2) $fatal(1, "bad region");
+  task automatic check_region(input string name, input int file = memory_file);
+    if ($fscanf(file, "%h %h", region_addr, region_len) != 2) $fatal(1, "bad region");
     region_errors = 0;
     for (int i = 0; i < region_len; i++) begin
-      if ($fscanf(memory_file, "%h", value) != 1) $fatal(1, "bad memory word");
+      if ($fscanf(file, "%h", value) != 1) $fatal(1, "bad memory word");
       if (!written[region_addr + i] || memory[region_addr + i] != 16'(value)) begin
         if (region_errors < 3)
           $display("  %s word %0d at %h: %h expected %h", name, i, region_addr + i,
@@ -205,6 +217,29 @@ module tb_postproc;
   logic error;
   int   result_errors;
 
+  // twenty result words of the port against a list
+  task automatic check_results(input string name, input logic [31:0] expected [20]);
+    result_errors = 0;
+    for (int i = 0; i < 20; i++)
+      if (results[PORT][i] !== expected[i]) begin
+        $display("  %s word %0d: %h expected %h", name, i, results[PORT][i], expected[i]);
+        result_errors++;
+      end
+    check(name, result_errors == 0);
+  endtask
+
+  // a refused calibration: error, no memory write, flag-only results
+  task automatic check_refused(input string name, input logic [31:0] expected [20]);
+    int writes_before;
+    for (int i = 0; i < 20; i++) results[PORT][i] = 32'hFFFF_FFFF;
+    writes_before = words_written;
+    command(2'd2, PORT, 0, error);
+    check({name, " reports an error"}, error);
+    check($sformatf("%s writes no record, %0d words written", name,
+                    words_written - writes_before), words_written == writes_before);
+    check_results({name, " result words"}, expected);
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "build/dsp/vectors";
     cmd_valid   = 1'b0;
@@ -215,21 +250,32 @@ module tb_postproc;
     failed      = 0;
     for (int i = 0; i < MEMORY_WORDS; i++) written[i] = 1'b0;
 
-    sums_file    = $fopen({vector_dir, "/postproc_sums.txt"}, "r");
-    config_file  = $fopen({vector_dir, "/postproc_config.txt"}, "r");
-    memory_file  = $fopen({vector_dir, "/postproc_memory.txt"}, "r");
-    results_file = $fopen({vector_dir, "/postproc_results.txt"}, "r");
-    if (sums_file == 0 || config_file == 0 || memory_file == 0 || results_file == 0)
+    words_written = 0;
+
+    sums_file       = $fopen({vector_dir, "/postproc_sums.txt"}, "r");
+    config_file     = $fopen({vector_dir, "/postproc_config.txt"}, "r");
+    memory_file     = $fopen({vector_dir, "/postproc_memory.txt"}, "r");
+    results_file    = $fopen({vector_dir, "/postproc_results.txt"}, "r");
+    round_trip_file = $fopen({vector_dir, "/postproc_round_trip.txt"}, "r");
+    if (sums_file == 0 || config_file == 0 || memory_file == 0 || results_file == 0
+        || round_trip_file == 0)
       $fatal(1, "postproc vectors missing in %s", vector_dir);
 
-    if ($fscanf(config_file, "%h %h %h %h", value, cfg_search_start, cfg_search_stop,
-                cfg_merge_distance) != 4)
+    if ($fscanf(config_file, "%h %h %h %h %h", value, cfg_search_start, cfg_search_stop,
+                cfg_merge_distance, stored_round_trip) != 5)
       $fatal(1, "bad config");
-    cfg_den_floor = 7'(value);
+    cfg_den_floor  = 7'(value);
+    cfg_round_trip = stored_round_trip;
     for (int i = 0; i < 128; i++)
       if ($fscanf(config_file, "%h", table_words[i]) != 1) $fatal(1, "bad table word");
     for (int i = 0; i < 20; i++)
       if ($fscanf(results_file, "%h", expected_results[i]) != 1) $fatal(1, "bad result word");
+    if ($fscanf(round_trip_file, "%h %h", reset_round_trip, other_round_trip) != 2)
+      $fatal(1, "bad round-trip header");
+    for (int i = 0; i < 20; i++)
+      if ($fscanf(round_trip_file, "%h", reset_results[i]) != 1) $fatal(1, "bad result word");
+    for (int i = 0; i < 20; i++)
+      if ($fscanf(round_trip_file, "%h", other_results[i]) != 1) $fatal(1, "bad result word");
 
     repeat (4) @(posedge clk);
     check("no command accepted in reset", !cmd_ready);
@@ -295,13 +341,30 @@ module tb_postproc;
     check_region("Gamma");
     check_region("reflectogram");
 
-    result_errors = 0;
-    for (int i = 0; i < 20; i++)
-      if (results[PORT][i] !== expected_results[i]) begin
-        $display("  result word %0d: %h expected %h", i, results[PORT][i], expected_results[i]);
-        result_errors++;
-      end
-    check("result words", result_errors == 0);
+    check_results("result words", expected_results);
+
+    // links back at the reset value of L, as after a core reset alone
+    cfg_round_trip = reset_round_trip;
+    check_refused("calibration at the reset round trip", reset_results);
+
+    // the short reference stored again at another L
+    cfg_round_trip = other_round_trip;
+    reload_sums(1);
+    command(2'd0, PORT, 1, error);
+    check("store reference 1 at another round trip without error", !error);
+    check_region("short reference at another round trip", round_trip_file);
+    cfg_round_trip = stored_round_trip;
+    reload_sums(3);
+    check_refused("calibration with one reference at another round trip", other_results);
+
+    // recovery once the reference is stored at the current L
+    reload_sums(1);
+    command(2'd0, PORT, 1, error);
+    check("store reference 1 again without error", !error);
+    reload_sums(3);
+    command(2'd2, PORT, 0, error);
+    check("calibration after the store again without error", !error);
+    check_results("result words after the store again", expected_results);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "postproc bench failed");
