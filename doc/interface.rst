@@ -215,7 +215,7 @@ Offset Name             Access Reset      Fields
 0x0034 LINK_STATUS1                       aligned, [3] armed, [4] running, [5]
 0x0038 LINK_STATUS2                       refill active, [6] lost since last
                                           ready, [7] lost (sticky), [8] ready,
-                                          [9] ready seen by the sequencer,
+                                          [9] running as the sequencer sees it (equal to [8]),
                                           [10] clock present, [11] watchdog
                                           reset active, [16] LOST, W1C (clears
                                           [7]), [31:24] times ready, saturating
@@ -241,6 +241,7 @@ Offset Name             Access Reset      Fields
 0x0064 REF_SHORT        RO     0          [11:0] short reference stored
 0x0068 REF_LOAD         RO     0          [11:0] load reference stored
 0x0070 PORT_FLAGGED     RO     0xFFF      [11:0] port's front end not ready
+0x0074 MERGE_DISTANCE   S      48         [7:0] event merge distance in samples
 ====== ================ ====== ========== =========================================
 
 A reference is marked stored when its STORE_REF command ends without
@@ -394,12 +395,18 @@ Offset Bytes Field        Value
 0      2     MAGIC        0x5E17, otherwise the datagram is dropped
 2      2     SESSION      chosen by the host per session
 4      2     SEQUENCE     advanced by one per new request of the session
-6      2     COUNT        number of items, 0 to 120
+6      1     FLAGS        bit 0 OPEN: opens a session, bits 7 to 1 sent as
+                          zero and ignored
+7      1     COUNT        number of items, 0 to 120
 8      12 n  items        item k at offset 8 + 12 k
 ====== ===== ============ ====================================================
 
-The UDP payload must be exactly 8 + 12 COUNT bytes long. The following
-table gives the item format.
+The UDP payload must be exactly 8 + 12 COUNT bytes long. The first
+request of a session sets OPEN, and so do its retries. After a reset of
+the port every request is answered with ``SESSION_CLOSED`` until a
+request with OPEN set arrives after the quiet time. The rule is given in
+the specification, Section 15.2. The following table gives the item
+format.
 
 ====== ===== ============ ====================================================
 Offset Bytes Field        Value
@@ -436,7 +443,8 @@ Offset Bytes Field        Value
 2      2     SESSION      copied from the request
 4      2     SEQUENCE     copied from the request
 6      1     STATUS       see the status table
-7      1     FLAGS        bit 0 FRESH: nothing was kept when the request ran
+7      1     FLAGS        bit 0 FRESH: nothing was kept when the request
+                          arrived, because the port was reset
 8      2     COUNT        items in the reply, COUNT of the request when STATUS
                           is OK or ITEM_ERROR, otherwise 0
 10     ...   item results in request order
@@ -464,6 +472,8 @@ Value  Name           Meaning
                       no item ran
 0x02   TOO_LONG       the reply would exceed 1472 bytes, no item ran
 0x03   ITEM_ERROR     every item ran, at least one has a nonzero status
+0x04   SESSION_CLOSED no session is open since a reset of the port, no
+                      item ran
 ====== ============== ======================================================
 
 The following table gives the item status.

@@ -52,8 +52,8 @@ the image with silicon mode set stops at elaboration.
 2.2 Clocks
 ----------
 
-The clocks of the image are listed below. Section 14 gives the PLL
-settings.
+The clocks of the image are listed below. Sections 4.5 and 17.1 give the
+PLL settings.
 
 =============== =============== ======================================================
 Clock           Frequency       Use
@@ -644,13 +644,15 @@ Word   Contents
 3      Q[15:0]
 4      Q[31:16]
 5      Q[35:32] in bits 3 to 0, bits 15 to 4 equal to Q[35]
-6      ``avg_log2`` in bits 4 to 0, bits 15 to 5 zero
+6      ``avg_log2`` in bits 4 to 0, round trip L in bits 15 to 5
 7      bit 0 ``avg_overflow`` at the time of the store, bits 15 to 1 zero
 ====== ===================================================================
 
-The engine writes the same words 6 and 7 for every tone. A reader takes
-I[35:32] and Q[35:32] from bits 3 to 0 of words 2 and 5 and takes
-``avg_log2`` from tone 0.
+The engine writes the same words 6 and 7 for every tone. L is the value
+of ``ROUND_TRIP`` at the start of the store. Settings change only while
+the sequencer is idle (Section 16.2), so this is the L with which the
+sums were captured. A reader takes I[35:32] and Q[35:32] from bits 3 to
+0 of words 2 and 5 and takes ``avg_log2`` and L from tone 0.
 
 9.2 Gamma record
 ----------------
@@ -781,13 +783,16 @@ give 36 to 48 bits for 4 to 20 LSB of converter noise and n of 0 or 6.
 
 The following table gives the results of one calibration of a port.
 
-=================== ======= ================================================
-Result              Width   Meaning
-=================== ======= ================================================
-``mask_count``      10      masked tones among 1 to 1023
-``mask_flag``       1       ``mask_count`` is not zero
-``cal_overflow``    1       a saturation of num_k or Gamma in an unmasked tone
-=================== ======= ================================================
+==================== ======= ===============================================
+Result               Width   Meaning
+==================== ======= ===============================================
+``mask_count``       10      masked tones among 1 to 1023
+``mask_flag``        1       ``mask_count`` is not zero
+``cal_overflow``     1       a saturation of num_k or Gamma in an unmasked
+                             tone
+``round_trip_error`` 1       the references and the measurement differ in L
+                             (Section 10.7)
+==================== ======= ===============================================
 
 10.5 Precision
 --------------
@@ -895,6 +900,39 @@ A ``mem_abort`` during a burst ends the command with ``cmd_error``. The
 unit first lets the tone in the calibration engine and a running
 transform finish, so the next command starts clean. ``cmd_ready`` stays
 low in reset and in the first cycle after it.
+
+10.7 Round-trip check
+---------------------
+
+The correction holds only when the references and the measurement were
+captured with the same L, because any other L shifts the captured symbol
+cyclically (Section 3.3). A core reset, for example, sends the reset
+value of ``ROUND_TRIP`` to every link while the references in the SDRAM
+keep theirs. ``CALIBRATE`` therefore compares the L in word 6 of tone 0
+of the open, short and load records with ``ROUND_TRIP`` as taken at the
+start of the command (``cfg_round_trip``). The measurement comes from the
+averager, and its L is the current one because settings change only
+while the sequencer is idle.
+
+The comparison is made after the first chunk of the three references has
+been read, before any tone enters the calibration engine. When any of
+the three differs, the command writes no Gamma or reflectogram record and
+finds no events or length, so it ends after three reads of 128 words.
+The Gamma and reflectogram records of the port keep their previous
+contents. The twenty result words are written, words 0 to 18 as zero and
+word 19 with ``round_trip_error`` in bit 21 and bits 20 to 16 zero, and
+the command ends with ``cmd_error``. After a normal calibration bit 21 is
+zero. The host stores the references again at the current L to recover.
+
+The post-processing unit takes L on the following port.
+
+======================= ====== ==============================================
+Port                    Width  Meaning
+======================= ====== ==============================================
+``cfg_round_trip``      11     ``ROUND_TRIP`` as sent to the links, written
+                               into every sum record and compared by
+                               ``CALIBRATE``
+======================= ====== ==============================================
 
 11 Reflectogram, Events and Loop Length
 =======================================
@@ -1185,6 +1223,13 @@ File                            Width   Line contents
 ``eng_pPP_STD_echo.hex``        16      one period of the echo, 2048 lines
 ``eng_pPP_STD_ref.hex``         16      expected reference record
 =============================== ======= =======================================
+
+Every sum record image carries in word 6 the ``round_trip`` of its case
+entry in the manifest (Section 9.1), which is also the L of the
+measurement, so every case passes the check of Section 10.7. The
+calibration case uses L = 37 and L = 2047 and the engine case L = 37.
+``--verify`` reports a record whose L differs from its entry as a
+mismatch.
 
 12.3 Cases
 ----------
@@ -1557,20 +1602,27 @@ Port                     Dir   Clock        Use
 ----------------
 
 The port keeps the session and sequence number of the last request that
-ran, together with its reply. Sequence numbers are compared in serial
-number arithmetic modulo 2^16, with d = (sequence - kept sequence)
-mod 2^16. The following table gives the outcome of a request that passes
-every frame check.
+ran, together with its reply and a valid bit. A reset of eth_tx_clk clears
+the valid bit, and the port is then closed until a request with the
+``OPEN`` bit of its header set opens a session. Sequence numbers are
+compared in serial number arithmetic modulo 2^16, with d = (sequence -
+kept sequence) mod 2^16. The following table gives the outcome of a
+request that passes every frame check.
 
-================================= ===============================================
-Condition                         Outcome
-================================= ===============================================
-nothing kept (after a port reset) run, reply flag ``FRESH`` set
-session differs from the kept one run, kept sequence and reply replaced
-same session, d = 0               answered from the stored reply, not run
-same session, 1 <= d <= 32767     run
-same session, d >= 32768          dropped without reply
-================================= ===============================================
+=================================== =============================================
+Condition                           Outcome
+=================================== =============================================
+nothing kept, ``OPEN`` clear        answered ``SESSION_CLOSED`` with ``FRESH``,
+                                    not run
+nothing kept, ``OPEN`` set, within  answered ``SESSION_CLOSED`` with ``FRESH``,
+the quiet time                      not run
+nothing kept, ``OPEN`` set, after   run with ``FRESH``, session opened
+the quiet time
+session differs from the kept one   run, kept sequence and reply replaced
+same session, d = 0                 answered from the stored reply, not run
+same session, 1 <= d <= 32767       run
+same session, d >= 32768            dropped without reply
+=================================== =============================================
 
 A request that is run replaces the kept session, sequence and reply only
 after its last item and its reply header are written. A request with a
@@ -1578,11 +1630,31 @@ valid header and a bad item list runs with status ``BAD_REQUEST`` and no
 item, so its repeats get the same reply. All items of a request are
 executed even when an earlier item fails.
 
+A ``SESSION_CLOSED`` reply is built in the reply buffer, which holds no
+stored reply while nothing is kept, and it leaves the kept state alone.
+Every retry of a request on a closed port is answered afresh, so a lost
+``SESSION_CLOSED`` reply is never followed by one without ``FRESH``.
+``FRESH`` is written into the stored reply, so a repeat of the reply to
+the opening request carries it as well.
+
+The ``OPEN`` bit is ignored while a session is kept. An opening request
+with the kept session number is a retry or a late duplicate of a request
+of that session, so it follows the repeat rule. A retry of the opening
+request is answered from its stored reply and a late duplicate of it is
+dropped, where treating it as a new session would run either one again.
+
+The quiet time lasts ``QUIET_CYCLES`` cycles of eth_tx_clk from the end
+of the reset, 25,000,000 cycles or 200 ms, which is twice the datagram
+lifetime of Section 15.3. It keeps a duplicate of an opening request sent
+before the reset from reopening the session at its old sequence number,
+because a duplicate of a later request of the session would then run
+again.
+
 15.3 Host rules
 ---------------
 
 The repeat rule alone does not make a request run at most once. Model
-checking (Section 15.4) found three cases in which a correct port runs a
+checking (Section 15.4) found four cases in which a correct port runs a
 request twice or answers it with another request's reply. The host
 software must keep the rules in the following table. The maximum datagram
 lifetime on the host link is taken as 100 ms, which holds for a direct
@@ -1599,83 +1671,113 @@ H3   issue at most 32,768 requests in any 100 ms      an old duplicate looks new
                                                       after the sequence wraps
 H4   one host at a time                               two sessions alternate, so each
                                                       looks new to the port
+H5   the opening request changes nothing (COUNT 0 or  an opening request retried
+     reads that clear no flag)                        across a port reset runs again
 ==== ================================================ ================================
 
-A reset of the eth_tx_clk domain forgets the kept state, so a request that
-ran before the reset runs again when the host retries it. The first reply
-after such a reset carries the ``FRESH`` flag. A host that sees ``FRESH``
-on a retry must treat the request as possibly run twice.
+A request that ran before a reset of the eth_tx_clk domain is not run
+again, because its retry is answered ``SESSION_CLOSED``. The host must
+take such a request as run at most once with an unknown outcome, then
+open a new session under H1 and H2. An opening request answered
+``SESSION_CLOSED`` is retried until the quiet time has passed.
+
+The host can miss a reset in one case. A reset falls between the run of
+the opening request and the arrival of its reply, the retry runs again
+with ``FRESH``, and the reply of the first run reaches the host first.
+Nothing runs twice in that case because of H5.
 
 15.4 Protocol model checking
 ----------------------------
 
 Two Murphi models in ``model/murphi`` were checked with Rumur
-(``make model``, outside CI). The message model has one host that can
-restart with a new session, a network that loses, duplicates, delays and
-reorders datagrams, and the port with the repeat rule. Every request
-swaps its own identity into one register and returns the old value, so a
-reply can be matched to the execution that made it. It checks that no
-request runs twice, that no request runs after a newer one, that every
-reply taken by the host is the reply of its own request with its own
-data, that the stored reply belongs to the kept request, and that the
-host can always finish its session (a Rumur liveness property). The
-pipeline model steps the engine cycle by cycle through copy, decision,
-execution, reply header, kept state update and transmission, with the
-receive ring, a receive reset and the reply buffer shared with the
-transmitter. It checks every decision against the repeat rule applied
-atomically, that a repeat always finds a complete stored reply, and that
-the transmitter reads only the reply of the request it was started for.
+(``make model``, outside CI). The message model has one host that opens
+each session with an opening request and can restart with a new session,
+a network that loses, duplicates, delays and reorders datagrams, and the
+port with the repeat rule, one port reset and the quiet time. The quiet
+time in the model ends only once no request sent before the reset is in
+flight. Every request after the opening one swaps its own identity into
+one register and returns the old value, so a reply can be matched to the
+execution that made it. It checks that no request runs twice, that no
+request runs after a newer one, that every reply taken by the host is the
+reply of its own request with its own data, that ``FRESH`` on every reply
+taken by the host says whether its run found nothing kept, that the
+stored reply belongs to the kept request, and that the host can always
+finish or close its session (a Rumur liveness property). The pipeline
+model steps the engine cycle by cycle through copy, decision, execution,
+reply header, kept state update and transmission, with the receive ring,
+a receive reset, one eth_tx_clk reset with its quiet time and the reply
+buffer shared with the transmitter. It checks every decision against the
+repeat rule applied atomically, that a repeat always finds a complete
+stored reply with the ``FRESH`` flag of its run, and that the transmitter
+reads only the reply of the request it was started for.
 
 The following table gives the model sizes and the results of the run.
 
-============== ======================================== ======== ========= ======
-Model          Size                                     States   Rules     Time
-============== ======================================== ======== ========= ======
-host_protocol  sequence modulo 4, 3 sessions, 6         26,505   153,710   < 1 s
+============== ======================================== ========== ============ ======
+Model          Size                                     States     Rules        Time
+============== ======================================== ========== ============ ======
+host_protocol  sequence modulo 4, 3 sessions, 6         328,450    2,162,092    6 s
                requests per session, 3 datagrams
-               in flight
-host_pipeline  sequence modulo 4, 2 sessions, ring of   19,929   358,722   1 s
+               in flight, 1 port reset
+host_pipeline  sequence modulo 4, 2 sessions, ring of   1,241,556  43,061,364   40 s
                2 frames, copy 1, execute 2, transmit 4
-               cycles
-============== ======================================== ======== ========= ======
+               cycles, 1 eth_tx_clk reset
+============== ======================================== ========== ============ ======
 
-Each host rule and the transmitter stall was removed in turn, and each
-removal gave a counterexample. Rumur does not return the same trace on
-every run, so the table gives the shortest trace seen over five runs. The
-following table gives them with the testbench case that replays each one
-on the RTL.
+Each host rule and each port rule was removed in turn, and each removal
+gave a counterexample. Removing the closed state gives the repeat rule
+that the port had before it, under which a retry after a port reset runs
+again. The following table gives the trace lengths of one run of
+``make model`` (Rumur gives other traces on other runs) and the
+testbench case that replays each one on the RTL.
 
-==================== ====== ================================== ============================
-Rule removed         Steps  Counterexample                     Testbench case
-==================== ====== ================================== ============================
-H1 quiet restart     6      a request of session 2 is still in late request of an earlier
-                            flight when the host restarts, the session runs again, as
-                            first request of session 3 runs,   specified
-                            then the late one runs after it
-H2 fresh session     7      restart reuses the kept session,   reused session and sequence
-                            its sequence 1 gets the old reply  answered from the stored
-                                                               reply
-H3 lifetime bound    14     an old duplicate arrives after the sequence exactly half the
-                            sequence has wrapped and runs      space ahead dropped, just
-                            again                              under half runs
-port reset allowed   6      a retry after a port reset runs    retry after a port reset
-                            twice                              runs again and carries
-                                                               ``FRESH``
-transmitter stall    12     the next request executes while    long reply intact while the
-                            the reply is on the wire and       next request waits
-                            overwrites it
-==================== ====== ================================== ============================
+===================== ====== ================================== ============================
+Rule removed          Steps  Counterexample                     Testbench case
+===================== ====== ================================== ============================
+H1 quiet restart      16     a request of session 2 is still in late request of an earlier
+                             flight when the host restarts, the session runs again, as
+                             first request of session 3 runs,   specified
+                             then the late one runs after it
+H2 fresh session      7      restart reuses the kept session,   reused session and sequence
+                             its opening request gets the old   answered from the stored
+                             reply                              reply
+H3 lifetime bound     19     an old duplicate arrives after the sequence exactly half the
+                             sequence has wrapped and is taken  space ahead dropped, just
+                             as the reply of a newer request    under half runs
+H5 quiet opening      6      an opening request runs, the port  opening request retried
+request                      is reset, its retry runs again     across a port reset runs
+                                                                again, as specified
+closed port           8      a request runs, the port is reset  retry after a port reset
+(rule before)                before its reply, the retry runs   answered closed and fresh,
+                             again                              not run again
+quiet time            10     a duplicate of the opening request opening request in the quiet
+                             from before the reset reopens the  time answered closed
+                             session, a duplicate of the next
+                             request runs again
+``FRESH`` stored      5      the reply to the opening request   retry after a lost fresh
+(message model)              is lost, its retry is answered     reply keeps the fresh flag
+                             without ``FRESH``
+``FRESH`` stored      17     a repeat after a reset and a       as above
+(pipeline model)             receive reset sends a stored reply
+                             without ``FRESH``
+closed reply kept     5      a ``SESSION_CLOSED`` reply sets    next request of the old
+(pipeline model)             the kept state                     session answered closed
+transmitter stall     10     the next request executes while    long reply intact while the
+                             the reply is on the wire and       next request waits
+                             overwrites it
+===================== ====== ================================== ============================
 
-The H1, H2 and port reset cases show the port doing what the rule says,
-which is the hazard that the host rule removes. The H3 and stall cases
-check that the RTL keeps the rule.
+The H1, H2 and H5 cases show the port doing what the rule says, which is
+the hazard that the host rule removes. The other cases check that the RTL
+keeps the rule.
 
 The models leave out the frame checks (a damaged frame is a lost one),
 ARP, the item list (one register swap per request), the register and
 memory crossings, a second concurrent host (covered by H4, which
-behaves as H1 without the quiet time), resets of core_clk and mem_clk, and
-sequence numbers wider than two bits. The pipeline model leaves out the
-eth_tx_clk reset, which clears all of its state.
+behaves as H1 without the quiet time), resets of core_clk and mem_clk,
+more than one port reset, and sequence numbers wider than two bits. The
+message model takes the reset as instantaneous, so a reply is lost in a
+reset only as the network loses it.
 
 15.5 Resets
 -----------
@@ -1690,7 +1792,8 @@ Reset           Effect                                        Transfer in flight
 eth_rx_clk      MAC receive and the frame ring cleared        a frame being received or copied
                                                               is lost and never run
 eth_tx_clk      engine, kept state, reply buffer,             items already run stay run, no
-                transmitter, ring and register FIFOs cleared  reply is sent
+                transmitter, ring and register FIFOs          reply is sent, and a retry is
+                cleared, port closed                          answered ``SESSION_CLOSED``
 core_clk        register FIFOs cleared                        the item ends with status
                                                               ``BUS_RESET``, the access may or
                                                               may not have been made
@@ -1700,7 +1803,8 @@ mem_clk         handled by the memory client port             block read ends wi
 
 A register item started while core_clk is in reset ends at once with
 ``BUS_RESET``. A block read waits while the memory client port is not
-ready.
+ready. The eth_rx_clk, core_clk and mem_clk resets leave the kept state
+alone, so a retry after any of them is answered from the stored reply.
 
 15.6 Crossings
 --------------
@@ -2268,15 +2372,156 @@ Trace capture and SDRAM         1           3,500   6       0
 Ethernet host port              1           3,800   6       0
 Sequencer, clocks and resets    1           2,000   2       0
 Plan total                                  54,800  172     100
-Image, first synthesis                      52,826  163     91
+Image, synthesized and packed               48,766  163     88
 Device                                      83,640  208     156
 =============================== =========== ======= ======= =======
 
 The image LUT figure is the packed TRELLIS_COMB count (LUT4 cells and two
 per CCU2C carry cell). The trace unit is not built, so its share of the
-trace and SDRAM row is absent. The image uses 40,348 of 83,640
+trace and SDRAM row is absent. The image uses 40,883 of 83,640
 flip-flops. The player holds one
 master copy (2 EBR) and each link its own TX copy (2 EBR), which the plan
 counts with the player. The register file adds a 128-word table RAM and a
 512-word result RAM (1 EBR each). The board PLL of Section 17.1 is the fourth
 PLL, so all four are used.
+
+20 Testbenches
+==============
+
+20.1 Engine testbench
+---------------------
+
+The engine testbench (``tests/engine``) holds the engine of the image
+without the serial links and the Ethernet host port. The twelve speed
+bridges, the four echo lanes, the twelve averagers, post-processing, the
+sequencer, the register file, the player, the clock monitor and the memory
+system with its SDRAM controller are the RTL units themselves, and the SDRAM
+is the SDRAM model. The bench drives the register bus directly.
+
+A link stand-in per front end takes the settings and the TX copy at the
+core-side ports of the link and the refill of Section 4.6. It runs the
+sample counter and the capture window of Section 3 in its own feN_sclk and
+writes the bridges. The receive sample of port p at counter value c is
+e[(c - 37) mod 2048], the echo of Section 12.3 for the standard that the
+bench has connected, or zero when the TX symbol that it echoes was not sent.
+At every start of transmission the stand-in compares its TX copy with the
+test symbol. The expected results are those of the model's engine case,
+written by ``tests/engine/engine_expect.py`` together with the measurement
+records and the loop length for the 0.4 mm delay-to-length table of
+``tests/cases``.
+
+The clocks of the bench are listed below. The front-end clocks also drift
+sinusoidally with a period of 0.7 ms.
+
+=============== =============== ===========================================
+Clock           Frequency       Offset and drift
+=============== =============== ===========================================
+core_clk        54 MHz          prototype mode
+core_clk        108 MHz         silicon mode, every window kept
+mem_clk         108 MHz
+fe0_sclk        70.656 MHz      +35 ppm, drift 15 ppm
+fe1_sclk        70.656 MHz      -20 ppm, drift 25 ppm
+fe2_sclk        70.656 MHz      +55 ppm, drift 10 ppm
+=============== =============== ===========================================
+
+The following table gives the cases and their checks. Every case compares
+the stored sum records, the measurement records, Gamma and the
+reflectograms word for word in the SDRAM and the twenty result words of
+each port through the register bus.
+
+=========== ============================================ ==================================
+Case        Stimulus                                     Further checks
+=========== ============================================ ==================================
+main        symbol load, open, short and load            reference marks, TX copies, no
+            references and a measurement on all ports    overrun, SDRAM model timing
+stall       front-end clocks tied and links started      the three slots of a lane ready
+            together, host block reads with random       within 8 cycles at least 8 times,
+            read back-pressure during the measurement    host read data, no overrun
+lost        fe1_sclk stops during averaging and returns  ``FRONT_END_LOST`` only, ports 4
+            later, then ports 4 to 7 are measured again  to 7 ``LOST`` without ``RESULT``
+reset       each domain reset alone in mid-traffic, one  outcomes in the table below
+            access in the first core cycle after its
+            reset ends
+=========== ============================================ ==================================
+
+The reset case runs the measurements on ports 0, 5 and 10. Its expected
+outcomes follow Section 17.2 and are listed below.
+
+=============== ======================= ======================= =====================================
+Reset           During                  First access            Expected outcome
+=============== ======================= ======================= =====================================
+feN_sclk        averaging               ``LINK_STATUSN`` read   no error and ready clear, the port of
+                                                                that front end ``LOST`` with
+                                                                ``FRONT_END_LOST``, the other two
+                                                                ports equal to the model
+mem_clk         post-processing writes  host block read of 64   all words returned as stored,
+                                        words                   ``POST_ERROR``, reference marks clear
+register bus    a register read         ``ID`` read             the read in flight is lost, the
+                                                                next one answered without error
+core_clk        averaging               ``SCRATCH`` read        no error and zero, sequencer idle,
+                                                                ``ROUND_TRIP`` zero
+=============== ======================= ======================= =====================================
+
+Throughout every case ``slot_ready`` must stay low while either side of a
+bridge is in reset, the engine memory port must take no request once mem_clk
+has been in reset for four core cycles, and ``reg_req_ready`` must stay low
+while the register bus is in reset.
+
+Prototype mode and silicon mode run the same sequence from the same
+files. Every kept window is e in both modes, so both must match the model,
+and their dumps of the twelve reflectograms must be identical.
+
+20.2 Top-level testbench
+------------------------
+
+The top-level testbench (``tests/top``) drives ``selt_top`` on its pins with
+the primitive models of ``rtl/sim/ecp5`` and ``rtl/sim/sdram``, three serial
+front ends, the SDRAM model behind 0.8 ns of board delay and an Ethernet
+host with its PHY on the RGMII pins. Each front end forwards its clock at
++30, -25 and +45 ppm with 30 ps of jitter and per-lane board skew of 350 to
+700 ps. It decodes the TX samples from the serial TX lanes and returns the
+echo of each port through that port's integer FIR 33 samples later, so the
+round trip is 37 samples (Section 4.5) and comes from the real link
+pipeline. While the sequencer averages, the first 16 samples of every kept
+window at the bridge write ports are matched against the echo at offsets
+of -16 to 16 samples, and every active port must show offset 0, so the
+round trip is the same 37 samples on all of them.
+
+The host loads the settings, the tables and the test symbol, starts every
+run and reads the results back over UDP. The short form reads back part of
+the symbol, stores the open references of ports 0, 5 and 10 at n = 1,
+checks that these ports play the test symbol and compares the references,
+that of port 5 over Ethernet. The full form stores the three references of
+every port, measures every port and compares every record and result word
+with the model, reading over Ethernet the result words of every port,
+Gamma and the reflectograms of ports 0, 5 and 10 and the sum records of
+port 5 (all records with ``+all_ethernet``). It then stops the clock of
+front end 2, loads the negated symbol while that link is down, restarts
+the clock and checks that all twelve ports play the new symbol.
+
+20.3 Targets
+------------
+
+Each bench ends with a line ``N passed, N failed`` and fails on any failed
+check. The targets are listed below. The wall times were measured on two
+cores with the Verilator build included where the target builds, and the
+simulated time is that of one mode.
+
+=================== ===== ============================================= ============ ===========
+Target              CI    Contents                                      Wall time    Simulated
+=================== ===== ============================================= ============ ===========
+``engine-test``     yes   main case in both modes side by side, short   3 min 24 s   30.9 ms
+                          vectors
+``engine-full``     no    all cases in both modes, full vectors         not run
+``engine-selftest`` no    one planted error per kind of check           2 min 6 s    30.9 ms
+``top-smoke``       yes   short form                                    5 min 20 s   3.7 ms
+``top-full``        no    full form, full vectors                       not run
+``top-selftest``    no    short form with planted errors                not run
+=================== ===== ============================================= ============ ===========
+
+All cases of the engine bench in prototype mode on the short vectors
+simulate 97.8 ms in about 10 minutes. The top-level bench simulates about
+1 ms of the image per minute, because every serial bit of the eighteen
+receive and fifteen transmit lanes is an event, so ``top-smoke`` exceeds
+the four minutes aimed at for a CI target. Its figures were taken with a
+board PLL model that drives CLKOS2, which the SDRAM clock pin needs.

@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# top.mk - top level, pins and implementation flow
+# ------------------------------------------------------------------
+TOP_BUILD      := $(BUILD)/top
+TOP_DEVICE     := --85k --package CABGA554 --speed 7
+TOP_LPF        := constr/selt_top.lpf
+TOP_IODB       := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
+TOP_SEED       ?= 7
+TOP_SEEDS      ?= 11 23 42
+TOP_SOURCES     = $(filter-out %_tb.sv %/tb_%.sv,$(foreach pattern,$(shell cat rtl/top/selt_top.f),$(wildcard $(pattern))))
+TOP_SIM_MODELS  = $(wildcard rtl/sim/ecp5/*.sv)
+TOP_CELLS      := $(dir $(shell which yosys))../share/yosys/ecp5/cells_bb.v
+
+.PHONY: synth pack-check pnr pnr-seeds bitstream top-lint top-pins top-pins-selftest top-units top-mode-check core-test
+
+$(TOP_BUILD):
+	mkdir -p $@
+
+# ==================================================================
+# Checks
+# ==================================================================
+top-units: | $(TOP_BUILD)
+	$(PYTHON) flow/check_units.py rtl/top/selt_top.sv $(TOP_SOURCES)
+
+top-pins:
+	$(PYTHON) flow/check_pins.py $(TOP_LPF) rtl/top/selt_top.sv $(TOP_IODB)
+
+top-pins-selftest: | $(TOP_BUILD)
+	sed 's/SITE "D4"/SITE "C4"/; s/SITE "W25"/SITE "W24"/; s/SITE "E13"/SITE "E11"/' $(TOP_LPF) > $(TOP_BUILD)/bad.lpf
+	! $(PYTHON) flow/check_pins.py $(TOP_BUILD)/bad.lpf rtl/top/selt_top.sv $(TOP_IODB)
+	sed '/LOCATE COMP "led\[3\]"/d' $(TOP_LPF) > $(TOP_BUILD)/missing.lpf
+	! $(PYTHON) flow/check_pins.py $(TOP_BUILD)/missing.lpf rtl/top/selt_top.sv $(TOP_IODB)
+
+# The image must refuse silicon mode at elaboration.
+top-mode-check: | $(TOP_BUILD)
+	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/mode_sources.f
+	! yosys -q -l $(TOP_BUILD)/mode_check.log \
+	  -p "read_slang $(TOP_CELLS) -f $(TOP_BUILD)/mode_sources.f --top selt_top -G SILICON_MODE=1 --empty-blackboxes" \
+	  > /dev/null 2>&1
+	grep -q "SILICON_MODE = 0 only" $(TOP_BUILD)/mode_check.log
+
+# Primitives with no model in rtl/sim/ecp5 come in as vendor black boxes.
+# The behavioural models themselves are not linted here.
+top-lint: top-units | $(TOP_BUILD)
+	$(PYTHON) flow/lint_cells.py $(TOP_CELLS) $(TOP_BUILD)/lint_cells.v $(TOP_SIM_MODELS)
+	printf '`verilator_config\nlint_off -file "rtl/sim/*"\nlint_off -rule ZERODLY -file "rtl/sim/*"\nlint_off -file "$(TOP_BUILD)/lint_cells.v"\n' \
+	  > $(TOP_BUILD)/lint.vlt
+	verilator --lint-only --timing --top-module selt_top $(TOP_BUILD)/lint.vlt \
+	  $(TOP_SIM_MODELS) $(TOP_BUILD)/lint_cells.v $(TOP_SOURCES)
+
+core-test: | $(TOP_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_core \
+	  -Mdir $(TOP_BUILD)/core_test rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
+	  rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv rtl/core/selt_sequencer.sv \
+	  rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_test.log 2>&1
+	$(TOP_BUILD)/core_test/tb_core | tee $(TOP_BUILD)/core_test.out
+	grep -q "tb_core: PASS" $(TOP_BUILD)/core_test.out
+
+LINT_TARGETS += top-lint
+TEST_TARGETS += core-test top-pins top-pins-selftest top-mode-check synth pack-check
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+synth: top-units | $(TOP_BUILD)
+	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/sources.f
+	/usr/bin/time -f "synth wall %e s, peak %M KiB" -o $(TOP_BUILD)/synth_time.txt \
+	  env TOP_BUILD=$(TOP_BUILD) \
+	  yosys -q -l $(TOP_BUILD)/synth.log -c flow/synth.tcl
+	cat $(TOP_BUILD)/synth_time.txt
+
+# ==================================================================
+# Place and route
+# ==================================================================
+pack-check: synth
+	nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_BUILD)/selt_top.json --lpf $(TOP_LPF) \
+	  --pack-only --log $(TOP_BUILD)/pack.log
+
+pnr: synth
+	flow/pnr.sh $(TOP_BUILD) $(TOP_SEED)
+	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/seed$(TOP_SEED)/routed.json $(TOP_BUILD)/seed$(TOP_SEED)/placement.png
+	$(PYTHON) flow/check_timing.py $(TOP_BUILD)/seed$(TOP_SEED)
+
+pnr-seeds: synth
+	flow/pnr.sh $(TOP_BUILD) $(TOP_SEED) & flow/pnr.sh $(TOP_BUILD) $(word 1,$(TOP_SEEDS)); wait
+	flow/pnr.sh $(TOP_BUILD) $(word 2,$(TOP_SEEDS)) & flow/pnr.sh $(TOP_BUILD) $(word 3,$(TOP_SEEDS)); wait
+	status=0; for seed in $(TOP_SEED) $(TOP_SEEDS); do \
+	  echo "seed $$seed:"; $(PYTHON) flow/check_timing.py $(TOP_BUILD)/seed$$seed || status=1; \
+	done; exit $$status
+
+bitstream: pnr
+	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/selt_top.config $(TOP_BUILD)/selt_top.bit

@@ -1,0 +1,372 @@
+// ------------------------------------------------------------------
+// selt_sequencer.sv - measurement sequence and link settings
+// ------------------------------------------------------------------
+module selt_sequencer #(
+  parameter int SETTINGS_WAIT = 8192
+) (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  // control from the register file
+  input  logic        start_request,
+  input  logic        abort_request,
+  input  logic        operation,
+  input  logic [1:0]  standard,
+  input  logic [11:0] port_mask,
+  input  logic [4:0]  avg_log2,
+  input  logic [7:0]  settle,
+  input  logic [10:0] round_trip,
+  input  logic [11:0] tx_enable,
+  input  logic [11:0] rx_enable,
+
+  // link settings
+  output logic [10:0] cfg_round_trip,
+  output logic [3:0]  cfg_tx_enable [3],
+  output logic [3:0]  cfg_rx_enable [3],
+  output logic [2:0]  cfg_update,
+  input  logic [2:0]  fe_running,
+  input  logic        mem_in_reset,
+
+  // averagers
+  output logic [11:0] avg_start,
+  output logic [11:0] avg_abort,
+  output logic [7:0]  avg_settle,
+  output logic [4:0]  avg_log2_out,
+  input  logic [11:0] avg_done,
+  input  logic [11:0] avg_overflow,
+
+  // post-processing commands
+  output logic        cmd_valid,
+  input  logic        cmd_ready,
+  output logic [1:0]  cmd_op,
+  output logic [3:0]  cmd_port,
+  output logic [1:0]  cmd_standard,
+  input  logic        cmd_done,
+  input  logic        cmd_error,
+
+  // status
+  output logic        busy,
+  output logic        done,
+  output logic [7:0]  error_set,
+  output logic [3:0]  state_code,
+  output logic [11:0] active_ports,
+  output logic [11:0] port_flagged,
+  output logic [7:0]  port_flags [12],
+  output logic [2:0]  ref_valid [12],
+  output logic        symbol_write_allowed,
+  output logic        settings_write_allowed
+);
+
+  localparam logic [1:0] OP_STORE_REF  = 2'd0;
+  localparam logic [1:0] OP_STORE_MEAS = 2'd1;
+  localparam logic [1:0] OP_CALIBRATE  = 2'd2;
+
+  // error causes
+  localparam int ERR_BUSY      = 0;
+  localparam int ERR_STANDARD  = 1;
+  localparam int ERR_AVG_LOG2  = 2;
+  localparam int ERR_NO_PORT   = 3;
+  localparam int ERR_NO_REF    = 4;
+  localparam int ERR_LOST      = 5;
+  localparam int ERR_POST      = 6;
+  localparam int ERR_ABORTED   = 7;
+
+  // port flags
+  localparam int FLAG_LOST     = 0;
+  localparam int FLAG_ABORTED  = 1;
+  localparam int FLAG_OVERFLOW = 2;
+  localparam int FLAG_NO_REF   = 3;
+  localparam int FLAG_POST     = 4;
+  localparam int FLAG_RESULT   = 5;
+
+  typedef enum logic [3:0] {
+    IDLE       = 4'd0,
+    APPLY      = 4'd1,
+    AVERAGE    = 4'd2,
+    STOP       = 4'd3,
+    NEXT_PORT  = 4'd4,
+    ISSUE      = 4'd5,
+    WAIT_CMD   = 4'd6,
+    FINISH     = 4'd7
+  } state_t;
+
+  state_t      state;
+  logic [11:0] tx_run;
+  logic        op_store_ref;
+  logic [1:0]  op_standard;
+  logic        aborting;
+  logic [3:0]  port;
+  logic        second_command;
+  logic [1:0]  done_guard;
+
+  assign state_code   = state;
+  assign busy         = (state != IDLE);
+  assign avg_settle   = settle;
+  assign avg_log2_out = avg_log2;
+
+  // ----------------------------------------------------------------
+  // Front-end flags
+  // ----------------------------------------------------------------
+  logic [11:0] running_ports;
+
+  assign running_ports = {{4{fe_running[2]}}, {4{fe_running[1]}}, {4{fe_running[0]}}};
+  assign port_flagged  = ~running_ports;
+
+  // ----------------------------------------------------------------
+  // Link settings sender
+  // ----------------------------------------------------------------
+  // A change is taken by the link at a symbol boundary and there is no
+  // acknowledge for it, so it counts as taken after SETTINGS_WAIT core
+  // cycles (two symbols are 6261 cycles) with the link running.
+  localparam int WAIT_W = $clog2(SETTINGS_WAIT + 1);
+
+  logic [18:0]       sent [3];
+  logic [18:0]       wanted [3];
+  logic [2:0]        fresh;
+  logic [WAIT_W-1:0] settle_timer [3];
+  logic [2:0]        settings_pending;
+  logic [2:0]        settings_changing;
+  logic [2:0]        fe_running_last;
+
+  assign cfg_round_trip = round_trip;
+
+  for (genvar f = 0; f < 3; f++) begin : g_link
+    assign cfg_tx_enable[f] = tx_enable[4*f +: 4] & tx_run[4*f +: 4];
+    assign cfg_rx_enable[f] = rx_enable[4*f +: 4];
+    assign wanted[f]        = {round_trip, cfg_tx_enable[f], cfg_rx_enable[f]};
+
+    // a change not yet sent counts as pending from the cycle it appears
+    assign settings_changing[f] = fresh[f] || wanted[f] != sent[f] || cfg_update[f];
+
+    always_ff @(posedge core_clk or negedge rst_n)
+      if (!rst_n) begin
+        sent[f]             <= '0;
+        fresh[f]            <= 1'b1;
+        cfg_update[f]       <= 1'b0;
+        settle_timer[f]     <= '0;
+        settings_pending[f] <= 1'b1;
+        fe_running_last[f]  <= 1'b0;
+      end else begin
+        cfg_update[f]      <= 1'b0;
+        fe_running_last[f] <= fe_running[f];
+
+        if (fresh[f] || wanted[f] != sent[f] || (fe_running[f] && !fe_running_last[f])) begin
+          sent[f]             <= wanted[f];
+          fresh[f]            <= 1'b0;
+          cfg_update[f]       <= 1'b1;
+          settle_timer[f]     <= WAIT_W'(SETTINGS_WAIT);
+          settings_pending[f] <= 1'b1;
+        end else if (!fe_running[f]) begin
+          settle_timer[f]     <= WAIT_W'(SETTINGS_WAIT);
+        end else if (settle_timer[f] != '0) begin
+          settle_timer[f]     <= settle_timer[f] - 1'b1;
+        end else begin
+          settings_pending[f] <= 1'b0;
+        end
+      end
+  end
+
+  logic [2:0] used_links;
+  logic [2:0] stopped_links;
+
+  assign used_links    = {|active_ports[11:8], |active_ports[7:4], |active_ports[3:0]};
+  assign stopped_links = ~fe_running | ~(settings_pending | settings_changing);
+
+  assign settings_write_allowed = (state == IDLE);
+  assign symbol_write_allowed   = (state == IDLE) && (tx_run == '0) && (&stopped_links);
+
+  // ----------------------------------------------------------------
+  // Reference bookkeeping
+  // ----------------------------------------------------------------
+  // References depend on L, so a change of ROUND_TRIP or a memory reset
+  // marks every stored reference invalid.
+  logic [10:0] round_trip_last;
+  logic [11:0] missing_ref;
+  logic        ref_store_ok;
+
+  for (genvar p = 0; p < 12; p++) begin : g_ref
+    assign missing_ref[p] = !(&ref_valid[p]);
+  end
+
+  assign ref_store_ok = (state == WAIT_CMD) && cmd_done && !cmd_error && op_store_ref;
+
+  always_ff @(posedge core_clk or negedge rst_n)
+    if (!rst_n) begin
+      round_trip_last <= '0;
+      for (int p = 0; p < 12; p++) ref_valid[p] <= '0;
+    end else begin
+      round_trip_last <= round_trip;
+      if (mem_in_reset || round_trip != round_trip_last) begin
+        for (int p = 0; p < 12; p++) ref_valid[p] <= '0;
+      end else if (ref_store_ok) begin
+        ref_valid[port][op_standard] <= 1'b1;
+      end
+    end
+
+  // ----------------------------------------------------------------
+  // Measurement sequence
+  // ----------------------------------------------------------------
+  logic [11:0] start_ports;
+  logic [11:0] lost_now;
+  logic [11:0] remaining;
+  logic [3:0]  first_remaining;
+
+  assign start_ports = port_mask & running_ports & (operation ? 12'hFFF : ~missing_ref);
+  assign lost_now    = active_ports & ~running_ports;
+
+  always_comb begin
+    first_remaining = '0;
+    for (int p = 11; p >= 0; p--)
+      if (remaining[p]) first_remaining = 4'(p);
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n)
+    if (!rst_n) begin
+      state          <= IDLE;
+      tx_run         <= '0;
+      active_ports   <= '0;
+      remaining      <= '0;
+      op_store_ref   <= 1'b0;
+      op_standard    <= '0;
+      aborting       <= 1'b0;
+      port           <= '0;
+      second_command <= 1'b0;
+      done_guard     <= '0;
+      avg_start      <= '0;
+      avg_abort      <= '0;
+      cmd_valid      <= 1'b0;
+      cmd_op         <= '0;
+      cmd_port       <= '0;
+      cmd_standard   <= '0;
+      done           <= 1'b0;
+      error_set      <= '0;
+      for (int p = 0; p < 12; p++) port_flags[p] <= '0;
+    end else begin
+      avg_start <= '0;
+      avg_abort <= '0;
+      done      <= 1'b0;
+      error_set <= '0;
+
+      if (start_request && state != IDLE) error_set[ERR_BUSY] <= 1'b1;
+
+      // a lost front end drops its ports from any running measurement
+      if (state != IDLE && state != FINISH && lost_now != '0) begin
+        active_ports <= active_ports & ~lost_now;
+        remaining    <= remaining & ~lost_now;
+        avg_abort    <= lost_now;
+        error_set[ERR_LOST] <= 1'b1;
+        for (int p = 0; p < 12; p++)
+          if (lost_now[p]) port_flags[p][FLAG_LOST] <= 1'b1;
+      end
+
+      if (abort_request && state != IDLE) aborting <= 1'b1;
+
+      case (state)
+        IDLE:
+          if (start_request) begin
+            op_store_ref <= operation;
+            op_standard  <= standard;
+            aborting     <= 1'b0;
+            for (int p = 0; p < 12; p++) begin
+              port_flags[p] <= '0;
+              port_flags[p][FLAG_LOST]   <= port_mask[p] && !running_ports[p];
+              port_flags[p][FLAG_NO_REF] <= port_mask[p] && !operation && missing_ref[p];
+            end
+            if (operation && standard == 2'd3) begin
+              error_set[ERR_STANDARD] <= 1'b1;
+              state <= FINISH;
+            end else if (avg_log2 > 5'd16) begin
+              error_set[ERR_AVG_LOG2] <= 1'b1;
+              state <= FINISH;
+            end else if (start_ports == '0) begin
+              error_set[ERR_NO_PORT] <= 1'b1;
+              if (!operation && |(port_mask & missing_ref)) error_set[ERR_NO_REF] <= 1'b1;
+              state <= FINISH;
+            end else begin
+              if (!operation && |(port_mask & missing_ref)) error_set[ERR_NO_REF] <= 1'b1;
+              active_ports <= start_ports;
+              tx_run       <= start_ports;
+              state        <= APPLY;
+            end
+          end
+
+        APPLY:
+          if (aborting || abort_request) begin
+            state <= STOP;
+          end else if (((settings_pending | settings_changing) & used_links) == '0) begin
+            avg_start  <= active_ports;
+            done_guard <= 2'd2;
+            state      <= AVERAGE;
+          end
+
+        // avg_done of the previous run stays high until the averager has
+        // taken the start, so it is ignored for two cycles
+        AVERAGE:
+          if (aborting || abort_request) begin
+            avg_abort <= active_ports;
+            state     <= STOP;
+          end else if (done_guard != '0) begin
+            done_guard <= done_guard - 1'b1;
+          end else if ((active_ports & ~avg_done) == '0) begin
+            for (int p = 0; p < 12; p++)
+              if (active_ports[p] && avg_overflow[p]) port_flags[p][FLAG_OVERFLOW] <= 1'b1;
+            state <= STOP;
+          end
+
+        STOP: begin
+          tx_run    <= '0;
+          remaining <= (aborting || abort_request) ? '0 : active_ports;
+          state     <= NEXT_PORT;
+        end
+
+        NEXT_PORT:
+          if (aborting || remaining == '0) begin
+            state <= FINISH;
+          end else begin
+            port           <= first_remaining;
+            second_command <= 1'b0;
+            state          <= ISSUE;
+          end
+
+        ISSUE: begin
+          cmd_valid    <= 1'b1;
+          cmd_port     <= port;
+          cmd_standard <= op_standard;
+          cmd_op       <= op_store_ref ? OP_STORE_REF : (second_command ? OP_CALIBRATE : OP_STORE_MEAS);
+          if (cmd_valid && cmd_ready) begin
+            cmd_valid <= 1'b0;
+            state     <= WAIT_CMD;
+          end
+        end
+
+        WAIT_CMD:
+          if (cmd_done) begin
+            if (cmd_error) begin
+              port_flags[port][FLAG_POST] <= 1'b1;
+              error_set[ERR_POST]         <= 1'b1;
+            end
+            if (!op_store_ref && !second_command && !cmd_error) begin
+              second_command <= 1'b1;
+              state          <= ISSUE;
+            end else begin
+              if (!cmd_error) port_flags[port][FLAG_RESULT] <= 1'b1;
+              remaining[port] <= 1'b0;
+              state           <= NEXT_PORT;
+            end
+          end
+
+        default: begin
+          tx_run <= '0;
+          if (aborting) begin
+            error_set[ERR_ABORTED] <= 1'b1;
+            for (int p = 0; p < 12; p++)
+              if (active_ports[p] && !port_flags[p][FLAG_RESULT]) port_flags[p][FLAG_ABORTED] <= 1'b1;
+          end
+          active_ports <= '0;
+          done         <= 1'b1;
+          state        <= IDLE;
+        end
+      endcase
+    end
+
+endmodule

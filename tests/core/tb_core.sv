@@ -1,0 +1,390 @@
+// ------------------------------------------------------------------
+// tb_core.sv - register file, sequencer and player bench
+// ------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb_core;
+
+  logic clk = 1'b0;
+  always #9.259 clk = ~clk;
+
+  logic bus_rst_n  = 1'b0;
+  logic core_rst_n = 1'b0;
+  int   errors     = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // ================================================================
+  // Design
+  // ================================================================
+  logic        reg_req_valid = 1'b0;
+  logic        reg_req_ready;
+  logic        reg_req_write = 1'b0;
+  logic [31:0] reg_req_addr  = '0;
+  logic [31:0] reg_req_wdata = '0;
+  logic        reg_rsp_valid;
+  logic        reg_rsp_ready = 1'b1;
+  logic [31:0] reg_rsp_rdata;
+  logic        reg_rsp_error;
+
+  logic        soft_reset_core, soft_reset_mem, soft_reset_eth;
+  logic [2:0]  soft_reset_fe;
+  logic [7:0]  link_status [3];
+  logic [2:0]  link_ready = 3'b000;
+  logic [2:0]  txcopy_accept = 3'b111;
+  logic [2:0]  refill_req = 3'b000;
+  logic [7:0]  relock_count [3];
+  logic [10:0] round_trip;
+  logic [11:0] tx_enable, rx_enable;
+  logic [3:0]  train_log2;
+  logic [2:0]  fe_reset, status_clear;
+
+  logic        seq_start, seq_abort, seq_operation;
+  logic [1:0]  seq_standard;
+  logic [11:0] port_mask;
+  logic [4:0]  avg_log2;
+  logic [7:0]  settle;
+  logic        seq_busy, seq_done;
+  logic [7:0]  seq_error_set;
+  logic [3:0]  seq_state;
+  logic [11:0] active_ports, port_flagged;
+  logic [7:0]  port_flags [12];
+  logic [2:0]  ref_valid [12];
+  logic        symbol_write_allowed, settings_write_allowed;
+
+  logic [6:0]  den_floor;
+  logic [10:0] search_start, search_stop;
+  logic [7:0]  merge_distance;
+  logic        result_wr_en = 1'b0;
+  logic [3:0]  result_wr_port = '0;
+  logic [4:0]  result_wr_index = '0;
+  logic [31:0] result_wr_data = '0;
+  logic [31:0] table_rd_data;
+
+  logic        sym_req_valid, sym_req_ready, sym_req_write;
+  logic [10:0] sym_req_addr;
+  logic [13:0] sym_req_wdata;
+  logic        sym_rsp_valid;
+  logic [13:0] sym_rsp_rdata;
+
+  logic [10:0] cfg_round_trip;
+  logic [3:0]  cfg_tx_enable [3];
+  logic [3:0]  cfg_rx_enable [3];
+  logic [2:0]  cfg_update;
+  logic [11:0] avg_start, avg_abort;
+  logic [7:0]  avg_settle;
+  logic [4:0]  avg_log2_out;
+  logic [11:0] avg_done = '0;
+  logic        cmd_valid;
+  logic        cmd_ready = 1'b1;
+  logic [1:0]  cmd_op;
+  logic [3:0]  cmd_port;
+  logic [1:0]  cmd_standard;
+  logic        cmd_done = 1'b0;
+  logic        cmd_error = 1'b0;
+  logic [2:0]  txcopy_wr_en;
+  logic [10:0] txcopy_addr;
+  logic [13:0] txcopy_data;
+  logic        refill_busy;
+  logic [5:0]  domain_in_reset;
+
+  assign domain_in_reset = {3'b000, 1'b0, 1'b0, !core_rst_n};
+  for (genvar f = 0; f < 3; f++) begin : g_status
+    assign link_status[f]  = {5'd0, link_ready[f], link_ready[f], link_ready[f]};
+    assign relock_count[f] = '0;
+  end
+
+  selt_regfile regfile (
+    .core_clk (clk), .bus_rst_n (bus_rst_n), .core_rst_n (core_rst_n),
+    .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
+    .reg_rsp_valid, .reg_rsp_ready, .reg_rsp_rdata, .reg_rsp_error,
+    .soft_reset_core, .soft_reset_mem, .soft_reset_eth, .soft_reset_fe,
+    .domain_in_reset, .pll_locked (1'b1),
+    .link_status, .link_ready, .fe_running (link_ready), .clock_present (link_ready),
+    .fe_hold (3'b000), .relock_count,
+    .round_trip, .tx_enable, .rx_enable, .train_log2, .fe_reset, .status_clear,
+    .seq_start, .seq_abort, .seq_operation, .seq_standard, .port_mask, .avg_log2, .settle,
+    .seq_busy, .seq_done, .seq_error_set, .seq_state, .active_ports, .port_flagged,
+    .port_flags, .ref_valid, .symbol_write_allowed, .settings_write_allowed,
+    .lane_overflow (12'd0),
+    .den_floor, .search_start, .search_stop, .merge_distance,
+    .table_rd_en (1'b0), .table_rd_addr (7'd0), .table_rd_data,
+    .result_wr_en, .result_wr_port, .result_wr_index, .result_wr_data,
+    .sym_req_valid, .sym_req_ready, .sym_req_write, .sym_req_addr, .sym_req_wdata,
+    .sym_rsp_valid, .sym_rsp_rdata
+  );
+
+  selt_sequencer #(.SETTINGS_WAIT(64)) sequencer (
+    .core_clk (clk), .rst_n (core_rst_n),
+    .start_request (seq_start), .abort_request (seq_abort),
+    .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
+    .round_trip, .tx_enable, .rx_enable,
+    .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
+    .fe_running (link_ready), .mem_in_reset (1'b0),
+    .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0),
+    .cmd_valid, .cmd_ready, .cmd_op, .cmd_port, .cmd_standard, .cmd_done, .cmd_error,
+    .busy (seq_busy), .done (seq_done), .error_set (seq_error_set), .state_code (seq_state),
+    .active_ports, .port_flagged, .port_flags, .ref_valid,
+    .symbol_write_allowed, .settings_write_allowed
+  );
+
+  selt_player player (
+    .core_clk (clk), .rst_n (core_rst_n),
+    .sym_req_valid, .sym_req_ready, .sym_req_write, .sym_req_addr, .sym_req_wdata,
+    .sym_rsp_valid, .sym_rsp_rdata,
+    .link_ready, .txcopy_accept, .txcopy_refill_req (refill_req),
+    .txcopy_wr_en, .txcopy_addr, .txcopy_data, .refill_busy
+  );
+
+  // ================================================================
+  // Link, averager and post-processing models
+  // ================================================================
+  logic [13:0] tx_copy [3][2048];
+  int          copy_writes [3];
+  int          refill_next [3];
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < 3; f++)
+      if (txcopy_wr_en[f]) begin
+        check(txcopy_accept[f], "TX copy written while the link does not accept");
+        tx_copy[f][txcopy_addr] <= txcopy_data;
+        copy_writes[f]++;
+        if (refill_req[f]) begin
+          check(int'(txcopy_addr) == refill_next[f], "refill out of order");
+          refill_next[f] = refill_next[f] + 1;
+          if (refill_next[f] == 2048) begin
+            refill_req[f] <= 1'b0;
+            link_ready[f] <= 1'b1;
+          end
+        end
+      end
+
+  // averagers finish 40 cycles after their start, unless aborted
+  int avg_timer [12];
+  always_ff @(posedge clk)
+    for (int p = 0; p < 12; p++) begin
+      if (avg_start[p]) begin
+        avg_done[p]  <= 1'b0;
+        avg_timer[p] <= 40;
+      end else if (avg_abort[p]) begin
+        avg_timer[p] <= 0;
+      end else if (avg_timer[p] > 1) begin
+        avg_timer[p] <= avg_timer[p] - 1;
+      end else if (avg_timer[p] == 1) begin
+        avg_timer[p] <= 0;
+        avg_done[p]  <= 1'b1;
+      end
+    end
+
+  // averaging starts only after the links had time to take the enables
+  int since_update [3];
+  always_ff @(posedge clk)
+    for (int f = 0; f < 3; f++) begin
+      since_update[f] <= cfg_update[f] ? 0 : since_update[f] + 1;
+      if (avg_start[4*f +: 4] != '0) begin
+        check(cfg_tx_enable[f] == (tx_enable[4*f +: 4] & avg_start[4*f +: 4]), "TX enables not set at start");
+        check(since_update[f] >= 64 && !cfg_update[f], "averaging started before the settings wait");
+      end
+    end
+
+  // post-processing answers each command after 10 cycles
+  int          commands [$];
+  int          cmd_timer = 0;
+  always_ff @(posedge clk) begin
+    cmd_done <= 1'b0;
+    if (cmd_valid && cmd_ready) begin
+      commands.push_back({cmd_op, cmd_standard, cmd_port});
+      cmd_ready <= 1'b0;
+      cmd_timer <= 10;
+    end else if (cmd_timer == 1) begin
+      cmd_done  <= 1'b1;
+      cmd_ready <= 1'b1;
+      cmd_timer <= 0;
+    end else if (cmd_timer > 1) begin
+      cmd_timer <= cmd_timer - 1;
+    end
+  end
+
+  // ================================================================
+  // Bus tasks
+  // ================================================================
+  // Requests are driven and sampled on the falling edge, so the bench never
+  // races the design's rising edge.
+  task automatic access(input bit write, input logic [31:0] address, input logic [31:0] data,
+                        output logic [31:0] rdata, output bit error);
+    @(negedge clk);
+    reg_req_valid = 1'b1;
+    reg_req_write = write;
+    reg_req_addr  = address;
+    reg_req_wdata = data;
+    while (!reg_req_ready) @(negedge clk);
+    @(negedge clk);
+    reg_req_valid = 1'b0;
+    while (!reg_rsp_valid) @(negedge clk);
+    rdata = reg_rsp_rdata;
+    error = reg_rsp_error;
+    @(negedge clk);
+  endtask
+
+  task automatic write_ok(input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    access(1'b1, address, data, rdata, error);
+    check(!error, $sformatf("write 0x%04h answered with an error", address));
+  endtask
+
+  task automatic read_expect(input logic [31:0] address, input logic [31:0] expected,
+                             input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    bit error;
+    access(1'b0, address, 0, rdata, error);
+    check(!error, $sformatf("read 0x%04h answered with an error", address));
+    check((rdata & mask) == (expected & mask),
+          $sformatf("read 0x%04h = 0x%08h, expected 0x%08h", address, rdata, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [31:0] address, input logic [31:0] data = 0);
+    logic [31:0] rdata;
+    bit error;
+    access(write, address, data, rdata, error);
+    check(error, $sformatf("access 0x%04h not rejected", address));
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] rdata;
+    bit error;
+    int polls = 0;
+    do begin
+      access(1'b0, 32'h0044, 0, rdata, error);
+      polls++;
+    end while (rdata[0] && polls < 2000);
+    check(!rdata[0], "sequencer did not finish");
+  endtask
+
+  // ================================================================
+  // Cases
+  // ================================================================
+  logic [31:0] rdata;
+  bit          error;
+  int          earlier [3];
+
+  initial begin
+    repeat (4) @(posedge clk);
+    bus_rst_n  <= 1'b1;
+    core_rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // identity and decode
+    $display("tb_core: identity and decode");
+    read_expect(32'h0000, 32'h5345_4C54);
+    read_expect(32'h0004, 32'h010C_0300);
+    expect_error(1'b0, 32'h0012);
+    expect_error(1'b0, 32'h0014);
+    expect_error(1'b0, 32'h0001_0000);
+    expect_error(1'b0, 32'h1000 + 32'h80 * 12);
+    write_ok(32'h0010, 32'hDEAD_BEEF);
+    read_expect(32'h0010, 32'hDEAD_BEEF);
+    read_expect(32'h0054, 32'd2);
+    read_expect(32'h005C, 32'h07FE_0001);
+    read_expect(32'h0074, 32'd48);
+
+    // symbol writes reach ready links only, and a refill copies the master
+    $display("tb_core: symbol writes reach ready links only");
+    link_ready = 3'b101;
+    repeat (100) @(posedge clk);
+    earlier = copy_writes;
+    for (int i = 0; i < 8; i++) write_ok(32'h2000 + 4 * i, 32'(100 * i - 300));
+    read_expect(32'h2000 + 4 * 1, 32'hFFFF_FF38);
+    check(copy_writes[0] - earlier[0] == 8 && copy_writes[2] - earlier[2] == 8,
+          "symbol writes missing at a ready link");
+    check(copy_writes[1] == earlier[1], "symbol write reached a link that is not ready");
+    refill_next[1] = 0;
+    refill_req[1]  = 1'b1;
+    repeat (5) @(posedge clk);
+    write_ok(32'h2000 + 4 * 9, 32'd77);
+    wait (link_ready[1]);
+    for (int i = 0; i < 10; i++)
+      check(tx_copy[1][i] == tx_copy[0][i] || i == 8, "refilled copy differs from the master");
+    check(tx_copy[1][9] == 14'd77, "write during the refill lost at the refilled link");
+
+    // settings and a store of all three references on ports 0 and 9
+    $display("tb_core: settings and a store of all three references on ports 0 and 9");
+    repeat (200) @(posedge clk);
+    write_ok(32'h004C, 32'h201);
+    write_ok(32'h0050, 32'd3);
+    for (int standard = 0; standard < 3; standard++) begin
+      write_ok(32'h0040, 32'h11 | (standard << 8));
+      if (standard == 0) begin
+        expect_error(1'b1, 32'h0050, 32'd4);
+        expect_error(1'b1, 32'h2000, 32'd1);
+        write_ok(32'h0040, 32'h11);
+        read_expect(32'h0048, 32'h301, 32'h301);
+        write_ok(32'h0048, 32'h3FF);
+      end
+      wait_idle();
+    end
+    read_expect(32'h0060, 32'h201);
+    read_expect(32'h0064, 32'h201);
+    read_expect(32'h0068, 32'h201);
+    check(commands.size() == 6, $sformatf("%0d store commands, expected 6", commands.size()));
+
+    // a measurement in which front end 2 is lost while averaging
+    $display("tb_core: a measurement in which front end 2 is lost while averaging");
+    commands.delete();
+    write_ok(32'h0044, 32'h2);
+    write_ok(32'h0040, 32'h01);
+    wait (avg_start != '0);
+    repeat (5) @(posedge clk);
+    link_ready[2] = 1'b0;
+    wait_idle();
+    read_expect(32'h1000 + 32'h80 * 9 + 4 * 19, 32'h01, 32'h3F);
+    read_expect(32'h1000 + 32'h80 * 0 + 4 * 19, 32'h20, 32'h3F);
+    read_expect(32'h0048, 32'h20, 32'h20);
+    check(commands.size() == 2, $sformatf("%0d measurement commands, expected 2", commands.size()));
+
+    // an abort while averaging ends the run without results
+    commands.delete();
+    write_ok(32'h0048, 32'h3FF);
+    write_ok(32'h004C, 32'h001);
+    write_ok(32'h0040, 32'h11);
+    wait (avg_start != '0);
+    write_ok(32'h0040, 32'h12);
+    wait_idle();
+    read_expect(32'h0048, 32'h80, 32'h80);
+    read_expect(32'h1000 + 4 * 19, 32'h02, 32'h3F);
+    check(commands.size() == 0, "commands issued after an abort");
+
+    // a change of L invalidates every reference
+    $display("tb_core: a change of L invalidates every reference");
+    write_ok(32'h0020, 32'd137);
+    read_expect(32'h0060, 32'h0);
+
+    // core reset: error until released, then default settings
+    $display("tb_core: core reset");
+    write_ok(32'h0008, 32'h1);
+    expect_error(1'b0, 32'h0010);
+    read_expect(32'h0000, 32'h5345_4C54);
+    core_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    core_rst_n = 1'b1;
+    @(posedge clk);
+    read_expect(32'h0010, 32'h0);
+    read_expect(32'h0020, 32'h0);
+
+    if (errors == 0) $display("tb_core: PASS");
+    else             $display("tb_core: FAIL, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("tb_core: FAIL, time-out");
+    $finish;
+  end
+
+endmodule
