@@ -4,7 +4,7 @@
 PYTHON ?= python3
 BUILD  ?= build
 
-.PHONY: all test lint model-test tables tables-check
+.PHONY: all check test lint model-test tables tables-check mutants
 
 all: test
 
@@ -27,3 +27,11 @@ model-test:
 lint: $(LINT_TARGETS)
 
 test: tables-check model-test lint $(TEST_TARGETS)
+
+# planted faults, each caught by its own check
+mutants:
+	$(PYTHON) scripts/mutants.py run --jobs 3 --build $(BUILD)
+
+check: test
+	$(MAKE) --no-print-directory mutants
+	@echo "check: $(words tables-check model-test $(LINT_TARGETS) $(TEST_TARGETS) mutants) passed, 0 failed"

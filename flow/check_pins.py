@@ -33,6 +33,19 @@ CLOCK_FUNCTION = {
     "rgmii_rxc": "PCLKT",
 }
 
+# clock targets of the specification (2.2)
+CLOCK_MHZ = {
+    "osc_clk": 27.0,
+    "fe_rx_clk[0]": 35.328,
+    "fe_rx_clk[1]": 35.328,
+    "fe_rx_clk[2]": 35.328,
+    "rgmii_rxc": 125.0,
+    "phy_clk125": 125.0,
+    "core_clk": 54.0,
+    "mem_clk": 108.0,
+    "sdram_pll_clk": 108.0,
+}
+
 
 def read_lpf(path):
     sites, types, freqs = {}, {}, {}
@@ -113,6 +126,14 @@ def main():
     for clock in CLOCK_FUNCTION:
         if clock in ports and clock not in freqs:
             errors.append(f"{clock}: no FREQUENCY")
+    for clock, mhz in CLOCK_MHZ.items():
+        if clock not in freqs:
+            errors.append(f"{clock}: no FREQUENCY")
+        elif abs(freqs[clock] - mhz) > 1e-6:
+            errors.append(f"{clock}: FREQUENCY {freqs[clock]} MHz, specification says {mhz} MHz")
+    for clock in freqs:
+        if clock not in CLOCK_MHZ:
+            errors.append(f"{clock}: FREQUENCY on a clock the specification does not list")
 
     for port, site in sorted(sites.items()):
         if site not in package:

@@ -30,6 +30,8 @@ top-pins-selftest: | $(TOP_BUILD)
 	! $(PYTHON) flow/check_pins.py $(TOP_BUILD)/bad.lpf rtl/top/selt_top.sv $(TOP_IODB)
 	sed '/LOCATE COMP "led\[3\]"/d' $(TOP_LPF) > $(TOP_BUILD)/missing.lpf
 	! $(PYTHON) flow/check_pins.py $(TOP_BUILD)/missing.lpf rtl/top/selt_top.sv $(TOP_IODB)
+	sed 's/"core_clk"          54.000/"core_clk"          27.000/' $(TOP_LPF) > $(TOP_BUILD)/slow.lpf
+	! $(PYTHON) flow/check_pins.py $(TOP_BUILD)/slow.lpf rtl/top/selt_top.sv $(TOP_IODB)
 
 # The image must refuse silicon mode at elaboration.
 top-mode-check: | $(TOP_BUILD)

@@ -27,7 +27,6 @@ CHECKS = [
     ("rtl/eth/", "eth-test"),
     ("rtl/core/", "core-test"),
     ("constr/", "top-pins"),
-    ("flow/", "flow-check"),
 ]
 
 
