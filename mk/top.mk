@@ -84,8 +84,8 @@ pnr: synth
 	$(PYTHON) flow/check_timing.py $(TOP_BUILD)/seed$(TOP_SEED)
 
 pnr-seeds: synth
-	flow/pnr.sh $(TOP_BUILD) $(TOP_SEED) & flow/pnr.sh $(TOP_BUILD) $(word 1,$(TOP_SEEDS)); wait
-	flow/pnr.sh $(TOP_BUILD) $(word 2,$(TOP_SEEDS)) & flow/pnr.sh $(TOP_BUILD) $(word 3,$(TOP_SEEDS)); wait
+	for seed in $(TOP_SEED) $(TOP_SEEDS); do flow/pnr.sh $(TOP_BUILD) $$seed & done; wait
+	$(PYTHON) flow/placement_png.py $(TOP_BUILD)/seed$(TOP_SEED)/routed.json $(TOP_BUILD)/seed$(TOP_SEED)/placement.png
 	status=0; for seed in $(TOP_SEED) $(TOP_SEEDS); do \
 	  echo "seed $$seed:"; $(PYTHON) flow/check_timing.py $(TOP_BUILD)/seed$$seed || status=1; \
 	done; exit $$status
