@@ -92,3 +92,12 @@ pnr-seeds: synth
 
 bitstream: pnr
 	ecppack --compress $(TOP_BUILD)/seed$(TOP_SEED)/selt_top.config $(TOP_BUILD)/selt_top.bit
+
+clock-monitor-test: | $(TOP_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_clock_monitor \
+	  -Mdir $(TOP_BUILD)/clock_monitor rtl/lib/selt_sync.sv rtl/core/selt_clock_monitor.sv \
+	  tests/core/tb_clock_monitor.sv -o tb_clock_monitor > $(TOP_BUILD)/clock_monitor.log 2>&1
+	$(TOP_BUILD)/clock_monitor/tb_clock_monitor | tee $(TOP_BUILD)/clock_monitor.out
+	grep -q "^[0-9]* passed, 0 failed$$" $(TOP_BUILD)/clock_monitor.out
+
+TEST_TARGETS += clock-monitor-test

@@ -25,6 +25,7 @@ CHECKS = [
     ("rtl/mem/", "mem-test"),
     ("rtl/lib/selt_fifo_async.sv", "mem-test"),
     ("rtl/eth/", "eth-test"),
+    ("rtl/core/selt_clock_monitor.sv", "clock-monitor-test"),
     ("rtl/core/", "core-test"),
     ("constr/", "top-pins"),
 ]
