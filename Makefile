@@ -4,7 +4,7 @@
 PYTHON ?= python3
 BUILD  ?= build
 
-.PHONY: all check test lint model-test tables tables-check mutants
+.PHONY: all check test lint model-test tables tables-check mutants release
 
 all: test
 
@@ -35,3 +35,12 @@ mutants:
 check: test
 	$(MAKE) --no-print-directory mutants
 	@echo "check: $(words tables-check model-test $(LINT_TARGETS) $(TEST_TARGETS) mutants) passed, 0 failed"
+
+# every full-size result; a missed target still lets the others run
+RELEASE_TARGETS := check model-results pnr-seeds bitstream lane-ooc link-ooc dsp-ooc \
+                   mem-ooc eth-ooc model engine-full top-full
+
+release:
+	status=0; for target in $(RELEASE_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "release: $$target FAILED"; status=1; }; \
+	done; exit $$status

@@ -370,6 +370,8 @@ Parameter        Value                   Use
 ``LOCAL_MAC``    02:53:45:4C:54:01       frames to it or to broadcast
 ``LOCAL_IP``     192.168.1.50            ARP target, IPv4 destination
 ``LOCAL_PORT``   4660                    UDP destination of requests
+``QUIET_CYCLES`` 25,000,000              quiet time after a reset,
+                                         200 ms at 125 MHz
 ================ ======================= ==========================
 
 An ARP request (operation 1, Ethernet and IPv4) for ``LOCAL_IP`` is

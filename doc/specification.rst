@@ -1719,7 +1719,7 @@ Model          Size                                     States     Rules        
 host_protocol  sequence modulo 4, 3 sessions, 6         328,450    2,162,092    6 s
                requests per session, 3 datagrams
                in flight, 1 port reset
-host_pipeline  sequence modulo 4, 2 sessions, ring of   1,241,556  43,061,364   40 s
+host_pipeline  sequence modulo 4, 2 sessions, ring of   1,241,556  43,061,364   51 s
                2 frames, copy 1, execute 2, transmit 4
                cycles, 1 eth_tx_clk reset
 ============== ======================================== ========== ============ ======
@@ -1727,9 +1727,9 @@ host_pipeline  sequence modulo 4, 2 sessions, ring of   1,241,556  43,061,364   
 Each host rule and each port rule was removed in turn, and each removal
 gave a counterexample. Removing the closed state gives the repeat rule
 that the port had before it, under which a retry after a port reset runs
-again. The following table gives the trace lengths of one run of
-``make model`` (Rumur gives other traces on other runs) and the
-testbench case that replays each one on the RTL.
+again. Rumur does not return the same trace on every run, so the
+following table gives the shortest trace of two runs of ``make model``,
+together with the testbench case that replays each one on the RTL.
 
 ===================== ====== ================================== ============================
 Rule removed          Steps  Counterexample                     Testbench case
@@ -1757,9 +1757,9 @@ quiet time            10     a duplicate of the opening request opening request 
 ``FRESH`` stored      5      the reply to the opening request   retry after a lost fresh
 (message model)              is lost, its retry is answered     reply keeps the fresh flag
                              without ``FRESH``
-``FRESH`` stored      17     a repeat after a reset and a       as above
-(pipeline model)             receive reset sends a stored reply
-                             without ``FRESH``
+``FRESH`` stored      16     the opening request runs with      as above
+(pipeline model)             ``FRESH``, and its repeat is sent
+                             from the stored reply without it
 closed reply kept     5      a ``SESSION_CLOSED`` reply sets    next request of the old
 (pipeline model)             the kept state                     session answered closed
 transmitter stall     10     the next request executes while    long reply intact while the
@@ -1869,23 +1869,26 @@ Margin                                                 0.2 ns
 15.8 Resources and timing
 -------------------------
 
-Out of context the host port uses 3,105 LUT4, 2,448 flip-flops, 3 EBR
-(ring, request buffer and reply buffer) and no multiplier, against a
-budget of 3,800 LUT and 6 EBR. Each clock was timed at four thirds of its
-frequency on seeds 1 to 3. The following table gives the routed figures.
+Out of context the host port uses 3,241 LUT4 (the packed TRELLIS_COMB
+count), 2,507 flip-flops, 3 EBR (ring, request buffer and reply buffer)
+and no multiplier, against a budget of 3,800 LUT and 6 EBR. Each clock was
+timed at four thirds of its frequency on seeds 1 to 4. The following table
+gives the routed figures.
 
 =========== ========== ================= ==========
-Clock       Target     Seeds 1 to 3      Result
+Clock       Target     Seeds 1 to 4      Result
 =========== ========== ================= ==========
-eth_rx_clk  166.7 MHz  187.0 to 201.9    met
-eth_tx_clk  166.7 MHz  140.1 to 147.8    missed
-core_clk    72.0 MHz   152.1 to 176.5    met
+eth_rx_clk  166.7 MHz  183.8 to 201.4    met
+eth_tx_clk  166.7 MHz  148.1 to 155.1    missed
+core_clk    72.0 MHz   172.4 to 196.4    met
 =========== ========== ================= ==========
 
-eth_tx_clk meets its own 125 MHz with at least 12% to spare but misses the
-four-thirds aim. Its worst paths start at block RAM outputs, which take
-5.05 ns without the EBR output register that the memory wrappers do not
-offer. The run and its history are recorded in ``runs/ooc-eth.md``.
+eth_tx_clk meets its own 125 MHz with at least 18% to spare but misses the
+four-thirds aim. On every seed its worst path runs from a block RAM output
+straight into the output flop of its wrapper. The RAM takes 5.05 ns from
+clock to output without the EBR output register, which the memory
+wrappers do not offer. The run and its history are recorded in
+``runs/ooc-eth.md``.
 
 14 SDRAM
 ========

@@ -77,8 +77,13 @@ ETH_MODEL_BUILD    := $(ETH_BUILD)/model
 ETH_MODEL_VARIANTS := host_protocol:QUIET_RESTART:false:twice,after \
                       host_protocol:FRESH_SESSION:false:another.request,data.differs \
                       host_protocol:LIFETIME_BOUND:false:twice,after,another.request \
-                      host_protocol:PORT_RESETS:1:twice \
-                      host_pipeline:HOLD_UNTIL_TX_DONE:false:another.reply
+                      host_protocol:QUIET_OPEN:false:twice \
+                      host_protocol:CLOSED_AFTER_RESET:false:twice \
+                      host_protocol:RESET_QUIET:false:twice \
+                      host_protocol:FRESH_STORED:false:never.learns \
+                      host_pipeline:HOLD_UNTIL_TX_DONE:false:another.reply \
+                      host_pipeline:CLOSED_LEAVES_KEPT:false:equals.the.rule \
+                      host_pipeline:FRESH_STORED:false:loses.the.fresh.flag
 
 model:
 	mkdir -p $(ETH_MODEL_BUILD)
@@ -101,5 +106,5 @@ model:
 	  if [ $$status -ne 1 ]; then echo "$$name with $$constant = $$value: exit $$status, no counterexample"; exit 1; fi; \
 	  grep -q -E "$$(echo $$expect | sed 's/,/|/g')" $$copy.log; \
 	  echo "$$name with $$constant = $$value: counterexample of $$(grep -c '^Rule' $$copy.log) steps," \
-	    "$$(grep -A2 'error trace for' $$copy.log | tail -1 | sed 's/.*: //')"; \
+	    "$$(grep -A2 'error trace for' $$copy.log | tail -1 | sed 's/.*: //' | tr -d '\t')"; \
 	done

@@ -4,8 +4,9 @@
 module selt_eth_engine
   import selt_eth_pkg::*;
 #(
-  parameter logic [31:0] LOCAL_IP   = 32'hC0_A8_01_32,
-  parameter logic [15:0] LOCAL_PORT = 16'd4660
+  parameter logic [31:0] LOCAL_IP     = 32'hC0_A8_01_32,
+  parameter logic [15:0] LOCAL_PORT   = 16'd4660,
+  parameter int          QUIET_CYCLES = 25_000_000
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -138,7 +139,8 @@ module selt_eth_engine
   logic [15:0] magic;
   logic [15:0] session;
   logic [15:0] sequence_number;
-  logic [15:0] item_total;
+  logic        request_open;
+  logic [7:0]  item_total;
   logic [3:0]  item_byte;
   logic [7:0]  parse_opcode;
   logic [15:0] parse_length;
@@ -155,6 +157,7 @@ module selt_eth_engine
   logic        arp_length_ok;
   logic        format_bad;
   logic        session_match;
+  logic        session_closed;
   logic [2:0]  check_step;
   logic        type_arp;
   logic        type_ipv4;
@@ -185,7 +188,11 @@ module selt_eth_engine
   // Kept state
   // ================================================================
 
+  localparam int QUIET_WIDTH = $clog2(QUIET_CYCLES + 1);
+
   logic        kept_valid;
+  logic [QUIET_WIDTH-1:0] quiet_count;
+  logic        quiet;
   logic [15:0] kept_session;
   logic [15:0] kept_sequence;
   logic [9:0]  kept_words;
@@ -271,6 +278,7 @@ module selt_eth_engine
       magic              <= '0;
       session            <= '0;
       sequence_number    <= '0;
+      request_open       <= 1'b0;
       item_total         <= '0;
       item_byte          <= '0;
       parse_opcode       <= '0;
@@ -288,6 +296,7 @@ module selt_eth_engine
       arp_length_ok      <= 1'b0;
       format_bad         <= 1'b0;
       session_match      <= 1'b0;
+      session_closed     <= 1'b0;
       check_step         <= '0;
       type_arp           <= 1'b0;
       type_ipv4          <= 1'b0;
@@ -315,6 +324,8 @@ module selt_eth_engine
       block_end          <= '0;
       sequence_delta     <= '0;
       kept_valid         <= 1'b0;
+      quiet_count        <= QUIET_WIDTH'(QUIET_CYCLES);
+      quiet              <= 1'b1;
       kept_session       <= '0;
       kept_sequence      <= '0;
       kept_words         <= '0;
@@ -378,6 +389,10 @@ module selt_eth_engine
       for (int k = 0; k < 4; k++) match_ip[k]   <= ring_rd_data == LOCAL_IP[8*(3-k) +: 8];
       for (int k = 0; k < 2; k++) match_port[k] <= ring_rd_data == LOCAL_PORT[8*(1-k) +: 8];
 
+      // quiet time after reset
+      if (quiet_count != '0) quiet_count <= quiet_count - 1'b1;
+      quiet <= quiet_count != '0;
+
       ring_release  <= 1'b0;
       request_wr_en <= 1'b0;
       reply_wr_en   <= 1'b0;
@@ -398,6 +413,7 @@ module selt_eth_engine
             ip_ok          <= 1'b1;
             in_udp         <= 1'b0;
             in_items       <= 1'b0;
+            request_open   <= 1'b0;
             at             <= 50'd1;
             after_header   <= 1'b0;
             ip_sum_high    <= '0;
@@ -463,7 +479,8 @@ module selt_eth_engine
             if (|at[43:42]) magic           <= {magic[7:0], data};
             if (|at[45:44]) session         <= {session[7:0], data};
             if (|at[47:46]) sequence_number <= {sequence_number[7:0], data};
-            if (|at[49:48]) item_total      <= {item_total[7:0], data};
+            if (at[48])     request_open    <= data[FLAG_OPEN_BIT];
+            if (at[49])     item_total      <= data;
 
             // checksums, high and low bytes kept apart and folded at the end
             if (|at[33:14]) begin
@@ -544,14 +561,14 @@ module selt_eth_engine
               udp_extra       <= 17'd17 + 17'(udp_length);
               frame_need      <= 11'd18 + 11'(ip_length);
               ip_expected     <= udp_length + 16'd20;
-              items_bytes     <= {item_total[12:0], 3'd0} + {item_total[13:0], 2'd0};
+              items_bytes     <= {5'd0, item_total, 3'd0} + {6'd0, item_total, 2'd0};
               arp_length_ok   <= index >= 11'd64;
               type_arp        <= ether_type == TYPE_ARP;
               type_ipv4       <= ether_type == TYPE_IPV4;
               magic_ok        <= magic == HOST_MAGIC;
               udp_long_enough <= udp_length >= 16'd16;
               ip_length_small <= ip_length[15:11] == 5'd0;
-              too_many_items  <= item_total > 16'(MAX_ITEMS);
+              too_many_items  <= item_total > 8'(MAX_ITEMS);
               if (reply_bytes > 16'(MAX_REPLY_BYTES)) reply_too_long <= 1'b1;
             end
             3'd1: begin
@@ -561,6 +578,7 @@ module selt_eth_engine
               frame_long_enough <= frame_need <= index;
               udp_expected      <= 16'd16 + items_bytes;
               session_match     <= kept_valid && session == kept_session;
+              session_closed    <= !kept_valid && (!request_open || quiet);
               sequence_delta    <= sequence_number - kept_sequence;
             end
             3'd2: begin
@@ -623,8 +641,14 @@ module selt_eth_engine
             state <= IDLE;
           end
 
-          status_ok <= !format_bad && !reply_too_long;
-          if (format_bad)
+          // A closed port runs nothing until a request opens a session,
+          // so a retry after a port reset cannot run a second time. Opening
+          // waits out the quiet time, so no datagram from before the reset
+          // can reopen the session behind the host.
+          status_ok <= !format_bad && !reply_too_long && !session_closed;
+          if (session_closed)
+            status <= STATUS_CLOSED;
+          else if (format_bad)
             status <= STATUS_BAD;
           else if (reply_too_long)
             status <= STATUS_TOO_LONG;
@@ -798,7 +822,7 @@ module selt_eth_engine
             3'd2:    reply_wr_data <= sequence_number;
             3'd3:    reply_wr_data <= {(status_ok && item_failed) ? STATUS_ITEM : status, flags};
             default: begin
-              reply_wr_data <= status_ok ? item_total : 16'd0;
+              reply_wr_data <= status_ok ? 16'(item_total) : 16'd0;
               state         <= UPDATE;
             end
           endcase
@@ -806,10 +830,12 @@ module selt_eth_engine
         end
 
         UPDATE: begin
-          kept_valid       <= 1'b1;
-          kept_session     <= session;
-          kept_sequence    <= sequence_number;
-          kept_words       <= write_ptr;
+          if (!session_closed) begin
+            kept_valid    <= 1'b1;
+            kept_session  <= session;
+            kept_sequence <= sequence_number;
+            kept_words    <= write_ptr;
+          end
           tx_payload_words <= write_ptr;
           state            <= SEND;
         end

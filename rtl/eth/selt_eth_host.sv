@@ -2,9 +2,10 @@
 // selt_eth_host.sv - gigabit Ethernet host port
 // ------------------------------------------------------------------
 module selt_eth_host #(
-  parameter logic [47:0] LOCAL_MAC  = 48'h02_53_45_4C_54_01,
-  parameter logic [31:0] LOCAL_IP   = 32'hC0_A8_01_32,
-  parameter logic [15:0] LOCAL_PORT = 16'd4660
+  parameter logic [47:0] LOCAL_MAC    = 48'h02_53_45_4C_54_01,
+  parameter logic [31:0] LOCAL_IP     = 32'hC0_A8_01_32,
+  parameter logic [15:0] LOCAL_PORT   = 16'd4660,
+  parameter int          QUIET_CYCLES = 25_000_000
 ) (
   // RGMII
   input  logic        rgmii_rxc,
@@ -158,8 +159,9 @@ module selt_eth_host #(
   logic        rsp_error;
 
   selt_eth_engine #(
-    .LOCAL_IP   (LOCAL_IP),
-    .LOCAL_PORT (LOCAL_PORT)
+    .LOCAL_IP     (LOCAL_IP),
+    .LOCAL_PORT   (LOCAL_PORT),
+    .QUIET_CYCLES (QUIET_CYCLES)
   ) engine (
     .clk              (eth_tx_clk),
     .rst_n            (eth_tx_rst_n),

@@ -21,6 +21,7 @@ package selt_eth_pkg;
   localparam logic [7:0]  STATUS_BAD       = 8'h01;
   localparam logic [7:0]  STATUS_TOO_LONG  = 8'h02;
   localparam logic [7:0]  STATUS_ITEM      = 8'h03;
+  localparam logic [7:0]  STATUS_CLOSED    = 8'h04;
 
   localparam logic [7:0]  ITEM_OK          = 8'h00;
   localparam logic [7:0]  ITEM_BUS_ERROR   = 8'h01;
@@ -28,6 +29,7 @@ package selt_eth_pkg;
   localparam logic [7:0]  ITEM_MEM_ABORT   = 8'h03;
 
   localparam logic [7:0]  FLAG_FRESH       = 8'h01;
+  localparam int          FLAG_OPEN_BIT    = 0;
 
   // ================================================================
   // Frame layout

@@ -26,6 +26,16 @@ MUTANTS = [
      "(to_us || broadcast)", "1'b1"),
     ("register_error_dropped", "selt_eth_engine.sv",
      "item_status <= rsp_error ? ITEM_BUS_ERROR : ITEM_OK;", "item_status <= ITEM_OK;"),
+    ("closed_port_runs", "selt_eth_engine.sv",
+     "session_closed    <= !kept_valid && (!request_open || quiet);", "session_closed    <= 1'b0;"),
+    ("open_bit_ignored", "selt_eth_engine.sv",
+     "request_open    <= data[FLAG_OPEN_BIT];", "request_open    <= 1'b0;"),
+    ("closed_reply_kept", "selt_eth_engine.sv",
+     "if (!session_closed) begin", "if (1'b1) begin"),
+    ("no_quiet_time", "selt_eth_engine.sv",
+     "(!request_open || quiet)", "!request_open"),
+    ("fresh_never_set", "selt_eth_engine.sv",
+     "flags       <= kept_valid ? 8'h00 : FLAG_FRESH;", "flags       <= 8'h00;"),
 ]
 
 LIBRARY = [
@@ -71,7 +81,8 @@ def run(name, file, original, planted):
 
 
 def main():
-    caught = [run(*mutant) for mutant in MUTANTS]
+    chosen = [m for m in MUTANTS if not sys.argv[1:] or m[0] in sys.argv[1:]]
+    caught = [run(*mutant) for mutant in chosen]
     print(f"{sum(caught)} passed, {len(caught) - sum(caught)} failed")
     return 0 if all(caught) else 1
 

@@ -18,6 +18,7 @@ module eth_tb;
   localparam logic [7:0]  OP_WRITE  = 8'h02;
   localparam logic [7:0]  OP_BLOCK  = 8'h03;
   localparam logic [31:0] EFFECT    = 32'h40;
+  localparam int          QUIET     = 5000;
 
   // ================================================================
   // Clocks and resets
@@ -60,7 +61,7 @@ module eth_tb;
   int          abort_after = -1;
   bit          memory_fast = 1'b0;
 
-  selt_eth_host dut (
+  selt_eth_host #(.QUIET_CYCLES(QUIET)) dut (
     .rgmii_rxc     (rxc),
     .rgmii_rxd     (rgmii_rxd),
     .rgmii_rx_ctl  (rgmii_rx_ctl),
@@ -144,6 +145,23 @@ module eth_tb;
   endtask
 
   // ================================================================
+  // Port resets
+  // ================================================================
+
+  realtime tx_release = 0.0;
+
+  task automatic port_reset();
+    @(negedge phy_clk125) tx_rst_n = 1'b0;
+    #200;
+    @(negedge phy_clk125) tx_rst_n = 1'b1;
+    tx_release = $realtime;
+  endtask
+
+  task automatic wait_quiet_time();
+    while ($realtime < tx_release + 8.0 * (QUIET + 10)) #100;
+  endtask
+
+  // ================================================================
   // Frame helpers
   // ================================================================
 
@@ -193,12 +211,13 @@ module eth_tb;
   endfunction
 
   function automatic bytes_t request(input logic [15:0] session, input logic [15:0] sequence_number,
-                                     input bytes_t items, input int count);
+                                     input bytes_t items, input int count, input bit open = 1'b0);
     bytes_t b;
     put16(b, 16'h5E17);
     put16(b, session);
     put16(b, sequence_number);
-    put16(b, 16'(count));
+    b.push_back({7'd0, open});
+    b.push_back(8'(count));
     foreach (items[i]) b.push_back(items[i]);
     return b;
   endfunction
@@ -410,8 +429,9 @@ module eth_tb;
 
   // one-shot request helpers
   task automatic transact(input logic [15:0] session, input logic [15:0] sequence_number,
-                          input bytes_t items, input int count, output reply_t r, output bit got);
-    send_raw(udp_frame(request(session, sequence_number, items, count), 0), 1'b0);
+                          input bytes_t items, input int count, output reply_t r, output bit got,
+                          input bit open = 1'b0);
+    send_raw(udp_frame(request(session, sequence_number, items, count, open), 0), 1'b0);
     wait_reply(r, got, 40000);
   endtask
 
@@ -453,6 +473,7 @@ module eth_tb;
     #100;
     rx_rst_n = 1'b1;
     @(negedge phy_clk125) tx_rst_n = 1'b1;
+    tx_release = $realtime;
     @(negedge core_clk) core_rst_n = 1'b1;
     #2000;
 
@@ -463,10 +484,21 @@ module eth_tb;
     send_raw(arp_request(PORT_IP + 1), 1'b0);
     expect_silence(10000, "ARP request for another address ignored");
 
-    // -- First request after reset ---------------------------------
+    // -- Closed port after reset ------------------------------------
+    effect_before = slave.effect_count;
+    transact(16'hA001, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hA001_0000), 1, r, got, 1'b1);
+    check(got && r.valid && r.status == 8'h04 && r.flags == 8'h01 && r.count == 0,
+          "opening request in the quiet time answered closed and fresh");
+    transact(16'hA001, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hA001_0000), 1, r, got);
+    check(got && r.valid && r.status == 8'h04 && r.flags == 8'h01 && r.count == 0
+          && r.payload.size() == 10, "request before any session is opened answered closed and fresh");
+    check(slave.effect_count == effect_before, "request on a closed port not executed");
+
+    // -- First request after reset opens the session -----------------
+    wait_quiet_time();
     items = item(OP_WRITE, 0, 32'h4, 32'h1234_5678);
     items = {items, item(OP_READ, 0, 32'h4, 0)};
-    transact(16'hA001, 16'd1, items, 2, r, got);
+    transact(16'hA001, 16'd1, items, 2, r, got, 1'b1);
     check(got && r.valid, "first request answered");
     check(r.session == 16'hA001 && r.sequence_number == 16'd1, "reply echoes session and sequence");
     check(r.status == 8'h00 && r.count == 2, "first request status and item count");
@@ -498,12 +530,15 @@ module eth_tb;
     expect_silence(20000, "older request of a reordered pair dropped without reply");
     check(slave.registers[2] == 32'd5, "older request did not write its value back");
 
-    // -- Restarted host with a new session numbering from 1 ---------
+    // -- Restarted host opens a new session numbering from 1 --------
     effect_before = slave.effect_count;
-    transact(16'hB002, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hB0B0_0001), 1, r, got);
-    check(got && r.valid && r.session == 16'hB002 && r.sequence_number == 16'd1 && r.flags == 8'h00,
-          "restarted host with a new session is answered, not stale");
-    check(slave.effect_count == effect_before + 1, "restarted host request executed");
+    transact(16'hB002, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hB0B0_0001), 1, first, got, 1'b1);
+    check(got && first.valid && first.session == 16'hB002 && first.sequence_number == 16'd1
+          && first.status == 8'h00 && first.flags == 8'h00,
+          "restarted host opening a new session is answered, not stale");
+    transact(16'hB002, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hB0B0_0001), 1, second, got, 1'b1);
+    check(got && same_payload(first, second), "retried opening request answered from the stored reply");
+    check(slave.effect_count == effect_before + 1, "restarted host request executed once");
 
     // -- Damaged frames are dropped ---------------------------------
     effect_before = slave.effect_count;
@@ -622,65 +657,155 @@ module eth_tb;
     check(got && same_payload(first, second), "reused session and sequence answered from the stored reply");
     check(slave.effect_count == effect_before, "reused session request not executed");
 
-    // -- Counterexample: port reset forgets the kept state ----------
+    // -- Port reset between the run of a request and its reply ------
     effect_before = slave.effect_count;
-    transact(16'hE005, 16'd2, item(OP_WRITE, 0, EFFECT, 32'hE005_0002), 1, r, got);
-    @(negedge phy_clk125) tx_rst_n = 1'b0;
-    #200;
-    @(negedge phy_clk125) tx_rst_n = 1'b1;
-    #1000;
-    transact(16'hE005, 16'd2, item(OP_WRITE, 0, EFFECT, 32'hE005_0002), 1, r, got);
-    check(got && r.valid && r.flags == 8'h01, "retry after a port reset runs again and carries the fresh flag");
-    check(slave.effect_count == effect_before + 2, "retry after a port reset executed a second time");
+    items = item(OP_WRITE, 0, EFFECT, 32'hE005_0002);
+    send_raw(udp_frame(request(16'hE005, 16'd2, items, 1), 0), 1'b0);
+    wait (slave.effect_count == effect_before + 1);
+    port_reset();
+    expect_silence(20000, "request run just before a port reset gets no reply");
+    transact(16'hE005, 16'd2, items, 1, first, got);
+    check(got && first.valid && first.status == 8'h04 && first.flags == 8'h01 && first.count == 0,
+          "retry after a port reset answered closed and fresh");
+    transact(16'hE005, 16'd2, items, 1, second, got);
+    check(got && same_payload(first, second), "retry after a lost closed reply answered closed and fresh again");
+    transact(16'hE005, 16'd3, item(OP_WRITE, 0, EFFECT, 32'hE005_0003), 1, r, got);
+    check(got && r.valid && r.status == 8'h04 && r.flags == 8'h01, "next request of the old session answered closed");
+    check(slave.effect_count == effect_before + 1, "request run before a port reset not executed again");
+
+    // -- Opening a session after a port reset, fresh reply lost ------
+    effect_before = slave.effect_count;
+    items = item(OP_WRITE, 0, EFFECT, 32'hF006_0001);
+    transact(16'hF006, 16'd1, items, 1, r, got, 1'b1);
+    check(got && r.valid && r.status == 8'h04 && r.flags == 8'h01,
+          "opening request in the quiet time after a port reset answered closed");
+    wait_quiet_time();
+    transact(16'hF006, 16'd1, items, 1, first, got, 1'b1);
+    check(got && first.valid && first.status == 8'h00 && first.flags == 8'h01,
+          "opening request after a port reset runs with the fresh flag");
+    transact(16'hF006, 16'd1, items, 1, second, got, 1'b1);
+    check(got && same_payload(first, second), "retry after a lost fresh reply keeps the fresh flag");
+    check(slave.effect_count == effect_before + 1, "opening request executed once");
+    transact(16'hF006, 16'd2, item(OP_READ, 0, EFFECT, 0), 1, r, got);
+    check(got && r.valid && r.status == 8'h00 && r.flags == 8'h00,
+          "next request of the opened session runs without the fresh flag");
+    transact(16'hF006, 16'd3, item(OP_READ, 0, EFFECT, 0), 1, r, got, 1'b1);
+    check(got && r.valid && r.status == 8'h00 && r.flags == 8'h00,
+          "open bit on the kept session follows the repeat rule");
+    send_raw(udp_frame(request(16'hF006, 16'd1, items, 1, 1'b1), 0), 1'b0);
+    expect_silence(20000, "late duplicate of the opening request dropped");
+    check(slave.effect_count == effect_before + 1, "late opening request not executed");
 
     // -- Transmit-side reset alone in mid-request -------------------
     items = item(OP_BLOCK, 16'd256, 24'h040000, 0);
     items = {items, item(OP_BLOCK, 16'd256, 24'h040100, 0)};
-    send_raw(udp_frame(request(16'hE005, 16'd7, items, 2), 0), 1'b0);
+    send_raw(udp_frame(request(16'hF006, 16'd7, items, 2), 0), 1'b0);
     wait (dut.engine.mem_req_valid);
     #400;
-    @(negedge phy_clk125) tx_rst_n = 1'b0;
-    #200;
-    @(negedge phy_clk125) tx_rst_n = 1'b1;
+    port_reset();
     expect_silence(20000, "request cut by a port reset gets no reply");
     check(captured.size() == 0 && current.size() == 0, "no partial frame after a port reset");
-    transact(16'hE005, 16'd8, item(OP_READ, 0, EFFECT, 0), 1, r, got);
+
+    // -- Requests in the first cycle after a port reset --------------
+    effect_before = slave.effect_count;
+    port_reset();
+    transact(16'hF006, 16'd8, item(OP_WRITE, 0, EFFECT, 32'hF006_0008), 1, r, got);
+    check(got && r.valid && r.flags == 8'h01 && r.status == 8'h04,
+          "request in the first cycle after a port reset answered closed and fresh");
+    port_reset();
+    transact(16'hA107, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hA107_0001), 1, r, got, 1'b1);
+    check(got && r.valid && r.flags == 8'h01 && r.status == 8'h04,
+          "opening request in the first cycle after a port reset answered closed");
+    wait_quiet_time();
+    transact(16'hA107, 16'd1, item(OP_WRITE, 0, EFFECT, 32'hA107_0001), 1, r, got, 1'b1);
     check(got && r.valid && r.flags == 8'h01 && r.status == 8'h00,
-          "request right after a port reset answered with the fresh flag");
+          "opening request after the quiet time runs with the fresh flag");
+    transact(16'hA107, 16'd2, item(OP_READ, 0, EFFECT, 0), 1, r, got, 1'b1);
+    check(got && r.valid && r.flags == 8'h00 && r.status == 8'h00,
+          "request after the opening one runs without the fresh flag");
+    check(slave.effect_count == effect_before + 1, "only the opening request executed");
+
+    // -- Opening request retried across a port reset ----------------
+    effect_before = slave.effect_count;
+    items = item(OP_WRITE, 0, EFFECT, 32'hA108_0001);
+    send_raw(udp_frame(request(16'hA108, 16'd1, items, 1, 1'b1), 0), 1'b0);
+    wait (slave.effect_count == effect_before + 1);
+    port_reset();
+    expect_silence(20000, "opening request cut by a port reset gets no reply");
+    wait_quiet_time();
+    transact(16'hA108, 16'd1, items, 1, r, got, 1'b1);
+    check(got && r.valid && r.status == 8'h00 && r.flags == 8'h01,
+          "opening request retried across a port reset runs again, as specified");
+    check(slave.effect_count == effect_before + 2, "opening request with an effect executed twice");
 
     // -- Receive reset alone in mid-request -------------------------
     effect_before = slave.effect_count;
-    send_raw(udp_frame(request(16'hE005, 16'd9, item(OP_WRITE, 0, EFFECT, 32'hE005_0003), 1), 0), 1'b0);
+    send_raw(udp_frame(request(16'hA107, 16'd9, item(OP_WRITE, 0, EFFECT, 32'hA107_0009), 1), 0), 1'b0);
     while (line.size() > 40) #50;
     rx_rst_n = 1'b0;
     #300;
     line = {};
     @(negedge rxc);
     rx_rst_n = 1'b1;
-    send_raw(udp_frame(request(16'hE005, 16'd9, item(OP_WRITE, 0, EFFECT, 32'hE005_0003), 1), 0), 1'b0);
+    send_raw(udp_frame(request(16'hA107, 16'd9, item(OP_WRITE, 0, EFFECT, 32'hA107_0009), 1), 0), 1'b0);
     wait_reply(r, got, 40000);
-    check(got && r.valid && r.sequence_number == 16'd9 && r.status == 8'h00,
+    check(got && r.valid && r.sequence_number == 16'd9 && r.status == 8'h00 && r.flags == 8'h00,
           "request sent in the first cycle after a receive reset answered");
     check(slave.effect_count == effect_before + 1, "request cut by a receive reset not executed");
 
+    // -- Receive reset between the run of a request and its reply ---
+    effect_before = slave.effect_count;
+    items = item(OP_WRITE, 0, EFFECT, 32'hA107_000A);
+    send_raw(udp_frame(request(16'hA107, 16'd10, items, 1), 0), 1'b0);
+    wait (slave.effect_count == effect_before + 1);
+    @(negedge rxc) rx_rst_n = 1'b0;
+    #300;
+    @(negedge rxc) rx_rst_n = 1'b1;
+    wait_reply(first, got, 40000);
+    check(got && first.valid && first.sequence_number == 16'd10 && first.status == 8'h00,
+          "reply sent across a receive reset");
+    transact(16'hA107, 16'd10, items, 1, second, got);
+    check(got && same_payload(first, second), "retry after a receive reset answered from the stored reply");
+    check(slave.effect_count == effect_before + 1, "request run before a receive reset executed once");
+
     // -- Core reset alone in mid register access --------------------
     slave_hold = 1'b1;
-    send_raw(udp_frame(request(16'hE005, 16'd10, item(OP_WRITE, 0, 32'h14, 32'h4444), 1), 0), 1'b0);
+    send_raw(udp_frame(request(16'hA107, 16'd11, item(OP_WRITE, 0, 32'h14, 32'h4444), 1), 0), 1'b0);
     wait (reg_req_valid && reg_req_ready);
     #200;
     @(negedge core_clk) core_rst_n = 1'b0;
     slave_hold = 1'b0;
     #300;
     @(negedge core_clk) core_rst_n = 1'b1;
-    wait_reply(r, got, 40000);
-    check(got && r.valid && r.status == 8'h03 && r.payload[11] == 8'h02,
+    wait_reply(first, got, 40000);
+    check(got && first.valid && first.status == 8'h03 && first.payload[11] == 8'h02,
           "register access cut by a core reset reports the bus in reset");
-    transact(16'hE005, 16'd11, item(OP_WRITE, 0, 32'h14, 32'h5555), 1, r, got);
+    transact(16'hA107, 16'd11, item(OP_WRITE, 0, 32'h14, 32'h4444), 1, second, got);
+    check(got && same_payload(first, second), "retry after a core reset answered from the stored reply");
+    transact(16'hA107, 16'd12, item(OP_WRITE, 0, 32'h14, 32'h5555), 1, r, got);
     check(got && r.valid && r.status == 8'h00 && slave.registers[5] == 32'h5555,
           "register access right after a core reset completes");
 
+    // -- Core reset between the run of a request and its reply ------
+    effect_before = slave.effect_count;
+    items = item(OP_WRITE, 0, EFFECT, 32'hA107_000D);
+    send_raw(udp_frame(request(16'hA107, 16'd13, items, 1), 0), 1'b0);
+    wait (slave.effect_count == effect_before + 1);
+    @(negedge core_clk) core_rst_n = 1'b0;
+    #300;
+    @(negedge core_clk) core_rst_n = 1'b1;
+    send_raw(udp_frame(request(16'hA107, 16'd14, item(OP_READ, 0, 32'h14, 0), 1), 0), 1'b0);
+    wait_reply(first, got, 40000);
+    check(got && first.valid && first.sequence_number == 16'd13, "reply sent across a core reset");
+    wait_reply(r, got2, 40000);
+    check(got2 && r.valid && r.sequence_number == 16'd14 && r.status == 8'h00 && reply_word32(r, 14) == 32'h5555,
+          "request in the first cycle after a core reset completes");
+    transact(16'hA107, 16'd14, item(OP_READ, 0, 32'h14, 0), 1, second, got);
+    check(got && same_payload(r, second), "retry after a core reset answered from the stored reply");
+    check(slave.effect_count == effect_before + 1, "request run before a core reset executed once");
+
     core_rst_n = 1'b0;
-    transact(16'hE005, 16'd12, item(OP_READ, 0, 32'h14, 0), 1, r, got);
+    transact(16'hA107, 16'd15, item(OP_READ, 0, 32'h14, 0), 1, r, got);
     check(got && r.valid && r.payload[11] == 8'h02, "register access during a core reset refused");
     @(negedge core_clk) core_rst_n = 1'b1;
     #1000;

@@ -128,3 +128,52 @@ EBR output register. The bench sends no IPv4 header with a wrong version byte, s
 check went unnoticed by it (61 passed), before and after these changes. Hold time, the RGMII
 pin timing and the routed delay of the crossings in the full image were not checked by this
 run.
+
+## 5 Session-open rule
+
+The closed port after a reset adds a quiet-time counter of 25 bits, the OPEN bit, two decision
+flags and a one-byte COUNT compare to the engine. `make eth-ooc` was run again on seeds 1 to 4.
+The sources before the change were placed again with the same flow and gave the figures of
+Section 1 exactly, so the table compares like with like.
+
+| Clock      | Target    | Seed | Before    | After     |
+|------------|-----------|------|-----------|-----------|
+| eth_tx_clk | 166.7 MHz | 1    | 156.5 MHz | 153.1 MHz |
+|            |           | 2    | 156.5 MHz | 148.1 MHz |
+|            |           | 3    | 153.3 MHz | 155.1 MHz |
+|            |           | 4    | 154.3 MHz | 150.2 MHz |
+| eth_rx_clk | 166.7 MHz | 1    | 188.2 MHz | 193.6 MHz |
+|            |           | 2    | 190.8 MHz | 201.4 MHz |
+|            |           | 3    | 182.0 MHz | 191.8 MHz |
+|            |           | 4    | 195.3 MHz | 183.8 MHz |
+| core_clk   | 72.0 MHz  | 1    | 154.0 MHz | 173.8 MHz |
+|            |           | 2    | 182.9 MHz | 196.4 MHz |
+|            |           | 3    | 192.3 MHz | 178.0 MHz |
+|            |           | 4    | 158.7 MHz | 172.4 MHz |
+
+The worst eth_tx_clk path on every seed is still a block RAM output into the output flop of its
+own wrapper with no logic between. The new logic is not on it, and the spread comes from where
+the placer puts that flop.
+
+```
+seed 2 'rgmii_txc': 148.06 MHz (FAIL at 166.69 MHz)
+  clk-to-q  5.05  5.05 Source ring.frames.mem.0.0.DOB2
+  routing   1.71  6.75 Net ring.frames.read_word[2]
+seed 4 'rgmii_txc': 150.15 MHz (FAIL at 166.69 MHz)
+  clk-to-q  5.05  5.05 Source engine.request_buffer.mem.0.0.DOB4
+  routing   1.61  6.66 Net engine.request_buffer.read_word[4]
+```
+
+eth_tx_clk meets its own 125 MHz on every seed with at least 18% to spare and still misses the
+four-thirds target, as before. The table gives the resources from the yosys and nextpnr reports.
+
+| Resource              | Before | After | Budget |
+|-----------------------|--------|-------|--------|
+| LUT4 (yosys)          | 2,021  | 2,009 |        |
+| CCU2C (yosys)         | 409    | 415   |        |
+| TRELLIS_COMB (packed) | 3,237  | 3,241 | 3,800  |
+| TRELLIS_FF            | 2,493  | 2,507 |        |
+| DP16KD                | 3      | 3     | 6      |
+
+The trial wrapper with the EBR output register was not placed with these sources. Hold time,
+the RGMII pin timing and the crossings in the full image were not checked by this run.
