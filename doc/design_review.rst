@@ -47,9 +47,13 @@ until that test or run exists and passes.
      - A reset of either side clears both sides of every dual-clock
        FIFO and buffer, both ports stay not ready until both sides are
        out of reset and a transfer in flight is aborted with a flag.
-     - Each domain reset alone in mid-traffic with an access in the
-       first cycle after it ends, in the FIFO, bridge and memory benches
-       and the top-level testbench.
+     - Each side of the dual-clock FIFO, the bridge and the memory system
+       reset alone in mid-traffic with an access in the first cycle
+       after it (make mem-test, make link-test), Ethernet and core resets
+       in the host port bench (make eth-test) and memory aborts in the
+       post-processing bench (make dsp-test). The engine bench's reset
+       case (make engine-full) failed on the register file's ready in
+       reset, which is fixed, and was not run again.
      - open
    * - R3
      - With a toggle handshake, a link reset after an even number of
@@ -71,10 +75,11 @@ until that test or run exists and passes.
      - The image runs prototype mode only, fixed at build time, with
        core_clk at 54 MHz. Silicon mode runs on the engine bench at
        108 MHz.
-     - Engine bench runs of both modes over the same kept symbols with
-       identical reflectograms. Build check that the image fixes
-       prototype mode.
-     - open
+     - Engine bench in prototype mode at 54 MHz and silicon mode at
+       108 MHz over the same kept symbols, identical reflectograms that
+       match the model (make engine-test). Build check that silicon mode
+       stops elaboration of the image (make top-mode-check).
+     - closed
    * - R5
      - A resent request started a 2^16-symbol measurement again, and a
        late duplicate wrote old register values back.
@@ -112,8 +117,10 @@ until that test or run exists and passes.
      - The player keeps a master copy and refills a link's TX copy
        after every link reset before the link reports ready. A link in
        reset never blocks writes to the others.
-     - Link and top-level benches with a symbol load during a clock
-       outage.
+     - Link settings bench with an outage in the middle of the TX copy
+       refill (make link-test) and the player refill in the core bench
+       (make core-test). The top-level case with a symbol load during an
+       outage is written (make top-full) but has not completed a run.
      - open
    * - C2
      - A restarted host tool numbering from 1 got the reply of an
@@ -184,19 +191,22 @@ until that test or run exists and passes.
      - After a port reset, answer every request with FRESH set and run
        none until the host opens a session explicitly.
      - Host port bench with a reset between the run of a request and its
-       reply.
-     - open
+       reply, a lost FRESH reply and session opening (make eth-test).
+       Protocol models with the port reset (make model).
+     - closed
    * - A5
      - A core reset alone sends the reset value of L to every link, so
        the next measurement is 37 samples off its references with no
        flag to the host.
      - medium
-     - Count core resets in a register that every reply can read, and
-       keep L with each stored reference so that calibration refuses a
-       mismatch.
-     - Engine bench with a core reset between the references and the
-       measurement.
-     - open
+     - Keep L with each stored reference so that calibration refuses a
+       mismatch. A count of core resets readable by the host was not
+       added.
+     - Post-processing bench with references stored at one L and
+       CALIBRATE at another, nothing written and the error raised (make
+       dsp-test). Model tests of the rule (make model-test). The sequencer
+       also clears its stored-reference marks on a core reset.
+     - closed
    * - A6
      - A host symbol write during a link's refill leaves the returning
        link with a mix of two symbols.

@@ -109,7 +109,14 @@ module selt_regfile #(
   logic        engine_blocked;
   logic        core_reset_pending;
 
-  assign reg_req_ready = (bus == BUS_IDLE);
+  logic        bus_running;
+
+  // not ready while the bus side is in reset
+  always_ff @(posedge core_clk or negedge bus_rst_n)
+    if (!bus_rst_n) bus_running <= 1'b0;
+    else            bus_running <= 1'b1;
+
+  assign reg_req_ready = bus_running && (bus == BUS_IDLE);
 
   always_ff @(posedge core_clk or negedge bus_rst_n)
     if (!bus_rst_n) begin

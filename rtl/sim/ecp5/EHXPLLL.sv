@@ -203,6 +203,20 @@ module EHXPLLL #(
 
   real clkop_edge;
   real clkos_edge;
+  real clkos2_edge;
+  logic clkos2_q = 1'b0;
+
+  initial forever begin
+    if (RST || !tracking && !drifting) begin
+      clkos2_q = 1'b0;
+      @(posedge CLKI);
+      clkos2_edge = $realtime;
+    end else begin
+      #(edge_time(clkos2_edge, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, 0, !clkos2_q) - $realtime);
+      if (!RST) clkos2_q = ~clkos2_q;
+      clkos2_edge = $realtime;
+    end
+  end
 
   initial forever begin
     if (RST || !tracking && !drifting) begin
@@ -231,7 +245,7 @@ module EHXPLLL #(
 
   assign CLKOP    = (CLKOP_ENABLE == "ENABLED") ? clkop_q : 1'b0;
   assign CLKOS    = (CLKOS_ENABLE == "ENABLED") ? clkos_q : 1'b0;
-  assign CLKOS2   = 1'b0;
+  assign CLKOS2   = (CLKOS2_ENABLE == "ENABLED") ? clkos2_q : 1'b0;
   assign CLKOS3   = 1'b0;
   assign LOCK     = locked;
   assign INTLOCK  = locked;

@@ -3,7 +3,7 @@
 Command: `python3 -m model.experiments.loop_length` (part of `make model-results`),
 after `make length-tables`. Output in `build/model-line/loop_length.txt`.
 
-commit: see git log for this file
+Commit: cb09d7a. The figures below were produced by `make model-results` on that tree.
 
 ## 1 Run
 

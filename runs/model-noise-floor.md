@@ -3,7 +3,7 @@
 Command: `python3 -m model.experiments.noise_floor` (part of `make model-results`).
 Output in `build/model-line/noise_floor.txt`.
 
-commit: see git log for this file
+Commit: cb09d7a. The figures below were produced by `make model-results` on that tree.
 
 ## 1 Run
 

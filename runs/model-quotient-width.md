@@ -3,7 +3,7 @@
 Command: `python3 -m model.experiments.quotient_width` (part of `make model-results`).
 Output in `build/model-line/quotient_width.txt`.
 
-commit: see git log for this file
+Commit: cb09d7a. The figures below were produced by `make model-results` on that tree.
 
 ## 1 Run
 
