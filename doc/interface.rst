@@ -513,3 +513,11 @@ the memory arbiter, and their order there is free, so a block read of a
 region that a running measurement writes may return a mix of old and new
 words. The repeat rule and its limits are given in the specification,
 Sections 15.2 and 15.3.
+
+The averagers have no register window. Their sums reach the host only
+through the measurement records that STORE_MEAS writes after averaging has
+ended (step 4 of Section 3.1), so a block read of a port's measurement
+record while that port still accumulates returns the previous run's record,
+and a block read during STORE_MEAS may return a mix of the two runs.
+Post-processing reads an averager only after its run has ended, and a read
+that meets a tone update in the same cycle is retried (specification 8.4).

@@ -1526,6 +1526,260 @@ real reflections. ``GAMMA_FRAC`` = 16 is therefore kept. The loop at 3 km
 of 0.4 mm cable lies at the edge of detection and passes or misses with the
 rounding (28 of 35 at 13 and 17 bits).
 
+14 SDRAM
+========
+
+14.1 Design
+-----------
+
+One 256-Mbit x16 SDR SDRAM holds the stored records of Section 9 and the
+trace ring. Its controller, arbiter and three client ports run on mem_clk
+at 108 MHz. The engine port crosses from core_clk and the host port from
+eth_tx_clk (``host_clk``), each through ``selt_mem_client_port``.
+The trace writer port crosses from core_clk inside the arbiter. Every
+crossing is a ``selt_fifo_async`` with the reset rule of Section 14.8.
+
+The controller closes the row after every burst (close per burst). The
+three clients stream long bursts into unrelated regions, so a following
+burst would rarely hit the open row. Closing keeps every burst at a fixed
+cost, needs no per-bank state and lets a refresh start as soon as a burst
+ends. A burst uses the full-page mode of the device. One READ or WRITE
+command starts it, a BURST TERMINATE ends it after the requested words and
+a PRECHARGE of all banks closes the row. A request of 1 to 256 words that
+crosses the end of a 512-word row is split into two bursts.
+
+14.2 Word map
+-------------
+
+A 24-bit word address is split as row, bank and column, so consecutive
+rows of 512 words rotate through the four banks. The following table gives
+the split.
+
+============== ========== ===================
+Field          Bits       Device lines
+============== ========== ===================
+Row            23 to 11   A12 to A0 at ACTIVE
+Bank           10 to 9    BA1, BA0
+Column         8 to 0     A8 to A0 at READ or WRITE
+============== ========== ===================
+
+The stored records use the map of Section 9.4, words 0x000000 to
+0x07BFFF. The trace ring runs from 0x080000 to 0xFFFFFF (16,252,928
+words) and wraps to 0x080000. A trace burst never crosses a 256-word
+boundary, so it never crosses the end of the ring.
+
+14.3 Device timing
+------------------
+
+The figures come from the data sheet "256Mb: x4, x8, x16 SDRAM"
+(MT48LC16M16A2), Table 12, Electrical Characteristics and Recommended AC
+Operating Conditions, for the -6A and -7E grades, and from its Features
+list and address table. The controller uses the slower grade of each
+figure and CAS latency 3, which both grades allow at 108 MHz (tCK(3) at
+least 6 ns and 7 ns). One mem_clk cycle is 9.259 ns. The following table
+gives the figures and the cycles used.
+
+================ ========== ========== ============== ================
+Parameter        -6A        -7E        Used           Cycles
+================ ========== ========== ============== ================
+tRCD             18 ns      15 ns      18 ns          2 (18.5 ns)
+tRP              18 ns      15 ns      18 ns          2 (18.5 ns)
+tRC              60 ns      60 ns      60 ns          7 (64.8 ns)
+tRAS min         42 ns      37 ns      42 ns          5 (46.3 ns)
+tWR              12 ns      14 ns      14 ns          2 (18.5 ns)
+tRFC             60 ns      66 ns      66 ns          8 (74.1 ns)
+tRRD             12 ns      14 ns      14 ns          one bank open
+tAC (CL 3)       5.4 ns     5.4 ns     5.4 ns         pin budget
+tOH              3.0 ns     3.0 ns     3.0 ns         pin budget
+tAS, tCMS, tDS   1.5 ns     1.5 ns     1.5 ns         pin budget
+tAH, tCMH, tDH   0.8 ns     0.8 ns     0.8 ns         pin budget
+tREF             64 ms      64 ms      8192 rows      768 per refresh
+================ ========== ========== ============== ================
+
+tMRD is taken as 2 clock cycles and the power-up wait as 100 us. Neither
+figure was found in the tables searched, so both are assumed, and the
+controller waits 200 us (21,600 cycles) after its reset before the first
+command. The benches shorten this wait to 300 cycles.
+
+14.4 Commands
+-------------
+
+After reset the controller holds CKE low for one cycle, then issues
+COMMAND INHIBIT for the power-up wait, PRECHARGE ALL, two AUTO REFRESH and
+LOAD MODE REGISTER with 0x037 (full page, sequential, CAS latency 3, burst
+writes). A reset of mem_clk alone repeats the whole sequence. CKE is low
+and DQM high while the controller is in reset, so a burst that was running
+writes nothing.
+
+A burst of N words in one row takes the following cycles, counted from the
+ACTIVE command. Writes and reads have the same pattern.
+
+=========== ============================================================
+Cycle       Command
+=========== ============================================================
+0           ACTIVE
+2           READ or WRITE, first word (write data in the same cycle)
+2 to N + 1  one word per cycle
+N + 2       BURST TERMINATE (DQM high on a write)
+N + 3       PRECHARGE ALL, at least 5 cycles after ACTIVE
+N + 5       next ACTIVE or AUTO REFRESH, at least 7 cycles after ACTIVE
+=========== ============================================================
+
+A burst therefore costs N + 5 cycles, 261 cycles for 256 words. A read
+word leaves the input register 7 cycles after its column cycle: two
+register stages to the pin, CAS latency 3, the capture edge one cycle
+after the data edge and the hand-over register of the input cell.
+
+A refresh is due every 768 cycles (7.11 us). It is issued before the next
+burst is taken and costs 10 cycles. A burst already taken delays it by at
+most 266 cycles, so every span of eight refresh intervals stays below
+8 x 7.8125 us and any 64 ms holds at least 8,184 refreshes. The SDRAM
+model checks this rule.
+
+14.5 Bandwidth budget
+---------------------
+
+The peak is 108 Mword/s, 1,728 Mb/s. The trace needs 16 bits per core_clk
+cycle, 54 Mword/s or 864 Mb/s. The following table gives the share of the
+mem_clk cycles at the worst trace burst length of 128 words.
+
+========================= ==================================== ===========
+Use                       Arithmetic                           Cycles/s
+========================= ==================================== ===========
+Trace                     54.0 M words x (128 + 5) / 128       56.11 M
+Refresh                   108 M / 768 x 10                     1.41 M
+Left for engine and host  108 M - 56.11 M - 1.41 M             50.48 M
+Engine and host words     50.48 M x 256 / 261                  49.51 M
+========================= ==================================== ===========
+
+With the trace running, the engine and the host share 49.5 Mword/s
+(792 Mb/s) in 256-word bursts. A host block read at gigabit line rate
+needs 957 Mb/s of payload (59.8 Mword/s), so it is throttled to what is
+left, about 396 Mb/s while the engine also streams. Without the trace the
+host and the engine share the whole 1,728 Mb/s.
+
+The system testbench measured, over 60 us windows at the client ports,
+a host read rate of 887 Mb/s and an engine rate of 768 Mb/s without the
+trace, and 478 Mb/s and 490 Mb/s with the trace at 864 Mb/s, with no trace
+word lost. The engine rate counts the words it wrote and read.
+
+14.6 Trace FIFO depth
+---------------------
+
+A trace burst is requested when 128 words are stored and takes what is
+stored, up to 256 words. The worst wait of a request is a burst of each
+other client and a refresh, each of which may have been taken just before
+it. The following table gives the wait in mem_clk cycles.
+
+================================== =========================================
+Item                               Cycles
+================================== =========================================
+Longest engine burst               256 + 5, + 5 when split at a row end: 266
+Longest host burst                 266
+Refresh                            10
+Level and request registers        4
+Total wait                         546
+================================== =========================================
+
+The trace adds 0.5 word per mem_clk cycle, so 273 words arrive during the
+wait, on top of the 128 that raised the request. With 4 words of crossing
+delay the level peaks at 405 words. The FIFO has 1,024 words, one block
+RAM of 1024 x 18, and stops taking words at 1,023, which leaves 618
+words. A full FIFO drops the word,
+counts it in ``trace_lost`` and sets the sticky ``trace_gap``. The trace
+is never held back and never stalls the engine.
+
+14.7 Arbitration
+----------------
+
+The arbiter grants one burst whenever the controller is ready, by these
+rules:
+
+1. A trace burst when 128 words are stored, or when fewer are stored and
+   no word has arrived for 512 cycles.
+2. Otherwise the engine and the host alternate, one burst each per round.
+   A host block read is capped at one burst of at most 256 words per
+   round, so it waits behind every engine burst.
+3. A client is offered only when its whole burst can run without a stall:
+   every write word is already in its FIFO, or its read FIFO has room for
+   every read word.
+4. A refresh that is due is served before the next grant.
+
+14.8 Resets
+-----------
+
+Every dual-clock FIFO clears both of its sides when either side is reset.
+The reset side raises a busy level at once, so the other side stops being
+ready within three of its clock cycles, and then runs a four-phase request
+and acknowledge with the other side. Both pointers are zeroed only while
+the other side is known to be clear, so no side sees a pointer jump while
+it is active. Both ports stay not ready until both sides are out of reset
+and the handshake has ended. A side whose own reset did not start the
+clear pulses its abort output once if its user had a transfer in flight
+or a word was lost.
+
+The following table gives the outcome of each domain reset alone. The
+system testbench checks the engine and host outcomes, not the trace
+flags.
+
+================ =========================================================
+Reset            Outcome
+================ =========================================================
+mem_clk          Controller reinitializes the SDRAM. The engine and the
+                 host get ``abort`` for any transfer in flight, a read
+                 delivers no word after its abort, and a write is left
+                 partly done. Trace words in the FIFO are lost and set
+                 ``trace_gap``.
+core_clk         The engine side and the trace side clear. A read burst
+                 already running is dropped at the mem_clk side, a write
+                 burst is finished with DQM high. The host port is
+                 undisturbed.
+host reset       The host port clears in the same way. The engine is
+                 undisturbed.
+================ =========================================================
+
+A write counts as in flight until its completion toggle, sent after its
+last word reached the pins, has come back to the client side.
+
+14.9 Pin timing
+---------------
+
+The SDRAM clock leaves through an ODDRX1F on the PLL output
+``sdram_pll_clk``, which must lag mem_clk by 6.656 ns (two VCO periods and
+seven eighths of one at a 432 MHz VCO). Commands, addresses, DQM and write
+data leave through ODDRX1F cells on mem_clk, and read data is captured by
+IDDRX1F cells on mem_clk four cycles after the READ leaves the pin. The
+following table gives the budget. Figures marked assumed are not taken
+from a data sheet and must be replaced by the figures of the ECP5 and
+ECP5-5G Family Data Sheet, External Switching Characteristics, and of the
+board.
+
+============================================ ============== ===========
+Figure                                       Value          Source
+============================================ ============== ===========
+mem_clk period T                             9.259 ns
+SDRAM clock lag                              6.656 ns       PLL setting
+Clock to data output skew, both ways         0.7 ns         assumed
+Clock output and board there and back, K     1.5 to 3.5 ns  assumed
+Input register setup at the pin              0.5 ns         assumed
+Input register hold at the pin               1.0 ns         assumed
+============================================ ============== ===========
+
+The margins follow from the figures of Section 14.3, as given in the
+following table.
+
+================== =================================== ==========
+Check              Arithmetic                          Margin
+================== =================================== ==========
+Command setup      6.656 - 0.7 - 1.5                   4.46 ns
+Command hold       9.259 - 6.656 - 0.7 - 0.8           1.10 ns
+Read data setup    2T - 6.656 - 3.5 - 5.4 - 0.5        2.46 ns
+Read data hold     6.656 + 1.5 + 3.0 - T - 1.0         0.90 ns
+================== =================================== ==========
+
+At a lag of 4.630 ns (half a cycle) the read data hold margin would be
+-1.13 ns, which is why the SDRAM clock does not sit at 180 degrees.
+
 15 Host Port
 ============
 
@@ -1889,260 +2143,6 @@ straight into the output flop of its wrapper. The RAM takes 5.05 ns from
 clock to output without the EBR output register, which the memory
 wrappers do not offer. The run and its history are recorded in
 ``runs/ooc-eth.md``.
-
-14 SDRAM
-========
-
-14.1 Design
------------
-
-One 256-Mbit x16 SDR SDRAM holds the stored records of Section 9 and the
-trace ring. Its controller, arbiter and three client ports run on mem_clk
-at 108 MHz. The engine port crosses from core_clk and the host port from
-eth_tx_clk (``host_clk``), each through ``selt_mem_client_port``.
-The trace writer port crosses from core_clk inside the arbiter. Every
-crossing is a ``selt_fifo_async`` with the reset rule of Section 14.8.
-
-The controller closes the row after every burst (close per burst). The
-three clients stream long bursts into unrelated regions, so a following
-burst would rarely hit the open row. Closing keeps every burst at a fixed
-cost, needs no per-bank state and lets a refresh start as soon as a burst
-ends. A burst uses the full-page mode of the device. One READ or WRITE
-command starts it, a BURST TERMINATE ends it after the requested words and
-a PRECHARGE of all banks closes the row. A request of 1 to 256 words that
-crosses the end of a 512-word row is split into two bursts.
-
-14.2 Word map
--------------
-
-A 24-bit word address is split as row, bank and column, so consecutive
-rows of 512 words rotate through the four banks. The following table gives
-the split.
-
-============== ========== ===================
-Field          Bits       Device lines
-============== ========== ===================
-Row            23 to 11   A12 to A0 at ACTIVE
-Bank           10 to 9    BA1, BA0
-Column         8 to 0     A8 to A0 at READ or WRITE
-============== ========== ===================
-
-The stored records use the map of Section 9.4, words 0x000000 to
-0x07BFFF. The trace ring runs from 0x080000 to 0xFFFFFF (16,252,928
-words) and wraps to 0x080000. A trace burst never crosses a 256-word
-boundary, so it never crosses the end of the ring.
-
-14.3 Device timing
-------------------
-
-The figures come from the data sheet "256Mb: x4, x8, x16 SDRAM"
-(MT48LC16M16A2), Table 12, Electrical Characteristics and Recommended AC
-Operating Conditions, for the -6A and -7E grades, and from its Features
-list and address table. The controller uses the slower grade of each
-figure and CAS latency 3, which both grades allow at 108 MHz (tCK(3) at
-least 6 ns and 7 ns). One mem_clk cycle is 9.259 ns. The following table
-gives the figures and the cycles used.
-
-================ ========== ========== ============== ================
-Parameter        -6A        -7E        Used           Cycles
-================ ========== ========== ============== ================
-tRCD             18 ns      15 ns      18 ns          2 (18.5 ns)
-tRP              18 ns      15 ns      18 ns          2 (18.5 ns)
-tRC              60 ns      60 ns      60 ns          7 (64.8 ns)
-tRAS min         42 ns      37 ns      42 ns          5 (46.3 ns)
-tWR              12 ns      14 ns      14 ns          2 (18.5 ns)
-tRFC             60 ns      66 ns      66 ns          8 (74.1 ns)
-tRRD             12 ns      14 ns      14 ns          one bank open
-tAC (CL 3)       5.4 ns     5.4 ns     5.4 ns         pin budget
-tOH              3.0 ns     3.0 ns     3.0 ns         pin budget
-tAS, tCMS, tDS   1.5 ns     1.5 ns     1.5 ns         pin budget
-tAH, tCMH, tDH   0.8 ns     0.8 ns     0.8 ns         pin budget
-tREF             64 ms      64 ms      8192 rows      768 per refresh
-================ ========== ========== ============== ================
-
-tMRD is taken as 2 clock cycles and the power-up wait as 100 us. Neither
-figure was found in the tables searched, so both are assumed, and the
-controller waits 200 us (21,600 cycles) after its reset before the first
-command. The benches shorten this wait to 300 cycles.
-
-14.4 Commands
--------------
-
-After reset the controller holds CKE low for one cycle, then issues
-COMMAND INHIBIT for the power-up wait, PRECHARGE ALL, two AUTO REFRESH and
-LOAD MODE REGISTER with 0x037 (full page, sequential, CAS latency 3, burst
-writes). A reset of mem_clk alone repeats the whole sequence. CKE is low
-and DQM high while the controller is in reset, so a burst that was running
-writes nothing.
-
-A burst of N words in one row takes the following cycles, counted from the
-ACTIVE command. Writes and reads have the same pattern.
-
-=========== ============================================================
-Cycle       Command
-=========== ============================================================
-0           ACTIVE
-2           READ or WRITE, first word (write data in the same cycle)
-2 to N + 1  one word per cycle
-N + 2       BURST TERMINATE (DQM high on a write)
-N + 3       PRECHARGE ALL, at least 5 cycles after ACTIVE
-N + 5       next ACTIVE or AUTO REFRESH, at least 7 cycles after ACTIVE
-=========== ============================================================
-
-A burst therefore costs N + 5 cycles, 261 cycles for 256 words. A read
-word leaves the input register 7 cycles after its column cycle: two
-register stages to the pin, CAS latency 3, the capture edge one cycle
-after the data edge and the hand-over register of the input cell.
-
-A refresh is due every 768 cycles (7.11 us). It is issued before the next
-burst is taken and costs 10 cycles. A burst already taken delays it by at
-most 266 cycles, so every span of eight refresh intervals stays below
-8 x 7.8125 us and any 64 ms holds at least 8,184 refreshes. The SDRAM
-model checks this rule.
-
-14.5 Bandwidth budget
----------------------
-
-The peak is 108 Mword/s, 1,728 Mb/s. The trace needs 16 bits per core_clk
-cycle, 54 Mword/s or 864 Mb/s. The following table gives the share of the
-mem_clk cycles at the worst trace burst length of 128 words.
-
-========================= ==================================== ===========
-Use                       Arithmetic                           Cycles/s
-========================= ==================================== ===========
-Trace                     54.0 M words x (128 + 5) / 128       56.11 M
-Refresh                   108 M / 768 x 10                     1.41 M
-Left for engine and host  108 M - 56.11 M - 1.41 M             50.48 M
-Engine and host words     50.48 M x 256 / 261                  49.51 M
-========================= ==================================== ===========
-
-With the trace running, the engine and the host share 49.5 Mword/s
-(792 Mb/s) in 256-word bursts. A host block read at gigabit line rate
-needs 957 Mb/s of payload (59.8 Mword/s), so it is throttled to what is
-left, about 396 Mb/s while the engine also streams. Without the trace the
-host and the engine share the whole 1,728 Mb/s.
-
-The system testbench measured, over 60 us windows at the client ports,
-a host read rate of 887 Mb/s and an engine rate of 768 Mb/s without the
-trace, and 478 Mb/s and 490 Mb/s with the trace at 864 Mb/s, with no trace
-word lost. The engine rate counts the words it wrote and read.
-
-14.6 Trace FIFO depth
----------------------
-
-A trace burst is requested when 128 words are stored and takes what is
-stored, up to 256 words. The worst wait of a request is a burst of each
-other client and a refresh, each of which may have been taken just before
-it. The following table gives the wait in mem_clk cycles.
-
-================================== =========================================
-Item                               Cycles
-================================== =========================================
-Longest engine burst               256 + 5, + 5 when split at a row end: 266
-Longest host burst                 266
-Refresh                            10
-Level and request registers        4
-Total wait                         546
-================================== =========================================
-
-The trace adds 0.5 word per mem_clk cycle, so 273 words arrive during the
-wait, on top of the 128 that raised the request. With 4 words of crossing
-delay the level peaks at 405 words. The FIFO has 1,024 words, one block
-RAM of 1024 x 18, and stops taking words at 1,023, which leaves 618
-words. A full FIFO drops the word,
-counts it in ``trace_lost`` and sets the sticky ``trace_gap``. The trace
-is never held back and never stalls the engine.
-
-14.7 Arbitration
-----------------
-
-The arbiter grants one burst whenever the controller is ready, by these
-rules:
-
-1. A trace burst when 128 words are stored, or when fewer are stored and
-   no word has arrived for 512 cycles.
-2. Otherwise the engine and the host alternate, one burst each per round.
-   A host block read is capped at one burst of at most 256 words per
-   round, so it waits behind every engine burst.
-3. A client is offered only when its whole burst can run without a stall:
-   every write word is already in its FIFO, or its read FIFO has room for
-   every read word.
-4. A refresh that is due is served before the next grant.
-
-14.8 Resets
------------
-
-Every dual-clock FIFO clears both of its sides when either side is reset.
-The reset side raises a busy level at once, so the other side stops being
-ready within three of its clock cycles, and then runs a four-phase request
-and acknowledge with the other side. Both pointers are zeroed only while
-the other side is known to be clear, so no side sees a pointer jump while
-it is active. Both ports stay not ready until both sides are out of reset
-and the handshake has ended. A side whose own reset did not start the
-clear pulses its abort output once if its user had a transfer in flight
-or a word was lost.
-
-The following table gives the outcome of each domain reset alone. The
-system testbench checks the engine and host outcomes, not the trace
-flags.
-
-================ =========================================================
-Reset            Outcome
-================ =========================================================
-mem_clk          Controller reinitializes the SDRAM. The engine and the
-                 host get ``abort`` for any transfer in flight, a read
-                 delivers no word after its abort, and a write is left
-                 partly done. Trace words in the FIFO are lost and set
-                 ``trace_gap``.
-core_clk         The engine side and the trace side clear. A read burst
-                 already running is dropped at the mem_clk side, a write
-                 burst is finished with DQM high. The host port is
-                 undisturbed.
-host reset       The host port clears in the same way. The engine is
-                 undisturbed.
-================ =========================================================
-
-A write counts as in flight until its completion toggle, sent after its
-last word reached the pins, has come back to the client side.
-
-14.9 Pin timing
----------------
-
-The SDRAM clock leaves through an ODDRX1F on the PLL output
-``sdram_pll_clk``, which must lag mem_clk by 6.656 ns (two VCO periods and
-seven eighths of one at a 432 MHz VCO). Commands, addresses, DQM and write
-data leave through ODDRX1F cells on mem_clk, and read data is captured by
-IDDRX1F cells on mem_clk four cycles after the READ leaves the pin. The
-following table gives the budget. Figures marked assumed are not taken
-from a data sheet and must be replaced by the figures of the ECP5 and
-ECP5-5G Family Data Sheet, External Switching Characteristics, and of the
-board.
-
-============================================ ============== ===========
-Figure                                       Value          Source
-============================================ ============== ===========
-mem_clk period T                             9.259 ns
-SDRAM clock lag                              6.656 ns       PLL setting
-Clock to data output skew, both ways         0.7 ns         assumed
-Clock output and board there and back, K     1.5 to 3.5 ns  assumed
-Input register setup at the pin              0.5 ns         assumed
-Input register hold at the pin               1.0 ns         assumed
-============================================ ============== ===========
-
-The margins follow from the figures of Section 14.3, as given in the
-following table.
-
-================== =================================== ==========
-Check              Arithmetic                          Margin
-================== =================================== ==========
-Command setup      6.656 - 0.7 - 1.5                   4.46 ns
-Command hold       9.259 - 6.656 - 0.7 - 0.8           1.10 ns
-Read data setup    2T - 6.656 - 3.5 - 5.4 - 0.5        2.46 ns
-Read data hold     6.656 + 1.5 + 3.0 - T - 1.0         0.90 ns
-================== =================================== ==========
-
-At a lag of 4.630 ns (half a cycle) the read data hold margin would be
--1.13 ns, which is why the SDRAM clock does not sit at 180 degrees.
 
 16 Sequencer and Control
 ========================
