@@ -211,8 +211,10 @@ until that test or run exists and passes.
      - A host symbol write during a link's refill leaves the returning
        link with a mix of two symbols.
      - medium
-     - Refuse symbol writes while any refill runs, or restart the refill
-       when the master copy changed during it.
+     - The player holds host symbol requests not ready while a refill
+       pass runs, and a link that has finished its refill takes later
+       writes with the others, so a load that straddles a refill ends
+       with the same symbol in every copy. This was read from the RTL.
      - Player bench with a symbol write in mid-refill.
      - open
    * - A7
