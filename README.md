@@ -98,8 +98,9 @@ in `runs/` hold the report lines.
 - SDRAM and RGMII pin budgets use assumed board and device figures. The
   SDRAM controller precharges 9.26 ns after a write that a memory reset
   cuts short, against 14 ns of tWR.
-- A host symbol write during a link's refill can leave that link with a
-  mix of two symbols (review finding A6).
+- A host symbol write that meets a link's TX copy refill (review finding
+  A6) is held off by the player until the refill pass ends. This was read
+  from the RTL and has no bench case.
 - The settings hand-off to a link has no acknowledge. The sequencer waits
   8192 core cycles.
 - Line coverage of the RTL, a gate-level smoke test of the synthesized
