@@ -62,8 +62,8 @@ in `runs/` hold the report lines.
 | Calibration quotient width | 16 fraction bits; reflectogram error 1.5 LSB rms from 12 bits on | cb09d7a, `make model-results` |
 | Lane, link, averager, calibration, reflectogram, memory, host port benches | all pass, each check seen to fail on a bad input | `make test` |
 | Engine bench, prototype (54 MHz) and silicon (108 MHz) modes | identical reflectograms, bit exact with the model | `make engine-test` |
-| Whole image placed and routed | seeds 7 (committed), 23 and 42 meet every clock | 8fc76b4, `make pnr-seeds`, `runs/pnr-8fc76b4.md` |
-| Resource use (seed 7) | 58% LUT, 48% FF, 163 of 208 EBR, 88 of 156 MULT18, 4 PLLs | 8fc76b4, `make pnr-seeds` |
+| Whole image placed and routed | seeds 7 (committed), 11 and 42 meet every clock, seed 23 misses eth_tx_clk | 5c78634, `make pnr-seeds`, `runs/pnr-5c78634.md` |
+| Resource use (seed 7) | 58% LUT, 48% FF, 163 of 208 EBR, 88 of 156 MULT18, 4 PLLs | 5c78634, `make pnr-seeds` |
 | Pins | 101 ports, each with site, IO_TYPE, termination; clocks checked against the specification | `make top-pins` |
 | Host protocol model checks | two Murphi models pass | `make model` |
 | Planted faults | 5 active faults caught, 1 shown equivalent by proof | `make mutants` |
@@ -78,9 +78,10 @@ in `runs/` hold the report lines.
   compared with the model at the pins at full size. The short form
   (`make top-smoke`) runs in CI.
 - The trace unit is not built. Its arbiter client is tied off.
-- Seed 11 misses eth_tx_clk at 121.6 MHz against 125 MHz (8fc76b4). Host
-  port RTL changed after that run (5dd8337) and has not been placed in the
-  image since.
+- eth_tx_clk has almost no margin in the whole image: on 5c78634 seed 7
+  passes it at 125.20 MHz and seed 23 misses it at 124.67 MHz
+  (`runs/pnr-5c78634.md`). The earlier run of 8fc76b4 missed it on seed 11
+  at 121.58 MHz.
 - Out of context, eth_tx_clk reaches 148 to 155 MHz and the memory host
   client side 141 to 153 MHz against the 166.7 MHz aim of four thirds of
   the clock (`runs/ooc-eth.md`, `runs/ooc-mem.md`). The remaining path is a
