@@ -28,12 +28,13 @@ lint: $(LINT_TARGETS)
 
 test: tables-check model-test lint $(TEST_TARGETS)
 
-# planted faults, each caught by its own check
+# planted faults, each caught by its own check; the run works in copies
+# of the tree under $(BUILD)/mutants, so it goes side by side with test
+MUTANT_JOBS ?= 6
 mutants:
-	$(PYTHON) scripts/mutants.py run --jobs 3 --timeout 1200 --build $(BUILD)
+	$(PYTHON) scripts/mutants.py run --jobs $(MUTANT_JOBS) --timeout 1200 --build $(BUILD)
 
-check: test
-	$(MAKE) --no-print-directory mutants
+check: test mutants
 	@echo "check: $(words tables-check model-test $(LINT_TARGETS) $(TEST_TARGETS) mutants) passed, 0 failed"
 
 # ==================================================================
@@ -60,6 +61,6 @@ bitstream-pack:
 
 release:
 	status=0; \
-	$(MAKE) --no-print-directory -j 4 check || { echo "release: check FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory -j 8 check || { echo "release: check FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) $(RELEASE_LONG) || { echo "release: a long run FAILED"; status=1; }; \
 	echo "release: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status

@@ -285,15 +285,24 @@ def run(ids, timeout, build, jobs):
         print("mutants: 0 passed, 1 failed")
         sys.exit("run: no active rows in " + str(TABLE))
     checks = sorted({row["check"] for row in rows})
+    # The clean-tree runs and the planted faults go into one pool, slowest
+    # check first; a fault is judged only after its clean-tree run has
+    # passed, so a check that fails on the clean tree catches nothing.
+    slow_first = sorted(rows, key=lambda row: row["check"] != "link-test")
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        baselines = dict(zip(checks, pool.map(lambda c: run_baseline(c, timeout, build), checks)))
-        for clean, message in baselines.values():
-            print(message)
-        rows_run = [row for row in rows if baselines[row["check"]][0]]
-        results = list(pool.map(lambda row: run_one(row, timeout, build), rows_run))
+        clean_runs = {c: pool.submit(run_baseline, c, timeout, build)
+                      for c in sorted(checks, key=lambda c: c != "link-test")}
+        fault_runs = [(row, pool.submit(run_one, row, timeout, build)) for row in slow_first]
+        baselines = {c: future.result() for c, future in clean_runs.items()}
+        outcomes = {row["id"]: future.result() for row, future in fault_runs}
+    for check in checks:
+        print(baselines[check][1])
+    results = []
     for row in rows:
         if not baselines[row["check"]][0]:
             results.append((False, "MISSED {}: its check fails on the clean tree".format(row["id"])))
+        else:
+            results.append(outcomes[row["id"]])
     for _, message in results:
         print(message)
     caught = sum(1 for ok, _ in results if ok)
