@@ -26,7 +26,9 @@ model-test:
 
 lint: $(LINT_TARGETS)
 
-test: tables-check model-test lint $(TEST_TARGETS)
+# the whole-design synthesis and the link benches are the longest, so
+# they are listed first to start first under make -j
+test: pack-check link-test tables-check model-test lint $(TEST_TARGETS)
 
 # planted faults, each caught by its own check; the run works in copies
 # of the tree under $(BUILD)/mutants, so it goes side by side with test
@@ -34,7 +36,7 @@ MUTANT_JOBS ?= 6
 mutants:
 	$(PYTHON) scripts/mutants.py run --jobs $(MUTANT_JOBS) --timeout 1200 --build $(BUILD)
 
-check: test mutants
+check: mutants test
 	@echo "check: $(words tables-check model-test $(LINT_TARGETS) $(TEST_TARGETS) mutants) passed, 0 failed"
 
 # ==================================================================
