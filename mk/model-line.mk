@@ -25,6 +25,6 @@ model-results: model-line-check
 	$(PYTHON) -m model.experiments.loop_length --out $(BUILD)/model-line || status=1; \
 	$(PYTHON) -m model.experiments.loop_dev --out $(BUILD)/model-line || status=1; \
 	$(PYTHON) -m model.experiments.loop_judge --out $(BUILD)/model-line || status=1; \
-	$(PYTHON) -m model.experiments.noise_floor || status=1; \
-	$(PYTHON) -m model.experiments.quotient_width || status=1; \
+	$(PYTHON) -m model.experiments.noise_floor --out $(BUILD)/model-line || status=1; \
+	$(PYTHON) -m model.experiments.quotient_width --out $(BUILD)/model-line || status=1; \
 	exit $$status

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------
 # noise_floor.py - averaged noise floor against symbol count
 # ------------------------------------------------------------------
+import argparse
 import math
 import sys
 import time
@@ -97,8 +98,11 @@ def exact_sums(config, avg_log2):
     return tones_i[0] << avg_log2, tones_q[0] << avg_log2
 
 
-def main():
-    OUT_DIR.mkdir(parents=True, exist_ok=True)
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(OUT_DIR))
+    out_dir = Path(parser.parse_args(argv).out)
+    out_dir.mkdir(parents=True, exist_ok=True)
     lines = []
 
     def emit(text=""):
@@ -204,7 +208,7 @@ def main():
         LOOP.describe(), float(np.sqrt(np.mean(np.abs(error) ** 2))),
         float(np.abs(error).max()), stored.calibration.mask_count))
     emit("run time {:.0f} s".format(time.time() - start))
-    (OUT_DIR / "noise_floor.txt").write_text("\n".join(lines) + "\n")
+    (out_dir / "noise_floor.txt").write_text("\n".join(lines) + "\n")
     return 0 if same and round_trip and identical else 1
 
 

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------
 # quotient_width.py - calibration quotient width against accuracy
 # ------------------------------------------------------------------
+import argparse
 import math
 import sys
 import time
@@ -66,8 +67,11 @@ def float_reflectogram(gamma, settings):
     return np.fft.irfft(spectrum, 2048) * 2048.0 / (1 << scale_count)
 
 
-def main():
-    OUT_DIR.mkdir(parents=True, exist_ok=True)
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(OUT_DIR))
+    out_dir = Path(parser.parse_args(argv).out)
+    out_dir.mkdir(parents=True, exist_ok=True)
     lines = []
 
     def emit(text=""):
@@ -125,7 +129,7 @@ def main():
     emit("Gamma error is relative to |Gamma| = 1; the reflectogram error is in output LSB")
     emit("after scaling Gamma to {} fraction bits for the reflectogram.".format(REFLECTOGRAM_FRAC))
     emit("run time {:.0f} s".format(time.time() - start))
-    (OUT_DIR / "quotient_width.txt").write_text("\n".join(lines) + "\n")
+    (out_dir / "quotient_width.txt").write_text("\n".join(lines) + "\n")
     return 0
 
 

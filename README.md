@@ -225,5 +225,3 @@ in `runs/` hold the report lines.
   figures, and were not checked against a measured cable.
 - The lane's round-half-up rounding leaves a bias of 2.4 LSB rms per tone,
   which calibration cancels.
-- The model experiments write their output into the repository's
-  `build/model-line` folder whatever the `BUILD` setting.
