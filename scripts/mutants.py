@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 import argparse
 import csv
+import os
 import random
 import re
 import shutil
@@ -243,8 +244,13 @@ def copy_tree(tree):
 def run_check(tree, check, timeout):
     """Returns the exit status of one check in a tree, or None on a time-out."""
     command = ["make", "-C", str(tree), check, "BUILD=" + str(tree / "build")]
+
+    # Each check runs as one serial make outside the caller's job server,
+    # because six of them would otherwise take every job slot of make -j.
+    environment = {k: v for k, v in os.environ.items() if k not in ("MAKEFLAGS", "MFLAGS")}
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout,
+                                env=environment)
     except subprocess.TimeoutExpired:
         return None
     (tree / "check.log").write_text(result.stdout + result.stderr)
