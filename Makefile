@@ -26,9 +26,23 @@ model-test:
 
 lint: $(LINT_TARGETS)
 
-# the whole-design synthesis and the link benches are the longest, so
-# they are listed first to start first under make -j
-test: pack-check link-test tables-check model-test lint $(TEST_TARGETS)
+# The longest chains run as sub-makes of their own. Under make -j a
+# target whose prerequisites have just ended waits for make's next pass
+# over every goal, which came about 6 min later in CI.
+CHAINED := synth pack-check link-test link-xcheck link-selftest engine-test top-smoke
+
+.PHONY: chain-synth chain-link chain-bench
+
+chain-synth:
+	$(MAKE) --no-print-directory pack-check
+
+chain-link:
+	$(MAKE) --no-print-directory link-selftest
+
+chain-bench:
+	$(MAKE) --no-print-directory engine-test top-smoke
+
+test: chain-synth chain-link chain-bench tables-check model-test lint $(filter-out $(CHAINED),$(TEST_TARGETS))
 
 # planted faults, each caught by its own check; the run works in copies
 # of the tree under $(BUILD)/mutants, so it goes side by side with test
