@@ -10,9 +10,11 @@ image for an LFE5U-85F-7 in CABGA554 and their tests.
 
 This is release 1.0. Its figures come from the release tree d594a27, on
 which `make release` ran from a clean clone (`runs/release-d594a27.md`),
-and from the later commits named beside them. Those commits change the
-make files, documents and run records only, and leave `rtl/`, `constr/`,
-`flow/`, `tests/`, `model/` and `scripts/` as they are in d594a27.
+and from the later commits named beside them. Those commits leave
+`rtl/`, `constr/`, `flow/`, `tests/` and `model/selt/` as they are in
+d594a27. They change the make files, documents and run records, the job
+scheduling of `scripts/mutants.py` and the output folder option of two
+model experiments.
 
 ## Test command
 
