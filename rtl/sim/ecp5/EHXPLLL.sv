@@ -247,8 +247,13 @@ module EHXPLLL #(
   assign CLKOS    = (CLKOS_ENABLE == "ENABLED") ? clkos_q : 1'b0;
   assign CLKOS2   = (CLKOS2_ENABLE == "ENABLED") ? clkos2_q : 1'b0;
   assign CLKOS3   = 1'b0;
-  assign LOCK     = locked;
-  assign INTLOCK  = locked;
+
+  // LOCK follows the reference edge by 1 ps. Set on that edge, it would
+  // race the CLKOP edge that falls on the same instant, and simulators
+  // order that race differently.
+  assign #1 LOCK    = locked;
+  assign #1 INTLOCK = locked;
+
   assign REFCLK   = CLKI;
   assign CLKINTFB = clkop_q;
 
