@@ -10,11 +10,14 @@ image for an LFE5U-85F-7 in CABGA554 and their tests.
 
 This is release 1.0. Its figures come from the release tree d594a27, on
 which `make release` ran from a clean clone (`runs/release-d594a27.md`),
-and from the later commits named beside them. Those commits leave
-`rtl/`, `constr/`, `flow/`, `tests/` and `model/selt/` as they are in
-d594a27. They change the make files, documents and run records, the job
-scheduling of `scripts/mutants.py` and the output folder option of two
-model experiments.
+and from the later commits named beside them. Those commits leave the
+synthesized RTL, `constr/`, `flow/`, `tests/` and `model/selt/` as they
+are in d594a27, so the place-and-route figures stand. They change the
+make files, documents and run records, the job scheduling of
+`scripts/mutants.py`, the output folder option of two model experiments
+and, in f8fceeb, the bench's PLL model (`rtl/sim/ecp5/EHXPLLL.sv`), whose
+lock output raced a clock edge. The benches that use that model were run
+again on f8fceeb.
 
 ## Test command
 
@@ -85,16 +88,16 @@ in `runs/` hold the report lines.
 | Noise floor follows the symbol count with 36-bit sums | to n = 16, -66.0 dB to -111.0 dB; 30-bit sums stop at n = 15 | cb09d7a, `make model-results` (repeated on d594a27) |
 | Calibration quotient width | 16 fraction bits; reflectogram error 1.5 LSB rms from 12 bits on | cb09d7a, `make model-results` |
 | Loop length on loops without a bridged tap | 29 of 29 of the old loops, 13 of 14 straight and gauge-change judging loops (the miss, a 2.9 km shorted 0.4 mm loop at the edge of detection, is in the known issues) | d594a27, `make model-results` |
-| Unit benches (lane, link, bridge, averager, calibration, reflectogram, loop length, memory, host port, player, trace) | all pass, each check seen to fail on a bad input | d594a27 (`make release`) and 4f486fc (`bash .ci/run`) |
-| Data lanes trained against their own eye | 0.6 ns and 1.1 ns of skew on single lanes, early and late, and four lanes apart: 564 checks each over 50 relocks with the same alignment, samples and round trip; lanes within 4.1 taps of the eye middle | d594a27, `make link-skew-full` |
-| Review cases of the link changes | front end held in reset, idle offsets to -1000 LSB, 10 to 26 ps taps, stopped clock lane with lock held (50 draws), core reset alone (40), bring-up at `TRAIN_LOG2` = 15 | d594a27, `make link-test`, `make link-review-full` |
-| Settings hand-off acknowledged | clock stopped mid hand-off and right after the request, acknowledge held away: 6 runs pass, forced `settings_current` caught | d594a27, `make link-test` |
+| Unit benches (lane, link, bridge, averager, calibration, reflectogram, loop length, memory, host port, player, trace) | all pass, each check seen to fail on a bad input | f8fceeb (`bash .ci/run`) and d594a27 (`make release`) |
+| Data lanes trained against their own eye | 0.6 ns and 1.1 ns of skew on single lanes, early and late, and four lanes apart: 564 checks each over 50 relocks with the same alignment, samples and round trip; every lane with a whole eye in the delay range within 5 taps of its middle (138 checks) | f8fceeb and d594a27, `make link-skew-full` |
+| Review cases of the link changes | front end held in reset, idle offsets to -1000 LSB, 10 to 26 ps taps, stopped clock lane with lock held (50 draws), core reset alone (40), bring-up at `TRAIN_LOG2` = 15 | f8fceeb and d594a27, `make link-test`, `make link-review-full` |
+| Settings hand-off acknowledged | clock stopped mid hand-off and right after the request, acknowledge held away: 6 runs pass, forced `settings_current` caught | f8fceeb, `make link-test` in `bash .ci/run` |
 | One forwarded clock pair per front end | clock pad feeds the PLL and the clock-lane IOLOGIC, 98 ports on 128 pins | d594a27, `make top-pins`, `runs/link-clock-pad.md` |
 | Engine bench, every case, full vectors, prototype (54 MHz) and silicon (108 MHz) modes | 1,100 passed, 0 failed in each mode, identical reflectograms, bit exact with the model | d594a27, `make engine-full` |
 | Top-level bench at full size on the pins, twelve ports, every record read over Ethernet | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port (before the link, hand-off and loop-length changes) | 76e8fbc, `make top-full`, `runs/bench-full-76e8fbc.md` |
-| Top-level short bench in CI, with a trace of tap 0 | 33 passed, 0 failed | d594a27, `make top-smoke` |
-| Gate-level smoke, whole short bench on the synthesized netlist | 33 passed, 0 failed, 14 min of simulation | d594a27, `make gate-smoke`, `runs/gate-smoke.md` |
-| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | d594a27, `make four-state` |
+| Top-level short bench in CI, with a trace of tap 0 | 33 passed, 0 failed | f8fceeb, `make top-smoke` in `bash .ci/run` |
+| Gate-level smoke, whole short bench on the synthesized netlist | 33 passed, 0 failed, 12 min of simulation; every milestone and the trace word count equal to the RTL bench's since the PLL model's lock race was removed | f8fceeb, `make gate-smoke` and `make top-smoke`, `runs/gate-smoke.md` |
+| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | f8fceeb and d594a27, `make four-state` |
 | Line coverage of the RTL over the benches | 95.8% of 3,896 lines, 29 runs | f76af5d, `make coverage` |
 | Full-length rates: serial bit rate and sample rate at the twelve ports with front-end offsets, kept-symbol rate, lane load, trace at 16 bits per core cycle, RGMII line rate | within 0.11 ppm of 494.592 Mb/s and 35.328 MS/s, 32 of 63 windows kept, lane load 98.131%, 579,314 trace words with no gap at 863.6 Mb/s, 1000.25 Mb/s | d594a27, `make rates`, `runs/rates.md` |
 | Whole image placed and routed, four seeds | every clock and hold met on seeds 7 (committed), 11, 23 and 42; core_clk 61.2 to 70.7 MHz, mem_clk 120.8 to 136.2 MHz, eth_tx_clk 130.1 to 137.6 MHz, eth_rx_clk 165.1 to 175.2 MHz, fe_sclk 93.0 to 116.6 MHz; nextpnr reports no hold violation; every crossing bounded | d594a27, `make release-image`, `runs/pnr-d594a27.md` |
@@ -187,10 +190,8 @@ in `runs/` hold the report lines.
   and device figures as well.
 - The SDRAM contents are not kept across a memory reset, because the
   power-up wait issues no refresh.
-- The gate-level netlist leaves reset one core_clk cycle later than the RTL
-  bench, and the gap grows to 118 ns by the end of the smoke run, for a
-  reason not found (`runs/gate-smoke.md`). The planted netlist fault runs in
-  the reduced form only.
+- The planted netlist fault runs in the reduced form only
+  (`runs/gate-smoke.md`).
 - The DP16KD and MULT18X18D simulation models are the project's own,
   because yosys 0.69 ships those cells as black boxes and no ECP5 memory
   guide was at hand. `make dp16kd-check` finds no difference between the

@@ -124,14 +124,12 @@ gate run wall 655.77 s
 
 The RTL bench (`make top-smoke`) was run on all four trees for
 comparison and passed 33 checks each time, with the same lines on the
-last three. The gate-level runs leave reset 18 ns later,
-which is one core_clk cycle. On 18d8447 every later milestone keeps that
-offset, and on the later trees it grows to 118 ns from the end of the
-measurement. The trace word counts differ by one (71,823 against 71,824
-and 65,431 against 65,430). Moving the PLL lock of the bench by 5 ns moves
-both runs alike and keeps the 18 ns, so the offset does not come from the
-button release and the PLL lock falling on the same instant. Its cause was
-not found. The milestones are listed below.
+last three. The gate-level runs left reset 18 ns later,
+which is one core_clk cycle. On 18d8447 every later milestone kept that
+offset, and on the later trees it grew to 118 ns from the end of the
+measurement. The trace word counts differed by one (71,823 against 71,824
+and 65,431 against 65,430). The cause, a race in the bench's PLL model, is
+given in the next section. The milestones before its fix are listed below.
 
 | Milestone                | RTL, 18d8447 | Netlist, 18d8447 | RTL, later trees  | Netlist, later trees  |
 |--------------------------|--------------|------------------|-------------------|-----------------------|
@@ -139,6 +137,65 @@ not found. The milestones are listed below.
 | test symbol loaded       | 2,394,611 ns | 2,394,629 ns     | 2,305,011 ns      | 2,305,029 ns          |
 | run ended                | 3,431,911 ns | 3,431,929 ns     | 3,223,011 ns      | 3,223,129 ns          |
 | trace ended              | 3,771,711 ns | 3,771,729 ns     | 3,563,611 ns      | 3,563,729 ns          |
+
+## Reset offset
+
+The board PLL model set LOCK inside its process on the rising CLKI edge.
+With CLKI_DIV 1, CLKOP_DIV 8 and CLKOP_CPHASE 7, every other rising edge
+of core_clk falls on a rising CLKI edge, so LOCK and a core_clk edge
+changed in the same time step (1,055,583 ps with
+`+ecp5_pll_lock_ps=1000000`). The first stage of the power-on reset
+synchronizer (`clkrst.por_sync.chain[0]`) then sees its reset released
+and its clock edge at the same instant, and the language leaves the
+order open. In the RTL build Verilator folds `button_n & lock` into the
+flop, which reads the PLL model's already updated variable and takes the
+release on that edge. In the netlist the reset comes through a LUT4
+output (`button_n_LUT4_C_Z`), which Verilator updates after the flop in
+the same pass, so the flop takes it one edge later. Icarus 13 takes the
+later edge for both forms. The earlier test that moved the lock time by
+5 ns could not show the race, because LOCK changes only on CLKI edges.
+
+The growth to 118 ns comes from the bench's host model, which polls for a
+reply every 100 ns. From the first symbol read after the test symbol load,
+a netlist reply that ended 2.7 ns before a poll was taken one poll later.
+The one trace word follows from the trace start and stop writes reaching
+core_clk a few ns apart.
+
+The cause was found with probe benches that wrap the unchanged top-level
+and gate benches and print the reset chain after every core_clk edge.
+They were run outside the tree on commit b1da3e0 and are not committed.
+Moving every PLL output 1 ns off the CLKI edge (`+ecp5_pll_offset_ps=1000`)
+removed the difference, as the table below shows.
+
+| Whole short bench, b1da3e0 | Out of reset | Run ended    | Trace ended  | TRACE_WORDS | Checks |
+|----------------------------|--------------|--------------|--------------|-------------|--------|
+| RTL, PLL offset 0          | 21,111 ns    | 3,223,011 ns | 3,563,611 ns | 65,430      | 33/0   |
+| Netlist, PLL offset 0      | 21,129 ns    | 3,223,129 ns | 3,563,729 ns | 65,431      | 33/0   |
+| RTL, PLL offset +1 ns      | 21,112 ns    | 3,245,412 ns | 3,587,312 ns | 66,710      | 33/0   |
+| Netlist, PLL offset +1 ns  | 21,112 ns    | 3,245,412 ns | 3,587,312 ns | 66,710      | 33/0   |
+
+Commit f8fceeb delays LOCK and INTLOCK of the model by 1 ps, so LOCK never
+changes in the same step as a clock edge. The RTL bench then leaves reset
+on the edge that the netlist already took. Both runs on f8fceeb give the
+lines below.
+
+```
+21129 ns: board out of reset
+23129 ns: ARP answered
+926329 ns: front ends ready
+2305029 ns: test symbol loaded
+3223129 ns: store open on ports 0, 5 and 10, run ended, SEQ_ERROR 0x000
+3563729 ns: trace ended, TRACE_STATUS 0x00000002, TRACE_WORDS 65431
+SDRAM model: 476 refreshes, 0 violations
+top bench: 141 requests, 0 without a reply, 3572629 ns simulated
+33 passed, 0 failed
+```
+
+The RTL lines are from `make top-smoke` in a clean-clone CI run of
+f8fceeb. The netlist lines are from `make gate-smoke` in a clean clone
+of f8fceeb (synthesis 496 s, netlist build 868 s, simulation 706 s). The
+other benches that use the PLL model were run again on f8fceeb, and the
+README gives their results.
 
 ## Planted fault
 
