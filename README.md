@@ -94,7 +94,7 @@ in `runs/` hold the report lines.
 | Settings hand-off acknowledged | clock stopped mid hand-off and right after the request, acknowledge held away: 6 runs pass, forced `settings_current` caught | f8fceeb, `make link-test` in `bash .ci/run` |
 | One forwarded clock pair per front end | clock pad feeds the PLL and the clock-lane IOLOGIC, 98 ports on 128 pins | d594a27, `make top-pins`, `runs/link-clock-pad.md` |
 | Engine bench, every case, full vectors, prototype (54 MHz) and silicon (108 MHz) modes | 1,100 passed, 0 failed in each mode, identical reflectograms, bit exact with the model | d594a27, `make engine-full` |
-| Top-level bench at full size on the pins, twelve ports, every record read over Ethernet | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port (before the link, hand-off and loop-length changes) | 76e8fbc, `make top-full`, `runs/bench-full-76e8fbc.md` |
+| Top-level bench at full size on the pins, twelve ports, every record read over Ethernet, symbol load during a front-end outage | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 68.7 ms simulated in 2 h 26 min | cbe0160 (release tree's RTL, bench and model), `make top-full`, `runs/bench-full-cbe0160.md` |
 | Top-level short bench in CI, with a trace of tap 0 | 33 passed, 0 failed | f8fceeb, `make top-smoke` in `bash .ci/run` |
 | Gate-level smoke, whole short bench on the synthesized netlist | 33 passed, 0 failed, 12 min of simulation; every milestone and the trace word count equal to the RTL bench's since the PLL model's lock race was removed | f8fceeb, `make gate-smoke` and `make top-smoke`, `runs/gate-smoke.md` |
 | Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | f8fceeb and d594a27, `make four-state` |
@@ -112,19 +112,6 @@ in `runs/` hold the report lines.
 
 ### Open and known issues
 
-- The full-size top-level bench (`make top-full`) has not completed on the
-  release tree. In `make release` on d594a27 it reached the end of the
-  open, short and load reference runs (14.35 ms of about 87.6 ms) after
-  37 min and the end of the measurement run (46.96 ms) after about
-  1 h 40 min, each with `SEQ_ERROR` 0 and no failed check printed, and it
-  was still running when these figures were written. The top-level bench now simulates at 8.0 to
-  9.0 us per second (`make top-smoke` on d594a27 and 4f486fc) against
-  12.3 on ec7ba25, so the full form needs about three hours. Its last
-  complete run, 480 passed and 0 failed, was on 76e8fbc, before the link,
-  hand-off and loop-length changes. The engine bench compares those
-  changes with the model on all twelve ports (1,100 checks per mode,
-  d594a27), and the short top-level bench passes on the RTL and on the
-  netlist.
 - Loop length misses 2% or 5 m on bridged taps after the three attempts
   that the target allows. The frozen rule (specification 13.4,
   `runs/model-loop-length-lead-lobe.md`) meets 34 of the 35 old loops

@@ -20,7 +20,7 @@ The following table gives each target's result.
 | `check` (test part) | every target passed: model tests 263, lint, unit benches, 26 link runs and 9 planted link inputs, each with its required closing line, formal proof, pin and timing-check self-tests, DP16KD comparison (11 configurations), synthesis and pack |
 | `check` (planted faults) | 7 caught, M07 timed out at 600 s, so `check` failed |
 | `release-image` | seeds 7, 11, 23 and 42 meet every clock and hold, bitstream packed (`runs/pnr-d594a27.md`) |
-| `top-full` | not complete when this record was written: the store runs of open, short and load had ended with `SEQ_ERROR` 0 at 14.35 ms of about 87.6 ms of simulated time after 37 min, and the measurement run at 46.96 ms after about 1 h 40 min, with no failed check printed |
+| `top-full` | stopped at 46.96 ms of simulated time, before its end, with `SEQ_ERROR` 0 and no failed check printed; run again to the end in a clean clone of cbe0160, whose RTL, benches and model are those of d594a27: 480 passed, 0 failed (`runs/bench-full-cbe0160.md`) |
 | `engine-full` | 1,100 passed, 0 failed in each mode, reflectograms identical |
 | `gate-smoke` | 33 passed, 0 failed on the netlist, 841 s of simulation after a 870 s build |
 | `rates` | 98 passed, 1 failed, 2,485 s (`runs/rates.md`) |
