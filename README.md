@@ -99,7 +99,7 @@ in `runs/` hold the report lines.
 | Gate-level smoke, whole short bench on the synthesized netlist | 33 passed, 0 failed, 12 min of simulation; every milestone and the trace word count equal to the RTL bench's since the PLL model's lock race was removed | f8fceeb, `make gate-smoke` and `make top-smoke`, `runs/gate-smoke.md` |
 | Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | f8fceeb and d594a27, `make four-state` |
 | Line coverage of the RTL over the benches | 95.8% of 3,896 lines, 29 runs | f8fceeb and f76af5d, `make coverage` |
-| Full-length rates: serial bit rate and sample rate at the twelve ports with front-end offsets, kept-symbol rate, lane load, trace at 16 bits per core cycle, RGMII line rate | within 0.11 ppm of 494.592 Mb/s and 35.328 MS/s, 32 of 63 windows kept, lane load 98.131%, 579,314 trace words with no gap at 863.6 Mb/s, 1000.25 Mb/s | d594a27, `make rates`, `runs/rates.md` |
+| Full-length rates: serial bit rate and sample rate at the twelve ports with front-end offsets, kept-symbol rate, lane load, trace at 16 bits per core cycle, RGMII line rate | within 0.10 ppm of 494.592 Mb/s and 35.328 MS/s, 32 of 63 windows kept, lane load 98.141%, 579,789 trace words with no gap at 863.7 Mb/s, 1000.25 Mb/s (0.11 ppm, 98.131% and 579,314 words on d594a27) | f8fceeb, `make rates`, `runs/rates.md` |
 | Whole image placed and routed, four seeds | every clock and hold met on seeds 7 (committed), 11, 23 and 42; core_clk 61.2 to 70.7 MHz, mem_clk 120.8 to 136.2 MHz, eth_tx_clk 130.1 to 137.6 MHz, eth_rx_clk 165.1 to 175.2 MHz, fe_sclk 93.0 to 116.6 MHz; nextpnr reports no hold violation; every crossing bounded | d594a27, `make release-image`, `runs/pnr-d594a27.md` |
 | Bitstream | packed from seed 7, 1,686,409 bytes | d594a27, `make release-image` |
 | Resource use | 74% LUT (62,144 TRELLIS_COMB), 53% FF, 164 of 208 EBR, 88 of 156 MULT18, 4 PLLs | d594a27, `make pack-check` |
@@ -142,8 +142,9 @@ in `runs/` hold the report lines.
   4,000 each) and the post-processing unit (13,822 against 9,500) exceed
   theirs too (d594a27, `make lane-ooc dsp-ooc`, `runs/ooc-link-lane-train.md`).
 - A host block read while the trace runs and the engine stores references
-  reaches 304.9 Mb/s of payload against the 396 Mb/s host share of
-  specification 14.5 (d594a27, `make rates`, 98 of 99 figures met). The
+  reaches 305.0 Mb/s of payload against the 396 Mb/s host share of
+  specification 14.5 (f8fceeb, `make rates`, 98 of 99 figures met; 304.9
+  on d594a27). The
   SDRAM reads run at 512 Mb/s, but the host port sends a reply only after
   its last item and takes the next request only after the reply has left,
   so the two times add.

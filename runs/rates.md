@@ -169,6 +169,28 @@ SDRAM model timing), which this target does not plant. The short form
 measured the same block read payloads as the full run to within 1.1 Mb/s,
 305.1 Mb/s with the trace while the engine stores.
 
+## Repeated on f8fceeb
+
+`make rates` ran again in a clean clone of f8fceeb, whose PLL model sets
+LOCK 1 ps after the reference edge (`runs/gate-smoke.md`). It gave 98
+passed and 1 failed, with the same miss. The figures that moved are
+listed below.
+
+| Figure                                     | d594a27     | f8fceeb     |
+|--------------------------------------------|-------------|-------------|
+| largest rate deviation at the pins         | 0.11 ppm    | 0.10 ppm    |
+| lane load                                  | 98.131%     | 98.141%     |
+| trace words written, no gap                | 579,314     | 579,789     |
+| block read with the trace, engine storing  | 304.9 Mb/s  | 305.0 Mb/s  |
+
+```
+PASS lane 0 load: 98.141%, 294912 busy of 300499 core cycles over 48 kept periods of 6260.4 cycles
+PASS trace rate at the SDRAM pins: 863.671 Mb/s over 4506 bursts in 10.739 ms
+FAIL block read payload with the trace, engine storing: 305.0 Mb/s, 110200 bytes in 76 requests of 725 words over 2.891 ms
+98 passed, 1 failed
+rates: wall 2233.91 s
+```
+
 ## Signals read inside the image
 
 The pin figures use the pins only. The other figures read the following
