@@ -125,13 +125,14 @@ module tb_mem_system;
   // ----------------------------------------------------------------
   typedef enum int {
     TRACE_LOST, TRACE_RING, ENGINE_DATA, HOST_DATA, THROTTLE, ABORT_READ, ABORT_WRITE, NO_STALE,
-    ISOLATION, FIRST_CYCLE, RECOVERY, TIMING, CHECKS
+    ISOLATION, FIRST_CYCLE, RECOVERY, TIMING, LATE_PUSH, WINDOW, CHECKS
   } check_t;
 
   string check_name [CHECKS] = '{"trace words lost", "trace ring content", "engine read data",
                                  "host read data", "host throttled by trace", "abort on read",
                                  "abort on write", "no stale data after abort", "reset isolation",
-                                 "first cycle after reset", "recovery after reset", "model timing"};
+                                 "first cycle after reset", "recovery after reset", "model timing",
+                                 "request across a mem reset", "pushed-only window hit"};
   int    evaluated  [CHECKS];
   int    violations [CHECKS];
 
@@ -154,6 +155,8 @@ module tb_mem_system;
   int          words_written [2];
   int          words_unexpected [2];
   int          aborts_seen [2];
+  longint      abort_time [2];
+  int          words_at_abort [2];
   bit          corrupt [2];
   task automatic fall(int c);
     if (c == HOST) @(negedge host_clk);
@@ -178,6 +181,8 @@ module tb_mem_system;
       if (c == ENGINE ? !core_rst_n : !host_rst_n) expected_address[c].delete();
       if (abort[c]) begin
         aborts_seen[c]++;
+        abort_time[c]     = $time;
+        words_at_abort[c] = words_read[c];
         expected_address[c].delete();
       end
       if (rd_valid[c] && rd_ready[c]) begin
@@ -380,6 +385,7 @@ module tb_mem_system;
     mem_reset_during_write();
     core_reset_during_traffic();
     host_reset_during_read();
+    late_push_sweep();
 
     note(TIMING, sdram.error_total() == 0, $sformatf("%0d model violations", sdram.error_total()));
     sdram.report();
@@ -482,6 +488,174 @@ module tb_mem_system;
     recover();
   endtask
 
+  // ----------------------------------------------------------------
+  // Request accepted around a mem_clk reset
+  // ----------------------------------------------------------------
+  // The probe reads the port's own flags only to count the draws in which
+  // the clear is first sampled while the accepted request sits in the
+  // push register alone. Every verdict is taken on the ports.
+  bit window_armed [2];
+  bit window_seen [2];
+
+  always @(posedge core_clk)
+    if (window_armed[ENGINE] && dut.engine_port.request_fifo.wr_active && dut.engine_port.request_fifo.wr_clear
+        && dut.engine_port.pushed && dut.engine_port.read_expected == '0 && dut.engine_port.write_owed == '0
+        && dut.engine_port.writes_open == '0)
+      window_seen[ENGINE] = 1'b1;
+
+  always @(posedge host_clk)
+    if (window_armed[HOST] && dut.host_port.request_fifo.wr_active && dut.host_port.request_fifo.wr_clear
+        && dut.host_port.pushed && dut.host_port.read_expected == '0 && dut.host_port.write_owed == '0
+        && dut.host_port.writes_open == '0)
+      window_seen[HOST] = 1'b1;
+
+  // Fault 10 takes the push register out of the in-flight flag and the
+  // stored request out of the request crossing's abort, the two things
+  // that report a request caught in the window. The flag is forced on the
+  // falling edge, for the rising edge that samples it, because Verilator
+  // applies a forced expression a cycle late.
+  bit drop_pushed = 1'b0;
+
+  always @(negedge core_clk)
+    if (drop_pushed && dut.engine_port.pushed && dut.engine_port.read_expected == '0
+        && dut.engine_port.write_owed == '0 && dut.engine_port.writes_open == '0)
+      force dut.engine_port.client_in_flight = 1'b0;
+    else if (drop_pushed)
+      release dut.engine_port.client_in_flight;
+
+  always @(negedge host_clk)
+    if (drop_pushed && dut.host_port.pushed && dut.host_port.read_expected == '0
+        && dut.host_port.write_owed == '0 && dut.host_port.writes_open == '0)
+      force dut.host_port.client_in_flight = 1'b0;
+    else if (drop_pushed)
+      release dut.host_port.client_in_flight;
+
+  // One request is offered to an idle port and the mem_clk reset is
+  // asserted offset ps from the rising edge that accepts it, before it when
+  // negative. A request accepted before its abort must get that one abort,
+  // and a read no word after it. A request that is not aborted must move
+  // all its words.
+  task automatic late_push_draw(int c, bit write, int offset, int address, int length,
+                                inout int hits, inout int aborted);
+    int     period = (c == HOST) ? 2 * HOST_HALF : 2 * CORE_HALF;
+    int     aborts, words, moved;
+    bit     accepted = 1'b0;
+    longint accept_time = 0;
+    string  what;
+
+    wait (dut.controller.init_done);
+    do fall(c); while (!req_ready[c] || expected_address[c].size() != 0);
+    aborts          = aborts_seen[c];
+    words           = write ? words_written[c] : words_read[c];
+    window_seen[c]  = 1'b0;
+    window_armed[c] = 1'b1;
+
+    fork
+      begin
+        #(7 * period / 2 + offset);
+        pulse(0, 20);
+      end
+      begin
+        repeat (3) fall(c);
+        req_valid[c] = 1'b1;
+        req_write[c] = write;
+        req_addr[c]  = 24'(address);
+        req_len[c]   = 9'(length);
+        for (int t = 0; t < 20000 && !req_ready[c]; t++) fall(c);
+        if (req_ready[c]) begin
+          accepted = 1'b1;
+          if (!write) for (int i = 0; i < length; i++) expected_address[c].push_back(address + i);
+          rise(c);
+          accept_time = $time;
+          #1;
+        end
+        req_valid[c] = 1'b0;
+
+        // write words until done or aborted, the range unknown after an abort
+        for (int i = 0; write && accepted && i < length && aborts_seen[c] == aborts; i++) begin
+          automatic logic [15:0] word = pattern(address + i, 1);
+          image.delete(address + i);
+          fall(c);
+          wr_valid[c] = 1'b1;
+          wr_data[c]  = word;
+          for (int t = 0; t < 500 && !wr_ready[c] && aborts_seen[c] == aborts; t++) fall(c);
+          if (!wr_ready[c] || aborts_seen[c] != aborts) break;
+          rise(c);
+          #1 wr_valid[c] = 1'b0;
+          image[address + i] = word;
+          words_written[c]++;
+        end
+        wr_valid[c] = 1'b0;
+        if (write && aborts_seen[c] != aborts) for (int i = 0; i < length; i++) image.delete(address + i);
+      end
+    join
+
+    wait_reads(c, 20_000);
+
+    // A finished write stays in flight until its burst has run, which may
+    // wait for the controller's initialization. The next draw would abort it.
+    if (write && accepted && aborts_seen[c] == aborts) begin
+      wait (dut.controller.init_done);
+      #1_000_000;
+    end
+    window_armed[c] = 1'b0;
+    hits    += window_seen[c];
+    aborted += (aborts_seen[c] != aborts);
+
+    moved = (write ? words_written[c] : words_read[c]) - words;
+    what = $sformatf("client %0d %0s reset at %0d ps from the push, %0s, %0d aborts, %0d of %0d words",
+                     c, write ? "write" : "read", offset,
+                     !accepted                    ? "never accepted" :
+                     aborts_seen[c] == aborts     ? "accepted" :
+                     accept_time < abort_time[c]  ? "accepted before the abort" : "accepted after the abort",
+                     aborts_seen[c] - aborts, moved, length);
+    if (trace_steps) $display("%0t ns: late push %s", $time / 1000, what);
+    case (aborts_seen[c] - aborts)
+      0:       note(LATE_PUSH, accepted && moved == length, what);
+      1:       note(LATE_PUSH, accepted && accept_time < abort_time[c] && (write || words_read[c] == words_at_abort[c]),
+                    what);
+      default: note(LATE_PUSH, 1'b0, what);
+    endcase
+    expected_address[c].delete();
+  endtask
+
+  // The reset is swept in sixteenths of a client cycle from 3.4 cycles
+  // before the push to 4.4 after it, over four mem_clk phases for the
+  // engine. The clear reaches the client two edges after the reset, so
+  // the window lies one to two cycles before the push. Odd sixteenths keep
+  // the reset off the client clock edges.
+  task automatic late_push_sweep();
+    int period [2] = '{2 * CORE_HALF, 2 * HOST_HALF};
+
+    if (trace_steps) $display("%0t ns: late push sweep", $time / 1000);
+    if (fault == 10) begin
+      drop_pushed = 1'b1;
+      force dut.engine_port.request_fifo.wr_stored_any = 1'b0;
+      force dut.host_port.request_fifo.wr_stored_any   = 1'b0;
+    end
+
+    // engine reads, engine writes, host reads
+    for (int set = 0; set < 3; set++) begin
+      int c       = (set == 2) ? HOST : ENGINE;
+      bit write   = (set == 1);
+      int address = write ? 4 * 8192 : c * 256;
+      int hits    = 0;
+      int aborted = 0;
+
+      for (int k = 0; k < 64; k++)
+        late_push_draw(c, write, (2 * k + 1) * period[c] / 16 - 7 * period[c] / 2, address, 16, hits, aborted);
+      $display("late push client %0d %0s: 64 draws, %0d aborted, %0d in the pushed-only window",
+               c, write ? "write" : "read", aborted, hits);
+      note(WINDOW, hits > 0, $sformatf("client %0d %0s: no draw in the pushed-only window", c, write ? "write" : "read"));
+    end
+    drop_pushed = 1'b0;
+    release dut.engine_port.client_in_flight;
+    release dut.engine_port.request_fifo.wr_stored_any;
+    release dut.host_port.client_in_flight;
+    release dut.host_port.request_fifo.wr_stored_any;
+    recover();
+  endtask
+
   // Reset one domain alone. The client of that domain, or both clients
   // after a mem_clk reset, present a request in the first cycle after it.
   task automatic pulse(int domain, int cycles);
@@ -523,7 +697,7 @@ module tb_mem_system;
   endtask
 
   initial begin
-    #(64'd3_000_000_000);
+    #(64'd4_000_000_000);
     $display("FAIL time-out");
     $display("0 passed, 1 failed");
     $finish;

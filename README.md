@@ -11,11 +11,12 @@ image for an LFE5U-85F-7 in CABGA554 and their tests.
 This is release 1.0. Its figures come from the release tree d594a27, on
 which `make release` ran from a clean clone (`runs/release-d594a27.md`),
 and from the later commits named beside them. Those commits leave the
-synthesized RTL, `constr/`, `flow/`, `tests/` and `model/selt/` as they
-are in d594a27, so the place-and-route figures stand. They change the
-make files, documents and run records, the job scheduling of
-`scripts/mutants.py`, the output folder option of two model experiments
-and, in f8fceeb, the bench's PLL model (`rtl/sim/ecp5/EHXPLLL.sv`), whose
+synthesized RTL, `constr/`, `flow/` and `model/selt/` as they are in
+d594a27, so the place-and-route figures stand. They change the make
+files, documents and run records, the job scheduling of
+`scripts/mutants.py`, the output folder option of two model experiments,
+a memory system bench case for a reset around a request push, and, in
+f8fceeb, the bench's PLL model (`rtl/sim/ecp5/EHXPLLL.sv`), whose
 lock output raced a clock edge. The benches that use that model were run
 again on f8fceeb.
 
@@ -204,9 +205,15 @@ in `runs/` hold the report lines.
   words, and reaches into arbiter and controller signals by name. The lost
   count and `TRACE_WORDS` were not driven to saturation, and `WRAPPED` is
   derived from the lost count, which saturates at 65,535.
-- The memory system bench still passes when the just-pushed request is
-  left out of the client port's in-flight flag, so that one-cycle window is
-  not checked by any bench.
+- A request accepted while a mem_clk reset reaches the client port is
+  reported twice over: by the push register in the port's in-flight flag
+  and by the request crossing's lost-word abort. The system bench sweeps
+  the reset around the push (192 draws, 24 with the request in the push
+  register alone) and checks one abort and no read word after it, but
+  leaving out either report alone changes nothing at the ports, so only
+  the removal of both (planted fault 10) is caught (`make mem-test`). The
+  bench reads internal signals to count the window draws and to plant the
+  fault, not for its verdicts.
 - The Icarus run rewrites 23 lines in 8 files into build-time copies
   (casts of enum conditionals, typed string parameters, an enum typedef in
   a generate block, and constructs of the simulation models), because

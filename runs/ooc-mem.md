@@ -167,8 +167,10 @@ read-output enable on `selt_ram_2clk`, mapped onto the DP16KD output clock enabl
 FIFO use the EBR output register.
 
 `make mem-test` passes (32 runs). A copy of the client port without the registered push in the
-in-flight flag also passed the system bench on seeds 1 to 3, so the bench does not see the
-one-cycle window that the flag covers. The host write path (`wr_valid` into the write count) is
+in-flight flag also passed the system bench on seeds 1 to 3. A later bench case sweeps a mem_clk
+reset around the push and showed why: a request caught in that window is also reported by the
+request crossing's lost-word abort, so either report alone gives the same port behaviour, and only
+the removal of both fails the case (planted fault 10, `make mem-test`, 33 runs). The host write path (`wr_valid` into the write count) is
 an input of this run only, because the host port never writes. The whole image was not placed
 again with these changes, so the effect on the path of the image is inferred from this run and
 the eth-ooc run, not measured.
