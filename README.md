@@ -34,8 +34,9 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of f8fceeb took 9 min 11 s on a machine
-shared with two full-size runs, and ended `check: 35 passed, 0 failed`.
+machines. A clean-clone run of cc6ae0c took 12 min 49 s on a machine
+shared with a full-size run, and ended `check: 35 passed, 0 failed`
+(9 min 11 s on f8fceeb).
 
 Full-size results and release checks are outside CI. `make release` runs
 `make -j 8 check` and then every target below side by side.
@@ -106,10 +107,10 @@ in `runs/` hold the report lines.
 | Resource use | 74% LUT (62,144 TRELLIS_COMB), 53% FF, 164 of 208 EBR, 88 of 156 MULT18, 4 PLLs | d594a27, `make pack-check` |
 | Host port out of context at four thirds of its clocks | rgmii_rxc 182.4 to 200.3 MHz, rgmii_txc 170.6 to 185.9 MHz against 166.7 on seeds 1 to 4 | d594a27, `make eth-ooc` |
 | Link, lane, post-processing, averager and trace units out of context | fe_sclk 121.8 MHz (one link) and 117.6/118.8 MHz (two left links) against 94.2; lane 100.3, post-processing 83.6, averager 94.5, trace 127.7 and 129.9 MHz against 72 | d594a27, `make link-ooc lane-ooc dsp-ooc trace-ooc` |
-| Clean-clone CI within 20 min | `check: 35 passed, 0 failed` in 9 min 11 s, and 13 min 43 s on 5fce521 with more work beside it (29 min 4 s on 4d98a46, before the planted faults ran beside the tests) | f8fceeb, `bash .ci/run` |
+| Clean-clone CI within 20 min | `check: 35 passed, 0 failed` in 12 min 49 s, 9 min 11 s on f8fceeb and 13 min 43 s on 5fce521 (29 min 4 s on 4d98a46, before the planted faults ran beside the tests) | cc6ae0c, `bash .ci/run` |
 | Pins | 98 ports, each with site, IO_TYPE, termination; clocks and clock-lane sites checked against the specification | d594a27, `make top-pins` |
 | Host protocol model checks | two Murphi models pass, each planted rule change gives its counterexample | d594a27, `make model` |
-| Planted faults | 8 active faults caught (M07 to M09 new in this release), 1 shown equivalent by proof | f8fceeb, `make mutants` in `bash .ci/run` |
+| Planted faults | 8 active faults caught (M07 to M09 new in this release), 1 shown equivalent by proof | cc6ae0c, `make mutants` in `bash .ci/run` |
 
 ### Open and known issues
 
@@ -194,8 +195,9 @@ in `runs/` hold the report lines.
   copy of the crossing table, so a change of the live table is exercised
   only by `make pnr` and `make pnr-seeds`.
 - CI time depends on the load of the machine. The longest link run in
-  CI, 50 relocks, took 154 s on f8fceeb and 277 s on 5fce521 against its
-  400 s limit, when the machine also carried other runs.
+  CI, 50 relocks, took 154 s on f8fceeb, 242 s on cc6ae0c and 277 s on
+  5fce521 against its 400 s limit, when the machine also carried other
+  runs.
 - The link, hand-off and rate benches read internal signal names and force
   some of them, the hand-off bench has stand-ins for the averagers and the
   post-processing unit, and the rate bench's front-end offsets lengthen the bit
