@@ -131,8 +131,8 @@ until that test or run exists and passes.
        (make core-test) and the player bench (make player-test). The
        full-size top-level bench loads a new symbol while front end 2 has
        no clock, and all twelve ports play it after the return (make
-       top-full, 480 checks passed on commits 5f2ecb7, 76e8fbc and
-       cbe0160, runs/bench-full-cbe0160.md).
+       top-full, 480 checks passed on commits 5f2ecb7, 76e8fbc,
+       cbe0160 and cc6ae0c, runs/bench-full-cbe0160.md).
      - closed
    * - C2
      - A restarted host tool numbering from 1 got the reply of an

@@ -3302,7 +3302,7 @@ Target               CI    Contents                                      Wall ti
 ``engine-full``      no    all cases in both modes, full vectors         12 min 37 s  116.9 ms
 ``engine-selftest``  no    one planted error per kind of check           2 min 6 s    30.9 ms
 ``top-smoke``        yes   short form with the trace case                5 min 33 s   3.8 ms
-``top-full``         no    full form, full vectors, ``+all_ethernet``    2 h 26 min   68.7 ms
+``top-full``         no    full form, full vectors, ``+all_ethernet``    2 h 2 min    68.6 ms
 ``top-selftest``     no    short form with planted errors                5 min 14 s   3.8 ms
 ``trace-test``       yes   trace unit with the memory system, 20 groups  52 s         1.2 ms
 ``trace-selftest``   yes   one planted error per check group             4 s          1.2 ms
@@ -3321,7 +3321,7 @@ Target               CI    Contents                                      Wall ti
 
 The ``engine-full`` figures are those of commit 76e8fbc
 (``runs/bench-full-76e8fbc.md``), and the ``top-full`` figures those of
-cbe0160 (``runs/bench-full-cbe0160.md``), taken beside other runs. The ``link-selftest`` figure includes
+cc6ae0c (``runs/bench-full-cbe0160.md``). The ``link-selftest`` figure includes
 the builds, and the ``rates`` and ``gate-smoke`` figures are the
 simulations alone in the release run of d594a27
 (``runs/release-d594a27.md``), the netlist build taking 14 min 30 s more. The silicon-mode run of ``engine-full``

@@ -18,7 +18,7 @@ files, documents and run records, the job scheduling of
 a memory system bench case for a reset around a request push, and, in
 f8fceeb, the bench's PLL model (`rtl/sim/ecp5/EHXPLLL.sv`), whose
 lock output raced a clock edge. The benches that use that model were run
-again on f8fceeb.
+again on f8fceeb, and `make top-full` on cc6ae0c.
 
 ## Test command
 
@@ -96,7 +96,7 @@ in `runs/` hold the report lines.
 | Settings hand-off acknowledged | clock stopped mid hand-off and right after the request, acknowledge held away: 6 runs pass, forced `settings_current` caught | f8fceeb, `make link-test` in `bash .ci/run` |
 | One forwarded clock pair per front end | clock pad feeds the PLL and the clock-lane IOLOGIC, 98 ports on 128 pins | d594a27, `make top-pins`, `runs/link-clock-pad.md` |
 | Engine bench, every case, full vectors, prototype (54 MHz) and silicon (108 MHz) modes | 1,100 passed, 0 failed in each mode, identical reflectograms, bit exact with the model | d594a27, `make engine-full` |
-| Top-level bench at full size on the pins, twelve ports, every record read over Ethernet, symbol load during a front-end outage | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 68.7 ms simulated in 2 h 26 min | cbe0160 (release tree's RTL, bench and model), `make top-full`, `runs/bench-full-cbe0160.md` |
+| Top-level bench at full size on the pins, twelve ports, every record read over Ethernet, symbol load during a front-end outage | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 68.6 ms simulated in 2 h 2 min | cc6ae0c and cbe0160 (release tree's RTL, bench and model; 480 passed, 68.7 ms), `make top-full`, `runs/bench-full-cbe0160.md` |
 | Top-level short bench in CI, with a trace of tap 0 | 33 passed, 0 failed | f8fceeb, `make top-smoke` in `bash .ci/run` |
 | Gate-level smoke, whole short bench on the synthesized netlist | 33 passed, 0 failed, 12 min of simulation; every milestone and the trace word count equal to the RTL bench's since the PLL model's lock race was removed | f8fceeb, `make gate-smoke` and `make top-smoke`, `runs/gate-smoke.md` |
 | Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | f8fceeb and d594a27, `make four-state` |

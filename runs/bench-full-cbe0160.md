@@ -58,7 +58,45 @@ run makes 847 fewer host requests. The bench prints no milestone inside
 that part, so where the time went was not measured. The same checks ran
 and passed.
 
-## Not run
+## Repeated on cc6ae0c
 
-This run used the PLL model from before f8fceeb, whose LOCK output could
-change in the same time step as a core_clk edge (`runs/gate-smoke.md`).
+Commit cc6ae0c holds the PLL model whose LOCK output follows the reference
+edge by 1 ps (f8fceeb, `runs/gate-smoke.md`) and the memory bench case of
+cc6ae0c, which `make top-full` does not use. It was cloned into an empty
+folder and `make top-full` ran there, with a clean-clone CI run beside it
+for its first 13 minutes. Every check passed again, as listed below. The
+first milestones lie one core_clk cycle (18 ns) later than on cbe0160,
+as the PLL model change predicts. Later runs end at other times, as the
+table below shows. The bench prints no finer milestones, so those shifts
+were not traced to their cause.
+
+| Milestone                          | cbe0160        | cc6ae0c        |
+|------------------------------------|----------------|----------------|
+| board out of reset                 |      21,111 ns |      21,129 ns |
+| ARP answered                       |      23,111 ns |      23,129 ns |
+| front ends ready                   |     926,311 ns |     926,329 ns |
+| test symbol loaded                 |   2,305,011 ns |   2,305,029 ns |
+| store open                         |   6,324,211 ns |   6,324,229 ns |
+| store short                        |  10,370,611 ns |  10,303,429 ns |
+| store load                         |  14,349,811 ns |  14,327,429 ns |
+| measure                            |  46,958,611 ns |  46,981,029 ns |
+| store after the outage             |  68,660,411 ns |  68,616,129 ns |
+
+```
+top bench:  full form, n = 4, settle 2, round trip 37
+21129 ns: board out of reset
+926329 ns: front ends ready
+2305029 ns: test symbol loaded
+6324229 ns: store open, run ended, SEQ_ERROR 0x000
+10303429 ns: store short, run ended, SEQ_ERROR 0x000
+14327429 ns: store load, run ended, SEQ_ERROR 0x000
+46981029 ns: measure, run ended, SEQ_ERROR 0x000
+68616129 ns: store after the outage, run ended, SEQ_ERROR 0x000
+SDRAM model: 9623 refreshes, 0 violations
+top bench: 3302 requests, 0 without a reply, 68620929 ns simulated
+480 passed, 0 failed
+- Verilator: $finish at 69ms; walltime 7336.236 s; speed 9.362 us/s
+```
+
+The target took 7,498 s from the clean clone, with the model vectors and
+the bench build.
