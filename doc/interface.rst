@@ -261,9 +261,9 @@ Offset Name             Access Reset      Fields
                                           [7]), [20:17] data lane 3 to 0 quiet,
                                           [31:24] times ready, saturating
 0x0040 SEQ_CONTROL      RW/W1P 0          [0] START (W1P), [1] ABORT (W1P),
-                                          [4] OPERATION: 0 measure, 1 store
-                                          reference, [9:8] STANDARD: 0 open,
-                                          1 short, 2 load
+                                          [5:4] OPERATION: 0 measure, 1 store
+                                          reference, 2 noise, [9:8] STANDARD:
+                                          0 open, 1 short, 2 load
 0x0044 SEQ_STATUS       RO/W1C 0          [0] BUSY, [1] DONE (W1C), [2]
                                           SYMBOL_WRITE_ALLOWED, [7:4] state,
                                           [27:16] ports still active
@@ -271,7 +271,9 @@ Offset Name             Access Reset      Fields
                                           [2] BAD_AVG_LOG2, [3] NO_PORT, [4]
                                           NO_REFERENCE, [5] FRONT_END_LOST, [6]
                                           POST_ERROR, [7] ABORTED, [8]
-                                          SETTINGS_REJECTED, [9] SYMBOL_REJECTED
+                                          SETTINGS_REJECTED, [9]
+                                          SYMBOL_REJECTED, [10] BAD_OPERATION,
+                                          [11] RX_DISABLED
 0x004C PORT_MASK        S      0          [11:0] ports of the next run
 0x0050 AVG_LOG2         S      0          [4:0] n, 2^n symbols averaged, 0 to 16
 0x0054 SETTLE           S      2          [7:0] kept symbols skipped first
@@ -283,7 +285,28 @@ Offset Name             Access Reset      Fields
 0x0068 REF_LOAD         RO     0          [11:0] load reference stored
 0x0070 PORT_FLAGGED     RO     0xFFF      [11:0] port's front end not ready
 0x0074 MERGE_DISTANCE   S      48         [7:0] event merge distance in samples
+0x0078 NOISE_SHIFT      S      2          [1:0] lane input shift s of noise runs
+0x00A0 LANE_TRAIN_LO0   RO     0          front end N at 0x00A0 + 8N, lanes 0
+0x00A8 LANE_TRAIN_LO1                     and 1: [6:0] lane 0 DELAYF tap,
+0x00B0 LANE_TRAIN_LO2                     [10:8] lane 0 word offset, [14] lane
+                                          0 quiet, [15] lane 0 trained, [31:16]
+                                          lane 1 in the same layout
+0x00A4 LANE_TRAIN_HI0   RO     0          front end N at 0x00A4 + 8N, lanes 2
+0x00AC LANE_TRAIN_HI1                     and 3 in the layout of LANE_TRAIN_LO
+0x00B4 LANE_TRAIN_HI2
+0x00B8 LINK_LOSS_CAUSE  RO/W1C 0          front end N in [8N+2:8N]: cause of
+                                          its last link loss, 0 none, 1 clock
+                                          loss, 2 settings time-out, 3
+                                          training failure, 4 stall watchdog.
+                                          [8N+7] W1C, reads 0, clears the code
+                                          of front end N
 ====== ================ ====== ========== =========================================
+
+The lane tap and offset fields hold the result of the front end's last
+completed data lane scan and read 0 until a scan has completed after the
+link's last release. The causes of ``LINK_LOSS_CAUSE`` are defined in the
+specification, Section 4.6. A later loss overwrites the code, and a loss
+in the same cycle as a host clear leaves the new code.
 
 A reference is marked stored when its STORE_REF command ends without
 error. Every mark is cleared by a change of ``ROUND_TRIP``, by a reset of
@@ -335,17 +358,24 @@ Word w  Name             Fields
 18      MASKED_COUNT     [9:0] masked tones among 1 to 1023
 19      FLAGS            [0] LOST, [1] ABORTED, [2] AVG_OVERFLOW, [3]
                          NO_REFERENCE, [4] POST_ERROR, [5] RESULT,
-                         [8] LANE_OVERFLOW, [16] CAL_OVERFLOW, [17]
+                         [8] LANE_OVERFLOW, [9] RX_DISABLED, [10]
+                         NOISE_RECORD, [16] CAL_OVERFLOW, [17]
                          MASK_FLAG, [18] REFLECTOGRAM_OVERFLOW, [19]
-                         REFERENCE_OVERFLOW, [20] MEASUREMENT_OVERFLOW
+                         REFERENCE_OVERFLOW, [20] MEASUREMENT_OVERFLOW,
+                         [21] NOISE_REFERENCE
 ======= ================ ================================================
 
 TAP_AMBIGUOUS is set when the loop-end rule found a bridged tap. The
 reflectogram does not show which of the two branches behind the junction
 is the tap, so LOOP_LENGTH then assumes that the tap is the shorter one.
 
-Bits [8:0] of FLAGS come from the sequencer and the lanes and are valid
-for the last run of the port. They are cleared by ``START``, except
+Bits [10:0] of FLAGS come from the sequencer and the lanes and are valid
+for the last run of the port. NOISE_RECORD is set when the last run was a
+noise run that stored the port's noise record. In a noise run
+AVG_OVERFLOW reports a saturated power sum and LANE_OVERFLOW includes
+the input shift's saturation. NOISE_REFERENCE is set when calibration
+found the noise mark on one of the port's references and refused it
+(specification Section 21.6). They are cleared by ``START``, except
 LANE_OVERFLOW, which holds the lane's sticky flag since that start.
 Bits [31:16] are written with the other words.
 
@@ -403,10 +433,13 @@ limit at or below ``TRACE_WORDS`` ends the trace in the next cycle.
 
 A run is started by a write of ``SEQ_CONTROL`` with ``START`` set. The
 sequencer takes ``PORT_MASK``, ``OPERATION`` and ``STANDARD``, drops every
-port whose front end is not ready (``LOST``) and, for a measurement,
-every port without all three references (``NO_REFERENCE``). With no port
-left the run ends at once with ``NO_PORT``. A standard of 3 or an
-``AVG_LOG2`` above 16 ends it with ``BAD_STANDARD`` or ``BAD_AVG_LOG2``.
+port whose front end is not ready (``LOST``), every port whose
+``RX_ENABLE`` bit is clear (``RX_DISABLED``, which also sets
+``SEQ_ERROR.RX_DISABLED``) and, for a measurement, every port without all
+three references (``NO_REFERENCE``). With no port left the run ends at
+once with ``NO_PORT``. An operation of 3, a standard of 3 (for a
+reference store) or an ``AVG_LOG2`` above 16 ends it with
+``BAD_OPERATION``, ``BAD_STANDARD`` or ``BAD_AVG_LOG2``.
 
 The run then goes through these steps:
 
@@ -414,13 +447,23 @@ The run then goes through these steps:
    the mask). The sequencer waits until every front end with an active
    port has acknowledged the new enables, which it does at its next
    symbol boundary, once they are in force (Section 2.2).
-2. Every active averager is started with ``SETTLE`` and ``AVG_LOG2`` and
-   the sequencer waits for all of them.
+2. After a guard of 303 us (16,384 core cycles in the image), which keeps
+   windows captured before the change out of the average (specification
+   Section 21.2), every active averager is started with ``SETTLE`` and
+   ``AVG_LOG2`` and the sequencer waits for all of them.
 3. The transmitters are stopped.
 4. Port by port in increasing order, STORE_REF(port, STANDARD) or
    STORE_MEAS(port) then CALIBRATE(port) is given to post-processing,
    each after the previous one has ended.
 5. ``BUSY`` falls and ``DONE`` is set.
+
+A noise run (``OPERATION`` = 2) clears the transmit enables of every
+port of every front end in step 1 and waits for every ready front end,
+starts the averagers in power mode in step 2 and gives STORE_NOISE(port)
+in step 4. From its ``START`` until ``BUSY`` falls the lanes shift their
+input by ``NOISE_SHIFT``. The noise record and its conversion to dBm/Hz
+are given in the specification, Section 21, together with the outcome of
+each event that can meet a noise run.
 
 A front end that stops being ready during steps 1 and 2 has its active
 ports aborted at their averagers, removed from the run and marked

@@ -1041,7 +1041,8 @@ Gamma                   0x060000 + port x 4096         4096
 Reflectogram            0x06C000 + port x 4096         4096
 ======================= ============================== ===============
 
-The standard number s is 0 for open, 1 for short and 2 for load.
+The standard number s is 0 for open, 1 for short and 2 for load. A noise
+run stores its noise record (Section 21.6) in the measurement slot.
 
 10 Calibration
 ==============
@@ -2298,6 +2299,11 @@ Tap   Signal
 27    averager read: bits 9 to 0 tone, bit 15 any ``avg_rd_en``
 28    register bus: bit 0 request valid, 1 request ready, 2 write, 3
       response valid, 4 response error, bits 15 to 5 address bits 12 to 2
+29    lane 0 power P (Section 21.4), bits 34 to 19
+30    lane 0 power P, bits 18 to 3
+31    noise path: bit 0 noise run in progress, bits 2 and 1 the shift that
+      lane 0 applies to its current slot, bit 3 ``avg_mode`` of port 0,
+      bit 4 transient guard running, bit 5 ``avg_overflow`` of port 0
 29-31 zero
 ===== ======================================================================
 
@@ -2729,12 +2735,15 @@ every seed in the earlier run of the same record.
 -------------------------
 
 The sequencer runs one measurement at a time over a port mask. It plays
-the test symbol on the active ports, lets every averager skip ``SETTLE``
-kept symbols and accumulate 2^n more, stops the transmitters and then
-gives the post-processing unit, port by port, either STORE_REF(port,
-standard) or STORE_MEAS(port) followed by CALIBRATE(port). The registers
-and the order of the steps are given in the interface document, Section
-3.1.
+the test symbol on the active ports, waits out the transient guard of
+Section 21.2, lets every averager skip ``SETTLE`` kept symbols and
+accumulate 2^n more, stops the transmitters and then gives the
+post-processing unit, port by port, either STORE_REF(port, standard) or
+STORE_MEAS(port) followed by CALIBRATE(port). A noise run (Section 21)
+silences every transmitter instead and gives STORE_NOISE(port). A masked
+port whose receive enable is clear is dropped at the start of every run
+(Section 21.10). The registers and the order of the steps are given in
+the interface document, Section 3.1.
 
 A front end that stops being ready while the sequencer waits for its
 settings, or while its ports are playing or averaging, has those ports
@@ -3333,3 +3342,302 @@ simulate 97.8 ms in about 10 minutes. The top-level bench simulates about
 receive and fifteen transmit lanes is an event, so ``top-smoke`` exceeds
 the four minutes aimed at for a CI target. Its figures were taken with a
 board PLL model that drives CLKOS2, which the SDRAM clock pin needs.
+
+21 Quiet-line Noise Mode
+========================
+
+21.1 Operation
+--------------
+
+A noise run measures the power that reaches each selected port while
+every transmitter of the image is silent. It is the third run operation
+beside storing a reference and measuring (``OPERATION`` = 2), so echo and
+noise runs never overlap. Silence is image-wide, because a test symbol on
+any line reaches the measured lines as crosstalk in the cable binder and
+through the front ends. The run goes through these steps:
+
+1. The transmit enables of every port of every link are cleared, whatever
+   the port mask and ``TX_ENABLE``. The sequencer waits until every ready
+   link is settled (Section 16.2), not only the links with active ports.
+2. The transient guard of Section 21.2 runs out.
+3. Every active averager is started in power mode with ``SETTLE`` and
+   ``AVG_LOG2`` and the sequencer waits for all of them.
+4. Port by port in increasing order, STORE_NOISE(port) writes the noise
+   record of Section 21.6 into the port's measurement slot.
+5. ``BUSY`` falls and ``DONE`` is set.
+
+From the ``START`` of a noise run until ``BUSY`` falls every lane applies
+the input shift ``NOISE_SHIFT`` (Section 21.3). In echo runs and while idle
+the shift is zero. No calibration follows a noise run, and the result
+words of Section 2.6 of the interface document keep the values of the
+port's last calibration, with ``FLAGS.RESULT`` cleared by the ``START``.
+
+21.2 Fresh windows and the transient guard
+------------------------------------------
+
+A window counts towards ``SETTLE`` or the average only when its capture
+began at least one symbol after the last transmit change of the image.
+A window captured earlier carries the echo of a transmitter state that no
+longer holds, or in echo mode lacks the echo tail of the symbol before
+it, and is a transient.
+
+The rule is kept by time, not by tagging windows. Both echo and noise
+runs start their averagers only after a guard of ``GUARD_CYCLES`` core
+cycles that begins when the last link of step 1 is settled. Every window
+that began before its link's change came into force at sample c0, and
+every window that began in the symbol after it, starts before c0 + 2048
+and ends before c0 + 4096. The link acknowledges at c0, so in core time
+its last sample is written at most 4096 samples after the acknowledge is
+seen. The lane then reads that slot after at most two symbols of lane
+work (Section 3.4) and gives its first tone 2083 cycles after the read
+begins (Section 7.5). The averager counts a symbol from its first tone,
+so none of these windows counts when the guard exceeds the sum below.
+
+============================== ================ ================
+Term                           Prototype (54)   Silicon (108)
+============================== ================ ================
+4096 samples at 35.328 MS/s    6,261 cycles     12,522 cycles
+Acknowledge and slot-ready     24 cycles        24 cycles
+crossings
+Lane wait, two symbols of work 4,096 cycles     4,096 cycles
+Read start to first tone       2,083 cycles     2,083 cycles
+Sum                            12,464 cycles    18,725 cycles
+``GUARD_CYCLES``               16,384           32,768
+============================== ================ ================
+
+The guard lasts 303 us in both modes. It leaves 3,920 cycles of margin in
+prototype mode, more than the 391 cycles by which the first term grows at
+the largest converter clock offset that the clock monitor accepts
+(6.25%, Section 16.4). The plan let
+each link tag its windows and the averager skip tagged ones. The guard
+gives the same counting with no change to the link, bridge, lane or
+averager data paths, so the coherent path stays bit exact with release
+1.0 and the lane's symbol tags keep their width. The engine and
+top-level benches check the rule with an assertion that reads the
+capture start of every window that the averager takes.
+
+21.3 Lane input shift
+---------------------
+
+In noise mode the lane input takes a left shift of s = ``NOISE_SHIFT``
+(0 to 3) bits, saturating:
+
+.. code-block:: text
+
+   x'[i] = sat14(x[i] * 2^s)
+
+sat14 is the symmetric saturation of Section 6 to 14 bits, so the
+transform's headroom rules of Section 7.5 hold unchanged. A saturation
+sets the port's sticky lane overflow flag, as a transform saturation does.
+The lane takes s at the start of each slot read, so a symbol is shifted
+as one. The shift lifts the converter's noise above the lane's own
+rounding (Section 21.8) and is taken back out in the conversion of
+Section 21.7. The default of 2 is set by the floor run of Section 21.9.
+
+21.4 Power path
+---------------
+
+Each echo lane squares its own output tone in a registered stage with two
+multipliers:
+
+.. code-block:: text
+
+   P[k] = X_re[k]^2 + X_im[k]^2
+
+X is the 18-bit lane output of Section 7.3 after its saturation, so
+``|X_re|, |X_im| <= 2^17 - 1`` and P < 2^35. P is an exact 35-bit unsigned
+value. It leaves the lane beside X with the same tone index, port tag and
+first and last flags, in the same cycle as X. The lane computes P for
+every tone in both modes.
+
+21.5 Power accumulation
+-----------------------
+
+The averager latches its mode at ``avg_start`` (``avg_mode``, 0 coherent,
+1 power). In power mode it accumulates the power of the counted symbols
+tone by tone in the same 1024 x 72 memory:
+
+.. code-block:: text
+
+   SP[k] = min(SP[k] + P[k], 2^51 - 1)
+
+SP is unsigned and ``POWER_W`` = 51 bits wide, held in bits 50 to 0 of the
+memory word with bits 71 to 51 zero. 2^16 symbols of P below 2^35 stay
+below 2^51, so a sum of legal lane outputs never saturates for n up to
+16. A saturation sets the sticky ``avg_overflow`` flag. Settle, count,
+``avg_done``, ``avg_abort`` and the read port behave as in Section 8, and
+a read returns ``{21'b0, SP[k]}``. A build parameter sets ``POWER_W``, and
+the benches run a narrower copy to exercise saturation.
+
+Power sums taken with different n are brought to n = 16 by a shift, like
+coherent sums:
+
+.. code-block:: text
+
+   PN[k] = SP[k] << (16 - n)
+
+21.6 Noise record
+-----------------
+
+STORE_NOISE(port) stores the raw power sums with n, the shift, the round
+trip and a mode mark, in the port's measurement slot (Section 9.4) and in
+the sum record's layout of 8 words per tone. The following table gives
+the words of tone t.
+
+====== ===================================================================
+Word   Contents
+====== ===================================================================
+0      SP[15:0]
+1      SP[31:16]
+2      SP[47:32]
+3      SP[50:48] in bits 2 to 0, bits 15 to 3 zero
+4, 5   zero
+6      ``avg_log2`` in bits 4 to 0, round trip L in bits 15 to 5
+7      bit 0 ``avg_overflow``, bit 1 noise mark (1), bits 3 and 2 the shift
+       s, bits 15 to 4 zero
+====== ===================================================================
+
+A sum record (Section 9.1) has bit 1 of word 7 clear. Calibration reads
+word 7 of tone 0 of the three references of the port before it starts.
+A reference that carries the noise mark is refused: the port is not
+calibrated, ``FLAGS.NOISE_REFERENCE`` and ``FLAGS.POST_ERROR`` are set and
+the sequencer sets ``SEQ_ERROR.POST_ERROR``. The host reads noise records
+by block read.
+
+21.7 Conversion to dBm/Hz
+-------------------------
+
+The host and the model convert the record of tone k to the quiet-line
+noise density at the line side of the front end. The constants are stated
+once, in the following table.
+
+=============== ============================ ===================================
+Symbol          Value                        Meaning
+=============== ============================ ===================================
+N               2048                         samples per symbol
+f_s             35.328 MS/s                  converter sample rate
+df              f_s / N = 17.25 kHz          tone spacing
+V_LSB           1.0 V / 8192 = 122.07 uV     converter step, full scale +-1.0 V
+G_RX            1.5                          receive gain from line to converter
+R               100 ohm                      line reference impedance
+G_LANE          1/64                         power gain of the lane, three
+                                             scaled stages of 1/2 each
+=============== ============================ ===================================
+
+The mean lane output power is PN[k] / 2^16. Divided by G_LANE and by 4^s
+it is the expected squared magnitude of the unscaled 2048-point transform
+of the converter samples in LSB^2. The one-sided density of a real signal
+is twice that squared magnitude over N^2 df, so
+
+.. code-block:: text
+
+   S_V[k] = 2 (PN[k] / 2^16) / (G_LANE 4^s) (V_LSB / G_RX)^2 / (N^2 df)   V^2/Hz
+   NOISE[k] = 10 log10(S_V[k] / R / 1 mW)                                   dBm/Hz
+
+For white converter noise of sigma LSB this gives S_V = 2 sigma^2 V_LSB^2
+/ (G_RX^2 f_s), so sigma = 1 LSB reads -144.3 dBm/Hz. Tone k lies at
+k df. The conversion does not remove the receive path's frequency
+response (Section 13.3), so quiet lines in the model are given at the
+converter input, referred to the line by G_RX alone. Tone 0 carries the
+converters' offset and is not reported.
+
+21.8 Engine floor
+-----------------
+
+The converter's quantization noise is 1/12 LSB^2 per sample. At the lane
+output it is 2048 / 64 / 12 = 2.67 LSB^2 per tone at s = 0. The lane's
+scaled stages and rotators add their own rounding noise, which the input
+shift does not scale. The engine's floor at shift s is the reading of a
+line that carries only the converter's quantization noise, referred to
+the converter input. It is measured in the model as the power of the
+difference between the engine's transform and an exact transform of the
+same samples, plus 1/12 LSB^2, and it must lie within 1 dB of 1/12 LSB^2
+at the default shift.
+
+21.9 Quiet lines and model runs
+-------------------------------
+
+The line generator's quiet lines add noise at the converter input before
+its rounding (Section 13.3), with no echo. Levels are given as line-side
+densities through G_RX. The following table gives the lines.
+
+========= ===============================================================
+Line      Noise
+========= ===============================================================
+white-q   Gaussian, sigma 0.29 LSB (1/12 LSB^2), the converter's own step
+white-140 Gaussian, -140 dBm/Hz flat
+white-120 Gaussian, -120 dBm/Hz flat
+xtalk     Gaussian, -150 dBm/Hz at 1 MHz rising as f^1.5 to -131.4 dBm/Hz
+          at 17.25 MHz, and -150 dBm/Hz below 1 MHz
+radio     white-140 plus a sine of 40 LSB at 1.0123 MHz and a sine of
+          200 LSB at 7.0417 MHz, neither on a tone. The second saturates
+          the transform at s = 3 and not at s = 2
+========= ===============================================================
+
+The model runs below judge the noise mode. Each reports its figures
+with the run that made them in ``runs/``.
+
+* Conversion: a white noise of known density, generated and converted
+  with constants typed into the test and not taken from the engine's
+  code, reads within 0.1 dB on every tone 1 to 1023 at n = 16.
+* Band accuracy: on every quiet line at the default shift, at n = 8 and
+  n = 16, the mean over
+  each band of 32 tones is within 0.3 dB of the true density wherever
+  the truth is at least 6 dB above the engine's floor, every miss printed
+  with its line and band. The noise mode uses no time window, so an
+  interferer that is not periodic in the symbol leaks into its
+  neighbours with the rectangular window's skirt, a power of
+  A^2 / 4 |D(k - f0 / df)|^2 at tone k, where D is the Dirichlet kernel of
+  N points. Bands in which the predicted leakage exceeds the truth
+  less 6 dB are reported separately against truth plus predicted leakage.
+* Spread: on white-120 the per-tone spread of PN, relative to its mean,
+  follows 1/sqrt(2^n) within 10% from n = 0 up to where the sum width
+  stops it, charted for ``POWER_W`` = 51 and for a narrower sum that
+  saturates.
+* Floor: the engine's floor of Section 21.8 at each shift 0 to 3, and at
+  the default shift within 1 dB of 1/12 LSB^2.
+
+21.10 Events during a noise run
+-------------------------------
+
+The following table gives the outcome of each event that can meet a noise
+run. Where it is the same as for an echo run, the echo run's rule is
+named.
+
+==================================== ========================================
+Event                                Outcome
+==================================== ========================================
+Front end lost or relocked in steps  its active ports are aborted, removed
+1 to 3                               and marked ``LOST`` (Section 16.1). On
+                                     return the link takes the run's
+                                     settings, with every transmitter off,
+                                     so the other lines stay quiet
+Front end lost in step 4             no effect, the sums are in core_clk
+``ABORT``                            stops the run after the command in
+                                     progress, ports without a stored record
+                                     are marked ``ABORTED``, and the
+                                     transmitters stay off
+Core reset                           the run ends with the sequencer's reset;
+                                     the lane shift returns to zero and no
+                                     record is stored for the ports not yet
+                                     stored
+Memory reset                         a STORE_NOISE in flight is aborted with
+                                     ``POST_ERROR``, as a STORE_MEAS is
+Ethernet reset                       no effect on the run
+Link reset (``RESET.FEn``)           as a lost front end
+Settings write                       rejected with ``SETTINGS_REJECTED``
+                                     while ``BUSY``
+Symbol write                         rejected with ``SYMBOL_REJECTED``,
+                                     because the sequencer is not idle
+Reference store or measurement       cannot meet it, because runs never
+                                     overlap; a ``START`` while ``BUSY`` sets
+                                     ``START_BUSY``
+Host block read of the measurement   allowed; a word read while STORE_NOISE
+slot                                 writes it returns the old or the new
+                                     word, the order is free
+==================================== ========================================
+
+A masked port whose ``RX_ENABLE`` bit is clear captures no window, so its
+averager would never finish. Every run, of each operation, drops such a
+port at its start, marks it ``RX_DISABLED`` and sets
+``SEQ_ERROR.RX_DISABLED``, as it drops a port whose front end is lost.
