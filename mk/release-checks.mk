@@ -217,7 +217,7 @@ four-state-selftest: four-state
 # of the yosys share folder. Yosys ships DP16KD and MULT18X18D as black
 # boxes only, so those two come from tests/gate/gate_cells.sv, and the
 # I/O, clock and delay cells from the top bench's own models.
-.PHONY: gate-smoke-quick gate-smoke-selftest dp16kd-check dp16kd-selftest dp16kd-configs
+.PHONY: gate-smoke-quick gate-smoke-selftest gate-smoke-selftest-quick dp16kd-check dp16kd-selftest dp16kd-configs
 
 GATE_BUILD    := $(BUILD)/gate
 GATE_SHARE     = $(shell yosys-config --datdir)
@@ -227,6 +227,7 @@ GATE_CELLS     = $(GATE_SHARE)/simcells.v $(GATE_SHARE)/ecp5/common_sim.vh $(GAT
 GATE_MODELS    = $(filter-out %/DP16KD.sv,$(TOPBENCH_MODELS))
 GATE_BENCH    := tests/gate/gate_top.sv $(TOPBENCH_BENCH) tests/gate/gate_smoke_tb.sv
 GATE_PLANT    := '\regfile.reg_rsp_rdata [0]'
+GATE_PLANT_TAP := 'trace_tap[501]'
 
 # By default Verilator joins its C++ into one file per -j job, and the
 # netlist's two files of 130 MB then build in sane time only at -O0. Left
@@ -265,10 +266,11 @@ gate-build = \
 	cat $(1)/build_time.txt
 
 # run a netlist bench: folder, log name, stop after this many checks (0 runs the whole bench)
+# Each folder has its own vectors, because the release runs two benches side by side.
 gate-run = \
-	$(PYTHON) tests/engine/engine_expect.py --out $(GATE_BUILD)/vectors --short > /dev/null && \
+	$(PYTHON) tests/engine/engine_expect.py --out $(1)/vectors --short > /dev/null && \
 	{ /usr/bin/time -f "gate run wall %e s" -o $(1)/$(2)_time.txt \
-	    timeout 10800 $(1)/obj/gate_smoke_tb +vectors=$(GATE_BUILD)/vectors $(TOPBENCH_PLL) +stop_after=$(3) \
+	    timeout 10800 $(1)/obj/gate_smoke_tb +vectors=$(1)/vectors $(TOPBENCH_PLL) +stop_after=$(3) \
 	    > $(1)/$(2).log 2>&1 || true; } && \
 	cat $(1)/$(2)_time.txt && \
 	grep -E '^(FAIL|gate smoke: (reduced|[0-9]+ checks)|[0-9]+ ns:|[0-9]+ passed, [0-9]+ failed$$|- Verilator: \$$finish)' \
@@ -290,9 +292,24 @@ gate-smoke-quick: $(GATE_BUILD)/obj/gate_smoke_tb
 	$(call gate-run,$(GATE_BUILD),quick,3)
 	grep -Eq '^3 passed, 0 failed$$' $(GATE_BUILD)/quick.log
 
-# The data input of bit 0 of the register read data is inverted in a
-# copy of the netlist. The reduced run must fail on the ID read.
+# Bit 5 of trace tap 0, the core cycle count, is inverted in a copy of
+# the netlist. Only the trace ring check at the end of the whole short
+# bench can see it, so the run must reach its closing line and fail there
+# alone. Yosys writes the tap array as one 512-bit net with tap 0 in its
+# top 16 bits, so the flop drives trace_tap[501].
 gate-smoke-selftest: $(GATE_BUILD)/selt_top_gate.v tests/gate/gate_plant.py
+	mkdir -p $(GATE_BUILD)/plant-trace
+	$(PYTHON) tests/gate/gate_plant.py $< $(GATE_BUILD)/plant-trace/selt_top_gate.v --q $(GATE_PLANT_TAP)
+	$(call gate-build,$(GATE_BUILD)/plant-trace,$(GATE_BUILD)/plant-trace/selt_top_gate.v)
+	$(call gate-run,$(GATE_BUILD)/plant-trace,smoke,0)
+	! grep -q '^gate smoke: reduced run' $(GATE_BUILD)/plant-trace/smoke.log
+	grep -q '^FAIL.*trace ring holds [0-9]* consecutive counts: [1-9][0-9]* breaks' $(GATE_BUILD)/plant-trace/smoke.log
+	grep -Eq '^[0-9]+ passed, 1 failed$$' $(GATE_BUILD)/plant-trace/smoke.log
+	@echo "gate: inverted trace tap bit caught by the whole short bench"
+
+# quick form: the data input of bit 0 of the register read data is
+# inverted, and the reduced run must fail on the ID read
+gate-smoke-selftest-quick: $(GATE_BUILD)/selt_top_gate.v tests/gate/gate_plant.py
 	mkdir -p $(GATE_BUILD)/plant
 	$(PYTHON) tests/gate/gate_plant.py $< $(GATE_BUILD)/plant/selt_top_gate.v --q $(GATE_PLANT)
 	$(call gate-build,$(GATE_BUILD)/plant,$(GATE_BUILD)/plant/selt_top_gate.v)

@@ -7,6 +7,9 @@ and simulated in Verilator 5.046 with the top-level bench of
 `make top-smoke` around it. `make gate-smoke` now runs the whole short
 bench and fails unless the bench's own closing line shows 0 failed. The
 reduced form (ARP, ID and BUILD reads) stays as `make gate-smoke-quick`.
+`make gate-smoke-selftest` runs the whole short bench on a copy of the
+netlist with a planted fault, which must fail it, and `make release` runs
+both targets.
 
 Four netlists were run. The first was synthesized from commit 18d8447
 at 05:32 UTC, with a working tree that differed only by one untracked
@@ -200,14 +203,53 @@ README gives their results.
 ## Planted fault
 
 `make gate-smoke-selftest` inverts the data input of the flop that drives
-bit 0 of the register read data (`regfile.reg_rsp_rdata[0]`) in a copy of
-the netlist, builds it and runs the reduced form, which must fail. It was
-run on the first three netlists, and on each the ID read failed as
-expected.
-Synthesis names the flop differently each time (`_Q_29`, `_Q_1` and
-`_Q_30`), and the script finds it by its output net. The lines below are
-from the working tree on 58d95b8, whose planted build took 801 s on
-three jobs.
+bit 5 of trace tap 0, the core cycle count, in a copy of the netlist,
+builds it and runs the whole short bench. Yosys writes the tap array as
+one 512-bit net with tap 0 in its top 16 bits, so the flop is found by
+its output `trace_tap[501]`, and its data input is bit 5 of the core
+cycle counter. The fault changes only the trace words, so the bench runs
+to its closing line and only the check of consecutive counts in the trace
+ring, near the end of the bench, can see it. The target fails unless that
+check fails, the closing line shows exactly one failure and the run is
+not a reduced one.
+
+It was run on the netlist of the run below, in an export of e7d9a7c with
+the make files of this change (`make gate-smoke-selftest`). The planted
+copy differs from the netlist in one line, the data input of
+`trace_tap_TRELLIS_FF_Q_11`. Every milestone is that of the unplanted
+run, and the ring check fails on every 32nd word. In this run the bench
+read its expected results from the netlist folder. The target now writes
+them into the folder of each run, because `make release` runs the two
+netlist benches side by side, and this form was run only in the reduced
+run of `make gate-smoke-quick` (3 passed, 0 failed).
+
+```
+gate_plant: data input of trace_tap_TRELLIS_FF_Q_11 inverted
+3563729 ns: trace ended, TRACE_STATUS 0x00000002, TRACE_WORDS 65431
+FAIL 3563729 ns: trace ring holds 65431 consecutive counts: 2045 breaks, first at word 17 (e9a0 after e95f)
+SDRAM model: 476 refreshes, 0 violations
+top bench: 141 requests, 0 without a reply, 3572629 ns simulated
+32 passed, 1 failed
+gate: inverted trace tap bit caught by the whole short bench
+```
+
+The checks of the target were also seen to fail on bad inputs. Applied
+to the log of the unplanted run, they fail, and a flop name that no flop
+drives (`trace_tap[9999]`) stops the target in `gate_plant.py` with
+`0 flops drive trace_tap[9999], expected 1`.
+
+The earlier reduced form is kept as `make gate-smoke-selftest-quick`. It
+inverts the data input of the flop that drives bit 0 of the register read
+data (`regfile.reg_rsp_rdata[0]`) and runs the reduced form, which must
+fail on the ID read. The whole bench is not used with this fault, because
+every register poll would then wait for its own time limit. The wait for
+the front ends alone is 20 ms of simulated time, about 75 min at the
+netlist's speed (not run). The reduced form was run on the first three
+netlists, and on each the ID read failed as expected. Synthesis names the
+flop differently each time (`_Q_29`, `_Q_1` and `_Q_30`), and the script
+finds it by its output net.
+The lines below are from the working tree on 58d95b8, whose planted build
+took 801 s on three jobs.
 
 ```
 gate_plant: data input of \regfile.reg_rsp_rdata_TRELLIS_FF_Q_30 inverted
@@ -216,6 +258,36 @@ FAIL 25529 ns: ID reads 0x53454c55
 1 passed, 1 failed
 gate: inverted register read data bit caught
 ```
+
+## Run on e7d9a7c
+
+The netlist was synthesized from e7d9a7c, whose synthesized RTL is that
+of d594a27, with no file of the tree modified when synthesis started
+(`make gate-smoke`). The bench was built and run in the working tree,
+whose bench, cell model and model files were those of e7d9a7c, and its
+expected results were byte for byte those that e7d9a7c writes. The bench
+gave the lines of f8fceeb, listed below in part.
+
+```
+3223129 ns: store open on ports 0, 5 and 10, run ended, SEQ_ERROR 0x000
+3563729 ns: trace ended, TRACE_STATUS 0x00000002, TRACE_WORDS 65431
+SDRAM model: 476 refreshes, 0 violations
+top bench: 141 requests, 0 without a reply, 3572629 ns simulated
+33 passed, 0 failed
+- Verilator: $finish at 4ms; walltime 847.173 s; speed 4.266 us/s
+```
+
+The times of both targets are given in the table below. The machine's
+load average was between 9 and 26 during the runs. In `make release` the
+netlist is made once before the long runs, and the two targets then go
+side by side.
+
+| Step                    | `gate-smoke`            | `gate-smoke-selftest`              |
+|-------------------------|-------------------------|------------------------------------|
+| Synthesis               | 418.7 s                 | netlist of `gate-smoke` reused     |
+| Netlist bench build     | 815.2 s (5.3 GB peak)   | 1,117.7 s (5.3 GB peak)            |
+| Simulation, 3.57 ms     | 847.2 s                 | 809.8 s                            |
+| Whole target            | 2,100.5 s (35 min 1 s)  | 1,932.8 s (32 min 13 s)            |
 
 ## DP16KD models
 
@@ -277,5 +349,7 @@ Every build after the change had all of them together with C++ `-O1`.
 The reference of the DP16KD bench follows the same reading of the cell's
 bit order for words below 18 bits as the two models, so an error common
 to all three would not show. Only same-width ports are used, and the two
-configurations with INITVAL are 18 and 36 bits wide. The planted fault was
-run in the reduced form only, and on one register.
+configurations with INITVAL are 18 and 36 bits wide. Each planted
+fault is a single flop, one on the trace path for the whole bench and one
+on the register read data for the reduced run. No fault was planted in
+the engine's data path of the netlist.
