@@ -6,13 +6,17 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import averager, calibration, capture, events, refstore
+from . import averager, calibration, capture, events, noise, refstore
 from .reflectogram import reflectogram
 from .tables import N_FFT
 
 PORTS = 12
 SEARCH_START_DEFAULT = 1
 SEARCH_STOP_DEFAULT = N_FFT - 2
+
+
+class NoiseRunSums(ValueError):
+    """The port's averager holds the power sums of a noise run."""
 
 
 class Sdram:
@@ -44,8 +48,11 @@ class PortResult:
     length_dm: object = None
     round_trip_error: bool = False
     tap_ambiguous: bool = False
+    noise_reference: bool = False
 
     def same_as(self, other):
+        if self.noise_reference or other.noise_reference:
+            return self.noise_reference == other.noise_reference
         if self.round_trip_error or other.round_trip_error:
             return self.round_trip_error == other.round_trip_error
         return (np.array_equal(self.calibration.gamma_re, other.calibration.gamma_re)
@@ -72,6 +79,19 @@ class Settings:
     search_start: int = SEARCH_START_DEFAULT
     search_stop: int = SEARCH_STOP_DEFAULT
     length_settings: dict = field(default_factory=dict)
+    noise_shift: int = noise.DEFAULT_SHIFT
+
+
+@dataclass
+class NoiseResult:
+    port: int
+    sums: np.ndarray
+    avg_log2: int
+    overflow: bool
+    lane_overflow: bool
+    shift: int
+    record: list = None
+    counted_lane_overflow: bool = False
 
 
 class Engine:
@@ -79,6 +99,7 @@ class Engine:
         self.settings = settings or Settings()
         self.memory = Sdram()
         self.sums = {}
+        self.power = {}
         self.lane_overflow = [False] * PORTS
 
     # averaging
@@ -86,6 +107,7 @@ class Engine:
         flags, lane_flags = {}, {}
         sums = averager.average_samples(symbols, avg_log2, settle, flags, lane_flags)
         self.sums[port] = (sums, avg_log2, bool(flags.get("overflow")))
+        self.power.pop(port, None)
         self.lane_overflow[port] |= bool(lane_flags.get("overflow"))
         return sums
 
@@ -93,6 +115,21 @@ class Engine:
         symbols, _ = capture.capture(stream, self.settings.round_trip, self.settings.mode,
                                      first_counter)
         return self.average_symbols(port, symbols, avg_log2, settle)
+
+    # noise averaging, power sums in the same averager memory
+    def noise_symbols(self, port, symbols, avg_log2, settle=0, shift=None):
+        shift = self.settings.noise_shift if shift is None else shift
+        sums, overflow, lane_overflow, counted = noise.power_run(symbols, shift, avg_log2, settle)
+        self.power[port] = NoiseResult(port, sums, avg_log2, overflow, lane_overflow, shift,
+                                       counted_lane_overflow=counted)
+        self.sums.pop(port, None)
+        self.lane_overflow[port] |= lane_overflow
+        return self.power[port]
+
+    def noise_stream(self, port, stream, avg_log2, settle=0, shift=None, first_counter=0):
+        symbols, _ = capture.capture(stream, self.settings.round_trip, self.settings.mode,
+                                     first_counter)
+        return self.noise_symbols(port, symbols, avg_log2, settle, shift)
 
     # stores
     def _record(self, port):
@@ -105,6 +142,33 @@ class Engine:
     def store_meas(self, port):
         self.memory.write(refstore.meas_address(port), self._record(port))
 
+    def store_noise(self, port, shift=None):
+        """STORE_NOISE: the port's power sums as a noise record in its measurement slot.
+
+        The record's shift is `shift`, the NOISE_SHIFT setting that the
+        post-processing unit sees, and by default the shift of the sums.
+        """
+        result = self.power[port]
+        shift = result.shift if shift is None else shift
+        result.record = noise.pack_noise_record(result.sums, result.avg_log2,
+                                                self.settings.round_trip, result.overflow, shift,
+                                                lane_overflow=result.counted_lane_overflow)
+        self.memory.write(refstore.meas_address(port), result.record)
+        return result.record
+
+    def noise_run(self, streams, avg_log2, settle=0, shift=None, first_counter=0):
+        """A noise run over {port: receive stream}: power averaging, then the stores.
+
+        Returns {port: NoiseResult}. No calibration follows.
+        """
+        results = {}
+        for port in sorted(streams):
+            results[port] = self.noise_stream(port, streams[port], avg_log2, settle, shift,
+                                              first_counter)
+        for port in sorted(streams):
+            self.store_noise(port)
+        return results
+
     def load_ref(self, port, standard):
         words = self.memory.read(refstore.ref_address(port, standard),
                                  refstore.N_TONES * refstore.SUM_WORDS)
@@ -112,9 +176,16 @@ class Engine:
 
     # calibration and reflectogram
     def calibrate(self, port):
-        """Results of one port, or only round_trip_error with nothing written."""
+        """Results of one port, or only a refusal flag with nothing written."""
         settings = self.settings
-        stored = [self.load_ref(port, standard) for standard in refstore.STANDARDS]
+        if port in self.power:
+            raise NoiseRunSums("port {} holds power sums; no calibration follows a noise run"
+                               .format(port))
+        try:
+            stored = [self.load_ref(port, standard) for standard in refstore.STANDARDS]
+        except refstore.NoiseReference:
+            return PortResult(port, None, None, None, None, False, [], 0, None,
+                              noise_reference=True)
         refs = [record for record, _ in stored]
         round_trips = [round_trip for _, round_trip in stored] + [settings.round_trip]
         (meas_i, meas_q), meas_log2, _ = self.sums[port]

@@ -26,6 +26,11 @@ GAMMA_BASE = 0x060000
 REFLECTOGRAM_BASE = 0x06C000
 PORT_SLOT_WORDS = 4096
 FLAG_OVERFLOW = 1 << 0
+FLAG_NOISE = 1 << 1
+
+
+class NoiseReference(ValueError):
+    """A noise record was read where a sum record was expected."""
 
 
 def ref_address(port, standard):
@@ -90,12 +95,20 @@ def pack_sums(sum_i, sum_q, avg_log2, overflow=False, round_trip=0):
     return words.reshape(-1)
 
 
+def has_noise_mark(words):
+    """Bit 1 of word 7 of tone 0, set only in noise records."""
+    return bool(int(np.asarray(words, dtype=np.int64).reshape(-1)[7]) & FLAG_NOISE)
+
+
 def unpack_sums(words, check=False):
     """Returns (sum_i, sum_q, avg_log2, overflow) from a sum record.
 
     avg_log2 and the flags are taken from tone 0, as the engine does.
-    With check set, a malformed record raises ValueError.
+    A record with the noise mark raises NoiseReference. With check set, a
+    malformed record raises ValueError.
     """
+    if has_noise_mark(words):
+        raise NoiseReference("record carries the noise mark")
     words = np.asarray(words, dtype=np.int64).reshape(N_TONES, SUM_WORDS)
     fields_i = [words[:, 0], words[:, 1], words[:, 2]]
     fields_q = [words[:, 3], words[:, 4], words[:, 5]]

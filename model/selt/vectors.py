@@ -7,7 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import averager, calibration, capture, engine, events, fft, refstore
+from . import averager, calibration, capture, engine, events, fft, noise, quiet, refstore
 from .fixed import bitrev_table, sat
 from .reflectogram import reflectogram
 from .tables import N_FFT, load_symbol
@@ -19,6 +19,10 @@ CASES = ("lane", "averager", "calibration", "reflectogram", "engine")
 
 # tones in lane output order
 LANE_ORDER = bitrev_table(11)[0::2]
+
+# noise mode
+NOISE_SEED_OFFSET = 7000
+NARROW_POWER_W = 40
 
 
 # ------------------------------------------------------------------
@@ -145,7 +149,7 @@ def sum_columns(sum_i, sum_q):
 # Cases
 # ------------------------------------------------------------------
 
-def case_lane(writer, short, rng):
+def case_lane(writer, short, rng, noise_rng=None):
     symbol = load_symbol()
     count = 2 if short else 6
     ports = (0, 4, 8) if short else tuple(range(12))
@@ -164,10 +168,12 @@ def case_lane(writer, short, rng):
                                      lane_words(tones_i, tones_q)),
             "overflow": bool(flags.get("overflow")),
         }
+    if noise_rng is not None:
+        entry["noise"] = case_lane_noise(writer, short, noise_rng)
     writer.case("lane", entry)
 
 
-def case_averager(writer, short, rng):
+def case_averager(writer, short, rng, noise_rng=None):
     runs = [("avg_a", 2, 1, 64), ("avg_b", 0, 0, 1 << 17)] if short else \
         [("avg_a", 4, 3, 64), ("avg_b", 0, 0, 1 << 17), ("avg_c", 6, 2, 1 << 17),
          ("avg_d", 8, 0, 4096)]
@@ -188,6 +194,8 @@ def case_averager(writer, short, rng):
             "sums": writer.columns(name + "_sum.hex", sum_columns(sum_i, sum_q)),
             "overflow": bool(flags.get("overflow")),
         }
+    if noise_rng is not None:
+        entry.update(averager_noise_entries(writer, short, noise_rng))
     writer.case("averager", entry)
 
 
@@ -224,7 +232,7 @@ def averaged_sums(echo, avg_log2, noise, rng):
     return averager.average_samples(sat(symbols, 14), avg_log2)
 
 
-def case_calibration(writer, short, rng):
+def case_calibration(writer, short, rng, noise_rng=None):
     symbol = load_symbol()
     entry = {}
     gamma_frac = calibration.GAMMA_FRAC
@@ -278,7 +286,7 @@ def _reflectogram_files(writer, name, gamma_re, gamma_im, thresholds, start, sto
     }
 
 
-def case_reflectogram(writer, short, rng):
+def case_reflectogram(writer, short, rng, noise_rng=None):
     symbol = load_symbol()
     entry = {}
 
@@ -306,7 +314,7 @@ def case_reflectogram(writer, short, rng):
     writer.case("reflectogram", entry)
 
 
-def case_engine(writer, short, rng):
+def case_engine(writer, short, rng, noise_rng=None):
     symbol = load_symbol()
     avg_log2, settle = (1, 1) if short else (4, 2)
     round_trip = 37
@@ -356,7 +364,166 @@ def case_engine(writer, short, rng):
                       "event_count": result.event_count,
                       "length_dm": result.length_dm})
         entry["ports"][str(port)] = files
+    if noise_rng is not None:
+        entry["noise"] = case_engine_noise(writer, short, noise_rng, round_trip)
     writer.case("engine", entry)
+
+
+# ------------------------------------------------------------------
+# Noise mode
+# ------------------------------------------------------------------
+
+def power_columns(tones_i, tones_q):
+    """Lane output order lines {tone[9:0], I[17:0], Q[17:0], P[34:0]}."""
+    tones_i = np.asarray(tones_i).reshape(-1, N_TONES)
+    tones_q = np.asarray(tones_q).reshape(-1, N_TONES)
+    power = noise.tone_power(tones_i, tones_q)
+    return lane_words(tones_i, tones_q) + [(power[:, LANE_ORDER].reshape(-1), 35)]
+
+
+def power_sum_columns(sums):
+    """Averager read port in power mode, {21'b0, SP[50:0]}."""
+    return [(np.zeros(N_TONES, dtype=np.int64), 72 - noise.POWER_W),
+            (np.asarray(sums).astype(np.int64), noise.POWER_W)]
+
+
+def edge_symbol(base, shift):
+    """Samples at the edges of the input shift: one that saturates each way
+    and the largest that does not (at s = 0, -8192 and 8191, which pass)."""
+    symbol = np.array(base, dtype=np.int64)
+    if shift == 0:
+        symbol[100:103] = [-8192, 8191, -8191]
+    else:
+        symbol[100:103] = [(8191 >> shift) + 1, -(8192 >> shift), 8191 >> shift]
+    return symbol
+
+
+def lane_noise_symbols(short, rng, shift):
+    names = ("radio", "white-120") if short else ("radio", "white-120", "xtalk", "white-q")
+    symbols = [quiet.quiet_samples(name, 1, int(rng.integers(1 << 31)))[0] for name in names]
+    symbols.append(edge_symbol(quiet.quiet_samples("white-140", 1,
+                                                   int(rng.integers(1 << 31)))[0], shift))
+    return np.array(symbols)
+
+
+def lane_noise_expected(symbols, shift):
+    """Tones and per-symbol flags of the lane in noise mode."""
+    tones_i, tones_q, saturated, overflow = [], [], [], []
+    for symbol in symbols:
+        shifted, input_saturated = noise.shift_input(symbol, shift)
+        flags = {}
+        tone_i, tone_q = fft.lane_transform(shifted[None, :], flags)
+        tones_i.append(tone_i[0])
+        tones_q.append(tone_q[0])
+        saturated.append(input_saturated)
+        overflow.append(input_saturated or bool(flags.get("overflow")))
+    return np.array(tones_i), np.array(tones_q), saturated, overflow
+
+
+def case_lane_noise(writer, short, rng):
+    entry = {}
+    for shift in range(noise.SHIFT_MAX + 1):
+        symbols = lane_noise_symbols(short, rng, shift)
+        tones_i, tones_q, saturated, overflow = lane_noise_expected(symbols, shift)
+        entry[str(shift)] = {
+            "shift": shift, "symbols": len(symbols),
+            "input": writer.words("lane_noise_in_s{}.hex".format(shift), symbols.reshape(-1), 16),
+            "output": writer.columns("lane_noise_out_s{}.hex".format(shift),
+                                     power_columns(tones_i, tones_q)),
+            "input_saturated": saturated, "overflow": overflow,
+        }
+    return entry
+
+
+def averager_noise_entries(writer, short, rng):
+    # The narrow copy holds 32 full-scale powers and saturates at the 33rd.
+    runs = [("pwr_a", 2, 1, "random", noise.POWER_W), ("pwr_b", 5, 0, "full", NARROW_POWER_W),
+            ("pwr_c", 6, 0, "full", NARROW_POWER_W)]
+    if not short:
+        runs += [("pwr_d", 8, 2, "random", noise.POWER_W), ("pwr_e", 6, 1, "full", noise.POWER_W),
+                 ("pwr_f", 8, 0, "random", NARROW_POWER_W)]
+    limit = (1 << 17) - 1
+    entries = {}
+    for name, avg_log2, settle, kind, power_w in runs:
+        count = settle + (1 << avg_log2) + 1
+        tones_i = rng.integers(-limit, limit + 1, size=(count, N_TONES))
+        tones_q = rng.integers(-limit, limit + 1, size=(count, N_TONES))
+        if kind == "full":
+            tones_i[settle:] = np.where(rng.random((count - settle, N_TONES)) < 0.5, limit, -limit)
+            tones_q[settle:] = limit
+        sums, overflow = noise.accumulate_power((tones_i, tones_q), avg_log2, settle, power_w)
+        entries[name] = {
+            "mode": "power", "avg_log2": avg_log2, "settle": settle, "symbols": count,
+            "power_w": power_w,
+            "input": writer.columns(name + "_in.hex", power_columns(tones_i, tones_q)),
+            "sums": writer.columns(name + "_sum.hex", power_sum_columns(sums)),
+            "overflow": overflow,
+        }
+    return entries
+
+
+def noise_stream(symbols, round_trip, windows):
+    """Receive samples from counter 0 whose window w carries symbol (w mod 2K) // 2.
+
+    Each symbol fills two windows in a row, so silicon mode, which keeps
+    every window, and prototype mode, which keeps every second one, both
+    see every symbol equally often in any 2^n counted windows when 2K
+    divides 2^n.
+    """
+    symbols = np.asarray(symbols, dtype=np.int64).reshape(-1, N_FFT)
+    period = np.repeat(symbols, 2, axis=0).reshape(-1)
+    counters = np.arange(round_trip + windows * N_FFT, dtype=np.int64)
+    return period[(counters - round_trip) % period.size]
+
+
+def noise_record_of(symbols, settings, avg_log2, settle, shift, port):
+    """Noise record of one port from its stream, in prototype and silicon mode.
+
+    Word 7 bit 4 comes from the counted symbols that the mode keeps, and the
+    engine's stored record must agree with it in every word.
+    """
+    records = []
+    for mode in capture.MODES:
+        unit = engine.Engine(engine.Settings(**{**settings.__dict__, "mode": mode}))
+        kept = settle + (1 << avg_log2)
+        windows = 2 * kept if mode == capture.PROTOTYPE else kept
+        stream = noise_stream(symbols, settings.round_trip, windows)
+        result = unit.noise_stream(port, stream, avg_log2, settle, shift)
+        stored = unit.store_noise(port, shift)
+        captured, _ = capture.capture(stream, settings.round_trip, mode)
+        sums, overflow, _, counted = noise.power_run(captured, shift, avg_log2, settle)
+        record = noise.pack_noise_record(sums, avg_log2, settings.round_trip, overflow, shift,
+                                         counted)
+        if list(stored) != list(record):
+            raise RuntimeError("engine noise record of port {} differs from the noise "
+                               "model".format(port))
+        records.append((record, result, counted))
+    return records
+
+
+def case_engine_noise(writer, short, rng, round_trip):
+    pairs, avg_log2, settle = (2, 2, 1) if short else (4, 4, 2)
+    shift = noise.DEFAULT_SHIFT
+    settings = engine.Settings(round_trip=round_trip)
+    entry = {"avg_log2": avg_log2, "settle": settle, "shift": shift, "round_trip": round_trip,
+             "symbols_per_port": pairs, "ports": {}}
+    for port in range(12):
+        name = quiet.LINES[port % len(quiet.LINES)]
+        symbols = quiet.quiet_samples(name, pairs, int(rng.integers(1 << 31)))
+        if port == 11:
+            symbols[1] = edge_symbol(symbols[1], shift)
+        (record, result, counted), (silicon_record, _, _) = noise_record_of(
+            symbols, settings, avg_log2, settle, shift, port)
+        if record != silicon_record:
+            raise RuntimeError("noise record of port {} differs between modes".format(port))
+        entry["ports"][str(port)] = {
+            "line": name,
+            "input": writer.words("eng_p{:02d}_noise_in.hex".format(port), symbols.reshape(-1), 16),
+            "record": writer.words("eng_p{:02d}_noise_rec.hex".format(port), record, 16),
+            "lane_overflow": result.lane_overflow, "avg_overflow": result.overflow,
+            "record_lane_overflow": counted,
+        }
+    return entry
 
 
 # ------------------------------------------------------------------
@@ -437,7 +604,22 @@ def verify(directory):
             _same("lane p{} overflow".format(port), bool(flags.get("overflow")),
                   files["overflow"], misses)
 
+    if "noise" in cases.get("lane", {}):
+        for shift, entry in cases["lane"]["noise"].items():
+            symbols = read_hex(out / entry["input"], [16])[0].reshape(-1, N_FFT)
+            tones_i, tones_q, saturated, overflow = lane_noise_expected(symbols, entry["shift"])
+            got = read_hex(out / entry["output"], [10, 18, 18, 35], unsigned={0, 3})
+            want = [column for column, _ in power_columns(tones_i, tones_q)]
+            for label, expected, actual in zip(("index", "I", "Q", "P"), want, got):
+                _same("lane noise s{} {}".format(shift, label), expected, actual, misses)
+            _same("lane noise s{} input_saturated".format(shift), saturated,
+                  entry["input_saturated"], misses)
+            _same("lane noise s{} overflow".format(shift), overflow, entry["overflow"], misses)
+
     for name, entry in cases.get("averager", {}).items():
+        if entry.get("mode") == "power":
+            _verify_power(out, name, entry, misses)
+            continue
         tones_i, tones_q, _ = _lane_tones(out / entry["input"])
         flags = {}
         sum_i, sum_q = averager.accumulate((tones_i, tones_q), entry["avg_log2"],
@@ -538,7 +720,61 @@ def verify(directory):
                                ("reflectogram_overflow", result.reflectogram_overflow),
                                ("length_dm", result.length_dm)):
                 _same("engine p{} {}".format(port, key), value, files[key], misses)
+        if "noise" in entry:
+            _verify_engine_noise(out, entry["noise"], misses)
     return misses
+
+
+def _verify_power(out, name, entry, misses):
+    index, tones_i, tones_q, power = read_hex(out / entry["input"], [10, 18, 18, 35],
+                                              unsigned={0, 3})
+    symbols = len(index) // N_TONES
+    natural_i = np.zeros((symbols, N_TONES), dtype=np.int64)
+    natural_q = np.zeros((symbols, N_TONES), dtype=np.int64)
+    for symbol in range(symbols):
+        part = slice(symbol * N_TONES, (symbol + 1) * N_TONES)
+        natural_i[symbol, index[part]] = tones_i[part]
+        natural_q[symbol, index[part]] = tones_q[part]
+    _same(name + " index", np.tile(LANE_ORDER, symbols), index, misses)
+    _same(name + " P", power_columns(natural_i, natural_q)[3][0], power, misses)
+    sums, overflow = noise.accumulate_power((natural_i, natural_q), entry["avg_log2"],
+                                            entry["settle"], entry["power_w"])
+    zero, got = read_hex(out / entry["sums"], [72 - noise.POWER_W, noise.POWER_W],
+                         unsigned={0, 1})
+    _same(name + " upper bits", np.zeros(N_TONES, dtype=np.int64), zero, misses)
+    _same(name + " SP", sums.astype(np.int64), got, misses)
+    _same(name + " overflow", overflow, entry["overflow"], misses)
+
+
+def _verify_engine_noise(out, entry, misses):
+    settings = engine.Settings(round_trip=entry["round_trip"])
+    for port, files in entry["ports"].items():
+        symbols = read_hex(out / files["input"], [16])[0].reshape(-1, N_FFT)
+        if symbols.shape[0] != entry["symbols_per_port"] or \
+                (1 << entry["avg_log2"]) % (2 * symbols.shape[0]):
+            misses.append("engine noise p{} symbol count".format(port))
+            continue
+        records = noise_record_of(symbols, settings, entry["avg_log2"], entry["settle"],
+                                  entry["shift"], int(port))
+        stored = _unsigned(out / files["record"], 16)
+        for mode, (record, result, counted) in zip(capture.MODES, records):
+            _same("engine noise p{} {} record".format(port, mode), record, stored, misses)
+            _same("engine noise p{} {} lane_overflow".format(port, mode), result.lane_overflow,
+                  files["lane_overflow"], misses)
+            _same("engine noise p{} {} avg_overflow".format(port, mode), result.overflow,
+                  files["avg_overflow"], misses)
+            _same("engine noise p{} {} record_lane_overflow".format(port, mode),
+                  counted, files["record_lane_overflow"], misses)
+
+        # word 7 of every tone against the manifest's flags
+        flags = (2 | entry["shift"] << 2 | (1 if files["avg_overflow"] else 0)
+                 | (noise.LANE_OVERFLOW if files["record_lane_overflow"] else 0))
+        _same("engine noise p{} word 7".format(port), [flags] * N_TONES,
+              np.asarray(stored[7::8]).tolist(), misses)
+
+    # the edge samples must set the record's lane overflow on one port only
+    _same("engine noise ports with the record's lane overflow", 1,
+          sum(bool(files["record_lane_overflow"]) for files in entry["ports"].values()), misses)
 
 
 def main(argv=None):
@@ -549,6 +785,9 @@ def main(argv=None):
     parser.add_argument("--case", choices=CASES, action="append")
     parser.add_argument("--short", action="store_true")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--noise", action=argparse.BooleanOptionalAction, default=True,
+                        help="noise-mode sub-cases of the lane, averager and engine cases "
+                             "(default on)")
     args = parser.parse_args(argv)
 
     if args.verify:
@@ -559,12 +798,13 @@ def main(argv=None):
         raise SystemExit(1 if misses else 0)
 
     writer = Writer(args.out)
-    writer.manifest.update({"short": args.short, "seed": args.seed})
+    writer.manifest.update({"short": args.short, "seed": args.seed, "noise": args.noise})
     rng = np.random.default_rng(args.seed)
+    noise_rng = np.random.default_rng(args.seed + NOISE_SEED_OFFSET) if args.noise else None
     builders = {"lane": case_lane, "averager": case_averager, "calibration": case_calibration,
                 "reflectogram": case_reflectogram, "engine": case_engine}
     for name in args.case or CASES:
-        builders[name](writer, args.short, rng)
+        builders[name](writer, args.short, rng, noise_rng)
     writer.close()
 
 

@@ -16,6 +16,12 @@ FORMATS = [
     (r"lane_in_p\d\d\.hex", [16]),
     (r"lane_out_p\d\d\.hex", [10, 18, 18]),
     (r"avg_\w+_in\.hex", [10, 18, 18]),
+    (r"lane_noise_in_s\d\.hex", [16]),
+    (r"lane_noise_out_s\d\.hex", [10, 18, 18, 35]),
+    (r"pwr_\w+_in\.hex", [10, 18, 18, 35]),
+    (r"pwr_\w+_sum\.hex", [21, 51]),
+    (r"eng_p\d\d_noise_in\.hex", [16]),
+    (r"eng_p\d\d_noise_rec\.hex", [16]),
     (r"\w+_sum\.hex", [36, 36]),
     (r"eng_p\d\d_(open|short|load|line)_fir\.hex", [32]),
     (r"eng_p\d\d_(open|short|load|line)_echo\.hex", [16]),
@@ -178,6 +184,8 @@ def test_lane_case(folder, manifest):
 
 def test_averager_case(folder, manifest):
     for entry in manifest["cases"]["averager"].values():
+        if entry.get("mode") == "power":
+            continue
         tone, lane_i, lane_q = read(folder, entry["input"])
         tone = [t & 0x3FF for t in tone]
         settle, count = entry["settle"], 1 << entry["avg_log2"]
@@ -188,6 +196,31 @@ def test_averager_case(folder, manifest):
                 expected_q[tone[line]] += lane_q[line]
         assert read(folder, entry["sums"]) == [expected_i, expected_q]
         assert entry["overflow"] is False
+
+
+def test_averager_power_entries(folder, manifest):
+    entries = [entry for entry in manifest["cases"]["averager"].values()
+               if entry.get("mode") == "power"]
+    assert {entry["power_w"] for entry in entries} == {51, 40}
+    saturated = []
+    for entry in entries:
+        tone, lane_i, lane_q, power = read(folder, entry["input"], signed=True)
+        power = [value & ((1 << 35) - 1) for value in power]
+        tone = [t & 0x3FF for t in tone]
+        assert power == [i * i + q * q for i, q in zip(lane_i, lane_q)]
+        settle, count = entry["settle"], 1 << entry["avg_log2"]
+        limit = (1 << entry["power_w"]) - 1
+        totals, overflow = [0] * 1024, False
+        for symbol in range(settle, settle + count):
+            for line in range(1024 * symbol, 1024 * (symbol + 1)):
+                totals[tone[line]] += power[line]
+                overflow |= totals[tone[line]] > limit
+        upper, sums = read(folder, entry["sums"], signed=False)
+        assert upper == [0] * 1024
+        assert sums == [min(total, limit) for total in totals]
+        assert entry["overflow"] == overflow
+        saturated.append(overflow)
+    assert True in saturated and False in saturated
 
 
 def test_calibration_case(folder, manifest):
