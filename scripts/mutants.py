@@ -169,7 +169,7 @@ def find_line(lines, anchor, occurrence):
 # ------------------------------------------------------------------
 # Draw
 # ------------------------------------------------------------------
-def draw(count, kind, seed, only=None):
+def draw(count, kind, seed, only=None, match=None, check=None):
     rows = read_table()
     rng = random.Random(seed)
     files = [f for f in tracked_files() if check_for(f)]
@@ -195,6 +195,8 @@ def draw(count, kind, seed, only=None):
         line = lines[index]
         if not line.strip() or line.strip().startswith(("//", "#")):
             continue
+        if match and not re.search(match, line):
+            continue
         operator = rng.choice(operators)
         if OPERATORS[operator](line) is None:
             continue
@@ -202,7 +204,7 @@ def draw(count, kind, seed, only=None):
         occurrence = sum(1 for other in lines[:index] if other.strip() == anchor)
         row_id = "M{:02d}".format(len(rows) + 1)
         rows.append({"id": row_id, "file": path, "occurrence": occurrence,
-                     "operator": operator, "check": check_for(path),
+                     "operator": operator, "check": check or check_for(path),
                      "status": "active", "anchor": anchor, "note": ""})
         added += 1
         print("{} {}:{} {}".format(row_id, path, index + 1, operator))
@@ -326,6 +328,9 @@ def main():
     draw_parser.add_argument("--kind", choices=["rtl", "constraint"], default="rtl")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--files", nargs="*", help="draw only from these tracked files")
+    draw_parser.add_argument("--match", help="draw only lines that this regular expression finds")
+    draw_parser.add_argument("--check", help="check that must catch the drawn faults, when it is "
+                                             "not the folder's own")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=600)
@@ -333,7 +338,7 @@ def main():
     run_parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.kind, args.seed, args.files)
+        draw(args.count, args.kind, args.seed, args.files, args.match, args.check)
     else:
         run(args.ids, args.timeout, args.build, args.jobs)
 
