@@ -33,11 +33,23 @@ LINK_SKEW_ARGS   = $(subst $() $(),:,$(wordlist 2,9,$(subst :, ,$(1))))
 LINK_SKEW_RUNS   = $(foreach case,$(LINK_SKEW_CASES),$(call LINK_SKEW_NAME,$(case)):selt_link_skew_tb:$(1):$\
                      +fe_jitter_ps=80:$(call LINK_SKEW_ARGS,$(case)))
 
-# Front end held in reset, idle level, DELAYF tap limits, dwell limit,
-# clock lane held with LOCK held, core reset alone and framing count.
-# The training cases skew single lanes by 1100 ps at 80 ps of jitter.
-# Idle levels from 512 to 1023 LSB still train, with a looser eye
-# centre. No run takes much over 80 s.
+# DELAYF taps at both limits, the nominal 25 ps and the 18 and 32 ps
+# around it. Against the trained clock lane, lane 3 lags by the late end
+# of the allowance (1100 ps with the clock lane a whole phase step early),
+# lane 0 by the early end (-1100 ps with it half a step late), and lane 1
+# sits where the delay range splits into two equal eye parts, which gives
+# the shortest chosen eye.
+LINK_TAPS       := 10:381 18:-123 25:-564 32:-1005 75:0
+LINK_TAP_RUNS    = $(foreach tap,$(LINK_TAPS),review-tap-$(firstword $(subst :, ,$(tap))):selt_link_review_tb:$\
+                     +cases=lanes:$(1):+fe_jitter_ps=80:+ecp5_delay_tap_ps=$(firstword $(subst :, ,$(tap))):$\
+                     +lag0_ps=-1226:+lag1_ps=$(lastword $(subst :, ,$(tap))):+lag3_ps=1353)
+
+# Front end held in reset, idle level, dwell limit, clock lane held with
+# LOCK held, core reset alone, framing count and the loss causes. The
+# training cases skew single lanes by 1100 ps at 80 ps of jitter. Idle
+# levels from 512 to 1023 LSB still train, with a looser eye centre. The
+# causes run trains one lane at each MSB position, -1 to 2. No run takes
+# much over 80 s.
 LINK_REVIEW_RUNS := \
   review-fe-reset:selt_link_review_tb:+cases=fe-reset:+fe_jitter_ps=80:+skew1_ps=-1100:+skew2_ps=1100:$\
     +limit_us=9000 \
@@ -48,12 +60,9 @@ LINK_REVIEW_RUNS := \
   review-dc-1000:selt_link_review_tb:+cases=lanes:+runs=2:+fe_jitter_ps=80:+skew0_ps=-1100:+skew3_ps=1100:$\
     +fe_dc_offset_lsb=-1000:+fe_noise_lsb=20:+centre_extra_ps=200 \
   review-idle-beyond:selt_link_review_tb:+cases=idle-beyond:+fe_dc_offset_lsb=1100:+fe_noise_lsb=20 \
-  review-tap-10:selt_link_review_tb:+cases=lanes:+runs=3:+fe_jitter_ps=80:+ecp5_delay_tap_ps=10:$\
-    +skew0_ps=-1100:+skew3_ps=1100 \
-  review-tap-24:selt_link_review_tb:+cases=lanes:+runs=3:+fe_jitter_ps=80:+ecp5_delay_tap_ps=24:$\
-    +skew0_ps=-1100:+skew3_ps=1100 \
-  review-tap-26:selt_link_review_tb:+cases=lanes:+runs=3:+fe_jitter_ps=80:+ecp5_delay_tap_ps=26:$\
-    +skew0_ps=-1100:+skew3_ps=1100 \
+  $(call LINK_TAP_RUNS,+runs=2) \
+  review-causes:selt_link_review_tb:+cases=causes:+watchdog:+fe_jitter_ps=80:+skew0_ps=-3000:$\
+    +skew1_ps=-1000:+skew3_ps=2600 \
   review-dwell-limit:selt_link_review_tb:+cases=lanes:+runs=0:+fe_jitter_ps=80:+train_log2=11:$\
     +ready_us=6000:+limit_us=12000 \
   review-lock-held:selt_link_review_tb:+cases=lock-held:+runs=10:+ecp5_pll_lock_holds \
@@ -79,9 +88,11 @@ LINK_BAD  := bad-skew:selt_link_relock_tb:+runs=4:+bad_skew \
              bad-expect:selt_link_settings_tb:+bad_expect bad-data:selt_bridge_tb:+bad_data \
              bad-current:selt_link_handoff_tb:+cases=hold-idle:+bad_current \
              bad-handoff-expect:selt_link_handoff_tb:+cases=hold-idle:+bad_expect \
-             bad-lane-skew:selt_link_skew_tb:+runs=1:+skew2_ps=2100 \
+             bad-lane-skew:selt_link_skew_tb:+runs=1:+skew2_ps=5000 \
              bad-quiet:selt_link_skew_tb:+runs=1:+skew2_ps=1100:+fe_noise_lsb=0 \
-             bad-review-idle:selt_link_review_tb:+cases=lanes:+runs=0:+fe_dc_offset_lsb=1100:+fe_noise_lsb=20
+             bad-review-idle:selt_link_review_tb:+cases=lanes:+runs=0:+fe_dc_offset_lsb=1100:+fe_noise_lsb=20 \
+             bad-cause-clear:selt_link_review_tb:+cases=causes:+watchdog:+bad_clear \
+             bad-lane-word:selt_link_review_tb:+cases=lanes:+runs=0:+bad_delay_tap
 
 .PHONY: link-lint link-build link-test link-xcheck link-ooc link-selftest link-skew-full link-review-full
 
@@ -159,10 +170,7 @@ link-skew-full: link-build
 LINK_REVIEW_FULL := \
   review-lock-held:selt_link_review_tb:+cases=lock-held:+runs=50:+ecp5_pll_lock_holds:+limit_us=20000 \
   review-core-reset:selt_link_review_tb:+cases=core-reset:+runs=40:+limit_us=20000 \
-  review-tap-10:selt_link_review_tb:+cases=lanes:+runs=20:+fe_jitter_ps=80:+ecp5_delay_tap_ps=10:$\
-    +skew1_ps=1100:+skew2_ps=-1100:+limit_us=20000 \
-  review-tap-26:selt_link_review_tb:+cases=lanes:+runs=20:+fe_jitter_ps=80:+ecp5_delay_tap_ps=26:$\
-    +skew1_ps=1100:+skew2_ps=-1100:+limit_us=20000 \
+  $(call LINK_TAP_RUNS,+runs=50:+limit_us=60000) \
   review-bring-up-15:selt_link_review_tb:+cases=lanes:+runs=0:+fe_jitter_ps=80:+train_log2=15:$\
     +ready_us=60000:+limit_us=70000
 

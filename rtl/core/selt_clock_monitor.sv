@@ -22,7 +22,8 @@ module selt_clock_monitor #(
   output logic [2:0] fe_hold,
   output logic [2:0] fe_running,
   output logic [2:0] fe_lost,
-  output logic [7:0] relock_count [3]
+  output logic [7:0] relock_count [3],
+  output logic [2:0] watchdog_cause [3]
 );
 
   localparam int COUNT_W = $clog2(EXPECTED + TOLERANCE + 2);
@@ -118,14 +119,23 @@ module selt_clock_monitor #(
 
     always_ff @(posedge core_clk or negedge rst_n)
       if (!rst_n) begin
-        state           <= WATCH;
-        timer           <= '0;
-        not_ready_time  <= '0;
-        ready_last      <= 1'b0;
-        fe_lost[f]      <= 1'b0;
-        relock_count[f] <= '0;
+        state             <= WATCH;
+        timer             <= '0;
+        not_ready_time    <= '0;
+        ready_last        <= 1'b0;
+        fe_lost[f]        <= 1'b0;
+        relock_count[f]   <= '0;
+        watchdog_cause[f] <= '0;
       end else begin
         ready_last <= link_ready[f];
+
+        // Reported in the first cycle of the reset. A disagreement with the
+        // clock present means the link has lost lock or training, which the
+        // link reports itself.
+        watchdog_cause[f] <= '0;
+        if (state == WATCH && stalled)                    watchdog_cause[f] <= 3'd4;
+        if (state == WATCH && link_ready[f] && clock_bad) watchdog_cause[f] <= 3'd1;
+
         fe_lost[f] <= ready_last && !link_ready[f];
         if (link_ready[f] && !ready_last && relock_count[f] != '1)
           relock_count[f] <= relock_count[f] + 1'b1;

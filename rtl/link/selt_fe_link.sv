@@ -24,6 +24,10 @@ module selt_fe_link #(
   output logic                link_ready,
   output logic                settings_current,
   output logic [15:0]         link_status,
+  input  logic                cause_clear,
+  input  logic [2:0]          watchdog_cause,
+  output logic [2:0]          loss_cause,
+  output logic [3:0][15:0]    lane_result,
   input  logic                txcopy_wr_en,
   input  logic [10:0]         txcopy_wr_addr,
   input  logic [13:0]         txcopy_wr_data,
@@ -279,19 +283,21 @@ module selt_fe_link #(
   // ------------------------------------------------------------------
   // Datapath
   // ------------------------------------------------------------------
-  logic        trained;
-  logic        aligned;
-  logic        armed;
-  logic        running;
-  logic        tx_idle;
-  logic        fault;
-  logic        acknowledge;
-  logic [3:0]  trained_phase;
-  logic [3:0]  lane_trained;
-  logic [3:0]  lane_quiet;
-  logic        tx_read_enable;
-  logic [10:0] tx_read_address;
-  logic [13:0] tx_read_data;
+  logic            trained;
+  logic            aligned;
+  logic            armed;
+  logic            running;
+  logic            tx_idle;
+  logic            fault;
+  logic            acknowledge;
+  logic [3:0]      trained_phase;
+  logic [3:0]      lane_trained;
+  logic [3:0]      lane_quiet;
+  logic [3:0][6:0] lane_tap;
+  logic [3:0][3:0] lane_offset;
+  logic            tx_read_enable;
+  logic [10:0]     tx_read_address;
+  logic [13:0]     tx_read_data;
 
   selt_link_datapath datapath (
     .clk             (fe_sclk),
@@ -320,6 +326,8 @@ module selt_fe_link #(
     .trained_phase   (trained_phase),
     .lane_trained    (lane_trained),
     .lane_quiet      (lane_quiet),
+    .lane_tap        (lane_tap),
+    .lane_offset     (lane_offset),
     .tx_read_enable  (tx_read_enable),
     .tx_read_address (tx_read_address),
     .tx_read_data    (tx_read_data),
@@ -374,6 +382,10 @@ module selt_fe_link #(
     .link_ready         (link_ready),
     .settings_current   (settings_current),
     .link_status        (link_status),
+    .cause_clear        (cause_clear),
+    .watchdog_cause     (watchdog_cause),
+    .loss_cause         (loss_cause),
+    .lane_result        (lane_result),
     .txcopy_wr_en       (txcopy_wr_en),
     .txcopy_wr_addr     (txcopy_wr_addr),
     .txcopy_wr_data     (txcopy_wr_data),
@@ -397,6 +409,8 @@ module selt_fe_link #(
     .link_acknowledge   (acknowledge),
     .lane_trained       (lane_trained),
     .lane_quiet         (lane_quiet),
+    .lane_tap           (lane_tap),
+    .lane_offset        (lane_offset),
     .session            (session),
     .request            (request),
     .payload            (payload)

@@ -7,53 +7,61 @@ module selt_link_control #(
   parameter int MONITOR_LOG      = 9,
   parameter int SETTINGS_TIMEOUT = 4096
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        link_rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             link_rst_n,
 
   // settings and status
-  input  logic [10:0] cfg_round_trip,
-  input  logic [3:0]  cfg_tx_enable,
-  input  logic [3:0]  cfg_rx_enable,
-  input  logic        cfg_silicon_mode,
-  input  logic        cfg_update,
-  input  logic        cfg_fe_reset,
-  input  logic        status_clear,
-  output logic        link_ready,
-  output logic        settings_current,
-  output logic [15:0] link_status,
+  input  logic [10:0]      cfg_round_trip,
+  input  logic [3:0]       cfg_tx_enable,
+  input  logic [3:0]       cfg_rx_enable,
+  input  logic             cfg_silicon_mode,
+  input  logic             cfg_update,
+  input  logic             cfg_fe_reset,
+  input  logic             status_clear,
+  output logic             link_ready,
+  output logic             settings_current,
+  output logic [15:0]      link_status,
+
+  // link diagnostics
+  input  logic             cause_clear,
+  input  logic [2:0]       watchdog_cause,
+  output logic [2:0]       loss_cause,
+  output logic [3:0][15:0] lane_result,
 
   // TX copy
-  input  logic        txcopy_wr_en,
-  input  logic [10:0] txcopy_wr_addr,
-  input  logic [13:0] txcopy_wr_data,
-  output logic        txcopy_refill_req,
-  output logic        txcopy_accept,
-  output logic        copy_write_enable,
-  output logic [10:0] copy_write_address,
-  output logic [13:0] copy_write_data,
+  input  logic             txcopy_wr_en,
+  input  logic [10:0]      txcopy_wr_addr,
+  input  logic [13:0]      txcopy_wr_data,
+  output logic             txcopy_refill_req,
+  output logic             txcopy_accept,
+  output logic             copy_write_enable,
+  output logic [10:0]      copy_write_address,
+  output logic [13:0]      copy_write_data,
 
   // clocking primitives
-  input  logic        pll_lock,
-  input  logic        sclk_divided,
-  output logic        pll_reset,
-  output logic        gear_stop,
-  output logic        gear_reset,
-  output logic        link_release,
+  input  logic             pll_lock,
+  input  logic             sclk_divided,
+  output logic             pll_reset,
+  output logic             gear_stop,
+  output logic             gear_reset,
+  output logic             link_release,
 
   // link datapath, asynchronous
-  input  logic        link_trained,
-  input  logic        link_aligned,
-  input  logic        link_armed,
-  input  logic        link_running,
-  input  logic        link_tx_idle,
-  input  logic        link_fault,
-  input  logic        link_acknowledge,
-  input  logic [3:0]  lane_trained,
-  input  logic [3:0]  lane_quiet,
-  output logic        session,
-  output logic        request,
-  output logic [19:0] payload
+  input  logic             link_trained,
+  input  logic             link_aligned,
+  input  logic             link_armed,
+  input  logic             link_running,
+  input  logic             link_tx_idle,
+  input  logic             link_fault,
+  input  logic             link_acknowledge,
+  input  logic [3:0]       lane_trained,
+  input  logic [3:0]       lane_quiet,
+  input  logic [3:0][6:0]  lane_tap,
+  input  logic [3:0][3:0]  lane_offset,
+  output logic             session,
+  output logic             request,
+  output logic [19:0]      payload
 );
 
   // ------------------------------------------------------------------
@@ -233,6 +241,32 @@ module selt_link_control #(
   assign lose = (supervise == SUPERVISE_UP) && !fe_reset_change &&
                 (!lock_seen || (monitor_fresh && !monitor_good) || fault_seen || settings_overdue);
 
+  // ------------------------------------------------------------------
+  // Loss cause
+  // ------------------------------------------------------------------
+  // On the core reset, like the lost flags. A loss in the cycle of a clear
+  // wins, and so does a loss of this side against a watchdog reset. A link
+  // fault counts as a training failure only while lock and monitor are
+  // good, so a stopped clock reads as a clock loss when its lock falls
+  // before the framing does.
+  localparam logic [2:0] CAUSE_NONE     = 3'd0;
+  localparam logic [2:0] CAUSE_CLOCK    = 3'd1;
+  localparam logic [2:0] CAUSE_SETTINGS = 3'd2;
+  localparam logic [2:0] CAUSE_TRAINING = 3'd3;
+
+  logic [2:0] lose_cause;
+
+  always_comb
+    if (!lock_seen || (monitor_fresh && !monitor_good)) lose_cause = CAUSE_CLOCK;
+    else if (settings_overdue)                          lose_cause = CAUSE_SETTINGS;
+    else                                                lose_cause = CAUSE_TRAINING;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                    loss_cause <= CAUSE_NONE;
+    else if (lose)                 loss_cause <= lose_cause;
+    else if (watchdog_cause != '0) loss_cause <= watchdog_cause;
+    else if (cause_clear)          loss_cause <= CAUSE_NONE;
+
   // Lost flags on the core reset, so a watchdog reset of the link keeps
   // them until the link is ready again or the host clears them.
   always_ff @(posedge clk or negedge rst_n)
@@ -383,5 +417,38 @@ module selt_link_control #(
   // ------------------------------------------------------------------
   assign link_status = {lane_quiet_seen, lane_trained_seen, lost_sticky, lost, refill_active,
                         running_seen, armed_seen, aligned_seen, trained_seen, lock_seen};
+
+  // ------------------------------------------------------------------
+  // Lane training result
+  // ------------------------------------------------------------------
+  // Taps and offsets change only at the end of a scan and cross bit by bit.
+  // A word is taken only when two successive samples agree, so it never
+  // mixes two scans. Offset 13 is reported as -1.
+  logic [3:0][6:0]  lane_tap_seen;
+  logic [3:0][3:0]  lane_offset_seen;
+  logic [3:0][15:0] lane_word;
+  logic [3:0][15:0] lane_word_last;
+
+  selt_sync #(.WIDTH(44)) lane_sync (
+    .clk   (clk),
+    .rst_n (supervise_rst_n),
+    .d     ({lane_tap, lane_offset}),
+    .q     ({lane_tap_seen, lane_offset_seen})
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_words
+    assign lane_word[lane] = {lane_trained_seen[lane], lane_quiet_seen[lane], 3'b000,
+                              (lane_offset_seen[lane] == 4'd13) ? 3'b111 : lane_offset_seen[lane][2:0],
+                              1'b0, lane_tap_seen[lane]};
+  end
+
+  always_ff @(posedge clk or negedge supervise_rst_n)
+    if (!supervise_rst_n) begin
+      lane_word_last <= '0;
+      lane_result    <= '0;
+    end else begin
+      lane_word_last <= lane_word;
+      if (lane_word == lane_word_last) lane_result <= lane_word;
+    end
 
 endmodule

@@ -40,6 +40,8 @@ module selt_link_datapath #(
   output logic [3:0]             trained_phase,
   output logic [3:0]             lane_trained,
   output logic [3:0]             lane_quiet,
+  output logic [3:0][6:0]        lane_tap,
+  output logic [3:0][3:0]        lane_offset,
 
   // TX copy read
   output logic                   tx_read_enable,
@@ -427,6 +429,8 @@ module selt_link_datapath #(
     .delay_direction (delay_direction),
     .lane_trained    (lane_trained),
     .lane_quiet      (lane_quiet),
+    .lane_tap        (lane_tap),
+    .lane_offset     (lane_offset),
     .lane_sample     (lane_sample)
   );
 

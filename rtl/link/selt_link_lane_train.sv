@@ -26,6 +26,8 @@ module selt_link_lane_train #(
   // result of the last completed scan
   output logic [3:0]          lane_trained,
   output logic [3:0]          lane_quiet,
+  output logic [3:0][6:0]     lane_tap,
+  output logic [3:0][3:0]     lane_offset,
 
   // sample n, registered in the first-half frame of sample n + 1
   output logic [3:0][13:0]    lane_sample
@@ -180,14 +182,11 @@ module selt_link_lane_train #(
   // ------------------------------------------------------------------
   // Lanes
   // ------------------------------------------------------------------
-  logic [3:0][6:0] lane_tap;
-  logic [3:0][3:0] lane_offset;
-
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
 
     // In a first-half frame, bit 20 - p of the stream is line bit p of the
     // previous sample, with p = 0 its first bit. The words are kept whole,
-    // though only p = -1 to 19 is read.
+    // though only p = -1 to 16 is read.
     logic [6:0]  word_1;
     logic [6:0]  word_2;
     logic [6:0]  word_3;
@@ -279,9 +278,7 @@ module selt_link_lane_train #(
         next_length = {7'd0, class_valid};
       end
 
-    assign lane_bad[lane]  = active &&
-                             (best_length < 8'(MINIMUM_EYE / 2) ||
-                              !(best_offset == 4'd13 || best_offset <= 4'd1));
+    assign lane_bad[lane]  = active && (best_length < 8'(MINIMUM_EYE / 2));
     assign lane_idle[lane] = !active;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -345,8 +342,8 @@ module selt_link_lane_train #(
       else if (state == APPLY) delay_move[lane] <= (pulse_count < 3'd2) && (tap < lane_tap[lane]);
       else                     delay_move[lane] <= 1'b0;
 
-    // Offset 13 is the MSB one bit before the clock-lane framing, 0 on it
-    // and 1 one bit after. Every lane is taken in the same cycle.
+    // Offset 13 is the MSB one bit before the clock-lane framing, 0 on it,
+    // 1 and 2 one and two bits after. Every lane is taken in the same cycle.
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         lane_sample[lane] <= '0;
@@ -354,6 +351,7 @@ module selt_link_lane_train #(
         case (lane_offset[lane])
           4'd13:   lane_sample[lane] <= stream[21:8];
           4'd1:    lane_sample[lane] <= stream[19:6];
+          4'd2:    lane_sample[lane] <= stream[18:5];
           default: lane_sample[lane] <= stream[20:7];
         endcase
       end

@@ -99,8 +99,10 @@ module selt_fe_model (
   // ------------------------------------------------------------------
   // Lane 0 is the forwarded clock pair, which drives both the PLL and the
   // clock lane gearbox, so the clock lane has exactly the PLL pin's skew.
-  // Lanes 1 to 4 are the data pairs. Each lane replays its own queue of
-  // transitions, so skew and jitter never reorder edges within a lane.
+  // Lanes 1 to 4 are the data pairs. Each edge is scheduled on its own, and
+  // never before the lane's previous edge, so skew and jitter never reorder
+  // edges within a lane. A replay queue per lane, simulated in Verilator 5,
+  // lost every second edge once a lane's delay passed two bit times.
   real  slot_start;
   real  sent_time  [16384];
 
@@ -115,28 +117,23 @@ module selt_fe_model (
       if (sent_log_time[slot % 4096] <= time_ps) return int'(sent_log[slot % 4096][port]);
     return -1;
   endfunction
-  real  edge_time  [5][$];
-  logic edge_value [5][$];
-  logic [4:0] lane_out = '0;
-
-  for (genvar lane = 0; lane < 5; lane++) begin : lanes
-    initial forever begin
-      real  at;
-      logic value;
-      wait (edge_time[lane].size() != 0);
-      at    = edge_time[lane].pop_front();
-      value = edge_value[lane].pop_front();
-      if (at > $realtime) #(at - $realtime);
-      lane_out[lane] = value;
-    end
-  end
+  real        last_due [5] = '{5{0.0}};
+  logic [4:0] lane_out     = '0;
 
   assign rx_clk  = lane_out[0];
   assign rx_data = lane_out[4:1];
 
   task automatic send(input int lane, input real delay, input logic value);
-    edge_time[lane].push_back($realtime + delay + 60.0);
-    edge_value[lane].push_back(value);
+    real due;
+    due = $realtime + delay + 60.0;
+    if (due <= last_due[lane]) due = last_due[lane] + 1.0;
+    last_due[lane] = due;
+    fork
+      begin
+        #(due - $realtime);
+        lane_out[lane] = value;
+      end
+    join_none
   endtask
 
   initial begin

@@ -134,6 +134,13 @@
   logic [3:0][13:0] window_sample;
   logic             window_kept;
 
+  // diagnostics, and a watchdog reset that a bench may drive
+  logic             cause_clear    = 1'b0;
+  logic [2:0]       watchdog_cause = '0;
+  logic             watchdog_hold  = 1'b0;
+  logic [2:0]       loss_cause;
+  logic [3:0][15:0] lane_result;
+
   selt_fe_model fe (
     .rx_clk      (fe_rx_clk),
     .rx_data     (fe_rx_data),
@@ -146,7 +153,7 @@
   ) dut (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
-    .link_rst_n        (link_rst_n),
+    .link_rst_n        (link_rst_n && !watchdog_hold),
     .cfg_round_trip    (cfg_round_trip),
     .cfg_tx_enable     (cfg_tx_enable),
     .cfg_rx_enable     (cfg_rx_enable),
@@ -157,6 +164,10 @@
     .status_clear      (1'b0),
     .link_ready        (link_ready),
     .link_status       (link_status),
+    .cause_clear       (cause_clear),
+    .watchdog_cause    (watchdog_cause),
+    .loss_cause        (loss_cause),
+    .lane_result       (lane_result),
     .txcopy_wr_en      (txcopy_wr_en),
     .txcopy_wr_addr    (txcopy_wr_addr),
     .txcopy_wr_data    (txcopy_wr_data),

@@ -149,7 +149,7 @@ module selt_link_handoff_tb;
     .round_trip, .tx_enable, .rx_enable,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
     .fe_running, .settings_current, .mem_in_reset (1'b0),
-    .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0),
+    .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0), .avg_lane_overflow (12'd0),
     .cmd_valid, .cmd_ready, .cmd_op, .cmd_port, .cmd_standard, .cmd_done, .cmd_error (1'b0),
     .busy (seq_busy), .done (seq_done), .error_set (seq_error_set), .state_code (seq_state),
     .active_ports, .port_flagged, .port_flags, .ref_valid,
@@ -168,11 +168,12 @@ module selt_link_handoff_tb;
   logic [2:0] fe_sclk_rst_n;
   logic [2:0] monitor_rst_n;
   logic [2:0] link_trained;
+  logic [2:0] watchdog_cause [3];
 
   selt_clock_monitor clock_monitor (
     .core_clk (core_clk), .rst_n (bus_rst_n), .pll_locked (1'b1),
     .fe_sclk, .fe_sclk_rst_n (monitor_rst_n), .link_trained, .link_ready,
-    .clock_present, .fe_hold, .fe_running, .fe_lost (), .relock_count
+    .clock_present, .fe_hold, .fe_running, .fe_lost (), .relock_count, .watchdog_cause
   );
 
   // ------------------------------------------------------------------
@@ -215,6 +216,10 @@ module selt_link_handoff_tb;
       .link_ready        (link_ready[f]),
       .settings_current  (settings_current[f]),
       .link_status       (link_status[f]),
+      .cause_clear       (1'b0),
+      .watchdog_cause    (watchdog_cause[f]),
+      .loss_cause        (),
+      .lane_result       (),
       .txcopy_wr_en      (txcopy_wr_en[f]),
       .txcopy_wr_addr    (txcopy_addr),
       .txcopy_wr_data    (txcopy_data),

@@ -43,7 +43,7 @@ module selt_link_relock_tb;
       real difference;
       for (int p = 0; p < 4; p++)
         fe.data_skew_ps[p] = 500.0 + real'(int'($urandom % 601) - 300);
-      if (bad_skew && run == runs / 2) fe.data_skew_ps[2] = 500.0 + 2100.0;
+      if (bad_skew && run == runs / 2) fe.data_skew_ps[2] = 500.0 + 5000.0;
       outage(2000 + int'($urandom % 4000));
       wait_ready(1'b0, 50, $sformatf("run %0d: link drops ready on clock loss", run));
       repeat (2000) if (!link_status[6]) @(posedge core_clk);

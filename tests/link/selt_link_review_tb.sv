@@ -121,6 +121,46 @@ module selt_link_review_tb;
     if (link_ready && dut.link_status[11:8] != 4'hF) ready_untrained++;
 
   // ------------------------------------------------------------------
+  // Lane lag against the trained clock lane
+  // ------------------------------------------------------------------
+  // +lag<p>_ps puts lane p's data exactly that far behind the clock lane's
+  // trained sampling point at every lock, the lag d of the receive budget.
+  // The sampling error of the clock lane is averaged over 256 edge clock
+  // edges once phase training ends, and the lane's skew is set from it
+  // before the lane scan starts.
+  bit  lag_given [4];
+  int  lag_ps [4];
+  bit  lag_any;
+  real clock_error;
+  int  lag_locks;
+  int  lag_after_scan;
+
+  always @(posedge dut.datapath.trained)
+    if (lag_any) begin
+      real sum;
+      sum = 0.0;
+      for (int edges = 0; edges < 256; edges++) begin
+        real position;
+        @(dut.fe_eclk);
+        position = $realtime - fe.slot_start - fe.pll_pin_skew_ps - 60.0;
+        while (position < 0.0)        position = position + fe.bit_ps;
+        while (position >= fe.bit_ps) position = position - fe.bit_ps;
+        sum = sum + position - fe.bit_ps / 2.0;
+      end
+      clock_error = sum / 256.0;
+      for (int p = 0; p < 4; p++)
+        if (lag_given[p]) fe.data_skew_ps[p] = fe.pll_pin_skew_ps + real'(lag_ps[p]) + clock_error;
+      lag_locks++;
+      if (dut.datapath.lanes.start) lag_after_scan++;
+    end
+
+  // Every lane training that fails costs a relock, which the ready and
+  // sample checks alone would not see.
+  int trainings_failed;
+
+  always @(posedge dut.datapath.lanes.failed) trainings_failed++;
+
+  // ------------------------------------------------------------------
   // Lane scan length
   // ------------------------------------------------------------------
   // A single scan loads tap 0 twice (scan and final moves). Its length
@@ -189,6 +229,70 @@ module selt_link_review_tb;
     reset_cycles = dut.pll_reset ? reset_cycles + 1 : 0;
     if (reset_cycles > 4 && dut.link_status[15:8] != 8'h00) flags_stale++;
   end
+
+  // ------------------------------------------------------------------
+  // Lane words
+  // ------------------------------------------------------------------
+  // The lane words read zero from 8 core cycles into a relock until the
+  // scan ends, so also when the clock lane has just aligned, and never
+  // change while the link stays ready.
+  int               words_stale;
+  int               words_early;
+  int               words_moved;
+  logic [3:0][15:0] words_last;
+  bit               ready_before;
+
+  always @(posedge core_clk) begin
+    if (reset_cycles > 8 && lane_result != '0) words_stale++;
+    if (link_ready && ready_before && lane_result != words_last) words_moved++;
+    words_last   = lane_result;
+    ready_before = link_ready;
+  end
+
+  always @(posedge dut.datapath.aligned) if (lane_result != '0) words_early++;
+
+  // DELAYF model counters, read one tap high in a bad run
+  int delay_tap [4];
+  bit bad_delay_tap;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : delay_taps
+    always @(posedge core_clk) delay_tap[lane] = dut.delay[lane].line.tap + int'(bad_delay_tap);
+  end
+
+  // Each word must give the tap that the lane's DELAYF holds and the
+  // lane's MSB position against the clock-lane framing, counted in whole
+  // bits between the bit that the clock lane samples and the bit that the
+  // data lane samples at the same edge clock edge, as a three-bit two's
+  // complement number. A trained lane shows trained and not quiet.
+  task automatic check_lane_words(input string what);
+    int    position_sum [4];
+    string line;
+    for (int p = 0; p < 4; p++) position_sum[p] = 0;
+    for (int edge_count = 0; edge_count < 64; edge_count++) begin
+      real since;
+      @(dut.fe_eclk);
+      since = $realtime - fe.slot_start;
+      for (int p = 0; p < 4; p++)
+        position_sum[p] += int'($floor((since - fe.pll_pin_skew_ps - 60.0) / fe.bit_ps)) -
+                           int'($floor((since - fe.data_skew_ps[p] - 60.0 - real'(delay_tap[p]) * tap_ps) /
+                                       fe.bit_ps));
+    end
+    @(posedge core_clk);
+    line = {what, ": lane words"};
+    for (int p = 0; p < 4; p++) begin
+      int          position;
+      logic [15:0] expected;
+      position = int'($floor(real'(position_sum[p]) / 64.0 + 0.5));
+      expected = {1'b1, 1'b0, 3'b000, 3'(position), 1'b0, 7'(delay_tap[p])};
+      line     = {line, $sformatf("  0x%04h", lane_result[p])};
+      check(lane_result[p] == expected,
+            $sformatf("%s: lane %0d word 0x%04h, 0x%04h expected (tap %0d, MSB at %0d bits)", what, p,
+                      lane_result[p], expected, delay_tap[p], position));
+      check(lane_result[p][15:14] == {dut.link_status[8 + p], dut.link_status[12 + p]},
+            $sformatf("%s: lane %0d trained and quiet bits as in link_status", what, p));
+    end
+    $display("%s", line);
+  endtask
 
   // ------------------------------------------------------------------
   // Training result
@@ -332,10 +436,12 @@ module selt_link_review_tb;
   task automatic check_trained(input string what);
     training_t result;
     result = training_now();
-    $display("%s: %s", what, training_text(result));
+    if (lag_any) $display("%s: clock lane %0.0f ps, %s", what, clock_error, training_text(result));
+    else         $display("%s: %s", what, training_text(result));
     check(dut.link_status[15:8] == 8'h0F,
           $sformatf("%s: link_status lanes trained 0x%01h, quiet 0x%01h", what,
                     dut.link_status[11:8], dut.link_status[15:12]));
+    check_lane_words(what);
   endtask
 
   // First ready link, round trip of the bench's front end (echo + 4).
@@ -393,6 +499,11 @@ module selt_link_review_tb;
       if (!ready) return;
       check_centre($sformatf("relock %0d", run));
     end
+    check(trainings_failed == 0, $sformatf("%0d lane trainings failed", trainings_failed));
+    if (lag_any)
+      check(lag_locks >= runs + 1 && lag_after_scan == 0,
+            $sformatf("lane lag set at %0d locks, %0d of them after the lane scan began", lag_locks,
+                      lag_after_scan));
   endtask
 
   // ------------------------------------------------------------------
@@ -649,6 +760,8 @@ module selt_link_review_tb;
             $sformatf("%s: fault raised %0d frames from the first bad frame", what, frames_since_bad));
       check(!link_ready, $sformatf("%s: clock lane held at %0d, link drops ready", what,
                                    fe.clock_stop_level));
+      check(loss_cause == 3'd3,
+            $sformatf("%s: loss cause %0d, 3 expected with the PLL lock held", what, loss_cause));
       wait_ready(1'b1, ready_us, $sformatf("%s: link returns to ready", what));
       if (!link_ready) return;
       check_latency(what);
@@ -751,6 +864,223 @@ module selt_link_review_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Loss causes
+  // ------------------------------------------------------------------
+  // With +watchdog the image's clock monitor, on windows of 1024 core
+  // cycles and a stall time of 2^16 cycles, resets the link and reports
+  // its resets to it, as in the image.
+  logic       watchdog_rst_n = 1'b0;
+  logic       watchdog_sclk_rst_n;
+  logic [2:0] clock_present;
+  logic [2:0] fe_hold;
+  logic [7:0] relock_count [3];
+  logic [2:0] monitor_cause [3];
+  bit         watchdog_on;
+  int         hold_pulses;
+
+  selt_reset_sync watchdog_sync (
+    .clk       (fe_sclk),
+    .rst_in_n  (watchdog_rst_n),
+    .rst_out_n (watchdog_sclk_rst_n)
+  );
+
+  selt_clock_monitor #(
+    .WINDOW_LOG2  (10),
+    .EXPECTED     (167),
+    .TOLERANCE    (10),
+    .TIMEOUT_LOG2 (16)
+  ) watchdog (
+    .core_clk       (core_clk),
+    .rst_n          (watchdog_rst_n),
+    .pll_locked     (1'b1),
+    .fe_sclk        ({2'b00, fe_sclk}),
+    .fe_sclk_rst_n  ({2'b00, watchdog_sclk_rst_n}),
+    .link_trained   ({2'b00, &dut.link_status[2:0]}),
+    .link_ready     ({2'b00, link_ready}),
+    .clock_present  (clock_present),
+    .fe_hold        (fe_hold),
+    .fe_running     (),
+    .fe_lost        (),
+    .relock_count   (relock_count),
+    .watchdog_cause (monitor_cause)
+  );
+
+  // A case can hold a watchdog code of its own on the link's input.
+  logic [2:0] watchdog_extra = 3'd0;
+
+  always @* begin
+    watchdog_hold  = watchdog_on && fe_hold[0];
+    watchdog_cause = (watchdog_on ? monitor_cause[0] : 3'd0) | watchdog_extra;
+  end
+
+  always @(posedge fe_hold[0]) hold_pulses++;
+
+  // one cycle of cause_clear, as from a host write
+  task automatic clear_cause();
+    @(posedge core_clk);
+    #1000;
+    cause_clear = 1'b1;
+    @(posedge core_clk);
+    #1000;
+    cause_clear = 1'b0;
+  endtask
+
+  task automatic expect_cause(input string what, input int code);
+    check(loss_cause == 3'(code), $sformatf("%s: loss cause %0d, %0d expected", what, loss_cause, code));
+  endtask
+
+  // link reset alone, which is no loss
+  task automatic link_reset_pulse();
+    @(posedge core_clk);
+    #1000;
+    link_rst_n = 1'b0;
+    #(1_000_000);
+    link_rst_n = 1'b1;
+  endtask
+
+  int cause_one_cycles;
+  bit count_cause_one;
+
+  always @(posedge core_clk) if (count_cause_one && loss_cause == 3'd1) cause_one_cycles++;
+
+  task automatic loss_causes();
+    bit               ready;
+    int               seen;
+    real              start;
+    logic [3:0][15:0] words;
+
+    check(watchdog_on, "run with the watchdog (+watchdog)");
+    core_rst_n = 1'b1;
+    first_lock("first lock", ready);
+    if (!ready) return;
+    expect_cause("first lock", 0);
+
+    // forwarded clock stopped
+    outage(4000);
+    wait_ready(1'b0, 50, "clock stopped: link drops ready");
+    #(2_000_000);
+    expect_cause("clock stopped", 1);
+    wait_ready(1'b1, ready_us, "clock stopped: link returns to ready");
+    if (!link_ready) return;
+    expect_cause("clock stopped, link ready again", 1);
+    check_latency("clock stopped");
+    clear_cause();
+    expect_cause("cleared", 0);
+
+    // A clear held over a whole outage leaves the cause at 1 for exactly
+    // the cycle after the loss, because the loss wins its own cycle.
+    @(posedge core_clk);
+    #1000;
+    cause_clear      = 1'b1;
+    cause_one_cycles = 0;
+    count_cause_one  = 1'b1;
+    outage(4000);
+    wait_ready(1'b1, ready_us, "clear held through a clock stop: link returns to ready");
+    count_cause_one = 1'b0;
+    cause_clear     = 1'b0;
+    if (!link_ready) return;
+    check(cause_one_cycles == 1,
+          $sformatf("clear held through a clock stop: cause 1 for %0d cycles, 1 expected", cause_one_cycles));
+    expect_cause("clear held through a clock stop", 0);
+
+    // the same with a watchdog code held on the link's input
+    @(posedge core_clk);
+    #1000;
+    watchdog_extra   = 3'd4;
+    cause_one_cycles = 0;
+    count_cause_one  = 1'b1;
+    outage(4000);
+    wait_ready(1'b1, ready_us, "watchdog code held through a clock stop: link returns to ready");
+    count_cause_one = 1'b0;
+    watchdog_extra  = 3'd0;
+    if (!link_ready) return;
+    check(cause_one_cycles == 1,
+          $sformatf("watchdog code held through a clock stop: cause 1 for %0d cycles, 1 expected",
+                    cause_one_cycles));
+    expect_cause("watchdog code held through a clock stop", 4);
+    clear_cause();
+
+    // acknowledge held away with the clock running
+    force dut.datapath.acknowledge = 1'b0;
+    write_settings(40, 4'hF, 4'hF, 1'b0);
+    wait_ready(1'b0, 100, "acknowledge held away: link drops ready");
+    #(1_000_000);
+    expect_cause("acknowledge held away", 2);
+    release dut.datapath.acknowledge;
+    wait_ready(1'b1, ready_us, "acknowledge held away: link returns to ready");
+    if (!link_ready) return;
+    check_latency("acknowledge held away");
+
+    // lane training failed with the clock present, after a link reset,
+    // which is no loss and keeps the code
+    fe.dc_offset = 1100;
+    clear_activity();
+    link_reset_pulse();
+    wait (dut.datapath.aligned);
+    expect_cause("link reset, clock lane aligned again", 2);
+    start = $realtime;
+    while (!dut.datapath.lanes.failed && $realtime - start < 1.0e9) @(posedge core_clk);
+    check(dut.datapath.lanes.failed, "idle output beyond the limit: lane training fails");
+    #(1_000_000);
+    expect_cause("lane training failed", 3);
+    check(dut.link_status[7], "lane training failed: sticky lost flag set");
+    fe.dc_offset = 0;
+    wait_ready(1'b1, ready_us, "lane training failed: link ready once the idle level is back");
+    if (!link_ready) return;
+    check_trained("lane training failed");
+    check_latency("lane training failed");
+
+    // front end held in reset, so the link never leaves lane training;
+    // the FE_RESET change is no loss
+    hold_pulses      = 0;
+    fe_reset_request = 1'b1;
+    start = $realtime;
+    while (dut.link_status[15:12] != 4'hF && $realtime - start < 2.0e9) @(posedge core_clk);
+    repeat (8) @(posedge core_clk);
+    check(lane_result == {4{16'h4000}}, $sformatf("front end held in reset: lane words %0h, quiet only",
+                                                  lane_result));
+    expect_cause("front end held in reset, before the stall time", 3);
+    start = $realtime;
+    while (hold_pulses == 0 && $realtime - start < 4.0e9) @(posedge core_clk);
+    check(hold_pulses == 1, $sformatf("front end held in reset: %0d watchdog resets", hold_pulses));
+    #(1_000_000);
+    expect_cause("front end held in reset, stall watchdog", 4);
+    check(!link_ready, "front end held in reset: link not ready");
+    fe_reset_request = 1'b0;
+    wait_ready(1'b1, ready_us + 2000, "front end released: link ready");
+    if (!link_ready) return;
+    expect_cause("front end released", 4);
+    check_trained("front end released");
+    check_latency("front end released");
+
+    // a core reset clears the cause and keeps the lane words
+    words = lane_result;
+    @(posedge core_clk);
+    #1000;
+    core_rst_n     = 1'b0;
+    cfg_round_trip = '0;
+    cfg_tx_enable  = '0;
+    cfg_rx_enable  = '0;
+    #(1_000_000);
+    expect_cause("core reset", 0);
+    check(lane_result == words, "core reset: lane words kept");
+    @(posedge core_clk);
+    #1000;
+    core_rst_n     = 1'b1;
+    cfg_round_trip = 11'd40;
+    cfg_tx_enable  = 4'hF;
+    cfg_rx_enable  = 4'hF;
+    cfg_update     = 1'b1;
+    @(posedge core_clk);
+    #1000;
+    cfg_update     = 1'b0;
+    wait_ready(1'b1, 500, "core reset: link ready again");
+    if (!link_ready) return;
+    check(lane_result == words, "core reset: lane words kept once ready");
+    check_latency("core reset");
+  endtask
+
+  // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
   initial begin
@@ -761,20 +1091,37 @@ module selt_link_review_tb;
     void'($value$plusargs("train_log2=%d", train_log2));
     void'($value$plusargs("ready_us=%d", ready_us));
     void'($value$plusargs("centre_extra_ps=%d", centre_extra_ps));
+    watchdog_on    = $test$plusargs("watchdog");
+    watchdog_rst_n = 1'b1;
+    bad_delay_tap  = $test$plusargs("bad_delay_tap");
+
+    // a bad run holds the host's clear high
+    if ($test$plusargs("bad_clear")) force dut.cause_clear = 1'b1;
     train_log2_value = 4'(train_log2);
     dwell_log2       = train_log2 < 6 ? 6 : train_log2 > 10 ? 10 : train_log2;
 
     // The model sends no edge before its bit time, so the clock pin is
-    // delayed by more than the earliest lane's lead.
+    // delayed by more than the earliest lane's lead, with 500 ps to spare
+    // for jitter and for the clock lane's error under a lag.
     fe.pll_pin_skew_ps = 1500.0;
     for (int p = 0; p < 4; p++) begin
       lane_skew[p] = 0;
       void'($value$plusargs($sformatf("skew%0d_ps=%%d", p), lane_skew[p]));
+      lag_given[p] = $value$plusargs($sformatf("lag%0d_ps=%%d", p), lag_ps[p]);
+      if (lag_given[p]) begin
+        lag_any      = 1'b1;
+        lane_skew[p] = lag_ps[p] - 300;
+      end
+      if (real'(500 - lane_skew[p]) > fe.pll_pin_skew_ps) fe.pll_pin_skew_ps = real'(500 - lane_skew[p]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (lag_given[p]) lane_skew[p] = lag_ps[p];
       fe.data_skew_ps[p] = fe.pll_pin_skew_ps + real'(lane_skew[p]);
     end
-    $display("case %s: lane skew %0d %0d %0d %0d ps, tap %0.0f ps, TRAIN_LOG2 %0d, idle %0d +- %0d LSB",
-             cases, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], tap_ps, train_log2,
-             fe.dc_offset, fe.noise_lsb);
+    $display("case %s: lane %s %0d %0d %0d %0d ps, clock pin %0.0f ps, tap %0.0f ps, TRAIN_LOG2 %0d, idle %0d +- %0d LSB",
+             cases, lag_any ? "lag (lanes with +lag) or skew" : "skew", lane_skew[0], lane_skew[1],
+             lane_skew[2], lane_skew[3], fe.pll_pin_skew_ps, tap_ps, train_log2, fe.dc_offset,
+             fe.noise_lsb);
 
     #(100_000);
     case (cases)
@@ -784,6 +1131,7 @@ module selt_link_review_tb;
       "lock-held":   clock_lane_held();
       "framing":     framing_count();
       "core-reset":  core_reset_alone();
+      "causes":      loss_causes();
       default:       check(1'b0, {"unknown case ", cases});
     endcase
 
@@ -791,6 +1139,11 @@ module selt_link_review_tb;
           $sformatf("link ready with an untrained lane in %0d core cycles", ready_untrained));
     check(flags_stale == 0,
           $sformatf("lane flags left set during a PLL reset in %0d core cycles", flags_stale));
+    check(words_stale == 0 && words_early == 0,
+          $sformatf("lane words not zero in %0d core cycles of a PLL reset and at %0d alignments",
+                    words_stale, words_early));
+    check(words_moved == 0, $sformatf("lane words changed %0d times while the link stayed ready",
+                                      words_moved));
     if (cases != "idle-beyond")
       check(scans_checked > 0, "at least one single lane scan timed");
     if (scans_checked > 0)

@@ -51,6 +51,8 @@ module selt_link_xcheck_tb;
   logic             slot_abort;
   logic [10:0]      refill_address = '0;
   logic             fe_reset_request = 1'b0;
+  logic [2:0]       loss_cause;
+  logic [3:0][15:0] lane_result;
 
   // a bad run drives an unknown front-end reset request
   initial if ($test$plusargs("bad_x")) fe_reset_request = 1'bx;
@@ -86,6 +88,10 @@ module selt_link_xcheck_tb;
     .status_clear      (1'b0),
     .link_ready        (link_ready),
     .link_status       (link_status),
+    .cause_clear       (1'b0),
+    .watchdog_cause    (3'd0),
+    .loss_cause        (loss_cause),
+    .lane_result       (lane_result),
     .txcopy_wr_en      (txcopy_refill_req),
     .txcopy_wr_addr    (refill_address),
     .txcopy_wr_data    (14'h0155),
@@ -138,7 +144,8 @@ module selt_link_xcheck_tb;
 
   always @(posedge core_clk)
     if (core_rst_n && ^{link_ready, link_status, txcopy_refill_req, txcopy_accept, fe_reset_n,
-                        fe_tx_clk, fe_tx_data, slot_ready, overrun, slot_abort} === 1'bx) begin
+                        fe_tx_clk, fe_tx_data, slot_ready, overrun, slot_abort, loss_cause,
+                        lane_result} === 1'bx) begin
       if (unknown == 0) $display("first unknown core-side output at %0t ns", $time / 1000);
       unknown++;
     end

@@ -71,6 +71,8 @@ module selt_link_ooc #(
     logic [10:0]      window_index;
     logic [3:0][13:0] window_sample;
     logic             window_kept;
+    logic [2:0]       loss_cause;
+    logic [3:0][15:0] lane_result;
 
     selt_fe_link #(
       .EDGE_BRIDGE    (LINKS == 2 && fe == 0),
@@ -89,6 +91,10 @@ module selt_link_ooc #(
       .status_clear      (settings[22]),
       .link_ready        (link_ready),
       .link_status       (link_status),
+      .cause_clear       (settings[21]),
+      .watchdog_cause    (settings[2:0]),
+      .loss_cause        (loss_cause),
+      .lane_result       (lane_result),
       .txcopy_wr_en      (write_enable),
       .txcopy_wr_addr    (write_address),
       .txcopy_wr_data    (write_data),
@@ -154,7 +160,7 @@ module selt_link_ooc #(
           sum <= sum + read_data + slot_stamp;
         end
 
-      assign port_check[4*fe + port] = ^{sum, overrun, link_status, link_ready};
+      assign port_check[4*fe + port] = ^{sum, overrun, link_status, link_ready, loss_cause, lane_result[port]};
     end
   end
 
