@@ -199,7 +199,7 @@ until that test or run exists and passes.
        same word alignment, samples and round trip after every relock
        (make link-test, runs skew-early-0p6, skew-late-0p6,
        skew-early-1p1, skew-late-1p1 and skew-mixed, 8 relocks each;
-       make link-skew-full, 50 relocks each). A lane 2.1 ns late fails
+       make link-skew-full, 50 relocks each). A lane 5 ns late fails
        training (bad-lane-skew must fail).
      - closed
    * - A2
@@ -356,11 +356,13 @@ until that test or run exists and passes.
      - Both ends of every eye are taken where the offset's failure count
        crosses a quarter of the dwell, so the eye middle has no bias. The
        lane dwell is 2^6 to 2^10 samples and every second tap is observed.
-       The budget gives 462 ps of margin each side and tap limits of 10 ps
-       to 26.5 ps (specification 4.7).
-     - Review bench at +-1.1 ns with DELAYF taps of 10 ps and 26 ps (make
-       link-test, runs review-tap-10 and review-tap-26, 3 relocks each;
-       make link-review-full, 20 relocks each).
+       The budget gives 462 ps of margin each side. An eye at offset 2 is
+       also a valid late position, which widens the tolerated tap to 10 ps
+       to 75 ps (specification 4.7, row F3).
+     - Review bench in the worst case (lane at the late end of the
+       allowance, clock lane a step early) with DELAYF taps of 10, 18, 25,
+       32 and 75 ps (make link-test, runs review-tap-10 to review-tap-75;
+       make link-review-full, 50 relocks each, 1286 passed each).
      - closed
    * - D4
      - The loop-end rule takes the reverberation in the second branch of

@@ -182,9 +182,9 @@ Section 4.6. The outcomes are fixed as follows.
 
 * A settings write is always complete before a following ``START`` is
   taken, because one transfer is outstanding. The run then waits in its
-  first step until every front end with an active port has acknowledged
-  the last change, so the written value and the run's enables are both in
-  force before the first averaged symbol.
+  first step until every ready front end has acknowledged the last
+  change, so the written value and the run's enables are both in force
+  before the transient guard and the first averaged symbol.
 * A settings write after the write with ``START`` is rejected with
   ``SEQ_ERROR.SETTINGS_REJECTED``, including one that arrives while the
   run still waits for an acknowledge.
@@ -262,11 +262,12 @@ Offset Name             Access Reset      Fields
                                           [31:24] times ready, saturating
 0x0040 SEQ_CONTROL      RW/W1P 0          [0] START (W1P), [1] ABORT (W1P),
                                           [5:4] OPERATION: 0 measure, 1 store
-                                          reference, 2 noise, [9:8] STANDARD:
-                                          0 open, 1 short, 2 load
+                                          reference, 2 noise, 3 refused, [9:8]
+                                          STANDARD: 0 open, 1 short, 2 load
 0x0044 SEQ_STATUS       RO/W1C 0          [0] BUSY, [1] DONE (W1C), [2]
-                                          SYMBOL_WRITE_ALLOWED, [7:4] state,
-                                          [27:16] ports still active
+                                          SYMBOL_WRITE_ALLOWED, [7:4] state
+                                          (Section 3.1), [27:16] ports still
+                                          active
 0x0048 SEQ_ERROR        W1C    0          [0] START_BUSY, [1] BAD_STANDARD,
                                           [2] BAD_AVG_LOG2, [3] NO_PORT, [4]
                                           NO_REFERENCE, [5] FRONT_END_LOST, [6]
@@ -288,9 +289,10 @@ Offset Name             Access Reset      Fields
 0x0078 NOISE_SHIFT      S      2          [1:0] lane input shift s of noise runs
 0x00A0 LANE_TRAIN_LO0   RO     0          front end N at 0x00A0 + 8N, lanes 0
 0x00A8 LANE_TRAIN_LO1                     and 1: [6:0] lane 0 DELAYF tap,
-0x00B0 LANE_TRAIN_LO2                     [10:8] lane 0 word offset, [14] lane
-                                          0 quiet, [15] lane 0 trained, [31:16]
-                                          lane 1 in the same layout
+0x00B0 LANE_TRAIN_LO2                     [10:8] lane 0 MSB position m, two's
+                                          complement, [14] lane 0 quiet, [15]
+                                          lane 0 trained, [31:16] lane 1 in the
+                                          same layout
 0x00A4 LANE_TRAIN_HI0   RO     0          front end N at 0x00A4 + 8N, lanes 2
 0x00AC LANE_TRAIN_HI1                     and 3 in the layout of LANE_TRAIN_LO
 0x00B4 LANE_TRAIN_HI2
@@ -302,11 +304,14 @@ Offset Name             Access Reset      Fields
                                           of front end N
 ====== ================ ====== ========== =========================================
 
-The lane tap and offset fields hold the result of the front end's last
-completed data lane scan and read 0 until a scan has completed after the
-link's last release. The causes of ``LINK_LOSS_CAUSE`` are defined in the
-specification, Section 4.6. A later loss overwrites the code, and a loss
-in the same cycle as a host clear leaves the new code.
+The lane fields hold the lane words of the front end's last completed
+data lane scan (specification, Section 4.7) and read 0 until a scan has
+completed after the link's last release. They are held in the link, so a
+reset of the core domain alone leaves them, as it leaves the link's
+training. The causes of ``LINK_LOSS_CAUSE`` are
+defined in the specification, Section 4.6. A later loss overwrites the
+code, a loss in the same cycle as a host clear leaves the new code, and a
+reset of the core domain clears every code.
 
 A reference is marked stored when its STORE_REF command ends without
 error. Every mark is cleared by a change of ``ROUND_TRIP``, by a reset of
@@ -362,7 +367,7 @@ Word w  Name             Fields
                          NOISE_RECORD, [16] CAL_OVERFLOW, [17]
                          MASK_FLAG, [18] REFLECTOGRAM_OVERFLOW, [19]
                          REFERENCE_OVERFLOW, [20] MEASUREMENT_OVERFLOW,
-                         [21] NOISE_REFERENCE
+                         [21] ROUND_TRIP_ERROR, [22] NOISE_REFERENCE
 ======= ================ ================================================
 
 TAP_AMBIGUOUS is set when the loop-end rule found a bridged tap. The
@@ -370,14 +375,22 @@ reflectogram does not show which of the two branches behind the junction
 is the tap, so LOOP_LENGTH then assumes that the tap is the shorter one.
 
 Bits [10:0] of FLAGS come from the sequencer and the lanes and are valid
-for the last run of the port. NOISE_RECORD is set when the last run was a
-noise run that stored the port's noise record. In a noise run
-AVG_OVERFLOW reports a saturated power sum and LANE_OVERFLOW includes
-the input shift's saturation. NOISE_REFERENCE is set when calibration
-found the noise mark on one of the port's references and refused it
-(specification Section 21.6). They are cleared by ``START``, except
-LANE_OVERFLOW, which holds the lane's sticky flag since that start.
-Bits [31:16] are written with the other words.
+for the last run of the port. They are cleared by ``START``.
+RX_DISABLED marks a masked port whose ``RX_ENABLE`` bit was clear at the
+``START`` (Section 3.1). NOISE_RECORD is set when the last run was a
+noise run that stored the port's noise record. LANE_OVERFLOW is set when
+a symbol that the port's averager counted in the last run saturated in
+its lane, in the transform or, in a noise run, in the input shift.
+Windows discarded by the guard or skipped by ``SETTLE`` do not set it. In
+a noise run AVG_OVERFLOW reports a saturated power sum.
+
+Bits [31:16] are written with the other words, at the end of each
+CALIBRATE, and a ``START`` leaves them. ROUND_TRIP_ERROR is set when a
+reference was stored with another L than ``ROUND_TRIP`` (specification
+Section 10.7), and NOISE_REFERENCE when one of the port's references
+carries the noise mark (specification Section 21.6). In both cases the
+calibration is refused, words 0 to 18 are written as zero and POST_ERROR
+is set.
 
 2.7 Symbol window
 -----------------
@@ -432,22 +445,29 @@ limit at or below ``TRACE_WORDS`` ends the trace in the next cycle.
 ------------------------
 
 A run is started by a write of ``SEQ_CONTROL`` with ``START`` set. The
-sequencer takes ``PORT_MASK``, ``OPERATION`` and ``STANDARD``, drops every
-port whose front end is not ready (``LOST``), every port whose
-``RX_ENABLE`` bit is clear (``RX_DISABLED``, which also sets
-``SEQ_ERROR.RX_DISABLED``) and, for a measurement, every port without all
-three references (``NO_REFERENCE``). With no port left the run ends at
-once with ``NO_PORT``. An operation of 3, a standard of 3 (for a
-reference store) or an ``AVG_LOG2`` above 16 ends it with
-``BAD_OPERATION``, ``BAD_STANDARD`` or ``BAD_AVG_LOG2``.
+sequencer takes ``PORT_MASK``, ``OPERATION``, ``STANDARD`` and, for a
+noise run, ``NOISE_SHIFT``. An operation of 3, a standard of 3 (for a
+reference store) or an ``AVG_LOG2`` above 16 ends the run at once with
+``BAD_OPERATION``, ``BAD_STANDARD`` or ``BAD_AVG_LOG2``, in that order of
+precedence, and sets no other error bit. Otherwise the sequencer drops
+every masked port whose front end is not ready (``LOST``), every masked
+port whose ``RX_ENABLE`` bit is clear (``RX_DISABLED``, which also sets
+``SEQ_ERROR.RX_DISABLED``) and, for a measurement, every masked port
+without all three references (``NO_REFERENCE``, which also sets
+``SEQ_ERROR.NO_REFERENCE``). A port can carry more than one of these
+flags. With no port left the run ends at once with ``NO_PORT``. The
+port flags ``LOST``, ``RX_DISABLED`` and, for a measurement,
+``NO_REFERENCE`` are set for the masked ports even when the run is
+refused.
 
 The run then goes through these steps:
 
 1. The transmitters of the active ports are enabled (``TX_ENABLE`` and
-   the mask). The sequencer waits until every front end with an active
-   port has acknowledged the new enables, which it does at its next
-   symbol boundary, once they are in force (Section 2.2).
-2. After a guard of 303 us (16,384 core cycles in the image), which keeps
+   the mask). The sequencer waits until every ready front end, with or
+   without an active port, has acknowledged the last change of its
+   settings, which it does at its next symbol boundary, once they are in
+   force (Section 2.2).
+2. After a guard of 607 us (32,768 core cycles in the image), which keeps
    windows captured before the change out of the average (specification
    Section 21.2), every active averager is started with ``SETTLE`` and
    ``AVG_LOG2`` and the sequencer waits for all of them.
@@ -458,21 +478,43 @@ The run then goes through these steps:
 5. ``BUSY`` falls and ``DONE`` is set.
 
 A noise run (``OPERATION`` = 2) clears the transmit enables of every
-port of every front end in step 1 and waits for every ready front end,
-starts the averagers in power mode in step 2 and gives STORE_NOISE(port)
-in step 4. From its ``START`` until ``BUSY`` falls the lanes shift their
-input by ``NOISE_SHIFT``. The noise record and its conversion to dBm/Hz
-are given in the specification, Section 21, together with the outcome of
-each event that can meet a noise run.
+port of every front end in step 1, starts the averagers in power mode in
+step 2 and gives STORE_NOISE(port) in step 4. From its ``START`` until
+``BUSY`` falls the lanes shift their input by ``NOISE_SHIFT``. A port
+whose noise record has been stored gets ``NOISE_RECORD``. The noise
+record and its conversion to dBm/Hz are given in the specification,
+Section 21, together with the outcome of each event that can meet a
+noise run.
 
 A front end that stops being ready during steps 1 and 2 has its active
 ports aborted at their averagers, removed from the run and marked
 ``LOST``, and ``SEQ_ERROR.FRONT_END_LOST`` is set. This includes a front
 end that is reset because it did not acknowledge the enables in step 1.
 The other ports continue, and a run whose every front end is lost goes
-on through steps 3 to 5 with no port left. ``ABORT`` stops the run after
-the command in progress, marks every port without a result ``ABORTED``
-and sets ``SEQ_ERROR.ABORTED``.
+on through steps 3 to 5 with no port left. A loss in steps 3 and 4 has no
+effect on the run. ``ABORT`` stops the run after the command in
+progress, marks every port without a result or a stored noise record
+``ABORTED`` and sets ``SEQ_ERROR.ABORTED``. A command that ends with
+``cmd_error`` marks its port ``POST_ERROR`` and sets
+``SEQ_ERROR.POST_ERROR``, and a measurement then gives that port no
+CALIBRATE.
+
+The following table gives the sequencer states shown in
+``SEQ_STATUS`` bits 7 to 4 and in trace tap 26.
+
+===== ============ ========================================================
+Code  State        Step
+===== ============ ========================================================
+0     IDLE         no run, ``BUSY`` clear
+1     APPLY        step 1, waiting for the front ends
+8     GUARD        step 2, the transient guard
+2     AVERAGE      step 2, the averagers run
+3     STOP         step 3, one cycle
+4     NEXT_PORT    step 4, choosing the next port
+5     ISSUE        step 4, command offered to post-processing
+6     WAIT_CMD     step 4, command running
+7     FINISH       step 5, one cycle, flags and ``DONE``
+===== ============ ========================================================
 
 3.2 Domain resets
 -----------------

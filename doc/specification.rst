@@ -431,6 +431,59 @@ A lane with both bits clear has failed training, which is a link fault,
 or has not completed a scan since the link was released. The link
 reports ready only with bits 8 to 11 all set.
 
+The link keeps the cause of its last loss as a code on ``loss_cause``, in
+core_clk. A loss of the supervisor is classified in the cycle in which it
+leaves UP, by the first row of the table below whose condition holds then.
+The clock monitor of Section 16.4 reports its own resets of the link on
+``watchdog_cause``, and the link records those codes in the same way.
+
+==== ================= ==================================================
+Code Cause             Recorded when
+==== ================= ==================================================
+0    none              never a loss since the core reset or the last
+                       clear
+1    clock loss        the supervisor leaves UP with LOCK low or with a
+                       monitor window out of range, or the clock monitor
+                       resets a ready link whose clock it finds absent
+2    settings time-out the supervisor leaves UP because a handshake
+                       overran ``SETTINGS_TIMEOUT``
+3    training failure  the supervisor leaves UP on a link fault (phase
+                       training failed, no alignment, lane training
+                       failed or framing lost)
+4    stall             the clock monitor resets a link that has not been
+                       ready for its stall time with the clock present
+==== ================= ==================================================
+
+A later loss overwrites the code, and a link that becomes ready again
+keeps it. A pulse of ``cause_clear`` (one core cycle, from the host)
+sets it to 0, and a loss in the same cycle wins. A loss of the supervisor
+wins against a clock monitor report in the same cycle. A core reset sets
+the code to 0. A change of ``FE_RESET``, a link reset through the
+``RESET`` register and a relock that fails in LOCK or CHECK are no loss
+and leave the code. A link fault counts as a training failure only when LOCK
+and the monitor are good in that cycle. A forwarded clock that stops is
+therefore reported as a clock loss when LOCK falls before the framing
+check trips. The testbench's PLL model drops LOCK two reference periods
+after the last edge, before the framing fault. A clock lane that stops
+while the PLL holds LOCK, which the ``lock-held`` review case provokes,
+is reported as a training failure, because the link cannot tell it from
+a broken clock lane. How soon the device's PLL drops LOCK on a lost
+reference is not known.
+
+The diagnostic ports of ``selt_fe_link`` are listed below. All are in
+core_clk.
+
+================== ===== ======== =============================================
+Port               Dir   Width    Meaning
+================== ===== ======== =============================================
+``cause_clear``    in    1        clears ``loss_cause``, one cycle per host
+                                  write
+``watchdog_cause`` in    3        code of a clock monitor reset, nonzero only
+                                  in the first cycle of the reset
+``loss_cause``     out   3        cause of the last loss, table above
+``lane_result``    out   4 x 16   one lane word per data lane (Section 4.7)
+================== ===== ======== =============================================
+
 4.7 Data Lane Training
 ----------------------
 
@@ -465,11 +518,10 @@ The number of settings is that of the seven-bit ``DELAY.DEL_VALUE``
 field of every IOLOGIC in the Project Trellis ECP5 database (PIC tile
 bits), which also holds that field at 0 on an input without a DELAYF.
 
-The tap figure must lie between 10 ps and 24.7 ps (derived below). A larger
-tap lets a lane at the late end of the skew allowance settle on the eye
-two bits late, which fails training and costs a relock. A smaller tap shortens the delay
-range and with it the shortest chosen eye, until no margin is left at the
-chosen tap.
+The tap figure must lie between 10 ps and 75 ps (derived below). A
+smaller tap shortens the delay range and with it the shortest chosen eye,
+until no margin is left at the chosen tap. A larger tap leaves too few
+taps in one bit time for the eye length test.
 
 Samples are 14-bit two's complement, MSB first, with bits 13 to 7 in the
 first-half frame and bits 6 to 0 in the second. Line bit positions p are
@@ -545,12 +597,10 @@ observed tap and lane at N = 16, 1.2e-5 at N = 64 and 2.1e-9 at
 N = 128, which is why L is at least 6. Both the reset value of
 ``TRAIN_LOG2`` and the testbench value 4 give L = 6. With 4 lanes and 40
 observed taps in each chosen eye, about one training in 500 then sees a
-split eye. The chosen tap then lies off the middle, or a lane at the late
-end of the allowance trains to s = 2, fails and relocks the link.
+split eye. The chosen tap then lies off the middle.
 
 Training of a lane that is not quiet fails when its longest eye is
-shorter than 24 taps or when the eye's s is not 13, 0 or 1. The link
-then reports a link fault and the supervisor returns to RESET
+shorter than 24 taps. The link then reports a link fault and the supervisor returns to RESET
 (Section 4.6). A lane on which no
 offset failed in any sample at any tap carries no transitions, for
 example while the front end is held in reset or sends a constant. Such a
@@ -570,11 +620,12 @@ Section 16.4). That bring-up is the PLL lock time-out of 2^20 core cycles
 lane scan (1.9 ms), 42.6 ms in all, where an unlimited lane scan would
 take 119 ms by itself.
 
-The offset s is read as an MSB position m = -1 (s = 13), 0 or +1 bits
-from the clock-lane framing. At each first-half frame the link takes
-sample n of every lane from its history at p = m to m + 13, which needs
-the last bit of the word before sample n and the first bit of the word
-after it, so the take reads the last four words (p = -7 to 20). The sample is registered
+The offset s is read as an MSB position m = -1 (s = 13), 0, +1 or +2
+bits from the clock-lane framing. At each first-half frame the link takes
+sample n of every lane from its history at p = m to m + 13. At m = -1
+this needs the last bit of the word before sample n, and at m = 2 the
+first two bits of the word after it, so the take reads the last four
+words (p = -7 to 20). The sample is registered
 there and leaves on the window stream in the next second-half frame,
 together with the window index and kept flag that the clock-lane framing
 gave sample n one sample earlier. The window stream is therefore one
@@ -589,12 +640,15 @@ d + 25 t = 2022 m - 1011 ps to 2022 m + 1011 ps, and the scan covers d to
 d + 3150 ps. Eye 1 lies entirely inside the scan for d = -117 to
 +1011 ps and eye 0 for d up to -1011 ps. Between these the longer part
 wins, and the choice moves from m = 0 to m = 1 at d = -564 ps, where both
-parts are 1575 ps long. Above d = 1011 ps eye 1 is cut at its start but
-stays the longer part. For d from -1226 to +1353 ps (the allowance plus
-the clock lane's phase error) the chosen eye therefore has m = 0 or 1,
-and the history adds m = -1 as a spare early position. A lane lagging by
-2.1 ns, outside the allowance, sees eye 1 cut to 933 ps and eye 2
-complete, so it trains to s = 2 and fails.
+parts are 1575 ps long. Above d = 1011 ps eye 1 is cut at its start. It
+stays the longer part up to d = 1458 ps, and within the counting noise
+eye 2 can win from d = 1333 ps. For d from -1226 to +1353 ps (the
+allowance plus the clock lane's phase error) the chosen eye therefore has
+m = 0, 1 or 2, and the history adds m = -1 as a spare early position.
+Beyond these four positions no tap is valid, so a lane trains wherever a
+part of eye -1 to 2 of at least 24 taps lies in the scan. At 25 ps that
+holds for d from about -5.4 ns to +4.3 ns. A lane lagging by 5 ns sees
+55 ps of eye 2 and fails its training.
 
 The receive budget at the chosen tap is derived below. The shortest
 chosen eye sets the worst distance from the eye's middle to a bit edge,
@@ -628,6 +682,14 @@ peak jitter of clock and data (assumed)               80 ps
 margin each side at the chosen tap                    462 ps
 ===================================================== ============
 
+A near tie can go to the shorter of two parts, for example eye 2 cut to
+1470 ps at d = +1353 ps against eye 1 cut to 1680 ps. The shorter part
+wins only when the counting noise has moved the shared edge at least
+80 ps into the longer one, which moves the shorter part's middle 40 ps
+away from that edge. Its middle then lies at least 775 ps from the edge
+before the observation error, more than the 687 ps that the table keeps
+after the counting noise.
+
 The clock lane's trained phase is the lower of the two middle steps of
 an even stable run, and each end of the run is quantized to a whole step,
 so the phase error runs from one step early to half a step late. The
@@ -635,29 +697,65 @@ relock and skew benches measured -224 to +84 ps over 264 locks (make
 link-test on 58d95b8). An early clock lane adds to the lag of every data
 lane.
 
-The tap limits follow from the same figures. The lane at d = +1353 ps
-sees eye 1 cut to 1680 ps and the rest of the range, 126 taps less
-1680 ps, in eye 2. It must train to eye 1 when eye 1 is measured 150 ps
-short (100 ps of counting noise at the shared edge and 50 ps of
-observation) and eye 2 100 ps long, so 126 taps must stay below
-2 x 1680 - 250 = 3110 ps, which gives at most 24.7 ps per tap. The
-shortest chosen eye is half the range, 63 taps, and its middle lies 31.5
-taps from a bit edge. That distance less 100 ps, one tap and the 200 ps
-of gearbox window and jitter stays positive from 10 ps per tap up. The
-assumed 25 ps lies 1% above the upper limit, so a lane at the late end of
-the allowance, with the clock lane a whole step early and the counting
-noise against it, can take eye 2 and fail its training. The link then
-returns to RESET and trains again, so the fault costs a relock and never
-a wrong sample. Without the clock lane's early step the limit is 26.5 ps.
+The tap limits follow from the same figures. Every position from m = -1
+to 2 trains and no tap outside them is valid, so a longer range only adds
+eye parts that train. While 126 taps span less than two bit times
+(4044 ps, 32.1 ps per tap), the range splits into two equal parts at one
+bit edge when d is 1011 ps less 63 taps, which lies in the allowance for
+every such tap, and the shortest chosen eye is half the range, 63 taps. Its
+middle lies 31.5 taps from a bit edge. That distance less 100 ps, one tap
+and the 200 ps of gearbox window and jitter stays positive from
+300 / 30.5 = 9.8 ps per tap up, which gives the lower limit of 10 ps. From
+32.1 ps per tap a whole eye of 2022 ps lies in the scan at m = -1 to 2 for
+every d in the allowance. The eye must still show 12 observed taps, that
+is 24 taps, after the counting noise has taken up to 100 ps from each
+end, so 24 taps must fit in 2022 - 200 = 1822 ps. That gives the upper
+limit of 1822 / 24 = 75.9 ps, which is taken as 75 ps. The assumed 25 ps
+lies 2.5 times above the lower limit and 3 times below the upper one.
 
-The training result of each lane (tap, offset s and the trained and
-quiet flags) is held in the link (``lane_tap``, ``lane_offset``,
-``lane_trained`` and ``lane_quiet`` of ``selt_link_lane_train``). The
-trained and quiet flags of the last completed scan reach the host in bits
-8 to 15 of ``link_status`` (Section 4.6). The tap and offset are not
-readable over the register bus. The DELAYF controls are driven from
-feN_sclk registers, and the flags cross to core_clk with the other status
-bits, so training adds no new pair of clocks.
+The following table gives the margin each side at the chosen tap, worked
+as in the budget above, across the tap range.
+
+========= ============ ===================== ============
+DELAYF    Delay range  Shortest chosen eye   Margin
+tap       126 taps                           each side
+========= ============ ===================== ============
+10 ps     1260 ps      630 ps                5 ps
+18 ps     2268 ps      1134 ps               249 ps
+25 ps     3150 ps      1575 ps               462 ps
+32 ps     4032 ps      2016 ps               676 ps
+75 ps     9450 ps      2022 ps               636 ps
+========= ============ ===================== ============
+
+The training result of each lane is held in the link (``lane_tap``,
+``lane_offset``, ``lane_trained`` and ``lane_quiet`` of
+``selt_link_lane_train``). The trained and quiet flags reach bits 8 to 15
+of ``link_status`` (Section 4.6), and the whole result reaches core_clk
+as one lane word per data lane on ``lane_result``, laid out as in the
+following table.
+
+====== ==============================================================
+Bits   Field
+====== ==============================================================
+6-0    DELAYF setting of the lane, 0 to 126
+7      zero
+10-8   MSB position m, two's complement, from -1 (7) to 2
+13-11  zero
+14     quiet
+15     trained
+====== ==============================================================
+
+A quiet lane reads tap 0 and m = 0. A lane whose training failed reads
+the middle and position of its longest eye with both flags clear, until
+the relock clears the word. The words are zero from 8 core cycles after
+the supervisor enters RESET, and from a link reset, until the first scan
+after the release has ended. They change only at the end of a scan, so
+they are constant while the link is ready, and a core reset keeps them
+with the training. Tap and offset cross from feN_sclk bit by bit through
+two flops like the flags, and a word is taken in core_clk only when two
+successive synchronized samples agree, so it never mixes two scans. The
+DELAYF controls are driven from feN_sclk registers, so training adds no
+new pair of clocks.
 
 4.8 Transmit Timing
 -------------------
@@ -795,7 +893,8 @@ every multiplier input and output, and read their twiddles from the first
 quarter of the twiddle table (m = 0 to 511, ``rtl/lane/twiddle_512.hex``)
 through ``selt_rom``. The other quarters follow exactly from
 ``W^(m + 512 q) = (-j)^q W^m``. Pair 4 multiplies by 46341 with shifts and
-adds. One lane uses 9 block RAMs and 16 multipliers.
+adds. The transform uses 9 block RAMs and 16 multipliers, and the power
+stage of the lane (Section 21.4) two more, so one lane uses 18.
 
 A stage or rotator that cannot leave the 18-bit range for samples of
 ``INPUT_W`` bits has no saturation logic, which leaves the results
@@ -860,13 +959,54 @@ below, counted from the cycle of ``rd_en`` for sample 0 of a slot.
 =========================== =========== =====================================
 Event                       Cycle       Note
 =========================== =========== =====================================
+slot chosen                 -1          ``noise_shift`` sampled for the slot
 ``rd_en``, sample 0         0
 sample 0 taken by the core  3           2 cycles bridge latency, 1 register
 ``slot_release``            2050        after the last sample has returned
-``tone_first`` (tone 0)     2083        then one tone every second cycle
-``tone_last`` (tone 1023)   4129
-``lane_overflow`` set       4130        sticky per port until reset
+``tone_first`` (tone 0)     2084        then one tone every second cycle
+``tone_last`` (tone 1023)   4130
+``lane_overflow`` set       4131        transform saturation, sticky per
+                                        port until reset
+``lane_overflow`` set       i + 4       input saturation of sample i
+                                        (Section 21.3)
+``tone_overflow``           4131        the symbol saturated, input shift
+                                        included, one cycle
 =========================== =========== =====================================
+
+The tone stream leaves the lane through the ports below. ``tone_i``,
+``tone_q`` and ``tone_power`` belong to the tone that ``tone_valid`` marks
+in the same cycle.
+
+=================== ===== ====== ============================================
+Signal              Dir   Width  Meaning
+=================== ===== ====== ============================================
+``noise_shift``     in    2      input shift s, sampled in the cycle in
+                                 which a slot is chosen (Section 21.3)
+``tone_valid``      out   1      one tone of bins 0 to 1023
+``tone_port``       out   4      port of the symbol
+``tone_index``      out   10     tone k, tones follow in bit-reversed order
+``tone_i``          out   18     real part of X[k], signed
+``tone_q``          out   18     imaginary part of X[k], signed
+``tone_power``      out   35     P[k] of Section 21.4, unsigned
+``tone_first``      out   1      tone 0, the first of the symbol
+``tone_last``       out   1      tone 1023, the last of the symbol
+``tone_overflow``   out   1      one cycle after ``tone_last``, with
+                                 ``tone_port``: the symbol saturated in
+                                 its input shift or its transform
+``lane_overflow``   out   3      sticky saturation flag per slot port
+=================== ===== ====== ============================================
+
+The lane keeps the input saturation of each symbol in a queue of two
+flags from its last sample until the transform's last output position
+(2047) of that symbol, where it is joined with the transform's own flag
+for the symbol into ``tone_overflow``. The sticky ``lane_overflow`` is
+kept for the trace tap and is not a run result.
+
+The input shift sits between the bridge word and the transform's input
+register and adds no cycle. The squares of Section 21.4 are formed by two
+MULT18X18D that take the transform's output register as their input
+register, and the sum is registered with the tone outputs, so the power
+stage adds one cycle to the tone stream.
 
 8 Coherent Averager
 ===================
@@ -943,25 +1083,45 @@ tone can come back only one symbol (1024 tones) later, because every
 symbol carries each tone once in the same bit-reversed order, so the loop
 needs no bypass.
 
+The power sums of Section 21.5 use the same RAM and the same loop, with a
+second adder beside the I and Q adders. The mode latched at ``avg_start``
+travels with each tone through the loop, so a tone still in the loop when
+the next ``avg_start`` comes is written in the mode in which it was taken.
+
 The following table gives the averager ports besides the lane tone stream
 of Section 7.3.
 
-=================== ===== ====== ============================================
-Signal              Dir   Width  Meaning
-=================== ===== ====== ============================================
-``avg_start``       in    1      pulse, latches ``avg_settle`` and ``avg_log2``
-``avg_settle``      in    8      complete symbols skipped
-``avg_log2``        in    5      n, a value above 16 is taken as 16
-``avg_abort``       in    1      pulse, clears ``avg_busy`` and ``avg_done``
-``avg_busy``        out   1      from ``avg_start`` to the last tone
-``avg_done``        out   1      held until the next ``avg_start``
-``avg_overflow``    out   1      sticky, cleared by ``avg_start``
-``avg_log2_used``   out   5      n of the last start, for the stored record
-``rd_en``           in    1      read one tone of the sums
-``rd_tone``         in    10     tone to read
-``rd_valid``        out   1      two cycles after ``rd_en``, low when refused
-``rd_data``         out   72     {I, Q}, two cycles after ``rd_en``
-=================== ===== ====== ============================================
+===================== ===== ====== ============================================
+Signal                Dir   Width  Meaning
+===================== ===== ====== ============================================
+``avg_start``         in    1      pulse, latches ``avg_mode``, ``avg_settle``
+                                   and ``avg_log2``
+``avg_mode``          in    1      0 coherent sums, 1 power sums (Section 21.5)
+``avg_settle``        in    8      complete symbols skipped
+``avg_log2``          in    5      n, a value above 16 is taken as 16
+``avg_abort``         in    1      pulse, clears ``avg_busy`` and ``avg_done``
+``avg_busy``          out   1      from ``avg_start`` to the last tone
+``avg_done``          out   1      held until the next ``avg_start``
+``avg_overflow``      out   1      sticky, cleared by ``avg_start``
+``tone_overflow``     in    1      lane flag of the symbol that just ended
+``avg_lane_overflow`` out   1      sticky, a counted symbol saturated in the
+                                   lane, cleared by ``avg_start``
+``avg_log2_used``     out   5      n of the last start, for the stored record
+``rd_en``             in    1      read one tone of the sums
+``rd_tone``           in    10     tone to read
+``rd_valid``          out   1      two cycles after ``rd_en``, low when refused
+``rd_data``           out   72     {I, Q}, or ``{21'b0, SP}`` in power mode,
+                                   two cycles after ``rd_en``
+===================== ===== ====== ============================================
+
+The averager takes ``tone_overflow`` in the cycle after the last tone of
+a symbol of its port, where the lane gives it (Section 7.5). The flag of a
+counted symbol sets ``avg_lane_overflow`` two cycles later, so for the
+last symbol of a run it follows ``avg_done`` by one cycle. ``avg_start``
+clears it from the next cycle on. A flag that arrives in the cycle of
+``avg_start`` or in the cycle before belongs to a symbol of the previous
+run and is not taken. Flags of settle symbols, of a symbol open at
+``avg_start`` and of symbols after ``avg_done`` are ignored.
 
 A read shares the RAM read port with the accumulation, which has no
 backpressure. A read issued in a cycle in which the averager takes a tone
@@ -970,9 +1130,12 @@ issues it again. A read during accumulation returns each tone either
 before or after the current symbol was added, so the order between a read
 and an update of the same tone is free.
 
-A build parameter ``SUM_W`` (36) sets the sum width. The benches run a
-22-bit copy next to the 36-bit one to exercise saturation, which legal
-lane outputs cannot reach at 36 bits (Section 8.2).
+A build parameter ``SUM_W`` (36) sets the sum width and ``POWER_W`` (51)
+the power sum width. The word is 2 ``SUM_W`` bits wide, and ``POWER_W``
+must lie between 35 and 2 ``SUM_W``, which elaboration checks. The benches
+run a copy with ``SUM_W`` = 22 and ``POWER_W`` = 40 next to the full one
+to exercise saturation, which legal lane outputs cannot reach at full
+width (Sections 8.2 and 21.5).
 
 9 Stored Formats
 ================
@@ -1197,7 +1360,11 @@ built from four signed 18 x 18 partial products with their own output
 registers, and num_k enters the quotient terms as two parts. The range
 tests of the shift and of sat36 look at the bits above the limit, and the
 floor test compares den with a mask decoded from ``DEN_FLOOR``, so no
-test needs a carry chain.
+test needs a carry chain. The decoded mask is registered in the
+calibration engine and follows ``cfg_den_floor`` by one cycle, because
+the setting comes from the register file across the die. Settings change
+only while the sequencer is idle, and a ``CALIBRATE`` reads 384 words
+before its first floor test, so the extra cycle changes no result.
 
 The normalized sums are kept to 34 bits. A record whose sums lie outside
 Section 8.2 therefore wraps, while the model computes with unbounded
@@ -1232,17 +1399,22 @@ QUOTIENT_W = 17, so saturation to 18 bits is the divider's own overflow.
 following table gives the memory traffic of each command, with the times
 seen on the bench behind a memory that stalls at random.
 
-=============== ================================================= ==========
-Command         Bursts                                            Cycles
-=============== ================================================= ==========
-``STORE_REF``   32 writes of 256 words from the averager sums     9,900
-``STORE_MEAS``  32 writes of 256 words from the averager sums     9,900
-``CALIBRATE``   192 reads of 128 words, 16 + 16 writes of 256     136,000
-=============== ================================================= ==========
+================ ================================================= ==========
+Command          Bursts                                            Cycles
+================ ================================================= ==========
+``STORE_REF``    32 writes of 256 words from the averager sums     9,900
+``STORE_MEAS``   32 writes of 256 words from the averager sums     9,900
+``CALIBRATE``    192 reads of 128 words, 16 + 16 writes of 256     136,000
+``STORE_NOISE``  32 writes of 256 words from the power sums        9,900
+================ ================================================= ==========
 
-The following table splits one ``CALIBRATE`` of 136,082 cycles by the
-state of ``selt_postproc``, as counted by the post-processing bench with the
-FPGA divider behind the stalling memory (``make dsp-test``).
+The command codes on ``cmd_op`` are 0 for ``STORE_REF``, 1 for
+``STORE_MEAS``, 2 for ``CALIBRATE`` and 3 for ``STORE_NOISE``, whose
+record is given in Section 21.6. The following table splits one
+``CALIBRATE`` of 136,084 cycles by the state of ``selt_postproc``, as
+counted by the post-processing bench with the FPGA divider behind the
+stalling memory (``make dsp-test``, working tree after the registered
+event search input of Section 11.5).
 
 =================== ========== =============================================
 State               Cycles     Parts
@@ -1251,8 +1423,8 @@ State               Cycles     Parts
 ``CALIBRATE``       86,588     1024 tones, 84.6 per tone on average, at most 93
 ``CALIBRATE_DRAIN`` 25         last tone
 ``GAMMA_WRITE``     5,774      16 writes of 256 words
-``REFLECTOGRAM``    8,941      transform, events and 16 writes of 256 words
-``LENGTH``, rest    69         loop length and result words
+``REFLECTOGRAM``    8,942      transform, events and 16 writes of 256 words
+``LENGTH``, rest    70         loop length and result words
 =================== ========== =============================================
 
 The loads and the tones do not overlap, so a faster divider would save at
@@ -1460,7 +1632,12 @@ goes to the SDRAM as two words. A run takes about 8,900 cycles.
 
 ``selt_event_search`` takes the samples as a stream with backpressure. It
 holds the stream for two cycles at the start of every block of 32
-candidates to read that block's threshold, which is taken as unsigned. It
+candidates to read that block's threshold, which is taken as unsigned.
+Each taken sample is registered at the search input and completes the
+test of the candidate before it in the next cycle, because the samples
+come from the reflectogram store across the unit. The search therefore
+ends one cycle after its last sample, with the same events as without
+the register. It
 tracks the last event, also past the eighth, for the merge rule of
 Section 11.3, keeps the eight reported events with their neighbours a and
 c, and interpolates them after the last sample through a ``selt_div``
@@ -1507,7 +1684,9 @@ Word            Contents
 18              ``mask_count`` in bits 9 to 0
 19              bit 16 ``cal_overflow``, bit 17 ``mask_flag``, bit 18
                 ``refl_overflow``, bit 19 overflow flag of a reference
-                record, bit 20 ``avg_overflow`` of the measurement
+                record, bit 20 ``avg_overflow`` of the measurement,
+                bit 21 ``round_trip_error`` (Section 10.7), bit 22
+                ``NOISE_REFERENCE`` (Section 21.6)
 =============== ============================================================
 
 Unreported events are written as zero. The register file fills bits 15 to
@@ -1545,17 +1724,21 @@ The model writes stimulus and expected results for the RTL benches:
 
 .. code-block:: text
 
-   python3 -m model.selt.vectors --out DIR [--case NAME] [--short] [--seed N]
+   python3 -m model.selt.vectors --out DIR [--case NAME] [--short] [--seed N] [--no-noise]
    python3 -m model.selt.vectors --out DIR --verify
 
 ``--case`` selects one of ``lane``, ``averager``, ``calibration``,
 ``reflectogram`` and ``engine`` and may be repeated. Without it every case
 is written. ``--short`` keeps few symbols and small n for CI, and every
-symbol still has 2048 samples. ``--verify`` reads a written folder back,
-recomputes every expected file from the stimulus files with the model and
-fails on any difference. ``make vectors-short`` writes and checks the short
-set in ``build/vectors/short``, and ``make vectors`` adds the full set in
-``build/vectors/full``.
+symbol still has 2048 samples. The noise-mode parts of the lane, averager
+and engine cases (Section 12.4) are written by default, and
+``--no-noise`` leaves them out. They draw from a random generator of
+their own, so the other files are the same with and without them.
+``--verify`` reads a written folder back, recomputes every expected file
+from the stimulus files with the model and fails on any difference.
+``make vectors-short`` writes and checks the short set in
+``build/vectors/short``, and ``make vectors`` adds the full
+set in ``build/vectors/full``.
 
 Every file is readable by ``$readmemh``. A file starts with one comment
 line and then holds one value per line, in hexadecimal with as many digits
@@ -1641,6 +1824,155 @@ with x the test symbol, h the FIR, q the ``fir_shift`` of the manifest and
 round the rounding of Section 6. The receive sample at counter value c is
 e[(c - L) mod 2048], so every kept window of either mode equals e and both
 modes give the expected results.
+
+The noise-mode files of the lane and averager cases (Section 12.4) also
+drive two unit benches. ``make lane-noise-test`` and ``make dsp-test``
+run them on the short set in CI, and ``make lane-noise-full`` and
+``make dsp-power-full`` on the full set.
+
+The lane bench holds lane 0 with bridge models for ports 0, 4 and 8. It
+queues every slot of a step at once, with stamps in the order of the
+step, so the lane reads them back to back in that order, and it resets
+the lane before each step. In every step, tone n of a slot must leave the
+lane 2084 + 2n cycles after the slot's first read, and P must equal the
+square sum of the I and Q of its own cycle. At the end of a step, each
+port's ``lane_overflow`` must equal the OR of the manifest's ``overflow``
+over the port's slots. A flag must rise i + 4 cycles after the first read
+of a slot whose sample i is the first that the shift saturates, and 4131
+cycles after it for a transform saturation. The following table gives the
+steps.
+
+============ ================================ ================================
+Step         Slots                            Further checks
+============ ================================ ================================
+coherent     ``lane_in`` of ports 0, 4 and 8  I and Q against ``lane_out``, P
+             at shift 0                       equal to I^2 + Q^2 of the
+                                              expected tone
+shift s      the symbols of                   I, Q and P against
+             ``lane_noise_in_sS`` at shift s, ``lane_noise_out_sS``
+             the edge symbol alone on port 8
+shift change seven slots of the four shifts,  every symbol at the shift in
+             with new shifts that take effect force in the cycle before its
+             in the last read cycle of a      first read, I, Q and P against
+             slot, in the first read cycle of the file of that shift
+             the next slot and at read
+             address 1001
+============ ================================ ================================
+
+The averager bench holds two averagers of port 5, the full one and the
+narrow copy of Section 8.4. Every run starts at tone 300 of a symbol of
+the port, which must not count, and puts symbols of ports 1 and 9 between
+those of the port, with a free cycle after every tone in every second
+symbol. After each run every tone is read back and ``avg_done``,
+``avg_busy``, ``avg_log2_used`` and ``avg_overflow`` of both copies are
+checked. The expected power sum of the narrow copy is min(SP, 2^40 - 1),
+with its flag set when SP exceeds 2^40 - 1, where SP is the exact sum of
+the entry's P values. In power mode the narrow copy reads
+``{4'b0, SP[39:0]}`` in its 44-bit word. The bench first checks that the
+exact sums give the entry's own file. A coherent sum is checked in the
+narrow copy only while every partial sum of the run fits its 22 bits. The
+following table gives the steps.
+
+=================== ============================== ============================
+Step                Stimulus                       Further checks
+=================== ============================== ============================
+runs                ``avg_a``, ``pwr_a``,          every tone against
+                    ``avg_b``, then every other    ``NAME_sum``
+                    entry
+power then coherent ``pwr_a``, then a coherent     every tone reads
+                    ``avg_start`` in the cycle     ``{21'b0, SP}`` as the power
+                    after its last counted tone    run stored it
+coherent then power ``avg_a``, then a power        every tone reads
+                    ``avg_start`` in the cycle     ``{21'b0, S[50:0]}`` of the
+                    after its last counted tone,   coherent word S, then
+                    then ``pwr_b``                 ``pwr_b`` against its sums
+abort               ``avg_abort`` at tone 500 of   ``avg_busy`` and
+                    the second symbol of a power   ``avg_done`` low after the
+                    run, then nine symbols of the  abort and after the symbols,
+                    port                           the next ``pwr_a`` run
+                                                   against its sums
+=================== ============================== ============================
+
+Throughout the averager bench, a read goes out in one cycle of four, to a
+random tone or to one that has just entered the loop. A served read must
+return the tone's sum before or after the current symbol was added, as
+the latched mode shows it. A refused read must fall in the cycle of a
+tone of the port at the lane ports or in the cycle after it. Each bench
+runs again with each planted expected-value error of its ``+bad`` list
+and must fail the check concerned (``lane-noise-test`` and
+``dsp-power-selftest``).
+
+12.4 Noise-mode vectors
+-----------------------
+
+The noise-mode parts add the files in the following table, in the format
+of Section 12.1. S is the input shift (0 to 3).
+
+=============================== ======= =======================================
+File                            Width   Line contents
+=============================== ======= =======================================
+``lane_noise_in_sS.hex``        16      receive sample, 2048 lines per symbol
+``lane_noise_out_sS.hex``       81      {tone[9:0], I[17:0], Q[17:0],
+                                        P[34:0]} in lane output order, 1024
+                                        lines per symbol
+``NAME_in.hex`` (power)         81      as ``lane_noise_out``, settle symbols
+                                        first and one extra symbol after the
+                                        last
+``NAME_sum.hex`` (power)        72      ``{21'b0, SP[50:0]}``, tones 0 to 1023
+``eng_pPP_noise_in.hex``        16      the port's quiet-line symbols, 2048
+                                        lines each
+``eng_pPP_noise_rec.hex``       16      expected noise record (Section 21.6)
+=============================== ======= =======================================
+
+The manifest holds the lane files under ``lane.noise``, keyed by S, with
+per-symbol lists ``input_saturated`` (the input shift saturated) and
+``overflow`` (input shift or transform saturated). Power entries of the
+averager case carry ``"mode": "power"`` and their ``power_w``. The engine
+case holds ``engine.noise`` with n, ``settle``, the shift, L, the number
+K of symbols per port and, per port, the quiet line, the expected
+``lane_overflow`` and ``avg_overflow`` and ``record_lane_overflow``, the
+lane overflow of the counted symbols that word 7 of the record carries in
+bit 4. ``--verify`` also checks word 7 of every tone against these flags.
+The following table gives the contents.
+
+=============== ============================================================
+Case            Noise-mode contents
+=============== ============================================================
+lane            at each shift, a symbol of the radio and of the white-120
+                line of Section 21.9 (the full set adds xtalk and white-q),
+                then an edge symbol of white-140 whose samples 100 to 102
+                are (8191 >> S) + 1, -(8192 >> S) and 8191 >> S, so two
+                saturate and the largest passing value follows. At S = 0
+                they are -8192, 8191 and -8191, which pass. The radio
+                symbol saturates the transform at S = 3
+averager        random 18-bit tones at n = 2 with one settle symbol and
+                ``POWER_W`` = 51, and full-scale tones at ``POWER_W`` = 40,
+                which hold at n = 5 and saturate at n = 6. The full set adds
+                random tones at n = 8 in both widths and full-scale tones at
+                n = 6 and 51 bits
+engine          a noise run of all twelve ports at the default shift with
+                L = 37. Port p carries the quiet line p mod 5 in the order
+                of the table of Section 21.9. The second symbol of port 11
+                holds the edge samples of S = 2, so its lane overflow is set,
+                and so is bit 4 of word 7 of its record because every symbol
+                is counted. No other port saturates
+=============== ============================================================
+
+In the engine case the receive stream of a port is built from its K
+symbols s_0 to s_(K-1). The sample at counter value c, counted from 0
+without a restart, is sample (c - L) mod 2048 of symbol s_j, with
+
+.. code-block:: text
+
+   j = ((floor((c - L) / 2048)) mod 2K) div 2
+
+so every symbol fills two windows in a row. Prototype mode keeps every
+second window and silicon mode keeps every window, so in both modes any
+2^n counted windows hold each symbol exactly 2^n / K times when 2K
+divides 2^n, whatever the settle count and the start of the averaging. The
+expected record is therefore the same in both modes, and ``--verify``
+checks it in both. The short set uses K = 2, n = 2 and ``SETTLE`` = 1,
+the full set K = 4, n = 4 and ``SETTLE`` = 2.
 
 13 Line Model and Loop Length
 =============================
@@ -2301,10 +2633,10 @@ Tap   Signal
       response valid, 4 response error, bits 15 to 5 address bits 12 to 2
 29    lane 0 power P (Section 21.4), bits 34 to 19
 30    lane 0 power P, bits 18 to 3
-31    noise path: bit 0 noise run in progress, bits 2 and 1 the shift that
-      lane 0 applies to its current slot, bit 3 ``avg_mode`` of port 0,
-      bit 4 transient guard running, bit 5 ``avg_overflow`` of port 0
-29-31 zero
+31    noise path: bit 0 noise run in progress (``BUSY`` of a noise run),
+      bits 2 and 1 the shift ``noise_shift`` that the sequencer gives the
+      lanes, bit 3 ``avg_mode`` that the sequencer gives the averagers, bit
+      4 transient guard running, bit 5 ``avg_overflow`` of port 0
 ===== ======================================================================
 
 The control and status fields are given in the interface document,
@@ -2332,8 +2664,9 @@ sequence, on core_clk and the core reset. The tap registers are placed in
 ``selt_top`` beside their sources: tap 0 with the ``core_time`` counter,
 taps 1 to 12 in the bridge generate block, taps 13 to 20 in the lane
 generate block, taps 21 and 22 behind the lanes, taps 23 to 25 at the
-memory system, tap 26 at the sequencer, tap 27 at the averagers and tap 28
-at the register file. Taps 29 to 31 are constant and have no register.
+memory system, tap 26 at the sequencer, tap 27 at the averagers, tap 28
+at the register file, taps 29 and 30 beside lane 0 and tap 31 at the
+sequencer.
 
 The restart request crosses to mem_clk and its acknowledge back through
 ``selt_sync``. Each is driven straight from a register, so neither can
@@ -2361,8 +2694,42 @@ Resource             Used    Contents
 LUT4                 794     tree multiplexers, limit compare, counters
 Flip-flop            255     tree levels 176, registers and state 79
 EBR                  0
-Tap flip-flop        464     29 taps of 16 bits, in ``selt_top``
+Tap flip-flop        502     taps 0 to 30 of 16 bits, tap 31 of 6 bits,
+                             in ``selt_top``
 ==================== ======= ==========================================
+
+14.11 Client port read path
+---------------------------
+
+Read words pass four stages between the arbiter and the client of a
+``selt_mem_client_port``. The following table gives them.
+
+=========== ========== ====== =============================================
+Stage       Clock      Words  Contents
+=========== ========== ====== =============================================
+Store       mem_clk    512    one block RAM with its output register,
+                              written at the SDRAM rate
+Queue       mem_clk    3      registers ahead of the crossing
+Crossing    both       16     ``selt_fifo_async`` in distributed RAM
+Output      client     2      output word and a spare
+=========== ========== ====== =============================================
+
+A word is fetched from the store only when the queue has room for it and
+for the fetches still in the read pipeline, because the output register
+of the block RAM delivers a word two cycles after its fetch. The 5.05 ns
+clock to output of the block RAM therefore ends in its own register, and
+no block RAM output reaches the client clock. The client's ``rd_ready``
+steers only the output word and the spare, and the crossing moves a word
+whenever the spare is empty, so a client that takes every word gets one
+per cycle.
+
+Rule 3 of Section 14.7 counts the room of the store, 512 words less the
+words it holds, the words of granted bursts still to come and two spare
+words. A clear of the port (Section 14.8) empties the store, the queue
+and the output registers, and ``rd_valid`` is held low while the port is
+not active, so a read still delivers no word after its abort. The first
+word of a burst reaches ``rd_valid`` about 95 ns (10.3 mem_clk cycles)
+after the arbiter delivers it, with a 125 MHz client clock.
 
 15 Host Port
 ============
@@ -2405,7 +2772,9 @@ request that runs are executed in order, and their results are written to
 the reply buffer (1024 x 16), which then holds the stored reply. The
 transmitter sends the reply from that buffer. The engine takes no new
 frame while the transmitter is busy, because the next request would
-overwrite the reply buffer under it (Section 15.4).
+overwrite the reply buffer under it (Section 15.4). A reply whose last
+item is a block read can start on the line before that read has ended
+(Section 15.9).
 
 The following table gives the ports of ``selt_eth_host``. The register bus
 follows the shared register bus contract and the memory ports follow the
@@ -2610,7 +2979,8 @@ the hazard that the host rule removes. The other cases check that the RTL
 keeps the rule.
 
 The models leave out the frame checks (a damaged frame is a lost one),
-ARP, the item list (one register swap per request), the register and
+ARP, the item list (one register swap per request), the early reply and
+the read taken ahead of the frame checks (Section 15.9), the register and
 memory crossings, a second concurrent host (covered by H4, which
 behaves as H1 without the quiet time), resets of core_clk and mem_clk,
 more than one port reset, and sequence numbers wider than two bits. The
@@ -2728,6 +3098,69 @@ bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before. The other clocks
 of the port (eth_rx_clk, core_clk) met four thirds of their frequency on
 every seed in the earlier run of the same record.
 
+15.9 Early reply
+----------------
+
+A reply of 1,472 bytes takes 12.3 us on the line, and while the trace runs
+and the engine streams, the bursts of its block reads arrive one host round
+apart (Section 14.5). The port therefore starts a reply whose last item is
+a block read before that read has ended, and it reads the first block read
+of a request from the SDRAM while the frame is still being checked.
+
+The first item of a frame is read ahead when, at its last byte, it is a
+block read that passes the item checks in a frame that is so far an IPv4
+frame to the port with the request magic. Its words wait in the memory
+client port. When the request runs, its first item takes them. When it does
+not run (a failed frame check, a repeat, an older sequence, a closed port
+or a bad request), the engine takes and discards them, or waits for the
+abort, before it takes the next frame.
+
+A request that runs gets its reply header first, with status OK, and each
+block read gets its item header before its words. The engine counts the
+reply words that the buffer holds from word 0 without a gap (the held count
+h). The reply starts early when the engine executes the last item, that
+item is a block read, no item has failed and
+
+    c + 2h + 48 >= ROUND_CYCLES
+
+holds, where c counts eth_tx_clk cycles since the first word of the
+previous block read arrived, or since the request was decided or a register
+item ended, whichever came last. A frame started then reads reply word w
+about 48 + 2w cycles later, so it reaches the first missing word no earlier
+than ROUND_CYCLES after the previous burst began.
+
+``ROUND_CYCLES`` is 1,450 cycles (11.6 us), a parameter of ``selt_eth_host``.
+While the trace runs, Section 14.5 leaves the engine and the host 50.48 M
+of the 108 M mem_clk cycles per second, so a round of one host and one
+engine burst of 261 cycles takes 1,117 cycles (10.3 us) on average. A round
+in which the trace is served once more than on average adds a trace burst
+of 128 words (133 cycles), 1,250 cycles or 11.6 us in all. The rate run
+measured host rounds of 10.0 to 11.5 us. A longer round spoils the early
+frame, and the reply then follows as the table below gives.
+
+The transmitter reads an early frame only up to the held count. When it
+would read a word beyond it, or when an item fails while the frame is on
+the line, it ends the frame at once and sends the CRC uninverted in place
+of the FCS, so the frame fails every FCS check and may be shorter than 64
+bytes. After the last item the engine waits until the frame has left, and
+a spoiled frame is followed by the whole reply from the buffer. The
+following table gives what leaves the port.
+
+=============================================== =============================================
+Case                                            Frames sent
+=============================================== =============================================
+the early frame reaches its last word           the reply
+the early frame meets a word not yet held       a spoiled frame, then the reply
+an item fails while the early frame is sent     a spoiled frame, then the reply with
+                                                ``ITEM_ERROR``
+eth_tx_clk reset while the frame is sent        the frame is cut, no reply (Section 15.5)
+=============================================== =============================================
+
+The kept state is replaced after the last item, as Section 15.2 gives, and
+an early frame that is not spoiled holds exactly the bytes of the stored
+reply, so the repeat rule and its outcomes are unchanged. The engine takes
+no frame until the early frame, or the reply sent after it, has left.
+
 16 Sequencer and Control
 ========================
 
@@ -2745,11 +3178,22 @@ port whose receive enable is clear is dropped at the start of every run
 (Section 21.10). The registers and the order of the steps are given in
 the interface document, Section 3.1.
 
-A front end that stops being ready while the sequencer waits for its
-settings, or while its ports are playing or averaging, has those ports
-aborted at their averagers and removed from the run, and the other ports
-finish. After the averaging has ended, a loss no
-longer affects the run, because the sums are held in core_clk.
+A front end that stops being ready while the sequencer waits for the
+settings, during the transient guard or while its ports are averaging,
+has those ports aborted at their averagers and removed from the run, and
+the other ports finish. Once every averager is done, a loss no longer
+affects the run, because the sums are held in core_clk. A port whose
+front end is lost during post-processing is therefore still stored and
+calibrated.
+
+A removed port also loses its transmit enable, so a front end that
+returns during the run takes its settings with its transmitters off and
+stays silent until the run ends. The loss itself changes what the other
+lines receive as crosstalk, and the run does not guard against it.
+
+``ABORT`` ends the run after the command in progress. An abort during a
+STORE_MEAS ends the run without the CALIBRATE of that port, which is
+marked ``ABORTED``.
 
 16.2 Settings to the links
 --------------------------
@@ -2774,13 +3218,17 @@ ready, not changing and current. Because of the pulse at ready, a link
 that has just returned is settled only after one more handshake. The
 following rules use it.
 
-* A run leaves its first step and starts the averagers only when every
-  link with an active port is settled, so the run's enables are in force
-  before the first averaged window. A link's change waits at most one
+* A run leaves its first step only when every running link is settled,
+  whether or not it carries an active port, so the transmit enables of
+  the whole image are in force when the transient guard of Section 21.2
+  begins. A transmitter of another line reaches the measured lines as
+  crosstalk, and a link without active ports can still be taking the
+  stop of an aborted run. A link's change waits at most one
   symbol and the handshake crossings (Section 4.6). When a handshake is
   already in flight, or a link has just returned and takes the handshake
   of the pulse at ready first, the change follows it, so the wait is at
   most two symbols and two handshake crossings, about 6290 core cycles.
+  The averagers start when the guard has run out.
 * ``SYMBOL_WRITE_ALLOWED`` is set only while the sequencer is idle, no
   transmitter is enabled by a run and every running link is settled.
 * A link that has not acknowledged within ``SETTINGS_TIMEOUT`` (Section
@@ -2827,6 +3275,15 @@ of a link, at ``TRAIN_LOG2`` = 15, takes 42.6 ms (Section 4.7), well
 inside the 2^22 cycles. A link whose front end is held in reset, or has a
 quiet lane for another reason, never becomes ready, so the monitor resets
 it once in every 2 x 2^22 cycles.
+
+The monitor gives the reason for each reset on ``watchdog_cause`` in the
+first cycle of the reset, and the link records it as its loss cause
+(Section 4.6). The codes are 4 for a link that has not become ready
+within the stall time with its clock present and the board PLL locked,
+and 1 for a ready link whose clock the monitor finds absent. A ready link
+that has lost its lock, training or alignment with the clock present
+gets no code, because the link records that loss itself in the same
+cycle. In every other cycle the output is 0.
 
 17 Clocks, Resets and Crossings
 ===============================
@@ -3191,14 +3648,48 @@ is the SDRAM model. The bench drives the register bus directly.
 A link stand-in per front end takes the settings and the TX copy at the
 core-side ports of the link and the refill of Section 4.6. It runs the
 sample counter and the capture window of Section 3 in its own feN_sclk and
-writes the bridges. The receive sample of port p at counter value c is
-e[(c - 37) mod 2048], the echo of Section 12.3 for the standard that the
-bench has connected, or zero when the TX symbol that it echoes was not sent.
-At every start of transmission the stand-in compares its TX copy with the
-test symbol. The expected results are those of the model's engine case,
-written by ``tests/engine/engine_expect.py`` together with the measurement
-records and the loop length for the 0.4 mm delay-to-length table of
-``tests/cases``.
+writes the bridges. A settings change is put in force at the next symbol
+boundary, and ``settings_current`` rises at most three core cycles later.
+A link raises it only after the whole handshake (Section 4.6), so the
+transient guard of Section 21.2 starts no later in the bench than with a
+link. At every start of transmission the stand-in compares its TX copy
+with the test symbol.
+
+The receive sample of port p at counter value c belongs to the echo of
+TX symbol m, the symbol that holds sample c - L with L = 37. It is sample
+(c - L) mod 2048 of one of the echoes below of the standard that the bench
+has connected, chosen by whether the port sent symbols m - 1 and m.
+
+=========== =========== =====================================================
+m - 1 sent  m sent      Echo
+=========== =========== =====================================================
+yes         yes         e, the periodic echo of Section 12.3
+no          yes         first-symbol echo, samples 0 to 2047 of the linear
+                        convolution of one symbol with the FIR
+yes         no          tail, samples 2048 onwards of the same convolution
+no          no          zero
+=========== =========== =====================================================
+
+The first-symbol echo and the tail are rounded and saturated as e is, and
+before the rounding they add up to e, which ``engine_expect.py`` checks
+against the model's e for every port and standard. The line's FIR of
+port p has taps up to a delay of 133 + 41p samples, longer than the round
+trip, so the first window after the transmitters start lacks a tail of
+that many samples and differs from e. The expected results are those of
+the model's engine case, with every kept window equal to e, written by
+``tests/engine/engine_expect.py`` together with the measurement records,
+the loop length for the 0.4 mm delay-to-length table of ``tests/cases``
+and the noise run's settings and flags (``engine_noise.txt``).
+
+In the noise cases the stand-in adds the port's quiet-line symbols of
+Section 12.4 to every receive sample and saturates the sum symmetrically
+to 14 bits. Its own sample count starts at zero with the counter and
+never wraps, and sample c of that count carries sample (c - L) mod 2048 of
+quiet symbol j = (floor((c - L) / 2048) mod 2K) div 2. Any 2^n counted
+windows of either mode then hold each quiet symbol 2^n / K times, so the
+expected noise record is the model's whatever windows the RTL's timing
+counted, and it is the same in both modes. The transmitters are silent in
+a noise run, so a counted window that holds any echo changes the record.
 
 The clocks of the bench are listed below. The front-end clocks also drift
 sinusoidally with a period of 0.7 ms.
@@ -3214,10 +3705,14 @@ fe1_sclk        70.656 MHz      -20 ppm, drift 25 ppm
 fe2_sclk        70.656 MHz      +55 ppm, drift 10 ppm
 =============== =============== ===========================================
 
-The following table gives the cases and their checks. Every case compares
-the stored sum records, the measurement records, Gamma and the
-reflectograms word for word in the SDRAM and the twenty result words of
-each port through the register bus.
+The following table gives the cases and their checks, in the order in
+which they run. Every echo case compares the stored sum records, the
+measurement records, Gamma and the reflectograms word for word in the
+SDRAM and the twenty result words of each port through the register bus.
+Every noise case compares the noise record of each port of the run word
+for word with the model's (Section 21.6), bit 4 of word 7 as a check of
+its own, and the port's ``FLAGS`` (``NOISE_RECORD``, ``AVG_OVERFLOW`` and
+``LANE_OVERFLOW`` set as in the vectors' manifest, no ``RESULT``).
 
 =========== ============================================ ==================================
 Case        Stimulus                                     Further checks
@@ -3232,10 +3727,24 @@ lost        fe1_sclk stops during averaging and returns  ``FRONT_END_LOST`` only
 reset       each domain reset alone in mid-traffic, one  outcomes in the table below
             access in the first core cycle after its
             reset ends
+noise       a noise run of all ports on the quiet lines  no overrun, the dump of the
+                                                         twelve records
+noise_stall the noise run with the clocks tied and host  as in stall
+            reads as in stall
+noise_lost  fe1_sclk stops while the noise run averages  ``FRONT_END_LOST`` only, ports 4
+            and returns later, then ports 4 to 7 have a  to 7 ``LOST`` without ``RESULT``
+            noise run again                              or ``NOISE_RECORD``
+abort_noise a measurement on the line with the quiet     ``ABORTED`` only for the
+            lines present, aborted while it averages,    measurement, ``LANE_OVERFLOW``
+            and a noise run started as soon as ``BUSY``  not compared
+            falls, at ``SETTLE`` = 0 and then 1
+echo_settle a noise run of silent lines, then a          a transient in the first window
+            measurement on all ports at ``SETTLE`` = 2   on every link
 =========== ============================================ ==================================
 
 The reset case runs the measurements on ports 0, 5 and 10. Its expected
-outcomes follow Section 17.2 and are listed below.
+outcomes follow Section 17.2 and are listed below. A later case first
+writes the settings, the symbol and the three references again.
 
 =============== ======================= ======================= =====================================
 Reset           During                  First access            Expected outcome
@@ -3252,14 +3761,36 @@ core_clk        averaging               ``SCRATCH`` read        no error and zer
                                                                 ``ROUND_TRIP`` zero
 =============== ======================= ======================= =====================================
 
+In abort_noise and echo_settle the records and results are those of the
+model's steady state, so a noise record that holds echo energy, or a
+measurement that averaged the first-symbol transient, fails. The
+``LANE_OVERFLOW`` flag of abort_noise is left out because the lanes shift
+the echo windows that are still queued at the noise run's ``START``, and
+these can saturate before the guard has run out.
+
 Throughout every case ``slot_ready`` must stay low while either side of a
 bridge is in reset, the engine memory port must take no request once mem_clk
 has been in reset for four core cycles, and ``reg_req_ready`` must stay low
-while the register bus is in reset.
+while the register bus is in reset. The transient guard is checked by an
+assertion. The stand-in gives each completed kept window its start in its
+own sample count and the sample at which its link last changed a transmit
+enable before the window's last sample, where the start of a link that
+transmits at once counts as a change. The bench matches every lane read to
+its window by the slot stamp (Section 3.4) and follows the symbol through
+the lane. Every symbol whose first tone leaves the lane while its
+averager is started or busy, settle symbols included, must come from a
+window that began 2048 samples or more after that change, and a symbol
+whose window is not found fails as well.
 
 Prototype mode and silicon mode run the same sequence from the same
 files. Every kept window is e in both modes, so both must match the model,
-and their dumps of the twelve reflectograms must be identical.
+and the dumps of the twelve reflectograms at the end of the run and of
+the twelve noise records of the noise case must be identical between the
+modes. ``engine-selftest`` runs the bench with one planted expected value
+of each kind, and a bench built with ``GUARD_PROTOTYPE`` and
+``GUARD_SILICON`` of 64 core cycles on abort_noise and echo_settle. The
+short guard must fail the guard assertion and the noise records in both
+modes and the measurement sums in silicon mode.
 
 20.2 Top-level testbench
 ------------------------
@@ -3358,7 +3889,7 @@ through the front ends. The run goes through these steps:
 
 1. The transmit enables of every port of every link are cleared, whatever
    the port mask and ``TX_ENABLE``. The sequencer waits until every ready
-   link is settled (Section 16.2), not only the links with active ports.
+   link is settled (Section 16.2), as in every run.
 2. The transient guard of Section 21.2 runs out.
 3. Every active averager is started in power mode with ``SETTLE`` and
    ``AVG_LOG2`` and the sequencer waits for all of them.
@@ -3366,11 +3897,22 @@ through the front ends. The run goes through these steps:
    record of Section 21.6 into the port's measurement slot.
 5. ``BUSY`` falls and ``DONE`` is set.
 
-From the ``START`` of a noise run until ``BUSY`` falls every lane applies
-the input shift ``NOISE_SHIFT`` (Section 21.3). In echo runs and while idle
-the shift is zero. No calibration follows a noise run, and the result
-words of Section 2.6 of the interface document keep the values of the
-port's last calibration, with ``FLAGS.RESULT`` cleared by the ``START``.
+From the ``START`` of a noise run until ``BUSY`` falls the sequencer
+gives every lane the input shift ``NOISE_SHIFT`` (Section 21.3) on
+``noise_shift``. In echo runs and while idle the shift is zero. A lane
+takes the shift at the start of each slot read, so a slot whose read
+began before the ``START`` is transformed unshifted. Its first tone leaves
+the lane 2084 cycles after the read began (Section 7.5), well before the
+guard of Section 21.2 has run out, so it is never averaged. The sequencer
+gives the averagers ``avg_mode`` = 1 from the ``START`` of a noise run
+and 0 from the ``START`` of an echo run, and holds it until the next
+``START``. An ``OPERATION`` of 3 is refused with ``BAD_OPERATION``
+(interface document, Section 3.1).
+
+No calibration follows a noise run, and the result words of Section 2.6
+of the interface document keep the values of the port's last
+calibration, with ``FLAGS.RESULT`` cleared by the ``START``. A port whose
+STORE_NOISE ends without ``cmd_error`` gets ``FLAGS.NOISE_RECORD``.
 
 21.2 Fresh windows and the transient guard
 ------------------------------------------
@@ -3389,32 +3931,46 @@ every window that began in the symbol after it, starts before c0 + 2048
 and ends before c0 + 4096. The link acknowledges at c0, so in core time
 its last sample is written at most 4096 samples after the acknowledge is
 seen. The lane then reads that slot after at most two symbols of lane
-work (Section 3.4) and gives its first tone 2083 cycles after the read
+work (Section 3.4) and gives its first tone 2084 cycles after the read
 begins (Section 7.5). The averager counts a symbol from its first tone,
 so none of these windows counts when the guard exceeds the sum below.
+The lane wait of two symbols of work holds while the lane's load stays
+below one. At the largest converter clock offset that the clock monitor
+accepts (+6.25%, Section 16.4) on all three front ends the load exceeds
+one in prototype mode (2048 x 3.0625 / 6260.9 = 1.0017), so a slot can
+find five slots ahead of it, and the first term shrinks to 5,893 cycles.
+The table gives both cases.
 
-============================== ================ ================
-Term                           Prototype (54)   Silicon (108)
-============================== ================ ================
-4096 samples at 35.328 MS/s    6,261 cycles     12,522 cycles
-Acknowledge and slot-ready     24 cycles        24 cycles
+============================== ================ ================ ================
+Term                           Prototype, at    Prototype, all   Silicon (108)
+                               nominal clocks   at +6.25%
+============================== ================ ================ ================
+4096 samples at 35.328 MS/s    6,261 cycles     5,893 cycles     12,522 cycles
+Acknowledge and slot-ready     24 cycles        24 cycles        24 cycles
 crossings
-Lane wait, two symbols of work 4,096 cycles     4,096 cycles
-Read start to first tone       2,083 cycles     2,083 cycles
-Sum                            12,464 cycles    18,725 cycles
-``GUARD_CYCLES``               16,384           32,768
-============================== ================ ================
+Lane wait                      4,096 cycles     10,240 cycles    4,096 cycles
+Read start to first tone       2,084 cycles     2,084 cycles     2,084 cycles
+Sum                            12,465 cycles    18,241 cycles    18,726 cycles
+``GUARD_CYCLES``               32,768           32,768           32,768
+============================== ================ ================ ================
 
-The guard lasts 303 us in both modes. It leaves 3,920 cycles of margin in
-prototype mode, more than the 391 cycles by which the first term grows at
-the largest converter clock offset that the clock monitor accepts
-(6.25%, Section 16.4). The plan let
-each link tag its windows and the averager skip tagged ones. The guard
-gives the same counting with no change to the link, bridge, lane or
-averager data paths, so the coherent path stays bit exact with release
-1.0 and the lane's symbol tags keep their width. The engine and
-top-level benches check the rule with an assertion that reads the
-capture start of every window that the averager takes.
+The guard lasts 607 us in prototype mode and 303 us in silicon mode. A
+clock 6.25% slow stretches the first term by 417 cycles, which the
+margin also covers. Tagging each window in its link and skipping tagged
+windows in the averager would count the same windows. The guard does it
+with no change to the link, bridge, lane or averager data paths, so the
+coherent path stays bit exact with release 1.0 and the lane's symbol
+tags keep their width. The engine and top-level benches check the rule
+with an assertion that reads the capture start of every window that the
+averager takes.
+
+``GUARD_CYCLES`` is a parameter of ``selt_sequencer``, 32,768 in both
+modes. The sequencer sees the last awaited link settled in cycle t, counts
+the guard in cycles t + 1 to t + ``GUARD_CYCLES`` and raises
+``avg_start`` in the next cycle. ``SEQ_STATUS`` shows state 8 during the
+guard (interface document, Section 3.1), and trace tap 31 shows it in
+bit 4. An ``ABORT`` or the loss of a front end during the guard is taken
+as during the averaging (Section 21.10).
 
 21.3 Lane input shift
 ---------------------
@@ -3427,18 +3983,23 @@ In noise mode the lane input takes a left shift of s = ``NOISE_SHIFT``
    x'[i] = sat14(x[i] * 2^s)
 
 sat14 is the symmetric saturation of Section 6 to 14 bits, so the
-transform's headroom rules of Section 7.5 hold unchanged. A saturation
-sets the port's sticky lane overflow flag, as a transform saturation does.
-The lane takes s at the start of each slot read, so a symbol is shifted
-as one. The shift lifts the converter's noise above the lane's own
-rounding (Section 21.8) and is taken back out in the conversion of
-Section 21.7. The default of 2 is set by the floor run of Section 21.9.
+transform's headroom rules of Section 7.5 hold unchanged. At s = 0 the
+sample passes unchanged, -8192 included, because echo runs must stay bit
+exact with release 1.0. A noise run at s = 0 therefore reads its samples
+as an echo run does. A saturation sets the port's sticky lane overflow
+flag four cycles after the sample's read (Section 7.5), as a transform
+saturation does. The lane samples ``noise_shift`` in the cycle in which it
+chooses a slot and keeps it for the whole read, so a symbol is shifted as
+one and a change of the shift during a read applies from the next slot.
+The shift lifts the converter's noise above the lane's own rounding
+(Section 21.8) and is taken back out in the conversion of Section 21.7.
+The default of 2 is set by the floor run of Section 21.9.
 
 21.4 Power path
 ---------------
 
 Each echo lane squares its own output tone in a registered stage with two
-multipliers:
+multipliers (MULT18X18D, eight in the image):
 
 .. code-block:: text
 
@@ -3448,7 +4009,8 @@ X is the 18-bit lane output of Section 7.3 after its saturation, so
 ``|X_re|, |X_im| <= 2^17 - 1`` and P < 2^35. P is an exact 35-bit unsigned
 value. It leaves the lane beside X with the same tone index, port tag and
 first and last flags, in the same cycle as X. The lane computes P for
-every tone in both modes.
+every tone in both modes. The stage delays the whole tone stream by one
+cycle against release 1.0 (Section 7.5) and leaves its values unchanged.
 
 21.5 Power accumulation
 -----------------------
@@ -3466,8 +4028,11 @@ memory word with bits 71 to 51 zero. 2^16 symbols of P below 2^35 stay
 below 2^51, so a sum of legal lane outputs never saturates for n up to
 16. A saturation sets the sticky ``avg_overflow`` flag. Settle, count,
 ``avg_done``, ``avg_abort`` and the read port behave as in Section 8, and
-a read returns ``{21'b0, SP[k]}``. A build parameter sets ``POWER_W``, and
-the benches run a narrower copy to exercise saturation.
+a read returns ``{21'b0, SP[k]}``. The upper bits read as zero whatever
+an earlier coherent run left in them. A build parameter sets ``POWER_W``
+(Section 8.4). The benches' copy with ``POWER_W`` = 40 holds 32 powers of
+2^35 - 1 without saturating and saturates at the 33rd, so it saturates
+at n = 6 with full-scale tones and not at n = 5.
 
 Power sums taken with different n are brought to n = 16 by a shift, like
 coherent sums:
@@ -3494,15 +4059,50 @@ Word   Contents
 4, 5   zero
 6      ``avg_log2`` in bits 4 to 0, round trip L in bits 15 to 5
 7      bit 0 ``avg_overflow``, bit 1 noise mark (1), bits 3 and 2 the shift
-       s, bits 15 to 4 zero
+       s, bit 4 ``avg_lane_overflow`` (a counted symbol saturated in the
+       lane, input shift included), bits 15 to 5 zero
 ====== ===================================================================
 
-A sum record (Section 9.1) has bit 1 of word 7 clear. Calibration reads
-word 7 of tone 0 of the three references of the port before it starts.
-A reference that carries the noise mark is refused: the port is not
-calibrated, ``FLAGS.NOISE_REFERENCE`` and ``FLAGS.POST_ERROR`` are set and
-the sequencer sets ``SEQ_ERROR.POST_ERROR``. The host reads noise records
+The post-processing unit writes the record for ``cmd_op`` = 3 in 32
+writes of 256 words, as it writes a sum record (Section 10.6). SP is
+taken from bits 50 to 0 of the averager's read word and n from its
+``avg_log2_used``. L and s are ``cfg_round_trip`` and ``cfg_noise_shift``
+as taken at the start of the command, and ``avg_overflow`` is the
+averager's flag at the time of the store. The same words 6 and 7 are
+written for every tone. The unit takes the shift on the following port.
+
+======================= ====== ==============================================
+Port                    Width  Meaning
+======================= ====== ==============================================
+``cfg_noise_shift``     2      ``NOISE_SHIFT``, written into word 7 of every
+                               tone of a noise record
+======================= ====== ==============================================
+
+A sum record (Section 9.1) has bit 1 of word 7 clear. ``CALIBRATE`` reads
+word 7 of tone 0 of the open, short and load records with its first
+chunk, where it also takes their L (Section 10.7), and before any tone
+enters the calibration engine. A reference that carries the noise mark is
+refused, and the command ends as a round-trip refusal does. It writes no
+Gamma or reflectogram record, so both keep their previous contents, finds
+no events or length and ends after three reads of 128 words with
+``cmd_error``. The twenty result words are written, words 0 to 18 as zero
+and word 19 with ``NOISE_REFERENCE`` in bit 22 and bits 21 to 16 zero.
+A noise reference is therefore reported alone, also when its L differs
+from ``ROUND_TRIP``. Bit 21 of word 19 already holds the round-trip error
+of Section 10.7, which is why the flag takes bit 22. On the
+``cmd_error`` the sequencer sets ``FLAGS.POST_ERROR`` and
+``SEQ_ERROR.POST_ERROR``. The reference records are not changed, and the
+host stores the reference again to recover. The host reads noise records
 by block read.
+
+In the model, ``noise.pack_noise_record`` and ``noise.unpack_noise_record``
+write and read this layout. The sum record reader ``refstore.unpack_sums``
+raises ``refstore.NoiseReference`` on a record with the noise mark. The
+engine model's calibration catches it and returns the port's result with
+``noise_reference`` set and nothing written, as it returns a round-trip
+mismatch. Calibrating a port whose averager last ran in power mode raises
+``engine.NoiseRunSums`` in the model, because no calibration follows a
+noise run.
 
 21.7 Conversion to dBm/Hz
 -------------------------
@@ -3524,35 +4124,107 @@ G_LANE          1/64                         power gain of the lane, three
                                              scaled stages of 1/2 each
 =============== ============================ ===================================
 
-The mean lane output power is PN[k] / 2^16. Divided by G_LANE and by 4^s
-it is the expected squared magnitude of the unscaled 2048-point transform
-of the converter samples in LSB^2. The one-sided density of a real signal
-is twice that squared magnitude over N^2 df, so
+The mean lane output power of tone k is P[k] = PN[k] / 2^16 in LSB^2. It
+holds the line's noise and the engine's floor F_s[k], the expected lane
+output power of the converter's quantization and of the lane's rounding
+at the record's shift s (Section 21.8). The floor is subtracted before the
+logarithm, and what is left is clamped at 1/16 of the floor:
 
 .. code-block:: text
 
-   S_V[k] = 2 (PN[k] / 2^16) / (G_LANE 4^s) (V_LSB / G_RX)^2 / (N^2 df)   V^2/Hz
-   NOISE[k] = 10 log10(S_V[k] / R / 1 mW)                                   dBm/Hz
+   P_L[k] = P[k] - F_s[k]     when P[k] - F_s[k] >= F_s[k] / 16
+   P_L[k] = F_s[k] / 16       otherwise, and tone k is below the floor
 
-For white converter noise of sigma LSB this gives S_V = 2 sigma^2 V_LSB^2
-/ (G_RX^2 f_s), so sigma = 1 LSB reads -144.3 dBm/Hz. Tone k lies at
-k df. The conversion does not remove the receive path's frequency
-response (Section 13.3), so quiet lines in the model are given at the
-converter input, referred to the line by G_RX alone. Tone 0 carries the
-converters' offset and is not reported.
+F_s[k] is read from the floor table of Section 21.8 in the column of the
+shift that word 7 of the record holds. A tone below the floor is reported
+with that mark at the value of its clamp, 12 dB under its floor. At the
+default shift the mean floor measured on the white-q and white-140
+samples of Section 21.9 differs from the table's by 4% or less
+(Section 21.8), so a remainder smaller than 1/16 of the floor is not taken
+as a measurement of the line.
+
+Divided by G_LANE and by 4^s, P_L[k] is the expected squared magnitude of
+the unscaled 2048-point transform of the line's noise at the converter in
+LSB^2. The one-sided density of a real signal is twice that squared
+magnitude over N^2 df, so
+
+.. code-block:: text
+
+   S_V[k] = 2 P_L[k] / (G_LANE 4^s) (V_LSB / G_RX)^2 / (N^2 df)   V^2/Hz
+   NOISE[k] = 10 log10(S_V[k] / R / 1 mW)                          dBm/Hz
+
+With P[k] in place of P_L[k] the same formulas give the reading before the
+subtraction. For white converter noise of sigma LSB that reading is S_V =
+2 sigma^2 V_LSB^2 / (G_RX^2 f_s), so sigma = 1 LSB reads -144.3 dBm/Hz.
+Tone k lies at k df. The conversion does not remove the receive path's
+frequency response (Section 13.3), so quiet lines in the model are given
+at the converter input, referred to the line by G_RX alone. Tone 0
+carries the converters' offset and is not reported. In the model,
+``noise.line_noise_dbm`` gives NOISE[k] and the tones below the floor, and
+``noise.to_dbm_per_hz`` gives the reading before the subtraction.
 
 21.8 Engine floor
 -----------------
 
-The converter's quantization noise is 1/12 LSB^2 per sample. At the lane
-output it is 2048 / 64 / 12 = 2.67 LSB^2 per tone at s = 0. The lane's
-scaled stages and rotators add their own rounding noise, which the input
-shift does not scale. The engine's floor at shift s is the reading of a
-line that carries only the converter's quantization noise, referred to
-the converter input. It is measured in the model as the power of the
-difference between the engine's transform and an exact transform of the
-same samples, plus 1/12 LSB^2, and it must lie within 1 dB of 1/12 LSB^2
-at the default shift.
+The converter's quantization noise is 1/12 LSB^2 per sample, which is
+2048 / 64 / 12 = 2.67 LSB^2 per tone at the lane output at s = 0 and 4^s
+times that at shift s. The lane's scaled stages and rotators add their own
+rounding error, which the input shift does not scale. The engine's floor
+at shift s is the reading of a line that carries only the converter's
+quantization noise, referred to the converter input. It is measured in
+the model as the power of the difference between the engine's transform
+of the shifted samples and 2^s times an exact transform of the converter
+samples, plus 1/12 LSB^2, and it must lie within 1 dB of 1/12 LSB^2 at
+the default shift. The samples are 256 symbols of the white-q line of
+Section 21.9, and the floor is the mean over tones 1 to 1023.
+
+The following table gives the floor measured by ``make noise-mode`` on the
+working tree on top of commit 0e59e8e, in dB above 1/12 LSB^2
+(-155.05 dBm/Hz). The white-q column is the judged figure. The white-140
+column repeats the measurement on busier samples, and the table column is
+the mean of the floor table below over tones 1 to 1023.
+
+===== ============ ============ ============ ======================
+Shift White-q      White-140    Floor table  Band 0, white-q
+===== ============ ============ ============ ======================
+0     6.68 dB      7.46 dB      7.36 dB      16.40 dB
+1     2.71 dB      3.26 dB      3.24 dB      10.02 dB
+2     0.90 dB      1.07 dB      1.06 dB      5.25 dB
+3     0.24 dB      0.29 dB      0.29 dB      2.00 dB
+===== ============ ============ ============ ======================
+
+At the default shift the floor is 0.90 dB above 1/12 LSB^2, within its
+limit by 0.10 dB. In the same run the lane's rounding adds 11.9 to
+12.2 LSB^2 per tone at its output on the white-140 samples at every
+shift, and 9.2 to 9.9 LSB^2 on the white-q samples, which are small and,
+once shifted, leave more of the roundings exact. The floor table's mean
+less its quantization part is 11.8 LSB^2. Between 46% and 54% of the
+rounding error is a fixed error of the round-half-up rule, the same in
+every symbol, so averaging keeps it. It lies mostly on tones 1 to 31 and
+reaches 390 LSB^2 on tones 1 to 3 on the white-140 samples. At the
+default shift the table holds 440 LSB^2 on those tones against a mean of
+54.5 LSB^2, and the floor of band 0 is 4.9 dB above the mean floor.
+
+The conversion of Section 21.7 subtracts F_s[k] from the generated floor
+table ``tests/cases/engine_floor.txt``. Its first line names its generator
+(``python3 -m model.selt.quiet --floor``), and each further line holds the
+tone k (0 to 1023) and F_0[k] to F_3[k] in LSB^2 of mean lane output
+power, with three decimals. F_s[k] is the mean over 4096 symbols of the
+squared magnitude of the difference between the lane's output and 2^s
+times an exact transform of the same converter samples, plus
+4^s x 2.67 LSB^2 for the quantization. The samples are white Gaussian
+noise of 1 LSB rms at the converter input (seed 52017), rounded by the
+converter and the same at every shift. Noise that busy gives the lane's
+rounding the statistics of the lines whose readings depend most on the
+floor, those 6 to 12 dB above it. ``make noise-floor`` writes the table,
+and ``make noise-floor-check``, part of ``make check``, generates it again
+and fails on any difference.
+
+The table is given per tone because one constant per shift cannot remove
+the fixed error. Band 0 of white-140 carries 1366 LSB^2 of line noise per
+tone at the lane output at the default shift. With the mean floor of
+54.5 LSB^2 subtracted it would keep 116 LSB^2 of floor and read 0.35 dB
+high.
 
 21.9 Quiet lines and model runs
 -------------------------------
@@ -3577,25 +4249,90 @@ radio     white-140 plus a sine of 40 LSB at 1.0123 MHz and a sine of
 The model runs below judge the noise mode. Each reports its figures
 with the run that made them in ``runs/``.
 
-* Conversion: a white noise of known density, generated and converted
-  with constants typed into the test and not taken from the engine's
-  code, reads within 0.1 dB on every tone 1 to 1023 at n = 16.
+* Conversion: a white noise of known density, generated with constants
+  typed into the test and not taken from the engine's code, reads within
+  0.1 dB on every tone 1 to 1023 at n = 16 after the conversion of
+  Section 21.7, with no tone below the floor.
 * Band accuracy: on every quiet line at the default shift, at n = 8 and
-  n = 16, the mean over
-  each band of 32 tones is within 0.3 dB of the true density wherever
-  the truth is at least 6 dB above the engine's floor, every miss printed
-  with its line and band. The noise mode uses no time window, so an
-  interferer that is not periodic in the symbol leaks into its
-  neighbours with the rectangular window's skirt, a power of
-  A^2 / 4 |D(k - f0 / df)|^2 at tone k, where D is the Dirichlet kernel of
-  N points. Bands in which the predicted leakage exceeds the truth
-  less 6 dB are reported separately against truth plus predicted leakage.
+  n = 16, the mean over each band of 32 tones of the converted noise
+  (Section 21.7, floor removed) is within 0.3 dB of the true density
+  wherever the truth is at least 6 dB above the engine's floor, every
+  miss printed with its line and band. The noise mode uses no time
+  window, so an interferer that is not periodic in the symbol leaks into
+  its neighbours with the rectangular window's skirt. A sine of peak
+  amplitude A at f0 gives tone k the mean power
+
+  .. code-block:: text
+
+     A^2 / 4 |D(k - f0 / df)|^2 + A^2 / 4 |D(k + f0 / df)|^2
+     |D(x)| = |sin(pi x) / sin(pi x / N)|,  |D(0)| = N
+
+  in the unscaled-transform domain of Section 21.7 (LSB^2), where D is
+  the Dirichlet kernel of N points. The second term is the sine's image
+  at -f0. The cross term of the two averages out, because the sine's
+  phase moves from symbol to symbol. Bands in which the predicted leakage
+  exceeds the truth less 6 dB are reported separately against truth plus
+  predicted leakage.
+* Leakage: the model's prediction agrees within a relative 1e-6 on every
+  tone 0 to 1023 with the mean over 16 evenly spread phases of a float
+  transform of each sine of the radio line.
 * Spread: on white-120 the per-tone spread of PN, relative to its mean,
   follows 1/sqrt(2^n) within 10% from n = 0 up to where the sum width
   stops it, charted for ``POWER_W`` = 51 and for a narrower sum that
   saturates.
 * Floor: the engine's floor of Section 21.8 at each shift 0 to 3, and at
   the default shift within 1 dB of 1/12 LSB^2.
+
+The quiet lines are generated by ``model/selt/quiet.py``. A sine's
+amplitude is its peak value at the converter input, and its phase at
+sample 0 is drawn from the seed. The xtalk noise is shaped in the
+frequency domain in blocks of 32 symbols, so no window spans two blocks.
+A band's reading and truth are mean powers over its tones, from tone 1 in
+the lowest band. The truth is the density of the added noise alone,
+without the converter's own step. A band is judged against the floor
+measured on the white-q samples (Section 21.8) at the default shift,
+averaged over the band, and not against the floor table, which lies
+higher, so no band leaves the judged set because of the table. In the
+model, ``quiet.predicted_leakage`` gives the predicted leakage at the lane
+output, that is times G_LANE 4^s. The spread is the standard deviation of
+PN over tones 1 to 1023 divided by its mean, and the narrower sum is 30
+bits wide. The n = 8 figures come from a stream of their own, and the
+n = 16 and spread figures from one stream of 2^16 symbols per line
+(``python3 -m model.experiments.noise_mode``, ``make noise-mode``, part of
+``make model-results``).
+
+The following table gives the figures of that run on the working tree on
+top of commit 0e59e8e.
+
+=================================== ====================== ===========================
+Run                                 Limit                  Result
+=================================== ====================== ===========================
+Conversion, tones 1 to 1023, n = 16 0.1 dB                 largest error 0.051 dB
+Floor at s = 0, 1, 2, 3             1 dB at s = 2          6.68, 2.71, 0.90, 0.24 dB
+Band accuracy, n = 8                0.3 dB                 93 of 93 judged bands
+Band accuracy, n = 16               0.3 dB                 93 of 93 judged bands
+Skirt bands (radio), n = 8 and 16   0.3 dB                 32 of 32 at each n
+Leakage prediction, radio sines     1e-6 relative          1.2e-11
+Spread, ``POWER_W`` = 51            10%, n = 0 to 16       every n, ratio 0.96 to 1.07
+Spread, 30-bit sum                  10% until it saturates n = 0 to 12, saturated
+                                                           after 7,568 symbols
+Radio line, 200 LSB sine            saturates at s = 3     at s = 3 only
+                                    only
+=================================== ====================== ===========================
+
+Every judged band meets its limit. The largest error of a judged band is
+0.12 dB (white-120, band 15, n = 8), and of a band less than 12 dB above
+the floor 0.05 dB. The same sums converted without the subtraction of the
+floor give 89 of 93 judged bands at each n. They miss on the lowest band
+of white-140 and on bands 3 to 5 of xtalk, 0.33 to 0.69 dB high, because
+a band 6 dB above the floor then reads 0.97 dB high. The white-q line
+lies at the floor and is not judged. Its converter samples are zero
+except for the 8.3% at +-1 where the added noise exceeds 0.5 LSB, so
+they hold 0.083 LSB^2 in all, not the 1/12 LSB^2 of noise plus 1/12
+LSB^2 of quantization that the table assumes. After the subtraction 1021
+of its 1023 tones are below the floor at n = 16. On white-140 samples
+instead of white-q the floor at the default shift is 1.07 dB, so its
+margin depends on how busy the samples are.
 
 21.10 Events during a noise run
 -------------------------------
@@ -3641,3 +4378,6 @@ A masked port whose ``RX_ENABLE`` bit is clear captures no window, so its
 averager would never finish. Every run, of each operation, drops such a
 port at its start, marks it ``RX_DISABLED`` and sets
 ``SEQ_ERROR.RX_DISABLED``, as it drops a port whose front end is lost.
+A port whose front end is lost as well is marked with both flags, and a
+run left with no port ends with ``NO_PORT`` (interface document, Section
+3.1).

@@ -26,6 +26,9 @@ cov_lane_fft_sources      = $(LANE_GENERIC) $(LANE_RTL) tests/lane/fft_tb.sv
 cov_lane_lane_top        := lane_tb
 cov_lane_lane_options    := --timescale 1ns/1ps
 cov_lane_lane_sources     = $(LANE_GENERIC) $(LANE_RTL) tests/lane/lane_tb.sv
+cov_lane_noise_top       := lane_noise_tb
+cov_lane_noise_options   := --timescale 1ns/1ps
+cov_lane_noise_sources    = $(LANE_GENERIC) $(LANE_RTL) tests/lane/lane_noise_tb.sv
 
 cov_link_relock_top      := selt_link_relock_tb
 cov_link_settings_top    := selt_link_settings_tb
@@ -78,7 +81,7 @@ cov_top_top              := top_tb
 cov_top_options          := --timescale 1ps/1ps -Itests/top
 cov_top_sources           = $(TOPBENCH_MODELS) $(TOPBENCH_RTL) $(TOPBENCH_BENCH)
 
-COVERAGE_BENCHES := lane_fft lane_lane link_relock link_settings link_bridge $(COVERAGE_DSP) fifo16 fifo512 \
+COVERAGE_BENCHES := lane_fft lane_lane lane_noise link_relock link_settings link_bridge $(COVERAGE_DSP) fifo16 fifo512 \
                     sdram_ctrl mem_system eth core clock_monitor trace engine top
 
 # runs: bench, arguments and closing line, the line defaulting to the
@@ -98,6 +101,8 @@ run_lane_fft_pass           := ^fft: [0-9]+ passed, 0 failed$$
 run_lane_lane_bench         := lane_lane
 run_lane_lane_arguments      = +cases=$(COVERAGE_VECTORS)/lane
 run_lane_lane_pass          := ^lane: [0-9]+ passed, 0 failed$$
+run_lane_noise_bench        := lane_noise
+run_lane_noise_arguments     = +cases=$(COVERAGE_VECTORS)/lane_noise
 
 run_link_relock_bench       := link_relock
 run_link_relock_arguments    = $(LINK_PLL) +runs=50 +limit_us=15000
@@ -124,7 +129,7 @@ run_core_pass               := tb_core: PASS
 run_clock_monitor_bench     := clock_monitor
 run_trace_bench             := trace
 
-COVERAGE_RUNS := top_smoke engine_prototype engine_silicon lane_fft lane_lane link_relock link_relock_held \
+COVERAGE_RUNS := top_smoke engine_prototype engine_silicon lane_fft lane_lane lane_noise link_relock link_relock_held \
                  link_settings link_bridge $(COVERAGE_DSP) fifo16_1 fifo16_2 fifo16_3 fifo512_1 fifo512_2 \
                  sdram_ctrl_1 sdram_ctrl_2 mem_system_1 eth core clock_monitor trace
 
@@ -152,6 +157,8 @@ $(foreach run,$(COVERAGE_RUNS),$(eval $(call coverage-run-rule,$(run))))
 coverage-vectors:
 	$(PYTHON) tests/lane/lane_vectors.py --out $(COVERAGE_VECTORS)/lane --corrupt > /dev/null
 	$(PYTHON) tests/dsp/dsp_vectors.py --out $(COVERAGE_VECTORS)/dsp > /dev/null
+	$(call lane-noise-vectors,$(COVERAGE_VECTORS)/lane_noise,--short)
+	$(call dsp-power-vectors,$(COVERAGE_VECTORS)/dsp/model,--short)
 	$(PYTHON) tests/engine/engine_expect.py --out $(COVERAGE_VECTORS)/engine --short > /dev/null
 
 coverage-builds: $(addprefix coverage-build-,$(COVERAGE_BENCHES))

@@ -42,21 +42,29 @@ module selt_regfile #(
   output logic [2:0]  fe_reset,
   output logic [2:0]  status_clear,
 
+  // link diagnostics
+  input  logic [2:0][3:0][15:0] lane_train,
+  input  logic [2:0][2:0]       loss_cause,
+  output logic [2:0]            loss_cause_clear,
+
   // sequencer
   output logic        seq_start,
   output logic        seq_abort,
-  output logic        seq_operation,
+  output logic [1:0]  seq_operation,
   output logic [1:0]  seq_standard,
   output logic [11:0] port_mask,
   output logic [4:0]  avg_log2,
   output logic [7:0]  settle,
+  output logic [1:0]  noise_shift,
   input  logic        seq_busy,
   input  logic        seq_done,
-  input  logic [7:0]  seq_error_set,
+  input  logic [11:0] seq_error_set,
   input  logic [3:0]  seq_state,
   input  logic [11:0] active_ports,
   input  logic [11:0] port_flagged,
   input  logic [7:0]  port_flags [12],
+  input  logic [11:0] port_rx_disabled,
+  input  logic [11:0] port_noise_record,
   input  logic [2:0]  ref_valid [12],
   input  logic        symbol_write_allowed,
   input  logic        settings_write_allowed,
@@ -147,10 +155,11 @@ module selt_regfile #(
         end
         14'h0010, 14'h0030, 14'h0034, 14'h0038, 14'h0040, 14'h0044, 14'h0048,
         14'h0060, 14'h0064, 14'h0068, 14'h0070,
-        14'h0080, 14'h0084, 14'h0088, 14'h008C, 14'h0090:
+        14'h0080, 14'h0084, 14'h0088, 14'h008C, 14'h0090,
+        14'h00A0, 14'h00A4, 14'h00A8, 14'h00AC, 14'h00B0, 14'h00B4, 14'h00B8:
           target = T_REG;
         14'h0020, 14'h0024, 14'h0028, 14'h002C, 14'h004C, 14'h0050, 14'h0054, 14'h0058, 14'h005C,
-        14'h0074: begin
+        14'h0074, 14'h0078: begin
           target          = T_REG;
           settings_target = 1'b1;
         end
@@ -326,10 +335,10 @@ module selt_regfile #(
   // Engine registers
   // ----------------------------------------------------------------
   logic [31:0] scratch;
-  logic        operation_reg;
+  logic [1:0]  operation_reg;
   logic [1:0]  standard_reg;
   logic        done_sticky;
-  logic [9:0]  error_sticky;
+  logic [11:0] error_sticky;
   logic [11:0] lane_overflow_sticky;
   logic        write_done;
   logic        write_error;
@@ -354,7 +363,8 @@ module selt_regfile #(
       search_start  <= 11'd1;
       search_stop   <= 11'd2046;
       merge_distance <= 8'd48;
-      operation_reg <= 1'b0;
+      noise_shift   <= 2'd2;
+      operation_reg <= '0;
       standard_reg  <= '0;
       seq_start     <= 1'b0;
       seq_abort     <= 1'b0;
@@ -372,7 +382,7 @@ module selt_regfile #(
             fe_reset   <= req_wdata[6:4];
           end
           14'h0040: begin
-            operation_reg <= req_wdata[4];
+            operation_reg <= req_wdata[5:4];
             standard_reg  <= req_wdata[9:8];
             seq_start     <= req_wdata[0];
             seq_abort     <= req_wdata[1];
@@ -386,6 +396,7 @@ module selt_regfile #(
             search_stop  <= req_wdata[26:16];
           end
           14'h0074: merge_distance <= req_wdata[7:0];
+          14'h0078: noise_shift    <= req_wdata[1:0];
           default: ;
         endcase
       end
@@ -412,22 +423,26 @@ module selt_regfile #(
       else if ((write_done && req_wdata[1]) || (write_control && req_wdata[0]))
         done_sticky <= 1'b0;
 
-      error_sticky <= (write_error ? error_sticky & ~req_wdata[9:0] : error_sticky) |
-                      {(bus == BUS_DECODE) && symbol_rejected && !engine_blocked,
+      error_sticky <= (write_error ? error_sticky & ~req_wdata[11:0] : error_sticky) | seq_error_set |
+                      {2'b00,
+                       (bus == BUS_DECODE) && symbol_rejected && !engine_blocked,
                        (bus == BUS_DECODE) && settings_rejected && !engine_blocked,
-                       seq_error_set};
+                       8'd0};
 
-      if (seq_start && !seq_busy)
-        lane_overflow_sticky <= lane_overflow;
-      else
-        lane_overflow_sticky <= lane_overflow_sticky | lane_overflow;
+      lane_overflow_sticky <= lane_overflow;
     end
 
-  // the lost flag is held in the link and cleared there
+  // the lost flag and the loss cause are held in the link and cleared there
   always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) status_clear <= '0;
-    else for (int f = 0; f < 3; f++)
-      status_clear[f] <= write_strobe && req_addr[13:0] == 14'h0030 + 14'(4 * f) && req_wdata[16];
+    if (!core_rst_n) begin
+      status_clear     <= '0;
+      loss_cause_clear <= '0;
+    end else begin
+      for (int f = 0; f < 3; f++) begin
+        status_clear[f]     <= write_strobe && req_addr[13:0] == 14'h0030 + 14'(4 * f) && req_wdata[16];
+        loss_cause_clear[f] <= write_strobe && req_addr[13:0] == 14'h00B8 && req_wdata[8 * f + 7];
+      end
+    end
 
   // ----------------------------------------------------------------
   // Register read
@@ -462,10 +477,10 @@ module selt_regfile #(
       14'h0030: reg_read_data = link_word(2'd0);
       14'h0034: reg_read_data = link_word(2'd1);
       14'h0038: reg_read_data = link_word(2'd2);
-      14'h0040: reg_read_data = {22'd0, standard_reg, 3'd0, operation_reg, 4'd0};
+      14'h0040: reg_read_data = {22'd0, standard_reg, 2'd0, operation_reg, 4'd0};
       14'h0044: reg_read_data = {4'd0, active_ports, 8'd0, seq_state, 1'b0,
                                  symbol_write_allowed, done_sticky, seq_busy};
-      14'h0048: reg_read_data = {22'd0, error_sticky};
+      14'h0048: reg_read_data = {20'd0, error_sticky};
       14'h004C: reg_read_data = {20'd0, port_mask};
       14'h0050: reg_read_data = {27'd0, avg_log2};
       14'h0054: reg_read_data = {24'd0, settle};
@@ -476,6 +491,14 @@ module selt_regfile #(
       14'h0068: reg_read_data = {20'd0, ref_load};
       14'h0070: reg_read_data = {20'd0, port_flagged};
       14'h0074: reg_read_data = {24'd0, merge_distance};
+      14'h0078: reg_read_data = {30'd0, noise_shift};
+      14'h00A0: reg_read_data = {lane_train[0][1], lane_train[0][0]};
+      14'h00A4: reg_read_data = {lane_train[0][3], lane_train[0][2]};
+      14'h00A8: reg_read_data = {lane_train[1][1], lane_train[1][0]};
+      14'h00AC: reg_read_data = {lane_train[1][3], lane_train[1][2]};
+      14'h00B0: reg_read_data = {lane_train[2][1], lane_train[2][0]};
+      14'h00B4: reg_read_data = {lane_train[2][3], lane_train[2][2]};
+      14'h00B8: reg_read_data = {13'd0, loss_cause[2], 5'd0, loss_cause[1], 5'd0, loss_cause[0]};
       14'h0080, 14'h0084, 14'h0088, 14'h008C, 14'h0090:
                 reg_read_data = trace_reg_rdata;
       default: ;
@@ -534,13 +557,15 @@ module selt_regfile #(
     if (!bus_rst_n) result_read_last <= 1'b0;
     else if (bus == BUS_DECODE) result_read_last <= (target == T_RESULT);
 
-  // The flags word merges the sequencer's port flags and the lane's
-  // sticky overflow into the low bits of the stored word.
+  // The flags word merges the sequencer's port flags and the lane
+  // overflow of the port's counted symbols into the low bits of the
+  // stored word.
   always_comb begin
     if (!result_read_last)
       ram_read_data = table_ram_data;
     else if (result_index == 5'd19)
-      ram_read_data = {result_ram_data[31:16], 7'd0, lane_overflow_sticky[result_port],
+      ram_read_data = {result_ram_data[31:16], 5'd0, port_noise_record[result_port],
+                       port_rx_disabled[result_port], lane_overflow_sticky[result_port],
                        port_flags[result_port]};
     else
       ram_read_data = result_ram_data;

@@ -1,14 +1,16 @@
 // ------------------------------------------------------------------
 // selt_sequencer.sv - measurement sequence and link settings
 // ------------------------------------------------------------------
-module selt_sequencer (
+module selt_sequencer #(
+  parameter int GUARD_CYCLES = 32768
+) (
   input  logic        core_clk,
   input  logic        rst_n,
 
   // control from the register file
   input  logic        start_request,
   input  logic        abort_request,
-  input  logic        operation,
+  input  logic [1:0]  operation,
   input  logic [1:0]  standard,
   input  logic [11:0] port_mask,
   input  logic [4:0]  avg_log2,
@@ -16,6 +18,7 @@ module selt_sequencer (
   input  logic [10:0] round_trip,
   input  logic [11:0] tx_enable,
   input  logic [11:0] rx_enable,
+  input  logic [1:0]  cfg_noise_shift,
 
   // link settings
   output logic [10:0] cfg_round_trip,
@@ -26,13 +29,16 @@ module selt_sequencer (
   input  logic [2:0]  settings_current,
   input  logic        mem_in_reset,
 
-  // averagers
+  // lanes and averagers
+  output logic [1:0]  noise_shift,
+  output logic        avg_mode,
   output logic [11:0] avg_start,
   output logic [11:0] avg_abort,
   output logic [7:0]  avg_settle,
   output logic [4:0]  avg_log2_out,
   input  logic [11:0] avg_done,
   input  logic [11:0] avg_overflow,
+  input  logic [11:0] avg_lane_overflow,
 
   // post-processing commands
   output logic        cmd_valid,
@@ -46,19 +52,30 @@ module selt_sequencer (
   // status
   output logic        busy,
   output logic        done,
-  output logic [7:0]  error_set,
+  output logic        noise_run,
+  output logic        guard_running,
+  output logic [11:0] error_set,
   output logic [3:0]  state_code,
   output logic [11:0] active_ports,
   output logic [11:0] port_flagged,
   output logic [7:0]  port_flags [12],
+  output logic [11:0] port_rx_disabled,
+  output logic [11:0] port_noise_record,
+  output logic [11:0] port_lane_overflow,
   output logic [2:0]  ref_valid [12],
   output logic        symbol_write_allowed,
   output logic        settings_write_allowed
 );
 
-  localparam logic [1:0] OP_STORE_REF  = 2'd0;
-  localparam logic [1:0] OP_STORE_MEAS = 2'd1;
-  localparam logic [1:0] OP_CALIBRATE  = 2'd2;
+  localparam logic [1:0] OP_STORE_REF   = 2'd0;
+  localparam logic [1:0] OP_STORE_MEAS  = 2'd1;
+  localparam logic [1:0] OP_CALIBRATE   = 2'd2;
+  localparam logic [1:0] OP_STORE_NOISE = 2'd3;
+
+  // run operations
+  localparam logic [1:0] OPERATION_MEASURE = 2'd0;
+  localparam logic [1:0] OPERATION_STORE   = 2'd1;
+  localparam logic [1:0] OPERATION_NOISE   = 2'd2;
 
   // error causes
   localparam int ERR_BUSY      = 0;
@@ -69,6 +86,8 @@ module selt_sequencer (
   localparam int ERR_LOST      = 5;
   localparam int ERR_POST      = 6;
   localparam int ERR_ABORTED   = 7;
+  localparam int ERR_OPERATION = 10;
+  localparam int ERR_RX        = 11;
 
   // port flags
   localparam int FLAG_LOST     = 0;
@@ -86,22 +105,32 @@ module selt_sequencer (
     NEXT_PORT  = 4'd4,
     ISSUE      = 4'd5,
     WAIT_CMD   = 4'd6,
-    FINISH     = 4'd7
+    FINISH     = 4'd7,
+    GUARD      = 4'd8
   } state_t;
 
   state_t      state;
   logic [11:0] tx_run;
   logic        op_store_ref;
+  logic        op_noise;
   logic [1:0]  op_standard;
   logic        aborting;
   logic [3:0]  port;
   logic        second_command;
-  logic [1:0]  done_guard;
+  logic        lane_flags_live;
+  logic [1:0]  done_ignore;
 
-  assign state_code   = state;
-  assign busy         = (state != IDLE);
-  assign avg_settle   = settle;
-  assign avg_log2_out = avg_log2;
+  localparam int GUARD_W = $clog2(GUARD_CYCLES + 1);
+
+  logic [GUARD_W-1:0] guard_count;
+
+  assign state_code    = state;
+  assign busy          = (state != IDLE);
+  assign avg_settle    = settle;
+  assign avg_log2_out  = avg_log2;
+  assign avg_mode      = op_noise;
+  assign noise_run     = busy && op_noise;
+  assign guard_running = (state == GUARD);
 
   // ----------------------------------------------------------------
   // Front-end flags
@@ -154,10 +183,6 @@ module selt_sequencer (
       end
   end
 
-  logic [2:0] used_links;
-
-  assign used_links = {|active_ports[11:8], |active_ports[7:4], |active_ports[3:0]};
-
   assign settings_write_allowed = (state == IDLE);
   assign symbol_write_allowed   = (state == IDLE) && (tx_run == '0) && (&(~fe_running | settled_links));
 
@@ -196,9 +221,20 @@ module selt_sequencer (
   logic [11:0] lost_now;
   logic [11:0] remaining;
   logic [3:0]  first_remaining;
+  logic        start_measure;
+  logic        start_store;
+  logic        start_noise;
+  logic        capturing;
 
-  assign start_ports = port_mask & running_ports & (operation ? 12'hFFF : ~missing_ref);
-  assign lost_now    = active_ports & ~running_ports;
+  assign start_measure = (operation == OPERATION_MEASURE);
+  assign start_store   = (operation == OPERATION_STORE);
+  assign start_noise   = (operation == OPERATION_NOISE);
+  assign start_ports   = port_mask & running_ports & rx_enable & (start_measure ? ~missing_ref : 12'hFFF);
+  assign lost_now      = active_ports & ~running_ports;
+
+  // Once the averagers are done the sums are held in core_clk, so a loss
+  // only counts while the run waits, guards or averages.
+  assign capturing = (state == APPLY) || (state == GUARD) || (state == AVERAGE);
 
   always_comb begin
     first_remaining = '0;
@@ -208,24 +244,31 @@ module selt_sequencer (
 
   always_ff @(posedge core_clk or negedge rst_n)
     if (!rst_n) begin
-      state          <= IDLE;
-      tx_run         <= '0;
-      active_ports   <= '0;
-      remaining      <= '0;
-      op_store_ref   <= 1'b0;
-      op_standard    <= '0;
-      aborting       <= 1'b0;
-      port           <= '0;
-      second_command <= 1'b0;
-      done_guard     <= '0;
-      avg_start      <= '0;
-      avg_abort      <= '0;
-      cmd_valid      <= 1'b0;
-      cmd_op         <= '0;
-      cmd_port       <= '0;
-      cmd_standard   <= '0;
-      done           <= 1'b0;
-      error_set      <= '0;
+      state             <= IDLE;
+      tx_run            <= '0;
+      active_ports      <= '0;
+      remaining         <= '0;
+      op_store_ref      <= 1'b0;
+      op_noise          <= 1'b0;
+      noise_shift       <= '0;
+      op_standard       <= '0;
+      aborting          <= 1'b0;
+      port              <= '0;
+      second_command    <= 1'b0;
+      done_ignore       <= '0;
+      guard_count       <= '0;
+      avg_start         <= '0;
+      avg_abort         <= '0;
+      cmd_valid         <= 1'b0;
+      cmd_op            <= '0;
+      cmd_port          <= '0;
+      cmd_standard      <= '0;
+      done              <= 1'b0;
+      error_set         <= '0;
+      port_rx_disabled  <= '0;
+      port_noise_record <= '0;
+      port_lane_overflow <= '0;
+      lane_flags_live   <= 1'b0;
       for (int p = 0; p < 12; p++) port_flags[p] <= '0;
     end else begin
       avg_start <= '0;
@@ -235,10 +278,11 @@ module selt_sequencer (
 
       if (start_request && state != IDLE) error_set[ERR_BUSY] <= 1'b1;
 
-      // a lost front end drops its ports from any running measurement
-      if (state != IDLE && state != FINISH && lost_now != '0) begin
+      // a lost front end drops its ports from the capture
+      if (capturing && lost_now != '0) begin
         active_ports <= active_ports & ~lost_now;
         remaining    <= remaining & ~lost_now;
+        tx_run       <= tx_run & ~lost_now;
         avg_abort    <= lost_now;
         error_set[ERR_LOST] <= 1'b1;
         for (int p = 0; p < 12; p++)
@@ -247,45 +291,77 @@ module selt_sequencer (
 
       if (abort_request && state != IDLE) aborting <= 1'b1;
 
+      // The averagers clear their lane flag when they take avg_start, so
+      // it is read for this run only from the third cycle of the averaging
+      // on, and until the run ends, because the last symbol's flag follows
+      // its avg_done.
+      if (lane_flags_live)
+        port_lane_overflow <= port_lane_overflow | (avg_lane_overflow & active_ports);
+
       case (state)
         IDLE:
           if (start_request) begin
-            op_store_ref <= operation;
-            op_standard  <= standard;
-            aborting     <= 1'b0;
+            op_store_ref      <= start_store;
+            op_noise          <= start_noise;
+            noise_shift       <= start_noise ? cfg_noise_shift : 2'd0;
+            op_standard       <= standard;
+            aborting          <= 1'b0;
+            port_rx_disabled  <= port_mask & ~rx_enable;
+            port_noise_record <= '0;
+            port_lane_overflow <= '0;
+            lane_flags_live   <= 1'b0;
             for (int p = 0; p < 12; p++) begin
               port_flags[p] <= '0;
               port_flags[p][FLAG_LOST]   <= port_mask[p] && !running_ports[p];
-              port_flags[p][FLAG_NO_REF] <= port_mask[p] && !operation && missing_ref[p];
+              port_flags[p][FLAG_NO_REF] <= port_mask[p] && start_measure && missing_ref[p];
             end
-            if (operation && standard == 2'd3) begin
+            if (operation == 2'd3) begin
+              error_set[ERR_OPERATION] <= 1'b1;
+              state <= FINISH;
+            end else if (start_store && standard == 2'd3) begin
               error_set[ERR_STANDARD] <= 1'b1;
               state <= FINISH;
             end else if (avg_log2 > 5'd16) begin
               error_set[ERR_AVG_LOG2] <= 1'b1;
               state <= FINISH;
-            end else if (start_ports == '0) begin
-              error_set[ERR_NO_PORT] <= 1'b1;
-              if (!operation && |(port_mask & missing_ref)) error_set[ERR_NO_REF] <= 1'b1;
-              state <= FINISH;
             end else begin
-              if (!operation && |(port_mask & missing_ref)) error_set[ERR_NO_REF] <= 1'b1;
-              active_ports <= start_ports;
-              tx_run       <= start_ports;
-              state        <= APPLY;
+              if (start_measure && |(port_mask & missing_ref)) error_set[ERR_NO_REF] <= 1'b1;
+              if (|(port_mask & ~rx_enable)) error_set[ERR_RX] <= 1'b1;
+              if (start_ports == '0) begin
+                error_set[ERR_NO_PORT] <= 1'b1;
+                state <= FINISH;
+              end else begin
+                active_ports <= start_ports;
+                tx_run       <= start_noise ? 12'd0 : start_ports;
+                state        <= APPLY;
+              end
             end
           end
 
+        // Every running link is awaited, not only those with active ports,
+        // because any transmitter reaches the measured lines as crosstalk.
         // A link that never acknowledges is reset by its own time-out and
-        // stops running, which drops its ports from used_links, so this wait
-        // always ends.
+        // stops running, so this wait always ends.
         APPLY:
           if (aborting || abort_request) begin
             state <= STOP;
-          end else if ((~settled_links & used_links) == '0) begin
-            avg_start  <= active_ports;
-            done_guard <= 2'd2;
-            state      <= AVERAGE;
+          end else if ((~settled_links & fe_running) == '0) begin
+            guard_count <= GUARD_W'(GUARD_CYCLES - 1);
+            state       <= GUARD;
+          end
+
+        // Windows still in a bridge slot or the lane from before the last
+        // transmit change must not count, so the averagers start only
+        // after the guard.
+        GUARD:
+          if (aborting || abort_request) begin
+            state <= STOP;
+          end else if (guard_count == '0) begin
+            avg_start   <= active_ports;
+            done_ignore <= 2'd2;
+            state       <= AVERAGE;
+          end else begin
+            guard_count <= guard_count - 1'b1;
           end
 
         // avg_done of the previous run stays high until the averager has
@@ -294,8 +370,9 @@ module selt_sequencer (
           if (aborting || abort_request) begin
             avg_abort <= active_ports;
             state     <= STOP;
-          end else if (done_guard != '0) begin
-            done_guard <= done_guard - 1'b1;
+          end else if (done_ignore != '0) begin
+            done_ignore <= done_ignore - 1'b1;
+            if (done_ignore == 2'd1) lane_flags_live <= 1'b1;
           end else if ((active_ports & ~avg_done) == '0) begin
             for (int p = 0; p < 12; p++)
               if (active_ports[p] && avg_overflow[p]) port_flags[p][FLAG_OVERFLOW] <= 1'b1;
@@ -321,7 +398,9 @@ module selt_sequencer (
           cmd_valid    <= 1'b1;
           cmd_port     <= port;
           cmd_standard <= op_standard;
-          cmd_op       <= op_store_ref ? OP_STORE_REF : (second_command ? OP_CALIBRATE : OP_STORE_MEAS);
+          cmd_op       <= op_store_ref   ? OP_STORE_REF   :
+                          op_noise       ? OP_STORE_NOISE :
+                          second_command ? OP_CALIBRATE   : OP_STORE_MEAS;
           if (cmd_valid && cmd_ready) begin
             cmd_valid <= 1'b0;
             state     <= WAIT_CMD;
@@ -334,11 +413,16 @@ module selt_sequencer (
               port_flags[port][FLAG_POST] <= 1'b1;
               error_set[ERR_POST]         <= 1'b1;
             end
-            if (!op_store_ref && !second_command && !cmd_error) begin
+            // an abort ends the run after STORE_MEAS, without its CALIBRATE
+            if (!op_store_ref && !op_noise && !second_command && !cmd_error &&
+                !aborting && !abort_request) begin
               second_command <= 1'b1;
               state          <= ISSUE;
             end else begin
-              if (!cmd_error) port_flags[port][FLAG_RESULT] <= 1'b1;
+              if (!cmd_error && op_noise)
+                port_noise_record[port] <= 1'b1;
+              if (!cmd_error && (op_store_ref || second_command))
+                port_flags[port][FLAG_RESULT] <= 1'b1;
               remaining[port] <= 1'b0;
               state           <= NEXT_PORT;
             end
@@ -349,9 +433,11 @@ module selt_sequencer (
           if (aborting) begin
             error_set[ERR_ABORTED] <= 1'b1;
             for (int p = 0; p < 12; p++)
-              if (active_ports[p] && !port_flags[p][FLAG_RESULT]) port_flags[p][FLAG_ABORTED] <= 1'b1;
+              if (active_ports[p] && !port_flags[p][FLAG_RESULT] && !port_noise_record[p])
+                port_flags[p][FLAG_ABORTED] <= 1'b1;
           end
           active_ports <= '0;
+          noise_shift  <= '0;
           done         <= 1'b1;
           state        <= IDLE;
         end

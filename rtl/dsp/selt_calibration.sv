@@ -324,10 +324,16 @@ module selt_calibration #(
   // With u = den for den >= 0 and u = ~den = |den| - 1 otherwise, the
   // tone is above the floor when u has a bit at or above the floor, or
   // when den is negative and the bits of u below the floor are all ones.
+  // The setting comes from the register file across the die and holds
+  // while a command runs, so its decode is registered here.
   logic [ACC_W-1:0] floor_low;
+  logic             floor_all;
   logic             above_floor;
 
-  assign floor_low = ~({ACC_W{1'b1}} << cfg_den_floor);
+  always_ff @(posedge clk) begin
+    floor_low <= ~({ACC_W{1'b1}} << cfg_den_floor);
+    floor_all <= cfg_den_floor >= 7'd71;
+  end
 
   function automatic logic reaches(input logic signed [ACC_W-1:0] value,
                                    input logic [ACC_W-1:0]        low);
@@ -336,7 +342,7 @@ module selt_calibration #(
     return (size & ~low) != '0 || (value[ACC_W-1] && (size & low) == low);
   endfunction
 
-  assign above_floor = cfg_den_floor < 7'd71 && (reaches(den_re, floor_low) || reaches(den_im, floor_low));
+  assign above_floor = !floor_all && (reaches(den_re, floor_low) || reaches(den_im, floor_low));
 
   // ----------------------------------------------------------------
   // Division

@@ -40,9 +40,12 @@ module selt_event_search (
   // ----------------------------------------------------------------
   // Sample window
   // ----------------------------------------------------------------
+  // A taken sample is registered here and tested in the next cycle,
+  // because the stream comes from the far side of the reflectogram store.
   logic [11:0]        received;
-  logic signed [17:0] older, previous;
+  logic signed [17:0] older, previous, arriving;
   logic               take;
+  logic               arrived;
 
   assign take = in_valid && in_ready;
 
@@ -51,18 +54,28 @@ module selt_event_search (
     else if (start)               received <= '0;
     else if (take)                received <= received + 12'd1;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     arrived <= 1'b0;
+    else if (start) arrived <= 1'b0;
+    else            arrived <= take;
+
   always_ff @(posedge clk)
-    if (take) begin
+    if (take) arriving <= in_sample;
+
+  always_ff @(posedge clk)
+    if (arrived) begin
       older    <= previous;
-      previous <= in_sample;
+      previous <= arriving;
     end
 
   // ----------------------------------------------------------------
   // Threshold fetch
   // ----------------------------------------------------------------
-  // The sample arriving next makes index received - 1 the candidate, and
+  // The sample taken next makes index received - 1 the candidate, and
   // the stream is held for two cycles at each new block of 32 candidates
-  // while its threshold is read.
+  // while its threshold is read. The threshold changes two cycles after
+  // the take that moves to a new block, so the candidate before it, tested
+  // one cycle after that take, still sees its own block.
   logic [5:0]         needed_block;
   logic [5:0]         loaded_block;
   logic               loaded;
@@ -102,18 +115,27 @@ module selt_event_search (
   // Candidate test
   // ----------------------------------------------------------------
   logic               in_window;
+  logic               tested_window;
+  logic [10:0]        tested;
   logic               positive, negative;
   logic [17:0]        magnitude;
 
-  assign magnitude = previous < 0 ? 18'(-previous) : 18'(previous);
   assign in_window = received >= 12'd2 && candidate >= cfg_search_start && candidate <= cfg_search_stop
                   && candidate <= 11'(LAST_INDEX);
-  assign positive  = previous > 0 && previous > older && previous >= in_sample;
-  assign negative  = previous < 0 && previous < older && previous <= in_sample;
+
+  always_ff @(posedge clk)
+    if (take) begin
+      tested        <= candidate;
+      tested_window <= in_window;
+    end
+
+  assign magnitude = previous < 0 ? 18'(-previous) : 18'(previous);
+  assign positive  = previous > 0 && previous > older && previous >= arriving;
+  assign negative  = previous < 0 && previous < older && previous <= arriving;
 
   logic found;
 
-  assign found = take && in_window && magnitude >= threshold && (positive || negative);
+  assign found = arrived && tested_window && magnitude >= threshold && (positive || negative);
 
   // ----------------------------------------------------------------
   // Merging and event slots
@@ -132,7 +154,7 @@ module selt_event_search (
   logic               append;
   logic [2:0]         slot_write;
 
-  assign distance = candidate - last_index;
+  assign distance = tested - last_index;
   assign merge    = last_valid && last_negative == negative && distance <= 11'(cfg_merge_distance);
   assign replace  = found && merge && magnitude > last_size;
   assign append   = found && !merge && events_found != 4'(EVENTS);
@@ -149,7 +171,7 @@ module selt_event_search (
       last_listed <= 1'b0;
     end else if (found && (!merge || replace)) begin
       last_valid    <= 1'b1;
-      last_index    <= candidate;
+      last_index    <= tested;
       last_negative <= negative;
       last_size     <= magnitude;
       if (!merge) last_listed <= events_found != 4'(EVENTS);
@@ -175,11 +197,11 @@ module selt_event_search (
 
   always_ff @(posedge clk)
     if (append || (replace && last_listed)) begin
-      event_index[slot_write]     <= candidate;
+      event_index[slot_write]     <= tested;
       event_amplitude[slot_write] <= previous;
       event_polarity[slot_write]  <= negative;
       slot_before[slot_write]     <= older;
-      slot_after[slot_write]      <= in_sample;
+      slot_after[slot_write]      <= arriving;
     end
 
   // ----------------------------------------------------------------
@@ -242,7 +264,7 @@ module selt_event_search (
       end else begin
         case (state)
           SCAN:
-            if (take && received == 12'd2047) begin
+            if (arrived && tested == 11'(LAST_INDEX)) begin
               slot  <= '0;
               state <= events_found != '0 || found ? INTERPOLATE : FINISH;
             end

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// selt_postproc.sv - reference store, calibration and reflectogram
+// selt_postproc.sv - record stores, calibration and reflectogram
 // ------------------------------------------------------------------
 module selt_postproc #(
   parameter int          GAMMA_FRAC   = 16,
@@ -26,6 +26,7 @@ module selt_postproc #(
   input  logic [71:0]  avg_rd_data   [12],
   input  logic [4:0]   avg_log2_used [12],
   input  logic [11:0]  avg_overflow,
+  input  logic [11:0]  avg_lane_overflow,
 
   // engine memory client
   output logic         req_valid,
@@ -43,6 +44,7 @@ module selt_postproc #(
 
   // settings from the register file
   input  logic [10:0]  cfg_round_trip,
+  input  logic [1:0]   cfg_noise_shift,
   input  logic [6:0]   cfg_den_floor,
   input  logic [10:0]  cfg_search_start,
   input  logic [10:0]  cfg_search_stop,
@@ -58,9 +60,10 @@ module selt_postproc #(
   output logic [31:0]  result_wr_data
 );
 
-  localparam logic [1:0]  OP_STORE_REF  = 2'd0;
-  localparam logic [1:0]  OP_STORE_MEAS = 2'd1;
-  localparam logic [1:0]  OP_CALIBRATE  = 2'd2;
+  localparam logic [1:0]  OP_STORE_REF   = 2'd0;
+  localparam logic [1:0]  OP_STORE_MEAS  = 2'd1;
+  localparam logic [1:0]  OP_CALIBRATE   = 2'd2;
+  localparam logic [1:0]  OP_STORE_NOISE = 2'd3;
 
   localparam logic [23:0] MEAS_BASE         = 24'h048000;
   localparam logic [23:0] GAMMA_BASE        = 24'h060000;
@@ -84,6 +87,8 @@ module selt_postproc #(
   logic [3:0]  port;
   logic [10:0] round_trip;
   logic        failed;
+  logic        noise_store;
+  logic [1:0]  noise_shift;
 
   // ----------------------------------------------------------------
   // Averager read mux
@@ -217,7 +222,26 @@ module selt_postproc #(
     endcase
   endfunction
 
-  assign store_word = sum_word(store_current, store_field, round_trip, avg_log2_used[port],
+  // noise record words
+  function automatic logic [15:0] noise_word(input logic [71:0] sums, input logic [2:0] field,
+                                             input logic [10:0] round_trip_value,
+                                             input logic [4:0] log2, input logic overflow,
+                                             input logic [1:0] shift, input logic lane_overflow);
+    case (field)
+      3'd0:    return sums[15:0];
+      3'd1:    return sums[31:16];
+      3'd2:    return sums[47:32];
+      3'd3:    return {13'd0, sums[50:48]};
+      3'd6:    return {round_trip_value, log2};
+      3'd7:    return {11'd0, lane_overflow, shift, 1'b1, overflow};
+      default: return '0;
+    endcase
+  endfunction
+
+  assign store_word = noise_store
+                    ? noise_word(store_current, store_field, round_trip, avg_log2_used[port],
+                                 avg_overflow[port], noise_shift, avg_lane_overflow[port])
+                    : sum_word(store_current, store_field, round_trip, avg_log2_used[port],
                                avg_overflow[port]);
 
   // ----------------------------------------------------------------
@@ -239,6 +263,8 @@ module selt_postproc #(
   logic [4:0]  ref_log2 [3];
   logic        ref_overflow;
   logic        round_trip_error;
+  logic        noise_reference;
+  logic        refused;
 
   always_ff @(posedge clk)
     if (state == LOAD_CHUNK && word_in) begin
@@ -271,6 +297,17 @@ module selt_postproc #(
     else if (state == LOAD_CHUNK && word_in && chunk == '0 && load_word == 7'd6
              && rd_data[15:5] != round_trip)
       round_trip_error <= 1'b1;
+
+  // noise mark on a reference
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      noise_reference <= 1'b0;
+    else if (state == IDLE)
+      noise_reference <= 1'b0;
+    else if (state == LOAD_CHUNK && word_in && chunk == '0 && load_word == 7'd7 && rd_data[1])
+      noise_reference <= 1'b1;
+
+  assign refused = round_trip_error || noise_reference;
 
   assign staging_wr_en   = state == LOAD_CHUNK && word_in && load_word[2:0] == 3'd5;
   assign staging_wr_addr = {load_standard, load_word[6:3]};
@@ -543,6 +580,8 @@ module selt_postproc #(
       port             <= '0;
       round_trip       <= '0;
       failed           <= 1'b0;
+      noise_store      <= 1'b0;
+      noise_shift      <= '0;
       cmd_done         <= 1'b0;
       cmd_error        <= 1'b0;
       burst_start      <= 1'b0;
@@ -593,9 +632,11 @@ module selt_postproc #(
         case (state)
           IDLE:
             if (cmd_valid && cmd_ready) begin
-              port       <= cmd_port;
-              round_trip <= cfg_round_trip;
-              failed     <= 1'b0;
+              port        <= cmd_port;
+              round_trip  <= cfg_round_trip;
+              failed      <= 1'b0;
+              noise_store <= cmd_op == OP_STORE_NOISE;
+              noise_shift <= cfg_noise_shift;
               if (cmd_op == OP_CALIBRATE) begin
                 chunk         <= '0;
                 load_standard <= '0;
@@ -605,7 +646,7 @@ module selt_postproc #(
                 burst_addr    <= ref_base(cmd_port, 2'd0);
                 burst_len     <= 9'(CHUNK_WORDS);
                 state         <= LOAD_CHUNK;
-              end else if (cmd_op == OP_STORE_REF || cmd_op == OP_STORE_MEAS) begin
+              end else begin
                 store_field      <= '0;
                 store_current_ok <= 1'b0;
                 store_next_ok    <= 1'b0;
@@ -617,9 +658,6 @@ module selt_postproc #(
                                                            : MEAS_BASE + {7'd0, cmd_port, 13'd0};
                 burst_len        <= 9'(BURST_WORDS);
                 state            <= STORE;
-              end else begin
-                failed <= 1'b1;
-                state  <= FINISH;
               end
             end
 
@@ -658,7 +696,7 @@ module selt_postproc #(
           LOAD_CHUNK: begin
             if (word_in) load_word <= load_word + 7'd1;
             if (burst_done) begin
-              if (load_standard == 2'd2 && round_trip_error) begin
+              if (load_standard == 2'd2 && refused) begin
                 failed       <= 1'b1;
                 result_index <= '0;
                 state        <= RESULTS;
@@ -807,8 +845,8 @@ module selt_postproc #(
 
   always_comb begin
     result_word = '0;
-    if (round_trip_error) begin
-      if (result_index == 5'd19) result_word[21] = 1'b1;
+    if (refused) begin
+      if (result_index == 5'd19) result_word[22:21] = {noise_reference, !noise_reference};
     end else if (result_index < 5'd16) begin
       if (result_index[0] == 1'b0)
         result_word = {15'd0, event_polarity[result_index[3:1]], event_position[result_index[3:1]]};

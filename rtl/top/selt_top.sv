@@ -125,6 +125,12 @@ module selt_top #(
   logic [3:0][13:0] window_sample [3];
   logic [2:0]       window_kept;
 
+  // link diagnostics
+  logic [2:0][3:0][15:0] lane_train;
+  logic [2:0][2:0]       loss_cause;
+  logic [2:0]            loss_cause_clear;
+  logic [2:0]            watchdog_cause [3];
+
   // Front ends 0 and 1 share the left side, so front end 1 takes the second
   // edge clock and CLKDIVF there. Both would otherwise claim CLKDIV0.
   // CLOCK_LANE_BEL is the IOLOGIC of each fe_rx_clk pad (C2, W2, C25) and
@@ -148,6 +154,10 @@ module selt_top #(
       .link_ready        (link_ready[f]),
       .settings_current  (settings_current[f]),
       .link_status       (link_status[f]),
+      .cause_clear       (loss_cause_clear[f]),
+      .watchdog_cause    (watchdog_cause[f]),
+      .loss_cause        (loss_cause[f]),
+      .lane_result       (lane_train[f]),
       .txcopy_wr_en      (txcopy_wr_en[f]),
       .txcopy_wr_addr    (txcopy_addr),
       .txcopy_wr_data    (txcopy_data),
@@ -226,10 +236,13 @@ module selt_top #(
   logic [9:0]  tone_index [4];
   logic [17:0] tone_i     [4];
   logic [17:0] tone_q     [4];
+  logic [34:0] tone_power [4];
   logic [3:0]  tone_first;
   logic [3:0]  tone_last;
+  logic [3:0]  tone_overflow;
   logic [2:0]  lane_overflow [4];
   logic [11:0] port_overflow;
+  logic [1:0]  noise_shift;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     selt_echo_lane #(.LANE(l)) lane (
@@ -242,13 +255,16 @@ module selt_top #(
       .rd_data        ({bridge_rd_data[l + 8], bridge_rd_data[l + 4], bridge_rd_data[l]}),
       .slot_release   (lane_release[l]),
       .port_flagged   ({port_flagged[l + 8], port_flagged[l + 4], port_flagged[l]}),
+      .noise_shift    (noise_shift),
       .tone_valid     (tone_valid[l]),
       .tone_port      (tone_port[l]),
       .tone_index     (tone_index[l]),
       .tone_i         (tone_i[l]),
       .tone_q         (tone_q[l]),
+      .tone_power     (tone_power[l]),
       .tone_first     (tone_first[l]),
       .tone_last      (tone_last[l]),
+      .tone_overflow  (tone_overflow[l]),
       .lane_overflow  (lane_overflow[l])
     );
 
@@ -259,6 +275,13 @@ module selt_top #(
     always_ff @(posedge core_clk) begin
       trace_tap[13 + 2 * l] <= tone_i[l][17:2];
       trace_tap[14 + 2 * l] <= tone_q[l][17:2];
+    end
+
+    if (l == 0) begin : g_power_tap
+      always_ff @(posedge core_clk) begin
+        trace_tap[29] <= tone_power[0][34:19];
+        trace_tap[30] <= tone_power[0][18:3];
+      end
     end
   end
 
@@ -274,8 +297,10 @@ module selt_top #(
   logic [11:0] avg_abort;
   logic [7:0]  avg_settle;
   logic [4:0]  avg_log2;
+  logic        avg_mode;
   logic [11:0] avg_done;
   logic [11:0] avg_overflow;
+  logic [11:0] avg_lane_overflow;
   logic [4:0]  avg_log2_used [12];
   logic [11:0] avg_rd_en;
   logic [9:0]  avg_rd_tone;
@@ -291,15 +316,19 @@ module selt_top #(
       .tone_index    (tone_index[p % 4]),
       .tone_i        (tone_i[p % 4]),
       .tone_q        (tone_q[p % 4]),
+      .tone_power    (tone_power[p % 4]),
       .tone_first    (tone_first[p % 4]),
       .tone_last     (tone_last[p % 4]),
+      .tone_overflow (tone_overflow[p % 4]),
       .avg_start     (avg_start[p]),
+      .avg_mode      (avg_mode),
       .avg_settle    (avg_settle),
       .avg_log2      (avg_log2),
       .avg_abort     (avg_abort[p]),
       .avg_busy      (),
       .avg_done      (avg_done[p]),
       .avg_overflow  (avg_overflow[p]),
+      .avg_lane_overflow (avg_lane_overflow[p]),
       .avg_log2_used (avg_log2_used[p]),
       .rd_en         (avg_rd_en[p]),
       .rd_tone       (avg_rd_tone),
@@ -325,14 +354,6 @@ module selt_top #(
   logic [2:0]  trace_reg_index;
   logic [31:0] trace_reg_wdata;
   logic [31:0] trace_reg_rdata;
-
-  // Spare taps are driven from a process as well, because a simulator may
-  // refuse continuous and procedural drivers on one array.
-  always_comb begin
-    trace_tap[29] = '0;
-    trace_tap[30] = '0;
-    trace_tap[31] = '0;
-  end
 
   selt_trace trace (
     .clk           (core_clk),
@@ -462,6 +483,7 @@ module selt_top #(
   logic [10:0] search_start;
   logic [10:0] search_stop;
   logic [7:0]  merge_distance;
+  logic [1:0]  cfg_noise_shift;
   logic        table_rd_en;
   logic [6:0]  table_rd_addr;
   logic [31:0] table_rd_data;
@@ -485,6 +507,7 @@ module selt_top #(
     .cfg_search_start   (search_start),
     .cfg_search_stop    (search_stop),
     .cfg_merge_distance (merge_distance),
+    .cfg_noise_shift    (cfg_noise_shift),
     .table_rd_en        (table_rd_en),
     .table_rd_addr      (table_rd_addr),
     .table_rd_data      (table_rd_data),
@@ -498,6 +521,7 @@ module selt_top #(
     .avg_rd_data        (avg_rd_data),
     .avg_log2_used      (avg_log2_used),
     .avg_overflow       (avg_overflow),
+    .avg_lane_overflow  (avg_lane_overflow),
     .req_valid          (engine_req_valid),
     .req_ready          (engine_req_ready),
     .req_write          (engine_req_write),
@@ -520,23 +544,24 @@ module selt_top #(
   logic [7:0]  relock_count [3];
 
   selt_clock_monitor clock_monitor (
-    .core_clk      (core_clk),
-    .rst_n         (por_rst_n),
-    .pll_locked    (pll_locked),
-    .fe_sclk       (fe_sclk),
-    .fe_sclk_rst_n (fe_monitor_rst_n),
-    .link_trained  (link_trained),
-    .link_ready    (link_ready),
-    .clock_present (clock_present),
-    .fe_hold       (fe_hold),
-    .fe_running    (fe_running),
-    .fe_lost       (),
-    .relock_count  (relock_count)
+    .core_clk       (core_clk),
+    .rst_n          (por_rst_n),
+    .pll_locked     (pll_locked),
+    .fe_sclk        (fe_sclk),
+    .fe_sclk_rst_n  (fe_monitor_rst_n),
+    .link_trained   (link_trained),
+    .link_ready     (link_ready),
+    .clock_present  (clock_present),
+    .fe_hold        (fe_hold),
+    .fe_running     (fe_running),
+    .fe_lost        (),
+    .relock_count   (relock_count),
+    .watchdog_cause (watchdog_cause)
   );
 
   logic        seq_start;
   logic        seq_abort;
-  logic        seq_operation;
+  logic [1:0]  seq_operation;
   logic [1:0]  seq_standard;
   logic [11:0] port_mask;
   logic [4:0]  avg_log2_setting;
@@ -546,15 +571,20 @@ module selt_top #(
   logic [11:0] rx_enable;
   logic        seq_busy;
   logic        seq_done;
-  logic [7:0]  seq_error_set;
+  logic        noise_run;
+  logic        guard_running;
+  logic [11:0] seq_error_set;
   logic [3:0]  seq_state;
   logic [11:0] active_ports;
   logic [7:0]  port_flags [12];
+  logic [11:0] port_rx_disabled;
+  logic [11:0] port_noise_record;
+  logic [11:0] port_lane_overflow;
   logic [2:0]  ref_valid [12];
   logic        symbol_write_allowed;
   logic        settings_write_allowed;
 
-  selt_sequencer sequencer (
+  selt_sequencer #(.GUARD_CYCLES(32768)) sequencer (
     .core_clk               (core_clk),
     .rst_n                  (core_rst_n),
     .start_request          (seq_start),
@@ -567,6 +597,7 @@ module selt_top #(
     .round_trip             (round_trip),
     .tx_enable              (tx_enable),
     .rx_enable              (rx_enable),
+    .cfg_noise_shift        (cfg_noise_shift),
     .cfg_round_trip         (cfg_round_trip),
     .cfg_tx_enable          (cfg_tx_enable),
     .cfg_rx_enable          (cfg_rx_enable),
@@ -574,12 +605,15 @@ module selt_top #(
     .fe_running             (fe_running),
     .settings_current       (settings_current),
     .mem_in_reset           (domain_in_reset[1]),
+    .noise_shift            (noise_shift),
+    .avg_mode               (avg_mode),
     .avg_start              (avg_start),
     .avg_abort              (avg_abort),
     .avg_settle             (avg_settle),
     .avg_log2_out           (avg_log2),
     .avg_done               (avg_done),
     .avg_overflow           (avg_overflow),
+    .avg_lane_overflow      (avg_lane_overflow),
     .cmd_valid              (cmd_valid),
     .cmd_ready              (cmd_ready),
     .cmd_op                 (cmd_op),
@@ -589,18 +623,25 @@ module selt_top #(
     .cmd_error              (cmd_error),
     .busy                   (seq_busy),
     .done                   (seq_done),
+    .noise_run              (noise_run),
+    .guard_running          (guard_running),
     .error_set              (seq_error_set),
     .state_code             (seq_state),
     .active_ports           (active_ports),
     .port_flagged           (port_flagged),
     .port_flags             (port_flags),
+    .port_rx_disabled       (port_rx_disabled),
+    .port_noise_record      (port_noise_record),
+    .port_lane_overflow     (port_lane_overflow),
     .ref_valid              (ref_valid),
     .symbol_write_allowed   (symbol_write_allowed),
     .settings_write_allowed (settings_write_allowed)
   );
 
-  always_ff @(posedge core_clk)
+  always_ff @(posedge core_clk) begin
     trace_tap[26] <= {1'b0, seq_busy, cmd_error, cmd_done, cmd_port, cmd_op, cmd_ready, cmd_valid, seq_state};
+    trace_tap[31] <= {10'd0, avg_overflow[0], guard_running, avg_mode, noise_shift, noise_run};
+  end
 
   logic        sym_req_valid;
   logic        sym_req_ready;
@@ -673,6 +714,9 @@ module selt_top #(
     .train_log2             (train_log2),
     .fe_reset               (fe_reset),
     .status_clear           (status_clear),
+    .lane_train             (lane_train),
+    .loss_cause             (loss_cause),
+    .loss_cause_clear       (loss_cause_clear),
     .seq_start              (seq_start),
     .seq_abort              (seq_abort),
     .seq_operation          (seq_operation),
@@ -680,6 +724,7 @@ module selt_top #(
     .port_mask              (port_mask),
     .avg_log2               (avg_log2_setting),
     .settle                 (settle),
+    .noise_shift            (cfg_noise_shift),
     .seq_busy               (seq_busy),
     .seq_done               (seq_done),
     .seq_error_set          (seq_error_set),
@@ -687,10 +732,12 @@ module selt_top #(
     .active_ports           (active_ports),
     .port_flagged           (port_flagged),
     .port_flags             (port_flags),
+    .port_rx_disabled       (port_rx_disabled),
+    .port_noise_record      (port_noise_record),
     .ref_valid              (ref_valid),
     .symbol_write_allowed   (symbol_write_allowed),
     .settings_write_allowed (settings_write_allowed),
-    .lane_overflow          (port_overflow),
+    .lane_overflow          (port_lane_overflow),
     .den_floor              (den_floor),
     .search_start           (search_start),
     .search_stop            (search_stop),

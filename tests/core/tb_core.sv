@@ -44,16 +44,22 @@ module tb_core;
   logic [3:0]  train_log2;
   logic [2:0]  fe_reset, status_clear;
 
-  logic        seq_start, seq_abort, seq_operation;
+  logic        seq_start, seq_abort;
+  logic [1:0]  seq_operation;
   logic [1:0]  seq_standard;
   logic [11:0] port_mask;
   logic [4:0]  avg_log2;
   logic [7:0]  settle;
-  logic        seq_busy, seq_done;
-  logic [7:0]  seq_error_set;
+  logic [1:0]  cfg_noise_shift, noise_shift;
+  logic        seq_busy, seq_done, noise_run, guard_running, avg_mode;
+  logic [11:0] seq_error_set;
   logic [3:0]  seq_state;
   logic [11:0] active_ports, port_flagged;
   logic [7:0]  port_flags [12];
+  logic [11:0] port_rx_disabled, port_noise_record;
+  logic [11:0] avg_lane_overflow = '0;
+  logic [11:0] lane_forced = '0;
+  logic [11:0] port_lane_overflow;
   logic [2:0]  ref_valid [12];
   logic        symbol_write_allowed, settings_write_allowed;
 
@@ -109,10 +115,13 @@ module tb_core;
     .link_status, .link_ready, .fe_running (link_ready), .clock_present (link_ready),
     .fe_hold (3'b000), .relock_count,
     .round_trip, .tx_enable, .rx_enable, .train_log2, .fe_reset, .status_clear,
+    .lane_train ('0), .loss_cause ('0), .loss_cause_clear (),
     .seq_start, .seq_abort, .seq_operation, .seq_standard, .port_mask, .avg_log2, .settle,
+    .noise_shift (cfg_noise_shift),
     .seq_busy, .seq_done, .seq_error_set, .seq_state, .active_ports, .port_flagged,
-    .port_flags, .ref_valid, .symbol_write_allowed, .settings_write_allowed,
-    .lane_overflow (12'd0),
+    .port_flags, .port_rx_disabled, .port_noise_record, .ref_valid,
+    .symbol_write_allowed, .settings_write_allowed,
+    .lane_overflow (port_lane_overflow),
     .den_floor, .search_start, .search_stop, .merge_distance,
     .table_rd_en (1'b0), .table_rd_addr (7'd0), .table_rd_data,
     .result_wr_en, .result_wr_port, .result_wr_index, .result_wr_data,
@@ -120,18 +129,23 @@ module tb_core;
     .sym_rsp_valid, .sym_rsp_rdata
   );
 
-  selt_sequencer sequencer (
+  // A short transient guard keeps each run within the polling limit of
+  // wait_idle.
+  selt_sequencer #(.GUARD_CYCLES(1024)) sequencer (
     .core_clk (clk), .rst_n (core_rst_n),
     .start_request (seq_start), .abort_request (seq_abort),
     .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
-    .round_trip, .tx_enable, .rx_enable,
+    .round_trip, .tx_enable, .rx_enable, .cfg_noise_shift,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
     .fe_running (link_ready), .settings_current, .mem_in_reset (1'b0),
+    .noise_shift, .avg_mode,
     .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0),
+    .avg_lane_overflow (avg_lane_overflow | lane_forced),
     .cmd_valid, .cmd_ready, .cmd_op, .cmd_port, .cmd_standard, .cmd_done, .cmd_error,
-    .busy (seq_busy), .done (seq_done), .error_set (seq_error_set), .state_code (seq_state),
-    .active_ports, .port_flagged, .port_flags, .ref_valid,
-    .symbol_write_allowed, .settings_write_allowed
+    .busy (seq_busy), .done (seq_done), .noise_run, .guard_running,
+    .error_set (seq_error_set), .state_code (seq_state),
+    .active_ports, .port_flagged, .port_flags, .port_rx_disabled, .port_noise_record, .port_lane_overflow,
+    .ref_valid, .symbol_write_allowed, .settings_write_allowed
   );
 
   selt_player player (
@@ -182,13 +196,33 @@ module tb_core;
       end
     end
 
-  // averaging starts only after the links had time to take the enables
+  // An averager's lane flag rises lane_rise cycles after its start, 41
+  // being the cycle after its avg_done, and is cleared by the next start.
+  // It is sticky, so a flag of an earlier run is still high when the
+  // start comes.
+  int lane_rise [12];
+  int lane_age  [12];
+  always_ff @(posedge clk)
+    for (int p = 0; p < 12; p++) begin
+      if (avg_start[p]) begin
+        avg_lane_overflow[p] <= 1'b0;
+        lane_age[p]          <= 1;
+      end else if (lane_age[p] > 0) begin
+        lane_age[p] <= lane_age[p] + 1;
+        if (lane_age[p] == lane_rise[p]) avg_lane_overflow[p] <= 1'b1;
+      end
+    end
+
+  // Averaging starts only after the links had time to take the enables.
+  // A noise run silences every transmitter.
   int since_update [3];
+  bit noise_started = 1'b0;
   always_ff @(posedge clk)
     for (int f = 0; f < 3; f++) begin
       since_update[f] <= cfg_update[f] ? 0 : since_update[f] + 1;
       if (avg_start[4*f +: 4] != '0) begin
-        check(cfg_tx_enable[f] == (tx_enable[4*f +: 4] & avg_start[4*f +: 4]), "TX enables not set at start");
+        check(cfg_tx_enable[f] == (noise_started ? 4'd0 : tx_enable[4*f +: 4] & avg_start[4*f +: 4]),
+              "TX enables not set at start");
         check(since_update[f] >= 64 && !cfg_update[f], "averaging started before the settings wait");
       end
     end
@@ -261,6 +295,20 @@ module tb_core;
     check(error, $sformatf("access 0x%04h not rejected", address));
   endtask
 
+  // FLAGS.LANE_OVERFLOW of one port
+  string bad;
+  int    lane_expects = 0;
+
+  task automatic lane_flag_expect(input int port, input bit value);
+    logic [31:0] flags;
+    bit          error;
+    lane_expects++;
+    if (bad == "lane_flag" && lane_expects == 2) value = !value;
+    access(1'b0, 32'h1000 + 32'h80 * port + 4 * 19, 0, flags, error);
+    check(!error && flags[8] == value,
+          $sformatf("FLAGS.LANE_OVERFLOW of port %0d is %0d, expected %0d", port, flags[8], value));
+  endtask
+
   task automatic wait_idle();
     logic [31:0] rdata;
     bit error;
@@ -280,6 +328,7 @@ module tb_core;
   int          earlier [3];
 
   initial begin
+    if (!$value$plusargs("bad=%s", bad)) bad = "";
     repeat (4) @(posedge clk);
     bus_rst_n  <= 1'b1;
     core_rst_n <= 1'b1;
@@ -364,6 +413,46 @@ module tb_core;
     read_expect(32'h0048, 32'h80, 32'h80);
     read_expect(32'h1000 + 4 * 19, 32'h02, 32'h3F);
     check(commands.size() == 0, "commands issued after an abort");
+
+    // FLAGS.LANE_OVERFLOW of counted symbols on ports 0 and 5. The flag of
+    // port 0 rises after its avg_done, port 3 is outside the run with its
+    // averager's flag high, and port 5 stays clean.
+    $display("tb_core: lane overflow of counted symbols");
+    write_ok(32'h004C, 32'h021);
+    lane_rise[0]   = 41;
+    lane_rise[5]   = 0;
+    lane_forced[3] = 1'b1;
+    noise_started  = 1'b1;
+    write_ok(32'h0040, 32'h21);
+    wait_idle();
+    lane_flag_expect(0, 1'b1);
+    lane_flag_expect(3, 1'b0);
+    lane_flag_expect(5, 1'b0);
+    read_expect(32'h1000 + 32'h80 * 0 + 4 * 19, 32'h400, 32'h400);
+
+    // Port 0's averager still shows the flag of the last run when it
+    // takes the next start, which must not count. Port 5's flag rises in
+    // the middle of the averaging.
+    lane_rise[0] = 0;
+    lane_rise[5] = 20;
+    noise_started = 1'b0;
+    write_ok(32'h0040, 32'h11);
+    wait_idle();
+    lane_flag_expect(0, 1'b0);
+    lane_flag_expect(5, 1'b1);
+
+    // START clears the bit while port 5's averager flag is still high
+    // from the last run, and a clean run leaves it clear.
+    lane_rise[5]   = 0;
+    lane_forced[3] = 1'b0;
+    write_ok(32'h004C, 32'h020);
+    noise_started  = 1'b1;
+    write_ok(32'h0040, 32'h21);
+    check(seq_busy, "run over before FLAGS was read");
+    lane_flag_expect(5, 1'b0);
+    wait_idle();
+    lane_flag_expect(5, 1'b0);
+    noise_started = 1'b0;
 
     // a change of L invalidates every reference
     $display("tb_core: a change of L invalidates every reference");

@@ -4,7 +4,8 @@
 module tb_averager;
 
   localparam int PORT     = 5;
-  localparam int NARROW_W = 22;
+  localparam int NARROW_W       = 22;
+  localparam int NARROW_POWER_W = 40;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -16,7 +17,9 @@ module tb_averager;
   logic [9:0]         tone_index;
   logic signed [17:0] tone_i, tone_q;
   logic               tone_first, tone_last;
+  logic [34:0]        tone_power = '0;
   logic               avg_start, avg_abort;
+  logic               avg_mode = 1'b0;
   logic [7:0]         avg_settle;
   logic [4:0]         avg_log2;
   logic               rd_en;
@@ -31,7 +34,7 @@ module tb_averager;
 
   selt_averager #(.PORT(PORT)) wide (
     .clk, .rst_n, .tone_valid, .tone_port, .tone_index, .tone_i, .tone_q, .tone_first,
-    .tone_last, .avg_start, .avg_settle, .avg_log2, .avg_abort,
+    .tone_last, .tone_overflow (1'b0), .tone_power, .avg_start, .avg_mode, .avg_settle, .avg_log2, .avg_abort,
     .avg_busy      (wide_busy),
     .avg_done      (wide_done),
     .avg_overflow  (wide_overflow),
@@ -41,9 +44,9 @@ module tb_averager;
     .rd_data       (wide_rd_data)
   );
 
-  selt_averager #(.PORT(PORT), .SUM_W(NARROW_W)) narrow (
+  selt_averager #(.PORT(PORT), .SUM_W(NARROW_W), .POWER_W(NARROW_POWER_W)) narrow (
     .clk, .rst_n, .tone_valid, .tone_port, .tone_index, .tone_i, .tone_q, .tone_first,
-    .tone_last, .avg_start, .avg_settle, .avg_log2, .avg_abort,
+    .tone_last, .tone_overflow (1'b0), .tone_power, .avg_start, .avg_mode, .avg_settle, .avg_log2, .avg_abort,
     .avg_busy      (narrow_busy),
     .avg_done      (narrow_done),
     .avg_overflow  (narrow_overflow),

@@ -11,7 +11,7 @@ module lane_tb;
   localparam int SYMBOLS       = 4;
   localparam int LANE          = 2;
   localparam int SETTLE        = 4;
-  localparam int LANE_LATENCY  = 2083;
+  localparam int LANE_LATENCY  = 2084;
   localparam int MAX_CYCLES    = 60000;
 
   logic clk = 1'b0;
@@ -148,11 +148,13 @@ module lane_tb;
   // ------------------------------------------------------------------
   // Device under test
   // ------------------------------------------------------------------
-  logic               tone_valid, tone_first, tone_last;
+  logic               tone_valid, tone_first, tone_last, tone_overflow;
   logic [3:0]         tone_port;
   logic [9:0]         tone_index;
   logic signed [17:0] tone_i, tone_q;
+  logic [34:0]        tone_power;
   logic [2:0]         lane_overflow;
+  logic [1:0]         noise_shift = 2'd0;
 
   selt_echo_lane #(
     .LANE   (LANE),

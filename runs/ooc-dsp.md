@@ -27,6 +27,31 @@ The following table gives both runs.
 The budget is 900 LUT and 4 EBR per averager, so twelve averagers take about 7,200 LUT
 and 48 EBR.
 
+### Power accumulation
+
+Runs 3 to 5 were made on the working tree over commit 8793ee8. Run 4 is
+`make dsp-ooc DSP_OOC_TOPS=selt_averager` with the power sums of Section 21.5 of the
+specification, run 5 places the same netlist with `--seed 2`, and run 3 uses the same
+commands on a copy of the committed averager. The power sum adds a 52-bit adder with its saturation beside the I and Q
+adders, a 35-bit power field in each of the three loop stages, the mode bit and a mask
+on the read data. The loop keeps its four cycles and its one RAM.
+
+| Run | Change                     | Fmax      | COMB | FF  | EBR | MULT18 |
+|-----|----------------------------|-----------|------|-----|-----|--------|
+| 3   | run 2 repeated on 8793ee8  | 94.5 MHz  | 600  | 566 | 4   | 0      |
+| 4   | power mode                 | 99.6 MHz  | 734  | 674 | 4   | 0      |
+| 5   | as run 4, seed 2           | 101.3 MHz | 734  | 674 | 4   | 0      |
+
+Synthesis reports 27 CCU2C and 76 LUT4 more than in run 3. The worst path of run 4 runs
+from the RAM output register through the add into the write data register.
+
+    Info:   clk-to-q  0.46  0.46 Source old_sums_TRELLIS_FF_Q_16.Q
+    Info: 4.48 ns logic, 5.56 ns routing
+    Info: Max frequency for clock 'clk': 99.59 MHz (PASS at 72.00 MHz)
+
+Twelve power averagers take about 8,800 COMB against the budget of 10,800 LUT, 1,600
+more than in coherent form.
+
 ## Post-processing unit
 
 The changes in the table below brought the unit from 45 MHz to the target. The first path ran from the
@@ -57,6 +82,79 @@ product register: 5.05 ns clock-to-output, 0.21 ns bank mux, 3.50 ns multiplier 
 Run 5 and run 6 also carry the lane's current `selt_fft_sdf`, which changed between
 runs.
 
+### Noise record and long core_clk routes
+
+Runs 7 to 10 were made on the working tree over commit 8793ee8 with the
+commands of `make dsp-ooc`, runs 8 and 10 with `--seed 2`. Runs 7 and 8 take
+`selt_postproc` as committed. Runs 9 and 10 add `STORE_NOISE` and the refusal of a
+noise reference (specification 21.6) and the two registers below. Run 9 is the
+`selt_postproc` part of `make dsp-ooc` itself.
+
+| Run | Change                                    | Fmax     | COMB   | FF    | EBR | MULT18 |
+|-----|-------------------------------------------|----------|--------|-------|-----|--------|
+| 7   | run 6 repeated on 8793ee8                 | 83.6 MHz | 13,822 | 9,043 | 15  | 24     |
+| 8   | as run 7, seed 2                          | 83.6 MHz | 13,822 | 9,043 | 15  | 24     |
+| 9   | noise record, floor mask and search input | 85.6 MHz | 13,845 | 9,151 | 15  | 24     |
+| 10  | as run 9, seed 2                          | 85.2 MHz | 13,845 | 9,151 | 15  | 24     |
+
+Out of context the worst path of runs 9 and 10 lies inside the reflectogram
+transform, and that of runs 7 and 8 in the loop-length table scan. The registers
+are aimed at routes that only the whole image shows. On seed 7 of the release 1.0
+image (`make release` on d594a27) core_clk kept 13%, on this path:
+
+    Info:   clk-to-q  0.46  0.46 Source clkrst.status_sync.chain_TRELLIS_FF_DI_Q_..._TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+    Info:    routing  5.42  5.88 Net clkrst.status_sync.chain_..._TRELLIS_FF_CE_4_Q[2] (73,33) -> (114,89)
+    Info:      setup  0.00 16.33 Source postproc.calibration.masked_TRELLIS_FF_Q.CE
+    Info: 2.86 ns logic, 13.48 ns routing
+
+The cell name comes from the net that drives the register's clock enable, not
+from the register. A fresh synthesis of 8793ee8 gives the seven source flip-flops
+the source line of the settings block of `selt_regfile`, so the route starts at
+the `DEN_FLOOR` register, crosses the die and decodes the setting into the 72-bit
+floor mask in front of the `masked` flag. Seed 23 showed the same route at
+14.14 ns. The clock and reset unit is not on it and was left unchanged. The mask is
+now decoded into a register in `selt_calibration`. Seeds 11 and 42 ended in the
+event search, where the reflectogram output register fed the candidate compare,
+the merge test and the event slot enables in one cycle (15.24 ns on seed 42, 10.67
+ns of it routing). Each taken sample is now registered at the search input and
+tested in the next cycle.
+
+The image was synthesized again from 8793ee8 with only the three changed units of
+runs 9 and 10, the new shift input of `selt_postproc` tied to zero, and placed and
+routed with `flow/pnr.sh` on the four seeds and `flow/check_timing.py`. The table
+below gives core_clk in MHz and its worst path.
+
+| Seed | Release 1.0 | Worst path                             | After | Worst path                                           |
+|------|-------------|----------------------------------------|-------|------------------------------------------------------|
+| 7    | 61.22       | `DEN_FLOOR` to `masked`, 16.33 ns      | 66.57 | event search stream handshake, 15.02 ns              |
+| 11   | 69.97       | search input to event slots, 14.29 ns  | 66.61 | calibration operand to a far multiplier, 15.01 ns    |
+| 23   | 70.71       | `DEN_FLOOR` to `masked`, 14.14 ns      | 69.67 | event test to event slots, 14.35 ns                  |
+| 42   | 65.63       | search input to event slots, 15.24 ns  | 68.50 | table RAM to the loop-length offset, 14.60 ns        |
+
+On the routed seed 7 the `masked` enable now arrives at 10.74 ns and the event slot
+enables at 12.18 ns. The new worst path of seed 7 runs from the search's sample
+count through its ready, the word valid of the post-processing unit and the memory
+client's ready back to the search's take. That of seed 42 starts at the 4.85 ns
+clock-to-output of the register file's table RAM and ends in `selt_loop_length`. On
+seed 11 the placer put a MULT18X18D of the calibration engine at (18,58), far from its
+operand and product registers near (115,77) and (95,74), so 11.06 ns of the 15.01 ns are
+routing, and core_clk fell from 69.97 MHz to 66.61 MHz there. The slowest of the four
+seeds rose from 61.22 MHz to 66.57 MHz. Every clock passes on the four seeds, and
+`flow/check_timing.py` passes each, with no hold violation from nextpnr.
+Synthesis of the image maps 1,009 fewer LUT4, 128 fewer L6MUX21 and 108 more
+flip-flops, and seed 7 packs 60,873 TRELLIS_COMB and 44,783 TRELLIS_FF against
+62,144 and 44,675.
+
+Neither register changes a result. `make dsp-test` passes every bench, the
+post-processing bench bit exact with the model, and a `CALIBRATE` there takes
+136,084 cycles against 136,082, one of them in the reflectogram state. `make
+engine-test` passes 356 checks in each mode with identical reflectograms, on the
+working tree that also holds the noise-mode changes of the other units. The noise
+record and the refusal are checked by their own bench, `tb_postproc_noise` in `make
+dsp-test`, against the words of specification 21.6 (35 checks). Planted faults in a
+copy of `selt_postproc` (noise mark cleared, shift moved by one bit, bit 51 of the
+averager word taken into word 3, refusal removed, flag in bit 21) each failed it.
+
 ## Resources against the budget
 
 Synthesis of each module alone (yosys only, COMB counted as LUT4 plus two per CCU2C)
@@ -79,5 +177,9 @@ and 10 EBR. The budgets are not met, and the place-and-route total of 12,904 COM
 
 ## Not run
 
-No other seed was placed, hold timing was not examined, and the units have not been
-placed together with the rest of the image.
+Apart from run 5 of the averager and runs 8 and 10 of the post-processing unit no other
+seed was placed out of context, and hold timing was not examined out of context. The
+averager has not been placed together with the rest of the image, and the
+post-processing unit was not placed again with the power-mode averager. The image runs of
+the post-processing section hold the committed top level and averager, not the noise mode
+of the rest of the working tree, and no bitstream was packed from them.

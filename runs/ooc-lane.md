@@ -3,12 +3,15 @@
 ## 1 Run
 
 One `selt_echo_lane` (lane mask, real 14-bit input, FPGA wrappers) was
-synthesized with `yosys` (`read_slang`, `synth_ecp5 -top selt_echo_lane`,
-script `flow/ooc/lane/lane.ys`) and placed and routed with
+synthesized with `yosys` (`read_slang`, `synth_ecp5 -top selt_echo_lane`)
+and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 72`.
 The static placer and seed 1 were used, except that run 3 used the HeAP
-placer and run 6 seed 2. `make lane-ooc` repeats run 7 on the final
-source. Outputs are in `build/lane/ooc/`.
+placer and runs 6 and 10 seed 2. Runs 1 to 7 used the script
+`flow/ooc/lane/lane.ys`. `make lane-ooc` now runs the same commands from
+`mk/lane.mk` into `$(BUILD)/lane/ooc/` and repeats run 9 on the final
+source. It stops before placement unless the synthesis statistics show
+exactly 18 MULT18X18D.
 
 ## 2 Results
 
@@ -24,6 +27,9 @@ which every carry cell counts as two LUT4.
 | 5   | two-operand sums, limits as register resets | 4,143 | 4,839 | 9   | 16     | 95.86 MHz     |
 | 6   | as run 5, seed 2                            | 4,143 | 4,839 | 9   | 16     | 92.80 MHz     |
 | 7   | final source                                | 4,154 | 4,839 | 9   | 16     | 100.32 MHz    |
+| 8   | run 7 repeated on 8793ee8                   | 4,154 | 4,839 | 9   | 16     | 100.32 MHz    |
+| 9   | input shift and power stage                 | 4,259 | 5,003 | 9   | 18     | 94.64 MHz     |
+| 10  | as run 9, seed 2                            | 4,259 | 5,003 | 9   | 18     | 98.52 MHz     |
 
 The worst path of run 5 runs from the stage 6 output register through the
 -j negation, the sum and the difference carry chains and the saturation
@@ -67,10 +73,44 @@ collision logic in the block RAM mapping and was taken back. A register in
 front of the block RAM write data (10 LUT4 fewer, 162 FF more) and an
 accumulated twiddle exponent (10 LUT4 more) were taken back as well.
 
-## 4 Open points
+## 4 Noise mode
 
-The lane meets 72 MHz with at least 3.1 ns of slack on both seeds. It is
-154 LUT4 (3.9%) over the budget of about 4,000 per lane in run 7. The
-halving stages 3, 5 and 7 now chain two carry chains, which set the worst
-path of run 5. Seeds 3 and 4 were not run, and the lane was not placed together
-with the rest of the image.
+Runs 8 to 10 were made on the working tree over commit 8793ee8, run 8 on
+a copy of the committed lane source and runs 9 and 10 with the noise-mode
+lane of Section 21 of the specification. The lane gained the input shift
+of 0 to 3 bits with its saturation, in front of the transform's input
+register, and the power stage P = I² + Q² behind the transform. Each
+square maps to one MULT18X18D, as the synthesis statistics of run 9 show.
+
+         18   MULT18X18D
+
+The following table compares run 8 with run 9.
+
+| Figure          | Run 8      | Run 9     | Change |
+|-----------------|------------|-----------|--------|
+| LUT4            | 4,154      | 4,259     | +105   |
+| TRELLIS_COMB    | 4,628      | 4,737     | +109   |
+| FF              | 4,839      | 5,003     | +164   |
+| MULT18X18D      | 16         | 18        | +2     |
+| Fmax, seed 1    | 100.32 MHz | 94.64 MHz | -5.7%  |
+
+The synthesis statistics grow by 18 CCU2C for the 35-bit power adder and
+by 69 LUT4 for the input shift, its saturation and the overflow flags.
+The extra registers are the power sum, the two squares and the one-cycle
+delay of the tone outputs. The worst path of run 9 is the path of run 5,
+from the stage 6 output register through the stage 7 sums into its delay
+register, so the loss against run 8 comes from placement, not from the
+new logic. Seed 2 (run 10) gives 98.52 MHz against 92.80 MHz in run 6.
+
+    Info: 4.20 ns logic, 6.36 ns routing
+    Info: Max frequency for clock 'clk': 94.64 MHz (PASS at 72.00 MHz)
+
+## 5 Open points
+
+The noise-mode lane meets 72 MHz with at least 3.3 ns of slack on both
+seeds. It is 259 LUT4 (6.5%) over the budget of about 4,000 per lane in
+run 9, 154 of them already in run 7. The halving stages 3, 5 and 7 now
+chain two carry chains, which set the worst path of runs 5 and 9. Seeds 3
+and 4 were not run, the slack of the power stage itself was not reported
+on its own, and the lane was not placed together with the rest of the
+image.
