@@ -2755,7 +2755,7 @@ Block                   Clock        Contents
 ======================= ============ =============================================
 ``selt_eth_rgmii_rx``   eth_rx_clk   DELAYG and IDDRX1F on RXD and RX_CTL
 ``selt_eth_mac_rx``     eth_rx_clk   preamble and SFD, FCS check, address filter,
-                                     64 to 1522 bytes
+                                     64 to 1522 bytes, first item notice
 ``selt_eth_rx_ring``    both         2048 x 9 frame ring, commit or discard per frame
 ``selt_eth_engine``     eth_tx_clk   copy, ARP and IPv4/UDP checks, repeat rule,
                                      item execution, kept state
@@ -3025,6 +3025,9 @@ From                  To                      Method
 eth_rx_clk            eth_tx_clk              frame ring in ``selt_ram_2clk``, committed and
                                               read pointers in Gray code stepped by one per
                                               cycle through ``selt_sync``
+eth_rx_clk            eth_tx_clk              first item of the frame being received, held
+                                              in registers for at least 79 byte times and
+                                              announced by a toggle through ``selt_sync``
 eth_tx_clk            core_clk                ``selt_fifo_async``, 65 bits, 2 deep
 core_clk              eth_tx_clk              ``selt_fifo_async``, 33 bits, 2 deep
 eth_tx_clk            mem_clk                 ``selt_mem_client_port``
@@ -3107,13 +3110,20 @@ apart (Section 14.5). The port therefore starts a reply whose last item is
 a block read before that read has ended, and it reads the first block read
 of a request from the SDRAM while the frame is still being checked.
 
-The first item of a frame is read ahead when, at its last byte, it is a
-block read that passes the item checks in a frame that is so far an IPv4
-frame to the port with the request magic. Its words wait in the memory
-client port. When the request runs, its first item takes them. When it does
-not run (a failed frame check, a repeat, an older sequence, a closed port
-or a bad request), the engine takes and discards them, or waits for the
-abort, before it takes the next frame.
+The receiver announces the first item of a frame at frame byte 57, before
+the FCS has arrived, when the frame is addressed to the port's MAC address,
+has the IPv4 type, the request magic and a nonzero ``COUNT``, and its first
+item is a block read with bits 31 to 24 of its address zero. An idle engine
+checks the length and the range of the announced item and reads it at once.
+An engine that was busy reads the first item ahead as it copies the frame,
+when the item passes the item checks in a frame that is so far an IPv4
+frame to the port with the request magic. The words wait in the memory
+client port. When the request runs and its first item is the block read
+taken ahead, that item takes them. A read taken ahead for another item, or
+for a request that does not run (a damaged or failed frame, a repeat, an
+older sequence, a closed port or a bad request), is discarded, the engine
+taking its words or waiting for the abort, before the item is read again or
+the next frame is taken.
 
 A request that runs gets its reply header first, with status OK, and each
 block read gets its item header before its words. The engine counts the
@@ -3712,7 +3722,8 @@ SDRAM and the twenty result words of each port through the register bus.
 Every noise case compares the noise record of each port of the run word
 for word with the model's (Section 21.6), bit 4 of word 7 as a check of
 its own, and the port's ``FLAGS`` (``NOISE_RECORD``, ``AVG_OVERFLOW`` and
-``LANE_OVERFLOW`` set as in the vectors' manifest, no ``RESULT``).
+``LANE_OVERFLOW`` of the counted symbols set as in the vectors' manifest,
+no ``RESULT``).
 
 =========== ============================================ ==================================
 Case        Stimulus                                     Further checks
@@ -3735,11 +3746,11 @@ noise_lost  fe1_sclk stops while the noise run averages  ``FRONT_END_LOST`` only
             and returns later, then ports 4 to 7 have a  to 7 ``LOST`` without ``RESULT``
             noise run again                              or ``NOISE_RECORD``
 abort_noise a measurement on the line with the quiet     ``ABORTED`` only for the
-            lines present, aborted while it averages,    measurement, ``LANE_OVERFLOW``
-            and a noise run started as soon as ``BUSY``  not compared
-            falls, at ``SETTLE`` = 0 and then 1
-echo_settle a noise run of silent lines, then a          a transient in the first window
-            measurement on all ports at ``SETTLE`` = 2   on every link
+            lines present, aborted while it averages,    measurement, shifted echo
+            and a noise run started as soon as ``BUSY``  windows saturated in the lanes
+            falls, at ``SETTLE`` = 0 and then 1          of every port
+echo_settle a noise run of silent lines, then a          the references, a transient in
+            measurement on all ports at ``SETTLE`` = 2   the first window on every link
 =========== ============================================ ==================================
 
 The reset case runs the measurements on ports 0, 5 and 10. Its expected
@@ -3763,10 +3774,11 @@ core_clk        averaging               ``SCRATCH`` read        no error and zer
 
 In abort_noise and echo_settle the records and results are those of the
 model's steady state, so a noise record that holds echo energy, or a
-measurement that averaged the first-symbol transient, fails. The
-``LANE_OVERFLOW`` flag of abort_noise is left out because the lanes shift
-the echo windows that are still queued at the noise run's ``START``, and
-these can saturate before the guard has run out.
+measurement that averaged the first-symbol transient, fails. The lanes
+shift the echo windows that are still queued at the noise run's
+``START``, and these saturate in every port's lane before the guard has
+run out. They are not counted, so the records and ``FLAGS`` must still
+show no lane overflow except on port 11.
 
 Throughout every case ``slot_ready`` must stay low while either side of a
 bridge is in reset, the engine memory port must take no request once mem_clk
@@ -3790,7 +3802,8 @@ modes. ``engine-selftest`` runs the bench with one planted expected value
 of each kind, and a bench built with ``GUARD_PROTOTYPE`` and
 ``GUARD_SILICON`` of 64 core cycles on abort_noise and echo_settle. The
 short guard must fail the guard assertion and the noise records in both
-modes and the measurement sums in silicon mode.
+modes, and in silicon mode also the open references, which are stored at
+``SETTLE`` = 1 after silence and hold the first-symbol transient.
 
 20.2 Top-level testbench
 ------------------------

@@ -18,7 +18,15 @@ BENCH_SIM     := verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-f
                  -Wno-MULTIDRIVEN
 BENCH_PASS    := '^[0-9]+ passed, 0 failed$$'
 
-.PHONY: engine-vectors engine-vectors-full engine-test engine-full engine-selftest
+# The guard selftest bench is built with a transient guard of 64 core
+# cycles in both modes, which must fail the bench's guard assertion.
+ENGINE_GUARD_SIM := $(ENGINE_BUILD)/guard/obj/engine_tb
+
+# cases of the CI run and of the noise runs
+ENGINE_CI        := main,noise,abort_noise
+ENGINE_NOISE     := noise,noise_stall,noise_lost,abort_noise,echo_settle
+
+.PHONY: engine-vectors engine-vectors-full engine-test engine-noise-test engine-full engine-selftest
 
 TEST_TARGETS += engine-test
 
@@ -32,17 +40,26 @@ engine-vectors:
 engine-vectors-full:
 	$(PYTHON) tests/engine/engine_expect.py --out $(ENGINE_BUILD)/full
 
+engine-build = \
+	mkdir -p $(dir $(1)); \
+	$(BENCH_SIM) $(2) -Itests/engine --top-module engine_tb -Mdir $(dir $(1)) -o engine_tb \
+	  $(ENGINE_RTL) $(ENGINE_BENCH) > $(dir $(1))build.log 2>&1 || { tail -20 $(dir $(1))build.log; exit 1; }
+
 $(ENGINE_SIM): $(ENGINE_RTL) $(ENGINE_BENCH) tests/engine/engine_bench.svh
-	mkdir -p $(ENGINE_BUILD)
-	$(BENCH_SIM) -Itests/engine --top-module engine_tb -Mdir $(ENGINE_BUILD)/obj -o engine_tb \
-	  $(ENGINE_RTL) $(ENGINE_BENCH) > $(ENGINE_BUILD)/build.log 2>&1 || { tail -20 $(ENGINE_BUILD)/build.log; exit 1; }
+	$(call engine-build,$@,)
+
+$(ENGINE_GUARD_SIM): $(ENGINE_RTL) $(ENGINE_BENCH) tests/engine/engine_bench.svh
+	$(call engine-build,$@,-GGUARD_PROTOTYPE=64 -GGUARD_SILICON=64)
 
 # Both modes run side by side on the same vectors. Their reflectogram
-# dumps must be identical as well as each matching the model.
+# dumps must be identical as well as each matching the model, and so must
+# their noise records when the cases hold a noise run ($(4) set).
 engine-run = \
-	status=0; rm -f $(1)/prototype_r.hex $(1)/silicon_r.hex; \
-	timeout $(3) $(ENGINE_SIM) +vectors=$(1) +cases=$(2) +dump=$(1)/prototype_r.hex > $(1)/prototype.log 2>&1 & \
-	timeout $(3) $(ENGINE_SIM) +vectors=$(1) +cases=$(2) +dump=$(1)/silicon_r.hex +silicon > $(1)/silicon.log 2>&1; \
+	status=0; rm -f $(1)/prototype_r.hex $(1)/silicon_r.hex $(1)/prototype_noise.hex $(1)/silicon_noise.hex; \
+	timeout $(3) $(ENGINE_SIM) +vectors=$(1) +cases=$(2) +dump=$(1)/prototype_r.hex \
+	  +noise_dump=$(1)/prototype_noise.hex > $(1)/prototype.log 2>&1 & \
+	timeout $(3) $(ENGINE_SIM) +vectors=$(1) +cases=$(2) +dump=$(1)/silicon_r.hex \
+	  +noise_dump=$(1)/silicon_noise.hex +silicon > $(1)/silicon.log 2>&1; \
 	wait; \
 	for mode in prototype silicon; do \
 	  grep -v '^-\|^\[\|^%' $(1)/$$mode.log | tail -3 | sed "s/^/engine $$mode: /"; \
@@ -50,33 +67,66 @@ engine-run = \
 	done; \
 	if cmp -s $(1)/prototype_r.hex $(1)/silicon_r.hex; then echo "engine: reflectograms of both modes identical"; \
 	else echo "engine: reflectograms of the two modes differ or are missing"; status=1; fi; \
+	if [ -n "$(4)" ]; then \
+	  if cmp -s $(1)/prototype_noise.hex $(1)/silicon_noise.hex; then echo "engine: noise records of both modes identical"; \
+	  else echo "engine: noise records of the two modes differ or are missing"; status=1; fi; \
+	fi; \
 	exit $$status
 
 engine-test: engine-vectors $(ENGINE_SIM)
-	$(call engine-run,$(ENGINE_BUILD)/short,main,600)
+	$(call engine-run,$(ENGINE_BUILD)/short,$(ENGINE_CI),900,noise)
+
+engine-noise-test: engine-vectors $(ENGINE_SIM)
+	$(call engine-run,$(ENGINE_BUILD)/short,$(ENGINE_NOISE),1200,noise)
 
 engine-full: engine-vectors-full $(ENGINE_SIM)
-	$(call engine-run,$(ENGINE_BUILD)/full,all,7200)
+	$(call engine-run,$(ENGINE_BUILD)/full,all,7200,noise)
 
 # One expected value of every kind is changed, each on its own port, and
-# every one must show up as its own failure. A changed reflectogram dump
-# must fail the mode comparison.
+# every one must show up as its own failure. Changed reflectogram and
+# noise dumps must fail the mode comparisons. The bench with the short
+# guard must fail the guard assertion and the model's steady-state noise
+# records in both modes, and the open references in silicon mode, and an
+# unknown case name must fail at once.
 ENGINE_PLANTED := 'port 0 open reference' 'port 1 short reference' 'port 2 load reference' \
                   'port 3 measurement sums' 'port 4 Gamma' 'port 5 reflectogram' \
                   'port 6 event 1 position' 'port 7 EVENT_COUNT' 'port 8 LOOP_LENGTH' \
-                  'port 9 MASKED_COUNT' 'port 10 FLAGS'
+                  'port 9 MASKED_COUNT' 'port 10 FLAGS' 'port 0 noise record:' 'port 1 noise FLAGS' \
+                  'port 2 noise record lane overflow' 'port 5 lost in a noise run' \
+                  'noise run after an abort at SETTLE 0' 'every link starts the measurement with a transient'
+ENGINE_GUARD_PLANTED := prototype:'transient guard' prototype:'noise record:' \
+                        silicon:'transient guard' silicon:'noise record:' silicon:'open reference'
 
-engine-selftest: engine-vectors $(ENGINE_SIM)
-	timeout 600 $(ENGINE_SIM) +vectors=$(ENGINE_BUILD)/short +cases=main +bad \
-	  +dump=$(ENGINE_BUILD)/short/bad_r.hex > $(ENGINE_BUILD)/short/bad.log 2>&1 || true
+engine-selftest: engine-vectors $(ENGINE_SIM) $(ENGINE_GUARD_SIM)
+	timeout 1800 $(ENGINE_SIM) +vectors=$(ENGINE_BUILD)/short +cases=main,noise,noise_lost,abort_noise,echo_settle +bad \
+	  +dump=$(ENGINE_BUILD)/short/bad_r.hex +noise_dump=$(ENGINE_BUILD)/short/bad_noise.hex \
+	  > $(ENGINE_BUILD)/short/bad.log 2>&1 & \
+	for mode in prototype silicon; do \
+	  timeout 1800 $(ENGINE_GUARD_SIM) +vectors=$(ENGINE_BUILD)/short +cases=abort_noise,echo_settle \
+	    $$([ $$mode = silicon ] && echo +silicon) > $(ENGINE_BUILD)/short/guard_$$mode.log 2>&1 & \
+	done; \
+	timeout 600 $(ENGINE_SIM) +vectors=$(ENGINE_BUILD)/short +cases=main,bogus > $(ENGINE_BUILD)/short/names.log 2>&1; \
+	wait
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(ENGINE_BUILD)/short/bad.log
 	status=0; for what in $(ENGINE_PLANTED); do \
 	  if grep -q "^FAIL.*$$what" $(ENGINE_BUILD)/short/bad.log; then echo "planted error caught: $$what"; \
 	  else echo "planted error missed: $$what"; status=1; fi; \
-	done; exit $$status
+	done; \
+	for planted in $(ENGINE_GUARD_PLANTED); do \
+	  mode=$${planted%%:*}; what=$${planted#*:}; \
+	  if grep -q "^FAIL.*$$what" $(ENGINE_BUILD)/short/guard_$$mode.log; then echo "short guard caught, $$mode mode: $$what"; \
+	  else echo "short guard missed, $$mode mode: $$what"; status=1; fi; \
+	done; \
+	if grep -q '^FAIL.*case name bogus known' $(ENGINE_BUILD)/short/names.log && \
+	   ! grep -q 'run ended' $(ENGINE_BUILD)/short/names.log; then echo "unknown case name caught"; \
+	else echo "unknown case name missed"; status=1; fi; \
+	exit $$status
 	sed '100s/.*/zzzz/' $(ENGINE_BUILD)/short/bad_r.hex > $(ENGINE_BUILD)/short/changed_r.hex
 	! cmp -s $(ENGINE_BUILD)/short/changed_r.hex $(ENGINE_BUILD)/short/bad_r.hex
 	@echo "changed reflectogram dump caught by the mode comparison"
+	sed '100s/.*/zzzz/' $(ENGINE_BUILD)/short/bad_noise.hex > $(ENGINE_BUILD)/short/changed_noise.hex
+	! cmp -s $(ENGINE_BUILD)/short/changed_noise.hex $(ENGINE_BUILD)/short/bad_noise.hex
+	@echo "changed noise dump caught by the mode comparison"
 
 # ==================================================================
 # Top-level bench

@@ -14,7 +14,7 @@ POWER_W = 51
 POWER_W_MAX = 62
 DEFAULT_SHIFT = 2
 SHIFT_MAX = 3
-GUARD_CYCLES = {"prototype": 16384, "silicon": 32768}
+GUARD_CYCLES = {"prototype": 32768, "silicon": 32768}
 SAMPLE_LIMIT = (1 << (SAMPLE_W - 1)) - 1
 
 # conversion constants

@@ -22,16 +22,22 @@
   localparam logic [31:0] REF_OPEN      = 32'h0060;
   localparam logic [31:0] PORT_FLAGGED  = 32'h0070;
   localparam logic [31:0] MERGE_DISTANCE = 32'h0074;
+  localparam logic [31:0] NOISE_SHIFT   = 32'h0078;
   localparam logic [31:0] THRESHOLD     = 32'h0400;
   localparam logic [31:0] LENGTH_TABLE  = 32'h0500;
   localparam logic [31:0] RESULTS       = 32'h1000;
   localparam logic [31:0] SYMBOL        = 32'h2000;
 
-  // sequencer states and errors
+  // sequencer operations, states and errors
+  localparam int OP_NOISE       = 2;
   localparam int STATE_AVERAGE  = 2;
   localparam int STATE_WAIT_CMD = 6;
   localparam int ERR_LOST       = 5;
   localparam int ERR_POST       = 6;
+  localparam int ERR_ABORTED    = 7;
+
+  // measurement slots, which also take the noise records
+  localparam int MEAS_BASE      = 24'h048000;
 
   // ================================================================
   // Expected results
@@ -54,6 +60,12 @@
   logic [13:0] symbol         [2048];
   logic [17:0] thresholds     [64];
   logic [31:0] length_words   [64];
+  int          noise_avg_log2_value;
+  int          noise_settle_value;
+  int          noise_shift_value;
+  int          noise_symbols_value;
+  int          noise_avg_overflow    [12];
+  int          noise_lane_overflow   [12];
 
   task automatic read_settings();
     int    fd;
@@ -93,6 +105,37 @@
       end
     end
     $fclose(fd);
+
+    // noise run
+    fd = $fopen({folder, "/engine_noise.txt"}, "r");
+    if (fd == 0) begin
+      check(1'b0, {"no noise run expectations in ", folder});
+      finish();
+    end
+    while ($fscanf(fd, "%s", key) == 1) begin
+      if (key[0] == "#") begin
+        void'($fgets(key, fd));
+      end else if (key == "port") begin
+        void'($fscanf(fd, "%d %d %d %d", port, values[0], values[1], values[2]));
+        noise_avg_overflow[port]    = values[1];
+        noise_lane_overflow[port]   = values[2];
+      end else begin
+        void'($fscanf(fd, "%d", values[0]));
+        case (key)
+          "avg_log2": noise_avg_log2_value = values[0];
+          "settle":   noise_settle_value   = values[0];
+          "shift":    noise_shift_value    = values[0];
+          "symbols":  noise_symbols_value  = values[0];
+          default:    check(1'b0, {"unknown noise setting ", key});
+        endcase
+      end
+    end
+    $fclose(fd);
+    if (noise_symbols_value < 1 || noise_symbols_value > link0.NOISE_SYMBOLS_MAX) begin
+      check(1'b0, $sformatf("noise run settings missing or out of range in %s (%0d symbols per port)",
+                            folder, noise_symbols_value));
+      finish();
+    end
     $readmemh({folder, "/eng_symbol.hex"}, symbol);
     $readmemh({folder, "/eng_threshold.hex"}, thresholds);
     $readmemh({folder, "/eng_length.hex"}, length_words);
@@ -246,7 +289,7 @@
     $display("%0t ns: %s, run ended, SEQ_ERROR 0x%03x", $time / 1000, what, errors);
     $fflush();
     reg_write(SEQ_STATUS, 32'h2);
-    reg_write(SEQ_ERROR, 32'h3FF);
+    reg_write(SEQ_ERROR, 32'hFFF);
   endtask
 
   task automatic run(input bit store, input int standard, input logic [11:0] mask,
@@ -460,6 +503,114 @@
   end
 
   // ================================================================
+  // Transient guard
+  // ================================================================
+  // Every kept window that a link completes is remembered with the
+  // core_time of its last write, the sample count at its start and its
+  // link's last transmit change. A lane read is matched to its window by
+  // the slot stamp, and every symbol that leaves the lane while its
+  // averager is started or busy, settle symbols included, must come from
+  // a window that began at least one symbol after that change.
+  typedef struct packed {
+    logic               known;
+    logic [15:0]        written;
+    logic signed [63:0] start;
+    logic signed [63:0] change;
+  } window_origin_t;
+
+  window_origin_t completed [12][$];
+  window_origin_t in_lane   [12][$];
+  logic [2:0]     lane_rd_en_last [4];
+  int             guard_checked    = 0;
+  int             guard_violations = 0;
+  int             unmatched_reads  = 0;
+  longint         guard_nearest    = 64'sh7FFF_FFFF_FFFF_FFFF;
+
+  function automatic window_origin_t origin_of(input int f);
+    window_origin_t origin;
+    origin.known   = 1'b1;
+    origin.written = core_time;
+    case (f)
+      0:       begin origin.start = link0.window_start; origin.change = link0.window_change; end
+      1:       begin origin.start = link1.window_start; origin.change = link1.window_change; end
+      default: begin origin.start = link2.window_start; origin.change = link2.window_change; end
+    endcase
+    return origin;
+  endfunction
+
+  function automatic void window_edge(input int f);
+    if (!fe_sclk_rst_n[f] || !core_rst_n) begin
+      for (int k = 0; k < 4; k++) completed[4 * f + k].delete();
+    end else if (window_kept[f] && window_index[f] == 11'd2047) begin
+      for (int k = 0; k < 4; k++)
+        if (window_valid[f][k]) begin
+          completed[4 * f + k].push_back(origin_of(f));
+          if (completed[4 * f + k].size() > 16) void'(completed[4 * f + k].pop_front());
+        end
+    end
+  endfunction
+
+  // One block per front end, because Verilator 5 mixes up the queue
+  // index of an always block under a generate loop.
+  always @(posedge fe_sclk[0]) window_edge(0);
+  always @(posedge fe_sclk[1]) window_edge(1);
+  always @(posedge fe_sclk[2]) window_edge(2);
+
+  // The bridge stamps a slot 2 to 4 core cycles after its last write.
+  function automatic void take_slot(input int port);
+    window_origin_t origin;
+    int             found = -1;
+    origin.known = 1'b0;
+    for (int i = 0; i < completed[port].size() && found < 0; i++)
+      if (16'(slot_stamp[port] - completed[port][i].written) <= 16'd16) found = i;
+    if (found >= 0) begin
+      origin = completed[port][found];
+      for (int i = 0; i <= found; i++) void'(completed[port].pop_front());
+    end else begin
+      unmatched_reads++;
+    end
+    in_lane[port].push_back(origin);
+  endfunction
+
+  function automatic void symbol_leaves(input int port);
+    window_origin_t origin;
+    origin.known = 1'b0;
+    // The entry is copied and then deleted, because pop_front returns a
+    // cleared struct here under Verilator 5.
+    if (in_lane[port].size() != 0) begin
+      origin = in_lane[port][0];
+      in_lane[port].delete(0);
+    end
+    if (port >= 12 || !(avg_start[port] || avg_busy[port])) return;
+    guard_checked++;
+    if (origin.known && origin.start - origin.change >= 2048) begin
+      if (origin.start - origin.change < guard_nearest) guard_nearest = origin.start - origin.change;
+      return;
+    end
+    guard_violations++;
+    if (guard_violations > 5) return;
+    if (origin.known)
+      $display("FAIL %0t ns: transient guard: port %0d takes a window that began at sample %0d, %0d samples after its link's transmit change",
+               $time / 1000, port, origin.start, origin.start - origin.change);
+    else
+      $display("FAIL %0t ns: transient guard: port %0d takes a symbol whose window is not known", $time / 1000, port);
+    $fflush();
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int p = 0; p < 12; p++) in_lane[p].delete();
+    end else begin
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 3; k++)
+          if (lane_rd_en[l][k] && !lane_rd_en_last[l][k]) take_slot(l + 4 * k);
+      for (int l = 0; l < 4; l++)
+        if (tone_valid[l] && tone_first[l]) symbol_leaves(int'(tone_port[l]));
+    end
+    for (int l = 0; l < 4; l++) lane_rd_en_last[l] <= core_rst_n ? lane_rd_en[l] : '0;
+  end
+
+  // ================================================================
   // Cases
   // ================================================================
   task automatic case_main();
@@ -474,7 +625,6 @@
       compare_port(p);
     end
     check(bridge_overrun == '0, $sformatf("no bridge overrun (0x%03x)", bridge_overrun));
-    dump_reflectograms();
   endtask
 
   function automatic void hold_links(input bit hold);
@@ -618,14 +768,250 @@
   endtask
 
   // ================================================================
+  // Noise runs
+  // ================================================================
+  // Every port carries its quiet-line stream, which repeats over 2K
+  // windows, so any 2^n counted windows give the model's record.
+  function automatic void quiet_lines(input bit on);
+    link0.noise_on = on;
+    link1.noise_on = on;
+    link2.noise_on = on;
+  endfunction
+
+  task automatic configure_averaging(input int log2, input int settle_symbols);
+    reg_write(AVG_LOG2, 32'(log2));
+    reg_write(SETTLE, 32'(settle_symbols));
+  endtask
+
+  task automatic start_noise_run(input logic [11:0] mask);
+    reg_write(PORT_MASK, 32'(mask));
+    reg_write(SEQ_CONTROL, 32'(1 | OP_NOISE << 4));
+  endtask
+
+  task automatic run_noise(input logic [11:0] mask, input string what);
+    logic [31:0] errors;
+    start_noise_run(mask);
+    wait_done(what, errors);
+    check(errors == '0, $sformatf("%s: SEQ_ERROR 0x%03x", what, errors));
+  endtask
+
+  // Bit 4 of word 7 is checked on its own, so that a missing lane
+  // overflow mark shows apart from the sums. The lane overflow of the
+  // record and of FLAGS covers the counted symbols only.
+  task automatic compare_noise(input int port);
+    logic [15:0] actual;
+    logic [15:0] lane_bit;
+    logic [31:0] flags;
+    logic [31:0] want;
+    int          misses     = 0;
+    int          first      = -1;
+    int          lane_wrong = 0;
+    int          address    = MEAS_BASE + port * 8192;
+
+    for (int i = 0; i < 8192; i++) expected_words[i] = 16'hxxxx;
+    $readmemh($sformatf("%s/eng_p%02d_noise_rec.hex", folder, port), expected_words);
+    if (bad && port == 0) expected_words[17] = ~expected_words[17];
+    if (bad && port == 2) for (int t = 0; t < 1024; t++) expected_words[8 * t + 7] ^= 16'h0010;
+    for (int i = 0; i < 8192; i++) begin
+      actual   = sdram.peek(address + i);
+      lane_bit = (i % 8 == 7) ? 16'h0010 : 16'h0000;
+      if ((actual & ~lane_bit) !== (expected_words[i] & ~lane_bit)) begin
+        misses++;
+        if (first < 0) first = i;
+      end
+      if ((actual & lane_bit) !== (expected_words[i] & lane_bit)) lane_wrong++;
+    end
+    check(misses == 0, $sformatf("port %0d noise record: %0d of 8192 words differ from the model, first word %0d, expected %04x, actual %04x",
+                                 port, misses, first, first < 0 ? 16'h0 : expected_words[first],
+                                 first < 0 ? 16'h0 : sdram.peek(address + first)));
+    check(lane_wrong == 0, $sformatf("port %0d noise record lane overflow: word 7 bit 4 wrong in %0d of 1024 tones, expected %0d",
+                                     port, lane_wrong, expected_words[7][4]));
+
+    // FLAGS: NOISE_RECORD and the overflow flags, no RESULT
+    reg_read(RESULTS + 32'(128 * port + 4 * 19), flags);
+    want = 32'h400 | 32'(noise_avg_overflow[port]) << 2 | 32'(noise_lane_overflow[port]) << 8;
+    if (bad && port == 1) want = want ^ 32'h400;
+    check((flags & 32'h73F) == want, $sformatf("port %0d noise FLAGS 0x%08x, expected 0x%08x under 0x73F", port, flags, want));
+  endtask
+
+  task automatic expect_lost_noise(input int port);
+    logic [31:0] flags;
+    reg_read(RESULTS + 32'(128 * port + 4 * 19), flags);
+    if (bad && port == 5) flags[10] = !flags[10];
+    check(flags[0] && !flags[5] && !flags[10],
+          $sformatf("port %0d lost in a noise run: FLAGS 0x%08x shows LOST and neither RESULT nor NOISE_RECORD", port, flags));
+  endtask
+
+  task automatic dump_noise_records();
+    int    fd;
+    string file = "";
+    if (!$value$plusargs("noise_dump=%s", file)) return;
+    fd = $fopen(file, "w");
+    for (int p = 0; p < 12; p++)
+      for (int i = 0; i < 8192; i++) $fdisplay(fd, "%04x", sdram.peek(MEAS_BASE + p * 8192 + i));
+    $fclose(fd);
+  endtask
+
+  task automatic case_noise();
+    configure_averaging(noise_avg_log2_value, noise_settle_value);
+    reg_write(NOISE_SHIFT, 32'(noise_shift_value));
+    quiet_lines(1'b1);
+    run_noise(12'hFFF, "noise run");
+    for (int p = 0; p < 12; p++) compare_noise(p);
+    check(bridge_overrun == '0, $sformatf("no bridge overrun in the noise run (0x%03x)", bridge_overrun));
+    dump_noise_records();
+    quiet_lines(1'b0);
+    configure_averaging(avg_log2_value, settle_value);
+  endtask
+
+  // the noise run with the windows of every lane together and host reads
+  task automatic case_noise_stall();
+    int start_words;
+    int together_before;
+    configure_averaging(noise_avg_log2_value, noise_settle_value);
+    reg_write(NOISE_SHIFT, 32'(noise_shift_value));
+    quiet_lines(1'b1);
+    clocks_tied = 1'b1;
+    hold_links(1'b1);
+    wait_cycles(200);
+    reg_write(RESET, 32'h38);
+    wait (link0.start_waiting && link1.start_waiting && link2.start_waiting);
+    hold_links(1'b0);
+    wait_links(3'b111, "tied clocks, noise run");
+    start_words     = host_words;
+    together_before = together;
+    host_traffic    = 1'b1;
+    run_noise(12'hFFF, "noise run with windows together");
+    host_traffic = 1'b0;
+    wait_host_idle("host reads end after the noise run");
+    for (int p = 0; p < 12; p++) compare_noise(p);
+    check(host_words - start_words > 10_000 && host_bad == 0,
+          $sformatf("host reads during the noise run: %0d words, %0d wrong", host_words - start_words, host_bad));
+    check(together - together_before >= 8,
+          $sformatf("slots of a lane ready together %0d times in the noise run", together - together_before));
+    check(bridge_overrun == '0, $sformatf("no bridge overrun in the noise run with windows together (0x%03x)", bridge_overrun));
+    clocks_tied = 1'b0;
+    quiet_lines(1'b0);
+    configure_averaging(avg_log2_value, settle_value);
+  endtask
+
+  // Front end 1 stops its clock while the noise run averages.
+  task automatic case_noise_lost();
+    logic [31:0] errors;
+    configure_averaging(noise_avg_log2_value, noise_settle_value);
+    reg_write(NOISE_SHIFT, 32'(noise_shift_value));
+    quiet_lines(1'b1);
+    start_noise_run(12'hFFF);
+    wait_state(STATE_AVERAGE);
+    clock_on[1] = 1'b0;
+    wait_done("noise run with front end 1 lost", errors);
+    check(errors[ERR_LOST] && (errors & ~(32'h1 << ERR_LOST)) == '0,
+          $sformatf("lost front end in a noise run gives only FRONT_END_LOST (0x%03x)", errors));
+    expect_reg(PORT_FLAGGED, 32'hFFF, 32'h0F0, "ports of front end 1 flagged in the noise run");
+    for (int p = 4; p < 8; p++) expect_lost_noise(p);
+    for (int p = 0; p < 12; p++) if (p < 4 || p >= 8) compare_noise(p);
+
+    clock_on[1] = 1'b1;
+    wait_links(3'b111, "front end 1 back for the noise run");
+    run_noise(12'h0F0, "noise run of front end 1 after its return");
+    for (int p = 4; p < 8; p++) compare_noise(p);
+    quiet_lines(1'b0);
+    configure_averaging(avg_log2_value, settle_value);
+  endtask
+
+  // An echo measurement is aborted while it averages and a noise run is
+  // started as soon as BUSY falls, at SETTLE 0 and 1. The records must be
+  // the steady-state ones, without the echo of the last symbols sent, and
+  // the shifted echo windows that saturate before the guard has run out
+  // must not set the lane overflow flags.
+  task automatic case_abort_noise();
+    logic [31:0] status;
+    logic [31:0] errors;
+    int          polls;
+
+    reg_write(NOISE_SHIFT, 32'(noise_shift_value));
+    quiet_lines(1'b1);
+    for (int settle_symbols = 0; settle_symbols < 2; settle_symbols++) begin
+      configure_averaging(noise_avg_log2_value, settle_symbols);
+      start_run(1'b0, 0, 12'hFFF);
+      wait_state(STATE_AVERAGE);
+      wait_cycles(2000);
+      reg_write(SEQ_CONTROL, 32'h2);
+      polls = 0;
+      do begin
+        reg_read(SEQ_STATUS, status);
+        polls++;
+      end while (status[0] && polls < 100_000);
+      reg_write(SEQ_CONTROL, 32'(1 | OP_NOISE << 4));
+      reg_read(SEQ_ERROR, errors);
+      check(errors == (32'h1 << ERR_ABORTED),
+            $sformatf("aborted measurement before the noise run at SETTLE %0d: SEQ_ERROR 0x%03x", settle_symbols, errors));
+      reg_write(SEQ_ERROR, 32'h1 << ERR_ABORTED);
+      reg_write(SEQ_STATUS, 32'h2);
+      wait_done($sformatf("noise run at once after an abort, SETTLE %0d", settle_symbols), errors);
+      if (bad) errors = errors ^ 32'h1;
+      check(errors == '0, $sformatf("noise run after an abort at SETTLE %0d: SEQ_ERROR 0x%03x", settle_symbols, errors));
+      for (int p = 0; p < 12; p++) compare_noise(p);
+    end
+    check(port_overflow == 12'hFFF,
+          $sformatf("shifted echo windows saturated in the lanes of every port (0x%03x)", port_overflow));
+    quiet_lines(1'b0);
+    configure_averaging(avg_log2_value, settle_value);
+  endtask
+
+  // A measurement at the default SETTLE of 2 follows the silence of a
+  // noise run and must give the steady-state results, without the
+  // first-symbol transient of the stand-in.
+  task automatic case_echo_settle();
+    longint transients [3];
+    configure_averaging(noise_avg_log2_value, noise_settle_value);
+    run_noise(12'hFFF, "noise run before the measurement");
+    configure_averaging(avg_log2_value, 2);
+    transients = '{link0.transient_samples, link1.transient_samples, link2.transient_samples};
+    run(1'b0, 0, 12'hFFF, "measure at SETTLE 2 after the silence of a noise run");
+    for (int p = 0; p < 12; p++) begin
+      compare_references(p);
+      compare_port(p);
+    end
+    if (bad) transients[2] = link2.transient_samples;
+    check(link0.transient_samples > transients[0] && link1.transient_samples > transients[1] &&
+          link2.transient_samples > transients[2],
+          $sformatf("every link starts the measurement with a transient: %0d, %0d and %0d samples off the periodic echo",
+                    link0.transient_samples - transients[0], link1.transient_samples - transients[1],
+                    link2.transient_samples - transients[2]));
+    configure_averaging(avg_log2_value, settle_value);
+  endtask
+
+  // ================================================================
   // Main sequence
   // ================================================================
-  // cases is a comma-separated list, or all
+  // cases is a comma-separated list of names, or all
   function automatic bit wants(input string name);
+    int begin_at = 0;
     if (cases == "all") return 1'b1;
-    for (int i = 0; i + name.len() <= cases.len(); i++)
-      if (cases.substr(i, i + name.len() - 1) == name) return 1'b1;
+    for (int i = 0; i <= cases.len(); i++)
+      if (i == cases.len() || cases[i] == ",") begin
+        if (i > begin_at && cases.substr(begin_at, i - 1) == name) return 1'b1;
+        begin_at = i + 1;
+      end
     return 1'b0;
+  endfunction
+
+  // A misspelt case would otherwise run nothing and pass.
+  function automatic bit case_names_known();
+    string known [10] = '{"main", "stall", "lost", "reset", "noise", "noise_stall", "noise_lost", "abort_noise",
+                          "echo_settle", "all"};
+    int    begin_at  = 0;
+    bit    found;
+    for (int i = 0; i <= cases.len(); i++)
+      if (i == cases.len() || cases[i] == ",") begin
+        found = 1'b0;
+        foreach (known[n]) if (i > begin_at && cases.substr(begin_at, i - 1) == known[n]) found = 1'b1;
+        check(found, $sformatf("case name %s known", i > begin_at ? cases.substr(begin_at, i - 1) : "(empty)"));
+        if (!found) return 1'b0;
+        begin_at = i + 1;
+      end
+    return 1'b1;
   endfunction
 
   task automatic finish();
@@ -637,10 +1023,11 @@
   initial begin
     logic [31:0] value;
     #10;
+    if (!case_names_known()) finish();
     read_settings();
-    link0.load(folder, round_trip_value);
-    link1.load(folder, round_trip_value);
-    link2.load(folder, round_trip_value);
+    link0.load(folder, round_trip_value, noise_symbols_value);
+    link1.load(folder, round_trip_value, noise_symbols_value);
+    link2.load(folder, round_trip_value, noise_symbols_value);
     $display("engine bench: %s mode, cases %s, n = %0d, settle %0d",
              silicon ? "silicon" : "prototype", cases, avg_log2_value, settle_value);
 
@@ -652,9 +1039,22 @@
     load_symbol();
     if (wants("main")) case_main();
     else for (int s = 0; s < 3; s++) run(1'b1, s, 12'hFFF, "store");
-    if (wants("stall")) case_stall();
-    if (wants("lost"))  case_lost();
-    if (wants("reset")) case_resets();
+    if (wants("stall"))       case_stall();
+    if (wants("lost"))        case_lost();
+    if (wants("reset"))       case_resets();
+
+    // The resets leave the register file's settings and no reference.
+    if (wants("reset") && (wants("noise") || wants("noise_stall") || wants("noise_lost") || wants("abort_noise") ||
+                           wants("echo_settle"))) begin
+      configure();
+      load_symbol();
+      for (int s = 0; s < 3; s++) run(1'b1, s, 12'hFFF, "store after the resets");
+    end
+    if (wants("noise"))       case_noise();
+    if (wants("noise_stall")) case_noise_stall();
+    if (wants("noise_lost"))  case_noise_lost();
+    if (wants("abort_noise")) case_abort_noise();
+    if (wants("echo_settle")) case_echo_settle();
 
     // closing checks
     for (int f = 0; f < 3; f++) begin
@@ -668,11 +1068,17 @@
       check(checks > 0 && misses == 0,
             $sformatf("front end %0d plays the test symbol: %0d checks, %0d wrong samples", f, checks, misses));
     end
+    check(guard_checked > 0 && guard_violations == 0,
+          $sformatf("transient guard: %0d of %0d symbols taken by the averagers began less than a symbol after their link's transmit change, nearest %0d samples after it",
+                    guard_violations, guard_checked, guard_nearest));
+    $display("engine bench: transient guard checked on %0d symbols, nearest %0d samples after a transmit change, %0d lane reads without a window",
+             guard_checked, guard_nearest, unmatched_reads);
     check(ready_in_reset == 0, $sformatf("slot_ready low while a bridge side is in reset (%0d cycles)", ready_in_reset));
     check(engine_in_reset == 0, $sformatf("no engine memory request taken in reset (%0d)", engine_in_reset));
     check(bus_in_reset == 0, $sformatf("register bus not ready while in reset (%0d cycles)", bus_in_reset));
     check(sdram.error_total() == 0, $sformatf("SDRAM model timing: %0d violations", sdram.error_total()));
     sdram.report();
+    dump_reflectograms();
     $display("engine bench: %0t ns simulated", $time / 1000);
     finish();
   end

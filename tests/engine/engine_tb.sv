@@ -3,7 +3,10 @@
 // ------------------------------------------------------------------
 `timescale 1ps / 1ps
 
-module engine_tb;
+module engine_tb #(
+  parameter int GUARD_PROTOTYPE = 32768,
+  parameter int GUARD_SILICON   = 32768
+);
 
   localparam int MEM_HALF    = 4630;
   localparam int PHASE       = 6656;
@@ -251,10 +254,13 @@ module engine_tb;
   logic [9:0]  tone_index [4];
   logic [17:0] tone_i     [4];
   logic [17:0] tone_q     [4];
+  logic [34:0] tone_power [4];
   logic [3:0]  tone_first;
   logic [3:0]  tone_last;
+  logic [3:0]  tone_overflow;
   logic [2:0]  lane_overflow [4];
   logic [11:0] port_overflow;
+  logic [1:0]  noise_shift;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     selt_echo_lane #(.LANE(l)) lane (
@@ -267,13 +273,16 @@ module engine_tb;
       .rd_data        ({bridge_rd_data[l + 8], bridge_rd_data[l + 4], bridge_rd_data[l]}),
       .slot_release   (lane_release[l]),
       .port_flagged   ({port_flagged[l + 8], port_flagged[l + 4], port_flagged[l]}),
+      .noise_shift    (noise_shift),
       .tone_valid     (tone_valid[l]),
       .tone_port      (tone_port[l]),
       .tone_index     (tone_index[l]),
       .tone_i         (tone_i[l]),
       .tone_q         (tone_q[l]),
+      .tone_power     (tone_power[l]),
       .tone_first     (tone_first[l]),
       .tone_last      (tone_last[l]),
+      .tone_overflow  (tone_overflow[l]),
       .lane_overflow  (lane_overflow[l])
     );
 
@@ -289,9 +298,11 @@ module engine_tb;
   logic [11:0] avg_abort;
   logic [7:0]  avg_settle;
   logic [4:0]  avg_log2;
+  logic        avg_mode;
   logic [11:0] avg_busy;
   logic [11:0] avg_done;
   logic [11:0] avg_overflow;
+  logic [11:0] avg_lane_overflow;
   logic [4:0]  avg_log2_used [12];
   logic [11:0] avg_rd_en;
   logic [9:0]  avg_rd_tone;
@@ -307,15 +318,19 @@ module engine_tb;
       .tone_index    (tone_index[p % 4]),
       .tone_i        (tone_i[p % 4]),
       .tone_q        (tone_q[p % 4]),
+      .tone_power    (tone_power[p % 4]),
       .tone_first    (tone_first[p % 4]),
       .tone_last     (tone_last[p % 4]),
+      .tone_overflow (tone_overflow[p % 4]),
       .avg_start     (avg_start[p]),
+      .avg_mode      (avg_mode),
       .avg_settle    (avg_settle),
       .avg_log2      (avg_log2),
       .avg_abort     (avg_abort[p]),
       .avg_busy      (avg_busy[p]),
       .avg_done      (avg_done[p]),
       .avg_overflow  (avg_overflow[p]),
+      .avg_lane_overflow (avg_lane_overflow[p]),
       .avg_log2_used (avg_log2_used[p]),
       .rd_en         (avg_rd_en[p]),
       .rd_tone       (avg_rd_tone),
@@ -428,6 +443,7 @@ module engine_tb;
   logic [10:0] search_start;
   logic [10:0] search_stop;
   logic [7:0]  merge_distance;
+  logic [1:0]  cfg_noise_shift;
   logic        table_rd_en;
   logic [6:0]  table_rd_addr;
   logic [31:0] table_rd_data;
@@ -451,6 +467,7 @@ module engine_tb;
     .cfg_search_start (search_start),
     .cfg_search_stop  (search_stop),
     .cfg_merge_distance (merge_distance),
+    .cfg_noise_shift  (cfg_noise_shift),
     .table_rd_en      (table_rd_en),
     .table_rd_addr    (table_rd_addr),
     .table_rd_data    (table_rd_data),
@@ -464,6 +481,7 @@ module engine_tb;
     .avg_rd_data      (avg_rd_data),
     .avg_log2_used    (avg_log2_used),
     .avg_overflow     (avg_overflow),
+    .avg_lane_overflow (avg_lane_overflow),
     .req_valid        (engine_req_valid),
     .req_ready        (engine_req_ready),
     .req_write        (engine_req_write),
@@ -518,7 +536,7 @@ module engine_tb;
 
   logic        seq_start;
   logic        seq_abort;
-  logic        seq_operation;
+  logic [1:0]  seq_operation;
   logic [1:0]  seq_standard;
   logic [11:0] port_mask;
   logic [4:0]  avg_log2_setting;
@@ -528,58 +546,143 @@ module engine_tb;
   logic [11:0] rx_enable;
   logic        seq_busy;
   logic        seq_done;
-  logic [7:0]  seq_error_set;
+  logic        noise_run;
+  logic        guard_running;
+  logic [11:0] seq_error_set;
   logic [3:0]  seq_state;
   logic [11:0] active_ports;
   logic [7:0]  port_flags [12];
+  logic [11:0] port_rx_disabled;
+  logic [11:0] port_noise_record;
+  logic [11:0] port_lane_overflow;
   logic [2:0]  ref_valid [12];
   logic        symbol_write_allowed;
   logic        settings_write_allowed;
 
-  selt_sequencer sequencer (
-    .core_clk               (core_clk),
-    .rst_n                  (core_rst_n),
-    .start_request          (seq_start),
-    .abort_request          (seq_abort),
-    .operation              (seq_operation),
-    .standard               (seq_standard),
-    .port_mask              (port_mask),
-    .avg_log2               (avg_log2_setting),
-    .settle                 (settle),
-    .round_trip             (round_trip),
-    .tx_enable              (tx_enable),
-    .rx_enable              (rx_enable),
-    .cfg_round_trip         (cfg_round_trip),
-    .cfg_tx_enable          (cfg_tx_enable),
-    .cfg_rx_enable          (cfg_rx_enable),
-    .cfg_update             (cfg_update),
-    .fe_running             (fe_running),
-    .settings_current       (settings_current),
-    .mem_in_reset           (domain_in_reset[1]),
-    .avg_start              (avg_start),
-    .avg_abort              (avg_abort),
-    .avg_settle             (avg_settle),
-    .avg_log2_out           (avg_log2),
-    .avg_done               (avg_done),
-    .avg_overflow           (avg_overflow),
-    .cmd_valid              (cmd_valid),
-    .cmd_ready              (cmd_ready),
-    .cmd_op                 (cmd_op),
-    .cmd_port               (cmd_port),
-    .cmd_standard           (cmd_standard),
-    .cmd_done               (cmd_done),
-    .cmd_error              (cmd_error),
-    .busy                   (seq_busy),
-    .done                   (seq_done),
-    .error_set              (seq_error_set),
-    .state_code             (seq_state),
-    .active_ports           (active_ports),
-    .port_flagged           (port_flagged),
-    .port_flags             (port_flags),
-    .ref_valid              (ref_valid),
-    .symbol_write_allowed   (symbol_write_allowed),
-    .settings_write_allowed (settings_write_allowed)
-  );
+  // The transient guard counts core cycles, so each core frequency has
+  // its own sequencer and the run uses the one for its clock.
+  for (genvar m = 0; m < 2; m++) begin : g_sequencer
+    logic [10:0] cfg_round_trip;
+    logic [3:0]  cfg_tx_enable [3];
+    logic [3:0]  cfg_rx_enable [3];
+    logic [2:0]  cfg_update;
+    logic [1:0]  noise_shift;
+    logic        avg_mode;
+    logic [11:0] avg_start;
+    logic [11:0] avg_abort;
+    logic [7:0]  avg_settle;
+    logic [4:0]  avg_log2;
+    logic        cmd_valid;
+    logic [1:0]  cmd_op;
+    logic [3:0]  cmd_port;
+    logic [1:0]  cmd_standard;
+    logic        busy;
+    logic        done;
+    logic        noise_run;
+    logic        guard_running;
+    logic [11:0] error_set;
+    logic [3:0]  state_code;
+    logic [11:0] active_ports;
+    logic [11:0] port_flagged;
+    logic [7:0]  port_flags [12];
+    logic [11:0] port_rx_disabled;
+    logic [11:0] port_noise_record;
+    logic [11:0] port_lane_overflow;
+    logic [2:0]  ref_valid [12];
+    logic        symbol_write_allowed;
+    logic        settings_write_allowed;
+
+    selt_sequencer #(.GUARD_CYCLES(m == 0 ? GUARD_PROTOTYPE : GUARD_SILICON)) sequencer (
+      .core_clk               (core_clk),
+      .rst_n                  (core_rst_n),
+      .start_request          (seq_start),
+      .abort_request          (seq_abort),
+      .operation              (seq_operation),
+      .standard               (seq_standard),
+      .port_mask              (port_mask),
+      .avg_log2               (avg_log2_setting),
+      .settle                 (settle),
+      .round_trip             (round_trip),
+      .tx_enable              (tx_enable),
+      .rx_enable              (rx_enable),
+      .cfg_noise_shift        (cfg_noise_shift),
+      .cfg_round_trip         (cfg_round_trip),
+      .cfg_tx_enable          (cfg_tx_enable),
+      .cfg_rx_enable          (cfg_rx_enable),
+      .cfg_update             (cfg_update),
+      .fe_running             (fe_running),
+      .settings_current       (settings_current),
+      .mem_in_reset           (domain_in_reset[1]),
+      .noise_shift            (noise_shift),
+      .avg_mode               (avg_mode),
+      .avg_start              (avg_start),
+      .avg_abort              (avg_abort),
+      .avg_settle             (avg_settle),
+      .avg_log2_out           (avg_log2),
+      .avg_done               (avg_done),
+      .avg_overflow           (avg_overflow),
+      .avg_lane_overflow      (avg_lane_overflow),
+      .cmd_valid              (cmd_valid),
+      .cmd_ready              (cmd_ready),
+      .cmd_op                 (cmd_op),
+      .cmd_port               (cmd_port),
+      .cmd_standard           (cmd_standard),
+      .cmd_done               (cmd_done),
+      .cmd_error              (cmd_error),
+      .busy                   (busy),
+      .done                   (done),
+      .noise_run              (noise_run),
+      .guard_running          (guard_running),
+      .error_set              (error_set),
+      .state_code             (state_code),
+      .active_ports           (active_ports),
+      .port_flagged           (port_flagged),
+      .port_flags             (port_flags),
+      .port_rx_disabled       (port_rx_disabled),
+      .port_noise_record      (port_noise_record),
+      .port_lane_overflow     (port_lane_overflow),
+      .ref_valid              (ref_valid),
+      .symbol_write_allowed   (symbol_write_allowed),
+      .settings_write_allowed (settings_write_allowed)
+    );
+  end
+
+  `define SEQUENCER_OUTPUT(signal, name) \
+    if (silicon) signal = g_sequencer[1].name; else signal = g_sequencer[0].name;
+
+  always_comb begin
+    `SEQUENCER_OUTPUT(cfg_round_trip,         cfg_round_trip)
+    `SEQUENCER_OUTPUT(cfg_tx_enable,          cfg_tx_enable)
+    `SEQUENCER_OUTPUT(cfg_rx_enable,          cfg_rx_enable)
+    `SEQUENCER_OUTPUT(cfg_update,             cfg_update)
+    `SEQUENCER_OUTPUT(noise_shift,            noise_shift)
+    `SEQUENCER_OUTPUT(avg_mode,               avg_mode)
+    `SEQUENCER_OUTPUT(avg_start,              avg_start)
+    `SEQUENCER_OUTPUT(avg_abort,              avg_abort)
+    `SEQUENCER_OUTPUT(avg_settle,             avg_settle)
+    `SEQUENCER_OUTPUT(avg_log2,               avg_log2)
+    `SEQUENCER_OUTPUT(cmd_valid,              cmd_valid)
+    `SEQUENCER_OUTPUT(cmd_op,                 cmd_op)
+    `SEQUENCER_OUTPUT(cmd_port,               cmd_port)
+    `SEQUENCER_OUTPUT(cmd_standard,           cmd_standard)
+    `SEQUENCER_OUTPUT(seq_busy,               busy)
+    `SEQUENCER_OUTPUT(seq_done,               done)
+    `SEQUENCER_OUTPUT(noise_run,              noise_run)
+    `SEQUENCER_OUTPUT(guard_running,          guard_running)
+    `SEQUENCER_OUTPUT(seq_error_set,          error_set)
+    `SEQUENCER_OUTPUT(seq_state,              state_code)
+    `SEQUENCER_OUTPUT(active_ports,           active_ports)
+    `SEQUENCER_OUTPUT(port_flagged,           port_flagged)
+    `SEQUENCER_OUTPUT(port_flags,             port_flags)
+    `SEQUENCER_OUTPUT(port_rx_disabled,       port_rx_disabled)
+    `SEQUENCER_OUTPUT(port_noise_record,      port_noise_record)
+    `SEQUENCER_OUTPUT(port_lane_overflow,     port_lane_overflow)
+    `SEQUENCER_OUTPUT(ref_valid,              ref_valid)
+    `SEQUENCER_OUTPUT(symbol_write_allowed,   symbol_write_allowed)
+    `SEQUENCER_OUTPUT(settings_write_allowed, settings_write_allowed)
+  end
+
+  `undef SEQUENCER_OUTPUT
 
   logic        sym_req_valid;
   logic        sym_req_ready;
@@ -666,6 +769,9 @@ module engine_tb;
     .train_log2             (),
     .fe_reset               (),
     .status_clear           (),
+    .lane_train             ('0),
+    .loss_cause             ('0),
+    .loss_cause_clear       (),
     .seq_start              (seq_start),
     .seq_abort              (seq_abort),
     .seq_operation          (seq_operation),
@@ -673,6 +779,7 @@ module engine_tb;
     .port_mask              (port_mask),
     .avg_log2               (avg_log2_setting),
     .settle                 (settle),
+    .noise_shift            (cfg_noise_shift),
     .seq_busy               (seq_busy),
     .seq_done               (seq_done),
     .seq_error_set          (seq_error_set),
@@ -680,10 +787,12 @@ module engine_tb;
     .active_ports           (active_ports),
     .port_flagged           (port_flagged),
     .port_flags             (port_flags),
+    .port_rx_disabled       (port_rx_disabled),
+    .port_noise_record      (port_noise_record),
     .ref_valid              (ref_valid),
     .symbol_write_allowed   (symbol_write_allowed),
     .settings_write_allowed (settings_write_allowed),
-    .lane_overflow          (port_overflow),
+    .lane_overflow          (port_lane_overflow),
     .den_floor              (den_floor),
     .search_start           (search_start),
     .search_stop            (search_stop),
