@@ -3139,14 +3139,17 @@ item ended, whichever came last. A frame started then reads reply word w
 about 48 + 2w cycles later, so it reaches the first missing word no earlier
 than ROUND_CYCLES after the previous burst began.
 
-``ROUND_CYCLES`` is 1,450 cycles (11.6 us), a parameter of ``selt_eth_host``.
-While the trace runs, Section 14.5 leaves the engine and the host 50.48 M
-of the 108 M mem_clk cycles per second, so a round of one host and one
-engine burst of 261 cycles takes 1,117 cycles (10.3 us) on average. A round
-in which the trace is served once more than on average adds a trace burst
-of 128 words (133 cycles), 1,250 cycles or 11.6 us in all. The rate run
-measured host rounds of 10.0 to 11.5 us. A longer round spoils the early
-frame, and the reply then follows as the table below gives.
+``ROUND_CYCLES`` is 1,500 cycles (12.0 us), a parameter of
+``selt_eth_host``. While the trace runs, Section 14.5 leaves the engine and
+the host 50.48 M of the 108 M mem_clk cycles per second, so a round of one
+host and one engine burst of 261 cycles takes 1,117 cycles (10.3 us) on
+average. A round in which the trace is served once more than on average
+adds a trace burst of 128 words (133 cycles), and a refresh adds 10 cycles,
+1,260 cycles or 11.7 us in all. The remaining 0.3 us covers the spread of
+the first word's latency. The rate bench measured host rounds of 10.0 to
+11.5 us with the trace running and the engine storing references
+(``runs/host-read-rate.md``). A longer round spoils the early frame, and the
+reply then follows as the table below gives.
 
 The transmitter reads an early frame only up to the held count. When it
 would read a word beyond it, or when an item fails while the frame is on
@@ -3203,7 +3206,10 @@ lines receive as crosstalk, and the run does not guard against it.
 
 ``ABORT`` ends the run after the command in progress. An abort during a
 STORE_MEAS ends the run without the CALIBRATE of that port, which is
-marked ``ABORTED``.
+marked ``ABORTED``. An abort that reaches the sequencer in the cycle of
+the STORE_MEAS's ``cmd_done`` counts as one during it, so that port gets
+no CALIBRATE either. An abort that arrives between two commands, before the
+next one is offered to post-processing, ends the run without it.
 
 16.2 Settings to the links
 --------------------------

@@ -394,18 +394,22 @@ module selt_sequencer #(
             state          <= ISSUE;
           end
 
-        ISSUE: begin
-          cmd_valid    <= 1'b1;
-          cmd_port     <= port;
-          cmd_standard <= op_standard;
-          cmd_op       <= op_store_ref   ? OP_STORE_REF   :
-                          op_noise       ? OP_STORE_NOISE :
-                          second_command ? OP_CALIBRATE   : OP_STORE_MEAS;
-          if (cmd_valid && cmd_ready) begin
-            cmd_valid <= 1'b0;
-            state     <= WAIT_CMD;
+        // an abort between two commands ends the run before the next one
+        ISSUE:
+          if (!cmd_valid && (aborting || abort_request)) begin
+            state <= FINISH;
+          end else begin
+            cmd_valid    <= 1'b1;
+            cmd_port     <= port;
+            cmd_standard <= op_standard;
+            cmd_op       <= op_store_ref   ? OP_STORE_REF   :
+                            op_noise       ? OP_STORE_NOISE :
+                            second_command ? OP_CALIBRATE   : OP_STORE_MEAS;
+            if (cmd_valid && cmd_ready) begin
+              cmd_valid <= 1'b0;
+              state     <= WAIT_CMD;
+            end
           end
-        end
 
         WAIT_CMD:
           if (cmd_done) begin

@@ -92,7 +92,7 @@ module tb_core;
   logic [1:0]  cmd_op;
   logic [3:0]  cmd_port;
   logic [1:0]  cmd_standard;
-  logic        cmd_done = 1'b0;
+  logic        cmd_done;
   logic        cmd_error = 1'b0;
   logic [2:0]  txcopy_wr_en;
   logic [10:0] txcopy_addr;
@@ -179,13 +179,14 @@ module tb_core;
         end
       end
 
-  // averagers finish 40 cycles after their start, unless aborted
-  int avg_timer [12];
+  // averagers finish avg_length cycles after their start, unless aborted
+  int avg_timer  [12];
+  int avg_length [12] = '{default: 40};
   always_ff @(posedge clk)
     for (int p = 0; p < 12; p++) begin
       if (avg_start[p]) begin
         avg_done[p]  <= 1'b0;
-        avg_timer[p] <= 40;
+        avg_timer[p] <= avg_length[p];
       end else if (avg_abort[p]) begin
         avg_timer[p] <= 0;
       end else if (avg_timer[p] > 1) begin
@@ -232,23 +233,72 @@ module tb_core;
     assign settings_current[f] = link_ready[f] && !cfg_update[f] && since_update[f] >= 64;
   end
 
-  // post-processing answers each command after 10 cycles
+  // Post-processing answers each command after cmd_latency cycles. A
+  // STORE_MEAS of held_port is held until the sequencer sees an ABORT and
+  // then ends in that same cycle.
   int          commands [$];
-  int          cmd_timer = 0;
+  int          cmd_timer   = 0;
+  int          cmd_latency = 10;
+  int          held_port   = -1;
+  bit          cmd_held    = 1'b0;
+  bit          cmd_running = 1'b0;
+  logic [7:0]  cmd_now     = '0;
+  logic        cmd_finish  = 1'b0;
+
+  assign cmd_done = cmd_finish || (cmd_held && seq_abort);
+
   always_ff @(posedge clk) begin
-    cmd_done <= 1'b0;
+    cmd_finish <= 1'b0;
     if (cmd_valid && cmd_ready) begin
+      check({cfg_tx_enable[2], cfg_tx_enable[1], cfg_tx_enable[0]} == '0,
+            "command taken while a transmitter is enabled");
       commands.push_back({cmd_op, cmd_standard, cmd_port});
-      cmd_ready <= 1'b0;
-      cmd_timer <= 10;
+      cmd_now     <= {cmd_op, cmd_standard, cmd_port};
+      cmd_running <= 1'b1;
+      cmd_ready   <= 1'b0;
+      if (cmd_op == 2'd1 && int'(cmd_port) == held_port) cmd_held  <= 1'b1;
+      else                                               cmd_timer <= cmd_latency;
+    end else if (cmd_held && seq_abort) begin
+      cmd_held    <= 1'b0;
+      cmd_running <= 1'b0;
+      cmd_ready   <= 1'b1;
     end else if (cmd_timer == 1) begin
-      cmd_done  <= 1'b1;
-      cmd_ready <= 1'b1;
-      cmd_timer <= 0;
+      cmd_finish  <= 1'b1;
+      cmd_running <= 1'b0;
+      cmd_ready   <= 1'b1;
+      cmd_timer   <= 0;
     end else if (cmd_timer > 1) begin
       cmd_timer <= cmd_timer - 1;
     end
   end
+
+  // where the ABORT pulse meets the commands
+  bit         abort_seen    = 1'b0;
+  bit         abort_during  = 1'b0;
+  bit         abort_at_done = 1'b0;
+  logic [7:0] abort_command = '0;
+  always_ff @(posedge clk)
+    if (seq_abort) begin
+      abort_seen    <= 1'b1;
+      abort_during  <= cmd_running && !cmd_done;
+      abort_at_done <= cmd_done;
+      abort_command <= cmd_now;
+    end
+
+  // Transmit enables while a lost front end is away and after its return.
+  // Counted from tx_watch until BUSY falls.
+  bit tx_watch        = 1'b0;
+  int tx_lost_on      = 0;
+  int tx_others_off   = 0;
+  int lost_restarts   = 0;
+  int lost_updates    = 0;
+  always_ff @(posedge clk)
+    if (tx_watch && seq_busy) begin
+      if (cfg_tx_enable[2] != '0)                         tx_lost_on++;
+      if (seq_state == 4'd2 && cfg_tx_enable[0] != 4'b0011) tx_others_off++;
+      if (avg_start[11:8] != '0)                          lost_restarts++;
+      if (cfg_update[2])                                  lost_updates++;
+    end
 
   // ================================================================
   // Bus tasks
@@ -279,13 +329,14 @@ module tb_core;
   endtask
 
   task automatic read_expect(input logic [31:0] address, input logic [31:0] expected,
-                             input logic [31:0] mask = 32'hFFFF_FFFF);
+                             input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
     logic [31:0] rdata;
     bit error;
+    string prefix = what == "" ? "" : {what, ": "};
     access(1'b0, address, 0, rdata, error);
-    check(!error, $sformatf("read 0x%04h answered with an error", address));
+    check(!error, $sformatf("%sread 0x%04h answered with an error", prefix, address));
     check((rdata & mask) == (expected & mask),
-          $sformatf("read 0x%04h = 0x%08h, expected 0x%08h", address, rdata, expected));
+          $sformatf("%sread 0x%04h = 0x%08h, expected 0x%08h", prefix, address, rdata, expected));
   endtask
 
   task automatic expect_error(input bit write, input logic [31:0] address, input logic [31:0] data = 0);
@@ -307,6 +358,30 @@ module tb_core;
     access(1'b0, 32'h1000 + 32'h80 * port + 4 * 19, 0, flags, error);
     check(!error && flags[8] == value,
           $sformatf("FLAGS.LANE_OVERFLOW of port %0d is %0d, expected %0d", port, flags[8], value));
+  endtask
+
+  task automatic flags_expect(input int port, input logic [31:0] expected, input logic [31:0] mask,
+                              input string what);
+    logic [31:0] flags;
+    bit          error;
+    access(1'b0, 32'h1000 + 32'h80 * port + 4 * 19, 0, flags, error);
+    check(!error && (flags & mask) == expected,
+          $sformatf("%s: port %0d FLAGS = 0x%06h, expected 0x%06h in 0x%06h", what, port, flags, expected, mask));
+  endtask
+
+  // Commands are compared by operation and port.
+  function automatic string command_list(input int list [$]);
+    string names [4] = '{"STORE_REF", "STORE_MEAS", "CALIBRATE", "STORE_NOISE"};
+    string text = "";
+    foreach (list[i]) text = {text, $sformatf(" %s(%0d)", names[list[i][7:6]], list[i][3:0])};
+    return text;
+  endfunction
+
+  task automatic commands_expect(input int expected [$], input string what);
+    bit same = (commands.size() == expected.size());
+    if (same)
+      foreach (expected[i]) if ((commands[i] & 8'hCF) != (expected[i] & 8'hCF)) same = 1'b0;
+    check(same, $sformatf("%s: commands%s, expected%s", what, command_list(commands), command_list(expected)));
   endtask
 
   task automatic wait_idle();
@@ -453,6 +528,101 @@ module tb_core;
     wait_idle();
     lane_flag_expect(5, 1'b0);
     noise_started = 1'b0;
+
+    // Front end 2 returns first, through a refill.
+    refill_next[2] = 0;
+    refill_req[2]  = 1'b1;
+    wait (link_ready[2]);
+    repeat (200) @(posedge clk);
+
+    // Front end 2 is lost while ports 0, 1, 8 and 9 average and returns
+    // while ports 0 and 1 still average. Ports 8 and 9 stay out of the
+    // run, so front end 2 must take its settings with every transmitter
+    // off and keep them off until BUSY falls.
+    $display("tb_core: a front end lost while averaging returns silent");
+    commands.delete();
+    write_ok(32'h0048, 32'hFFF);
+    write_ok(32'h004C, 32'h303);
+    for (int p = 0; p < 12; p++) avg_length[p] = 6000;
+    write_ok(32'h0040, 32'h11);
+    wait (avg_start != '0);
+    check(avg_start == 12'h303, $sformatf("return run: averagers 0x%03h started, expected 0x303", avg_start));
+    repeat (20) @(posedge clk);
+    check(cfg_tx_enable[0] == 4'b0011 && cfg_tx_enable[2] == 4'b0011,
+          "return run: transmit enables of ports 0, 1, 8 and 9 not set while averaging");
+    @(negedge clk);
+    link_ready[2]  = 1'b0;
+    refill_next[2] = 0;
+    refill_req[2]  = 1'b1;
+
+    // The enables are registered, so a few cycles are allowed for them to
+    // fall. The link is not ready meanwhile and takes no settings.
+    repeat (4) @(posedge clk);
+    tx_watch = 1'b1;
+    wait (link_ready[2]);
+    check(seq_state == 4'd2 && avg_done[1:0] == 2'b00,
+          "return run: ports 0 and 1 no longer averaging when front end 2 returned");
+    lost_updates = 0;
+    repeat (300) @(posedge clk);
+    check(seq_state == 4'd2, "return run: ports 0 and 1 no longer averaging 300 cycles after the return");
+    check(lost_updates > 0, "return run: settings not sent to front end 2 after its return");
+    wait_idle();
+    tx_watch = 1'b0;
+    check(tx_lost_on == 0,
+          $sformatf("return run: front end 2 transmit enables set in %0d cycles after its loss", tx_lost_on));
+    check(tx_others_off == 0,
+          $sformatf("return run: ports 0 and 1 transmit enables lost in %0d cycles of averaging", tx_others_off));
+    check(lost_restarts == 0, "return run: averagers of front end 2 started again");
+    check(cfg_tx_enable[0] == '0 && cfg_tx_enable[2] == '0, "return run: transmit enables left set after the run");
+    flags_expect(0, 32'h20, 32'h23, "return run");
+    flags_expect(1, 32'h20, 32'h23, "return run");
+    flags_expect(8, 32'h01, 32'h23, "return run");
+    flags_expect(9, 32'h01, 32'h23, "return run");
+    read_expect(32'h0048, 32'h20, 32'hA0, "return run: SEQ_ERROR");
+    commands_expect('{8'h00, 8'h01}, "return run");
+    for (int p = 0; p < 12; p++) avg_length[p] = 40;
+
+    // all three references on port 5
+    write_ok(32'h004C, 32'h020);
+    for (int standard = 0; standard < 3; standard++) begin
+      write_ok(32'h0040, 32'h11 | (standard << 8));
+      wait_idle();
+    end
+    read_expect(32'h0060, 32'h221, 32'h221, "references for the abort runs");
+    read_expect(32'h0064, 32'h221, 32'h221, "references for the abort runs");
+    read_expect(32'h0068, 32'h221, 32'h221, "references for the abort runs");
+
+    // ABORT while the STORE_MEAS of port 5 runs, in a measurement on
+    // ports 0, 5 and 9, then an ABORT in the cycle of that STORE_MEAS's
+    // done. Either way port 0 keeps its result and the run ends with no
+    // further command.
+    for (int timing = 0; timing < 2; timing++) begin
+      string what;
+      what = timing == 0 ? "abort during STORE_MEAS" : "abort at the STORE_MEAS done";
+      $display("tb_core: %s", what);
+      commands.delete();
+      write_ok(32'h0048, 32'hFFF);
+      write_ok(32'h0044, 32'h2);
+      write_ok(32'h004C, 32'h221);
+      cmd_latency = 400;
+      held_port   = timing == 0 ? -1 : 5;
+      abort_seen  = 1'b0;
+      write_ok(32'h0040, 32'h01);
+      wait (cmd_running && cmd_now[7:6] == 2'd1 && cmd_now[3:0] == 4'd5);
+      write_ok(32'h0040, 32'h02);
+      wait_idle();
+      check(abort_seen && abort_command[7:6] == 2'd1 && abort_command[3:0] == 4'd5 &&
+            (timing == 0 ? abort_during : abort_at_done),
+            $sformatf("%s: the ABORT did not meet the STORE_MEAS of port 5 as intended", what));
+      commands_expect('{8'h40, 8'h80, 8'h45}, what);
+      flags_expect(0, 32'h20, 32'h23, what);
+      flags_expect(5, 32'h02, 32'h23, what);
+      flags_expect(9, 32'h02, 32'h23, what);
+      read_expect(32'h0048, 32'h80, 32'hFF, {what, ": SEQ_ERROR"});
+      read_expect(32'h0044, 32'h2, 32'h3, {what, ": SEQ_STATUS"});
+    end
+    cmd_latency = 10;
+    held_port   = -1;
 
     // a change of L invalidates every reference
     $display("tb_core: a change of L invalidates every reference");
