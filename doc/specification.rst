@@ -2980,7 +2980,7 @@ keeps the rule.
 
 The models leave out the frame checks (a damaged frame is a lost one),
 ARP, the item list (one register swap per request), the early reply and
-the read taken ahead of the frame checks (Section 15.9), the register and
+the read ahead (Section 15.9), the register and
 memory crossings, a second concurrent host (covered by H4, which
 behaves as H1 without the quiet time), resets of core_clk and mem_clk,
 more than one port reset, and sequence numbers wider than two bits. The
@@ -3080,26 +3080,26 @@ Margin                                                 0.2 ns
 15.8 Resources and timing
 -------------------------
 
-Out of context the host port uses 3,243 LUT4 (the packed TRELLIS_COMB
-count), 2,474 flip-flops, 3 EBR (ring, request buffer and reply buffer)
+Out of context the host port uses 3,684 LUT4 (the packed TRELLIS_COMB
+count), 2,858 flip-flops, 3 EBR (ring, request buffer and reply buffer)
 and no multiplier, against a budget of 3,800 LUT and 6 EBR. Each clock was
 timed at four thirds of its frequency on seeds 1 to 4. The following table
-gives the routed figures of ``make eth-ooc`` on commit 5f2ecb7 with the
-RAM wrapper change below, recorded in ``runs/ooc-eth.md``.
+gives the routed figures of ``make eth-ooc`` on the working tree with the
+early reply of Section 15.9, recorded in ``runs/ooc-eth.md``.
 
 =========== ========== ================= ==========
 Clock       Target     Seeds 1 to 4      Result
 =========== ========== ================= ==========
-eth_tx_clk  166.7 MHz  177.5 to 189.1    met
+eth_tx_clk  166.7 MHz  173.6 to 177.9    met
+eth_rx_clk  166.7 MHz  177.9 to 194.0    met
+core_clk    72.0 MHz   166.5 to 191.2    met
 =========== ========== ================= ==========
 
 The three RAMs of the port have their output registered. The FPGA variant
 of the RAM wrappers builds such a RAM from DP16KD blocks with the EBR output
 register enabled (``REGMODE_B`` = OUTREG), because yosys does not use that
 register when it infers a block RAM, and the 5.05 ns clock to output of the
-bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before. The other clocks
-of the port (eth_rx_clk, core_clk) met four thirds of their frequency on
-every seed in the earlier run of the same record.
+bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before.
 
 15.9 Early reply
 ----------------
@@ -3107,23 +3107,22 @@ every seed in the earlier run of the same record.
 A reply of 1,472 bytes takes 12.3 us on the line, and while the trace runs
 and the engine streams, the bursts of its block reads arrive one host round
 apart (Section 14.5). The port therefore starts a reply whose last item is
-a block read before that read has ended, and it reads the first block read
-of a request from the SDRAM while the frame is still being checked.
+a block read before that read has ended, and it asks for the first block
+read of a request while the request frame is still arriving, so that the
+request meets the arbiter as early as it can.
 
 The receiver announces the first item of a frame at frame byte 57, before
 the FCS has arrived, when the frame is addressed to the port's MAC address,
 has the IPv4 type, the request magic and a nonzero ``COUNT``, and its first
 item is a block read with bits 31 to 24 of its address zero. An idle engine
-checks the length and the range of the announced item and reads it at once.
-An engine that was busy reads the first item ahead as it copies the frame,
-when the item passes the item checks in a frame that is so far an IPv4
-frame to the port with the request magic. The words wait in the memory
-client port. When the request runs and its first item is the block read
-taken ahead, that item takes them. A read taken ahead for another item, or
-for a request that does not run (a damaged or failed frame, a repeat, an
-older sequence, a closed port or a bad request), is discarded, the engine
-taking its words or waiting for the abort, before the item is read again or
-the next frame is taken.
+reads the announced item at once when its length is 1 to 256 words (the
+read ahead). Its words wait in the memory client port. When the request
+runs and its first item is the same block read, that item takes them. A
+read taken ahead for another item, or for a request that does not run (a
+damaged or failed frame, a repeat, an older sequence, a closed port or a
+bad request), is discarded before the item is read again or the next frame
+is taken, the engine taking its words or waiting for the abort. A read
+taken ahead is a read of the SDRAM only and changes nothing there.
 
 A request that runs gets its reply header first, with status OK, and each
 block read gets its item header before its words. The engine counts the
