@@ -65,6 +65,10 @@ core-test: | $(TOP_BUILD)
 	grep -q "^FAIL .*FLAGS.LANE_OVERFLOW" $(TOP_BUILD)/core_test_bad.out && grep -q "tb_core: FAIL" $(TOP_BUILD)/core_test_bad.out \
 	  || { echo "core-test: planted lane_flag not caught"; exit 1; }
 	@echo "core-test: planted lane_flag caught by FLAGS.LANE_OVERFLOW"
+	timeout 60 $(TOP_BUILD)/core_test/tb_core +bad=rx_disabled > $(TOP_BUILD)/core_test_bad_rx.out 2>&1 || true
+	grep -q "^FAIL .*read 0x0048 = 0x00000808, expected 0x00000008" $(TOP_BUILD)/core_test_bad_rx.out \
+	  || { echo "core-test: planted rx_disabled not caught"; exit 1; }
+	@echo "core-test: planted rx_disabled caught by SEQ_ERROR"
 
 # Host symbol writes against TX copy refills, with four planted errors
 # that must each fail the bench.

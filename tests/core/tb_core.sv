@@ -624,6 +624,29 @@ module tb_core;
     cmd_latency = 10;
     held_port   = -1;
 
+    // masked ports whose receive enable is clear are dropped at the start
+    $display("tb_core: masked ports with their receive enable clear");
+    commands.delete();
+    write_ok(32'h0048, 32'hFFF);
+    write_ok(32'h0028, 32'hFF7);
+    write_ok(32'h004C, 32'h008);
+    write_ok(32'h0040, 32'h11);
+    wait_idle();
+    read_expect(32'h0048, 32'h808 ^ (bad == "rx_disabled" ? 32'h800 : 32'h0), 32'hFFF);
+    flags_expect(3, 32'h200, 32'h220, "port 3 alone, receive off");
+    check(commands.size() == 0, "commands issued for a receive-disabled port alone");
+    commands.delete();
+    write_ok(32'h0048, 32'hFFF);
+    write_ok(32'h004C, 32'h009);
+    write_ok(32'h0040, 32'h11);
+    wait_idle();
+    read_expect(32'h0048, 32'h800, 32'hFFF);
+    flags_expect(3, 32'h200, 32'h220, "port 3 beside port 0, receive off");
+    flags_expect(0, 32'h020, 32'h220, "port 0 beside port 3");
+    commands_expect('{8'h00}, "store with ports 0 and 3 masked, port 3 receive off");
+    write_ok(32'h0028, 32'hFFF);
+    write_ok(32'h0048, 32'hFFF);
+
     // a change of L invalidates every reference
     $display("tb_core: a change of L invalidates every reference");
     write_ok(32'h0020, 32'd137);
