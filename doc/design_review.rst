@@ -15,8 +15,14 @@ round found eight faults (A1 to A8). Use of the image against the board
 found one more (A9). The changes that followed (one clock pair per front
 end, data-lane training, the settings acknowledge and the loop-end rule
 for bridged taps) were reviewed again in the same way, and that round
-found ten faults (D1 to D10). Each row gives the failing case, its
-severity, the fix and the test or run that covers it. A row stays open
+found ten faults (D1 to D10). The plan of the quiet-line noise mode was
+reviewed in the same way before its design and found five faults (N1 to
+N5). The change that followed was reviewed by one reader who had no part
+in it, with the requirements, the plan and the change, and that round
+found ten faults (E1 to E10); testing one of its fixes found one more
+(E11). A review of release 1.0 as it landed found four more (F1 to F4).
+Each row gives the failing case, its severity, the fix and the test or
+run that covers it. A row stays open
 until that test or run exists and passes.
 
 .. list-table:: Review findings
@@ -442,6 +448,253 @@ until that test or run exists and passes.
        after the reset (make link-test, run review-core-reset, 6 resets;
        make link-review-full, 40).
      - closed
+   * - N1
+     - An echo run aborted and followed at once by a noise run at
+       ``SETTLE`` = 1 counted a window captured while the transmitters
+       were on, which waited in a bridge slot and reached the averager
+       after ``avg_start``, so the next window, holding the echo tail,
+       was averaged as noise. In silicon mode an echo run at the default
+       ``SETTLE`` averaged its first window after the transmitters
+       started, which lacks the echo tail of the symbol before it.
+     - high
+     - Every run waits a transient guard of 32,768 core cycles after the
+       last link has acknowledged its transmit change before it starts
+       the averagers, so no window captured less than one symbol after
+       the change reaches them (specification 21.2). The plan tagged the
+       windows in the links; the guard counts the same windows without a
+       change to the data paths.
+     - Engine bench cases abort_noise (an echo run aborted while it
+       averages, then a noise run at once at SETTLE 0 and 1) and
+       echo_settle (a measurement at SETTLE 2 after silence), in both
+       modes, against the model's steady-state records, with a link
+       stand-in that echoes only what was sent (a tail of 133 + 41p
+       samples against a 37-sample round trip), and an assertion on every
+       counted symbol that its window began at least 2048 samples after
+       its link's last transmit change (make engine-test, make
+       engine-full, 1658 passed per mode; a 64-cycle guard is caught by
+       the assertion and the records). The top-level cases of these runs
+       did not land.
+     - open
+   * - N2
+     - The noise conversion divided by 4.3125 kHz, the tone spacing of an
+       8192-point symbol, so every reading was 6.02 dB high.
+     - high
+     - The tone spacing is 35.328 MHz / 2048 = 17.25 kHz, stated once in
+       specification 21.7.
+     - Model test of the conversion against white noise of known density
+       with constants typed into the test, every tone 1 to 1023 within
+       0.1 dB at n = 16, and a check that 4.3125 kHz would read 6.02 dB
+       off (make model-test, test_noise_conversion); the judging run reads
+       0.051 dB at most (make noise-mode, runs/model-noise-mode.md).
+     - closed
+   * - N3
+     - The lane's own rounding (about 9.8 LSB^2 per tone at its output)
+       exceeds the converter's quantization noise (2.67 LSB^2), so a line
+       at the converter's floor read 6.7 dB high, and unbiased rounding
+       would double the variance of each one-bit rounding.
+     - medium
+     - A saturating input shift of 0 to 3 bits in noise runs
+       (``NOISE_SHIFT``, default 2), taken back out in the conversion
+       (specification 21.3, 21.8).
+     - Floor run at shifts 0 to 3: 6.68, 2.71, 0.90 and 0.24 dB over the
+       converter's own, within 1 dB at the default (make noise-mode);
+       lane noise bench with every shift, the saturation and its flag
+       (make lane-noise-test, 198 checks).
+     - closed
+   * - N4
+     - ``RX_ENABLE`` = 0xFF7, ``PORT_MASK`` = 0x008 and ``START`` left the
+       sequencer waiting in its averaging step until ``ABORT``, because
+       port 3 captures no window.
+     - medium
+     - Every run drops a masked port whose receive enable is clear at its
+       start, marks it ``RX_DISABLED`` and sets ``SEQ_ERROR.RX_DISABLED``
+       (specification 21.10).
+     - Core bench case: that run ends at once with ``NO_PORT`` and
+       ``RX_DISABLED`` and no command, and with port 0 also in the mask
+       port 0 is stored and port 3 flagged (make core-test, planted
+       expectation caught). The top-level short bench case did not land.
+     - open
+   * - N5
+     - The plan's resource figures were stale: eight more multipliers per
+       lane in one section and two in another, and closure judged at 66%
+       fill against the 74% that the release image packs.
+     - low
+     - Sections 2, 9 and 10 of the plan and Section 19 of the
+       specification restated from the built figures.
+     - Trial image of the noise-mode tree: 63,906 TRELLIS_COMB (76%),
+       96 of 156 MULT18, 164 EBR (runs/pnr-noise-trial.md). The release
+       run of the final tree has not been made.
+     - open
+   * - E1
+     - The band-accuracy rule judged the reading against the true noise,
+       but the reading is the truth plus the engine's floor, so a band
+       6 dB above the floor read 0.97 dB high and 8 bands missed 0.3 dB.
+     - high
+     - The conversion removes the engine's floor per shift and tone, a
+       generated table of the model (specification 21.7, 21.8); the
+       target is unchanged.
+     - make noise-mode: 93 of 93 judged bands within 0.3 dB at n = 8 and
+       at n = 16, before 89 of 93; make noise-floor-check regenerates the
+       table in CI (runs/model-noise-mode.md).
+     - closed
+   * - E2
+     - ``FLAGS.LANE_OVERFLOW`` copied the lane's flag, which is sticky
+       from reset, so a window discarded by the guard (an echo window
+       shifted by 4 after an aborted echo run) flagged the noise run and
+       every later run of that lane's ports.
+     - medium
+     - The lane flags each symbol, input shift included, with its last
+       tone; the averager keeps a flag for the symbols it counts, cleared
+       by ``avg_start``; ``FLAGS.LANE_OVERFLOW`` and bit 4 of word 7 of the
+       noise record take it (specification 7.5, 8.4, 21.6).
+     - Lane noise bench, ``tone_overflow`` of every symbol against the
+       model with two flags in flight (make lane-noise-test, 321 passed);
+       averager power bench, flag only for counted symbols and cleared by
+       ``avg_start`` (make dsp-test, 99 passed); core bench
+       ``FLAGS.LANE_OVERFLOW`` per run (make core-test); engine bench
+       abort_noise and echo_settle, word 7 bit 4 and ``FLAGS`` (make
+       engine-test).
+     - closed
+   * - E3
+     - The interface listed ``NOISE_REFERENCE`` in bit 21 of ``FLAGS``,
+       where post-processing keeps the round-trip error.
+     - medium
+     - ``FLAGS`` bit 21 is ``ROUND_TRIP_ERROR`` and bit 22
+       ``NOISE_REFERENCE`` (interface 2.6).
+     - Post-processing noise bench, refusal with the flag in bit 22 and a
+       planted flag in bit 21 caught (make dsp-test, postproc_noise).
+     - closed
+   * - E4
+     - The leakage prediction of a sine gave only the term at +f0, while
+       a real sine also leaks from its image at -f0; every band of the
+       radio line would miss when computed from the text.
+     - medium
+     - Both terms, with the kernel normalized to N at zero, in the
+       unscaled-transform domain (specification 21.9).
+     - Leakage check against a floating-point transform of each sine,
+       relative error 1.2e-11, and a planted omission of the image term
+       fails 39 of 64 skirt bands (make noise-mode).
+     - closed
+   * - E5
+     - With all three front ends at the +6.25% that the clock monitor
+       accepts, a lane in prototype mode is loaded above one, a slot can
+       wait behind five, and a stale window could start 18,241 cycles
+       after the acknowledge, beyond a guard of 16,384.
+     - low
+     - ``GUARD_CYCLES`` is 32,768 in both modes (specification 21.2).
+     - The bound is recomputed in specification 21.2, and the engine
+       bench's guard assertion passes at the bench's offsets (the nearest
+       counted window began 14,373 samples after a change in prototype
+       mode). No bench runs a lane loaded above one.
+     - closed
+   * - E6
+     - A port removed by a lost front end kept its transmit enable, so the
+       front end transmitted again on its return while the other ports
+       were still averaging.
+     - low
+     - A removed port loses its transmit enable (specification 16.1).
+     - Core bench: front end 2 lost while averaging and returning while
+       ports 0 and 1 still average, its transmit enables zero from the
+       loss until ``BUSY`` falls (make core-test).
+     - closed
+   * - E7
+     - The floor text gave about 12 LSB^2 of lane rounding, which would
+       fail the 1 dB floor limit at the default shift; the model gives
+       about 9.8.
+     - low
+     - Specification 21.8 gives the model's figure with its run.
+     - make noise-mode (runs/model-noise-mode.md).
+     - closed
+   * - E8
+     - The refusal of a noise reference cannot be reached through the
+       interface, because no run stores a noise record as a reference,
+       and a ``POWER_W`` above 51 would cut the record's sum.
+     - low
+     - The refusal is tested with a record planted in the memory model;
+       the record takes bits 50 to 0, and ``POWER_W`` is 51 in every build
+       that stores records.
+     - Post-processing noise bench with a planted noise reference (make
+       dsp-test, postproc_noise). The top-level case with a record
+       planted in the SDRAM model did not land.
+     - closed
+   * - E9
+     - An ``ABORT`` during STORE_MEAS still issued the CALIBRATE of that
+       port, about 136,000 cycles, although the run stops after the
+       command in progress.
+     - low
+     - The sequencer ends the run after the STORE_MEAS and marks the port
+       ``ABORTED`` (specification 16.1).
+     - Core bench: an abort during a STORE_MEAS and in the cycle of its
+       done, no CALIBRATE, the port ``ABORTED`` without ``RESULT`` (make
+       core-test).
+     - closed
+   * - E11
+     - An abort that arrived one cycle after a STORE_MEAS's done, with
+       the sequencer between two commands, still issued the CALIBRATE of
+       that port and marked it ``RESULT``.
+     - low
+     - The sequencer ends the run when an abort is pending and no command
+       is offered yet (specification 16.1).
+     - An experiment bench that times the abort from register-file
+       signals showed the fault before the fix and the right commands and
+       flags after it. It reads internal signals and is not in the tree,
+       so no committed bench covers the case.
+     - open
+   * - E10
+     - Stale text: the interface's settings bullet still waited only for
+       front ends with an active port, the resource section still showed
+       64 lane multipliers and 29 trace taps, and no rows existed for N1
+       to N5.
+     - low
+     - Interface 2.2, specification 14.10 and 19 and this table corrected.
+     - Document change only.
+     - closed
+   * - F1
+     - A host block read while the trace runs and the engine stores
+       references reached 305.0 Mb/s against the 396 Mb/s host share,
+       because the host port sent a reply only after its last item and
+       took the next request only after the reply had left.
+     - medium
+     - A change that starts a reply before its last block read has ended
+       and reads the first block read while the request frame arrives was
+       tried. It did not land, because the trial image missed eth_tx_clk on
+       every seed on its request logic (runs/pnr-noise-trial.md).
+     - make rates on release 1.0's host port: 305.0 Mb/s (runs/rates.md).
+     - open
+   * - F2
+     - eth_tx_clk kept 4% to 10% in the image, always on the host read
+       FIFO of the memory client port, whose block RAM output was on the
+       path to its reader.
+     - medium
+     - A registered read path for the host read FIFO was tried with the
+       change of F1 and did not land with it.
+     - make mem-ooc on release 1.0's client port: 149.5 and 152.5 MHz
+       against 166.7 MHz (runs/ooc-mem.md).
+     - open
+   * - F3
+     - The assumed 25 ps DELAYF tap lay above the 24.7 ps limit, so a lane
+       at the late end of the skew allowance with the clock lane a step
+       early could fail training and cost a relock (1 failed training in
+       10 relocks at 26 ps before the change).
+     - medium
+     - An eye at offset 2 is a valid late position, and the tolerated tap
+       is 10 ps to 75 ps (specification 4.7).
+     - Review bench in that worst case at 10, 18, 25, 32 and 75 ps, 50
+       relocks each with no failed training and the same samples and
+       round trip (make link-review-full, 1286 passed each;
+       runs/link-tap-range.md).
+     - closed
+   * - F4
+     - core_clk kept 13% on seed 7 on a 13.48 ns route into the
+       calibration's floor mask and on the route from the reflectogram
+       into the event search.
+     - low
+     - The floor mask and the event search's input sample are registered
+       at their destination (specification 10.6, 11.5).
+     - make dsp-test passes with the added cycle; the trial image keeps
+       core_clk at 57.6 to 68.5 MHz, seed 42 at 6.6% on the event
+       search's candidate compare (runs/pnr-noise-trial.md).
+     - open
 
 2 Changes to the Plan
 =====================
@@ -456,6 +709,26 @@ reason in the specification section named.
    * - Change
      - Reason
      - Section
+   * - Windows captured less than one symbol after a transmit change are
+       kept out of every run by a timed guard after the last acknowledge,
+       not by tags from the links.
+     - The guard counts the same windows with no change to the link,
+       bridge, lane or averager data paths, so the coherent path stays
+       bit exact with release 1.0.
+     - 21.2
+   * - The noise conversion removes the engine's own floor per shift and
+       tone, from a table that the model generates.
+     - The reading is the line's noise plus that floor, which otherwise
+       biases every band near the floor.
+     - 21.7, 21.8
+   * - The averagers' lane flag replaces the lane's sticky flag in
+       ``FLAGS.LANE_OVERFLOW``.
+     - Windows discarded by the guard or the settle count must not flag a
+       run.
+     - 7.5, 8.4
+   * - A data lane's eye at offset 2 is a valid late position.
+     - The assumed DELAYF tap lay outside the tolerated range.
+     - 4.7
    * - The clock lane of each front end is deserialized by the IOLOGIC
        of the forwarded clock's own pad, which also feeds the PLL. A
        second clock pair, used before, is not needed.

@@ -3629,6 +3629,7 @@ Ethernet host port              1           3,800   6       0
 Sequencer, clocks and resets    1           2,000   2       0
 Plan total                                  54,800  172     100
 Image, synthesized and packed               62,144  164     88
+Image with the noise mode, trial            63,906  164     96
 Device                                      83,640  208     156
 =============================== =========== ======= ======= =======
 
@@ -3641,11 +3642,18 @@ the per-offset failure counters and its scan logic, so a link with its
 lane trainer takes about 4,770 cells (``runs/ooc-link-lane-train.md``).
 The loop-end rule for bridged taps grew the loop-length unit from 802 to
 1,617 cells. Out of context the trace unit alone takes 794 LUT and 255
-flip-flops, and its 29 tap registers sit in ``selt_top``. The player holds one
+flip-flops, and its 32 tap registers sit in ``selt_top``. The player holds one
 master copy (2 EBR) and each link its own TX copy (2 EBR), which the plan
 counts with the player. The register file adds a 128-word table RAM and a
 512-word result RAM (1 EBR each). The board PLL of Section 17.1 is the fourth
 PLL, so all four are used.
+
+The trial image of the noise-mode tree (``runs/pnr-noise-trial.md``,
+``make pnr-seeds`` on a copy of 2d76600 with an unfinished host port
+change) packs 63,906 TRELLIS_COMB (76%) and 46,863 flip-flops. The power
+stage takes two multipliers per lane, so the lanes use 72 and the image
+96 MULT18. The power sums reuse the averagers' block RAM, so the EBR
+count is unchanged.
 
 20 Testbenches
 ==============
@@ -3855,9 +3863,9 @@ commit 76e8fbc), and the simulated time is that of one mode.
 ==================== ===== ============================================= ============ ===========
 Target               CI    Contents                                      Wall time    Simulated
 ==================== ===== ============================================= ============ ===========
-``engine-test``      yes   main case in both modes side by side, short   3 min 24 s   30.9 ms
-                           vectors
-``engine-full``      no    all cases in both modes, full vectors         12 min 37 s  116.9 ms
+``engine-test``      yes   main, noise and abort_noise cases in both     5 min 55 s   43.4 ms
+                           modes side by side, short vectors
+``engine-full``      no    all cases in both modes, full vectors         17 min 41 s  194.0 ms
 ``engine-selftest``  no    one planted error per kind of check           2 min 6 s    30.9 ms
 ``top-smoke``        yes   short form with the trace case                5 min 33 s   3.8 ms
 ``top-full``         no    full form, full vectors, ``+all_ethernet``    2 h 2 min    68.6 ms
@@ -3877,8 +3885,9 @@ Target               CI    Contents                                      Wall ti
 ``gate-smoke``       no    ``top-smoke`` on the synthesized netlist      14 min 1 s   3.6 ms
 ==================== ===== ============================================= ============ ===========
 
-The ``engine-full`` figures are those of commit 76e8fbc
-(``runs/bench-full-76e8fbc.md``), and the ``top-full`` figures those of
+The ``engine-test`` and ``engine-full`` figures are those of the engine
+bench's cases as committed in a8c1990, run on a machine shared with other
+jobs, the first with its build. The ``top-full`` figures are those of
 cc6ae0c (``runs/bench-full-cbe0160.md``). The ``link-selftest`` figure includes
 the builds, and the ``rates`` and ``gate-smoke`` figures are the
 simulations alone in the release run of d594a27

@@ -8,17 +8,24 @@ into a reflectogram with an event list and a loop length. The repository
 holds the engine's SystemVerilog, a bit-exact Python model, the prototype
 image for an LFE5U-85F-7 in CABGA554 and their tests.
 
-This is release 1.0. Its figures come from the release tree d594a27, on
-which `make release` ran from a clean clone (`runs/release-d594a27.md`),
-and from the later commits named beside them. Those commits leave the
-synthesized RTL, `constr/`, `flow/` and `model/selt/` as they are in
-d594a27, so the place-and-route figures stand. They change the make
-files, documents and run records, the job scheduling of
-`scripts/mutants.py`, the output folder option of two model experiments,
-a memory system bench case for a reset around a request push, and, in
-f8fceeb, the bench's PLL model (`rtl/sim/ecp5/EHXPLLL.sv`), whose
-lock output raced a clock edge. The benches that use that model were run
-again on f8fceeb, and `make top-full` on cc6ae0c.
+The tree is on its way from release 1.0 to release 1.1. It adds the
+quiet-line noise mode (specification Section 21): a third run operation
+with every transmitter off, a saturating input shift and a power stage in
+each lane, power sums in the averagers' own memory, a noise record and a
+conversion to dBm/Hz that removes the engine's own floor. Every run now
+waits a transient guard before it averages, drops masked ports whose
+receive is off, and reports a lane overflow only for counted symbols.
+Data lanes take an eye at offset 2 as a late position, and the lane
+training results and the cause of the last link loss are readable on the
+register bus. Release 1.1 is not made yet: the top-level bench has no
+noise cases, and the final tree has not been placed and routed or run
+through the release checks (see the open items).
+
+Figures of release 1.0 come from its release tree d594a27
+(`make release` from a clean clone, `runs/release-d594a27.md`) and are
+listed apart below where the later RTL changes make them out of date.
+Figures of the new work name the commit and target that made them; the
+newest commit they come from is 054fbbe.
 
 ## Test command
 
@@ -39,7 +46,8 @@ shared with a full-size run, and ended `check: 35 passed, 0 failed`
 (9 min 11 s on f8fceeb).
 
 Full-size results and release checks are outside CI. `make release` runs
-`make -j 8 check` and then every target below side by side.
+`make -j 8 check`, then the shared inputs, then every target below side
+by side, each in its own make with its own log in `build/release`.
 
 | Target              | What it makes                                               |
 |---------------------|-------------------------------------------------------------|
@@ -58,10 +66,13 @@ Full-size results and release checks are outside CI. `make release` runs
 | `make coverage`     | line coverage of the RTL over the benches                   |
 | `make four-state`   | four-state Icarus run of the top level after reset          |
 | `make gate-smoke`   | top-level short bench on the synthesized netlist (about 40 min) |
-| `make gate-smoke-quick`, `gate-smoke-selftest` | reduced netlist run, and a planted netlist fault that must fail it |
+| `make gate-smoke-selftest` | planted netlist fault on the whole short bench, which must fail on it alone |
+| `make gate-smoke-quick`, `gate-smoke-selftest-quick` | reduced netlist run and its planted fault |
 | `make timing-demo`  | small design showing how nextpnr times hold and fabric clocks |
 | `make model`        | Murphi models of the host protocol (needs Debian's rumur)   |
-| `make release`      | every result above from a clean checkout                    |
+| `make noise-mode`   | noise-mode judging run (conversion, bands, spread, floor), also in `model-results` |
+| `make engine-noise-test` | engine bench noise cases on the short vectors           |
+| `make release`      | every result above from a clean checkout, ending in a table of every target's exit and reason |
 
 ## Layout
 
@@ -82,37 +93,105 @@ Full-size results and release checks are outside CI. `make release` runs
 Figures below name the commit and target that made them. The run records
 in `runs/` hold the report lines.
 
-### Met
+### Met on this tree
 
 | Item | Figure | Run |
 |------|--------|-----|
-| Model bit exact from samples to events, both modes | 263 model tests pass | d594a27, `make model-test` |
+| Noise conversion against white noise of known density, constants typed into the test | largest error 0.051 dB over tones 1 to 1023 at n = 16 (limit 0.1 dB); a 4.3125 kHz spacing is caught | 29e7d81, `make noise-mode`, `make model-test`, `runs/model-noise-mode.md` |
+| Noise band accuracy on the five quiet lines at the default shift | 93 of 93 judged bands within 0.3 dB at n = 8 and at n = 16, 32 of 32 radio skirt bands against truth plus the predicted leakage | 29e7d81, `make noise-mode` |
+| Spread of the noise estimate | within 10% of 1/sqrt(2^n) from n = 0 to 16 with 51-bit sums; a 30-bit sum saturates after 7,568 symbols | 29e7d81, `make noise-mode` |
+| Engine floor against the converter's quantization noise | 6.68, 2.71, 0.90 and 0.24 dB at shifts 0 to 3, within 1 dB at the default of 2 | 29e7d81, `make noise-mode` |
+| Model tests, noise mode included | 338 passed | 29e7d81, `make model-test` |
+| Lane noise path: shift 0 to 3, saturation, power bit exact, per-symbol flag | 321 passed, 15 planted errors caught | 2d76600, `make lane-noise-test` |
+| Averager power sums, narrow copy saturating, mode changes, counted-symbol lane flag | 99 passed, 13 planted errors caught | 2d76600, `make dsp-test` |
+| Noise record and refusal of a noise reference in post-processing | 35 passed, 5 planted faults caught | 2d76600, `make dsp-test` |
+| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; echo run at SETTLE 2 after silence; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode, identical reflectograms and noise records between modes; a 64-cycle guard caught | a8c1990, `make engine-full`; `make engine-test` 480 per mode in CI |
+| Sequencer rules: receive-disabled ports dropped, lost ports' transmit enables kept off, abort during or at the end of a STORE_MEAS | core bench passes, planted errors caught | 054fbbe, `make core-test` |
+| DELAYF tap range | tolerated 10 to 75 ps (derived, specification 4.7); worst case (lane at the late end, clock lane a step early) at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks, no failed training, same samples and round trip | 326772d, `make link-review-full`, `runs/link-tap-range.md` |
+| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared (review-causes, 102 checks; clock monitor 13) | 326772d, `make link-test`, `make clock-monitor-test` |
+| Link out of context | fe_sclk 133.7 MHz (one link), 134.0/126.2 MHz (left pair) against 94.2 | 326772d, `make link-ooc` |
+| Lane and averager out of context with the noise path | lane 94.6/98.5 MHz, averager 99.6/101.3 MHz against 72; 18 MULT18X18D per lane | working tree on 8793ee8, `make lane-ooc dsp-ooc`, `runs/ooc-lane.md`, `runs/ooc-dsp.md` |
+| Trial image of the noise mode, four seeds | core_clk 57.6 to 68.5 MHz, mem_clk 108.6 to 132.2, fe_sclk 98.0 to 120.5, no hold violation, every crossing bounded; 63,906 LUT (76%), 96 MULT18 (eth_tx_clk missed, see open items) | copy of 2d76600 with an unfinished host port change, `make pnr-seeds`, `runs/pnr-noise-trial.md` |
+| Whole planted netlist fault on the full short bench | 32 passed, 1 failed, on the trace ring check alone | e7d9a7c, `make gate-smoke-selftest`, `runs/gate-smoke.md` |
+
+### Release 1.0 figures
+
+These figures come from d594a27 and the commits named. Rows marked
+(old RTL) depend on RTL that has changed since and were not repeated on
+this tree.
+
+| Item | Figure | Run |
+|------|--------|-----|
+| Model bit exact from samples to events, both modes (old RTL) | 263 model tests pass | d594a27, `make model-test` |
 | Noise floor follows the symbol count with 36-bit sums | to n = 16, -66.0 dB to -111.0 dB; 30-bit sums stop at n = 15 | cb09d7a, `make model-results` (repeated on d594a27) |
 | Calibration quotient width | 16 fraction bits; reflectogram error 1.5 LSB rms from 12 bits on | cb09d7a, `make model-results` |
 | Loop length on loops without a bridged tap | 29 of 29 of the old loops, 13 of 14 straight and gauge-change judging loops (the miss, a 2.9 km shorted 0.4 mm loop at the edge of detection, is in the known issues) | d594a27, `make model-results` |
-| Unit benches (lane, link, bridge, averager, calibration, reflectogram, loop length, memory, host port, player, trace) | all pass, each check seen to fail on a bad input | f8fceeb (`bash .ci/run`) and d594a27 (`make release`) |
-| Data lanes trained against their own eye | 0.6 ns and 1.1 ns of skew on single lanes, early and late, and four lanes apart: 564 checks each over 50 relocks with the same alignment, samples and round trip; every lane with a whole eye in the delay range within 5 taps of its middle (138 checks) | f8fceeb and d594a27, `make link-skew-full` |
-| Review cases of the link changes | front end held in reset, idle offsets to -1000 LSB, 10 to 26 ps taps, stopped clock lane with lock held (50 draws), core reset alone (40), bring-up at `TRAIN_LOG2` = 15 | f8fceeb and d594a27, `make link-test`, `make link-review-full` |
-| Settings hand-off acknowledged | clock stopped mid hand-off and right after the request, acknowledge held away: 6 runs pass, forced `settings_current` caught | f8fceeb, `make link-test` in `bash .ci/run` |
+| Unit benches (lane, link, bridge, averager, calibration, reflectogram, loop length, memory, host port, player, trace) (old RTL) | all pass, each check seen to fail on a bad input | f8fceeb (`bash .ci/run`) and d594a27 (`make release`) |
+| Data lanes trained against their own eye (old RTL) | 0.6 ns and 1.1 ns of skew on single lanes, early and late, and four lanes apart: 564 checks each over 50 relocks with the same alignment, samples and round trip; every lane with a whole eye in the delay range within 5 taps of its middle (138 checks) | f8fceeb and d594a27, `make link-skew-full` |
+| Review cases of the link changes (old RTL) | front end held in reset, idle offsets to -1000 LSB, 10 to 26 ps taps, stopped clock lane with lock held (50 draws), core reset alone (40), bring-up at `TRAIN_LOG2` = 15 | f8fceeb and d594a27, `make link-test`, `make link-review-full` |
+| Settings hand-off acknowledged (old RTL) | clock stopped mid hand-off and right after the request, acknowledge held away: 6 runs pass, forced `settings_current` caught | f8fceeb, `make link-test` in `bash .ci/run` |
 | One forwarded clock pair per front end | clock pad feeds the PLL and the clock-lane IOLOGIC, 98 ports on 128 pins | d594a27, `make top-pins`, `runs/link-clock-pad.md` |
-| Engine bench, every case, full vectors, prototype (54 MHz) and silicon (108 MHz) modes | 1,100 passed, 0 failed in each mode, identical reflectograms, bit exact with the model | d594a27, `make engine-full` |
-| Top-level bench at full size on the pins, twelve ports, every record read over Ethernet, symbol load during a front-end outage | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 68.6 ms simulated in 2 h 2 min | cc6ae0c and cbe0160 (release tree's RTL, bench and model; 480 passed, 68.7 ms), `make top-full`, `runs/bench-full-cbe0160.md` |
-| Top-level short bench in CI, with a trace of tap 0 | 33 passed, 0 failed | f8fceeb, `make top-smoke` in `bash .ci/run` |
-| Gate-level smoke, whole short bench on the synthesized netlist | 33 passed, 0 failed, 12 min of simulation; every milestone and the trace word count equal to the RTL bench's since the PLL model's lock race was removed | f8fceeb, `make gate-smoke` and `make top-smoke`, `runs/gate-smoke.md` |
-| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | f8fceeb and d594a27, `make four-state` |
-| Line coverage of the RTL over the benches | 95.8% of 3,896 lines, 29 runs | f8fceeb and f76af5d, `make coverage` |
-| Full-length rates: serial bit rate and sample rate at the twelve ports with front-end offsets, kept-symbol rate, lane load, trace at 16 bits per core cycle, RGMII line rate | within 0.10 ppm of 494.592 Mb/s and 35.328 MS/s, 32 of 63 windows kept, lane load 98.141%, 579,789 trace words with no gap at 863.7 Mb/s, 1000.25 Mb/s (0.11 ppm, 98.131% and 579,314 words on d594a27) | f8fceeb, `make rates`, `runs/rates.md` |
-| Whole image placed and routed, four seeds | every clock and hold met on seeds 7 (committed), 11, 23 and 42; core_clk 61.2 to 70.7 MHz, mem_clk 120.8 to 136.2 MHz, eth_tx_clk 130.1 to 137.6 MHz, eth_rx_clk 165.1 to 175.2 MHz, fe_sclk 93.0 to 116.6 MHz; nextpnr reports no hold violation; every crossing bounded | d594a27, `make release-image`, `runs/pnr-d594a27.md` |
-| Bitstream | packed from seed 7, 1,686,409 bytes | d594a27, `make release-image` |
-| Resource use | 74% LUT (62,144 TRELLIS_COMB), 53% FF, 164 of 208 EBR, 88 of 156 MULT18, 4 PLLs | d594a27, `make pack-check` |
+| Engine bench, every case, full vectors, prototype (54 MHz) and silicon (108 MHz) modes (old RTL) | 1,100 passed, 0 failed in each mode, identical reflectograms, bit exact with the model | d594a27, `make engine-full` |
+| Top-level bench at full size on the pins, twelve ports, every record read over Ethernet, symbol load during a front-end outage (old RTL) | 480 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 68.6 ms simulated in 2 h 2 min | cc6ae0c and cbe0160 (release tree's RTL, bench and model; 480 passed, 68.7 ms), `make top-full`, `runs/bench-full-cbe0160.md` |
+| Top-level short bench in CI, with a trace of tap 0 (old RTL) | 33 passed, 0 failed | f8fceeb, `make top-smoke` in `bash .ci/run` |
+| Gate-level smoke, whole short bench on the synthesized netlist (old RTL) | 33 passed, 0 failed, 12 min of simulation; every milestone and the trace word count equal to the RTL bench's since the PLL model's lock race was removed | f8fceeb, `make gate-smoke` and `make top-smoke`, `runs/gate-smoke.md` |
+| Four-state run of the top level (Icarus) (old RTL) | no unknown on any control pin after reset, 11 passed | f8fceeb and d594a27, `make four-state` |
+| Line coverage of the RTL over the benches (old RTL) | 95.8% of 3,896 lines, 29 runs | f8fceeb and f76af5d, `make coverage` |
+| Full-length rates: serial bit rate and sample rate at the twelve ports with front-end offsets, kept-symbol rate, lane load, trace at 16 bits per core cycle, RGMII line rate (old RTL) | within 0.10 ppm of 494.592 Mb/s and 35.328 MS/s, 32 of 63 windows kept, lane load 98.141%, 579,789 trace words with no gap at 863.7 Mb/s, 1000.25 Mb/s (0.11 ppm, 98.131% and 579,314 words on d594a27) | f8fceeb, `make rates`, `runs/rates.md` |
+| Whole image placed and routed, four seeds (old RTL) | every clock and hold met on seeds 7 (committed), 11, 23 and 42; core_clk 61.2 to 70.7 MHz, mem_clk 120.8 to 136.2 MHz, eth_tx_clk 130.1 to 137.6 MHz, eth_rx_clk 165.1 to 175.2 MHz, fe_sclk 93.0 to 116.6 MHz; nextpnr reports no hold violation; every crossing bounded | d594a27, `make release-image`, `runs/pnr-d594a27.md` |
+| Bitstream (old RTL) | packed from seed 7, 1,686,409 bytes | d594a27, `make release-image` |
+| Resource use (old RTL) | 74% LUT (62,144 TRELLIS_COMB), 53% FF, 164 of 208 EBR, 88 of 156 MULT18, 4 PLLs | d594a27, `make pack-check` |
 | Host port out of context at four thirds of its clocks | rgmii_rxc 182.4 to 200.3 MHz, rgmii_txc 170.6 to 185.9 MHz against 166.7 on seeds 1 to 4 | d594a27, `make eth-ooc` |
-| Link, lane, post-processing, averager and trace units out of context | fe_sclk 121.8 MHz (one link) and 117.6/118.8 MHz (two left links) against 94.2; lane 100.3, post-processing 83.6, averager 94.5, trace 127.7 and 129.9 MHz against 72 | d594a27, `make link-ooc lane-ooc dsp-ooc trace-ooc` |
-| Clean-clone CI within 20 min | `check: 35 passed, 0 failed` in 12 min 49 s, 9 min 11 s on f8fceeb and 13 min 43 s on 5fce521 (29 min 4 s on 4d98a46, before the planted faults ran beside the tests) | cc6ae0c, `bash .ci/run` |
+| Link, lane, post-processing, averager and trace units out of context (old RTL) | fe_sclk 121.8 MHz (one link) and 117.6/118.8 MHz (two left links) against 94.2; lane 100.3, post-processing 83.6, averager 94.5, trace 127.7 and 129.9 MHz against 72 | d594a27, `make link-ooc lane-ooc dsp-ooc trace-ooc` |
+| Clean-clone CI within 20 min (old RTL) | `check: 35 passed, 0 failed` in 12 min 49 s, 9 min 11 s on f8fceeb and 13 min 43 s on 5fce521 (29 min 4 s on 4d98a46, before the planted faults ran beside the tests) | cc6ae0c, `bash .ci/run` |
 | Pins | 98 ports, each with site, IO_TYPE, termination; clocks and clock-lane sites checked against the specification | d594a27, `make top-pins` |
 | Host protocol model checks | two Murphi models pass, each planted rule change gives its counterexample | d594a27, `make model` |
-| Planted faults | 8 active faults caught (M07 to M09 new in this release), 1 shown equivalent by proof | cc6ae0c, `make mutants` in `bash .ci/run` |
+| Planted faults (old RTL) | 8 active faults caught (M07 to M09 new in this release), 1 shown equivalent by proof | cc6ae0c, `make mutants` in `bash .ci/run` |
 
 ### Open and known issues
+
+- Release 1.1 is not made. The final tree was not placed and routed
+  (only the trial of `runs/pnr-noise-trial.md`, whose host port differs),
+  and `make release` was not run on it, so the line coverage, gate-level
+  smoke, four-state run, full-length rates with a noise run, bitstream,
+  out-of-context runs of the final units and `make top-full` are open for
+  this tree. Their release 1.0 figures are listed above.
+- The top-level bench has no noise cases yet: the noise run over
+  Ethernet in the short form, the receive-disabled port case (review N4,
+  covered in the core bench only), the noise runs on all twelve ports at
+  full length, an echo run followed at once by a noise run and back (N1,
+  covered in the engine bench only), a front end lost and each domain
+  reset alone during a noise run, `ABORT` during a noise run, a noise
+  record planted as a reference, and the link diagnostics registers read
+  over the bus with each loss cause provoked. Cases for these were
+  written in a working copy and did not pass before this landing.
+- eth_tx_clk misses in the trial image on every seed (105.6 to
+  122.1 MHz against 125) on an unfinished change of the host port and
+  its read FIFO, which did not land (`runs/pnr-noise-trial.md`). The tree
+  keeps release 1.0's host port and memory client port, whose image
+  margin was 4% to 10% on the host read FIFO's block RAM output
+  (d594a27), with the host-client side at 149.5 and 152.5 MHz out of
+  context against 166.7 MHz (`make mem-ooc`). Review rows F1 and F2 stay
+  open, and the attempt has no record in `runs/`.
+- core_clk keeps 6.6% on seed 42 of the trial image, on the event
+  search's candidate compare into a clock enable, and mem_clk 0.6% on
+  seed 7, on the release of the memory reset into the arbiter (review
+  row F4).
+- The transient guard is checked per link in the engine bench, because
+  its link stand-in has no crosstalk, and a lane loaded above one (all
+  front ends at +6.25%) was not simulated. The stand-in acknowledges a
+  settings change within three core cycles, sooner than a real link. The
+  abort that arrives between two commands (review E11) was shown fixed
+  in an experiment bench that reads internal signals and is not in the
+  tree.
+- The noise floor table (`tests/cases/engine_floor.txt`) regenerates from
+  numpy's random stream and transform, compared to 0.002 LSB^2, so
+  another numpy build could fail `make noise-floor-check` with no change
+  of the model. The noise runs use one seed per quiet line and no clock
+  offset. At shift 0 the table lies 0.68 dB above the floor of the
+  quietest line, so readings near the floor at shift 0 read low.
+- `make model-test` takes about 2 min 12 s, most of it in the n = 16
+  conversion test.
 
 - Loop length misses 2% or 5 m on bridged taps after the three attempts
   that the target allows. The frozen rule (specification 13.4,
@@ -128,16 +207,10 @@ in `runs/` hold the report lines.
   taken as the loop end on plain open single taps (18 of 36 and 20 of 36 of
   a grid of 0.4 and 0.5 mm taps miss, review finding D4), and that shorted
   tap ends break the junction test and are never drawn (D5).
-- eth_tx_clk keeps only 4% to 10% of margin in the image (130.1 to
-  137.6 MHz against 125, d594a27, `runs/pnr-d594a27.md`), always on the
-  host read FIFO of the memory client port, and core_clk 13% on seed 7.
-  The memory host-client side reaches 149.5 and 152.5 MHz out of context
-  against the 166.7 MHz aim (d594a27, `make mem-ooc`). The host read FIFO
-  keeps the 5.05 ns clock to output of its block RAM, because the FIFO
-  loads its output register only when a word moves and the EBR output
-  register cannot do that.
-- The LUT estimates of the specification are exceeded. The image packs
-  62,144 TRELLIS_COMB (74%) against about 55,000. Lane training costs
+- The LUT estimates of the specification are exceeded. The trial image
+  with the noise mode packs 63,906 TRELLIS_COMB (76%, 62,144 in release
+  1.0) against about 55,000, and a lane takes 4,259 LUT4 against about
+  4,000. Lane training costs
   about 2,200 cells per link in failure counters, so a link takes about
   4,770 cells against 2,533 before, and the three links with their twelve
   bridges exceed the 8,400 of the plan. The echo lane (4,628 against about
@@ -149,21 +222,21 @@ in `runs/` hold the report lines.
   on d594a27). The
   SDRAM reads run at 512 Mb/s, but the host port sends a reply only after
   its last item and takes the next request only after the reply has left,
-  so the two times add.
+  so the two times add. An early reply with the first block read taken
+  ahead was tried and did not land (see above).
 - Data-lane training rests on assumed figures: the converters' idle output
   within +-511 LSB with a random LSB while the transmitters are silent, a
   DELAYF tap of 25 ps, its `DIRECTION` sense and equal delay at tap 0. The
-  tap size was not found in the documents at hand. The derived upper tap
-  limit is 24.7 ps when the clock lane trains a whole phase step early, so
-  at the assumed 25 ps a lane at the late end of the skew allowance can
-  fail a training and cost a relock (specification 4.7). The eye-middle
-  error of 100 ps from the dwell's counting noise is a 99-in-100 figure.
+  tap size was not found in the documents at hand; the design tolerates
+  10 to 75 ps (specification 4.7). The eye-middle error of 100 ps from the
+  dwell's counting noise is a 99-in-100 figure.
 - A front end held in reset keeps its link out of ready, and the stall
   watchdog resets that link about every 155 ms, without lost flags. A link
   stuck before it first becomes ready is caught only by that watchdog, not
-  by `SETTINGS_TIMEOUT`. The lane taps and offsets are not readable over
-  the register bus, and a settings time-out sets the same lost flags as a
-  clock loss.
+  by `SETTINGS_TIMEOUT`. `LINK_LOSS_CAUSE` tells the causes apart, but a
+  stopped clock reads as a clock loss only when the PLL drops its lock
+  before the framing check trips, as the bench's PLL model does; with the
+  lock held it reads as a training failure.
 - The clock-lane IOLOGIC on the PLL input pad is accepted by nextpnr and
   the Trellis database and packs (`runs/link-clock-pad.md`). It was not
   checked with the vendor's tools or on a device. The IDDR71B bit order is
@@ -180,8 +253,6 @@ in `runs/` hold the report lines.
   and device figures as well.
 - The SDRAM contents are not kept across a memory reset, because the
   power-up wait issues no refresh.
-- The planted netlist fault runs in the reduced form only
-  (`runs/gate-smoke.md`).
 - The DP16KD and MULT18X18D simulation models are the project's own,
   because yosys 0.69 ships those cells as black boxes and no ECP5 memory
   guide was at hand. `make dp16kd-check` finds no difference between the

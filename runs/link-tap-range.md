@@ -15,7 +15,8 @@ position, trained and quiet) and the cause of its last loss, and the
 clock monitor reports the reason for each of its resets (specification
 4.6, 4.7 and 16.4).
 
-All runs below were made on the working tree on top of e7d9a7c. The
+All runs below were made on the working tree on top of e7d9a7c, whose
+link, monitor and bench files landed unchanged in 326772d. The
 "before" runs used the RTL of e7d9a7c itself with the same review bench.
 
 ## 2 Tap range, before and after

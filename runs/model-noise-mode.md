@@ -3,7 +3,8 @@
 Command: `make noise-mode` (`python3 -m model.experiments.noise_mode`, also
 part of `make model-results`). Output in `build/model-line/noise_mode.txt`.
 
-Tree: working tree on top of commit 0e59e8e, with the noise mode of
+Tree: the model files as committed in 29e7d81 (run on the working tree
+before that commit, whose model files it holds unchanged), with the noise mode of
 specification Section 21 in `model/selt/noise.py` and `model/selt/quiet.py`
 and the engine floor table `tests/cases/engine_floor.txt`. The figures
 below were produced by `make noise-mode` on that tree with six worker

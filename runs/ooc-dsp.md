@@ -29,7 +29,9 @@ and 48 EBR.
 
 ### Power accumulation
 
-Runs 3 to 5 were made on the working tree over commit 8793ee8. Run 4 is
+Runs 3 to 5 were made on the working tree over commit 8793ee8, whose
+averager landed in 2d76600 with a per-symbol lane flag added that was not
+timed out of context. Run 4 is
 `make dsp-ooc DSP_OOC_TOPS=selt_averager` with the power sums of Section 21.5 of the
 specification, run 5 places the same netlist with `--seed 2`, and run 3 uses the same
 commands on a copy of the committed averager. The power sum adds a 52-bit adder with its saturation beside the I and Q
@@ -84,7 +86,9 @@ runs.
 
 ### Noise record and long core_clk routes
 
-Runs 7 to 10 were made on the working tree over commit 8793ee8 with the
+Runs 7 to 10 were made on the working tree over commit 8793ee8 (the
+post-processing unit landed in 2d76600 with one more input, the lane flag
+of the noise record, that was not timed out of context) with the
 commands of `make dsp-ooc`, runs 8 and 10 with `--seed 2`. Runs 7 and 8 take
 `selt_postproc` as committed. Runs 9 and 10 add `STORE_NOISE` and the refusal of a
 noise reference (specification 21.6) and the two registers below. Run 9 is the

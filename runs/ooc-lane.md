@@ -75,7 +75,9 @@ accumulated twiddle exponent (10 LUT4 more) were taken back as well.
 
 ## 4 Noise mode
 
-Runs 8 to 10 were made on the working tree over commit 8793ee8, run 8 on
+Runs 8 to 10 were made on the working tree over commit 8793ee8, whose
+lane landed in 2d76600 (the later per-symbol flag of that commit was not
+timed out of context), run 8 on
 a copy of the committed lane source and runs 9 and 10 with the noise-mode
 lane of Section 21 of the specification. The lane gained the input shift
 of 0 to 3 bits with its saturation, in front of the transform's input
