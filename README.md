@@ -41,10 +41,10 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of 47bb79e took 18 min 40 s on a machine
+machines. A clean-clone run of 1196ce9 took 15 min 8 s on a machine
 shared with other simulations and ended `check: 38 passed, 0 failed`,
-with the top-level short bench at 33 passed and 11 planted faults caught
-(12 min 49 s on cc6ae0c before the noise mode).
+with 11 planted faults caught (18 min 40 s on 47bb79e, 12 min 49 s on
+cc6ae0c before the noise mode).
 
 Full-size results and release checks are outside CI. `make release` runs
 `make -j 8 check`, then the shared inputs, then every target below side
@@ -113,7 +113,7 @@ in `runs/` hold the report lines.
 | Link out of context | fe_sclk 133.7 MHz (one link), 134.0/126.2 MHz (left pair) against 94.2 | 326772d, `make link-ooc` |
 | Lane and averager out of context with the noise path | lane 94.6/98.5 MHz, averager 99.6/101.3 MHz against 72; 18 MULT18X18D per lane | working tree on 8793ee8, `make lane-ooc dsp-ooc`, `runs/ooc-lane.md`, `runs/ooc-dsp.md` |
 | Trial image of the noise mode, four seeds | core_clk 57.6 to 68.5 MHz, mem_clk 108.6 to 132.2, fe_sclk 98.0 to 120.5, no hold violation, every crossing bounded; 63,906 LUT (76%), 96 MULT18 (eth_tx_clk missed, see open items) | copy of 2d76600 with an unfinished host port change, `make pnr-seeds`, `runs/pnr-noise-trial.md` |
-| Clean-clone CI | `check: 38 passed, 0 failed` in 18 min 40 s, top-level short bench 33 passed, 11 planted faults caught (M10 to M12 new) | 47bb79e, `bash .ci/run` |
+| Clean-clone CI | `check: 38 passed, 0 failed` in 15 min 8 s, 11 planted faults caught (M10 to M12 new); 18 min 40 s on 47bb79e with the top-level short bench at 33 passed | 1196ce9 and 47bb79e, `bash .ci/run` |
 | Whole planted netlist fault on the full short bench | 32 passed, 1 failed, on the trace ring check alone | e7d9a7c, `make gate-smoke-selftest`, `runs/gate-smoke.md` |
 
 ### Release 1.0 figures
