@@ -2698,39 +2698,6 @@ Tap flip-flop        502     taps 0 to 30 of 16 bits, tap 31 of 6 bits,
                              in ``selt_top``
 ==================== ======= ==========================================
 
-14.11 Client port read path
----------------------------
-
-Read words pass four stages between the arbiter and the client of a
-``selt_mem_client_port``. The following table gives them.
-
-=========== ========== ====== =============================================
-Stage       Clock      Words  Contents
-=========== ========== ====== =============================================
-Store       mem_clk    512    one block RAM with its output register,
-                              written at the SDRAM rate
-Queue       mem_clk    3      registers ahead of the crossing
-Crossing    both       16     ``selt_fifo_async`` in distributed RAM
-Output      client     2      output word and a spare
-=========== ========== ====== =============================================
-
-A word is fetched from the store only when the queue has room for it and
-for the fetches still in the read pipeline, because the output register
-of the block RAM delivers a word two cycles after its fetch. The 5.05 ns
-clock to output of the block RAM therefore ends in its own register, and
-no block RAM output reaches the client clock. The client's ``rd_ready``
-steers only the output word and the spare, and the crossing moves a word
-whenever the spare is empty, so a client that takes every word gets one
-per cycle.
-
-Rule 3 of Section 14.7 counts the room of the store, 512 words less the
-words it holds, the words of granted bursts still to come and two spare
-words. A clear of the port (Section 14.8) empties the store, the queue
-and the output registers, and ``rd_valid`` is held low while the port is
-not active, so a read still delivers no word after its abort. The first
-word of a burst reaches ``rd_valid`` about 95 ns (10.3 mem_clk cycles)
-after the arbiter delivers it, with a 125 MHz client clock.
-
 15 Host Port
 ============
 
@@ -2755,7 +2722,7 @@ Block                   Clock        Contents
 ======================= ============ =============================================
 ``selt_eth_rgmii_rx``   eth_rx_clk   DELAYG and IDDRX1F on RXD and RX_CTL
 ``selt_eth_mac_rx``     eth_rx_clk   preamble and SFD, FCS check, address filter,
-                                     64 to 1522 bytes, first item notice
+                                     64 to 1522 bytes
 ``selt_eth_rx_ring``    both         2048 x 9 frame ring, commit or discard per frame
 ``selt_eth_engine``     eth_tx_clk   copy, ARP and IPv4/UDP checks, repeat rule,
                                      item execution, kept state
@@ -2772,9 +2739,7 @@ request that runs are executed in order, and their results are written to
 the reply buffer (1024 x 16), which then holds the stored reply. The
 transmitter sends the reply from that buffer. The engine takes no new
 frame while the transmitter is busy, because the next request would
-overwrite the reply buffer under it (Section 15.4). A reply whose last
-item is a block read can start on the line before that read has ended
-(Section 15.9).
+overwrite the reply buffer under it (Section 15.4).
 
 The following table gives the ports of ``selt_eth_host``. The register bus
 follows the shared register bus contract and the memory ports follow the
@@ -2979,8 +2944,7 @@ the hazard that the host rule removes. The other cases check that the RTL
 keeps the rule.
 
 The models leave out the frame checks (a damaged frame is a lost one),
-ARP, the item list (one register swap per request), the early reply and
-the read ahead (Section 15.9), the register and
+ARP, the item list (one register swap per request), the register and
 memory crossings, a second concurrent host (covered by H4, which
 behaves as H1 without the quiet time), resets of core_clk and mem_clk,
 more than one port reset, and sequence numbers wider than two bits. The
@@ -3025,9 +2989,6 @@ From                  To                      Method
 eth_rx_clk            eth_tx_clk              frame ring in ``selt_ram_2clk``, committed and
                                               read pointers in Gray code stepped by one per
                                               cycle through ``selt_sync``
-eth_rx_clk            eth_tx_clk              first item of the frame being received, held
-                                              in registers for at least 79 byte times and
-                                              announced by a toggle through ``selt_sync``
 eth_tx_clk            core_clk                ``selt_fifo_async``, 65 bits, 2 deep
 core_clk              eth_tx_clk              ``selt_fifo_async``, 33 bits, 2 deep
 eth_tx_clk            mem_clk                 ``selt_mem_client_port``
@@ -3080,98 +3041,26 @@ Margin                                                 0.2 ns
 15.8 Resources and timing
 -------------------------
 
-Out of context the host port uses 3,684 LUT4 (the packed TRELLIS_COMB
-count), 2,858 flip-flops, 3 EBR (ring, request buffer and reply buffer)
+Out of context the host port uses 3,243 LUT4 (the packed TRELLIS_COMB
+count), 2,474 flip-flops, 3 EBR (ring, request buffer and reply buffer)
 and no multiplier, against a budget of 3,800 LUT and 6 EBR. Each clock was
 timed at four thirds of its frequency on seeds 1 to 4. The following table
-gives the routed figures of ``make eth-ooc`` on the working tree with the
-early reply of Section 15.9, recorded in ``runs/ooc-eth.md``.
+gives the routed figures of ``make eth-ooc`` on commit 5f2ecb7 with the
+RAM wrapper change below, recorded in ``runs/ooc-eth.md``.
 
 =========== ========== ================= ==========
 Clock       Target     Seeds 1 to 4      Result
 =========== ========== ================= ==========
-eth_tx_clk  166.7 MHz  173.6 to 177.9    met
-eth_rx_clk  166.7 MHz  177.9 to 194.0    met
-core_clk    72.0 MHz   166.5 to 191.2    met
+eth_tx_clk  166.7 MHz  177.5 to 189.1    met
 =========== ========== ================= ==========
 
 The three RAMs of the port have their output registered. The FPGA variant
 of the RAM wrappers builds such a RAM from DP16KD blocks with the EBR output
 register enabled (``REGMODE_B`` = OUTREG), because yosys does not use that
 register when it infers a block RAM, and the 5.05 ns clock to output of the
-bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before.
-
-15.9 Early reply
-----------------
-
-A reply of 1,472 bytes takes 12.3 us on the line, and while the trace runs
-and the engine streams, the bursts of its block reads arrive one host round
-apart (Section 14.5). The port therefore starts a reply whose last item is
-a block read before that read has ended, and it asks for the first block
-read of a request while the request frame is still arriving, so that the
-request meets the arbiter as early as it can.
-
-The receiver announces the first item of a frame at frame byte 57, before
-the FCS has arrived, when the frame is addressed to the port's MAC address,
-has the IPv4 type, the request magic and a nonzero ``COUNT``, and its first
-item is a block read with bits 31 to 24 of its address zero. An idle engine
-reads the announced item at once when its length is 1 to 256 words (the
-read ahead). Its words wait in the memory client port. When the request
-runs and its first item is the same block read, that item takes them. A
-read taken ahead for another item, or for a request that does not run (a
-damaged or failed frame, a repeat, an older sequence, a closed port or a
-bad request), is discarded before the item is read again or the next frame
-is taken, the engine taking its words or waiting for the abort. A read
-taken ahead is a read of the SDRAM only and changes nothing there.
-
-A request that runs gets its reply header first, with status OK, and each
-block read gets its item header before its words. The engine counts the
-reply words that the buffer holds from word 0 without a gap (the held count
-h). The reply starts early when the engine executes the last item, that
-item is a block read, no item has failed and
-
-    c + 2h + 48 >= ROUND_CYCLES
-
-holds, where c counts eth_tx_clk cycles since the first word of the
-previous block read arrived, or since the request was decided or a register
-item ended, whichever came last. A frame started then reads reply word w
-about 48 + 2w cycles later, so it reaches the first missing word no earlier
-than ROUND_CYCLES after the previous burst began.
-
-``ROUND_CYCLES`` is 1,500 cycles (12.0 us), a parameter of
-``selt_eth_host``. While the trace runs, Section 14.5 leaves the engine and
-the host 50.48 M of the 108 M mem_clk cycles per second, so a round of one
-host and one engine burst of 261 cycles takes 1,117 cycles (10.3 us) on
-average. A round in which the trace is served once more than on average
-adds a trace burst of 128 words (133 cycles), and a refresh adds 10 cycles,
-1,260 cycles or 11.7 us in all. The remaining 0.3 us covers the spread of
-the first word's latency. The rate bench measured host rounds of 10.0 to
-11.5 us with the trace running and the engine storing references
-(``runs/host-read-rate.md``). A longer round spoils the early frame, and the
-reply then follows as the table below gives.
-
-The transmitter reads an early frame only up to the held count. When it
-would read a word beyond it, or when an item fails while the frame is on
-the line, it ends the frame at once and sends the CRC uninverted in place
-of the FCS, so the frame fails every FCS check and may be shorter than 64
-bytes. After the last item the engine waits until the frame has left, and
-a spoiled frame is followed by the whole reply from the buffer. The
-following table gives what leaves the port.
-
-=============================================== =============================================
-Case                                            Frames sent
-=============================================== =============================================
-the early frame reaches its last word           the reply
-the early frame meets a word not yet held       a spoiled frame, then the reply
-an item fails while the early frame is sent     a spoiled frame, then the reply with
-                                                ``ITEM_ERROR``
-eth_tx_clk reset while the frame is sent        the frame is cut, no reply (Section 15.5)
-=============================================== =============================================
-
-The kept state is replaced after the last item, as Section 15.2 gives, and
-an early frame that is not spoiled holds exactly the bytes of the stored
-reply, so the repeat rule and its outcomes are unchanged. The engine takes
-no frame until the early frame, or the reply sent after it, has left.
+bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before. The other clocks
+of the port (eth_rx_clk, core_clk) met four thirds of their frequency on
+every seed in the earlier run of the same record.
 
 16 Sequencer and Control
 ========================
@@ -3629,7 +3518,7 @@ Ethernet host port              1           3,800   6       0
 Sequencer, clocks and resets    1           2,000   2       0
 Plan total                                  54,800  172     100
 Image, synthesized and packed               62,144  164     88
-Image with the noise mode, trial            63,906  164     96
+Noise-mode image, trial                     63,906  164     96
 Device                                      83,640  208     156
 =============================== =========== ======= ======= =======
 
