@@ -83,33 +83,51 @@ module selt_event_search (
   logic [17:0]        threshold;
   logic [10:0]        candidate;
 
-  assign candidate    = 11'(received - 12'd1);
-  assign needed_block = received == '0 ? 6'd0 : candidate[10:5];
+  logic               block_match;
+  logic [5:0]         next_loaded_block;
 
-  assign threshold_rd_en   = state == SCAN && !fetching && (!loaded || loaded_block != needed_block);
+  assign candidate = 11'(received - 12'd1);
+
+  // The needed block is kept in a register that follows every take: the
+  // sample taken makes the old count the candidate, so the block is the
+  // old count's bits 10:5. The match of the loaded and the needed block is
+  // registered too, so the ready goes out a few gates behind flip-flops
+  // and the take that comes back from the memory only selects between two
+  // prepared matches.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     needed_block <= '0;
+    else if (start) needed_block <= '0;
+    else if (take)  needed_block <= received[10:5];
+
+  assign threshold_rd_en   = state == SCAN && !fetching && (!loaded || !block_match);
   assign threshold_rd_addr = needed_block;
+
+  assign next_loaded_block = fetching ? threshold_rd_addr : loaded_block;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       loaded       <= 1'b0;
       fetching     <= 1'b0;
       loaded_block <= '0;
+      block_match  <= 1'b1;
     end else if (start) begin
-      loaded   <= 1'b0;
-      fetching <= 1'b0;
+      loaded      <= 1'b0;
+      fetching    <= 1'b0;
+      block_match <= loaded_block == 6'd0;
     end else begin
       fetching <= threshold_rd_en;
       if (fetching) begin
         loaded       <= 1'b1;
         loaded_block <= threshold_rd_addr;
       end
+      block_match <= take ? next_loaded_block == received[10:5]
+                          : next_loaded_block == needed_block;
     end
 
   always_ff @(posedge clk)
     if (fetching) threshold <= threshold_rd_data;
 
-  assign in_ready = state == SCAN && loaded && !fetching && loaded_block == needed_block
-                 && received < 12'd2048;
+  assign in_ready = state == SCAN && loaded && !fetching && block_match && !received[11];
 
   // ----------------------------------------------------------------
   // Candidate test
