@@ -54,6 +54,8 @@ top-lint: top-units | $(TOP_BUILD)
 	verilator --lint-only --timing --top-module selt_top $(TOP_BUILD)/lint.vlt \
 	  $(TOP_SIM_MODELS) $(TOP_BUILD)/lint_cells.v $(TOP_SOURCES)
 
+# The planted sequencer lacks its abort test between commands. Its copy
+# is built at -O0 on three jobs to keep the target short.
 core-test: | $(TOP_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_core \
 	  -Mdir $(TOP_BUILD)/core_test rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
@@ -69,6 +71,26 @@ core-test: | $(TOP_BUILD)
 	grep -q "^FAIL .*read 0x0048 = 0x00000808, expected 0x00000008" $(TOP_BUILD)/core_test_bad_rx.out \
 	  || { echo "core-test: planted rx_disabled not caught"; exit 1; }
 	@echo "core-test: planted rx_disabled caught by SEQ_ERROR"
+	timeout 60 $(TOP_BUILD)/core_test/tb_core +bad=abort_timing > $(TOP_BUILD)/core_test_bad_abort.out 2>&1 || true
+	grep -q "^FAIL .*abort 1 cycle after the STORE_MEAS done: ABORT reached the sequencer 2 cycles" $(TOP_BUILD)/core_test_bad_abort.out && \
+	  grep -q "^FAIL .*no ABORT met the gap" $(TOP_BUILD)/core_test_bad_abort.out \
+	  || { echo "core-test: planted abort_timing not caught"; exit 1; }
+	@echo "core-test: planted abort_timing caught by the abort sweep"
+	mkdir -p $(TOP_BUILD)/core_planted
+	sed "s/if (!cmd_valid && (aborting || abort_request)) begin/if (1'b0) begin/" rtl/core/selt_sequencer.sv \
+	  > $(TOP_BUILD)/core_planted/selt_sequencer.sv
+	if cmp -s rtl/core/selt_sequencer.sv $(TOP_BUILD)/core_planted/selt_sequencer.sv; then \
+	  echo "core-test: abort test between commands not found in the sequencer"; exit 1; fi
+	verilator --binary --timing -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_core -Mdir $(TOP_BUILD)/core_planted/obj rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
+	  rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv $(TOP_BUILD)/core_planted/selt_sequencer.sv \
+	  rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_planted/build.log 2>&1
+	timeout 60 $(TOP_BUILD)/core_planted/obj/tb_core > $(TOP_BUILD)/core_planted/run.out 2>&1 || true
+	grep -q "^FAIL .*abort 1 cycle after the STORE_MEAS done: commands .* CALIBRATE(5), expected" $(TOP_BUILD)/core_planted/run.out && \
+	  grep -q "^FAIL .*abort 1 cycle after the STORE_MEAS done: port 5 FLAGS" $(TOP_BUILD)/core_planted/run.out && \
+	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_planted/run.out \
+	  || { echo "core-test: sequencer without its abort test between commands not caught"; exit 1; }
+	@echo "core-test: sequencer without its abort test between commands caught by the abort sweep"
 
 # Host symbol writes against TX copy refills, with four planted errors
 # that must each fail the bench.

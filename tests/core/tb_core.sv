@@ -235,17 +235,22 @@ module tb_core;
 
   // Post-processing answers each command after cmd_latency cycles. A
   // STORE_MEAS of held_port is held until the sequencer sees an ABORT and
-  // then ends in that same cycle.
+  // then ends in that same cycle, or with held_by_bench set, until the
+  // bench pulses release_held.
   int          commands [$];
-  int          cmd_timer   = 0;
-  int          cmd_latency = 10;
-  int          held_port   = -1;
-  bit          cmd_held    = 1'b0;
-  bit          cmd_running = 1'b0;
-  logic [7:0]  cmd_now     = '0;
-  logic        cmd_finish  = 1'b0;
+  int          cmd_timer     = 0;
+  int          cmd_latency   = 10;
+  int          held_port     = -1;
+  bit          held_by_bench = 1'b0;
+  logic        release_held  = 1'b0;
+  bit          cmd_held      = 1'b0;
+  bit          cmd_running   = 1'b0;
+  logic [7:0]  cmd_now       = '0;
+  logic        cmd_finish    = 1'b0;
+  logic        held_ends;
 
-  assign cmd_done = cmd_finish || (cmd_held && seq_abort);
+  assign held_ends = cmd_held && (held_by_bench ? release_held : seq_abort);
+  assign cmd_done  = cmd_finish || held_ends;
 
   always_ff @(posedge clk) begin
     cmd_finish <= 1'b0;
@@ -258,7 +263,7 @@ module tb_core;
       cmd_ready   <= 1'b0;
       if (cmd_op == 2'd1 && int'(cmd_port) == held_port) cmd_held  <= 1'b1;
       else                                               cmd_timer <= cmd_latency;
-    end else if (cmd_held && seq_abort) begin
+    end else if (held_ends) begin
       cmd_held    <= 1'b0;
       cmd_running <= 1'b0;
       cmd_ready   <= 1'b1;
@@ -284,6 +289,27 @@ module tb_core;
       abort_at_done <= cmd_done;
       abort_command <= cmd_now;
     end
+
+  // cycles of the held done, the ABORT pulse and the last control write
+  int cycle            = 0;
+  int held_done_at     = -1;
+  int abort_at         = -1;
+  int control_taken    = -1;
+  bit offered          = 1'b0;
+  bit offered_by_abort = 1'b0;
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (reg_req_valid && reg_req_ready && reg_req_write && reg_req_addr == 32'h0040) control_taken <= cycle;
+    if (held_ends)      held_done_at <= cycle;
+
+    // any offer from the held done up to the ABORT's own cycle
+    if (held_ends)      offered      <= 1'b0;
+    else if (cmd_valid) offered      <= 1'b1;
+    if (seq_abort) begin
+      abort_at         <= cycle;
+      offered_by_abort <= offered || cmd_valid;
+    end
+  end
 
   // Transmit enables while a lost front end is away and after its return.
   // Counted from tx_watch until BUSY falls.
@@ -401,6 +427,8 @@ module tb_core;
   logic [31:0] rdata;
   bit          error;
   int          earlier [3];
+  int          abort_delay;
+  int          gap_runs;
 
   initial begin
     if (!$value$plusargs("bad=%s", bad)) bad = "";
@@ -623,6 +651,74 @@ module tb_core;
     end
     cmd_latency = 10;
     held_port   = -1;
+
+    // ABORT one, two and three cycles after the done of port 5's
+    // STORE_MEAS, each in a measurement on ports 0, 5 and 9. An abort that
+    // meets no offered command must end the run without port 5's
+    // CALIBRATE. Once the CALIBRATE is offered it is the command in
+    // progress and runs, and port 9 is aborted either way.
+    $display("tb_core: abort sweep after the STORE_MEAS done");
+
+    // An ABORT while idle has no effect. It gives the delay from the write
+    // to the pulse at the sequencer.
+    write_ok(32'h0040, 32'h02);
+    repeat (8) @(posedge clk);
+    abort_delay = abort_at >= control_taken ? abort_at - control_taken : -1;
+    gap_runs    = 0;
+    for (int gap = 1; gap <= 3; gap++) begin
+      string what;
+      int    write_wait, release_wait;
+      what = gap == 1 ? "abort 1 cycle after the STORE_MEAS done"
+                      : $sformatf("abort %0d cycles after the STORE_MEAS done", gap);
+      $display("tb_core: %s", what);
+      commands.delete();
+      write_ok(32'h0048, 32'hFFF);
+      write_ok(32'h0044, 32'h2);
+      write_ok(32'h004C, 32'h221);
+      held_port     = 5;
+      held_by_bench = 1'b1;
+      write_ok(32'h0040, 32'h01);
+      wait (cmd_held);
+
+      // The write is taken abort_delay cycles before the pulse reaches the
+      // sequencer, so either the write or the release goes first.
+      write_wait   = gap > abort_delay ? gap - abort_delay : 0;
+      release_wait = gap > abort_delay ? 0 : abort_delay - gap;
+      if (bad == "abort_timing") write_wait++;
+      @(negedge clk);
+      fork
+        begin
+          repeat (write_wait) @(negedge clk);
+          write_ok(32'h0040, 32'h02);
+        end
+        begin
+          repeat (release_wait + 1) @(negedge clk);
+          release_held = 1'b1;
+          @(negedge clk);
+          release_held = 1'b0;
+        end
+      join
+      wait_idle();
+      $display("tb_core: %s, CALIBRATE %s", what, offered_by_abort ? "already offered" : "not yet offered");
+
+      check(abort_delay >= 0 && abort_at - held_done_at == gap,
+            $sformatf("%s: ABORT reached the sequencer %0d cycles after the done", what, abort_at - held_done_at));
+      if (offered_by_abort) begin
+        commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, what);
+        flags_expect(5, 32'h20, 32'h23, what);
+      end else begin
+        gap_runs++;
+        commands_expect('{8'h40, 8'h80, 8'h45}, what);
+        flags_expect(5, 32'h02, 32'h23, what);
+      end
+      flags_expect(0, 32'h20, 32'h23, what);
+      flags_expect(9, 32'h02, 32'h23, what);
+      read_expect(32'h0048, 32'h80, 32'hFF, {what, ": SEQ_ERROR"});
+      read_expect(32'h0044, 32'h2, 32'h3, {what, ": SEQ_STATUS"});
+    end
+    check(gap_runs > 0, "abort sweep: no ABORT met the gap between STORE_MEAS and CALIBRATE");
+    held_port     = -1;
+    held_by_bench = 1'b0;
 
     // masked ports whose receive enable is clear are dropped at the start
     $display("tb_core: masked ports with their receive enable clear");
