@@ -34,7 +34,7 @@ eth-test:
 
 # each planted bug must make the bench fail, outside CI
 eth-mutants:
-	$(PYTHON) tests/eth/eth_mutants.py
+	$(PYTHON) tests/eth/eth_mutants.py --build $(ETH_BUILD)/mutants
 
 # ==================================================================
 # Out-of-context timing at 4/3 of 125 MHz, seeds side by side

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 MEM_BUILD  := $(BUILD)/mem
 MEM_LIB    := rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv rtl/lib/selt_fifo_async.sv \
-              rtl/lib/generic/selt_ram_2clk.sv
+              rtl/lib/generic/selt_ram_2clk.sv rtl/lib/generic/selt_ram_sdp.sv
 MEM_RTL    := $(wildcard rtl/mem/*.sv)
 MEM_CELLS  := rtl/sim/sdram/ODDRX1F.sv rtl/sim/sdram/IDDRX1F.sv
 MEM_MODEL  := rtl/sim/sdram/selt_sdram_model.sv
@@ -67,12 +67,27 @@ mem-test: $(MEM_LOGS)
 TEST_TARGETS += mem-test
 
 # ==================================================================
-# Out-of-context timing, controller and arbiter at 144 MHz
+# Out-of-context timing at four thirds of each clock, seeds side by side
 # ==================================================================
+# Every seed must route and meet every clock. A seed without routed
+# timing fails the target as well.
+MEM_SEEDS ?= 1 2 3
+
 mem-ooc: | $(MEM_BUILD)
-	yosys -q -l $(MEM_BUILD)/ooc_synth.log -p "read_slang $(MEM_LIB:rtl/lib/generic/%=rtl/lib/fpga/%) $(MEM_RTL) tests/mem/selt_mem_ooc.sv \
+	yosys -q -l $(MEM_BUILD)/ooc_synth.log -p "read_slang $(MEM_LIB:rtl/lib/generic/%=rtl/lib/fpga/%) rtl/lib/fpga/selt_ebr_sdp.sv rtl/lib/fpga/selt_ecp5_cells.sv $(MEM_RTL) tests/mem/selt_mem_ooc.sv \
 	  $(shell yosys-config --datdir)/ecp5/cells_bb.v --top selt_mem_ooc --empty-blackboxes; \
 	  synth_ecp5 -top selt_mem_ooc -json $(MEM_BUILD)/ooc.json; tee -o $(MEM_BUILD)/ooc_stat.txt stat"
-	nextpnr-ecp5 $(MEM_DEVICE) --json $(MEM_BUILD)/ooc.json --out-of-context --placer static --seed 1 \
-	  --pre-pack tests/mem/ooc_clocks.py --report $(MEM_BUILD)/ooc_report.json --log $(MEM_BUILD)/ooc_pnr.log
-	grep -E "Max frequency for clock|Device utilisation" -A12 $(MEM_BUILD)/ooc_pnr.log | grep -E "MHz|LUT4|TRELLIS_FF|DP16KD|TRELLIS_COMB" || true
+	status=0; \
+	for seed in $(MEM_SEEDS); do rm -f $(MEM_BUILD)/ooc_pnr-$$seed.log $(MEM_BUILD)/ooc_report-$$seed.json; done; \
+	printf '%s\n' $(MEM_SEEDS) | xargs -P 3 -I {} \
+	  nextpnr-ecp5 $(MEM_DEVICE) --json $(MEM_BUILD)/ooc.json --out-of-context --placer static --seed {} \
+	  --pre-pack tests/mem/ooc_clocks.py --report $(MEM_BUILD)/ooc_report-{}.json --log $(MEM_BUILD)/ooc_pnr-{}.log \
+	  > /dev/null 2>&1 || status=1; \
+	for seed in $(MEM_SEEDS); do \
+	  if ! grep -q 'Routing complete' $(MEM_BUILD)/ooc_pnr-$$seed.log 2>/dev/null; then \
+	    echo "seed $$seed: no routed timing"; status=1; continue; fi; \
+	  grep 'Max frequency' $(MEM_BUILD)/ooc_pnr-$$seed.log | tail -3 \
+	    | sed "s/^[A-Za-z]*: *Max frequency for clock */seed $$seed /"; \
+	done; \
+	grep -E "Device utilisation" -A12 $(MEM_BUILD)/ooc_pnr-$(firstword $(MEM_SEEDS)).log | grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_COMB|RAMW"; \
+	exit $$status

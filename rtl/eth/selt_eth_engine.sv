@@ -6,7 +6,8 @@ module selt_eth_engine
 #(
   parameter logic [31:0] LOCAL_IP     = 32'hC0_A8_01_32,
   parameter logic [15:0] LOCAL_PORT   = 16'd4660,
-  parameter int          QUIET_CYCLES = 25_000_000
+  parameter int          QUIET_CYCLES = 25_000_000,
+  parameter int          ROUND_CYCLES = 1_500
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,6 +22,11 @@ module selt_eth_engine
   output logic        ring_release,
   output logic [10:0] ring_release_count,
 
+  // first item announced by the receiver, eth_rx_clk
+  input  logic        item_notice,
+  input  logic [15:0] item_length_rx,
+  input  logic [23:0] item_address_rx,
+
   // transmitter
   output logic        tx_start,
   output logic        tx_arp,
@@ -28,7 +34,11 @@ module selt_eth_engine
   output logic [31:0] tx_peer_ip,
   output logic [15:0] tx_peer_port,
   output logic [9:0]  tx_payload_words,
+  output logic        tx_early,
+  output logic [9:0]  tx_ready_words,
+  output logic        tx_cut,
   input  logic        tx_busy,
+  input  logic        tx_spoiled,
   input  logic        reply_rd_en,
   input  logic [9:0]  reply_rd_addr,
   output logic [15:0] reply_rd_data,
@@ -58,9 +68,9 @@ module selt_eth_engine
 );
 
   typedef enum logic [4:0] {
-    IDLE, COPY, CHECK, CLASSIFY, DECIDE, FETCH, DECODE, DISPATCH,
-    REG_WAIT, MEM_REQUEST, MEM_DATA, ITEM_HEADER, NEXT_ITEM, REPLY_HEADER,
-    UPDATE, SEND, SEND_WAIT, DRAIN
+    IDLE, COPY, CHECK, CLASSIFY, DECIDE, EARLY_HEADER, FETCH, DECODE, DISPATCH,
+    REG_WAIT, BLOCK_LENGTH, MEM_REQUEST, MEM_DATA, ITEM_HEADER, NEXT_ITEM, REPLY_HEADER,
+    UPDATE, SEND, SEND_WAIT, EARLY_WAIT, FINISH, DRAIN, DISCARD
   } state_t;
 
   state_t state;
@@ -89,13 +99,25 @@ module selt_eth_engine
   logic        reply_wr_en;
   logic [9:0]  reply_wr_addr;
   logic [15:0] reply_wr_data;
+  logic        data_wr_en;
+  logic [9:0]  data_wr_addr;
+  logic [15:0] data_wr_data;
+  logic        ram_wr_en;
+  logic [9:0]  ram_wr_addr;
+  logic [15:0] ram_wr_data;
+
+  // Block words and header words have write registers of their own, so
+  // neither carries the other's enables. They never write in one cycle.
+  assign ram_wr_en   = reply_wr_en | data_wr_en;
+  assign ram_wr_addr = data_wr_en ? data_wr_addr : reply_wr_addr;
+  assign ram_wr_data = data_wr_en ? data_wr_data : reply_wr_data;
 
   selt_ram_sdp #(.WIDTH(16), .DEPTH(1024), .OUTPUT_REG(1'b1)) reply_buffer (
     .clk     (clk),
-    .wr_en   (reply_wr_en),
-    .wr_addr (reply_wr_addr),
-    .wr_data (reply_wr_data),
-    .rd_en   (reply_rd_en && !reply_wr_en),
+    .wr_en   (ram_wr_en),
+    .wr_addr (ram_wr_addr),
+    .wr_data (ram_wr_data),
+    .rd_en   (reply_rd_en),
     .rd_addr (reply_rd_addr),
     .rd_data (reply_rd_data)
   );
@@ -217,10 +239,46 @@ module selt_eth_engine
   logic [7:0]  item_status;
   logic        item_failed;
   logic [9:0]  item_base;
+  logic [9:0]  item_word [1:4];
   logic [9:0]  write_ptr;
   logic [31:0] read_value;
+  logic        response_valid;
+  logic        response_error;
+  logic [31:0] response_data;
   logic [8:0]  words_left;
   logic [2:0]  header_step;
+
+  // early reply
+  localparam int FRAME_LEAD = 48;
+
+  logic [9:0]  reply_words;
+  logic        header_early;
+  logic        first_word;
+  logic [10:0] since_burst;
+  logic        burst_restart;
+  logic        block_done;
+  logic        header_final;
+  logic [11:0] frame_reach;
+  logic        early_due;
+
+  // first block read taken ahead
+  logic        item_first;
+  logic        ahead_pending;
+  logic        ahead_taken;
+  logic        ahead_aborted;
+  logic [8:0]  ahead_words;
+  logic        ahead_match;
+  logic        same_opcode, same_length, same_address;
+  logic        discard_resume;
+  logic [23:0] ahead_address;
+  logic [8:0]  ahead_length;
+  logic        notice_seen, notice_previous, notice_held, notice_checked, notice_ok, notice_issue;
+  logic [15:0] notice_length;
+  logic [23:0] notice_address;
+
+  // The receiver's held item is taken a few cycles after its toggle
+  // arrives, and the next frame cannot change it for 79 byte times.
+  selt_sync sync_item_notice (.clk (clk), .rst_n (rst_n), .d (item_notice), .q (notice_seen));
 
   wire [7:0]  item_opcode  = item_bytes[95:88];
   wire [14:0] item_length  = item_bytes[78:64];
@@ -235,6 +293,22 @@ module selt_eth_engine
   // slow block RAM output. The engine never reads a buffer it is writing.
   assign request_rd_en   = !request_wr_en;
   assign request_rd_addr = item_addr + 11'(fetch_count);
+
+  // reply header word, with the status that the reply carries
+  function automatic logic [15:0] header_word(input logic [2:0] step, input logic [7:0] reply_status,
+                                              input logic [15:0] reply_count);
+    case (step)
+      3'd0:    return HOST_MAGIC;
+      3'd1:    return session;
+      3'd2:    return sequence_number;
+      3'd3:    return {reply_status, flags};
+      default: return reply_count;
+    endcase
+  endfunction
+
+  wire request_ok = !format_bad && !reply_too_long && !session_closed;
+
+  assign tx_cut = tx_early & item_failed;
 
   // ================================================================
   // Engine
@@ -346,10 +420,44 @@ module selt_eth_engine
       item_status        <= '0;
       item_failed        <= 1'b0;
       item_base          <= '0;
+      for (int k = 1; k <= 4; k++) item_word[k] <= '0;
       write_ptr          <= '0;
       read_value         <= '0;
+      response_valid     <= 1'b0;
+      response_error     <= 1'b0;
+      response_data      <= '0;
       words_left         <= '0;
       header_step        <= '0;
+      reply_words        <= '0;
+      header_early       <= 1'b0;
+      first_word         <= 1'b0;
+      since_burst        <= '0;
+      burst_restart      <= 1'b0;
+      block_done         <= 1'b0;
+      header_final       <= 1'b0;
+      frame_reach        <= '0;
+      early_due          <= 1'b0;
+      item_first         <= 1'b0;
+      ahead_pending      <= 1'b0;
+      ahead_taken        <= 1'b0;
+      ahead_aborted      <= 1'b0;
+      ahead_words        <= '0;
+      ahead_match        <= 1'b0;
+      same_opcode        <= 1'b0;
+      same_length        <= 1'b0;
+      same_address       <= 1'b0;
+      discard_resume     <= 1'b0;
+      ahead_address      <= '0;
+      ahead_length       <= '0;
+      notice_previous    <= 1'b0;
+      notice_held        <= 1'b0;
+      notice_checked     <= 1'b0;
+      notice_ok          <= 1'b0;
+      notice_issue       <= 1'b0;
+      notice_length      <= '0;
+      notice_address     <= '0;
+      tx_early           <= 1'b0;
+      tx_ready_words     <= '0;
       ring_release       <= 1'b0;
       request_wr_en      <= 1'b0;
       request_wr_addr    <= '0;
@@ -357,6 +465,9 @@ module selt_eth_engine
       reply_wr_en        <= 1'b0;
       reply_wr_addr      <= '0;
       reply_wr_data      <= '0;
+      data_wr_en         <= 1'b0;
+      data_wr_addr       <= '0;
+      data_wr_data       <= '0;
       tx_start           <= 1'b0;
       tx_arp             <= 1'b0;
       tx_peer_mac        <= '0;
@@ -396,7 +507,78 @@ module selt_eth_engine
       ring_release  <= 1'b0;
       request_wr_en <= 1'b0;
       reply_wr_en   <= 1'b0;
+      data_wr_en    <= 1'b0;
       tx_start      <= 1'b0;
+
+      // The register response is taken a cycle late, off the crossing's
+      // output. It comes only while REG_WAIT waits for it.
+      response_valid <= rsp_valid;
+      response_error <= rsp_error;
+      response_data  <= rsp_rdata;
+
+      // Reply words held from word 0, counted at the edge that writes the
+      // next of them, so a read of them in the next cycle gets the new word.
+      // Rewrites of earlier words after a failed item are not counted.
+      if (ram_wr_en && ram_wr_addr == tx_ready_words) tx_ready_words <= tx_ready_words + 1'b1;
+
+      // Cycles since the first word of the last burst, or since the
+      // request or its last register item ended. The restart and the two
+      // skip tests below are flops, because the states that use them
+      // come at least a cycle after their inputs settle.
+      burst_restart <= 1'b0;
+      if (burst_restart)          since_burst <= '0;
+      else if (since_burst != '1) since_burst <= since_burst + 1'b1;
+
+      block_done   <= item_block && item_status == ITEM_OK;
+      header_final <= header_early && !item_failed;
+
+      // The reply starts early once the frame, started now, would reach
+      // the first missing word ROUND_CYCLES after the last burst began,
+      // by which time the next burst of the request has begun as well.
+      // The sum and the compare take a cycle each, which only delays it.
+      frame_reach <= 12'(since_burst) + {1'b0, tx_ready_words, 1'b0};
+      early_due   <= (state == MEM_REQUEST || state == MEM_DATA) && items_left == 7'd1 && header_early
+                     && !item_failed && !tx_early && frame_reach >= 12'(ROUND_CYCLES - FRAME_LEAD);
+
+      // words of the item header, a cycle behind item_base and long before
+      // the item's first write
+      for (int k = 1; k <= 4; k++) item_word[k] <= item_base + 10'(k);
+
+      // The item fields stand still from item byte 7 to byte 11, so their
+      // compares with the read taken ahead run here, off the parser.
+      same_opcode  <= parse_opcode == OP_BLOCK_READ;
+      same_length  <= parse_length == {7'd0, ahead_length};
+      same_address <= parse_address == ahead_address;
+
+      // announced item, checked a cycle after it is taken
+      notice_previous <= notice_seen;
+      if (notice_seen != notice_previous) begin
+        notice_held    <= 1'b1;
+        notice_checked <= 1'b0;
+        notice_length  <= item_length_rx;
+        notice_address <= item_address_rx;
+      end else if (notice_held) begin
+        notice_checked <= 1'b1;
+      end
+      notice_ok    <= notice_length != 16'd0 && notice_length <= 16'(MAX_BLOCK_WORDS);
+      notice_issue <= notice_held && notice_checked && notice_ok;
+
+      // A read taken ahead is handed over while its frame still arrives.
+      // An abort drops it, and no word of it comes any more.
+      if (ahead_pending && mem_req_valid && mem_req_ready) begin
+        mem_req_valid <= 1'b0;
+        ahead_taken   <= 1'b1;
+      end
+      if (ahead_pending && mem_abort) begin
+        mem_req_valid <= 1'b0;
+        ahead_aborted <= 1'b1;
+      end
+
+      if (early_due && !tx_early && (state == MEM_REQUEST || state == MEM_DATA)) begin
+        tx_start         <= 1'b1;
+        tx_early         <= 1'b1;
+        tx_payload_words <= reply_words;
+      end
 
       case (state)
 
@@ -404,9 +586,11 @@ module selt_eth_engine
         // Take a frame
         // ------------------------------------------------------------
 
+        // A read taken ahead on the receiver's notice waits for its frame.
         IDLE: begin
           copy_stage <= '0;
           if (ring_frame_ready) begin
+            notice_held    <= 1'b0;
             state          <= COPY;
             index          <= '0;
             arp_ok         <= 1'b1;
@@ -426,6 +610,17 @@ module selt_eth_engine
             items_bad      <= 1'b0;
             reply_bytes    <= 16'(HEADER_BYTES);
             reply_too_long <= 1'b0;
+          end else if (notice_issue && !ahead_pending) begin
+            notice_held   <= 1'b0;
+            mem_req_valid <= 1'b1;
+            mem_req_addr  <= notice_address;
+            mem_req_len   <= notice_length[8:0];
+            ahead_pending <= 1'b1;
+            ahead_taken   <= 1'b0;
+            ahead_aborted <= 1'b0;
+            ahead_words   <= notice_length[8:0];
+            ahead_address <= notice_address;
+            ahead_length  <= notice_length[8:0];
           end
         end
 
@@ -436,7 +631,7 @@ module selt_eth_engine
           copy_stage <= {copy_stage[1:0], ring_rd_en};
 
           if (!ring_alive) begin
-            state <= IDLE;
+            state <= FINISH;
           end else if (copy_valid) begin
             request_wr_en   <= 1'b1;
             request_wr_addr <= index;
@@ -481,6 +676,7 @@ module selt_eth_engine
             if (|at[47:46]) sequence_number <= {sequence_number[7:0], data};
             if (at[48])     request_open    <= data[FLAG_OPEN_BIT];
             if (at[49])     item_total      <= data;
+            if (at[49])     item_first      <= 1'b1;
 
             // checksums, high and low bytes kept apart and folded at the end
             if (|at[33:14]) begin
@@ -533,6 +729,11 @@ module selt_eth_engine
                 4'd11: begin
                   reply_bytes <= reply_bytes + item_reply_bytes;
                   if (item_bad) items_bad <= 1'b1;
+                  item_first <= 1'b0;
+
+                  // A read taken ahead on the receiver's notice is kept only
+                  // when it is this frame's first item.
+                  if (item_first) ahead_match <= same_opcode && same_length && same_address;
                 end
                 default: ;
               endcase
@@ -614,7 +815,7 @@ module selt_eth_engine
             tx_peer_port <= peer_port;
             state        <= DECIDE;
           end else begin
-            state <= IDLE;
+            state <= FINISH;
           end
         end
 
@@ -630,15 +831,20 @@ module selt_eth_engine
           write_ptr   <= 10'(HEADER_BYTES / 2);
           header_step <= '0;
 
+          header_early   <= request_ok;
+          reply_words    <= reply_bytes[10:1];
+          burst_restart  <= 1'b1;
+          tx_ready_words <= '0;
+
           if (!session_match) begin
-            state <= NEXT_ITEM;
+            state <= state_t'(request_ok ? EARLY_HEADER : NEXT_ITEM);
           end else if (sequence_delta == 16'd0) begin
             tx_payload_words <= kept_words;
             state            <= SEND;
           end else if (!sequence_delta[15]) begin
-            state <= NEXT_ITEM;
+            state <= state_t'(request_ok ? EARLY_HEADER : NEXT_ITEM);
           end else begin
-            state <= IDLE;
+            state <= FINISH;
           end
 
           // A closed port runs nothing until a request opens a session,
@@ -654,6 +860,19 @@ module selt_eth_engine
             status <= STATUS_TOO_LONG;
           else
             status <= STATUS_OK;
+        end
+
+        // A request that runs gets its header before its items, with
+        // status OK, so its reply can start before the last item ends.
+        EARLY_HEADER: begin
+          reply_wr_en   <= 1'b1;
+          reply_wr_addr <= 10'(header_step);
+          reply_wr_data <= header_word(header_step, STATUS_OK, 16'(item_total));
+          header_step   <= header_step + 1'b1;
+          if (header_step == 3'd4) begin
+            header_step <= '0;
+            state       <= NEXT_ITEM;
+          end
         end
 
         // ------------------------------------------------------------
@@ -690,16 +909,18 @@ module selt_eth_engine
           state      <= DISPATCH;
         end
 
+        // The write pointer moves past the item here, or past its header
+        // when block words follow, so the item header needs no pointer.
         DISPATCH: begin
           item_status <= ITEM_OK;
           read_value  <= '0;
+          write_ptr   <= item_read ? item_word[4] : item_word[2];
           if (item_block) begin
-            mem_req_valid <= 1'b1;
-            mem_req_addr  <= item_address[23:0];
-            mem_req_len   <= item_length[8:0];
+            reply_wr_en   <= 1'b1;
+            reply_wr_addr <= item_base;
+            reply_wr_data <= {item_opcode, ITEM_OK};
             words_left    <= item_length[8:0];
-            write_ptr     <= item_base + 10'd2;
-            state         <= MEM_REQUEST;
+            state         <= BLOCK_LENGTH;
           end else if (bus_alive) begin
             cmd_valid   <= 1'b1;
             cmd_write   <= item_write;
@@ -717,16 +938,47 @@ module selt_eth_engine
         // as an abort or bus_alive low and never as a hang.
         REG_WAIT: begin
           if (cmd_valid && cmd_ready) cmd_valid <= 1'b0;
-          if (!bus_alive || bus_abort) begin
+          if (response_valid) begin
+            bus_waiting <= 1'b0;
+            item_status <= response_error ? ITEM_BUS_ERROR : ITEM_OK;
+            read_value  <= response_error ? 32'd0 : response_data;
+            state       <= ITEM_HEADER;
+          end else if (!bus_alive || bus_abort) begin
             cmd_valid   <= 1'b0;
             bus_waiting <= 1'b0;
             item_status <= ITEM_BUS_RESET;
             state       <= ITEM_HEADER;
-          end else if (rsp_valid) begin
-            bus_waiting <= 1'b0;
-            item_status <= rsp_error ? ITEM_BUS_ERROR : ITEM_OK;
-            read_value  <= rsp_error ? 32'd0 : rsp_rdata;
-            state       <= ITEM_HEADER;
+          end
+        end
+
+        // The block item's header goes in ahead of its words, so an early
+        // reply can run over it. It is written again only if the item fails.
+        BLOCK_LENGTH: begin
+          reply_wr_en   <= 1'b1;
+          reply_wr_addr <= item_word[1];
+          reply_wr_data <= {item_length, 1'b0};
+          first_word    <= 1'b1;
+          if (!ahead_pending) begin
+            mem_req_valid <= 1'b1;
+            mem_req_addr  <= item_address[23:0];
+            mem_req_len   <= item_length[8:0];
+            state         <= MEM_REQUEST;
+          end else if (!ahead_match) begin
+            discard_resume <= 1'b1;
+            state          <= DISCARD;
+          end else begin
+            ahead_pending <= 1'b0;
+            if (ahead_aborted || mem_abort) begin
+              mem_req_valid <= 1'b0;
+              item_status   <= ITEM_MEM_ABORT;
+              state         <= DRAIN;
+            end else if (ahead_taken || (mem_req_valid && mem_req_ready)) begin
+              mem_req_valid <= 1'b0;
+              mem_rd_ready  <= 1'b1;
+              state         <= MEM_DATA;
+            end else begin
+              state <= MEM_REQUEST;
+            end
           end
         end
 
@@ -748,9 +1000,11 @@ module selt_eth_engine
             item_status  <= ITEM_MEM_ABORT;
             state        <= DRAIN;
           end else if (mem_rd_valid) begin
-            reply_wr_en   <= 1'b1;
-            reply_wr_addr <= write_ptr;
-            reply_wr_data <= mem_rd_data;
+            data_wr_en    <= 1'b1;
+            data_wr_addr  <= write_ptr;
+            data_wr_data  <= mem_rd_data;
+            first_word    <= 1'b0;
+            if (first_word) burst_restart <= 1'b1;
             write_ptr     <= write_ptr + 1'b1;
             words_left    <= words_left - 1'b1;
             if (words_left == 9'd1) begin
@@ -765,68 +1019,71 @@ module selt_eth_engine
           if (words_left == 9'd0) begin
             state <= ITEM_HEADER;
           end else begin
-            reply_wr_en   <= 1'b1;
-            reply_wr_addr <= write_ptr;
-            reply_wr_data <= '0;
+            data_wr_en    <= 1'b1;
+            data_wr_addr  <= write_ptr;
+            data_wr_data  <= '0;
             write_ptr     <= write_ptr + 1'b1;
             words_left    <= words_left - 1'b1;
           end
         end
 
         ITEM_HEADER: begin
-          reply_wr_en <= 1'b1;
-          header_step <= header_step + 1'b1;
-          case (header_step)
-            3'd0: begin
-              reply_wr_addr <= item_base;
-              reply_wr_data <= {item_opcode, item_status};
-              if (item_status != ITEM_OK) item_failed <= 1'b1;
-            end
-            3'd1: begin
-              reply_wr_addr <= item_base + 10'd1;
-              reply_wr_data <= item_block ? {item_length, 1'b0}
-                             : item_read  ? 16'd4 : 16'd0;
-              if (!item_read) begin
-                header_step <= '0;
-                items_left  <= items_left - 1'b1;
-                state       <= NEXT_ITEM;
-                if (item_write) write_ptr <= item_base + 10'd2;
+          if (block_done) begin
+            items_left <= items_left - 1'b1;
+            state      <= NEXT_ITEM;
+          end else begin
+            reply_wr_en <= 1'b1;
+            header_step <= header_step + 1'b1;
+            case (header_step)
+              3'd0: begin
+                reply_wr_addr <= item_base;
+                reply_wr_data <= {item_opcode, item_status};
+                if (item_status != ITEM_OK) item_failed <= 1'b1;
               end
-            end
-            3'd2: begin
-              reply_wr_addr <= item_base + 10'd2;
-              reply_wr_data <= read_value[31:16];
-            end
-            default: begin
-              reply_wr_addr <= item_base + 10'd3;
-              reply_wr_data <= read_value[15:0];
-              write_ptr     <= item_base + 10'd4;
-              header_step   <= '0;
-              items_left    <= items_left - 1'b1;
-              state         <= NEXT_ITEM;
-            end
-          endcase
+              3'd1: begin
+                reply_wr_addr <= item_word[1];
+                reply_wr_data <= item_block ? {item_length, 1'b0}
+                               : item_read  ? 16'd4 : 16'd0;
+                if (!item_read) begin
+                  header_step <= '0;
+                  items_left  <= items_left - 1'b1;
+                  state       <= NEXT_ITEM;
+                  if (!item_block) burst_restart <= 1'b1;
+                end
+              end
+              3'd2: begin
+                reply_wr_addr <= item_word[2];
+                reply_wr_data <= read_value[31:16];
+              end
+              default: begin
+                reply_wr_addr <= item_word[3];
+                reply_wr_data <= read_value[15:0];
+                header_step   <= '0;
+                items_left    <= items_left - 1'b1;
+                burst_restart <= 1'b1;
+                state         <= NEXT_ITEM;
+              end
+            endcase
+          end
         end
 
         // ------------------------------------------------------------
         // Reply header and kept state
         // ------------------------------------------------------------
 
+        // An early header stands unless an item failed.
         REPLY_HEADER: begin
-          reply_wr_en   <= 1'b1;
-          reply_wr_addr <= 10'(header_step);
-          header_step   <= header_step + 1'b1;
-          case (header_step)
-            3'd0:    reply_wr_data <= HOST_MAGIC;
-            3'd1:    reply_wr_data <= session;
-            3'd2:    reply_wr_data <= sequence_number;
-            3'd3:    reply_wr_data <= {(status_ok && item_failed) ? STATUS_ITEM : status, flags};
-            default: begin
-              reply_wr_data <= status_ok ? 16'(item_total) : 16'd0;
-              state         <= UPDATE;
-            end
-          endcase
-          if (!status_ok) write_ptr <= 10'(HEADER_BYTES / 2);
+          if (header_final) begin
+            state <= UPDATE;
+          end else begin
+            reply_wr_en   <= 1'b1;
+            reply_wr_addr <= 10'(header_step);
+            reply_wr_data <= header_word(header_step, (status_ok && item_failed) ? STATUS_ITEM : status,
+                                         status_ok ? 16'(item_total) : 16'd0);
+            header_step   <= header_step + 1'b1;
+            if (header_step == 3'd4) state <= UPDATE;
+            if (!status_ok) write_ptr <= 10'(HEADER_BYTES / 2);
+          end
         end
 
         UPDATE: begin
@@ -837,7 +1094,7 @@ module selt_eth_engine
             kept_words    <= write_ptr;
           end
           tx_payload_words <= write_ptr;
-          state            <= SEND;
+          state            <= state_t'(tx_early ? EARLY_WAIT : SEND);
         end
 
         // ------------------------------------------------------------
@@ -852,7 +1109,36 @@ module selt_eth_engine
         // The engine takes no frame while a reply is on the wire, because
         // the next request would overwrite the reply buffer under it.
         SEND_WAIT:
-          if (!tx_start && !tx_busy) state <= IDLE;
+          if (!tx_start && !tx_busy) state <= FINISH;
+
+        // A read taken ahead and not used by the frame just handled is
+        // discarded before the next frame.
+        FINISH:
+          state <= state_t'(ahead_pending ? DISCARD : IDLE);
+
+        // words of a read taken ahead for another item or for a request
+        // that did not run
+        DISCARD: begin
+          if (ahead_aborted || mem_abort || ahead_words == '0) begin
+            mem_rd_ready   <= 1'b0;
+            ahead_pending  <= 1'b0;
+            discard_resume <= 1'b0;
+            state          <= state_t'(discard_resume ? BLOCK_LENGTH : IDLE);
+          end else if (ahead_taken) begin
+            mem_rd_ready <= 1'b1;
+            if (mem_rd_valid && mem_rd_ready) begin
+              ahead_words <= ahead_words - 1'b1;
+              if (ahead_words == 9'd1) mem_rd_ready <= 1'b0;
+            end
+          end
+        end
+
+        // An early reply that the transmitter spoiled is sent again whole.
+        EARLY_WAIT:
+          if (!tx_busy) begin
+            tx_early <= 1'b0;
+            state    <= state_t'(tx_spoiled ? SEND : FINISH);
+          end
 
         default:
           state <= IDLE;

@@ -5,7 +5,8 @@ module selt_eth_host #(
   parameter logic [47:0] LOCAL_MAC    = 48'h02_53_45_4C_54_01,
   parameter logic [31:0] LOCAL_IP     = 32'hC0_A8_01_32,
   parameter logic [15:0] LOCAL_PORT   = 16'd4660,
-  parameter int          QUIET_CYCLES = 25_000_000
+  parameter int          QUIET_CYCLES = 25_000_000,
+  parameter int          ROUND_CYCLES = 1_500
 ) (
   // RGMII
   input  logic        rgmii_rxc,
@@ -72,6 +73,9 @@ module selt_eth_host #(
   logic       ring_wr_last;
   logic       ring_wr_commit;
   logic       ring_wr_discard;
+  logic        item_notice;
+  logic [15:0] item_length;
+  logic [23:0] item_address;
 
   selt_eth_rgmii_rx rgmii_rx (
     .rx_clk       (eth_rx_clk),
@@ -93,7 +97,10 @@ module selt_eth_host #(
     .wr_data    (ring_wr_data),
     .wr_last    (ring_wr_last),
     .wr_commit  (ring_wr_commit),
-    .wr_discard (ring_wr_discard)
+    .wr_discard (ring_wr_discard),
+    .item_notice  (item_notice),
+    .item_length  (item_length),
+    .item_address (item_address)
   );
 
   // ================================================================
@@ -139,7 +146,11 @@ module selt_eth_host #(
   logic [31:0] tx_peer_ip;
   logic [15:0] tx_peer_port;
   logic [9:0]  tx_payload_words;
+  logic        tx_early;
+  logic [9:0]  tx_ready_words;
+  logic        tx_cut;
   logic        tx_busy;
+  logic        tx_spoiled;
   logic        reply_rd_en;
   logic [9:0]  reply_rd_addr;
   logic [15:0] reply_rd_data;
@@ -161,7 +172,8 @@ module selt_eth_host #(
   selt_eth_engine #(
     .LOCAL_IP     (LOCAL_IP),
     .LOCAL_PORT   (LOCAL_PORT),
-    .QUIET_CYCLES (QUIET_CYCLES)
+    .QUIET_CYCLES (QUIET_CYCLES),
+    .ROUND_CYCLES (ROUND_CYCLES)
   ) engine (
     .clk              (eth_tx_clk),
     .rst_n            (eth_tx_rst_n),
@@ -173,13 +185,20 @@ module selt_eth_host #(
     .ring_rd_last     (ring_rd_last),
     .ring_release     (ring_release),
     .ring_release_count (ring_release_count),
+    .item_notice      (item_notice),
+    .item_length_rx   (item_length),
+    .item_address_rx  (item_address),
     .tx_start         (tx_start),
     .tx_arp           (tx_arp),
     .tx_peer_mac      (tx_peer_mac),
     .tx_peer_ip       (tx_peer_ip),
     .tx_peer_port     (tx_peer_port),
     .tx_payload_words (tx_payload_words),
+    .tx_early         (tx_early),
+    .tx_ready_words   (tx_ready_words),
+    .tx_cut           (tx_cut),
     .tx_busy          (tx_busy),
+    .tx_spoiled       (tx_spoiled),
     .reply_rd_en      (reply_rd_en),
     .reply_rd_addr    (reply_rd_addr),
     .reply_rd_data    (reply_rd_data),
@@ -217,7 +236,11 @@ module selt_eth_host #(
     .peer_ip        (tx_peer_ip),
     .peer_port      (tx_peer_port),
     .payload_words  (tx_payload_words),
+    .early          (tx_early),
+    .ready_words    (tx_ready_words),
+    .cut            (tx_cut),
     .busy           (tx_busy),
+    .spoiled        (tx_spoiled),
     .buffer_rd_en   (reply_rd_en),
     .buffer_rd_addr (reply_rd_addr),
     .buffer_rd_data (reply_rd_data),

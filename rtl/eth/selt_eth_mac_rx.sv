@@ -16,7 +16,12 @@ module selt_eth_mac_rx
   output logic [7:0] wr_data,
   output logic       wr_last,
   output logic       wr_commit,
-  output logic       wr_discard
+  output logic       wr_discard,
+
+  // first item of a request, held while the rest of the frame arrives
+  output logic        item_notice,
+  output logic [15:0] item_length,
+  output logic [23:0] item_address
 );
 
   typedef enum logic [2:0] { IDLE, PREAMBLE, DATA, CLOSE, SKIP } state_t;
@@ -31,6 +36,7 @@ module selt_eth_mac_rx
   logic        long_enough;
   logic        too_long;
   logic        started;
+  logic        looks_like_request;
 
   // ================================================================
   // Framing
@@ -54,6 +60,11 @@ module selt_eth_mac_rx
       wr_last     <= 1'b0;
       wr_commit   <= 1'b0;
       wr_discard  <= 1'b0;
+
+      looks_like_request <= 1'b0;
+      item_notice        <= 1'b0;
+      item_length        <= '0;
+      item_address       <= '0;
     end else begin
       wr_valid   <= 1'b0;
       wr_data    <= held;
@@ -96,6 +107,28 @@ module selt_eth_mac_rx
 
             // a flag, not count != 0, keeps the carry chain off this enable
             if (started) wr_valid <= 1'b1;
+
+            // A frame to this port with the IPv4 type, the request magic and
+            // a block read as its first item announces that item before
+            // its FCS has arrived. The engine checks the rest.
+            case (count)
+              11'd12:  looks_like_request <= to_us && rx_data == TYPE_IPV4[15:8];
+              11'd13:  if (rx_data != TYPE_IPV4[7:0])  looks_like_request <= 1'b0;
+              11'd42:  if (rx_data != HOST_MAGIC[15:8]) looks_like_request <= 1'b0;
+              11'd43:  if (rx_data != HOST_MAGIC[7:0])  looks_like_request <= 1'b0;
+              11'd49:  if (rx_data == 8'd0)             looks_like_request <= 1'b0;
+              11'd50:  if (rx_data != OP_BLOCK_READ)    looks_like_request <= 1'b0;
+              11'd52:  item_length[15:8] <= rx_data;
+              11'd53:  item_length[7:0]  <= rx_data;
+              11'd54:  if (rx_data != 8'd0)             looks_like_request <= 1'b0;
+              11'd55:  item_address[23:16] <= rx_data;
+              11'd56:  item_address[15:8]  <= rx_data;
+              11'd57: begin
+                item_address[7:0] <= rx_data;
+                if (looks_like_request && !bad) item_notice <= ~item_notice;
+              end
+              default: ;
+            endcase
           end else begin
             state <= CLOSE;
           end

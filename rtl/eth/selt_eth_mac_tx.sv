@@ -17,7 +17,11 @@ module selt_eth_mac_tx
   input  logic [31:0] peer_ip,
   input  logic [15:0] peer_port,
   input  logic [9:0]  payload_words,
+  input  logic        early,
+  input  logic [9:0]  ready_words,
+  input  logic        cut,
   output logic        busy,
+  output logic        spoiled,
 
   output logic        buffer_rd_en,
   output logic [9:0]  buffer_rd_addr,
@@ -58,6 +62,10 @@ module selt_eth_mac_tx
   logic         header_load;
   logic [7:0]   next_byte;
   logic         next_last;
+  logic         checking;
+  logic [10:0]  ready_index;
+  logic [10:0]  payload_end;
+  logic         starved;
 
   assign busy = state != IDLE;
 
@@ -74,6 +82,22 @@ module selt_eth_mac_tx
     if (in_header)       frame_byte = header[335:328];
     else if (in_payload) frame_byte = index[0] ? buffer_word[7:0] : buffer_word[15:8];
     else                 frame_byte = 8'h00;
+
+  // ================================================================
+  // Early reply
+  // ================================================================
+  // An early reply is read only up to the words that the engine holds.
+  // A read beyond them, or a cut from the engine, spoils the frame, which
+  // then ends at once with a wrong FCS. Both limits are registered, and
+  // the held count only grows, so a late limit stops the frame early.
+  always_ff @(posedge tx_clk or negedge tx_rst_n)
+    if (!tx_rst_n) begin
+      ready_index <= '0;
+      starved     <= 1'b0;
+    end else begin
+      ready_index <= {ready_words, 1'b0} + 11'd39;
+      starved     <= checking && feeding && index >= ready_index && index < payload_end;
+    end
 
   // ================================================================
   // Sequence
@@ -107,6 +131,9 @@ module selt_eth_mac_tx
       header_load   <= 1'b0;
       next_byte     <= '0;
       next_last     <= 1'b0;
+      checking      <= 1'b0;
+      payload_end   <= '0;
+      spoiled       <= 1'b0;
     end else begin
       buffer_word <= buffer_rd_data;
       header_load <= 1'b0;
@@ -147,12 +174,16 @@ module selt_eth_mac_tx
             udp_length    <= 16'd8 + {5'd0, payload_words, 1'b0};
             sum           <= SUM_FIXED + 20'(peer_ip[31:16]);
             body_bytes    <= arp ? 11'd42 : 11'd42 + {payload_words, 1'b0};
+            payload_end   <= 11'd39 + {payload_words, 1'b0};
+            checking      <= early;
+            spoiled       <= 1'b0;
             count         <= '0;
           end
         end
 
         // header sum, one adder deep per cycle
         SUM: begin
+          if (cut) spoiled <= 1'b1;
           count <= count + 1'b1;
           case (count[1:0])
             2'd0: sum <= sum + 20'(ip[15:0]);
@@ -168,6 +199,7 @@ module selt_eth_mac_tx
         end
 
         PREAMBLE: begin
+          if (cut) spoiled <= 1'b1;
           tx_enable <= 1'b1;
           tx_data   <= (count == 4'd7) ? 8'hD5 : 8'h55;
           count     <= count + 1'b1;
@@ -199,14 +231,19 @@ module selt_eth_mac_tx
         FRAME: begin
           tx_data <= next_byte;
           crc     <= crc32_byte(crc, next_byte);
-          if (next_last) begin
+          if (next_last || spoiled || starved || cut) begin
             state <= FCS;
             count <= '0;
           end
+          if (spoiled || starved || cut) begin
+            spoiled <= 1'b1;
+            feeding <= 1'b0;
+          end
         end
 
+        // A spoiled frame sends its CRC uninverted, which never matches.
         FCS: begin
-          tx_data <= ~crc[8*count[1:0] +: 8];
+          tx_data <= spoiled ? crc[8*count[1:0] +: 8] : ~crc[8*count[1:0] +: 8];
           count   <= count + 1'b1;
           if (count == 4'd3) begin
             state <= GAP;

@@ -45,13 +45,16 @@ module selt_eth_reg_master (
   logic        response_abort;
   logic        response_push;
   logic        issued;
+  logic        command_ready;
+  logic        held_valid;
+  logic [64:0] held_command;
 
   selt_fifo_async #(.WIDTH(65), .DEPTH(2)) request_fifo (
     .wr_clk       (tx_clk),
     .wr_rst_n     (tx_rst_n),
-    .wr_valid     (cmd_valid),
-    .wr_ready     (cmd_ready),
-    .wr_data      ({cmd_write, cmd_addr, cmd_wdata}),
+    .wr_valid     (held_valid),
+    .wr_ready     (command_ready),
+    .wr_data      (held_command),
     .wr_in_flight (waiting),
     .wr_active    (request_active),
     .wr_abort     (request_abort),
@@ -87,6 +90,20 @@ module selt_eth_reg_master (
     .rd_abort     (response_abort),
     .rd_count     ()
   );
+
+  // The command waits in a register beside the request FIFO, so the
+  // FIFO's ready and clear terms end here and not in the engine. A clear
+  // drops a waiting command, and the engine then sees the bus not alive.
+  assign cmd_ready = ~held_valid;
+
+  always_ff @(posedge tx_clk or negedge tx_rst_n)
+    if (!tx_rst_n)                      held_valid <= 1'b0;
+    else if (!request_active)           held_valid <= 1'b0;
+    else if (cmd_valid && !held_valid)  held_valid <= 1'b1;
+    else if (command_ready)             held_valid <= 1'b0;
+
+  always_ff @(posedge tx_clk)
+    if (cmd_valid && !held_valid) held_command <= {cmd_write, cmd_addr, cmd_wdata};
 
   assign bus_alive = request_active && response_active;
   assign bus_abort = request_abort || response_abort;

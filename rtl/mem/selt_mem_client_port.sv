@@ -5,6 +5,7 @@ module selt_mem_client_port #(
   parameter int  WR_DEPTH  = 512,
   parameter int  RD_DEPTH  = 512,
   parameter int  REQ_DEPTH = 4,
+  parameter int  RD_CROSS  = 16,
   localparam int WR_W      = $clog2(WR_DEPTH) + 1,
   localparam int RD_W      = $clog2(RD_DEPTH) + 1
 ) (
@@ -53,9 +54,10 @@ module selt_mem_client_port #(
   logic                 write_word_valid, write_pop, write_mem_active;
   logic [15:0]          write_word;
   logic [WR_W-1:0]      write_stored;
-  logic                 read_push, read_space_ready, read_mem_active;
+  logic                 read_push, read_mem_active;
   logic                 read_active, read_abort;
-  logic [RD_W-1:0]      read_used;
+  logic                 cross_push, cross_ready, cross_valid, cross_take;
+  logic [15:0]          cross_word, cross_data;
   logic                 client_in_flight;
 
   selt_fifo_async #(.WIDTH (REQUEST_W), .DEPTH (REQ_DEPTH)) request_fifo (
@@ -100,21 +102,24 @@ module selt_mem_client_port #(
     .rd_count     (write_stored)
   );
 
-  selt_fifo_async #(.WIDTH (16), .DEPTH (RD_DEPTH)) read_fifo (
+  // Read words wait in a block RAM on the mem_clk side and cross through
+  // a short register FIFO, so the block RAM output never reaches the
+  // client clock.
+  selt_fifo_async #(.WIDTH (16), .DEPTH (RD_CROSS)) read_fifo (
     .wr_clk       (mem_clk),
     .wr_rst_n     (mem_rst_n),
-    .wr_valid     (read_push),
-    .wr_ready     (read_space_ready),
-    .wr_data      (m_rd_data),
+    .wr_valid     (cross_push),
+    .wr_ready     (cross_ready),
+    .wr_data      (cross_word),
     .wr_in_flight (1'b0),
     .wr_active    (read_mem_active),
     .wr_abort     (),
-    .wr_count     (read_used),
+    .wr_count     (),
     .rd_clk       (clk),
     .rd_rst_n     (rst_n),
-    .rd_valid     (rd_valid),
-    .rd_ready     (rd_ready),
-    .rd_data      (rd_data),
+    .rd_valid     (cross_valid),
+    .rd_ready     (cross_take),
+    .rd_data      (cross_data),
     .rd_in_flight (client_in_flight),
     .rd_active    (read_active),
     .rd_abort     (read_abort),
@@ -130,14 +135,18 @@ module selt_mem_client_port #(
   logic [2:0]  writes_open;
   logic        write_done_seen, write_done_previous, write_done;
   logic        abort_sent;
+  logic        out_valid, spare_valid;
+  logic [15:0] out_data, spare_data;
+  logic        out_free, cross_move;
 
   // A request is counted a cycle after its push, so the ready decision
   // ends in the push flops and not in the counter adders. The counts plus
   // the pushed request equal the counts of a same-cycle update, and the
   // limits and the in-flight flag are judged on that sum.
-  logic       pushed, pushed_write;
-  logic [8:0] pushed_len;
-  logic       pushed_words;
+  logic        pushed, pushed_write;
+  logic [8:0]  pushed_len;
+  logic        pushed_words;
+  logic [10:0] length_less, length_limit;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -145,24 +154,40 @@ module selt_mem_client_port #(
       pushed_write <= 1'b0;
       pushed_len   <= '0;
       pushed_words <= 1'b0;
+      length_less  <= '0;
+      length_limit <= '0;
     end else begin
       pushed       <= request_push;
       pushed_write <= req_write;
       pushed_len   <= req_len;
       pushed_words <= request_push && req_write && req_len != '0;
+      length_less  <= 11'(req_len) - 11'd1;
+      length_limit <= 11'd768 - 11'(req_len);
     end
 
+  // The counts and the read limit take the pushed request in the forms
+  // they add, each prepared from the length alone, so no adder sits behind
+  // the push and the take of a word only selects between two addends.
+  logic        read_pushed, write_pushed;
+  logic [10:0] read_add, read_add_less, read_limit, write_add, write_add_less;
+
+  assign read_pushed    = pushed & ~pushed_write;
+  assign write_pushed   = pushed & pushed_write;
+  assign read_add       = read_pushed  ? 11'(pushed_len) : 11'd0;
+  assign read_add_less  = read_pushed  ? length_less     : 11'h7FF;
+  assign read_limit     = read_pushed  ? length_limit    : 11'd768;
+  assign write_add      = write_pushed ? 11'(pushed_len) : 11'd0;
+  assign write_add_less = write_pushed ? length_less     : 11'h7FF;
+
   // limits registered, with room for the request of the same cycle
-  logic [10:0] read_expected_all;
   logic [2:0]  writes_open_all;
   logic        accept_room;
 
-  assign read_expected_all = read_expected + ((pushed && !pushed_write) ? 11'(pushed_len) : 11'd0);
-  assign writes_open_all   = writes_open + 3'(pushed && pushed_write);
+  assign writes_open_all = writes_open + 3'(pushed && pushed_write);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) accept_room <= 1'b0;
-    else        accept_room <= client_active & (writes_open_all < 3'd6) & (read_expected_all <= 11'd768);
+    else        accept_room <= client_active & (writes_open_all < 3'd6) & (read_expected <= read_limit);
 
   assign client_active = request_active & write_active & read_active;
   assign req_ready     = request_ready & client_active & accept_room;
@@ -194,8 +219,8 @@ module selt_mem_client_port #(
       write_owed    <= '0;
       writes_open   <= '0;
     end else begin
-      read_expected <= read_expected_all - 11'(rd_valid && rd_ready);
-      write_owed    <= write_owed + ((pushed && pushed_write) ? 11'(pushed_len) : 11'd0) - 11'(write_push);
+      read_expected <= read_expected + ((out_valid && rd_ready) ? read_add_less : read_add);
+      write_owed    <= write_owed + (write_push ? write_add_less : write_add);
       writes_open   <= writes_open_all - 3'(write_done && writes_open_all != '0);
     end
 
@@ -209,6 +234,35 @@ module selt_mem_client_port #(
       if (request_abort | write_abort | read_abort) abort_sent <= 1'b1;
       else if (client_active)                       abort_sent <= 1'b0;
     end
+
+  // read output registers
+  // The crossing is read into an output word and a spare, so the client's
+  // take only steers these two registers and never reaches the crossing's
+  // pointers. The spare is empty whenever the crossing may move a word.
+  assign cross_take = ~spare_valid;
+  assign cross_move = cross_valid & ~spare_valid;
+  assign out_free   = ~out_valid | rd_ready;
+  assign rd_valid   = out_valid & client_active;
+  assign rd_data    = out_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!client_active) begin
+      out_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid   <= spare_valid | cross_move;
+      spare_valid <= 1'b0;
+    end else if (cross_move) begin
+      spare_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (out_free) out_data <= spare_valid ? spare_data : cross_data;
+    if (!out_free && cross_move) spare_data <= cross_data;
+  end
 
   // ================================================================
   // mem_clk side
@@ -256,11 +310,75 @@ module selt_mem_client_port #(
       granted_len   <= pending_len;
     end
 
+  // ================================================================
+  // Read store, mem_clk
+  // ================================================================
+  // A burst is written into the store at the SDRAM rate. Words are fetched
+  // into a queue of three ahead of the crossing, only while the queue has
+  // room for the fetch and for the two still in the RAM's read pipeline,
+  // because the RAM keeps its output register and delivers two cycles
+  // after the fetch. The store is emptied whenever the port clears.
+  logic [RD_W-1:0] store_write, store_read, store_level;
+  logic            store_space, store_fetch, fetched_1, fetched_2, queue_pop;
+  logic [15:0]     store_word;
+  logic [1:0]      queue_count;
+  logic [15:0]     queue [3];
+
+  selt_ram_sdp #(.WIDTH (16), .DEPTH (RD_DEPTH), .OUTPUT_REG (1'b1)) read_store (
+    .clk     (mem_clk),
+    .wr_en   (read_push),
+    .wr_addr (store_write[RD_W-2:0]),
+    .wr_data (m_rd_data),
+    .rd_en   (store_fetch),
+    .rd_addr (store_read[RD_W-2:0]),
+    .rd_data (store_word)
+  );
+
+  assign store_level = store_write - store_read;
+  assign store_fetch = mem_active & (store_write != store_read)
+                       & (3'(queue_count) + 3'(fetched_1) + 3'(fetched_2) < 3'd3);
+  assign cross_push  = queue_count != 2'd0;
+  assign cross_word  = queue[0];
+  assign queue_pop   = cross_push & cross_ready;
+
+  always_ff @(posedge mem_clk or negedge mem_rst_n)
+    if (!mem_rst_n) begin
+      store_write <= '0;
+      store_read  <= '0;
+      store_space <= 1'b0;
+      fetched_1   <= 1'b0;
+      fetched_2   <= 1'b0;
+      queue_count <= '0;
+    end else if (!mem_active) begin
+      store_write <= '0;
+      store_read  <= '0;
+      store_space <= 1'b0;
+      fetched_1   <= 1'b0;
+      fetched_2   <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (read_push)   store_write <= store_write + 1'b1;
+      if (store_fetch) store_read  <= store_read + 1'b1;
+      store_space <= store_level < RD_W'(RD_DEPTH - 1);
+      fetched_1   <= store_fetch;
+      fetched_2   <= fetched_1;
+      queue_count <= queue_count + 2'(fetched_2) - 2'(queue_pop);
+    end
+
+  // the queue shifts on a pop, and a fetched word takes the first free place
+  always_ff @(posedge mem_clk) begin
+    if (queue_pop) begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
+    end
+    if (fetched_2) queue[queue_count - 2'(queue_pop)] <= store_word;
+  end
+
   // A request is offered only when its whole burst can run without a
   // stall: all write words stored, or room for every read word. The
   // levels are registered for timing, so a read keeps two words spare,
   // one for the push that the registered level has not seen yet and one
-  // that the FIFO never fills, and no request is offered in the three
+  // that the store never fills, and no request is offered in the three
   // cycles after a grant, while the registered counts catch up.
   logic [WR_W-1:0] write_stored_seen;
   logic [RD_W-1:0] read_used_seen;
@@ -277,7 +395,7 @@ module selt_mem_client_port #(
       grant_recent      <= '0;
     end else begin
       write_stored_seen <= write_stored;
-      read_used_seen    <= read_used;
+      read_used_seen    <= mem_active ? store_level : RD_W'(RD_DEPTH);
       write_available   <= ({1'b0, write_stored_seen} >= {1'b0, write_remaining})
                            ? 11'(write_stored_seen) - 11'(write_remaining) : 11'd0;
       read_room         <= 13'(RD_DEPTH) - 13'(read_used_seen) - 13'(read_outstanding) - 13'd2;
@@ -302,7 +420,7 @@ module selt_mem_client_port #(
   assign m_wr_mask = ~write_word_valid | write_dead;
 
   // read words, dropped once the crossing was cleared under the burst
-  assign read_push = m_rd_valid & ~read_discard & read_space_ready;
+  assign read_push = m_rd_valid & ~read_discard & mem_active & store_space;
 
   always_ff @(posedge mem_clk or negedge mem_rst_n)
     if (!mem_rst_n) begin

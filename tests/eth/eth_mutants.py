@@ -2,13 +2,13 @@
 # ------------------------------------------------------------------
 # eth_mutants.py - planted host port bugs the bench must catch
 # ------------------------------------------------------------------
+import argparse
 import pathlib
 import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "eth" / "mutants"
 
 # name, file, original text, planted text
 MUTANTS = [
@@ -19,13 +19,13 @@ MUTANTS = [
     ("udp_checksum_ignored", "selt_eth_engine.sv",
      "(udp_checksum == 16'h0000 || udp_folded[15:0] == 16'hFFFF)", "1'b1"),
     ("no_transmit_stall", "selt_eth_engine.sv",
-     "if (!tx_start && !tx_busy) state <= IDLE;", "if (!tx_start) state <= IDLE;"),
+     "if (!tx_start && !tx_busy) state <= FINISH;", "if (!tx_start) state <= FINISH;"),
     ("fcs_ignored", "selt_eth_mac_rx.sv",
      "crc == CRC_RESIDUE && long_enough", "long_enough"),
     ("address_filter_off", "selt_eth_mac_rx.sv",
      "(to_us || broadcast)", "1'b1"),
     ("register_error_dropped", "selt_eth_engine.sv",
-     "item_status <= rsp_error ? ITEM_BUS_ERROR : ITEM_OK;", "item_status <= ITEM_OK;"),
+     "item_status <= response_error ? ITEM_BUS_ERROR : ITEM_OK;", "item_status <= ITEM_OK;"),
     ("closed_port_runs", "selt_eth_engine.sv",
      "session_closed    <= !kept_valid && (!request_open || quiet);", "session_closed    <= 1'b0;"),
     ("open_bit_ignored", "selt_eth_engine.sv",
@@ -40,6 +40,17 @@ MUTANTS = [
      "match_45     <= ring_rd_data == 8'h45;", "match_45     <= ring_rd_data[7:4] == 4'h4;"),
     ("ip_version_ignored", "selt_eth_engine.sv",
      "match_45     <= ring_rd_data == 8'h45;", "match_45     <= ring_rd_data[3:0] == 4'h5;"),
+    ("early_reply_never", "selt_eth_engine.sv",
+     "&& !item_failed && !tx_early && frame_reach >= 12'(ROUND_CYCLES - FRAME_LEAD);", "&& 1'b0;"),
+    ("starved_frame_sent", "selt_eth_mac_tx.sv",
+     "starved     <= checking && feeding && index >= ready_index && index < payload_end;",
+     "starved     <= 1'b0;"),
+    ("failed_item_not_cut", "selt_eth_engine.sv",
+     "assign tx_cut = tx_early & item_failed;", "assign tx_cut = 1'b0;"),
+    ("notice_read_kept", "selt_eth_engine.sv",
+     "end else if (!ahead_match) begin", "end else if (1'b0) begin"),
+    ("read_ahead_kept", "selt_eth_engine.sv",
+     "state <= ahead_pending ? DISCARD : IDLE;", "state <= IDLE;"),
 ]
 
 LIBRARY = [
@@ -50,8 +61,8 @@ LIBRARY = [
 BENCH = ["tests/eth/eth_mem_model.sv", "tests/eth/eth_reg_slave.sv", "tests/eth/eth_tb.sv"]
 
 
-def run(name, file, original, planted):
-    work = BUILD / name
+def run(build, name, file, original, planted):
+    work = build / name
     source = work / "src"
     shutil.rmtree(work, ignore_errors=True)
     shutil.copytree(ROOT / "rtl" / "eth", source)
@@ -85,8 +96,12 @@ def run(name, file, original, planted):
 
 
 def main():
-    chosen = [m for m in MUTANTS if not sys.argv[1:] or m[0] in sys.argv[1:]]
-    caught = [run(*mutant) for mutant in chosen]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build" / "eth" / "mutants"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    chosen = [m for m in MUTANTS if not args.names or m[0] in args.names]
+    caught = [run(pathlib.Path(args.build), *mutant) for mutant in chosen]
     print(f"{sum(caught)} passed, {len(caught) - sum(caught)} failed")
     return 0 if all(caught) else 1
 

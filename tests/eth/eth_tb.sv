@@ -59,6 +59,10 @@ module eth_tb;
   logic        mem_rd_valid, mem_rd_ready, mem_abort;
   logic [15:0] mem_rd_data;
   int          abort_after = -1;
+  int          abort_request = 0;
+  int          stall_request = 0;
+  int          stall_cycles = 0;
+  int          memory_generation = 0;
   bit          memory_fast = 1'b0;
 
   selt_eth_host #(.QUIET_CYCLES(QUIET)) dut (
@@ -115,6 +119,10 @@ module eth_tb;
     .clk           (phy_clk125),
     .rst_n         (tx_rst_n),
     .abort_after   (abort_after),
+    .abort_request (abort_request),
+    .stall_request (stall_request),
+    .stall_cycles  (stall_cycles),
+    .generation    (memory_generation),
     .fast          (memory_fast),
     .mem_req_valid (mem_req_valid),
     .mem_req_ready (mem_req_ready),
@@ -358,6 +366,16 @@ module eth_tb;
     end
   end
 
+  // start of each frame on the transmit pins, sampled as above
+  realtime tx_starts [$];
+  bit      tx_active = 1'b0;
+
+  always @(posedge rgmii_txc) begin
+    #2.0;
+    if (rgmii_tx_ctl && !tx_active) tx_starts.push_back($realtime);
+    tx_active = rgmii_tx_ctl;
+  end
+
   // ================================================================
   // Reply handling
   // ================================================================
@@ -440,6 +458,30 @@ module eth_tb;
     return 1'b1;
   endfunction
 
+  // A frame that the port spoiled carries a preamble and a wrong FCS.
+  function automatic bit spoiled_frame(input bytes_t raw);
+    bytes_t      f;
+    logic [31:0] fcs;
+    if (raw.size() < 13 || raw[7] != 8'hD5) return 1'b0;
+    for (int i = 0; i < 7; i++) if (raw[i] != 8'h55) return 1'b0;
+    for (int i = 8; i < raw.size() - 4; i++) f.push_back(raw[i]);
+    fcs = {raw[raw.size()-1], raw[raw.size()-2], raw[raw.size()-3], raw[raw.size()-4]};
+    return fcs != crc32(f);
+  endfunction
+
+  task automatic wait_frame(output bytes_t raw, output bit got, input int timeout_ns);
+    int waited = 0;
+    got = 1'b0;
+    while (captured.size() == 0 && waited < timeout_ns) begin
+      #100;
+      waited += 100;
+    end
+    if (captured.size() > 0) begin
+      raw = captured.pop_front();
+      got = 1'b1;
+    end
+  endtask
+
   // one-shot request helpers
   task automatic transact(input logic [15:0] session, input logic [15:0] sequence_number,
                           input bytes_t items, input int count, output reply_t r, output bit got,
@@ -456,7 +498,17 @@ module eth_tb;
   endtask
 
   function automatic logic [15:0] pattern(input logic [23:0] address);
-    return 16'(address * 24'd40503 + 24'd7);
+    return 16'(address * 24'd40503 + 24'd7) ^ 16'(memory_generation * 977);
+  endfunction
+
+  // block read item k of a reply holds 2 LENGTH bytes after its 4-byte head
+  function automatic bit block_words_match(input reply_t r, input int at, input logic [23:0] address,
+                                           input int length, input int delivered = -1);
+    for (int i = 0; i < length; i++) begin
+      logic [15:0] want = (delivered < 0 || i < delivered) ? pattern(address + 24'(i)) : 16'h0000;
+      if (reply_word16(r, at + 4 + 2 * i) != want) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // register reads through the port itself
@@ -642,6 +694,94 @@ module eth_tb;
     end
     memory_fast = 1'b0;
     check(shortest_gap >= 12, "inter-frame gap of at least 12 bytes");
+
+    // -- Early reply -------------------------------------------------
+    // The longest reply, three block reads. Its frame starts while the
+    // last read still delivers words.
+    begin
+      bytes_t raw;
+      bit     data_ok;
+      int     words_after;
+
+      items = item(OP_BLOCK, 16'd256, 24'h050000, 0);
+      items = {items, item(OP_BLOCK, 16'd256, 24'h050100, 0)};
+      items = {items, item(OP_BLOCK, 16'd213, 24'h050200, 0)};
+      tx_starts = {};
+      send_raw(udp_frame(request(16'hB002, 16'd13, items, 3), 0), 1'b0);
+      wait_reply(first, got, 100000);
+      data_ok = got && first.valid && first.status == 8'h00 && first.count == 3 && first.payload.size() == 1472
+                && block_words_match(first, 10, 24'h050000, 256) && block_words_match(first, 526, 24'h050100, 256)
+                && block_words_match(first, 1042, 24'h050200, 213);
+      check(data_ok, "three block reads answered by one reply frame with every word");
+      check(tx_starts.size() == 1 && tx_starts[0] < memory.last_word,
+            "reply of three block reads starts before the last word is read");
+      transact(16'hB002, 16'd13, items, 3, second, got);
+      check(got && same_payload(first, second), "retry of an early reply answered from the stored reply");
+
+      // the last read held back beyond the round: a spoiled frame, then the reply
+      items = item(OP_BLOCK, 16'd256, 24'h051000, 0);
+      items = {items, item(OP_BLOCK, 16'd256, 24'h051100, 0)};
+      items = {items, item(OP_BLOCK, 16'd213, 24'h051200, 0)};
+      stall_request = memory.requests + 3;
+      stall_cycles  = 3000;
+      send_raw(udp_frame(request(16'hB002, 16'd14, items, 3), 0), 1'b0);
+      wait_frame(raw, got, 100000);
+      check(got && spoiled_frame(raw), "early reply that meets a missing word ends with a wrong FCS");
+      wait_reply(first, got, 100000);
+      data_ok = got && first.valid && first.sequence_number == 16'd14 && first.status == 8'h00
+                && first.payload.size() == 1472 && block_words_match(first, 10, 24'h051000, 256)
+                && block_words_match(first, 526, 24'h051100, 256) && block_words_match(first, 1042, 24'h051200, 213);
+      check(data_ok, "whole reply sent after a spoiled early reply");
+      stall_request = 0;
+      transact(16'hB002, 16'd14, items, 3, second, got);
+      check(got && same_payload(first, second) && captured.size() == 0,
+            "retry after a spoiled early reply answered from the stored reply");
+
+      // an abort of the last read while its reply is on the wire
+      items = item(OP_BLOCK, 16'd256, 24'h052000, 0);
+      items = {items, item(OP_BLOCK, 16'd256, 24'h052100, 0)};
+      items = {items, item(OP_BLOCK, 16'd213, 24'h052200, 0)};
+      abort_request = memory.requests + 3;
+      abort_after   = 100;
+      send_raw(udp_frame(request(16'hB002, 16'd15, items, 3), 0), 1'b0);
+      wait_frame(raw, got, 100000);
+      check(got && spoiled_frame(raw), "early reply of an aborted read ends with a wrong FCS");
+      wait_reply(first, got, 100000);
+      abort_after   = -1;
+      abort_request = 0;
+      data_ok = got && first.valid && first.sequence_number == 16'd15 && first.status == 8'h03
+                && first.payload.size() == 1472 && first.payload[11] == 8'h00 && first.payload[527] == 8'h00
+                && first.payload[1043] == 8'h03 && block_words_match(first, 10, 24'h052000, 256)
+                && block_words_match(first, 526, 24'h052100, 256)
+                && block_words_match(first, 1042, 24'h052200, 213, 100);
+      check(data_ok, "reply after an aborted early reply flags the item and zeroes the missing words");
+      transact(16'hB002, 16'd15, items, 3, second, got);
+      check(got && same_payload(first, second) && captured.size() == 0,
+            "retry after an aborted early reply answered from the stored reply");
+
+      // a dropped request whose first item is a block read, then a good one
+      send_raw(udp_frame(request(16'hB002, 16'd16, item(OP_BLOCK, 16'd256, 24'h053000, 0), 1), 2), 1'b0);
+      expect_silence(20000, "block read request with a bad UDP checksum dropped");
+      transact(16'hB002, 16'd16, item(OP_BLOCK, 16'd64, 24'h054000, 0), 1, r, got);
+      check(got && r.valid && r.status == 8'h00 && r.payload.size() == 142 && block_words_match(r, 10, 24'h054000, 64),
+            "block read after a dropped block read returns its own words");
+
+      // a block read request with a bad FCS, then one of other words
+      send_raw(udp_frame(request(16'hB002, 16'd17, item(OP_BLOCK, 16'd128, 24'h055000, 0), 1), 0), 1'b1);
+      expect_silence(20000, "block read request with a bad FCS dropped");
+      transact(16'hB002, 16'd17, item(OP_BLOCK, 16'd100, 24'h056000, 0), 1, r, got);
+      check(got && r.valid && r.status == 8'h00 && r.payload.size() == 214 && block_words_match(r, 10, 24'h056000, 100),
+            "block read after a block read with a bad FCS returns its own words");
+
+      // a dropped block read request, new memory contents, then its retry
+      send_raw(udp_frame(request(16'hB002, 16'd18, item(OP_BLOCK, 16'd32, 24'h057000, 0), 1), 2), 1'b0);
+      expect_silence(20000, "block read request with a bad UDP checksum dropped before a memory change");
+      memory_generation = 1;
+      transact(16'hB002, 16'd18, item(OP_BLOCK, 16'd32, 24'h057000, 0), 1, r, got);
+      check(got && r.valid && r.status == 8'h00 && r.payload.size() == 78 && block_words_match(r, 10, 24'h057000, 32),
+            "retry of a dropped block read returns the words of the memory when it runs");
+      memory_generation = 0;
+    end
 
     // -- Counterexample: serial number arithmetic at half the space --
     transact(16'hC003, 16'h0005, item(OP_WRITE, 0, 32'h10, 32'h0005), 1, r, got);

@@ -125,14 +125,15 @@ module tb_mem_system;
   // ----------------------------------------------------------------
   typedef enum int {
     TRACE_LOST, TRACE_RING, ENGINE_DATA, HOST_DATA, THROTTLE, ABORT_READ, ABORT_WRITE, NO_STALE,
-    ISOLATION, FIRST_CYCLE, RECOVERY, TIMING, LATE_PUSH, WINDOW, CHECKS
+    ISOLATION, FIRST_CYCLE, RECOVERY, TIMING, LATE_PUSH, WINDOW, STALLED, CHECKS
   } check_t;
 
   string check_name [CHECKS] = '{"trace words lost", "trace ring content", "engine read data",
                                  "host read data", "host throttled by trace", "abort on read",
                                  "abort on write", "no stale data after abort", "reset isolation",
                                  "first cycle after reset", "recovery after reset", "model timing",
-                                 "request across a mem reset", "pushed-only window hit"};
+                                 "request across a mem reset", "pushed-only window hit",
+                                 "stalled client reads"};
   int    evaluated  [CHECKS];
   int    violations [CHECKS];
 
@@ -376,6 +377,7 @@ module tb_mem_system;
     note(THROTTLE, host_words_traced < host_words_quiet * 9 / 10 && host_words_traced > 0,
          $sformatf("host %0d words with trace, %0d without", host_words_traced, host_words_quiet));
     check_ring();
+    stalled_reads();
 
     // ================================================================
     // R2: each domain reset alone in mid-traffic
@@ -402,6 +404,27 @@ module tb_mem_system;
         bad++;
       end
     note(TRACE_RING, bad == 0 && trace_sent > 0, $sformatf("%0d of %0d ring words wrong", bad, trace_sent));
+  endtask
+
+  // host reads taken by a client that is ready only one cycle in three
+  task automatic stalled_reads();
+    int words    = words_read[HOST];
+    bit stalling = 1'b1;
+    if (trace_steps) $display("%0t ns: stalled reads", $time / 1000);
+    fork
+      while (stalling) begin
+        @(posedge host_clk);
+        #1 rd_ready[HOST] = ($urandom_range(0, 2) == 0);
+      end
+      begin
+        for (int b = 0; b < 4; b++) request(HOST, 1'b0, b * 256, 256, 0);
+        wait_reads(HOST);
+        stalling = 1'b0;
+      end
+    join
+    rd_ready[HOST] = 1'b1;
+    note(STALLED, words_read[HOST] - words == 4 * 256 && expected_address[HOST].size() == 0,
+         $sformatf("%0d of 1024 words reached a stalling client", words_read[HOST] - words));
   endtask
 
   // mem_clk reset while the engine reads a reference

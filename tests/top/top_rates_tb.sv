@@ -589,7 +589,8 @@ module top_rates_tb;
   endtask
 
   // Block reads while post-processing runs. A request counts only when
-  // the status read after it still shows post-processing.
+  // the status read after it still shows post-processing. The wait
+  // covers every state before post-processing, the guard (8) included.
   task automatic reads_while_storing(input int which, input bit from_ring, inout int next);
     logic [31:0] status;
     real         elapsed;
@@ -602,9 +603,9 @@ module top_rates_tb;
 
     do begin
       read_status(status);
-      if (status[7:4] inside {4'd1, 4'd2, 4'd3}) #10_000_000;
+      if (status[7:4] inside {4'd1, 4'd2, 4'd3, 4'd8}) #10_000_000;
       waited++;
-    end while (status[7:4] inside {4'd1, 4'd2, 4'd3} && waited < 5000);
+    end while (status[7:4] inside {4'd1, 4'd2, 4'd3, 4'd8} && waited < 5000);
     while (status[7:4] inside {4'd4, 4'd5, 4'd6} && !status[1]) begin
       block_request(from_ring ? 24'(TRACE_RING) + 24'(next * REQUEST_WORDS) : record_address(next),
                     elapsed, failures, misses, engine_words, memory, memory_span);

@@ -247,3 +247,60 @@ timing and the crossings of the whole image. The DP16KD model was written from t
 port list and the address and byte-enable layout of the yosys block RAM mapping, as the sysMEM
 usage guide was not at hand, and it was compared with the generic wrappers in a comparison
 simulation of eleven shapes that is not part of the repository, not with the device.
+
+## 7 Early reply and read ahead
+
+The early reply and the read ahead of specification Section 15.9 add to the engine a held-word
+count, the start rule, the receiver's item notice and its crossing, a discard path, a write
+register for block words beside the header write register, and a command register beside the
+request FIFO of the register master. The transmitter gains the starve test and the spoiled FCS.
+`make eth-ooc` ran on seeds 1 to 4 on the working tree with these sources, and on an export of
+the commit they start from (e7d9a7c) with the same flow for the figures before.
+
+| Clock      | Target    | Seed | Before    | After     |
+|------------|-----------|------|-----------|-----------|
+| eth_tx_clk | 166.7 MHz | 1    | 180.2 MHz | 177.9 MHz |
+|            |           | 2    | 185.9 MHz | 174.5 MHz |
+|            |           | 3    | 182.1 MHz | 173.6 MHz |
+|            |           | 4    | 170.6 MHz | 176.0 MHz |
+| eth_rx_clk | 166.7 MHz | 1    | 200.3 MHz | 178.7 MHz |
+|            |           | 2    | 199.5 MHz | 177.9 MHz |
+|            |           | 3    | 195.5 MHz | 184.6 MHz |
+|            |           | 4    | 182.4 MHz | 194.0 MHz |
+| core_clk   | 72.0 MHz  | 1    | 173.7 MHz | 191.2 MHz |
+|            |           | 2    | 173.3 MHz | 167.3 MHz |
+|            |           | 3    | 177.8 MHz | 180.5 MHz |
+|            |           | 4    | 159.8 MHz | 166.5 MHz |
+
+Every clock meets its target on every seed, eth_tx_clk with 4% to 7% to spare. The first
+netlists of the change reached only 156.7 to 173.7 MHz on eth_tx_clk. Four changes brought it
+back, each placed on all four seeds:
+
+| Path in the reports                                        | Change                                                        |
+|------------------------------------------------------------|---------------------------------------------------------------|
+| start rule sum and compare into the start flag             | sum and compare in two register stages                        |
+| item header address adders behind the item-start enable    | header addresses added every cycle from `item_base`           |
+| one write port mux for block words and header words        | block words in a write register of their own                  |
+| request FIFO ready and clear into the engine's command valid | command register beside the request FIFO                      |
+
+The item header addresses had first been loaded at the start of each item, which put 40 more
+flops on that enable, and it was the worst path of seeds 1 and 2 at 163.7 and 154.2 MHz. The
+register response is also taken a cycle late in the engine. The worst eth_tx_clk paths are now engine
+control of four and five LUT levels, 5.62 to 5.76 ns.
+
+The following table gives the resources of seed 1.
+
+| Resource              | Before | After | Budget |
+|-----------------------|--------|-------|--------|
+| LUT4 (nextpnr)        | 2,989  | 3,402 |        |
+| TRELLIS_COMB (packed) | 3,235  | 3,684 | 3,800  |
+| TRELLIS_FF            | 2,475  | 2,858 |        |
+| DP16KD                | 3      | 3     | 6      |
+
+The transmitter now reads the reply buffer while the engine writes it. It takes only words that
+the engine wrote on an earlier edge, the held count, so no read meets a write of the same word
+on one edge, and the reply buffer keeps the read enable of the transmitter alone.
+
+Not checked by this run: the whole image, hold time and the pin timing. An earlier variant with
+a second read ahead at the copy of the frame placed at 3,848 TRELLIS_COMB, over the budget, and
+was dropped, because the receiver's notice covers the case that it served.

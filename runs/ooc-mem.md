@@ -174,3 +174,73 @@ the removal of both fails the case (planted fault 10, `make mem-test`, 33 runs).
 an input of this run only, because the host port never writes. The whole image was not placed
 again with these changes, so the effect on the path of the image is inferred from this run and
 the eth-ooc run, not measured.
+
+## Host read path with its own output registers
+
+The read FIFO of a client port was one `selt_fifo_async` of 512 words whose block RAM fed a
+fabric output flop in the client clock, so its 5.05 ns clock to output stayed on a host_clk path
+(specification Section 14.11 gives the new path). Read words now wait in a 512-word store on the
+mem_clk side, one block RAM with its output register, pass a queue of three registers and cross
+through a 16-word `selt_fifo_async` in distributed RAM into an output word and a spare in the
+client clock. Both client ports take the new path. Two more changes closed host_clk. The
+client's take now only selects between two addends of the read count, prepared from the request
+length at the push, and the limit of 768 owed words is prepared the same way, so no adder sits
+behind the push. The wrapper `selt_mem_ooc` ties the host's write inputs to zero, as the image
+does: the host port only reads, and the write path of this run, which the image does not have,
+had been the worst host_clk path at 152.5 MHz.
+
+`make mem-ooc` now places seeds 1 to 3 side by side and fails when a clock misses or a seed gives
+no routed timing. It ran on the working tree, and on an export of commit e7d9a7c with the same
+seeds for the figures before.
+
+| Clock    | Target    | Seed | Before    | After     |
+|----------|-----------|------|-----------|-----------|
+| host_clk | 166.7 MHz | 1    | 152.5 MHz | 182.2 MHz |
+|          |           | 2    | 151.1 MHz | 187.1 MHz |
+|          |           | 3    | 149.3 MHz | 185.6 MHz |
+| mem_clk  | 144.0 MHz | 1    | 155.9 MHz | 152.9 MHz |
+|          |           | 2    | 155.8 MHz | 158.7 MHz |
+|          |           | 3    | 151.4 MHz | 152.3 MHz |
+| core_clk | 72.0 MHz  | 1    | 155.2 MHz | 145.4 MHz |
+|          |           | 2    | 158.6 MHz | 141.5 MHz |
+|          |           | 3    | 152.3 MHz | 153.1 MHz |
+
+host_clk meets 166.7 MHz on every seed with 9% to 12% to spare. Its worst path runs from the
+output word's valid flop through the take into the read count, 5.34 to 5.49 ns. The worst mem_clk
+paths are the store's read pointer of the engine port (6.57 ns on seed 3), a write FIFO's block
+RAM output (6.54 ns on seed 1) and the controller's command decode (6.30 ns on seed 2).
+
+```
+seed 1 'host_clk': 182.15 MHz (PASS at 166.72 MHz)
+seed 2 'host_clk': 187.13 MHz (PASS at 166.72 MHz)
+seed 3 'host_clk': 185.63 MHz (PASS at 166.72 MHz)
+seed 3 'mem_clk': 152.25 MHz (PASS at 144.01 MHz)
+```
+
+One intermediate netlist, with the store but with the take still behind an adder and the
+request count in its first form, met host_clk on every seed (188.5 to 197.5 MHz) but placed
+mem_clk at 143.0 MHz on seed 1, through the trace FIFO, the write mask and the controller's DQM
+output (5.27 ns of routing). That path has no client port logic, and the final netlist places it
+within its target. The following table gives the resources of seed 1. The block RAM that goes is
+the host write FIFO, which is never written once the write inputs are tied, so synthesis drops it.
+
+| Resource              | Before | After | Budget |
+|-----------------------|--------|-------|--------|
+| LUT4 (nextpnr)        | 2,203  | 2,326 | 3,500  |
+| TRELLIS_COMB (packed) | 2,481  | 2,628 |        |
+| TRELLIS_FF            | 1,568  | 1,607 |        |
+| DP16KD                | 5      | 4     | 6      |
+| TRELLIS_RAMW          | 18     | 26    |        |
+
+The first word of a burst now reaches `rd_valid` 95.3 ns after the arbiter delivers it, against
+87.3 ns before, measured with a 125 MHz client clock in a build-time bench of the port alone. The
+system bench gives the same host and engine rates as before (887 and 767 Mb/s alone, 478 and
+489 Mb/s with the trace). `make mem-test` passes (33 runs). It has a new check, host reads taken
+by a client that is ready one cycle in three, because no bench client stalled `rd_ready`
+before. With the spare register bypassed (the crossing moving a word while the spare is full) it
+failed with 500 of 1,024 words delivered and 498 host data errors. The source was restored, and
+the bench passed again.
+
+Not checked by this run: the whole image. The eth_tx_clk margin of the image, 4% to 10% on the
+host read FIFO on d594a27, is inferred to grow from this run and the host port's own run, not
+measured, because the whole image was not placed again.

@@ -213,3 +213,48 @@ the top-level bench does, and the included top-level bench code reads
 - The exports were taken with `git archive` rather than cloned. In the
   export of 58d95b8 the two rate bench files were copied in, and they
   were committed unchanged in a4a8d21.
+
+## Early reply and read ahead
+
+The host port now starts a reply whose last item is a block read before that read ends, and it
+reads the first block read of a request while the request frame still arrives (specification
+Section 15.9). The memory client ports have a new read path (Section 14.11). `make rates` ran
+on an export of 43a9f39 with the files of that change, and all 99 figures passed in 2,218 s of
+wall time. The record of the change, with the attempts before it, is `runs/host-read-rate.md`.
+The following table gives the figures that moved against the run on f8fceeb.
+
+| Figure                                          | f8fceeb      | 43a9f39 and the change |
+|-------------------------------------------------|--------------|------------------------|
+| largest rate deviation at the pins              | 0.10 ppm     | 0.12 ppm               |
+| lane load                                       | 98.141%      | 98.141%                |
+| trace words written, no gap                     | 579,789      | 652,676                |
+| trace rate at the SDRAM pins                    | 863.671 Mb/s | 863.719 Mb/s           |
+| block read, trace, engine averaging             | 433.3 Mb/s   | 542.0 Mb/s             |
+| block read, trace, engine storing               | 305.0 Mb/s   | 418.9 Mb/s             |
+| block read, no trace, engine idle               | 529.6 Mb/s   | 552.4 Mb/s             |
+| block read, no trace, engine storing            | 439.7 Mb/s   | 538.1 Mb/s             |
+| host reads at the SDRAM pins, the four cases    | 959.0, 512.3, 1550.6, 983.2 Mb/s | 980.5, 511.5, 1156.4, 983.2 Mb/s |
+
+```
+PASS trace rate at the SDRAM pins: 863.719 Mb/s over 5080 bursts in 12.090 ms
+PASS block read payload with the trace, engine storing: 418.9 Mb/s, 184150 bytes in 127 requests of 725 words over 3.517 ms
+SDRAM model: 2489 refreshes, 0 violations
+top bench: 797 requests, 0 without a reply, 17887929 ns simulated
+99 passed, 0 failed
+rates: wall 2218.16 s
+```
+
+The trace runs longer than before, because run A's stores take longer while the host takes its
+turn in more rounds (engine writes 364.1 against 437.5 Mb/s at the pins in the storing case). The host reads at the pins without the trace and engine idle fell
+from 1550.6 to 1156.4 Mb/s: that figure spans each request from its first read command to its
+last burst end, and the first burst now starts before the frame has been checked, so the span
+holds the checks and the wait for the second item's request.
+
+The bench waits for the storing phase by reading `SEQ_STATUS` until the sequencer leaves its
+averaging states. The sequencer of the noise mode has a guard state (8) before averaging, in
+which a short-form run of the bench read the status, took the run as past its stores and made
+no request, so two figures failed with 0 requests. The wait now covers state 8 as well.
+
+`make rates` also ran on a copy of the working tree that held the uncommitted changes of the
+top-level bench at the time, and passed all 99 figures with the same block read payloads in
+2,340 s. Not run: `make rates-selftest`.
