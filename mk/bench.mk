@@ -159,7 +159,7 @@ top-smoke: engine-vectors $(TOPBENCH_SIM)
 	$(call top-run,$(ENGINE_BUILD)/short,,1200)
 
 top-full: engine-vectors-full $(TOPBENCH_SIM)
-	$(call top-run,$(ENGINE_BUILD)/full,+full +all_ethernet,14400)
+	$(call top-run,$(ENGINE_BUILD)/full,+full +all_ethernet,36000)
 
 top-selftest: engine-vectors $(TOPBENCH_SIM)
 	timeout 1200 $(TOPBENCH_SIM) +vectors=$(ENGINE_BUILD)/short $(TOPBENCH_PLL) +bad \

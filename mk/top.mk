@@ -197,3 +197,52 @@ clock-monitor-test: | $(TOP_BUILD)
 	grep -q "^[0-9]* passed, 0 failed$$" $(TOP_BUILD)/clock_monitor.out
 
 TEST_TARGETS += clock-monitor-test
+
+# ==================================================================
+# Top-level bench, noise mode
+# ==================================================================
+# The noise expectations sit beside the engine case's vectors. The bench
+# targets themselves are in bench.mk.
+.PHONY: top-noise-vectors top-noise-vectors-full top-noise-full top-noise-selftest top-noise-full-selftest
+
+top-noise-vectors: engine-vectors
+	$(PYTHON) tests/top/top_expect.py --vectors $(ENGINE_BUILD)/short
+
+top-noise-vectors-full: engine-vectors-full
+	$(PYTHON) tests/top/top_expect.py --vectors $(ENGINE_BUILD)/full
+
+top-smoke top-selftest: top-noise-vectors
+top-full: top-noise-vectors-full
+$(TOPBENCH_SIM): tests/top/top_noise.svh
+
+# The full form's noise, reset and link diagnostics cases alone, on the
+# short vectors.
+top-noise-full: top-noise-vectors $(TOPBENCH_SIM)
+	timeout 7200 $(TOPBENCH_SIM) +vectors=$(ENGINE_BUILD)/short $(TOPBENCH_PLL) +noise_full \
+	  > $(ENGINE_BUILD)/short/top_noise_full.log 2>&1; \
+	grep -v '^-\|^\[\|^%' $(ENGINE_BUILD)/short/top_noise_full.log | tail -3 | sed 's/^/top: /'; \
+	grep -Eq $(BENCH_PASS) $(ENGINE_BUILD)/short/top_noise_full.log
+
+# Each planted error must fail its own check.
+TOP_NOISE_PLANTED       := 'receive-disabled port 3 alone: SEQ_ERROR' 'noise run: port 5 noise record' \
+                           'noise run, port 3: port 3 FLAGS' 'noise run: port 0 quiet windows' \
+                           'noise run: port 3 measurement slot kept' 'noise run: port 10 averaged' \
+                           'short form: .* captured within'
+TOP_NOISE_FULL_PLANTED  := 'noise run on every port: front end 2 sent' 'noise run aborted in its stores: records' \
+                           'measurement on a noise reference: port 6 FLAGS' 'link reset of front end 2: LINK_STATUS2 read' \
+                           'Ethernet reset: request starts' 'memory reset: block read taken' \
+                           'clock stopped on front end 0: LINK_LOSS_CAUSE' 'full form: .* captured within'
+
+top-noise-planted = \
+	timeout $(3) $(TOPBENCH_SIM) +vectors=$(ENGINE_BUILD)/short $(TOPBENCH_PLL) +plant_noise $(2) > $(1) 2>&1 || true; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1); \
+	status=0; for what in $(4); do \
+	  if grep -q "^FAIL.*$$what" $(1); then echo "planted error caught: $$what"; \
+	  else echo "planted error missed: $$what"; status=1; fi; \
+	done; exit $$status
+
+top-noise-selftest: top-noise-vectors $(TOPBENCH_SIM)
+	$(call top-noise-planted,$(ENGINE_BUILD)/short/top_noise_bad.log,,1800,$(TOP_NOISE_PLANTED))
+
+top-noise-full-selftest: top-noise-vectors $(TOPBENCH_SIM)
+	$(call top-noise-planted,$(ENGINE_BUILD)/short/top_noise_full_bad.log,+noise_full,7200,$(TOP_NOISE_FULL_PLANTED))

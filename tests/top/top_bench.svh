@@ -93,16 +93,94 @@
   // ================================================================
   // Host access
   // ================================================================
+  // Every request goes through one process. Verilator inlines the tasks
+  // of a timed initial block at each call, so the host's own tasks are
+  // called in one place only, which keeps the build short.
+  typedef enum int {HOST_IDLE, HOST_WRITES, HOST_READS, HOST_BLOCK, HOST_ITEMS} host_call_t;
+
+  host_call_t  host_call = HOST_IDLE;
+  logic [31:0] host_addresses [$];
+  logic [31:0] host_values [$];
+  logic [7:0]  host_opcodes [$];
+  logic [15:0] host_lengths [$];
+  logic [7:0]  host_statuses [$];
+  logic [31:0] host_results [$];
+  logic [15:0] host_words [$];
+  logic [23:0] host_block_address;
+  int          host_block_words;
+  int          host_errors;
+  bit          host_ok;
+
+  initial forever begin
+    wait (host_call != HOST_IDLE);
+    case (host_call)
+      HOST_WRITES: host.write_registers(host_addresses, host_values, host_errors);
+      HOST_READS:  host.read_registers(host_addresses, host_results, host_errors);
+      HOST_BLOCK:  host.read_block(host_block_address, host_block_words, host_words, host_errors);
+      default:     host.run_items(host_opcodes, host_lengths, host_addresses, host_values, host_statuses,
+                                  host_results, host_words, host_ok);
+    endcase
+    host_call = HOST_IDLE;
+  end
+
+  task automatic host_run(input host_call_t call);
+    wait (host_call == HOST_IDLE);
+    host_call = call;
+    wait (host_call == HOST_IDLE);
+  endtask
+
+  task automatic host_write_registers(input logic [31:0] addresses [$], input logic [31:0] values [$],
+                                      output int errors);
+    host_addresses = addresses;
+    host_values    = values;
+    host_run(HOST_WRITES);
+    errors = host_errors;
+  endtask
+
+  task automatic host_read_registers(input logic [31:0] addresses [$], output logic [31:0] values [$],
+                                     output int errors);
+    host_addresses = addresses;
+    host_run(HOST_READS);
+    values = host_results;
+    errors = host_errors;
+  endtask
+
+  task automatic host_read_block(input logic [23:0] address, input int words, output logic [15:0] data [$],
+                                 output int errors);
+    host_block_address = address;
+    host_block_words   = words;
+    host_run(HOST_BLOCK);
+    data   = host_words;
+    errors = host_errors;
+  endtask
+
+  task automatic host_run_items(input logic [7:0] opcodes [$], input logic [15:0] lengths [$],
+                                input logic [31:0] addresses [$], input logic [31:0] values [$],
+                                output logic [7:0] statuses [$], output logic [31:0] results [$],
+                                output logic [15:0] words [$], output bit ok);
+    host_opcodes   = opcodes;
+    host_lengths   = lengths;
+    host_addresses = addresses;
+    host_values    = values;
+    host_run(HOST_ITEMS);
+    statuses = host_statuses;
+    results  = host_results;
+    words    = host_words;
+    ok       = host_ok;
+  endtask
+
   task automatic reg_write(input logic [31:0] address, input logic [31:0] value);
-    bit error;
-    host.write_register(address, value, error);
-    if (error) check(1'b0, $sformatf("write 0x%08x to 0x%04x failed", value, address));
+    int errors;
+    host_write_registers('{address}, '{value}, errors);
+    if (errors != 0) check(1'b0, $sformatf("write 0x%08x to 0x%04x failed", value, address));
   endtask
 
   task automatic reg_read(input logic [31:0] address, output logic [31:0] value);
-    bit error;
-    host.read_register(address, value, error);
-    if (error) check(1'b0, $sformatf("read of 0x%04x failed", address));
+    logic [31:0] values [$];
+    int          errors;
+    host_read_registers('{address}, values, errors);
+    value = values[0];
+    if (errors != 0) check(1'b0, $sformatf("read of 0x%04x failed", address));
   endtask
 
   task automatic progress(input string what);
@@ -138,7 +216,7 @@
       addresses.push_back(LENGTH_TABLE + 32'(4 * i));
       values.push_back(length_words[i]);
     end
-    host.write_registers(addresses, values, errors);
+    host_write_registers(addresses, values, errors);
     check(errors == 0, $sformatf("settings and tables written, %0d errors", errors));
   endtask
 
@@ -147,11 +225,12 @@
     logic [31:0] values [$];
     int          errors;
     wait_register(SEQ_STATUS, 32'h4, 32'h4, 5000, {what, ": symbol writes allowed"});
+    follow_symbol(samples);
     for (int i = 0; i < 2048; i++) begin
       addresses.push_back(SYMBOL + 32'(4 * i));
       values.push_back(32'(samples[i]));
     end
-    host.write_registers(addresses, values, errors);
+    host_write_registers(addresses, values, errors);
     check(errors == 0, $sformatf("%s: 2048 symbol words written, %0d errors", what, errors));
   endtask
 
@@ -259,7 +338,7 @@
     $readmemh({folder, "/", file}, expected_words, 0, words - 1);
     if (plant >= 0) expected_words[plant] = ~expected_words[plant];
     if (over_ethernet) begin
-      host.read_block(24'(address), words, actual, errors);
+      host_read_block(24'(address), words, actual, errors);
       check(errors == 0, $sformatf("%s: block reads, %0d failed items", what, errors));
     end else begin
       for (int i = 0; i < words; i++) actual.push_back(sdram.peek(address + i));
@@ -278,17 +357,19 @@
     return (bad && port == kind) ? 17 + 3 * kind : -1;
   endfunction
 
-  task automatic compare_port(input int port);
+  // With measured_only the references are left out and the records are
+  // read from the SDRAM model.
+  task automatic compare_port(input int port, input bit measured_only = 1'b0);
     string       names [3] = '{"open", "short", "load"};
-    bit          sums_over_ethernet = all_ethernet || port == 5;
-    bit          over_ethernet      = all_ethernet || port % 5 == 0;
+    bit          sums_over_ethernet = !measured_only && (all_ethernet || port == 5);
+    bit          over_ethernet      = !measured_only && (all_ethernet || port % 5 == 0);
     logic [34:0] events [8];
     logic [31:0] addresses [$];
     logic [31:0] words [$];
     logic [31:0] want;
     int          errors;
 
-    for (int s = 0; s < 3; s++)
+    for (int s = 0; s < 3 && !measured_only; s++)
       compare_record($sformatf("port %0d %s reference", port, names[s]), $sformatf("eng_p%02d_%s_ref.hex", port, names[s]),
                      (3 * port + s) * 8192, 8192, sums_over_ethernet, plant_at(port, s));
     compare_record($sformatf("port %0d measurement sums", port), $sformatf("eng_p%02d_meas_ref.hex", port),
@@ -302,7 +383,7 @@
     $readmemh($sformatf("%s/eng_p%02d_events.hex", folder, port), events);
     if (bad && port == 6) events[1][15:0] = events[1][15:0] + 1'b1;
     for (int w = 0; w < 20; w++) addresses.push_back(RESULTS + 32'(128 * port + 4 * w));
-    host.read_registers(addresses, words, errors);
+    host_read_registers(addresses, words, errors);
     check(errors == 0, $sformatf("port %0d result words read, %0d errors", port, errors));
     for (int e = 0; e < 8; e++) begin
       want = {15'd0, events[e][34], events[e][15:0]};
@@ -341,6 +422,7 @@
 
     #10;
     read_settings();
+    read_noise_settings();
     fe0.echo_delay = round_trip_value - 4;
     fe1.echo_delay = round_trip_value - 4;
     fe2.echo_delay = round_trip_value - 4;
@@ -369,6 +451,10 @@
     load_symbol(symbol, "test symbol");
     progress("test symbol loaded");
 
+    if (noise_full) begin
+      noise_full_cases();
+      closing();
+    end
     if (!full) smoke();
 
     // references and measurement
@@ -400,12 +486,18 @@
     end
     finish_run("store after the outage");
 
+    noise_full_cases();
     closing();
   end
 `endif
 
+  // refresh intervals missed in the power-up wait after a memory reset
+  int refresh_excused = 0;
+
   task automatic closing();
-    check(sdram.error_total() == 0, $sformatf("SDRAM model timing: %0d violations", sdram.error_total()));
+    check(sdram.error_total() == refresh_excused,
+          $sformatf("SDRAM model timing: %0d violations, %0d of them in the power-up wait after a memory reset",
+                    sdram.error_total(), refresh_excused));
     sdram.report();
     $display("top bench: %0d requests, %0d without a reply, %0t ns simulated", host.requests, host.lost,
              $time / 1000);
@@ -458,7 +550,7 @@
                                  words, breaks, first, first < 0 ? 16'h0 : sdram.peek(TRACE_RING + first),
                                  first < 0 ? 16'h0 : sdram.peek(TRACE_RING + first - 1)));
 
-    host.read_block(24'(TRACE_RING), 256, block, errors);
+    host_read_block(24'(TRACE_RING), 256, block, errors);
     check(errors == 0 && block.size() == 256, $sformatf("trace ring block read, %0d failed items", errors));
     for (int k = 0; k < block.size(); k++) misses += block[k] !== sdram.peek(TRACE_RING + k);
     check(misses == 0, $sformatf("trace ring over Ethernet: %0d of 256 words differ from the SDRAM", misses));
@@ -491,6 +583,7 @@
                      $sformatf("eng_p%02d_open_ref.hex", smoke_ports[i]), 3 * smoke_ports[i] * 8192, 8192,
                      smoke_ports[i] == 5, plant_at(smoke_ports[i], 0));
     trace_end();
+    noise_smoke();
     closing();
   endtask
 
@@ -503,3 +596,5 @@
     check(1'b0, $sformatf("run did not end within %0d ns", limit_ns));
     finish();
   end
+
+  `include "top_noise.svh"

@@ -79,16 +79,95 @@ module top_fe_model #(
   int noise_lsb    = 40;
   int noise_seed   = 7 + FE;
   int silent_slots = 0;
+  int sent_slots   = 0;
+
+  // Per-lane faults: a constant zero sample, or an offset on the silent
+  // output that takes it beyond the lane training's limit.
+  bit lane_quiet  [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int idle_offset [4] = '{0, 0, 0, 0};
+
+  // ----------------------------------------------------------------
+  // Quiet line
+  // ----------------------------------------------------------------
+  // While silent, port k sends its K quiet-line symbols on top of the
+  // echo tail, each for two windows in a row, once the window grid is
+  // known. Window sample i of the link is the slot that echoes TX sample
+  // i, so the grid follows from the slot at which the TX copy's sample 0
+  // was decoded.
+  logic [13:0] quiet_samples [4][$];
+  int          quiet_symbols = 0;
+  logic [13:0] grid_symbol [2048];
+  bit          grid_symbol_set = 1'b0;
+  longint      grid_slot = -1;
+  int          grid_moves = 0;
+
+  task automatic load_quiet(input int k, input string file, input int symbols);
+    logic [15:0] words [16384];
+    for (int i = 0; i < 2048 * symbols; i++) words[i] = 16'hxxxx;
+    $readmemh(file, words, 0, 2048 * symbols - 1);
+    quiet_samples[k] = {};
+    for (int i = 0; i < 2048 * symbols; i++) quiet_samples[k].push_back(words[i][13:0]);
+    quiet_symbols = symbols;
+  endtask
+
+  task automatic follow_symbol(input logic [13:0] samples [2048]);
+    grid_symbol     = samples;
+    grid_symbol_set = 1'b1;
+  endtask
+
+  function automatic bit quiet_ready();
+    return quiet_symbols > 0 && grid_slot >= 0;
+  endfunction
+
+  function automatic logic [13:0] quiet_sample(input int k);
+    longint period   = 2048 * 2 * quiet_symbols;
+    longint position = ((slot_count - echo_delay - grid_slot) % period + period) % period;
+    int     index    = int'(2048 * (position / 4096) + position % 2048);
+    logic [13:0] value;
+    value = quiet_samples[k][index];
+    return value;
+  endfunction
+
+  // The last 16 TX samples of a playing port are matched against the
+  // start of the symbol at every slot, which is cheap next to the FIR.
+  task automatic follow_grid();
+    if (!grid_symbol_set || slot_count < 16) return;
+    for (int k = 0; k < 4; k++) begin
+      bit same = 1'b1;
+      for (int i = 0; i < 16 && same; i++) same = history[k][(slot_count - 15 + i) % 4096] == grid_symbol[i];
+      if (same) begin
+        if (grid_slot < 0 || (slot_count - 15 - grid_slot) % 2048 != 0) grid_moves++;
+        grid_slot = slot_count - 15;
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [13:0] saturate(input longint value);
+    if (value > 8191)  return 14'h1FFF;
+    if (value < -8192) return 14'h2000;
+    return 14'(value);
+  endfunction
 
   task automatic next_slot();
-    if (tx_latest[0] == '0 && tx_latest[1] == '0 && tx_latest[2] == '0 && tx_latest[3] == '0)
+    if (tx_latest[0] == '0 && tx_latest[1] == '0 && tx_latest[2] == '0 && tx_latest[3] == '0) begin
       silent_slots++;
-    else
+    end else begin
       silent_slots = 0;
+      sent_slots++;
+    end
     for (int k = 0; k < 4; k++) history[k][slot_count % 4096] = tx_latest[k];
+    follow_grid();
     for (int k = 0; k < 4; k++) slot_value[k] = echo_sample(k);
     if (silent_slots >= 64)
-      for (int k = 0; k < 4; k++) slot_value[k] = 14'($random(noise_seed) % (noise_lsb + 1));
+      for (int k = 0; k < 4; k++) begin
+        if (quiet_ready())
+          slot_value[k] = saturate(longint'(signed'(slot_value[k])) + longint'(signed'(quiet_sample(k))) +
+                                   idle_offset[k]);
+        else
+          slot_value[k] = 14'(idle_offset[k] + $random(noise_seed) % (noise_lsb + 1));
+      end
+    for (int k = 0; k < 4; k++) if (lane_quiet[k]) slot_value[k] = '0;
     slot_count++;
   endtask
 
@@ -149,6 +228,7 @@ module top_fe_model #(
     forever begin
       bit_ps = 1.0e12 / (35.328e6 * 14.0) * (1.0 + ppm * 1.0e-6);
       if (!clock_on) begin
+        grid_slot = -1;
         send(0, pll_pin_skew_ps, 1'b0);
         for (int k = 0; k < 4; k++) send(1 + k, data_skew_ps[k], 1'b0);
         wait (clock_on);

@@ -308,6 +308,31 @@ module top_host (
     end
   endtask
 
+  // One request of mixed items, in order. Each item gets its status and,
+  // for a register read, its value. Block read words are appended to
+  // `words`.
+  task automatic run_items(input logic [7:0] opcodes [$], input logic [15:0] lengths [$],
+                           input logic [31:0] addresses [$], input logic [31:0] values [$],
+                           output logic [7:0] statuses [$], output logic [31:0] results [$],
+                           output logic [15:0] words [$], output bit ok);
+    bytes_t items;
+    bytes_t reply;
+    int     at = 10;
+    statuses = {};
+    results  = {};
+    words    = {};
+    foreach (opcodes[i]) item(items, opcodes[i], lengths[i], addresses[i], values[i]);
+    transact(items, opcodes.size(), reply, ok);
+    foreach (opcodes[i]) begin
+      int length = (opcodes[i] == OP_BLOCK) ? int'(lengths[i]) : 0;
+      statuses.push_back(ok ? reply[at + 1] : 8'hFF);
+      results.push_back((ok && opcodes[i] == OP_READ) ? {reply[at + 4], reply[at + 5], reply[at + 6], reply[at + 7]}
+                                                       : 32'h0);
+      for (int w = 0; w < length; w++) words.push_back(ok ? {reply[at + 4 + 2 * w], reply[at + 5 + 2 * w]} : 16'hxxxx);
+      if (ok) at += 4 + {reply[at + 2], reply[at + 3]};
+    end
+  endtask
+
   // Block reads of up to 512 words, two items of 256 to a request.
   task automatic read_block(input logic [23:0] address, input int words, output logic [15:0] data [$],
                             output int errors);
