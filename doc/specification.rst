@@ -2698,6 +2698,39 @@ Tap flip-flop        502     taps 0 to 30 of 16 bits, tap 31 of 6 bits,
                              in ``selt_top``
 ==================== ======= ==========================================
 
+14.11 Client port read path
+---------------------------
+
+Read words pass four stages between the arbiter and the client of a
+``selt_mem_client_port``. The following table gives them.
+
+=========== ========== ====== =============================================
+Stage       Clock      Words  Contents
+=========== ========== ====== =============================================
+Store       mem_clk    512    one block RAM with its output register,
+                              written at the SDRAM rate
+Queue       mem_clk    3      registers ahead of the crossing
+Crossing    both       16     ``selt_fifo_async`` in distributed RAM
+Output      client     2      output word and a spare
+=========== ========== ====== =============================================
+
+A word is fetched from the store only when the queue has room for it and
+for the fetches still in the read pipeline, because the output register
+of the block RAM delivers a word two cycles after its fetch. The 5.05 ns
+clock to output of the block RAM therefore ends in its own register, and
+no block RAM output reaches the client clock. The client's ``rd_ready``
+steers only the output word and the spare, and the crossing moves a word
+whenever the spare is empty, so a client that takes every word gets one
+per cycle.
+
+Rule 3 of Section 14.7 counts the room of the store, 512 words less the
+words it holds, the words of granted bursts still to come and two spare
+words. A clear of the port (Section 14.8) empties the store, the queue
+and the output registers, and ``rd_valid`` is held low while the port is
+not active, so a read still delivers no word after its abort. The first
+word of a burst reaches ``rd_valid`` about 95 ns (10.3 mem_clk cycles)
+after the arbiter delivers it, with a 125 MHz client clock.
+
 15 Host Port
 ============
 
@@ -2722,7 +2755,7 @@ Block                   Clock        Contents
 ======================= ============ =============================================
 ``selt_eth_rgmii_rx``   eth_rx_clk   DELAYG and IDDRX1F on RXD and RX_CTL
 ``selt_eth_mac_rx``     eth_rx_clk   preamble and SFD, FCS check, address filter,
-                                     64 to 1522 bytes
+                                     64 to 1522 bytes, first item notice
 ``selt_eth_rx_ring``    both         2048 x 9 frame ring, commit or discard per frame
 ``selt_eth_engine``     eth_tx_clk   copy, ARP and IPv4/UDP checks, repeat rule,
                                      item execution, kept state
@@ -2739,7 +2772,9 @@ request that runs are executed in order, and their results are written to
 the reply buffer (1024 x 16), which then holds the stored reply. The
 transmitter sends the reply from that buffer. The engine takes no new
 frame while the transmitter is busy, because the next request would
-overwrite the reply buffer under it (Section 15.4).
+overwrite the reply buffer under it (Section 15.4). A reply whose last
+item is a block read can start on the line before that read has ended
+(Section 15.9).
 
 The following table gives the ports of ``selt_eth_host``. The register bus
 follows the shared register bus contract and the memory ports follow the
@@ -2944,7 +2979,8 @@ the hazard that the host rule removes. The other cases check that the RTL
 keeps the rule.
 
 The models leave out the frame checks (a damaged frame is a lost one),
-ARP, the item list (one register swap per request), the register and
+ARP, the item list (one register swap per request), the early reply and
+the read ahead (Section 15.9), the register and
 memory crossings, a second concurrent host (covered by H4, which
 behaves as H1 without the quiet time), resets of core_clk and mem_clk,
 more than one port reset, and sequence numbers wider than two bits. The
@@ -2989,6 +3025,9 @@ From                  To                      Method
 eth_rx_clk            eth_tx_clk              frame ring in ``selt_ram_2clk``, committed and
                                               read pointers in Gray code stepped by one per
                                               cycle through ``selt_sync``
+eth_rx_clk            eth_tx_clk              first item of the frame being received, held
+                                              in registers for at least 79 byte times and
+                                              announced by a toggle through ``selt_sync``
 eth_tx_clk            core_clk                ``selt_fifo_async``, 65 bits, 2 deep
 core_clk              eth_tx_clk              ``selt_fifo_async``, 33 bits, 2 deep
 eth_tx_clk            mem_clk                 ``selt_mem_client_port``
@@ -3041,26 +3080,98 @@ Margin                                                 0.2 ns
 15.8 Resources and timing
 -------------------------
 
-Out of context the host port uses 3,243 LUT4 (the packed TRELLIS_COMB
-count), 2,474 flip-flops, 3 EBR (ring, request buffer and reply buffer)
+Out of context the host port uses 3,684 LUT4 (the packed TRELLIS_COMB
+count), 2,858 flip-flops, 3 EBR (ring, request buffer and reply buffer)
 and no multiplier, against a budget of 3,800 LUT and 6 EBR. Each clock was
 timed at four thirds of its frequency on seeds 1 to 4. The following table
-gives the routed figures of ``make eth-ooc`` on commit 5f2ecb7 with the
-RAM wrapper change below, recorded in ``runs/ooc-eth.md``.
+gives the routed figures of ``make eth-ooc`` on the working tree with the
+early reply of Section 15.9, recorded in ``runs/ooc-eth.md``.
 
 =========== ========== ================= ==========
 Clock       Target     Seeds 1 to 4      Result
 =========== ========== ================= ==========
-eth_tx_clk  166.7 MHz  177.5 to 189.1    met
+eth_tx_clk  166.7 MHz  173.6 to 177.9    met
+eth_rx_clk  166.7 MHz  177.9 to 194.0    met
+core_clk    72.0 MHz   166.5 to 191.2    met
 =========== ========== ================= ==========
 
 The three RAMs of the port have their output registered. The FPGA variant
 of the RAM wrappers builds such a RAM from DP16KD blocks with the EBR output
 register enabled (``REGMODE_B`` = OUTREG), because yosys does not use that
 register when it infers a block RAM, and the 5.05 ns clock to output of the
-bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before. The other clocks
-of the port (eth_rx_clk, core_clk) met four thirds of their frequency on
-every seed in the earlier run of the same record.
+bare RAM limited eth_tx_clk to 148.1 to 155.1 MHz before.
+
+15.9 Early reply
+----------------
+
+A reply of 1,472 bytes takes 12.3 us on the line, and while the trace runs
+and the engine streams, the bursts of its block reads arrive one host round
+apart (Section 14.5). The port therefore starts a reply whose last item is
+a block read before that read has ended, and it asks for the first block
+read of a request while the request frame is still arriving, so that the
+request meets the arbiter as early as it can.
+
+The receiver announces the first item of a frame at frame byte 57, before
+the FCS has arrived, when the frame is addressed to the port's MAC address,
+has the IPv4 type, the request magic and a nonzero ``COUNT``, and its first
+item is a block read with bits 31 to 24 of its address zero. An idle engine
+reads the announced item at once when its length is 1 to 256 words (the
+read ahead). Its words wait in the memory client port. When the request
+runs and its first item is the same block read, that item takes them. A
+read taken ahead for another item, or for a request that does not run (a
+damaged or failed frame, a repeat, an older sequence, a closed port or a
+bad request), is discarded before the item is read again or the next frame
+is taken, the engine taking its words or waiting for the abort. A read
+taken ahead is a read of the SDRAM only and changes nothing there.
+
+A request that runs gets its reply header first, with status OK, and each
+block read gets its item header before its words. The engine counts the
+reply words that the buffer holds from word 0 without a gap (the held count
+h). The reply starts early when the engine executes the last item, that
+item is a block read, no item has failed and
+
+    c + 2h + 48 >= ROUND_CYCLES
+
+holds, where c counts eth_tx_clk cycles since the first word of the
+previous block read arrived, or since the request was decided or a register
+item ended, whichever came last. A frame started then reads reply word w
+about 48 + 2w cycles later, so it reaches the first missing word no earlier
+than ROUND_CYCLES after the previous burst began.
+
+``ROUND_CYCLES`` is 1,500 cycles (12.0 us), a parameter of
+``selt_eth_host``. While the trace runs, Section 14.5 leaves the engine and
+the host 50.48 M of the 108 M mem_clk cycles per second, so a round of one
+host and one engine burst of 261 cycles takes 1,117 cycles (10.3 us) on
+average. A round in which the trace is served once more than on average
+adds a trace burst of 128 words (133 cycles), and a refresh adds 10 cycles,
+1,260 cycles or 11.7 us in all. The remaining 0.3 us covers the spread of
+the first word's latency. The rate bench measured host rounds of 10.0 to
+11.5 us with the trace running and the engine storing references
+(``runs/host-read-rate.md``). A longer round spoils the early frame, and the
+reply then follows as the table below gives.
+
+The transmitter reads an early frame only up to the held count. When it
+would read a word beyond it, or when an item fails while the frame is on
+the line, it ends the frame at once and sends the CRC uninverted in place
+of the FCS, so the frame fails every FCS check and may be shorter than 64
+bytes. After the last item the engine waits until the frame has left, and
+a spoiled frame is followed by the whole reply from the buffer. The
+following table gives what leaves the port.
+
+=============================================== =============================================
+Case                                            Frames sent
+=============================================== =============================================
+the early frame reaches its last word           the reply
+the early frame meets a word not yet held       a spoiled frame, then the reply
+an item fails while the early frame is sent     a spoiled frame, then the reply with
+                                                ``ITEM_ERROR``
+eth_tx_clk reset while the frame is sent        the frame is cut, no reply (Section 15.5)
+=============================================== =============================================
+
+The kept state is replaced after the last item, as Section 15.2 gives, and
+an early frame that is not spoiled holds exactly the bytes of the stored
+reply, so the repeat rule and its outcomes are unchanged. The engine takes
+no frame until the early frame, or the reply sent after it, has left.
 
 16 Sequencer and Control
 ========================
@@ -3518,7 +3629,7 @@ Ethernet host port              1           3,800   6       0
 Sequencer, clocks and resets    1           2,000   2       0
 Plan total                                  54,800  172     100
 Image, synthesized and packed               62,144  164     88
-Noise-mode image, trial                     63,906  164     96
+Image with the noise mode, trial            63,906  164     96
 Device                                      83,640  208     156
 =============================== =========== ======= ======= =======
 
@@ -3738,6 +3849,134 @@ Gamma and the reflectograms of ports 0, 5 and 10 and the sum records of
 port 5 (all records with ``+all_ethernet``). It then stops the clock of
 front end 2, loads the negated symbol while that link is down, restarts
 the clock and checks that all twelve ports play the new symbol.
+
+Once its four transmitters have sent zeros for 64 samples, a front end
+returns quiet-line samples on top of the tail of its echoes. Port p sends
+the K symbols of ``eng_pPP_noise_in.hex`` of the engine case (Section
+12.4), each for two windows in a row, so any 2^n counted windows of a
+noise run hold every symbol 2^n / K times and the expected noise record is
+``eng_pPP_noise_rec.hex``. The front end places the symbols on the
+window grid of its link, which it learns from the test symbol that it
+plays: window sample i is the sample that echoes TX sample i. Until it has
+seen the symbol played, and from a loss of its clock until it plays it
+again, it returns the idle noise of Section 4.7 instead, so lane training
+never runs on the nearly constant samples of the white-q line. The bench
+forgets the grid of a link before every reset that restarts its sample
+counter. ``tests/top/top_expect.py`` checks the engine case's noise
+records and that the model refuses port 6's noise record as an open
+reference, and writes the noise settings and flags for the bench into
+``top_noise.txt``.
+
+Three checks run through every noise run. While the sequencer averages,
+every whole kept window at the bridge write ports must equal one of the
+port's quiet symbols at offset 0. Each window is followed from the start
+of its capture at the bridge write port through its bridge slot and lane
+read to its first tone, and the averagers' counting is followed from
+``avg_start``, ``avg_settle`` and ``avg_log2``. Every window that an
+averager counts, in every run, must have begun at least one symbol after
+the last change of any link's transmit enables (Section 21.2), and every
+measured port of a noise run must count exactly 2^n windows. No front end
+may decode a nonzero TX sample from the ``START`` of a noise run until it
+ends.
+
+After the trace, the short form clears bit 3 of ``RX_ENABLE`` and starts
+a reference store with ``PORT_MASK`` = 0x008. The run must end at once
+with ``RX_DISABLED`` and ``NO_PORT``, port 3 marked ``RX_DISABLED`` and the
+reference marks unchanged. A noise run with ``PORT_MASK`` = 0x429 follows
+at the n, ``SETTLE`` and shift of the engine case. It must pass the guard
+state, end with ``SEQ_ERROR`` = ``RX_DISABLED``, mark ports 0, 5 and 10
+``NOISE_RECORD`` with their records, read over Ethernet, equal to the model,
+and leave port 3 marked ``RX_DISABLED`` with its measurement slot
+unchanged.
+
+After its outage case the full form loads the test symbol again, stores
+the open references of ports 0, 5, 6 and 10 once more and runs the
+noise-mode cases below. ``+noise_full`` runs the same cases alone on the
+short vectors after storing all three references of those ports
+(``make top-noise-full``), and ``+noise_case`` with the name in the first column of the table one case. Before a case
+in which a front end has no grid, an open reference store on ports 0, 5
+and 10 plays the symbol on every front end. A kept slot is compared word
+for word with its contents before the run, and a record with the model's
+file.
+
+================== ============================================ ============================================
+Case               Stimulus                                     Checks
+================== ============================================ ============================================
+every              noise run of all twelve ports                every record read over Ethernet, FLAGS of
+                                                                every port
+transient          a measurement of ports 0, 5 and 10 aborted   every noise record, then the measurement
+                   while it averages, then ``SETTLE`` = 0 and   records, Gamma, reflectograms and result
+                   ``START`` of a noise run in the same         words of ports 0, 5 and 10, each equal to
+                   request; a noise run aborted while it        the model's steady state
+                   averages, then a measurement of ports 0, 5
+                   and 10 at ``SETTLE`` = 0 in the same request
+reference          the noise record of port 6 written into its  ``POST_ERROR`` alone, ``NOISE_REFERENCE``,
+                   open reference slot in the SDRAM model, then words 0 to 18 zero, Gamma, reflectogram and
+                   a measurement of port 6                      references kept, measurement record equal to
+                                                                the model, then the open reference stored
+                                                                again
+abort              ``ABORT`` while the stores run               records on a first run of ports, the other
+                                                                ports ``ABORTED`` with their slots kept
+lost               clock of front end 1 stopped while the run   ports 4 to 7 ``LOST`` with slots kept,
+                   averages and restarted at once               ``FRONT_END_LOST``, the link ready again
+                                                                before ``BUSY`` falls (full vectors), the
+                                                                other records
+link-reset         ``RESET.FE0``, ``RESET.FE1`` and             ``LINK_STATUSn`` read without error and with
+                   ``RESET.FE2``, one in each of three noise    ready clear by the first item taken after
+                   runs, while the run averages                 the reset, the four ports of the front end
+                                                                ``LOST``, the other records
+eth-reset          ``RESET.ETH`` while the run averages         the next request starts in the first receive
+                                                                cycle after the reset and is answered, every
+                                                                record
+mem-reset          ``RESET.MEM`` while the stores run, with a   the block read taken in the first cycle in
+                   block read of 64 words in the same request   which the port is ready again with its words
+                                                                as stored, ``POST_ERROR`` on one port, the
+                                                                other records, reference marks clear
+core-reset         ``RESET.CORE`` while the run averages        reads during the reset answered with
+                                                                ``BUS_ERROR``, the first item taken after it
+                                                                reads ``SCRATCH`` as zero without error,
+                                                                idle without ``DONE``, ``ROUND_TRIP`` zero,
+                                                                ``NOISE_SHIFT`` 2, lane shift zero, every
+                                                                slot kept, lane words kept
+diagnostics        clock of front end 0 stopped; acknowledge of lane words of every front end, causes 1, 2,
+                   front end 1 held low across an ``RX_ENABLE`` 3 and 4 in turn, each kept when the link is
+                   write; idle samples of lane 1 of front end 2 ready again, lane 2 word 0x4000 while quiet,
+                   offset by 1100 LSB and ``RESET.FE2``; lane 2 one front end's code cleared, then every
+                   of front end 0 held at zero and              code
+                   ``RESET.FE0``
+================== ============================================ ============================================
+
+The host port takes the items of a request one at a time, each after the
+response to the one before has crossed back from core_clk, so its reads
+cannot be placed in the first cycle after a 16-cycle core or link reset.
+The bench sends the ``RESET`` write and four reads of the register in one
+request, counts core cycles from the release of the reset to the taking of
+each read, and checks that the first read after the release is taken
+within 32 cycles and gives the outcome above. The read came 16 cycles
+after the core reset and 19 cycles after each link reset in ``make
+top-noise-full`` on the working tree on top of commit c6cad55. The engine
+testbench makes the access in the first cycle (Section 20.1).
+
+The memory reset's block read waits at the memory port and the Ethernet
+reset's request at the PHY, so both are taken in their first cycle. The
+memory reset's reply follows the SDRAM's power-up wait of about 250 us,
+which outlasts the host's wait of 200 us, so the host sends the request
+once more and receives the stored reply (Section 15.2). The refresh
+intervals that the SDRAM model finds too long in that wait are counted and
+taken out of the closing timing check, as the power-up wait issues no
+refresh.
+
+The stall time of Section 16.4 (77.7 ms) is beyond the bench, so the
+quiet-lane case ends any back-off left from an earlier reset and presets
+the clock monitor's not-ready count 4096 cycles short of the stall time.
+The acknowledge is held low by forcing it inside the link. The
+fresh-window monitor, the count of averaged windows and the full form's
+cases read internal signals, which a netlist does not keep, so they are
+left out when ``SELT_GATE_NETLIST`` is defined for the netlist bench. With
+``+plant_noise`` the bench plants an error in seven of the new checks of
+the short form (``make top-noise-selftest``) and in eight of the full
+form's cases (``make top-noise-full-selftest``), and each must fail its
+own check.
 
 20.3 Targets
 ------------
