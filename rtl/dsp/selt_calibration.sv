@@ -144,7 +144,7 @@ module selt_calibration #(
 
   localparam int PHASE1_LAST = 11;
   localparam int PHASE2_LAST = 21;
-  localparam int DRAIN       = 3;
+  localparam int DRAIN       = 5;
 
   function automatic step_t program_step(input logic [4:0] index);
     case (index)
@@ -214,37 +214,49 @@ module selt_calibration #(
 
   // multiplier pipeline
   // Each partial product is one signed 18 x 18 block with its own output
-  // register, and the partial products are summed in the next cycle, so
-  // the block delay and the 70-bit sum never share a cycle.
-  logic signed [OPERAND_W-1:0]   operand_a, operand_b;
+  // register, and the partial products are summed two cycles later, so
+  // the block delay and the 70-bit sum never share a cycle. The operands
+  // and the partial products pass one more register each, because the
+  // placer puts the blocks far from both the operand selection and the
+  // sum, and each of those routes needs a cycle of its own.
+  logic signed [OPERAND_W-1:0]   operand_a, operand_b, block_a, block_b;
   logic signed [17:0]            high_a, high_b, low_a, low_b;
   logic signed [35:0]            part_hh, part_hl, part_lh, part_ll;
+  logic signed [35:0]            sum_hh, sum_hl, sum_lh, sum_ll;
   logic signed [2*OPERAND_W-1:0] product_hold;
-  step_t                         control [3];
-  logic [2:0]                    stage_valid;
+  step_t                         control [5];
+  logic [4:0]                    stage_valid;
 
-  assign high_a = operand_a[OPERAND_W-1:17];
-  assign high_b = operand_b[OPERAND_W-1:17];
-  assign low_a  = {1'b0, operand_a[16:0]};
-  assign low_b  = {1'b0, operand_b[16:0]};
+  assign high_a = block_a[OPERAND_W-1:17];
+  assign high_b = block_b[OPERAND_W-1:17];
+  assign low_a  = {1'b0, block_a[16:0]};
+  assign low_b  = {1'b0, block_b[16:0]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) stage_valid <= '0;
-    else        stage_valid <= {stage_valid[1:0], issuing};
+    else        stage_valid <= {stage_valid[3:0], issuing};
 
   always_ff @(posedge clk) begin
     operand_a    <= pick_a;
     operand_b    <= pick_b;
     control[0]   <= issue;
+    block_a      <= operand_a;
+    block_b      <= operand_b;
+    control[1]   <= control[0];
     part_hh      <= high_a * high_b;
     part_hl      <= high_a * low_b;
     part_lh      <= low_a * high_b;
     part_ll      <= low_a * low_b;
-    control[1]   <= control[0];
-    product_hold <= ((2*OPERAND_W)'(part_hh) <<< 34)
-                  + (((2*OPERAND_W)'(part_hl) + (2*OPERAND_W)'(part_lh)) <<< 17)
-                  + (2*OPERAND_W)'(part_ll);
     control[2]   <= control[1];
+    sum_hh       <= part_hh;
+    sum_hl       <= part_hl;
+    sum_lh       <= part_lh;
+    sum_ll       <= part_ll;
+    control[3]   <= control[2];
+    product_hold <= ((2*OPERAND_W)'(sum_hh) <<< 34)
+                  + (((2*OPERAND_W)'(sum_hl) + (2*OPERAND_W)'(sum_lh)) <<< 17)
+                  + (2*OPERAND_W)'(sum_ll);
+    control[4]   <= control[3];
   end
 
   // ----------------------------------------------------------------
@@ -255,7 +267,7 @@ module selt_calibration #(
   logic                    clear;
   step_t                   apply;
 
-  assign apply    = control[2];
+  assign apply    = control[4];
   assign num_term = apply.num_shift ? ACC_W'(product_hold) <<< 17 : ACC_W'(product_hold);
   assign den_term = apply.den_double ? ACC_W'(product_hold) <<< 1 : ACC_W'(product_hold);
 
@@ -297,7 +309,7 @@ module selt_calibration #(
       num_im <= '0;
       den_re <= '0;
       den_im <= '0;
-    end else if (stage_valid[2]) begin
+    end else if (stage_valid[4]) begin
       if (apply.num_im) num_im <= accumulate(num_im, num_term, apply.num_op);
       else              num_re <= accumulate(num_re, num_term, apply.num_op);
       if (apply.den_im) den_im <= accumulate(den_im, den_term, apply.den_op);
