@@ -11,10 +11,10 @@ ETH_FPGA    := rtl/lib/fpga/selt_ram_sdp.sv rtl/lib/fpga/selt_ram_2clk.sv rtl/li
 ETH_ECP5    := tests/eth/eth_ecp5_models.sv
 ETH_BENCH   := $(filter-out $(ETH_ECP5),$(sort $(wildcard tests/eth/*.sv)))
 
-.PHONY: eth-lint eth-test eth-ooc eth-mutants model
+.PHONY: eth-lint eth-test eth-early-test eth-early-plants eth-ooc eth-mutants model
 
 LINT_TARGETS += eth-lint
-TEST_TARGETS += eth-test
+TEST_TARGETS += eth-test eth-early-test
 
 # ==================================================================
 # Lint and bench
@@ -31,6 +31,26 @@ eth-test:
 	  $(ETH_GENERIC) $(ETH_ECP5) $(ETH_RTL) $(ETH_BENCH)
 	timeout 150 $(ETH_BUILD)/bench/eth_tb $(ETH_TEST_ARGS) | tee $(ETH_BUILD)/bench/eth_tb.log
 	grep -q '^[0-9]* passed, 0 failed$$' $(ETH_BUILD)/bench/eth_tb.log
+
+# Early reply and read ahead against a memory busy in rounds. A fault
+# named in ETH_EARLY_KNOWN (the bench's fault names) is one reported
+# against the RTL, and its checks are counted apart until it is mended.
+ETH_EARLY       := $(ETH_BUILD)/early
+ETH_EARLY_BENCH := tests/eth/eth_reg_slave.sv tests/eth/eth_round_memory.sv tests/eth/eth_early_tb.sv
+ETH_EARLY_KNOWN ?=
+
+eth-early-test:
+	mkdir -p $(ETH_EARLY)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module eth_early_tb \
+	  -Mdir $(ETH_EARLY) -o eth_early_tb \
+	  $(ETH_GENERIC) $(ETH_ECP5) $(ETH_RTL) $(ETH_EARLY_BENCH)
+	timeout 120 $(ETH_EARLY)/eth_early_tb +known=$(ETH_EARLY_KNOWN) > $(ETH_EARLY)/eth_early_tb.log
+	sed -n '/^PASS/!p' $(ETH_EARLY)/eth_early_tb.log
+	grep -q '^[0-9]* passed, 0 failed$$' $(ETH_EARLY)/eth_early_tb.log
+
+# every check of that bench must fail on one planted input, outside CI
+eth-early-plants:
+	$(PYTHON) tests/eth/eth_early_plants.py --build $(ETH_BUILD)/early-plants --known "$(ETH_EARLY_KNOWN)"
 
 # each planted bug must make the bench fail, outside CI
 eth-mutants:

@@ -610,6 +610,10 @@ module selt_eth_engine
             items_bad      <= 1'b0;
             reply_bytes    <= 16'(HEADER_BYTES);
             reply_too_long <= 1'b0;
+          end else if (notice_issue && notice_held && ahead_pending) begin
+            // The frame of the read waiting here was dropped by the
+            // receiver, so its words are discarded before the new notice.
+            state <= DISCARD;
           end else if (notice_issue && !ahead_pending) begin
             notice_held   <= 1'b0;
             mem_req_valid <= 1'b1;

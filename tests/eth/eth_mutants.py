@@ -50,7 +50,7 @@ MUTANTS = [
     ("notice_read_kept", "selt_eth_engine.sv",
      "end else if (!ahead_match) begin", "end else if (1'b0) begin"),
     ("read_ahead_kept", "selt_eth_engine.sv",
-     "state <= ahead_pending ? DISCARD : IDLE;", "state <= IDLE;"),
+     "state <= state_t'(ahead_pending ? DISCARD : IDLE);", "state <= IDLE;"),
 ]
 
 LIBRARY = [
