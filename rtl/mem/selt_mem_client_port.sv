@@ -189,8 +189,12 @@ module selt_mem_client_port #(
     if (!rst_n) accept_room <= 1'b0;
     else        accept_room <= client_active & (writes_open_all < 3'd6) & (read_expected <= read_limit);
 
+  // The room flag already holds the last cycle's client_active, so the
+  // ready leaves out the three crossings' status. A request taken in the
+  // first cycle of a clear is the same as one taken a cycle earlier, and
+  // the clear discards it with the request queue.
   assign client_active = request_active & write_active & read_active;
-  assign req_ready     = request_ready & client_active & accept_room;
+  assign req_ready     = request_ready & accept_room;
   assign request_push  = req_valid & req_ready;
   assign wr_ready      = write_ready & client_active & ((write_owed != '0) | pushed_words);
   assign write_push    = wr_valid & wr_ready;
