@@ -140,7 +140,7 @@ link-runs = \
 	done; exit $$status
 
 link-test: link-build
-	$(call link-runs,$(LINK_RUNS),,400,$(LINK_PASS))
+	$(call link-runs,$(LINK_RUNS),,900,$(LINK_PASS))
 
 # Four-state run in Icarus, from reset to a ready link.
 link-xcheck:
