@@ -239,7 +239,7 @@ GATE_PLANT_TAP := 'trace_tap[501]'
 # By default Verilator joins its C++ into one file per -j job, and the
 # netlist's two files of 130 MB then build in sane time only at -O0. Left
 # as separate files, they build at -O1 in about ten minutes on three jobs.
-GATE_SIM      := verilator --binary --timing --timescale 1ps/1ps -j 3 --output-groups 0 -O3 \
+GATE_SIM      := verilator --binary --timing --timescale 1ps/1ps -j 3 --output-groups 0 -O3 +define+SELT_GATE_NETLIST \
                  --x-assign fast --x-initial fast -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
                  -Wno-SPECIFYIGN -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 
