@@ -39,10 +39,11 @@ module selt_fifo_async #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction, so synthesis builds a shallow tree
+  // per bit rather than one chain through all of them.
   function automatic logic [COUNT_W-1:0] to_binary(input logic [COUNT_W-1:0] gray);
     logic [COUNT_W-1:0] value;
-    value[COUNT_W-1] = gray[COUNT_W-1];
-    for (int i = COUNT_W - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < COUNT_W; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

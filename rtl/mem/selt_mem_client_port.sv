@@ -6,6 +6,7 @@ module selt_mem_client_port #(
   parameter int  RD_DEPTH  = 512,
   parameter int  REQ_DEPTH = 4,
   parameter int  RD_CROSS  = 16,
+  parameter int  SYNC_STAGES = 2,
   localparam int WR_W      = $clog2(WR_DEPTH) + 1,
   localparam int RD_W      = $clog2(RD_DEPTH) + 1
 ) (
@@ -60,7 +61,7 @@ module selt_mem_client_port #(
   logic [15:0]          cross_word, cross_data;
   logic                 client_in_flight;
 
-  selt_fifo_async #(.WIDTH (REQUEST_W), .DEPTH (REQ_DEPTH)) request_fifo (
+  selt_fifo_async #(.WIDTH (REQUEST_W), .DEPTH (REQ_DEPTH), .SYNC_STAGES (SYNC_STAGES)) request_fifo (
     .wr_clk       (clk),
     .wr_rst_n     (rst_n),
     .wr_valid     (request_push),
@@ -81,7 +82,7 @@ module selt_mem_client_port #(
     .rd_count     ()
   );
 
-  selt_fifo_async #(.WIDTH (16), .DEPTH (WR_DEPTH)) write_fifo (
+  selt_fifo_async #(.WIDTH (16), .DEPTH (WR_DEPTH), .SYNC_STAGES (SYNC_STAGES)) write_fifo (
     .wr_clk       (clk),
     .wr_rst_n     (rst_n),
     .wr_valid     (write_push),
@@ -105,7 +106,7 @@ module selt_mem_client_port #(
   // Read words wait in a block RAM on the mem_clk side and cross through
   // a short register FIFO, so the block RAM output never reaches the
   // client clock.
-  selt_fifo_async #(.WIDTH (16), .DEPTH (RD_CROSS)) read_fifo (
+  selt_fifo_async #(.WIDTH (16), .DEPTH (RD_CROSS), .SYNC_STAGES (SYNC_STAGES)) read_fifo (
     .wr_clk       (mem_clk),
     .wr_rst_n     (mem_rst_n),
     .wr_valid     (cross_push),

@@ -105,7 +105,10 @@ module selt_mem_system #(
     .m_rd_data   (e_rd_data)
   );
 
-  selt_mem_client_port host_port (
+  // The host port's crossings sit between the memory system and the host
+  // port across the top of the die, so each status synchronizer has a
+  // third stage that the placer can put next to the logic it feeds.
+  selt_mem_client_port #(.SYNC_STAGES (3)) host_port (
     .clk         (host_clk),
     .rst_n       (host_rst_n),
     .req_valid   (host_req_valid),
