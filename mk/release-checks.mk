@@ -160,6 +160,7 @@ coverage-vectors:
 	$(call lane-noise-vectors,$(COVERAGE_VECTORS)/lane_noise,--short)
 	$(call dsp-power-vectors,$(COVERAGE_VECTORS)/dsp/model,--short)
 	$(PYTHON) tests/engine/engine_expect.py --out $(COVERAGE_VECTORS)/engine --short > /dev/null
+	$(PYTHON) tests/top/top_expect.py --vectors $(COVERAGE_VECTORS)/engine > /dev/null
 
 coverage-builds: $(addprefix coverage-build-,$(COVERAGE_BENCHES))
 
@@ -276,6 +277,7 @@ gate-build = \
 # Each folder has its own vectors, because the release runs two benches side by side.
 gate-run = \
 	$(PYTHON) tests/engine/engine_expect.py --out $(1)/vectors --short > /dev/null && \
+	$(PYTHON) tests/top/top_expect.py --vectors $(1)/vectors > /dev/null && \
 	{ /usr/bin/time -f "gate run wall %e s" -o $(1)/$(2)_time.txt \
 	    timeout 10800 $(1)/obj/gate_smoke_tb +vectors=$(1)/vectors $(TOPBENCH_PLL) +stop_after=$(3) \
 	    > $(1)/$(2).log 2>&1 || true; } && \
