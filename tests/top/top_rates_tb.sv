@@ -391,12 +391,86 @@ module top_rates_tb;
         end
   end
 
-  function automatic bit meters_done();
-    for (int m = 0; m < 24; m++) if (bit_count[m] < 64'(14 * pin_samples)) return 1'b0;
-    for (int m = 0; m < METERS; m++) if (meter_count[m] < meter_target(m)) return 1'b0;
+  function automatic bit bridges_done();
+    for (int m = KEPT; m < METERS; m++) if (meter_count[m] < meter_target(m)) return 1'b0;
     for (int l = 0; l < 4; l++) if (!lane_done[l]) return 1'b0;
     return 1'b1;
   endfunction
+
+  function automatic bit meters_done();
+    for (int m = 0; m < 24; m++) if (bit_count[m] < 64'(14 * pin_samples)) return 1'b0;
+    for (int m = 0; m < KEPT; m++) if (meter_count[m] < meter_target(m)) return 1'b0;
+    return bridges_done();
+  endfunction
+
+  // The pin meters stay full after run A, so only the bridge and lane
+  // meters start again for the noise run.
+  function automatic void clear_bridge_meters();
+    for (int m = KEPT; m < METERS; m++) meter_count[m] = 0;
+    for (int p = 0; p < 12; p++) begin
+      window_starts[p] = 0;
+      releases[p]      = 0;
+      overrun_seen[p]  = 1'b0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      lane_cycles[l]  = 0;
+      lane_busy[l]    = 0;
+      lane_anchors[l] = 0;
+      lane_open[l]    = 1'b0;
+      lane_done[l]    = 1'b0;
+      for (int j = 0; j < 3; j++) lane_reads[l][j] = 0;
+    end
+  endfunction
+
+  // ================================================================
+  // TX words at the pins
+  // ================================================================
+  // Every bit is read at its centre, counted in bit times from the rising
+  // edge of the TX clock, with the bit time of the last clock period.
+  // Run A keeps the first 2048 words of each port while its meters run,
+  // and the noise run counts every word from its START on.
+  bit          tx_counting;
+  real         tx_begin;
+  real         tx_end;
+  longint      tx_words     [12];
+  longint      tx_nonzero   [12];
+  int          tx_captured  [12];
+  logic [13:0] tx_symbol    [12][2048];
+
+  function automatic bit tx_listening(input int f);
+    return tx_counting || measuring && tx_captured[4 * f] < 2048;
+  endfunction
+
+  function automatic void tx_word(input int p, input logic [13:0] word);
+    if (tx_counting) begin
+      tx_words[p]++;
+      if (word !== 14'h0) tx_nonzero[p]++;
+    end
+    if (measuring && tx_captured[p] < 2048) begin
+      tx_symbol[p][tx_captured[p]] = word;
+      tx_captured[p]++;
+    end
+  endfunction
+
+  for (genvar f = 0; f < 3; f++) begin : g_tx_word
+    real clock_edge = -1.0;
+
+    always @(posedge fe_tx_clk[f]) begin
+      real         now;
+      real         bit_time;
+      logic [13:0] word [4];
+      now        = $realtime;
+      bit_time   = clock_edge < 0.0 ? NOMINAL_BIT_PS : (now - clock_edge) / 14.0;
+      clock_edge = now;
+      if (tx_listening(f)) begin
+        for (int b = 0; b < 14; b++) begin
+          #(now + (real'(b) + 0.5) * bit_time - $realtime);
+          for (int k = 0; k < 4; k++) word[k][13 - b] = fe_tx_data[4 * f + k];
+        end
+        for (int k = 0; k < 4; k++) tx_word(4 * f + k, word[k]);
+      end
+    end
+  end
 
   // ================================================================
   // SDRAM pins
@@ -502,16 +576,17 @@ module top_rates_tb;
   // largest reply of the interface (1472 bytes of UDP payload).
   localparam int REQUEST_WORDS = 725;
 
-  real    read_time     [4];
-  longint read_bytes    [4];
-  int     read_requests [4];
-  int     read_failures [4];
-  int     read_misses   [4];
-  longint read_engine   [4];
-  longint memory_words  [4];
-  real    memory_time   [4];
-  string  read_case     [4] = '{"with the trace, engine averaging", "with the trace, engine storing",
-                               "without the trace, engine idle", "without the trace, engine storing"};
+  real    read_time     [5];
+  longint read_bytes    [5];
+  int     read_requests [5];
+  int     read_failures [5];
+  int     read_misses   [5];
+  longint read_engine   [5];
+  longint memory_words  [5];
+  real    memory_time   [5];
+  string  read_case     [5] = '{"with the trace, engine averaging", "with the trace, engine storing",
+                               "without the trace, engine idle", "without the trace, engine storing",
+                               "with the trace, engine averaging"};
 
   task automatic block_request(input logic [23:0] address, output real elapsed, output int failures,
                                output int misses, output longint engine_words, output longint memory,
@@ -617,9 +692,9 @@ module top_rates_tb;
   endtask
 
   // ================================================================
-  // Trace through run A
+  // Trace through a run
   // ================================================================
-  task automatic trace_check();
+  task automatic trace_check(input string run);
     logic [31:0] status;
     logic [31:0] words;
     logic [15:0] step_size;
@@ -634,24 +709,24 @@ module top_rates_tb;
     ring_counting = 1'b0;
     reg_read(TRACE_STATUS, status);
     reg_read(TRACE_WORDS, words);
-    progress($sformatf("trace ended, TRACE_STATUS 0x%08x, TRACE_WORDS %0d", status, words));
+    progress($sformatf("%strace ended, TRACE_STATUS 0x%08x, TRACE_WORDS %0d", run, status, words));
 
     // status and count
     figure((status & 32'hFFFF_0004) == (bad ? 32'h0001_0000 : 32'h0),
-           $sformatf("trace status: GAP %0b, %0d words lost, expected GAP 0 and %0d lost", status[2],
-                     status[31:16], bad ? 1 : 0));
+           $sformatf("%strace status: GAP %0b, %0d words lost, expected GAP 0 and %0d lost", run,
+                     status[2], status[31:16], bad ? 1 : 0));
     want = longint'(words) + (bad ? 1 : 0);
     figure(ring_words == want && words > 0,
-           $sformatf("trace words at the SDRAM pins: %0d written to the ring, TRACE_WORDS %0d, expected equal%s",
-                     ring_words, words, bad ? " plus one" : ""));
+           $sformatf("%strace words at the SDRAM pins: %0d written to the ring, TRACE_WORDS %0d, expected %s",
+                     run, ring_words, words, bad ? "one more" : "equal"));
 
     // rate at the pins
     expected = 16.0 * (bad ? 2.0 * CORE_RATE : CORE_RATE) * osc_scale();
     rate = ring_bursts < 2 ? 0.0 :
            16.0 * real'(burst_last_words - burst_first_words) / ((burst_last - burst_first) * 1.0e-12);
     figure(absolute(rate / expected - 1.0) * 100.0 <= TRACE_TOLERANCE,
-           $sformatf("trace rate at the SDRAM pins: %.3f Mb/s over %0d bursts in %.3f ms, expected %.3f Mb/s (16 bits per core_clk cycle, 864 Mb/s at 54 MHz), deviation %s%%, tolerance %.1f%%",
-                     rate / 1.0e6, ring_bursts - 1, (burst_last - burst_first) * 1.0e-9, expected / 1.0e6,
+           $sformatf("%strace rate at the SDRAM pins: %.3f Mb/s over %0d bursts in %.3f ms, expected %.3f Mb/s (16 bits per core_clk cycle, 864 Mb/s at 54 MHz), deviation %s%%, tolerance %.1f%%",
+                     run, rate / 1.0e6, ring_bursts - 1, (burst_last - burst_first) * 1.0e-9, expected / 1.0e6,
                      signed_text((rate / expected - 1.0) * 100.0, 3), TRACE_TOLERANCE));
 
     // tap 0 counts core cycles, so one word per cycle gives consecutive counts
@@ -663,8 +738,8 @@ module top_rates_tb;
       end
     end
     figure(breaks == 0 && words > 0,
-           $sformatf("trace ring: %0d words of consecutive core cycle counts, one word per core_clk cycle, %0d breaks%s",
-                     words, breaks, first < 0 ? "" : $sformatf(", first at word %0d", first)));
+           $sformatf("%strace ring: %0d words of consecutive core cycle counts, one word per core_clk cycle, %0d breaks%s",
+                     run, words, breaks, first < 0 ? "" : $sformatf(", first at word %0d", first)));
   endtask
 
   // ================================================================
@@ -702,7 +777,7 @@ module top_rates_tb;
     end
   endtask
 
-  task automatic report_bridges();
+  task automatic report_bridges(input string run);
     real rate;
     real expected;
     real span;
@@ -712,8 +787,8 @@ module top_rates_tb;
       rate = meter_rate(KEPT + p);
       figure(meter_count[KEPT + p] >= 64'(kept_windows) && window_starts[p] == 2 * (kept_windows - 1) + 1 &&
              absolute(ppm_of(rate, expected)) <= PIN_TOLERANCE,
-             $sformatf("port %0d kept-symbol rate at the bridge write port: %.4f symbols/s, %0d kept of %0d windows, period %.4f us, expected %.4f symbols/s (every second symbol, period %.4f us), deviation %s ppm, tolerance %.0f ppm",
-                       p, rate, meter_count[KEPT + p], window_starts[p], rate == 0.0 ? 0.0 : 1.0e6 / rate,
+             $sformatf("%sport %0d kept-symbol rate at the bridge write port: %.4f symbols/s, %0d kept of %0d windows, period %.4f us, expected %.4f symbols/s (every second symbol, period %.4f us), deviation %s ppm, tolerance %.0f ppm",
+                       run, p, rate, meter_count[KEPT + p], window_starts[p], rate == 0.0 ? 0.0 : 1.0e6 / rate,
                        expected, 1.0e6 / expected, signed_text(ppm_of(rate, expected), 2), PIN_TOLERANCE));
     end
     for (int p = 0; p < 12; p++) begin
@@ -721,13 +796,13 @@ module top_rates_tb;
       want_releases = (kept_windows - 1) * (bad ? 2 : 1);
       figure(meter_count[KEPT + p] >= 64'(kept_windows) && releases[p] >= want_releases - 1 &&
              releases[p] <= want_releases + 1 && !overrun_seen[p],
-             $sformatf("port %0d slot releases at the bridge read port: %0d in %.3f ms (%.4f slots/s), expected %0d within 1, overrun %0d",
-                       p, releases[p], span * 1.0e3, span == 0.0 ? 0.0 : real'(releases[p]) / span,
+             $sformatf("%sport %0d slot releases at the bridge read port: %0d in %.3f ms (%.4f slots/s), expected %0d within 1, overrun %0d",
+                       run, p, releases[p], span * 1.0e3, span == 0.0 ? 0.0 : real'(releases[p]) / span,
                        want_releases, overrun_seen[p]));
     end
   endtask
 
-  task automatic report_lanes();
+  task automatic report_lanes(input string run);
     real core;
     real expected_core;
     real load;
@@ -735,10 +810,11 @@ module top_rates_tb;
     real period;
     expected_core = CORE_RATE * osc_scale();
     core = lane_done[0] ? real'(lane_cycles[0]) / ((lane_last[0] - lane_first[0]) * 1.0e-12) : 0.0;
-    figure(lane_done[0] && absolute(ppm_of(core, expected_core)) <= PIN_TOLERANCE,
-           $sformatf("core_clk at the lanes: %.6f MHz over %0d cycles, expected %.6f MHz (54 MHz from the %.3f ns oscillator), deviation %s ppm, tolerance %.0f ppm",
-                     core / 1.0e6, lane_cycles[0], expected_core / 1.0e6, 2.0 * OSC_HALF_PS / 1000.0,
-                     signed_text(ppm_of(core, expected_core), 2), PIN_TOLERANCE));
+    if (run == "")
+      figure(lane_done[0] && absolute(ppm_of(core, expected_core)) <= PIN_TOLERANCE,
+             $sformatf("core_clk at the lanes: %.6f MHz over %0d cycles, expected %.6f MHz (54 MHz from the %.3f ns oscillator), deviation %s ppm, tolerance %.0f ppm",
+                       core / 1.0e6, lane_cycles[0], expected_core / 1.0e6, 2.0 * OSC_HALF_PS / 1000.0,
+                       signed_text(ppm_of(core, expected_core), 2), PIN_TOLERANCE));
     for (int l = 0; l < 4; l++) begin
       expected = 0.0;
       for (int f = 0; f < 3; f++)
@@ -747,18 +823,65 @@ module top_rates_tb;
       load     = lane_cycles[l] == 0 ? 0.0 : 100.0 * real'(lane_busy[l]) / real'(lane_cycles[l]);
       period   = real'(lane_cycles[l]) / real'(lane_periods);
       figure(lane_done[l] && absolute(load - expected) <= LOAD_TOLERANCE,
-             $sformatf("lane %0d load: %.3f%%, %0d busy of %0d core cycles over %0d kept periods of %.1f cycles, reads of ports %0d, %0d, %0d: %0d, %0d, %0d, expected %.3f%% (specification %.1f%%, 6144 of 6260.9 cycles), tolerance %.1f points",
-                       l, load, lane_busy[l], lane_cycles[l], lane_periods, period, l, l + 4, l + 8,
+             $sformatf("%slane %0d load: %.3f%%, %0d busy of %0d core cycles over %0d kept periods of %.1f cycles, reads of ports %0d, %0d, %0d: %0d, %0d, %0d, expected %.3f%% (specification %.1f%%, 6144 of 6260.9 cycles), tolerance %.1f points",
+                       run, l, load, lane_busy[l], lane_cycles[l], lane_periods, period, l, l + 4, l + 8,
                        lane_reads[l][0], lane_reads[l][1], lane_reads[l][2], expected, LANE_LOAD,
                        LOAD_TOLERANCE));
+    end
+  endtask
+
+  // The words of run A show that the decoder reads the test symbol, so
+  // the zero words of the noise run are read on the same bit grid.
+  task automatic report_tx_words();
+    logic [13:0] want [2048];
+    string       name;
+    int          rotation;
+    int          nonzero;
+    want = bad ? other_symbol : symbol;
+    name = bad ? "negated test symbol" : "test symbol";
+    for (int p = 0; p < 12; p++) begin
+      rotation = -1;
+      nonzero  = 0;
+      for (int i = 0; i < tx_captured[p]; i++) nonzero += int'(tx_symbol[p][i] !== 14'h0);
+      for (int offset = 0; offset < 2048 && tx_captured[p] == 2048 && rotation < 0; offset++) begin
+        bit same = 1'b1;
+        for (int i = 0; i < 2048 && same; i++) same = tx_symbol[p][i] === want[(offset + i) % 2048];
+        if (same) rotation = offset;
+      end
+      figure(rotation >= 0,
+             $sformatf("port %0d TX words at the pins in run A: %0d words read at the bit centres, %0d nonzero, %s, expected one period of the %s",
+                       p, tx_captured[p], nonzero,
+                       rotation < 0 ? "no rotation of it" : $sformatf("the symbol from sample %0d on", rotation),
+                       name));
+    end
+  endtask
+
+  task automatic report_silence();
+    real    span = (tx_end - tx_begin) * 1.0e-12;
+    real    expected;
+    longint words;
+    longint nonzero;
+    string  ports;
+    for (int f = 0; f < 3; f++) begin
+      words   = 0;
+      nonzero = 0;
+      ports   = "";
+      for (int p = 4 * f; p < 4 * f + 4; p++) begin
+        words   += tx_words[p];
+        nonzero += tx_nonzero[p];
+        ports    = p == 4 * f ? $sformatf("%0d", tx_nonzero[p]) : $sformatf("%s, %0d", ports, tx_nonzero[p]);
+      end
+      expected = 4.0 * SAMPLE_RATE * fe_scale(f) * span;
+      figure(nonzero == (bad ? 1 : 0) && absolute(real'(words) - expected) <= 8.0,
+             $sformatf("noise run, front end %0d TX words at the pins: %0d nonzero of %0d words (ports %0d to %0d: %s) over %.3f ms from the START write until DONE was read, expected %0d nonzero (every transmitter silent) of %.0f words (4 ports at 35.328 MS/s at %s ppm) within 8",
+                       f, nonzero, words, 4 * f, 4 * f + 3, ports, span * 1.0e3, bad ? 1 : 0, expected,
+                       signed_text(fe_ppm[f], 0)));
     end
   endtask
 
   task automatic report_host();
     real rate;
     real expected;
-    real engine;
-    real floor_rate = bad ? REPLY_PAYLOAD : HOST_SHARE;
 
     expected = LINE_RATE * phy_scale();
     rate = line_time == 0.0 ? 0.0 : 8.0 * real'(line_bytes) / (line_time * 1.0e-12);
@@ -775,23 +898,29 @@ module top_rates_tb;
            $sformatf("reply payload at line rate: %.3f Mb/s in %0d replies of 1472 bytes, expected %.3f Mb/s (specification 957 Mb/s at 1000 Mb/s), deviation %s%%, tolerance %.1f%%",
                      rate / 1.0e6, max_frames, expected / 1.0e6, signed_text((rate / expected - 1.0) * 100.0, 3), REPLY_TOLERANCE));
 
-    for (int c = 0; c < 4; c++) begin
-      rate   = read_time[c] == 0.0 ? 0.0 : 8.0 * real'(read_bytes[c]) / (read_time[c] * 1.0e-12);
-      engine = read_time[c] == 0.0 ? 0.0 : 16.0 * real'(read_engine[c]) / (read_time[c] * 1.0e-12);
-      figure(read_requests[c] > 0 && rate >= floor_rate && rate <= REPLY_PAYLOAD,
-             $sformatf("block read payload %s: %.1f Mb/s, %0d bytes in %0d requests of %0d words over %.3f ms, engine writes %.1f Mb/s at the SDRAM pins, expected %.0f to %.0f Mb/s (host share with the trace to reply payload at line rate)",
-                       read_case[c], rate / 1.0e6, read_bytes[c], read_requests[c], REQUEST_WORDS,
-                       read_time[c] * 1.0e-9, engine / 1.0e6, floor_rate / 1.0e6, REPLY_PAYLOAD / 1.0e6));
-      rate = memory_time[c] == 0.0 ? 0.0 : 16.0 * real'(memory_words[c]) / (memory_time[c] * 1.0e-12);
-      figure(read_requests[c] > 0 && memory_words[c] == 64'(read_requests[c] * REQUEST_WORDS) &&
-             rate >= (bad ? 2.0 * LINE_RATE : HOST_SHARE),
-             $sformatf("host reads at the SDRAM pins %s: %.1f Mb/s, %0d words in %.3f ms from the first read command to the last burst end of each request, expected at least %.0f Mb/s (host share with the trace and the engine streaming)",
-                       read_case[c], rate / 1.0e6, memory_words[c], memory_time[c] * 1.0e-9,
-                       (bad ? 2.0 * LINE_RATE : HOST_SHARE) / 1.0e6));
-      check(read_failures[c] == 0 && read_misses[c] == 0,
-            $sformatf("block reads %s: %0d failed items, %0d words differ from the SDRAM", read_case[c],
-                      read_failures[c], read_misses[c]));
-    end
+    for (int c = 0; c < 4; c++) report_reads(c, "");
+  endtask
+
+  task automatic report_reads(input int c, input string run);
+    real rate;
+    real engine;
+    real floor_rate = bad ? REPLY_PAYLOAD : HOST_SHARE;
+
+    rate   = read_time[c] == 0.0 ? 0.0 : 8.0 * real'(read_bytes[c]) / (read_time[c] * 1.0e-12);
+    engine = read_time[c] == 0.0 ? 0.0 : 16.0 * real'(read_engine[c]) / (read_time[c] * 1.0e-12);
+    figure(read_requests[c] > 0 && rate >= floor_rate && rate <= REPLY_PAYLOAD,
+           $sformatf("%sblock read payload %s: %.1f Mb/s, %0d bytes in %0d requests of %0d words over %.3f ms, engine writes %.1f Mb/s at the SDRAM pins, expected %.0f to %.0f Mb/s (host share with the trace to reply payload at line rate)",
+                     run, read_case[c], rate / 1.0e6, read_bytes[c], read_requests[c], REQUEST_WORDS,
+                     read_time[c] * 1.0e-9, engine / 1.0e6, floor_rate / 1.0e6, REPLY_PAYLOAD / 1.0e6));
+    rate = memory_time[c] == 0.0 ? 0.0 : 16.0 * real'(memory_words[c]) / (memory_time[c] * 1.0e-12);
+    figure(read_requests[c] > 0 && memory_words[c] == 64'(read_requests[c] * REQUEST_WORDS) &&
+           rate >= (bad ? 2.0 * LINE_RATE : HOST_SHARE),
+           $sformatf("%shost reads at the SDRAM pins %s: %.1f Mb/s, %0d words in %.3f ms from the first read command to the last burst end of each request, expected at least %.0f Mb/s (host share with the trace and the engine streaming)",
+                     run, read_case[c], rate / 1.0e6, memory_words[c], memory_time[c] * 1.0e-9,
+                     (bad ? 2.0 * LINE_RATE : HOST_SHARE) / 1.0e6));
+    check(read_failures[c] == 0 && read_misses[c] == 0,
+          $sformatf("%sblock reads %s: %0d failed items, %0d words differ from the SDRAM", run, read_case[c],
+                    read_failures[c], read_misses[c]));
   endtask
 
   // ================================================================
@@ -862,12 +991,13 @@ module top_rates_tb;
     measuring = 1'b0;
     progress(meters_done() ? "meters complete" : "meters not complete when averaging ended");
     report_pins();
-    report_bridges();
-    report_lanes();
+    report_bridges("");
+    report_lanes("");
+    report_tx_words();
 
     reads_while_storing(1, 1'b1, next);
     finish_run("run A, open references");
-    trace_check();
+    trace_check("");
 
     // without the trace
     for (int i = 0; i < reads_averaging; i++) begin
@@ -883,6 +1013,52 @@ module top_rates_tb;
     finish_run("run B, short references");
 
     report_host();
+
+    // Noise run: every port at the default shift, n and SETTLE of run A, traced
+    reg_write(AVG_LOG2, 32'(avg_log2_rates));
+    reg_read(NOISE_SHIFT, value);
+    check(value == 32'd2, $sformatf("NOISE_SHIFT reads %0d, default 2 expected", value));
+    wait_register(SEQ_STATUS, 32'h4, 32'h4, 5000, "transmitters stopped before the noise run");
+    clear_bridge_meters();
+    ring_words    = 0;
+    ring_bursts   = 0;
+    ring_counting = 1'b1;
+    trace_begin();
+    reg_write(PORT_MASK, 32'hFFF);
+    tx_begin    = $realtime;
+    tx_counting = 1'b1;
+    reg_write(SEQ_CONTROL, 32'h21);
+    wait_register(SEQ_STATUS, 32'hF1, 32'h81, 5000, "noise run: transient guard");
+    wait_register(SEQ_STATUS, 32'hF0, 32'h20, 20_000, "noise run averaging");
+    #250_000_000;
+    measuring = 1'b1;
+    progress("noise run meters armed");
+
+    next = 0;
+    for (int i = 0; i < reads_averaging; i++) begin
+      block_request(24'(TRACE_RING) + 24'(next * REQUEST_WORDS), elapsed, failures, misses, engine_words, memory,
+                    memory_span);
+      next++;
+      add_read(4, elapsed, failures, misses, engine_words, memory, memory_span);
+    end
+    read_status(status);
+    check(status[7:4] == 4'd2, $sformatf("noise run: block reads end while the averagers run, SEQ_STATUS 0x%08x", status));
+
+    for (int waited = 0; !bridges_done() && waited < limit_us; waited += 10) #10_000_000;
+    measuring = 1'b0;
+    progress(bridges_done() ? "noise run meters complete" : "noise run meters not complete when averaging ended");
+    finish_run("noise run, every port");
+    tx_counting = 1'b0;
+    tx_end      = $realtime;
+    for (int p = 0; p < 12; p++)
+      check_flags(p, FLAG_NOISE_RECORD, FLAG_NOISE_RECORD | FLAG_LOST | FLAG_ABORTED | FLAG_POST_ERROR,
+                  "noise run, every port");
+
+    report_bridges("noise run, ");
+    report_lanes("noise run, ");
+    report_silence();
+    trace_check("noise run, ");
+    report_reads(4, "noise run, ");
     closing();
   end
 

@@ -258,3 +258,84 @@ no request, so two figures failed with 0 requests. The wait now covers state 8 a
 `make rates` also ran on a copy of the working tree that held the uncommitted changes of the
 top-level bench at the time, and passed all 99 figures with the same block read payloads in
 2,340 s. Not run: `make rates-selftest`.
+
+## Noise run
+
+The rate bench now ends with a noise run of all twelve ports
+(`OPERATION` = 2, `NOISE_SHIFT` at its default of 2, n = 6 and the
+`SETTLE` of run A), traced with tap 0 as run A is. It starts after run B
+once `SYMBOL_WRITE_ALLOWED` shows that run B's transmitters have stopped.
+The bridge and lane meters start again 250 us after the run reaches
+AVERAGE, over the windows of run A (32 kept windows per port, 48 kept
+periods per lane), and 24 block reads of the new trace run in the same
+averaging. The bench reads the TX data pins at the bit centres, timed
+from the rising edge of each TX clock, and counts every nonzero word from
+the write of `START` until it has read `DONE`. In run A the same decoder
+keeps 2048 words of each port, which must be one period of the test
+symbol, so a decoder that read only zeros would fail there.
+
+`make rates` ran on the working tree on top of d7fa9eb, whose RTL and
+top-level bench files are those of c3ab2a9, with the rate bench files
+(`tests/top/top_rates_tb.sv`, `mk/rates.mk`) changed and other
+uncommitted edits in the specification and the design review, which no
+bench reads. It passed all 169 figures and checks in 4,247 s of wall time
+for 28.1 ms of simulated time, on the shared machine at a load of about
+20. An earlier run of the same bench, which differed only in the text of
+three printed strings, gave the same figures in 3,803 s on c3ab2a9
+itself. The figures of runs A and B equal those of the run on 43a9f39
+above, with the pin deviations within 0.12 ppm. The expected figures of
+the noise run are those of the echo run, because the lanes read every
+kept symbol on the same schedule in both modes (Sections 7.4 and 21.4),
+and a port whose TX enable is clear sends zero (Sections 4.5 and 21.1).
+The following table gives the noise run's figures.
+
+| Figure | Specification | Measured | Tolerance | Result |
+|--------|---------------|----------|-----------|--------|
+| Kept-symbol rate at the 12 bridge write ports | every second symbol (3.2, 3.4) | 32 kept of 63 windows, -0.01 to +0.00 ppm | 2 ppm | pass |
+| Slot releases at the 12 bridge read ports | one per kept symbol | 31 in 3.594 ms on every port, no overrun | 1 slot | pass |
+| Load of each of the 4 lanes | 98.1%, 6144 of 6260.9 cycles (7.4) | 98.141% (294,912 of 300,499 cycles) | 0.1 point | pass |
+| Nonzero TX words at the 12 TX data pins, `START` to `DONE` | none (4.5, 21.1) | 0 of 1,435,272, 1,435,416 and 1,435,304 words on front ends 0, 1, 2 in 10.157 ms | exact | pass |
+| TX words read in run A | one period of the test symbol (3.1) | 2048 of 2048 on every port | exact | pass |
+| Trace words lost, GAP | none (14.6, 14.10) | 0, GAP 0 | exact | pass |
+| Trace words at the SDRAM pins | `TRACE_WORDS` | 550,353 of 550,353 | exact | pass |
+| Trace rate at the SDRAM pins | 864 Mb/s (14.5) | 863.649 Mb/s, -0.038% | 0.2% | pass |
+| Trace ring | one word per core cycle | 550,353 consecutive counts | exact | pass |
+| Block read payload, trace, noise run averaging | 396 to 957 Mb/s (14.5) | 539.5 Mb/s | range | pass |
+| Host reads at the SDRAM pins, same case | at least 396 Mb/s (14.5) | 963.5 Mb/s | floor | pass |
+
+The word counts match 4 x 35.328 MS/s at each front end's offset over the
+counted span to within 5 words, because a word of each port can fall at
+either end of the span.
+
+```
+PASS noise run, lane 0 load: 98.141%, 294912 busy of 300499 core cycles over 48 kept periods of 6260.4 cycles
+PASS noise run, front end 1 TX words at the pins: 0 nonzero of 1435416 words (ports 4 to 7: 0, 0, 0, 0) over 10.157 ms from the START write until DONE was read
+PASS noise run, trace rate at the SDRAM pins: 863.649 Mb/s over 4279 bursts in 10.194 ms
+PASS noise run, block read payload with the trace, engine averaging: 539.5 Mb/s, 34800 bytes in 24 requests of 725 words over 0.516 ms
+28054829 ns: noise run, every port, run ended, SEQ_ERROR 0x000
+28121829 ns: noise run, trace ended, TRACE_STATUS 0x00000002, TRACE_WORDS 550353
+SDRAM model: 3928 refreshes, 0 violations
+top bench: 1041 requests, 0 without a reply, 28121829 ns simulated
+169 passed, 0 failed
+rates: wall 4246.57 s
+```
+
+`make rates-selftest` on the same tree ended with 33 passed and 136
+failed, no figure line passed, and every one of the 29 kinds was caught.
+The 20 checks that passed beyond the 13 of the earlier runs are the noise
+run's bring-up, state, `SEQ_ERROR` and `NOISE_RECORD` checks. A kind is
+now matched from the start of its line, so a line of the noise run cannot
+stand in for the same kind in run A. With +bad the noise run expects one
+nonzero TX word per front end and the negated test symbol in run A. A
+short-form run of a copy of the bench that drove the TX pins to 0x040 for
+2022 ps during the noise run's averaging failed exactly one line, and
+passed the other 168:
+
+```
+FAIL noise run, front end 1 TX words at the pins: 1 nonzero of 650304 words (ports 4 to 7: 0, 0, 1, 0) over 4.602 ms
+```
+
+Not checked: the noise records themselves, which the top-level bench
+compares with the model, and the power sums during the run. The words
+are read at the bit centres of the bench's own decoder, so a TX glitch
+shorter than half a bit time between two centres would not be counted.
