@@ -49,8 +49,12 @@ MUTANTS = [
      "assign tx_cut = tx_early & item_failed;", "assign tx_cut = 1'b0;"),
     ("notice_read_kept", "selt_eth_engine.sv",
      "end else if (!ahead_match) begin", "end else if (1'b0) begin"),
-    ("read_ahead_kept", "selt_eth_engine.sv",
-     "state <= state_t'(ahead_pending ? DISCARD : IDLE);", "state <= IDLE;"),
+    # A read kept past its frame is discarded before any later item reads
+    # the memory and when the next notice arrives, so leaving out the
+    # discard at the end of a frame changes no reply; the row plants the
+    # discard on a new notice instead.
+    ("stale_notice_kept", "selt_eth_engine.sv",
+     "end else if (notice_issue && notice_held && ahead_pending) begin", "end else if (1'b0) begin"),
 ]
 
 LIBRARY = [

@@ -781,6 +781,28 @@ module eth_tb;
       check(got && r.valid && r.status == 8'h00 && r.payload.size() == 78 && block_words_match(r, 10, 24'h057000, 32),
             "retry of a dropped block read returns the words of the memory when it runs");
       memory_generation = 0;
+
+      // an announced block read with a bad FCS, new memory contents, then
+      // the same read announced again
+      send_raw(udp_frame(request(16'hB002, 16'd19, item(OP_BLOCK, 16'd40, 24'h058000, 0), 1), 0), 1'b1);
+      expect_silence(20000, "announced block read with a bad FCS dropped before a memory change");
+      memory_generation = 1;
+      transact(16'hB002, 16'd19, item(OP_BLOCK, 16'd40, 24'h058000, 0), 1, r, got);
+      check(got && r.valid && r.status == 8'h00 && r.payload.size() == 94 && block_words_match(r, 10, 24'h058000, 40),
+            "resend of an announced block read with a bad FCS returns the new words");
+      memory_generation = 0;
+
+      // the same, but the resent block read follows a register read, so
+      // its frame is not announced
+      send_raw(udp_frame(request(16'hB002, 16'd20, item(OP_BLOCK, 16'd40, 24'h059000, 0), 1), 0), 1'b1);
+      expect_silence(20000, "second announced block read with a bad FCS dropped before a memory change");
+      memory_generation = 1;
+      items = item(OP_READ, 0, 32'h4, 0);
+      items = {items, item(OP_BLOCK, 16'd40, 24'h059000, 0)};
+      transact(16'hB002, 16'd20, items, 2, r, got);
+      check(got && r.valid && r.status == 8'h00 && block_words_match(r, 18, 24'h059000, 40),
+            "block read behind a register read, after a dropped announced read, returns the new words");
+      memory_generation = 0;
     end
 
     // -- Counterexample: serial number arithmetic at half the space --
