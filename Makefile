@@ -102,8 +102,8 @@ release-run-%:
 
 # A failure's reasons are its own result lines, else make's last error.
 # A target without an exit status counts as failed.
-RELEASE_REASON := /^(FAIL|MISSED|ERROR:|problem:) / || /: FAILED|no closing line|does not build|timed out|did not end/ || \
-                  (/^[0-9]+ of [0-9]+ loops within the limit$$/ && $$1 != $$3)
+RELEASE_REASON := !/echo "/ && (/^(FAIL|MISSED|ERROR:|problem:) / || /: FAILED|no closing line|does not build|timed out|did not end/ || \
+                  (/^[0-9]+ of [0-9]+ loops within the limit$$/ && $$1 != $$3))
 
 release-summary:
 	@status=0; failed=0; \
