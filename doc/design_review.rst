@@ -20,7 +20,9 @@ reviewed in the same way before its design and found five faults (N1 to
 N5). The change that followed was reviewed by one reader who had no part
 in it, with the requirements, the plan and the change, and that round
 found ten faults (E1 to E10); testing one of its fixes found one more
-(E11). A review of release 1.0 as it landed found four more (F1 to F4).
+(E11). A review of release 1.0 as it landed found four more (F1 to F4),
+an independent bench of the early reply found one more (F5), and the
+top-level noise cases found one more (F6).
 Each row gives the failing case, its severity, the fix and the test or
 run that covers it. A row stays open
 until that test or run exists and passes.
@@ -472,9 +474,13 @@ until that test or run exists and passes.
        counted symbol that its window began at least 2048 samples after
        its link's last transmit change (make engine-test, make
        engine-full, 1658 passed per mode; a 64-cycle guard is caught by
-       the assertion and the records). The top-level cases of these runs
-       did not land.
-     - open
+       the assertion and the records). Top-level case on the pins: an
+       aborted measurement followed in the same request by a noise run
+       at ``SETTLE`` = 0 and back, every record equal to the model's
+       steady state, with a monitor that follows every counted window
+       from its capture to its tone (make top-noise-full on c3ab2a9, case
+       transient passed; runs/bench-noise-c3ab2a9.md).
+     - closed
    * - N2
      - The noise conversion divided by 4.3125 kHz, the tone spacing of an
        8192-point symbol, so every reading was 6.02 dB high.
@@ -512,8 +518,13 @@ until that test or run exists and passes.
      - Core bench case: that run ends at once with ``NO_PORT`` and
        ``RX_DISABLED`` and no command, and with port 0 also in the mask
        port 0 is stored and port 3 flagged (make core-test, planted
-       expectation caught). The top-level short bench case did not land.
-     - open
+       expectation caught). Top-level short bench over Ethernet: the
+       store of port 3 alone ends at once with ``RX_DISABLED`` and
+       ``NO_PORT``, and a noise run of ports 0, 3, 5 and 10 marks port 3
+       ``RX_DISABLED`` with its slot kept and measures the others (make
+       top-smoke in CI, 72 passed; make top-noise-selftest catches the
+       planted ``SEQ_ERROR``).
+     - closed
    * - N5
      - The plan's resource figures were stale: eight more multipliers per
        lane in one section and two in another, and closure judged at 66%
@@ -521,10 +532,10 @@ until that test or run exists and passes.
      - low
      - Sections 2, 9 and 10 of the plan and Section 19 of the
        specification restated from the built figures.
-     - Trial image of the noise-mode tree: 63,906 TRELLIS_COMB (76%),
-       96 of 156 MULT18, 164 EBR (runs/pnr-noise-trial.md). The release
-       run of the final tree has not been made.
-     - open
+     - Image of 30da8d9: 63,934 TRELLIS_COMB (76%), 96 of 156 MULT18,
+       164 EBR, in the resource table of specification 19
+       (runs/pnr-30da8d9.md).
+     - closed
    * - E1
      - The band-accuracy rule judged the reading against the true noise,
        but the reading is the truth plus the engine's floor, so a band
@@ -614,8 +625,10 @@ until that test or run exists and passes.
        the record takes bits 50 to 0, and ``POWER_W`` is 51 in every build
        that stores records.
      - Post-processing noise bench with a planted noise reference (make
-       dsp-test, postproc_noise). The top-level case with a record
-       planted in the SDRAM model did not land.
+       dsp-test, postproc_noise). Top-level case: port 6's noise record
+       written into its open reference slot in the SDRAM model, then a
+       measurement ends with ``POST_ERROR`` and ``NOISE_REFERENCE`` and
+       the slots kept (make top-noise-full, case reference).
      - closed
    * - E9
      - An ``ABORT`` during STORE_MEAS still issued the CALIBRATE of that
@@ -635,11 +648,12 @@ until that test or run exists and passes.
      - low
      - The sequencer ends the run when an abort is pending and no command
        is offered yet (specification 16.1).
-     - An experiment bench that times the abort from register-file
-       signals showed the fault before the fix and the right commands and
-       flags after it. It reads internal signals and is not in the tree,
-       so no committed bench covers the case.
-     - open
+     - Core bench sweep: an ``ABORT`` reaching the sequencer one, two
+       and three cycles after the STORE_MEAS done, with no CALIBRATE in
+       the gap and the port ``ABORTED`` without ``RESULT``; a sequencer
+       copy without the abort test between commands fails the case (make
+       core-test).
+     - closed
    * - E10
      - Stale text: the interface's settings bullet still waited only for
        front ends with an active port, the resource section still showed
@@ -655,21 +669,30 @@ until that test or run exists and passes.
        because the host port sent a reply only after its last item and
        took the next request only after the reply had left.
      - medium
-     - A change that starts a reply before its last block read has ended
-       and reads the first block read while the request frame arrives was
-       tried. It did not land, because the trial image missed eth_tx_clk on
-       every seed on its request logic (runs/pnr-noise-trial.md).
-     - make rates on release 1.0's host port: 305.0 Mb/s (runs/rates.md).
-     - open
+     - The host port starts a reply whose last item is a block read
+       before that read ends, spoiling the frame if it would meet a word
+       not yet read, and reads the first block read ahead on the
+       receiver's notice (specification 15.9).
+     - make rates: 418.9 Mb/s with the trace and reference stores, 99 of
+       99 figures (runs/host-read-rate.md, three attempts); make eth-test
+       112 passed, 15 of them for the early reply; independent bench from
+       the specification, make eth-early-test 75 passed, every check failed
+       by a planted input (make eth-early-plants).
+     - closed
    * - F2
      - eth_tx_clk kept 4% to 10% in the image, always on the host read
        FIFO of the memory client port, whose block RAM output was on the
        path to its reader.
      - medium
-     - A registered read path for the host read FIFO was tried with the
-       change of F1 and did not land with it.
-     - make mem-ooc on release 1.0's client port: 149.5 and 152.5 MHz
-       against 166.7 MHz (runs/ooc-mem.md).
+     - Read words wait in a block RAM with its output register on the
+       mem_clk side and cross through a register FIFO into an output word
+       and a spare (specification 14.11); the host client port's crossings
+       synchronize in three stages.
+     - make mem-ooc on 30da8d9: host_clk 180.7 to 195.4 MHz against
+       166.7 on three seeds. The image of 30da8d9 no longer has the block
+       RAM output on an eth_tx_clk path, but misses eth_tx_clk on seeds 7,
+       23 and 42 (113.6 to 120.8 MHz) on the request handshake between the
+       host port and its client port (runs/pnr-30da8d9.md).
      - open
    * - F3
      - The assumed 25 ps DELAYF tap lay above the 24.7 ps limit, so a lane
@@ -691,9 +714,41 @@ until that test or run exists and passes.
      - low
      - The floor mask and the event search's input sample are registered
        at their destination (specification 10.6, 11.5).
-     - make dsp-test passes with the added cycle; the trial image keeps
-       core_clk at 57.6 to 68.5 MHz, seed 42 at 6.6% on the event
-       search's candidate compare (runs/pnr-noise-trial.md).
+     - make dsp-test passes with the added cycle. The event search's
+       ready and the calibration's multiplier operands and partial
+       products gained registers after the trial images
+       (runs/pnr-2d1ed3a.md), and the memory system's block RAMs are bound
+       next to it (specification 18.1). The image of 30da8d9 keeps
+       core_clk at 60.1 to 69.8 MHz (11% to 29%) and mem_clk at 117.2 to
+       132.5 MHz on seeds 7, 23 and 42; it is not closed because of
+       eth_tx_clk (row F2).
+     - open
+   * - F5
+     - A read taken ahead on the receiver's notice for a frame that the
+       receiver then dropped (bad FCS) stayed pending, and the next frame
+       with the same first block read took its words, so a resend after
+       the memory had changed returned the old words.
+     - high
+     - An idle engine that receives a new notice while a read taken ahead
+       waits discards that read before it reads the new item
+       (specification 15.9).
+     - make eth-early-test, case 5: a bad-FCS request, a memory change and
+       the resend, and a request of another session with the same first
+       block read, each with the new words; failed on the tree before the
+       fix.
+     - closed
+   * - F6
+     - A memory reset that arrives while a bank is open leaves it open
+       through the controller's power-up wait of about 200 us, beyond
+       tRAS(max), because the sequence issues its first PRECHARGE ALL
+       after the wait.
+     - low
+     - Not fixed. A PRECHARGE ALL at the start of the power-up sequence
+       would close the bank within tRP. The SDRAM contents are not kept
+       across a memory reset in any case (specification 14.4).
+     - Top-level memory reset case (make top-noise-full on c3ab2a9): the
+       SDRAM model reports the tRAS violation and the case fails 2 checks
+       (runs/bench-noise-c3ab2a9.md).
      - open
 
 2 Changes to the Plan
@@ -709,6 +764,16 @@ reason in the specification section named.
    * - Change
      - Reason
      - Section
+   * - The memory system's four block RAMs are bound to the EBR row next
+       to it.
+     - With 164 of 208 block RAMs in use the placer moved one of them 24
+       rows away, and mem_clk missed on its read side.
+     - 18.1
+   * - The host port starts a reply before its last block read ends and
+       reads the first block read ahead on the receiver's notice.
+     - The SDRAM time and the wire time of a block read added, and the host
+       share of 396 Mb/s was missed.
+     - 15.9
    * - Windows captured less than one symbol after a transmit change are
        kept out of every run by a timed guard after the last acknowledge,
        not by tags from the links.

@@ -1344,20 +1344,24 @@ Step                 Cycles       Work
 ==================== ============ ==========================================
 Normalize            4            one standard per cycle through two shifters
 Differences          1            D, A and B, 35 bits
-Products             16           12 products, 3 pipeline cycles
+Products             18           12 products, 5 pipeline cycles
 Floor                1            mask test on den
 Shift                0 to 13      by 8 while den >> 7 is out of range, then by 1
 Saturate             1            num_k and den_k
-Quotient terms       14           10 products for the two numerators and p
+Quotient terms       16           10 products for the two numerators and p
 Divide               2 x 19       real part, then imaginary part (2 x 2
                                   with the generic divider)
 Output               2            Gamma, mask and flags
 ==================== ============ ==========================================
 
-A tone takes at most 93 cycles with the FPGA divider and 57 cycles with
-the generic one. Every operand of the multiplier fits 35 bits, so it is
-built from four signed 18 x 18 partial products with their own output
-registers, and num_k enters the quotient terms as two parts. The range
+A tone takes at most 97 cycles with the FPGA divider and 61 cycles with
+the generic one (calibration bench, ``make dsp-test`` on 1c90ae1). Every
+operand of the multiplier fits 35 bits, so it is built from four signed
+18 x 18 partial products with their own output registers, and num_k
+enters the quotient terms as two parts. The operands and the partial
+products pass one more register each, because the placer puts the
+multiplier blocks far from both the operand selection and the sum, and
+each of these routes needs a cycle of its own (Section 18.1). The range
 tests of the shift and of sat36 look at the bits above the limit, and the
 floor test compares den with a mask decoded from ``DEN_FLOOR``, so no
 test needs a carry chain. The decoded mask is registered in the
@@ -1404,26 +1408,25 @@ Command          Bursts                                            Cycles
 ================ ================================================= ==========
 ``STORE_REF``    32 writes of 256 words from the averager sums     9,900
 ``STORE_MEAS``   32 writes of 256 words from the averager sums     9,900
-``CALIBRATE``    192 reads of 128 words, 16 + 16 writes of 256     136,000
+``CALIBRATE``    192 reads of 128 words, 16 + 16 writes of 256     139,800
 ``STORE_NOISE``  32 writes of 256 words from the power sums        9,900
 ================ ================================================= ==========
 
 The command codes on ``cmd_op`` are 0 for ``STORE_REF``, 1 for
 ``STORE_MEAS``, 2 for ``CALIBRATE`` and 3 for ``STORE_NOISE``, whose
 record is given in Section 21.6. The following table splits one
-``CALIBRATE`` of 136,084 cycles by the state of ``selt_postproc``, as
+``CALIBRATE`` of 139,812 cycles by the state of ``selt_postproc``, as
 counted by the post-processing bench with the FPGA divider behind the
-stalling memory (``make dsp-test``, working tree after the registered
-event search input of Section 11.5).
+stalling memory (``make dsp-test`` on 1c90ae1).
 
 =================== ========== =============================================
 State               Cycles     Parts
 =================== ========== =============================================
-``LOAD_CHUNK``      34,685     64 chunks of 3 x 128 words, 542 per chunk
-``CALIBRATE``       86,588     1024 tones, 84.6 per tone on average, at most 93
-``CALIBRATE_DRAIN`` 25         last tone
-``GAMMA_WRITE``     5,774      16 writes of 256 words
-``REFLECTOGRAM``    8,942      transform, events and 16 writes of 256 words
+``LOAD_CHUNK``      34,610     64 chunks of 3 x 128 words, 541 per chunk
+``CALIBRATE``       90,442     1024 tones, 88.3 per tone on average, at most 97
+``CALIBRATE_DRAIN`` 27         last tone
+``GAMMA_WRITE``     5,759      16 writes of 256 words
+``REFLECTOGRAM``    8,904      transform, events and 16 writes of 256 words
 ``LENGTH``, rest    70         loop length and result words
 =================== ========== =============================================
 
@@ -2729,7 +2732,20 @@ words. A clear of the port (Section 14.8) empties the store, the queue
 and the output registers, and ``rd_valid`` is held low while the port is
 not active, so a read still delivers no word after its abort. The first
 word of a burst reaches ``rd_valid`` about 95 ns (10.3 mem_clk cycles)
-after the arbiter delivers it, with a 125 MHz client clock.
+after the arbiter delivers it, with a 125 MHz client clock and two
+synchronizer stages.
+
+The host client port synchronizes the status and the pointers of its
+three crossings in three stages (``SYNC_STAGES`` = 3), the engine port in
+two. The host port's crossings span the top of the die between the
+memory system and the host port, and with two stages the last stage of
+the request crossing's status sat next to the memory system and fed the
+request push next to the host port, which missed eth_tx_clk on three
+seeds (``runs/pnr-c3ab2a9.md``). The third stage adds one eth_tx_clk
+cycle to each status and pointer and lets the placer put it beside the
+logic it feeds. Every ``selt_fifo_async`` decodes the gray pointer that
+it receives with one XOR reduction per bit, which synthesis maps to a
+shallow tree rather than one chain through all bits.
 
 15 Host Port
 ============
@@ -3121,8 +3137,12 @@ runs and its first item is the same block read, that item takes them. A
 read taken ahead for another item, or for a request that does not run (a
 damaged or failed frame, a repeat, an older sequence, a closed port or a
 bad request), is discarded before the item is read again or the next frame
-is taken, the engine taking its words or waiting for the abort. A read
-taken ahead is a read of the SDRAM only and changes nothing there.
+is taken, the engine taking its words or waiting for the abort. A frame
+that the receiver announces and then drops, such as one with a bad FCS,
+never reaches the engine, so an idle engine that receives the next notice
+while a read taken ahead still waits discards that read first and then
+reads the newly announced item. A read taken ahead is a read of the SDRAM
+only and changes nothing there.
 
 A request that runs gets its reply header first, with status OK, and each
 block read gets its item header before its words. The engine counts the
@@ -3558,13 +3578,17 @@ the IOLOGIC of its ``fe_rx_clk`` pad.
 18.1 Floorplan
 --------------
 
-The image is placed without region or location constraints on logic.
-The placer puts every unit next to the pins and hard blocks that it
-uses, and every clock closes on the committed seed and the others of
-``runs/pnr-d594a27.md``, so no constraint is needed. A region would also
-take placement freedom from the lanes and the post-processing unit, which
-hold 58,000 of the 101,000 placed cells of the units and most of the
-multipliers. The coordinates below are tile columns X (0 at the left
+The image is placed without region constraints. The four block RAMs of
+the memory system are bound to sites of the EBR row at Y22, next to the
+memory system and the SDRAM bank, by ``flow/place_memory.py``, a
+pre-place script of nextpnr that fails when a cell is missing. With 164
+of the 208 block RAMs in use, the placer put the engine port's write FIFO
+RAM at X64/Y46 on seed 7 of 2d1ed3a, 24 rows from the memory system, and
+mem_clk missed at 95.6 MHz on its read side (``runs/pnr-2d1ed3a.md``).
+Every other cell is placed by the tool, which puts each unit next to the
+pins and hard blocks that it uses. A region would take placement freedom
+from the lanes and the post-processing unit, which hold most of the
+placed cells and multipliers. The coordinates below are tile columns X (0 at the left
 edge) and rows Y (0 at the top edge) of the 126 by 95 tile grid.
 
 The following table gives the placement of seed 7 of the release tree
@@ -3630,6 +3654,7 @@ Sequencer, clocks and resets    1           2,000   2       0
 Plan total                                  54,800  172     100
 Image, synthesized and packed               62,144  164     88
 Image with the noise mode, trial            63,906  164     96
+Image with the noise mode, 30da8d9          63,934  164     96
 Device                                      83,640  208     156
 =============================== =========== ======= ======= =======
 
@@ -3653,7 +3678,11 @@ The trial image of the noise-mode tree (``runs/pnr-noise-trial.md``,
 change) packs 63,906 TRELLIS_COMB (76%) and 46,863 flip-flops. The power
 stage takes two multipliers per lane, so the lanes use 72 and the image
 96 MULT18. The power sums reuse the averagers' block RAM, so the EBR
-count is unchanged.
+count is unchanged. The image of 30da8d9 (``runs/pnr-30da8d9.md``, ``make
+pnr-seeds``) packs 63,934 TRELLIS_COMB (76%) and 47,406 flip-flops (57%).
+Its client ports keep their read words in a block RAM each, and the
+host port's early reply writes its reply buffer from two registers, at no
+change of the EBR count.
 
 20 Testbenches
 ==============
@@ -3954,7 +3983,7 @@ request, counts core cycles from the release of the reset to the taking of
 each read, and checks that the first read after the release is taken
 within 32 cycles and gives the outcome above. The read came 16 cycles
 after the core reset and 19 cycles after each link reset in ``make
-top-noise-full`` on the working tree on top of commit c6cad55. The engine
+top-noise-full`` on c3ab2a9 (``runs/bench-noise-c3ab2a9.md``). The engine
 testbench makes the access in the first cycle (Section 20.1).
 
 The memory reset's block read waits at the memory port and the Ethernet
@@ -3985,8 +4014,9 @@ Each bench ends with a line ``N passed, N failed`` and fails on any failed
 check. The targets are listed below. The wall times were measured on the
 shared machine, with the Verilator build included for the trace and player
 benches and left out for the engine and top-level benches (the
-``top-smoke`` figure is the simulation alone in the clean-clone CI run of
-commit 76e8fbc), and the simulated time is that of one mode.
+``top-smoke`` figure is the simulation alone in the ``check`` of the
+release run of c3ab2a9, ``runs/release-c3ab2a9.md``), and the simulated
+time is that of one mode.
 
 ==================== ===== ============================================= ============ ===========
 Target               CI    Contents                                      Wall time    Simulated
@@ -3995,7 +4025,9 @@ Target               CI    Contents                                      Wall ti
                            modes side by side, short vectors
 ``engine-full``      no    all cases in both modes, full vectors         17 min 41 s  194.0 ms
 ``engine-selftest``  no    one planted error per kind of check           2 min 6 s    30.9 ms
-``top-smoke``        yes   short form with the trace case                5 min 33 s   3.8 ms
+``top-smoke``        yes   short form with the trace and noise cases     12 min 36 s  6.8 ms
+``top-noise-full``   no    every noise-mode case of Section 20.2 on the  1 h 45 min   57.3 ms
+                           short vectors
 ``top-full``         no    full form, full vectors, ``+all_ethernet``    2 h 2 min    68.6 ms
 ``top-selftest``     no    short form with planted errors                5 min 14 s   3.8 ms
 ``trace-test``       yes   trace unit with the memory system, 20 groups  52 s         1.2 ms
@@ -4009,17 +4041,23 @@ Target               CI    Contents                                      Wall ti
 ``link-skew-full``   no    five skew cases, 50 relocks each, and lane    not timed    per run
                            centring
 ``link-review-full`` no    review cases with 20 to 50 relocks or resets  not timed    per run
-``rates``            no    full-length rate figures of the image         41 min 25 s  15.9 ms
-``gate-smoke``       no    ``top-smoke`` on the synthesized netlist      14 min 1 s   3.6 ms
+``rates``            no    full-length rate figures of the image in      70 min 47 s  28.1 ms
+                           two echo runs and a noise run
+``gate-smoke``       no    ``top-smoke`` on the synthesized netlist      27 min 24 s  6.8 ms
+``eth-early-test``   yes   early reply and read ahead against a memory   44 s         3 ms
+                           busy in rounds, with its build
 ==================== ===== ============================================= ============ ===========
 
 The ``engine-test`` and ``engine-full`` figures are those of the engine
 bench's cases as committed in a8c1990, run on a machine shared with other
 jobs, the first with its build. The ``top-full`` figures are those of
 cc6ae0c (``runs/bench-full-cbe0160.md``). The ``link-selftest`` figure includes
-the builds, and the ``rates`` and ``gate-smoke`` figures are the
-simulations alone in the release run of d594a27
-(``runs/release-d594a27.md``), the netlist build taking 14 min 30 s more. The silicon-mode run of ``engine-full``
+the builds. The ``gate-smoke`` figure is the simulation alone on the
+netlist of 489e697 with the noise cases of the short form, the netlist
+bench build taking 23 min 55 s more. The ``top-noise-full`` figure is the
+simulation alone on c3ab2a9 (``runs/bench-noise-c3ab2a9.md``). The
+``rates`` figure is the simulation alone on d7fa9eb with the rate bench
+of d310ed1, which ends with a noise run of every port. The silicon-mode run of ``engine-full``
 simulates 64.4 ms.
 
 All cases of the engine bench in prototype mode on the short vectors

@@ -8,24 +8,36 @@ into a reflectogram with an event list and a loop length. The repository
 holds the engine's SystemVerilog, a bit-exact Python model, the prototype
 image for an LFE5U-85F-7 in CABGA554 and their tests.
 
-The tree is on its way from release 1.0 to release 1.1. It adds the
-quiet-line noise mode (specification Section 21): a third run operation
-with every transmitter off, a saturating input shift and a power stage in
-each lane, power sums in the averagers' own memory, a noise record and a
-conversion to dBm/Hz that removes the engine's own floor. Every run now
-waits a transient guard before it averages, drops masked ports whose
-receive is off, and reports a lane overflow only for counted symbols.
-Data lanes take an eye at offset 2 as a late position, and the lane
-training results and the cause of the last link loss are readable on the
-register bus. Release 1.1 is not made yet: the top-level bench has no
-noise cases, and the final tree has not been placed and routed or run
-through the release checks (see the open items).
+The tree holds the work of release 1.1 on top of release 1.0. It adds
+the quiet-line noise mode (specification Section 21): a third run
+operation with every transmitter off, a saturating input shift and a
+power stage in each lane, power sums in the averagers' own memory, a
+noise record and a conversion to dBm/Hz that removes the engine's own
+floor. Every run waits a transient guard before it averages, drops masked
+ports whose receive is off, and reports a lane overflow only for counted
+symbols. Data lanes take an eye at offset 2 as a late position, and the
+lane training results and the cause of the last link loss are readable
+on the register bus. The host port starts a reply before its last block
+read has ended and reads the first block read ahead while the request
+frame arrives, and the memory client ports keep their block RAM outputs
+out of the client clock.
+
+Release 1.1 is not made. The image of 30da8d9, the last RTL change,
+meets core_clk, mem_clk, eth_rx_clk and the front-end clocks on seeds 7,
+23 and 42, with no hold violation and every crossing bounded, but misses
+eth_tx_clk on each of them (113.6 to 120.8 MHz against 125) on the
+request handshake between the host port and its memory client port,
+whose two ends sit across the top of the die (`runs/pnr-30da8d9.md`).
+Seed 11 had not finished routing when this status was written. The
+release checks ran on c3ab2a9 (`runs/release-c3ab2a9.md`), and those that
+the later commits touch were run again on them; `make top-full` was not
+run to its end on this tree.
 
 Figures of release 1.0 come from its release tree d594a27
 (`make release` from a clean clone, `runs/release-d594a27.md`) and are
-listed apart below where the later RTL changes make them out of date.
-Figures of the new work name the commit and target that made them; the
-newest commit they come from is 054fbbe.
+listed apart below where later RTL changes make them out of date. Figures
+of the new work name the commit and target that made them; the newest
+commit they come from is 3bc79a8.
 
 ## Test command
 
@@ -41,10 +53,11 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of 1196ce9 took 15 min 8 s on a machine
-shared with other simulations and ended `check: 38 passed, 0 failed`,
-with 11 planted faults caught (18 min 40 s on 47bb79e, 12 min 49 s on
-cc6ae0c before the noise mode).
+machines. In the release run of c3ab2a9, whose clean clone ran
+`make -j 8 check` at a machine load of 10 to 30, the check ended
+`check: 39 passed, 0 failed` after 29 min 26 s with 11 planted faults
+caught. A clean-clone run of 1196ce9, before the top-level noise cases,
+took 15 min 8 s.
 
 Full-size results and release checks are outside CI. `make release` runs
 `make -j 8 check`, then the shared inputs, then every target below side
@@ -73,6 +86,9 @@ by side, each in its own make with its own log in `build/release`.
 | `make model`        | Murphi models of the host protocol (needs Debian's rumur)   |
 | `make noise-mode`   | noise-mode judging run (conversion, bands, spread, floor), also in `model-results` |
 | `make engine-noise-test` | engine bench noise cases on the short vectors           |
+| `make top-noise-full` | every top-level noise-mode case on the short vectors (about 1 h 45 min) |
+| `make top-noise-selftest`, `top-noise-full-selftest` | planted errors in the top-level noise checks, each of which must fail |
+| `make eth-early-plants` | every check of the early-reply bench against planted inputs and RTL copies |
 | `make release`      | every result above from a clean checkout, ending in a table of every target's exit and reason |
 
 ## Layout
@@ -98,23 +114,29 @@ in `runs/` hold the report lines.
 
 | Item | Figure | Run |
 |------|--------|-----|
-| Noise conversion against white noise of known density, constants typed into the test | largest error 0.051 dB over tones 1 to 1023 at n = 16 (limit 0.1 dB); a 4.3125 kHz spacing is caught | 29e7d81, `make noise-mode`, `make model-test`, `runs/model-noise-mode.md` |
-| Noise band accuracy on the five quiet lines at the default shift | 93 of 93 judged bands within 0.3 dB at n = 8 and at n = 16, 32 of 32 radio skirt bands against truth plus the predicted leakage | 29e7d81, `make noise-mode` |
+| Noise conversion against white noise of known density, constants typed into the test | largest error 0.051 dB over tones 1 to 1023 at n = 16 (limit 0.1 dB); a 4.3125 kHz spacing is caught | 29e7d81, `make noise-mode`, `make model-test`, `runs/model-noise-mode.md`; repeated in `make model-results` on c3ab2a9 |
+| Noise band accuracy on the five quiet lines at the default shift | 93 of 93 judged bands within 0.3 dB at n = 8 and at n = 16, 32 of 32 radio skirt bands against truth plus the predicted leakage | 29e7d81 and c3ab2a9, `make noise-mode` |
 | Spread of the noise estimate | within 10% of 1/sqrt(2^n) from n = 0 to 16 with 51-bit sums; a 30-bit sum saturates after 7,568 symbols | 29e7d81, `make noise-mode` |
-| Engine floor against the converter's quantization noise | 6.68, 2.71, 0.90 and 0.24 dB at shifts 0 to 3, within 1 dB at the default of 2 | 29e7d81, `make noise-mode` |
-| Model tests, noise mode included | 338 passed | 29e7d81, `make model-test` |
-| Lane noise path: shift 0 to 3, saturation, power bit exact, per-symbol flag | 321 passed, 15 planted errors caught | 2d76600, `make lane-noise-test` |
-| Averager power sums, narrow copy saturating, mode changes, counted-symbol lane flag | 99 passed, 13 planted errors caught | 2d76600, `make dsp-test` |
-| Noise record and refusal of a noise reference in post-processing | 35 passed, 5 planted faults caught | 2d76600, `make dsp-test` |
-| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; echo run at SETTLE 2 after silence; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode, identical reflectograms and noise records between modes; a 64-cycle guard caught | a8c1990, `make engine-full`; `make engine-test` 480 per mode in CI |
-| Sequencer rules: receive-disabled ports dropped, lost ports' transmit enables kept off, abort during or at the end of a STORE_MEAS | core bench passes, planted errors caught | 054fbbe, `make core-test` |
-| DELAYF tap range | tolerated 10 to 75 ps (derived, specification 4.7); worst case (lane at the late end, clock lane a step early) at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks, no failed training, same samples and round trip | 326772d, `make link-review-full`, `runs/link-tap-range.md` |
-| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared (review-causes, 102 checks; clock monitor 13) | 326772d, `make link-test`, `make clock-monitor-test` |
-| Link out of context | fe_sclk 133.7 MHz (one link), 134.0/126.2 MHz (left pair) against 94.2 | 326772d, `make link-ooc` |
-| Lane and averager out of context with the noise path | lane 94.6/98.5 MHz, averager 99.6/101.3 MHz against 72; 18 MULT18X18D per lane | working tree on 8793ee8, `make lane-ooc dsp-ooc`, `runs/ooc-lane.md`, `runs/ooc-dsp.md` |
-| Trial image of the noise mode, four seeds | core_clk 57.6 to 68.5 MHz, mem_clk 108.6 to 132.2, fe_sclk 98.0 to 120.5, no hold violation, every crossing bounded; 63,906 LUT (76%), 96 MULT18 (eth_tx_clk missed, see open items) | copy of 2d76600 with an unfinished host port change, `make pnr-seeds`, `runs/pnr-noise-trial.md` |
-| Clean-clone CI | `check: 38 passed, 0 failed` in 15 min 8 s, 11 planted faults caught (M10 to M12 new); 18 min 40 s on 47bb79e with the top-level short bench at 33 passed | 1196ce9 and 47bb79e, `bash .ci/run` |
-| Whole planted netlist fault on the full short bench | 32 passed, 1 failed, on the trace ring check alone | e7d9a7c, `make gate-smoke-selftest`, `runs/gate-smoke.md` |
+| Engine floor against the converter's quantization noise | 6.68, 2.71, 0.90 and 0.24 dB at shifts 0 to 3, within 1 dB at the default of 2 | 29e7d81 and c3ab2a9, `make noise-mode` |
+| Model tests, noise mode included | 338 passed | 29e7d81, `make model-test` (in every CI run since) |
+| Lane noise path, averager power sums, noise record and refusal | 321, 99 and 35 passed, every planted error caught | c3ab2a9, `make lane-noise-test dsp-test` in `make check` |
+| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode, identical reflectograms and noise records between modes | c3ab2a9, `make engine-full`; `make engine-test` 480 per mode in CI |
+| Top-level noise run of all twelve ports at full length on the pins | every noise record read over Ethernet equal to the model, every counted window fresh, no TX sample during the run: 90 passed, 0 failed | c3ab2a9 and 489e697, `top_tb +noise_full +noise_case=every` on the full vectors, `runs/bench-noise-c3ab2a9.md` |
+| Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed; 7 planted errors caught by `make top-noise-selftest` | c3ab2a9, `make top-smoke` in `make check` |
+| Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | 712 passed; the memory reset case fails 2 checks on an SDRAM tRAS violation (open items) | c3ab2a9, `make top-noise-full` |
+| Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
+| Host block read with the trace and reference stores | 418.9 Mb/s against 396 Mb/s, 99 of 99 figures | c3ab2a9, `make rates` in `make release`, `runs/host-read-rate.md` |
+| Full-length rates with a noise run | 169 passed, 0 failed: lane load 98.141% and 0 nonzero TX words at the pins during the noise run, trace 863.6 Mb/s with no gap, block read 539.5 Mb/s | d7fa9eb with the bench of d310ed1, `make rates`, `runs/rates.md` |
+| Host port benches | early-reply bench from the specification alone 75 passed, every check failed by a planted input; host port bench 116 passed; 19 of 19 planted bugs caught | 3bc79a8, `make eth-early-test eth-test eth-mutants`; `make eth-early-plants` on the tree before 1f66d59 |
+| Memory host-client side out of context | host_clk 180.7 to 195.4 MHz against 166.7 on seeds 1 to 3, every clock met | 30da8d9, `make mem-ooc` |
+| DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
+| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; c3ab2a9, `make top-noise-full` case diagnostics |
+| Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | c3ab2a9, `make lane-ooc dsp-ooc trace-ooc link-ooc` |
+| Line coverage of the RTL over the benches | 95.7% of 4,348 lines, 32 runs, no problem | 489e697, `make coverage` |
+| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 489e697, `make four-state` |
+| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 489e697, `make gate-smoke gate-smoke-selftest` |
+| Image resources | 63,934 TRELLIS_COMB (76%), 47,406 FF, 164 EBR, 96 MULT18 | 30da8d9, `make pnr-seeds` |
+| Image timing except eth_tx_clk | core_clk 60.1 to 69.8 MHz, mem_clk 117.2 to 132.5, eth_rx_clk 142.2 to 159.5, fe_sclk 104.3 to 121.3 on seeds 7, 23 and 42; no hold violation; every crossing bounded | 30da8d9, `make pnr-seeds`, `runs/pnr-30da8d9.md` |
 
 ### Release 1.0 figures
 
@@ -152,40 +174,48 @@ this tree.
 
 ### Open and known issues
 
-- Release 1.1 is not made. The final tree was not placed and routed
-  (only the trial of `runs/pnr-noise-trial.md`, whose host port differs),
-  and `make release` was not run on it, so the line coverage, gate-level
-  smoke, four-state run, full-length rates with a noise run, bitstream,
-  out-of-context runs of the final units and `make top-full` are open for
-  this tree. Their release 1.0 figures are listed above.
-- The top-level bench has no noise cases yet: the noise run over
-  Ethernet in the short form, the receive-disabled port case (review N4,
-  covered in the core bench only), the noise runs on all twelve ports at
-  full length, an echo run followed at once by a noise run and back (N1,
-  covered in the engine bench only), a front end lost and each domain
-  reset alone during a noise run, `ABORT` during a noise run, a noise
-  record planted as a reference, and the link diagnostics registers read
-  over the bus with each loss cause provoked. Cases for these were
-  written in a working copy and did not pass before this landing.
-- eth_tx_clk misses in the trial image on every seed (105.6 to
-  122.1 MHz against 125) on an unfinished change of the host port and
-  its read FIFO, which did not land (`runs/pnr-noise-trial.md`). The tree
-  keeps release 1.0's host port and memory client port, whose image
-  margin was 4% to 10% on the host read FIFO's block RAM output
-  (d594a27), with the host-client side at 149.5 and 152.5 MHz out of
-  context against 166.7 MHz (`make mem-ooc`). Review rows F1 and F2 stay
-  open, and the attempt has no record in `runs/`.
-- core_clk keeps 6.6% on seed 42 of the trial image, on the event
-  search's candidate compare into a clock enable, and mem_clk 0.6% on
-  seed 7, on the release of the memory reset into the arbiter (review
-  row F4).
+- eth_tx_clk misses in the image of 30da8d9 on seeds 7, 23 and 42 (120.8,
+  113.6 and 115.7 MHz against 125; seed 11 had not finished). The worst
+  path runs from the write-side control of the host client port's request
+  crossing, placed next to the memory system, through the request push
+  into the host port's request state, placed next to the host port
+  (`runs/pnr-30da8d9.md`). Two fixes of this family (c3ab2a9, 30da8d9)
+  moved the path but did not remove it. A register slice on the request
+  handshake in the host clock is the proposed fix and was not made. So the
+  image is not closed, release 1.1 is not made, and no bitstream of this
+  tree is a release result. Review rows F2 and F4 stay open on it.
+- `make top-full` was not run to its end on this tree. At the machine's
+  load its echo part alone would take several hours and the noise cases
+  on the full vectors more, so the noise run of all twelve ports was run
+  alone on the full vectors, and every other noise case on the short
+  vectors (`runs/bench-noise-c3ab2a9.md`). The echo part at full size was
+  last run on the release 1.0 RTL.
+- The memory reset case of `make top-noise-full` fails 2 checks: a reset
+  that arrives while a bank is open leaves it open through the
+  controller's power-up wait, beyond tRAS(max), because the first PRECHARGE
+  ALL comes after the wait (review row F6). Whether a bank is open depends
+  on the phase of the reset. The controller was not changed.
+- `make eth-ooc` misses rgmii_txc on seed 2 (160.05 MHz against the
+  166.69 MHz of four thirds; 170.5 to 184.5 MHz on the other seeds) on
+  30da8d9, and 165.67 MHz on c3ab2a9, on a path inside the host port's
+  engine.
+- The host block read figure of 418.9 Mb/s depends on when the bench's
+  requests meet the engine's write bursts, because the bench host answers
+  at once and keeps one phase against them. A host at every phase would
+  wait about 1 us more per request, about 400 Mb/s, by an estimate from the
+  grant log that no bench measures. `ROUND_CYCLES` (1,500) rests on rounds
+  of 10.0 to 11.5 us measured in the rate bench, not on a proof; a longer
+  round spoils the early frame and costs a frame time. The Murphi models
+  of the host protocol do not model the early reply or the read ahead.
+- Specification 15.9 gives no bound on how soon a frame is cut after an
+  item fails; the RTL cuts it when the failed item ends, 78 ns to 2 us
+  after the abort in the early-reply bench. A read taken ahead for a
+  request that runs only register items stays in the client port until
+  the next block read or notice discards it.
 - The transient guard is checked per link in the engine bench, because
   its link stand-in has no crosstalk, and a lane loaded above one (all
   front ends at +6.25%) was not simulated. The stand-in acknowledges a
-  settings change within three core cycles, sooner than a real link. The
-  abort that arrives between two commands (review E11) was shown fixed
-  in an experiment bench that reads internal signals and is not in the
-  tree.
+  settings change within three core cycles, sooner than a real link.
 - The noise floor table (`tests/cases/engine_floor.txt`) regenerates from
   numpy's random stream and transform, compared to 0.002 LSB^2, so
   another numpy build could fail `make noise-floor-check` with no change
@@ -194,6 +224,17 @@ this tree.
   quietest line, so readings near the floor at shift 0 read low.
 - `make model-test` takes about 2 min 12 s, most of it in the n = 16
   conversion test.
+- The release target's own run was made on c3ab2a9 without
+  `release-image` and `top-full`, and six of its 19 targets failed: the
+  gate netlist's new block RAM configuration (three targets), the
+  coverage run's missing noise expectations, the listed loop-length
+  misses and eth-ooc seed 2. The first two were fixed and their targets
+  run again on 489e697, but `make release` was not repeated as one target
+  (`runs/release-c3ab2a9.md`).
+- CI time depends on the load of the machine: the check of the release
+  run took 29 min 26 s at a load of 10 to 30, and under that load the
+  link runs of an earlier check exceeded their 400 s limit, which is now
+  900 s.
 
 - Loop length misses 2% or 5 m on bridged taps after the three attempts
   that the target allows. The frozen rule (specification 13.4,
@@ -209,23 +250,14 @@ this tree.
   taken as the loop end on plain open single taps (18 of 36 and 20 of 36 of
   a grid of 0.4 and 0.5 mm taps miss, review finding D4), and that shorted
   tap ends break the junction test and are never drawn (D5).
-- The LUT estimates of the specification are exceeded. The trial image
-  with the noise mode packs 63,906 TRELLIS_COMB (76%, 62,144 in release
-  1.0) against about 55,000, and a lane takes 4,259 LUT4 against about
-  4,000. Lane training costs
+- The LUT estimates of the specification are exceeded. The image of
+  30da8d9 packs 63,934 TRELLIS_COMB (76%, 62,144 in release 1.0) against
+  about 55,000, and a lane takes 4,259 LUT4 against about 4,000. Lane training costs
   about 2,200 cells per link in failure counters, so a link takes about
   4,770 cells against 2,533 before, and the three links with their twelve
   bridges exceed the 8,400 of the plan. The echo lane (4,628 against about
   4,000 each) and the post-processing unit (13,822 against 9,500) exceed
   theirs too (d594a27, `make lane-ooc dsp-ooc`, `runs/ooc-link-lane-train.md`).
-- A host block read while the trace runs and the engine stores references
-  reaches 305.0 Mb/s of payload against the 396 Mb/s host share of
-  specification 14.5 (f8fceeb, `make rates`, 98 of 99 figures met; 304.9
-  on d594a27). The
-  SDRAM reads run at 512 Mb/s, but the host port sends a reply only after
-  its last item and takes the next request only after the reply has left,
-  so the two times add. An early reply with the first block read taken
-  ahead was tried and did not land (see above).
 - Data-lane training rests on assumed figures: the converters' idle output
   within +-511 LSB with a random LSB while the transmitters are silent, a
   DELAYF tap of 25 ps, its `DIRECTION` sense and equal delay at tap 0. The
@@ -267,10 +299,6 @@ this tree.
   their instance names in `selt_top`, and its self-test reads a frozen
   copy of the crossing table, so a change of the live table is exercised
   only by `make pnr` and `make pnr-seeds`.
-- CI time depends on the load of the machine. The longest link run in
-  CI, 50 relocks, took 154 s on f8fceeb, 242 s on cc6ae0c and 277 s on
-  5fce521 against its 400 s limit, when the machine also carried other
-  runs.
 - The link, hand-off and rate benches read internal signal names and force
   some of them, the hand-off bench has stand-ins for the averagers and the
   post-processing unit, and the rate bench's front-end offsets lengthen the bit
