@@ -690,8 +690,8 @@ until that test or run exists and passes.
        synchronize in three stages.
      - make mem-ooc on 30da8d9: host_clk 180.7 to 195.4 MHz against
        166.7 on three seeds. The image of 30da8d9 no longer has the block
-       RAM output on an eth_tx_clk path, but misses eth_tx_clk on seeds 7,
-       23 and 42 (113.6 to 120.8 MHz) on the request handshake between the
+       RAM output on an eth_tx_clk path, but misses eth_tx_clk on all four
+       seeds (110.8 to 120.8 MHz) on the request handshake between the
        host port and its client port (runs/pnr-30da8d9.md).
      - open
    * - F3
@@ -720,7 +720,7 @@ until that test or run exists and passes.
        (runs/pnr-2d1ed3a.md), and the memory system's block RAMs are bound
        next to it (specification 18.1). The image of 30da8d9 keeps
        core_clk at 60.1 to 69.8 MHz (11% to 29%) and mem_clk at 117.2 to
-       132.5 MHz on seeds 7, 23 and 42; it is not closed because of
+       132.5 MHz on all four seeds; it is not closed because of
        eth_tx_clk (row F2).
      - open
    * - F5

@@ -24,11 +24,10 @@ out of the client clock.
 
 Release 1.1 is not made. The image of 30da8d9, the last RTL change,
 meets core_clk, mem_clk, eth_rx_clk and the front-end clocks on seeds 7,
-23 and 42, with no hold violation and every crossing bounded, but misses
-eth_tx_clk on each of them (113.6 to 120.8 MHz against 125) on the
+11, 23 and 42, with no hold violation and every crossing bounded, but
+misses eth_tx_clk on every seed (110.8 to 120.8 MHz against 125) on the
 request handshake between the host port and its memory client port,
-whose two ends sit across the top of the die (`runs/pnr-30da8d9.md`).
-Seed 11 had not finished routing when this status was written. The
+whose two ends sit across the top of the die (`runs/pnr-30da8d9.md`). The
 release checks ran on c3ab2a9 (`runs/release-c3ab2a9.md`), and those that
 the later commits touch were run again on them; `make top-full` was not
 run to its end on this tree.
@@ -53,11 +52,11 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. In the release run of c3ab2a9, whose clean clone ran
-`make -j 8 check` at a machine load of 10 to 30, the check ended
-`check: 39 passed, 0 failed` after 29 min 26 s with 11 planted faults
-caught. A clean-clone run of 1196ce9, before the top-level noise cases,
-took 15 min 8 s.
+machines. A clean-clone run of e26695f ended `check: 39 passed, 0
+failed` after 25 min 54 s with 11 planted faults caught, on a machine
+that also carried place and route and top-level runs (29 min 26 s on
+c3ab2a9 in its release run; 15 min 8 s on 1196ce9, before the top-level
+noise cases).
 
 Full-size results and release checks are outside CI. `make release` runs
 `make -j 8 check`, then the shared inputs, then every target below side
@@ -136,7 +135,7 @@ in `runs/` hold the report lines.
 | Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 489e697, `make four-state` |
 | Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 489e697, `make gate-smoke gate-smoke-selftest` |
 | Image resources | 63,934 TRELLIS_COMB (76%), 47,406 FF, 164 EBR, 96 MULT18 | 30da8d9, `make pnr-seeds` |
-| Image timing except eth_tx_clk | core_clk 60.1 to 69.8 MHz, mem_clk 117.2 to 132.5, eth_rx_clk 142.2 to 159.5, fe_sclk 104.3 to 121.3 on seeds 7, 23 and 42; no hold violation; every crossing bounded | 30da8d9, `make pnr-seeds`, `runs/pnr-30da8d9.md` |
+| Image timing except eth_tx_clk | core_clk 60.1 to 69.8 MHz, mem_clk 117.2 to 132.5, eth_rx_clk 142.2 to 159.5, fe_sclk 103.6 to 121.3 on seeds 7, 11, 23 and 42; no hold violation; every crossing bounded | 30da8d9, `make pnr-seeds`, `runs/pnr-30da8d9.md` |
 
 ### Release 1.0 figures
 
@@ -174,8 +173,8 @@ this tree.
 
 ### Open and known issues
 
-- eth_tx_clk misses in the image of 30da8d9 on seeds 7, 23 and 42 (120.8,
-  113.6 and 115.7 MHz against 125; seed 11 had not finished). The worst
+- eth_tx_clk misses in the image of 30da8d9 on seeds 7, 11, 23 and 42
+  (120.8, 110.8, 113.6 and 115.7 MHz against 125). The worst
   path runs from the write-side control of the host client port's request
   crossing, placed next to the memory system, through the request push
   into the host port's request state, placed next to the host port

@@ -6,10 +6,9 @@ Commit 30da8d9 was cloned into an empty folder and `make pnr-seeds` ran
 there with an empty HOME, followed by `make bitstream-pack`. Against
 c3ab2a9 (`runs/pnr-c3ab2a9.md`) the tree synchronizes the host client
 port's crossings in three stages and decodes every gray pointer with one
-reduction per bit. Synthesis took 505 s, and seeds 7, 23 and 42 ended
-about 70 min after it on a machine shared with the gate-level, coverage
-and top-level runs. Seed 11 was still routing when this record was
-written.
+reduction per bit. Synthesis took 505 s, seeds 7, 23 and 42 ended about
+70 min after it and seed 11 about 95 min after it, on a machine shared
+with the gate-level, coverage and top-level runs.
 
 ## Use
 
@@ -25,23 +24,22 @@ written.
 The following table gives the routed maximum frequencies in MHz from
 `flow/check_timing.py`.
 
-| Clock                   | Target | Seed 7 | Seed 23 | Seed 42 |
-|-------------------------|--------|--------|---------|---------|
-| core_clk                | 54.00  | 66.38  | 60.13   | 69.80   |
-| mem_clk                 | 108.00 | 127.42 | 132.49  | 117.17  |
-| eth_tx_clk (phy_clk125) | 125.00 | 120.77 | 113.59  | 115.73  |
-| eth_rx_clk (rgmii_rxc)  | 125.00 | 142.23 | 152.44  | 159.52  |
-| fe0_sclk                | 70.67  | 116.09 | 115.27  | 121.34  |
-| fe1_sclk                | 70.67  | 104.31 | 105.54  | 109.40  |
-| fe2_sclk                | 70.67  | 112.02 | 110.99  | 105.76  |
-| Result                  |        | FAIL   | FAIL    | FAIL    |
+| Clock                   | Target | Seed 7 | Seed 11 | Seed 23 | Seed 42 |
+|-------------------------|--------|--------|---------|---------|---------|
+| core_clk                | 54.00  | 66.38  | 68.05   | 60.13   | 69.80   |
+| mem_clk                 | 108.00 | 127.42 | 119.45  | 132.49  | 117.17  |
+| eth_tx_clk (phy_clk125) | 125.00 | 120.77 | 110.80  | 113.59  | 115.73  |
+| eth_rx_clk (rgmii_rxc)  | 125.00 | 142.23 | 157.51  | 152.44  | 159.52  |
+| fe0_sclk                | 70.67  | 116.09 | 119.79  | 115.27  | 121.34  |
+| fe1_sclk                | 70.67  | 104.31 | 109.24  | 105.54  | 109.40  |
+| fe2_sclk                | 70.67  | 112.02 | 103.56  | 110.99  | 105.76  |
+| Result                  |        | FAIL   | FAIL    | FAIL    | FAIL    |
 
 core_clk keeps 11% to 29%, mem_clk 8% to 23% and the front-end clocks at
-least 45%. nextpnr reports no hold violation, the script's hold bound
+least 46%. nextpnr reports no hold violation, the script's hold bound
 passes with 0.471 ns beyond the hold time at the worst flip-flop, and
 every crossing is within its bound (the closest, core_clk to fe1_sclk on
-seed 42, 8.83 ns against 14.15 ns). eth_tx_clk misses on every finished
-seed.
+seed 42, 8.83 ns against 14.15 ns). eth_tx_clk misses on every seed.
 
 ## Cause
 
@@ -56,6 +54,7 @@ host port at X56 to X63.
 seed 42 phy_clk125  8.64 ns  request_fifo.wr_busy -> wr_ready -> request push -> engine request state  (logic 2.14, routing 6.50)
 seed 7  phy_clk125  8.28 ns  request_fifo.wr_busy -> ... -> engine request state                      (logic 2.14, routing 6.14)
 seed 23 phy_clk125  8.80 ns  request_fifo.wr_busy -> ... -> engine request state                      (logic 2.14, routing 6.66)
+seed 11 phy_clk125  9.02 ns  request_fifo.sync_rd_acknowledge -> ... -> engine request state          (logic 2.14, routing 6.88)
 ```
 
 The request handshake between the host port's engine and the memory
@@ -67,9 +66,9 @@ not made in this tree.
 
 ## Placement and bitstream
 
-`runs/pnr-30da8d9.png` shows seed 7. `make bitstream-pack` packs seed 7
-whatever its timing, and a bitstream of a missed image is not a release
-result.
+`runs/pnr-30da8d9.png` shows seed 7. `make bitstream-pack` packed seed 7
+into a 1,720,229-byte bitstream, which is not committed and, with
+eth_tx_clk missed, is not a release result.
 
 ## Unit placement
 
