@@ -69,7 +69,9 @@ The noise run of all twelve ports on the full vectors was repeated in a
 clean clone of 489e697, which adds the three-stage host crossings and
 the gray decode of 30da8d9, and passed the same 90
 checks (`top bench: 634 requests, 0 without a reply, 13536429 ns
-simulated`, 1,697 s).
+simulated`, 1,697 s). The short-vector run of every case was repeated
+there too, with the same outcome: 712 passed and the same 2 checks of the
+memory reset case failed on a tRAS(max) violation.
 
 ## Not checked
 
