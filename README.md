@@ -121,7 +121,7 @@ in `runs/` hold the report lines.
 | Lane noise path, averager power sums, noise record and refusal | 321, 99 and 35 passed, every planted error caught | c3ab2a9, `make lane-noise-test dsp-test` in `make check` |
 | Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode, identical reflectograms and noise records between modes | c3ab2a9, `make engine-full`; `make engine-test` 480 per mode in CI |
 | Top-level noise run of all twelve ports at full length on the pins | every noise record read over Ethernet equal to the model, every counted window fresh, no TX sample during the run: 90 passed, 0 failed | c3ab2a9 and 489e697, `top_tb +noise_full +noise_case=every` on the full vectors, `runs/bench-noise-c3ab2a9.md` |
-| Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed | e26695f, `make top-smoke` in `bash .ci/run`; 7 and 8 planted errors caught by `make top-noise-selftest top-noise-full-selftest` with the bench of 94ef9ed on an earlier host port |
+| Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed; 7 planted errors caught | e26695f, `make top-smoke` in `bash .ci/run`; 489e697, `make top-noise-selftest` (the 8 of `make top-noise-full-selftest` were caught with the bench of 94ef9ed on an earlier host port) |
 | Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | 712 passed; the memory reset case fails 2 checks on an SDRAM tRAS violation (open items) | c3ab2a9, `make top-noise-full` |
 | Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
 | Host block read with the trace and reference stores | 418.9 Mb/s against 396 Mb/s, 99 of 99 figures | c3ab2a9, `make rates` in `make release`, `runs/host-read-rate.md` |
