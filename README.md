@@ -179,10 +179,16 @@ this tree.
   crossing, placed next to the memory system, through the request push
   into the host port's request state, placed next to the host port
   (`runs/pnr-30da8d9.md`). Two fixes of this family (c3ab2a9, 30da8d9)
-  moved the path but did not remove it. A register slice on the request
-  handshake in the host clock is the proposed fix and was not made. So the
-  image is not closed, release 1.1 is not made, and no bitstream of this
-  tree is a release result. Review rows F2 and F4 stay open on it.
+  moved the path but did not remove it. A two-entry register slice on
+  the request handshake was tried on a copy of d24aeb1 and did not land:
+  its benches passed (mem-test with a planted slice drop caught, eth-test,
+  eth-early-test, top-smoke), but seed 23 then missed at 114.5 MHz on the
+  port's `client_active`, the AND of the three crossings' status next to
+  the memory system, which also gates `rd_valid` into the host port's read
+  path. The host side of that port needs its crossing status registered
+  where it is used, not only a slice. So the image is not closed, release
+  1.1 is not made, and no bitstream of this tree is a release result.
+  Review rows F2 and F4 stay open on it.
 - `make top-full` was not run to its end on this tree. At the machine's
   load its echo part alone would take several hours and the noise cases
   on the full vectors more, so the noise run of all twelve ports was run
