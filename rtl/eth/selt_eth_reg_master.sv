@@ -59,6 +59,8 @@ module selt_eth_reg_master (
     .wr_active    (request_active),
     .wr_abort     (request_abort),
     .wr_count     (),
+    .wr_ready_next  (),
+    .wr_active_next (),
     .rd_clk       (core_clk),
     .rd_rst_n     (core_rst_n),
     .rd_valid     (request_valid),
@@ -67,7 +69,8 @@ module selt_eth_reg_master (
     .rd_in_flight (issued),
     .rd_active    (),
     .rd_abort     (),
-    .rd_count     ()
+    .rd_count     (),
+    .rd_active_next ()
   );
 
   selt_fifo_async #(.WIDTH(33), .DEPTH(2)) response_fifo (
@@ -80,6 +83,8 @@ module selt_eth_reg_master (
     .wr_active    (),
     .wr_abort     (),
     .wr_count     (),
+    .wr_ready_next  (),
+    .wr_active_next (),
     .rd_clk       (tx_clk),
     .rd_rst_n     (tx_rst_n),
     .rd_valid     (rsp_valid),
@@ -88,7 +93,8 @@ module selt_eth_reg_master (
     .rd_in_flight (waiting),
     .rd_active    (response_active),
     .rd_abort     (response_abort),
-    .rd_count     ()
+    .rd_count     (),
+    .rd_active_next ()
   );
 
   // The command waits in a register beside the request FIFO, so the

@@ -18,6 +18,9 @@ module selt_fifo_async #(
   output logic               wr_active,
   output logic               wr_abort,
   output logic [COUNT_W-1:0] wr_count,
+  // the values wr_ready and wr_active take at the next wr_clk edge
+  output logic               wr_ready_next,
+  output logic               wr_active_next,
 
   input  logic               rd_clk,
   input  logic               rd_rst_n,
@@ -27,7 +30,9 @@ module selt_fifo_async #(
   input  logic               rd_in_flight,
   output logic               rd_active,
   output logic               rd_abort,
-  output logic [COUNT_W-1:0] rd_count
+  output logic [COUNT_W-1:0] rd_count,
+  // the value rd_active takes at the next rd_clk edge
+  output logic               rd_active_next
 );
 
   localparam int SETTLE = SYNC_STAGES + 2;
@@ -63,17 +68,38 @@ module selt_fifo_async #(
   logic [SETTLE-1:0] wr_settle, rd_settle;
 
   // write side
-  selt_sync #(.STAGES(SYNC_STAGES), .RESET_VALUE(1'b0)) sync_rd_request (
-    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_request), .q (wr_acknowledge)
+  // The last stage of each status synchronizer is kept here, so that the
+  // value it takes at the next edge is at hand for wr_ready_next.
+  logic wr_acknowledge_early, wr_peer_acknowledge_early, wr_peer_busy_early;
+
+  selt_sync #(.STAGES(SYNC_STAGES - 1), .RESET_VALUE(1'b0)) sync_rd_request (
+    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_request), .q (wr_acknowledge_early)
   );
 
-  selt_sync #(.STAGES(SYNC_STAGES), .RESET_VALUE(1'b1)) sync_rd_acknowledge (
-    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_acknowledge), .q (wr_peer_acknowledge)
+  selt_sync #(.STAGES(SYNC_STAGES - 1), .RESET_VALUE(1'b1)) sync_rd_acknowledge (
+    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_acknowledge), .q (wr_peer_acknowledge_early)
   );
 
-  selt_sync #(.STAGES(SYNC_STAGES), .RESET_VALUE(1'b1)) sync_rd_busy (
-    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_busy), .q (wr_peer_busy)
+  selt_sync #(.STAGES(SYNC_STAGES - 1), .RESET_VALUE(1'b1)) sync_rd_busy (
+    .clk (wr_clk), .rst_n (wr_rst_n), .d (rd_busy), .q (wr_peer_busy_early)
   );
+
+  (* async_reg = "true" *) logic wr_status_stage_ack, wr_status_stage_peer_ack, wr_status_stage_peer_busy;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) begin
+      wr_status_stage_ack       <= 1'b0;
+      wr_status_stage_peer_ack  <= 1'b1;
+      wr_status_stage_peer_busy <= 1'b1;
+    end else begin
+      wr_status_stage_ack       <= wr_acknowledge_early;
+      wr_status_stage_peer_ack  <= wr_peer_acknowledge_early;
+      wr_status_stage_peer_busy <= wr_peer_busy_early;
+    end
+
+  assign wr_acknowledge      = wr_status_stage_ack;
+  assign wr_peer_acknowledge = wr_status_stage_peer_ack;
+  assign wr_peer_busy        = wr_status_stage_peer_busy;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
@@ -98,7 +124,8 @@ module selt_fifo_async #(
     else if (wr_clear) wr_settle <= '0;
     else               wr_settle <= {wr_settle[SETTLE-2:0], 1'b1};
 
-  assign wr_active = wr_settle[SETTLE-1];
+  assign wr_active      = wr_settle[SETTLE-1];
+  assign wr_active_next = ~wr_clear & wr_settle[SETTLE-2];
 
   // read side
   selt_sync #(.STAGES(SYNC_STAGES), .RESET_VALUE(1'b0)) sync_wr_request (
@@ -136,7 +163,8 @@ module selt_fifo_async #(
     else if (rd_clear) rd_settle <= '0;
     else               rd_settle <= {rd_settle[SETTLE-2:0], 1'b1};
 
-  assign rd_active = rd_settle[SETTLE-1];
+  assign rd_active      = rd_settle[SETTLE-1];
+  assign rd_active_next = ~rd_clear & rd_settle[SETTLE-2];
 
   // ----------------------------------------------------------------
   // Write pointer
@@ -163,18 +191,27 @@ module selt_fifo_async #(
   // The abort test uses a registered level too; the pointers it compares
   // are frozen by then.
   logic wr_space, wr_stored_any;
+  logic wr_busy_next, wr_clear_next, wr_space_next;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
       wr_space      <= 1'b0;
       wr_stored_any <= 1'b0;
     end else begin
-      wr_space      <= (wr_pointer - wr_peer_pointer) < COUNT_W'(DEPTH - 1);
+      wr_space      <= wr_space_next;
       wr_stored_any <= (wr_pointer != wr_peer_pointer);
     end
 
   assign wr_level        = wr_pointer - wr_peer_pointer;
   assign wr_ready        = wr_active & ~wr_clear & wr_space;
+
+  // The next value of wr_ready, from the next values of its terms, so a
+  // client far from this side can keep an exact registered copy of the
+  // ready (tests/formal/fifo_abort_props.sv proves copy and ready equal).
+  assign wr_busy_next  = wr_busy & ~(~wr_pending & wr_request & wr_peer_acknowledge);
+  assign wr_clear_next = wr_busy_next | wr_acknowledge_early | wr_peer_acknowledge_early | wr_peer_busy_early;
+  assign wr_space_next = (wr_pointer - wr_peer_pointer) < COUNT_W'(DEPTH - 1);
+  assign wr_ready_next = wr_active_next & ~wr_clear_next & wr_space_next;
   assign wr_count        = (wr_active & ~wr_clear) ? wr_level : COUNT_W'(DEPTH);
   assign wr_enable       = wr_valid & wr_ready;
 

@@ -121,6 +121,8 @@ module selt_mem_arbiter #(
     .wr_active    (trace_core_active),
     .wr_abort     (trace_abort),
     .wr_count     (trace_count),
+    .wr_ready_next  (),
+    .wr_active_next (),
     .rd_clk       (clk),
     .rd_rst_n     (rst_n),
     .rd_valid     (trace_word_valid),
@@ -129,7 +131,8 @@ module selt_mem_arbiter #(
     .rd_in_flight (1'b0),
     .rd_active    (trace_mem_active),
     .rd_abort     (),
-    .rd_count     (trace_stored)
+    .rd_count     (trace_stored),
+    .rd_active_next ()
   );
 
   // mem_clk side: bursts of what is stored, up to 256 words and never

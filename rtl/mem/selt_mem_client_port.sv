@@ -60,6 +60,7 @@ module selt_mem_client_port #(
   logic                 cross_push, cross_ready, cross_valid, cross_take;
   logic [15:0]          cross_word, cross_data;
   logic                 client_in_flight;
+  logic                 request_ready_next, request_active_next, write_active_next, read_active_next;
 
   selt_fifo_async #(.WIDTH (REQUEST_W), .DEPTH (REQ_DEPTH), .SYNC_STAGES (SYNC_STAGES)) request_fifo (
     .wr_clk       (clk),
@@ -71,6 +72,8 @@ module selt_mem_client_port #(
     .wr_active    (request_active),
     .wr_abort     (request_abort),
     .wr_count     (),
+    .wr_ready_next  (request_ready_next),
+    .wr_active_next (request_active_next),
     .rd_clk       (mem_clk),
     .rd_rst_n     (mem_rst_n),
     .rd_valid     (request_valid),
@@ -79,7 +82,8 @@ module selt_mem_client_port #(
     .rd_in_flight (1'b0),
     .rd_active    (request_mem_active),
     .rd_abort     (),
-    .rd_count     ()
+    .rd_count     (),
+    .rd_active_next ()
   );
 
   selt_fifo_async #(.WIDTH (16), .DEPTH (WR_DEPTH), .SYNC_STAGES (SYNC_STAGES)) write_fifo (
@@ -92,6 +96,8 @@ module selt_mem_client_port #(
     .wr_active    (write_active),
     .wr_abort     (write_abort),
     .wr_count     (),
+    .wr_ready_next  (),
+    .wr_active_next (write_active_next),
     .rd_clk       (mem_clk),
     .rd_rst_n     (mem_rst_n),
     .rd_valid     (write_word_valid),
@@ -100,7 +106,8 @@ module selt_mem_client_port #(
     .rd_in_flight (1'b0),
     .rd_active    (write_mem_active),
     .rd_abort     (),
-    .rd_count     (write_stored)
+    .rd_count     (write_stored),
+    .rd_active_next ()
   );
 
   // Read words wait in a block RAM on the mem_clk side and cross through
@@ -116,6 +123,8 @@ module selt_mem_client_port #(
     .wr_active    (read_mem_active),
     .wr_abort     (),
     .wr_count     (),
+    .wr_ready_next  (),
+    .wr_active_next (),
     .rd_clk       (clk),
     .rd_rst_n     (rst_n),
     .rd_valid     (cross_valid),
@@ -124,7 +133,8 @@ module selt_mem_client_port #(
     .rd_in_flight (client_in_flight),
     .rd_active    (read_active),
     .rd_abort     (read_abort),
-    .rd_count     ()
+    .rd_count     (),
+    .rd_active_next (read_active_next)
   );
 
   // ================================================================
@@ -194,8 +204,32 @@ module selt_mem_client_port #(
   // ready leaves out the three crossings' status. A request taken in the
   // first cycle of a clear is the same as one taken a cycle earlier, and
   // the clear discards it with the request queue.
-  assign client_active = request_active & write_active & read_active;
-  assign req_ready     = request_ready & accept_room;
+  //
+  // The crossings' status flags sit beside their storage, next to the
+  // memory system. The client side uses registered copies of them, loaded
+  // from the values the flags take at the next edge, so each copy equals
+  // its flag in every cycle and the client logic starts at a flip-flop of
+  // its own. The copies are compared with the flags in every simulation.
+  logic client_active_copy, request_ready_copy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      client_active_copy <= 1'b0;
+      request_ready_copy <= 1'b0;
+    end else begin
+      client_active_copy <= request_active_next & write_active_next & read_active_next;
+      request_ready_copy <= request_ready_next;
+    end
+
+  assign client_active = client_active_copy;
+  assign req_ready     = request_ready_copy & accept_room;
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && (client_active_copy !== (request_active & write_active & read_active)
+                  || request_ready_copy !== request_ready))
+      $error("selt_mem_client_port: registered crossing status differs from the crossings at %0t", $time);
+`endif
   assign request_push  = req_valid & req_ready;
   assign wr_ready      = write_ready & client_active & ((write_owed != '0) | pushed_words);
   assign write_push    = wr_valid & wr_ready;

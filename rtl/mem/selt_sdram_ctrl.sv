@@ -74,6 +74,12 @@ module selt_sdram_ctrl #(
 
   localparam int WAIT_W = $clog2(INIT_CYCLES + 1);
 
+  // A reset after the first initialization can leave a row open, and the
+  // power-up wait would keep it open beyond tRAS(max). Such a reset closes
+  // every bank early in the wait, T_WR + 6 cycles after it ends, with DQM
+  // high since the reset; the wait then only repeats the power-up delay.
+  localparam int CLOSE_AT = INIT_CYCLES - T_WR - 6;
+
   typedef enum logic [3:0] {
     S_POWER_UP, S_INIT_PRECHARGE, S_INIT_REFRESH, S_INIT_MODE, S_IDLE,
     S_ROW_WAIT, S_BURST, S_TERMINATE, S_PRECHARGE, S_NEXT_ROW, S_READY
@@ -84,6 +90,8 @@ module selt_sdram_ctrl #(
   logic [3:0]         since_active;
   logic [3:0]         recovery;
   logic [1:0]         init_refreshes;
+  logic               warm;
+  logic               close_rows;
 
   // ----------------------------------------------------------------
   // Refresh timer
@@ -147,6 +155,16 @@ module selt_sdram_ctrl #(
   // ----------------------------------------------------------------
   // Command sequencer
   // ----------------------------------------------------------------
+  // warm is set by the first initialization and kept through resets; the
+  // configuration clears it, so the true power-up issues no command
+  // before its wait.
+  initial warm = 1'b0;
+
+  always_ff @(posedge clk)
+    if (init_done) warm <= 1'b1;
+
+  assign close_rows = (state == S_POWER_UP) && warm && (wait_count == WAIT_W'(CLOSE_AT));
+
   logic [2:0]  command;
   logic [1:0]  bank;
   logic [12:0] address;
@@ -268,6 +286,12 @@ module selt_sdram_ctrl #(
     read_last = 1'b0;
 
     case (state)
+      S_POWER_UP:
+        if (close_rows) begin
+          command     = PRECHARGE;
+          address[10] = 1'b1;
+        end
+
       S_INIT_PRECHARGE: begin
         command     = PRECHARGE;
         address[10] = 1'b1;
@@ -344,7 +368,7 @@ module selt_sdram_ctrl #(
       sdram_dq_drive <= 1'b0;
     end else begin
       sdram_cke                                  <= 1'b1;
-      sdram_cs_n                                 <= (state == S_POWER_UP);
+      sdram_cs_n                                 <= (state == S_POWER_UP) && !close_rows;
       {sdram_ras_n, sdram_cas_n, sdram_we_n}     <= command;
       sdram_ba                                   <= bank;
       sdram_a                                    <= address;

@@ -20,9 +20,9 @@ module fifo_abort_props (
 
   selt_fifo_async #(.WIDTH(4), .DEPTH(2)) dut (
     .wr_clk, .wr_rst_n, .wr_valid, .wr_ready, .wr_data, .wr_in_flight,
-    .wr_active, .wr_abort, .wr_count (),
+    .wr_active, .wr_abort, .wr_count (), .wr_ready_next (), .wr_active_next (),
     .rd_clk, .rd_rst_n, .rd_valid, .rd_ready, .rd_data, .rd_in_flight,
-    .rd_active, .rd_abort, .rd_count ()
+    .rd_active, .rd_abort, .rd_count (), .rd_active_next ()
   );
 
   // start from both sides in reset

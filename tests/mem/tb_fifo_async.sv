@@ -37,6 +37,7 @@ module tb_fifo_async;
   logic               rd_valid, rd_ready, rd_in_flight, rd_active, rd_abort;
   logic [WIDTH-1:0]   wr_data, rd_data;
   logic [COUNT_W-1:0] wr_count, rd_count;
+  logic               wr_ready_next, wr_active_next, rd_active_next;
 
   selt_fifo_async #(.WIDTH (WIDTH), .DEPTH (DEPTH)) dut (.*);
 
