@@ -2414,7 +2414,16 @@ and DQM high while the controller is in reset, and DQM stays high until
 the mode register is loaded. A full-page write burst that a reset cuts
 short is not ended by the reset and resumes when CKE returns, so it writes
 nothing more and the PRECHARGE ALL comes at least tWR after its last
-written word. The power-up wait issues no refresh, so the SDRAM contents
+written word.
+
+A reset can arrive while a row is open, and the 200 us wait would keep it
+open beyond tRAS(max). A reset that follows a completed initialization
+therefore issues one PRECHARGE ALL T_WR + 6 cycles (8 cycles, 74 ns) after
+the reset ends, with DQM high since the reset, and then completes the wait
+and the whole sequence as above. The first initialization after
+configuration issues no command before its wait, because a flag that only
+configuration clears marks the controller as initialized. A reset held for
+longer than tRAS(max) is not covered. The power-up wait issues no refresh, so the SDRAM contents
 are not kept across a reset of mem_clk, and the stored-reference marks are
 cleared by it (interface, Section 2.4).
 
@@ -2746,6 +2755,20 @@ cycle to each status and pointer and lets the placer put it beside the
 logic it feeds. Every ``selt_fifo_async`` decodes the gray pointer that
 it receives with one XOR reduction per bit, which synthesis maps to a
 shallow tree rather than one chain through all bits.
+
+The status flags of a crossing sit beside its storage, which is next to
+the memory system, and the client logic of the host port sits across the
+die. Each ``selt_fifo_async`` therefore gives the values that its write
+ready, write active and read active flags take at the next edge of their
+clock (``wr_ready_next``, ``wr_active_next``, ``rd_active_next``). The
+client port loads a register of its own clock from them, one for the
+request crossing's ready and one for the three crossings' active flags
+together, and its ``req_ready``, ``rd_valid``, ``wr_ready``, counters and
+output registers use these copies. A copy equals its flag in every cycle,
+so the port's behaviour is unchanged and only the long route moves in
+front of a register. The next-value outputs need the last stage of each
+write-side status synchronizer inside the FIFO, so ``SYNC_STAGES`` must
+be at least 2.
 
 15 Host Port
 ============

@@ -158,8 +158,25 @@ top-run = \
 top-smoke: engine-vectors $(TOPBENCH_SIM)
 	$(call top-run,$(ENGINE_BUILD)/short,,1200)
 
+# The full form runs as separate simulations side by side: the echo runs
+# with the noise run of every port, and each other noise case alone from
+# reset. Every part must pass.
+TOP_FULL_CASES := transient reference abort lost link-reset eth-reset mem-reset core-reset diagnostics
+TOP_FULL_JOBS  ?= 4
+
 top-full: engine-vectors-full $(TOPBENCH_SIM)
-	$(call top-run,$(ENGINE_BUILD)/full,+full +all_ethernet,36000)
+	rm -f $(ENGINE_BUILD)/full/top.log $(ENGINE_BUILD)/full/top_*.log
+	printf '%s\n' echo $(TOP_FULL_CASES) | xargs -P $(TOP_FULL_JOBS) -I {} sh -c ' \
+	  if [ {} = echo ]; then options="+full +all_ethernet +noise_case=every"; log=top.log; \
+	  else options="+noise_full +noise_case={}"; log=top_{}.log; fi; \
+	  timeout 36000 $(TOPBENCH_SIM) +vectors=$(ENGINE_BUILD)/full $(TOPBENCH_PLL) $$options \
+	    > $(ENGINE_BUILD)/full/$$log 2>&1' || true
+	status=0; for part in echo $(TOP_FULL_CASES); do \
+	  log=$(ENGINE_BUILD)/full/top_$$part.log; [ $$part = echo ] && log=$(ENGINE_BUILD)/full/top.log; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log 2>/dev/null | tail -1); \
+	  echo "top-full $$part: $${result:-no result}"; \
+	  grep -Eq $(BENCH_PASS) $$log 2>/dev/null || status=1; \
+	done; exit $$status
 
 top-selftest: engine-vectors $(TOPBENCH_SIM)
 	timeout 1200 $(TOPBENCH_SIM) +vectors=$(ENGINE_BUILD)/short $(TOPBENCH_PLL) +bad \
