@@ -2420,12 +2420,18 @@ A reset can arrive while a row is open, and the 200 us wait would keep it
 open beyond tRAS(max). A reset that follows a completed initialization
 therefore issues one PRECHARGE ALL T_WR + 6 cycles (8 cycles, 74 ns) after
 the reset ends, with DQM high since the reset, and then completes the wait
-and the whole sequence as above. The first initialization after
+and the whole sequence as above. The cycles are counted from the first
+mem_clk edge at which the controller is out of reset to the edge that
+registers the command at its outputs. The first initialization after
 configuration issues no command before its wait, because a flag that only
 configuration clears marks the controller as initialized. A reset held for
-longer than tRAS(max) is not covered. The power-up wait issues no refresh, so the SDRAM contents
-are not kept across a reset of mem_clk, and the stored-reference marks are
-cleared by it (interface, Section 2.4).
+longer than tRAS(max) is not covered. The controller testbench sets the
+tRAS(max) of its SDRAM model to 2.6 us, above the 259 cycles (2.40 us) for
+which the longest burst holds its row and below the shortened power-up
+wait of 300 cycles (2.78 us), so a row that a reset leaves open through
+the wait is flagged. The power-up wait issues no refresh, so the SDRAM
+contents are not kept across a reset of mem_clk, and the stored-reference
+marks are cleared by it (interface, Section 2.4).
 
 A burst of N words in one row takes the following cycles, counted from the
 ACTIVE command. Writes and reads have the same pattern.

@@ -49,8 +49,8 @@ MEM_BENCHES := fifo16 fifo512 model ctrl system
 # clean runs, then one run per planted fault, which must be caught
 MEM_RUNS := fifo16.seed1 fifo16.seed2 fifo16.seed3 fifo512.seed1 fifo512.seed2 model.seed1 ctrl.seed1 ctrl.seed2 \
             system.seed1 \
-            $(foreach f,1 2 3 4 5 6 7 8,fifo16.seed4.fault$(f)) \
-            $(foreach f,1 2 3 4 5 6,ctrl.seed1.fault$(f)) \
+            $(foreach f,1 2 3 4 5 6 7 8 9,fifo16.seed4.fault$(f)) \
+            $(foreach f,1 2 3 4 5 6 7 8,ctrl.seed1.fault$(f)) \
             $(foreach f,1 2 3 4 5 6 7 8 9 10,system.seed1.fault$(f))
 
 MEM_LOGS := $(foreach run,$(MEM_RUNS),$(MEM_BUILD)/logs/$(run).log)

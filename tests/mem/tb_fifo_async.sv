@@ -53,6 +53,7 @@ module tb_fifo_async;
     void'($urandom(seed));
     if (fault == 2) force dut.rd_zero = 1'b0;
     if (fault == 3) force dut.rd_abort = 1'b0;
+    if (fault == 9) force dut.wr_ready_next = dut.wr_ready;
   end
 
   logic inject = 1'b0;
@@ -67,9 +68,10 @@ module tb_fifo_async;
   // ----------------------------------------------------------------
   // Check bookkeeping
   // ----------------------------------------------------------------
-  typedef enum int {ORDER, LOSS, SPURIOUS, RESET_READY, FIRST_CYCLE, DRAIN, LIVENESS, CHECKS} check_t;
+  typedef enum int {ORDER, LOSS, SPURIOUS, RESET_READY, FIRST_CYCLE, DRAIN, LIVENESS, COPY, CHECKS} check_t;
   string check_name [CHECKS] = '{"order and staleness", "abort on lost transfer", "no spurious abort",
-                                 "not ready in reset", "first cycle after reset", "drain", "liveness"};
+                                 "not ready in reset", "first cycle after reset", "drain", "liveness",
+                                 "registered flag copies"};
   int    evaluated  [CHECKS];
   int    violations [CHECKS];
 
@@ -268,6 +270,36 @@ module tb_fifo_async;
       note(FIRST_CYCLE, !observed_rd_valid && rd_ready, "read valid in the first cycle after reset");
     rd_rst_previous = rd_rst_n;
   end
+
+  // ----------------------------------------------------------------
+  // Registered copies of the flags
+  // ----------------------------------------------------------------
+  // Each copy is loaded from the next value and reset with its side, as
+  // a client does, and is compared with its flag in the middle of every
+  // cycle of its clock.
+  logic wr_ready_copy, wr_active_copy, rd_active_copy;
+
+  always @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) begin
+      wr_ready_copy  <= 1'b0;
+      wr_active_copy <= 1'b0;
+    end else begin
+      wr_ready_copy  <= wr_ready_next;
+      wr_active_copy <= wr_active_next;
+    end
+
+  always @(posedge rd_clk or negedge rd_rst_n)
+    if (!rd_rst_n) rd_active_copy <= 1'b0;
+    else           rd_active_copy <= rd_active_next;
+
+  always @(negedge wr_clk)
+    note(COPY, wr_ready_copy === wr_ready && wr_active_copy === wr_active,
+         $sformatf("write side copies ready %b active %b, flags %b %b (reset %b)",
+                   wr_ready_copy, wr_active_copy, wr_ready, wr_active, wr_rst_n));
+
+  always @(negedge rd_clk)
+    note(COPY, rd_active_copy === rd_active,
+         $sformatf("read side copy active %b, flag %b (reset %b)", rd_active_copy, rd_active, rd_rst_n));
 
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");

@@ -10,6 +10,13 @@ module tb_sdram_ctrl;
 
   localparam int HALF_PERIOD = 4630;
   localparam int BOARD_DELAY = 800;
+  localparam int INIT_CYCLES = 300;
+  localparam int T_WR        = 2;
+
+  // The longest burst holds its row 259 cycles (2.40 us) and the power-up
+  // wait alone lasts 2.78 us, so a tRAS(max) between the two flags a row
+  // that a reset leaves open through the wait.
+  localparam longint T_RAS_MAX = 2_600_000;
 
   // ----------------------------------------------------------------
   // Clocks
@@ -53,7 +60,7 @@ module tb_sdram_ctrl;
   logic [12:0] c_a;
   logic [15:0] c_dq_out, c_dq_in;
 
-  selt_sdram_ctrl #(.INIT_CYCLES (300)) dut (
+  selt_sdram_ctrl #(.INIT_CYCLES (INIT_CYCLES), .T_WR (T_WR)) dut (
     .clk (mem_clk), .rst_n (rst_n),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_len, .cmd_tag,
     .wr_take, .wr_tag, .wr_data, .wr_mask,
@@ -87,7 +94,7 @@ module tb_sdram_ctrl;
   assign #(BOARD_DELAY) {m_clk, m_cke, m_cs_n, m_ras_n, m_cas_n, m_we_n, m_ba, m_a, m_dqm} =
                         {p_clk, p_cke, p_cs_n, p_ras_n, p_cas_n, p_we_n, p_ba, p_a, p_dqm};
 
-  selt_sdram_model #(.T_POWER_UP (2_000_000), .T_BOARD (BOARD_DELAY)) sdram (
+  selt_sdram_model #(.T_POWER_UP (2_000_000), .T_RAS_MAX (T_RAS_MAX), .T_BOARD (BOARD_DELAY)) sdram (
     .clk (m_clk), .cke (m_cke), .cs_n (m_cs_n), .ras_n (m_ras_n), .cas_n (m_cas_n), .we_n (m_we_n),
     .ba (m_ba), .a (m_a), .dqm (m_dqm), .dq (dq_bus)
   );
@@ -95,9 +102,11 @@ module tb_sdram_ctrl;
   // ----------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------
-  typedef enum int {DATA, TIMING, REFRESH, COMPLETE, THROUGHPUT, RESET, CHECKS} check_t;
+  typedef enum int {DATA, TIMING, REFRESH, COMPLETE, THROUGHPUT, RESET, RESET_READ, POWER_UP, CLOSE, INIT_MASK,
+                    CHECKS} check_t;
   string check_name [CHECKS] = '{"read data", "model timing", "refresh under load", "burst completion", "throughput",
-                                 "reset in a write"};
+                                 "reset in a write", "reset in a read", "power-up quiet", "warm reset close",
+                                 "DQM high to mode load"};
   int    evaluated  [CHECKS];
   int    violations [CHECKS];
 
@@ -108,6 +117,64 @@ module tb_sdram_ctrl;
       if (violations[check] <= 3) $display("FAIL %s: %s at %0t", check_name[check], message, $time);
     end
   endfunction
+
+  // ----------------------------------------------------------------
+  // Commands across each initialization
+  // ----------------------------------------------------------------
+  // Edges are counted from the first mem_clk edge at which the controller
+  // is out of reset, and a command is dated by the edge that registers it
+  // on the controller outputs. The first initialization after
+  // configuration must stay quiet for the whole wait. Every later one
+  // must close the banks once, at edge 1 + T_WR + 6, and nothing else.
+  localparam logic [2:0] PRECHARGE = 3'b010;
+  localparam logic [2:0] LOAD_MODE = 3'b000;
+  localparam int         CLOSE_EDGE = 1 + T_WR + 6;
+
+  int edges_out_of_reset = 0;
+  bit initialized        = 1'b0;
+  bit in_init            = 1'b0;
+  bit init_warm;
+  int wait_commands;
+
+  always @(posedge mem_clk)
+    if (!rst_n) edges_out_of_reset <= 0;
+    else        edges_out_of_reset <= edges_out_of_reset + 1;
+
+  always @(negedge mem_clk) begin
+    automatic logic [2:0] command = {c_ras_n, c_cas_n, c_we_n};
+    automatic bit         issued  = !c_cs_n && c_cke;
+    automatic int         edge_k  = edges_out_of_reset;
+
+    if (!rst_n) begin
+      if (!in_init) begin
+        in_init       = 1'b1;
+        init_warm     = initialized;
+        wait_commands = 0;
+      end
+      note(INIT_MASK, !c_cke && c_dqm == 2'b11, $sformatf("CKE %b DQM %b in reset", c_cke, c_dqm));
+    end else if (in_init) begin
+      note(INIT_MASK, c_dqm == 2'b11, $sformatf("DQM %b at edge %0d of the initialization", c_dqm, edge_k));
+
+      if (issued && edge_k <= INIT_CYCLES) begin
+        wait_commands++;
+        if (!init_warm)
+          note(POWER_UP, 1'b0, $sformatf("command %b at edge %0d of the first power-up wait", command, edge_k));
+        else
+          note(CLOSE, wait_commands == 1 && command == PRECHARGE && c_a[10] && c_dqm == 2'b11 && edge_k == CLOSE_EDGE,
+               $sformatf("command %b A10 %b DQM %b at edge %0d, expected PRECHARGE ALL with DQM high at edge %0d",
+                         command, c_a[10], c_dqm, edge_k, CLOSE_EDGE));
+      end
+
+      if (edge_k == INIT_CYCLES) begin
+        if (!init_warm) note(POWER_UP, wait_commands == 0, $sformatf("%0d commands in the wait", wait_commands));
+        else            note(CLOSE, wait_commands == 1, $sformatf("%0d commands in the wait, expected 1", wait_commands));
+      end
+
+      if (issued && command == LOAD_MODE) in_init = 1'b0;
+    end
+
+    if (init_done) initialized = 1'b1;
+  end
 
   // ----------------------------------------------------------------
   // Reference memory and traffic
@@ -200,7 +267,10 @@ module tb_sdram_ctrl;
   longint busy_start, busy_cycles;
   int     refreshes_before;
 
+  // Fault 8 marks the controller initialized from configuration, fault 7
+  // keeps it cold through the later resets, as before the early close.
   initial begin
+    if (fault == 8) force dut.warm = 1'b1;
     repeat (4) @(posedge mem_clk);
     rst_source_n = 1'b1;
     wait (init_done);
@@ -242,7 +312,9 @@ module tb_sdram_ctrl;
          $sformatf("%0d of %0d read bursts returned, %0d words missing", read_bursts_done, read_bursts_issued,
                    read_expected_address.size()));
 
+    if (fault == 7) force dut.warm = 1'b0;
     reset_in_write();
+    reset_in_read();
     measure_throughput();
 
     note(TIMING, sdram.error_total() == 0, $sformatf("%0d model violations", sdram.error_total()));
@@ -267,12 +339,14 @@ module tb_sdram_ctrl;
     int          new_words = 0;
     int          changed   = 0;
     int          twr_before;
+    int          errors_before;
 
     issue(1'b1, CUT_ROW, 256);
     issue(1'b1, CUT_ROW + 256, 256);
     @(negedge mem_clk iff (!burst_active && write_queue.size() == 0));
     for (int i = 0; i < 512; i++) old_word[i] = reference[CUT_ROW + i];
-    twr_before = sdram.errors[9];
+    twr_before    = sdram.errors[9];
+    errors_before = sdram.error_total();
 
     for (int i = 0; i < 256; i++) begin
       new_word[i] = 16'($urandom);
@@ -294,6 +368,7 @@ module tb_sdram_ctrl;
     // controller did before.
     #2000 rst_source_n = 1'b0;
     if (fault == 6) force dut.mask = 2'b00;
+    note(RESET, sdram.bank_open[CUT_ROW[10:9]], "row not open at the reset");
     repeat (3) @(posedge mem_clk);
     #1000 rst_source_n = 1'b1;
     @(negedge mem_clk);
@@ -314,9 +389,50 @@ module tb_sdram_ctrl;
     note(RESET, new_words > 0 && new_words < 256, $sformatf("%0d new words, expected part of the burst", new_words));
     note(RESET, sdram.errors[9] == twr_before,
          $sformatf("%0d tWR violations across the reset", sdram.errors[9] - twr_before));
+    note(RESET, sdram.error_total() == errors_before,
+         $sformatf("%0d model violations across the reset", sdram.error_total() - errors_before));
 
     // the first bursts after the reset read the row back
     issue(1'b0, CUT_ROW, 256);
+    issue(1'b0, CUT_ROW + 256, 256);
+    @(negedge mem_clk iff (!burst_active && read_expected_address.size() == 0));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Reset in the middle of a read burst
+  // ----------------------------------------------------------------
+  // A 256-word read of the same row is cut after a random number of
+  // words. The row must keep its data, and the row left open must be
+  // closed before tRAS(max).
+  task automatic reset_in_read();
+    int cut = $urandom_range(200, 20);
+    int start_words;
+    int errors_before;
+    int changed = 0;
+
+    errors_before = sdram.error_total();
+    start_words   = words_read;
+    issue(1'b0, CUT_ROW + 256, 256);
+    @(negedge mem_clk iff (words_read - start_words >= cut));
+
+    #2000 rst_source_n = 1'b0;
+    note(RESET_READ, sdram.bank_open[CUT_ROW[10:9]], "row not open at the reset");
+    repeat ($urandom_range(12, 1)) @(posedge mem_clk);
+    #1000 rst_source_n = 1'b1;
+    @(negedge mem_clk);
+    read_expected_address.delete();
+    read_expected_data.delete();
+    rd_last_expected.delete();
+    wait (init_done);
+    repeat (4) @(negedge mem_clk);
+
+    for (int i = 0; i < 512; i++) if (sdram.peek(CUT_ROW + i) !== reference[CUT_ROW + i]) changed++;
+    $display("reset in a read: cut after %0d of 256 words, %0d words changed in the row",
+             words_read - start_words, changed);
+    note(RESET_READ, changed == 0, $sformatf("%0d words changed by a cut read", changed));
+    note(RESET_READ, sdram.error_total() == errors_before,
+         $sformatf("%0d model violations across the reset", sdram.error_total() - errors_before));
+
     issue(1'b0, CUT_ROW + 256, 256);
     @(negedge mem_clk iff (!burst_active && read_expected_address.size() == 0));
   endtask
