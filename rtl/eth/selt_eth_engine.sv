@@ -840,11 +840,16 @@ module selt_eth_engine
           burst_restart  <= 1'b1;
           tx_ready_words <= '0;
 
+          // The length of a kept reply is loaded on every decision, because
+          // no frame is on the wire here and every other reply loads its own
+          // length before it starts. This keeps the sequence compare off
+          // the load.
+          tx_payload_words <= kept_words;
+
           if (!session_match) begin
             state <= state_t'(request_ok ? EARLY_HEADER : NEXT_ITEM);
           end else if (sequence_delta == 16'd0) begin
-            tx_payload_words <= kept_words;
-            state            <= SEND;
+            state <= SEND;
           end else if (!sequence_delta[15]) begin
             state <= state_t'(request_ok ? EARLY_HEADER : NEXT_ITEM);
           end else begin
