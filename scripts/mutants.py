@@ -264,6 +264,8 @@ def run_baseline(check, timeout, build):
     tree = Path(build) / "mutants" / ("clean-" + check)
     copy_tree(tree)
     status = run_check(tree, check, timeout)
+    if status is None:
+        return False, "clean tree {} timed out after {} s".format(check, timeout)
     return status == 0, "clean tree {} {}".format(
         check, "passes" if status == 0 else "FAILS ({})".format(tree / "check.log"))
 

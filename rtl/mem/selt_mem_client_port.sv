@@ -45,6 +45,14 @@ module selt_mem_client_port #(
 
   localparam int REQUEST_W = 1 + 24 + 9;
 
+  // The client side takes its reset through a synchronizer of its own,
+  // because the client reset comes from across the die and its release
+  // would otherwise reach the crossings next to the memory system within
+  // one client cycle.
+  logic client_rst_n;
+
+  selt_reset_sync client_reset (.clk (clk), .rst_in_n (rst_n), .rst_out_n (client_rst_n));
+
   // ================================================================
   // Crossings
   // ================================================================
@@ -64,7 +72,7 @@ module selt_mem_client_port #(
 
   selt_fifo_async #(.WIDTH (REQUEST_W), .DEPTH (REQ_DEPTH), .SYNC_STAGES (SYNC_STAGES)) request_fifo (
     .wr_clk       (clk),
-    .wr_rst_n     (rst_n),
+    .wr_rst_n     (client_rst_n),
     .wr_valid     (request_push),
     .wr_ready     (request_ready),
     .wr_data      ({req_write, req_addr, req_len}),
@@ -88,7 +96,7 @@ module selt_mem_client_port #(
 
   selt_fifo_async #(.WIDTH (16), .DEPTH (WR_DEPTH), .SYNC_STAGES (SYNC_STAGES)) write_fifo (
     .wr_clk       (clk),
-    .wr_rst_n     (rst_n),
+    .wr_rst_n     (client_rst_n),
     .wr_valid     (write_push),
     .wr_ready     (write_ready),
     .wr_data      (wr_data),
@@ -126,7 +134,7 @@ module selt_mem_client_port #(
     .wr_ready_next  (),
     .wr_active_next (),
     .rd_clk       (clk),
-    .rd_rst_n     (rst_n),
+    .rd_rst_n     (client_rst_n),
     .rd_valid     (cross_valid),
     .rd_ready     (cross_take),
     .rd_data      (cross_data),
@@ -159,8 +167,8 @@ module selt_mem_client_port #(
   logic        pushed_words;
   logic [10:0] length_less, length_limit;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) begin
       pushed       <= 1'b0;
       pushed_write <= 1'b0;
       pushed_len   <= '0;
@@ -196,8 +204,8 @@ module selt_mem_client_port #(
 
   assign writes_open_all = writes_open + 3'(pushed && pushed_write);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) accept_room <= 1'b0;
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) accept_room <= 1'b0;
     else        accept_room <= client_active & (writes_open_all < 3'd6) & (read_expected <= read_limit);
 
   // The room flag already holds the last cycle's client_active, so the
@@ -212,8 +220,8 @@ module selt_mem_client_port #(
   // its own. The copies are compared with the flags in every simulation.
   logic client_active_copy, request_ready_copy;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) begin
       client_active_copy <= 1'b0;
       request_ready_copy <= 1'b0;
     end else begin
@@ -225,8 +233,8 @@ module selt_mem_client_port #(
   assign req_ready     = request_ready_copy & accept_room;
 
 `ifndef SYNTHESIS
-  always @(posedge clk or negedge rst_n)
-    if (rst_n && (client_active_copy !== (request_active & write_active & read_active)
+  always @(posedge clk or negedge client_rst_n)
+    if (client_rst_n && (client_active_copy !== (request_active & write_active & read_active)
                   || request_ready_copy !== request_ready))
       $error("selt_mem_client_port: registered crossing status differs from the crossings at %0t", $time);
 `endif
@@ -239,17 +247,17 @@ module selt_mem_client_port #(
   // write completions come back as a toggle
   logic write_done_toggle;
 
-  selt_sync sync_write_done (.clk (clk), .rst_n (rst_n), .d (write_done_toggle), .q (write_done_seen));
+  selt_sync sync_write_done (.clk (clk), .rst_n (client_rst_n), .d (write_done_toggle), .q (write_done_seen));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) write_done_previous <= 1'b0;
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) write_done_previous <= 1'b0;
     else        write_done_previous <= write_done_seen;
 
   assign write_done = write_done_seen ^ write_done_previous;
 
   // transfers in flight
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) begin
       read_expected <= '0;
       write_owed    <= '0;
       writes_open   <= '0;
@@ -264,8 +272,8 @@ module selt_mem_client_port #(
     end
 
   // one abort per clear, whichever crossing reports it first
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) begin
       abort      <= 1'b0;
       abort_sent <= 1'b0;
     end else begin
@@ -284,8 +292,8 @@ module selt_mem_client_port #(
   assign rd_valid   = out_valid & client_active;
   assign rd_data    = out_data;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!client_active) begin
