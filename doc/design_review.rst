@@ -743,13 +743,18 @@ until that test or run exists and passes.
        tRAS(max), because the sequence issues its first PRECHARGE ALL
        after the wait.
      - low
-     - Not fixed. A PRECHARGE ALL at the start of the power-up sequence
-       would close the bank within tRP. The SDRAM contents are not kept
-       across a memory reset in any case (specification 14.4).
-     - Top-level memory reset case (make top-noise-full on c3ab2a9): the
-       SDRAM model reports the tRAS violation and the case fails 2 checks
-       (runs/bench-noise-c3ab2a9.md).
-     - open
+     - A reset that follows a completed initialization issues PRECHARGE
+       ALL T_WR + 6 cycles after it ends, with DQM high, and then runs the
+       whole power-up sequence; the first power-up after configuration
+       stays quiet through its wait (specification 14.4).
+     - Controller bench (make mem-test): resets in a read and in a write
+       burst with the model's tRAS(max) below the shortened wait, the
+       close, the quiet first power-up and DQM checked; the old behaviour
+       planted as fault 7 is caught by 4 checks. Top-level memory reset
+       case (make top-noise-full on a77403b): 714 passed, 0 failed, with
+       no tRAS violation (2 checks failed on c3ab2a9,
+       runs/bench-noise-c3ab2a9.md).
+     - closed
 
 2 Changes to the Plan
 =====================
