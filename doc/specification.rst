@@ -3393,7 +3393,13 @@ and driven from a core_clk flop, so its assertion never glitches. The
 Ethernet reset is issued 4096 core cycles (75.9 us) after the response to
 its write, so the reply leaves the PHY first. Link resets stay in core_clk
 because each link synchronizes its own and sequences its PLL, edge clock
-and divider from it.
+and divider from it. Each memory client port passes its client's reset
+through one more synchronizer of the client clock, because the host port
+and the memory system sit at opposite ends of the top edge, and the
+release from the Ethernet domain's synchronizer reached the host port's
+crossings next to the memory system in 8.52 ns on seed 42 of a77403b
+against the 8.0 ns of eth_tx_clk (``runs/pnr-a77403b.md``). The client
+side of a port therefore leaves reset three cycles after its client.
 
 The following table gives what a reset of each domain alone does.
 
