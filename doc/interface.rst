@@ -475,7 +475,9 @@ The run then goes through these steps:
 4. Port by port in increasing order, STORE_REF(port, STANDARD) or
    STORE_MEAS(port) then CALIBRATE(port) is given to post-processing,
    each after the previous one has ended.
-5. ``BUSY`` falls and ``DONE`` is set.
+5. Once every write of the run has reached the SDRAM, ``BUSY`` falls and
+   ``DONE`` is set, so a host block read issued after ``DONE`` returns the
+   stored records.
 
 A noise run (``OPERATION`` = 2) clears the transmit enables of every
 port of every front end in step 1, starts the averagers in power mode in
@@ -513,7 +515,8 @@ Code  State        Step
 4     NEXT_PORT    step 4, choosing the next port
 5     ISSUE        step 4, command offered to post-processing
 6     WAIT_CMD     step 4, command running
-7     FINISH       step 5, one cycle, flags and ``DONE``
+7     FINISH       step 5, until the last write has reached the SDRAM,
+                   then flags and ``DONE``
 ===== ============ ========================================================
 
 3.2 Domain resets

@@ -3239,6 +3239,15 @@ port whose receive enable is clear is dropped at the start of every run
 (Section 21.10). The registers and the order of the steps are given in
 the interface document, Section 3.1.
 
+Post-processing ends a store command when the engine's memory client port
+has taken its last word, which can still wait in the port's write FIFO
+and in the SDRAM controller for several microseconds while the trace and
+the host share the SDRAM. The host's reads take another client port, so
+a read could overtake that word. The sequencer therefore ends a run only
+once the engine client port reports no write in flight (``wr_idle``, a
+write counts until its completion toggle of Section 14.8 has returned),
+and a memory reset, which aborts the writes, ends the wait as well.
+
 A front end that stops being ready while the sequencer waits for the
 settings, during the transient guard or while its ports are averaging,
 has those ports aborted at their averagers and removed from the run, and
@@ -4123,7 +4132,8 @@ through the front ends. The run goes through these steps:
    ``AVG_LOG2`` and the sequencer waits for all of them.
 4. Port by port in increasing order, STORE_NOISE(port) writes the noise
    record of Section 21.6 into the port's measurement slot.
-5. ``BUSY`` falls and ``DONE`` is set.
+5. Once the last record word has reached the SDRAM (Section 16.1),
+   ``BUSY`` falls and ``DONE`` is set.
 
 From the ``START`` of a noise run until ``BUSY`` falls the sequencer
 gives every lane the input shift ``NOISE_SHIFT`` (Section 21.3) on

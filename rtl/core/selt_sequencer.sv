@@ -28,6 +28,7 @@ module selt_sequencer #(
   input  logic [2:0]  fe_running,
   input  logic [2:0]  settings_current,
   input  logic        mem_in_reset,
+  input  logic        mem_writes_idle,
 
   // lanes and averagers
   output logic [1:0]  noise_shift,
@@ -432,18 +433,22 @@ module selt_sequencer #(
             end
           end
 
+        // The run ends only once the engine's last write has reached the
+        // SDRAM, so a host read that follows the done cannot overtake it.
         default: begin
           tx_run <= '0;
-          if (aborting) begin
-            error_set[ERR_ABORTED] <= 1'b1;
-            for (int p = 0; p < 12; p++)
-              if (active_ports[p] && !port_flags[p][FLAG_RESULT] && !port_noise_record[p])
-                port_flags[p][FLAG_ABORTED] <= 1'b1;
+          if (mem_writes_idle) begin
+            if (aborting) begin
+              error_set[ERR_ABORTED] <= 1'b1;
+              for (int p = 0; p < 12; p++)
+                if (active_ports[p] && !port_flags[p][FLAG_RESULT] && !port_noise_record[p])
+                  port_flags[p][FLAG_ABORTED] <= 1'b1;
+            end
+            active_ports <= '0;
+            noise_shift  <= '0;
+            done         <= 1'b1;
+            state        <= IDLE;
           end
-          active_ports <= '0;
-          noise_shift  <= '0;
-          done         <= 1'b1;
-          state        <= IDLE;
         end
       endcase
     end

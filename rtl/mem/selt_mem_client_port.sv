@@ -27,6 +27,7 @@ module selt_mem_client_port #(
   /* verilator lint_off SYMRSVDWORD */
   output logic        abort,
   /* verilator lint_on SYMRSVDWORD */
+  output logic        wr_idle,
 
   // mem_clk, towards the arbiter
   input  logic        mem_clk,
@@ -270,6 +271,13 @@ module selt_mem_client_port #(
       write_owed    <= write_owed + (write_push ? write_add_less : write_add);
       writes_open   <= writes_open_all - 3'(write_done && writes_open_all != '0);
     end
+
+  // no write accepted and not yet at the SDRAM pins
+  always_ff @(posedge clk or negedge client_rst_n)
+    if (!client_rst_n) wr_idle <= 1'b1;
+    else               wr_idle <= !client_active
+                                  || (write_owed == '0 && writes_open == '0 && !(pushed && pushed_write)
+                                      && !(request_push && req_write));
 
   // one abort per clear, whichever crossing reports it first
   always_ff @(posedge clk or negedge client_rst_n)

@@ -26,6 +26,7 @@ module selt_mem_system #(
   input  logic        engine_rd_ready,
   output logic [15:0] engine_rd_data,
   output logic        engine_abort,
+  output logic        engine_writes_idle,
 
   // host client, host_clk
   input  logic        host_req_valid,
@@ -91,6 +92,7 @@ module selt_mem_system #(
     .rd_ready    (engine_rd_ready),
     .rd_data     (engine_rd_data),
     .abort       (engine_abort),
+    .wr_idle     (engine_writes_idle),
     .mem_clk     (mem_clk),
     .mem_rst_n   (mem_rst_n),
     .m_req_valid (e_req_valid),
@@ -123,6 +125,7 @@ module selt_mem_system #(
     .rd_ready    (host_rd_ready),
     .rd_data     (host_rd_data),
     .abort       (host_abort),
+    .wr_idle     (),
     .mem_clk     (mem_clk),
     .mem_rst_n   (mem_rst_n),
     .m_req_valid (h_req_valid),

@@ -389,6 +389,7 @@ module selt_top #(
   logic        engine_rd_ready;
   logic [15:0] engine_rd_data;
   logic        engine_abort;
+  logic        engine_writes_idle;
 
   // host client (Ethernet block reads), eth_tx_clk side
   logic        host_req_valid;
@@ -427,6 +428,7 @@ module selt_top #(
     .engine_rd_ready  (engine_rd_ready),
     .engine_rd_data   (engine_rd_data),
     .engine_abort     (engine_abort),
+    .engine_writes_idle (engine_writes_idle),
 
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
@@ -605,6 +607,7 @@ module selt_top #(
     .fe_running             (fe_running),
     .settings_current       (settings_current),
     .mem_in_reset           (domain_in_reset[1]),
+    .mem_writes_idle        (engine_writes_idle),
     .noise_shift            (noise_shift),
     .avg_mode               (avg_mode),
     .avg_start              (avg_start),

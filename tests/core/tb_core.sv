@@ -137,7 +137,7 @@ module tb_core;
     .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
     .round_trip, .tx_enable, .rx_enable, .cfg_noise_shift,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
-    .fe_running (link_ready), .settings_current, .mem_in_reset (1'b0),
+    .fe_running (link_ready), .settings_current, .mem_in_reset (1'b0), .mem_writes_idle (1'b1),
     .noise_shift, .avg_mode,
     .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0),
     .avg_lane_overflow (avg_lane_overflow | lane_forced),

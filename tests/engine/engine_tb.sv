@@ -354,6 +354,7 @@ module engine_tb #(
   logic        engine_rd_ready;
   logic [15:0] engine_rd_data;
   logic        engine_abort;
+  logic        engine_writes_idle;
 
   logic        host_req_valid = 1'b0;
   logic        host_req_ready;
@@ -390,6 +391,7 @@ module engine_tb #(
     .engine_rd_ready  (engine_rd_ready),
     .engine_rd_data   (engine_rd_data),
     .engine_abort     (engine_abort),
+    .engine_writes_idle (engine_writes_idle),
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
     .host_req_write   (1'b0),
@@ -613,6 +615,7 @@ module engine_tb #(
       .fe_running             (fe_running),
       .settings_current       (settings_current),
       .mem_in_reset           (domain_in_reset[1]),
+      .mem_writes_idle        (engine_writes_idle),
       .noise_shift            (noise_shift),
       .avg_mode               (avg_mode),
       .avg_start              (avg_start),

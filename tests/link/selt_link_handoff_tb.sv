@@ -148,7 +148,7 @@ module selt_link_handoff_tb;
     .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
     .round_trip, .tx_enable, .rx_enable,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
-    .fe_running, .settings_current, .mem_in_reset (1'b0),
+    .fe_running, .settings_current, .mem_in_reset (1'b0), .mem_writes_idle (1'b1),
     .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0), .avg_lane_overflow (12'd0),
     .cmd_valid, .cmd_ready, .cmd_op, .cmd_port, .cmd_standard, .cmd_done, .cmd_error (1'b0),
     .busy (seq_busy), .done (seq_done), .error_set (seq_error_set), .state_code (seq_state),
