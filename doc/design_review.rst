@@ -22,7 +22,8 @@ in it, with the requirements, the plan and the change, and that round
 found ten faults (E1 to E10); testing one of its fixes found one more
 (E11). A review of release 1.0 as it landed found four more (F1 to F4),
 an independent bench of the early reply found one more (F5), and the
-top-level noise cases found one more (F6).
+top-level noise cases found one more (F6), and the full engine bench of
+the release checks one more (F7).
 Each row gives the failing case, its severity, the fix and the test or
 run that covers it. A row stays open
 until that test or run exists and passes.
@@ -754,6 +755,22 @@ until that test or run exists and passes.
        case (make top-noise-full on a77403b): 714 passed, 0 failed, with
        no tRAS violation (2 checks failed on c3ab2a9,
        runs/bench-noise-c3ab2a9.md).
+     - closed
+   * - F7
+     - A run ended as soon as post-processing had handed its last store
+       word to the engine's memory client port. The word could still wait
+       in the port's write FIFO behind the trace for microseconds, so a
+       host block read issued after ``DONE`` could overtake it. In silicon
+       mode the engine bench read port 11's noise record 463 ns after the
+       run ended and found its last 122 words missing.
+     - medium
+     - The client port reports ``wr_idle`` once every accepted write has
+       reached the SDRAM pins, and the sequencer sets ``DONE`` only then
+       (specification 16.1, interface 3.1). A memory reset, which aborts
+       the writes, ends the wait.
+     - make engine-full on 556641e: 1,656 passed, 2 failed in silicon
+       mode (the same on 30da8d9). On 0eb55ac: 1,658 passed, 0 failed in
+       silicon mode, the run ending 18.5 us later.
      - closed
 
 2 Changes to the Plan
