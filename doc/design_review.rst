@@ -688,13 +688,16 @@ until that test or run exists and passes.
      - Read words wait in a block RAM with its output register on the
        mem_clk side and cross through a register FIFO into an output word
        and a spare (specification 14.11); the host client port's crossings
-       synchronize in three stages.
-     - make mem-ooc on 30da8d9: host_clk 180.7 to 195.4 MHz against
-       166.7 on three seeds. The image of 30da8d9 no longer has the block
-       RAM output on an eth_tx_clk path, but misses eth_tx_clk on all four
-       seeds (110.8 to 120.8 MHz) on the request handshake between the
-       host port and its client port (runs/pnr-30da8d9.md).
-     - open
+       synchronize in three stages, the client side uses registered copies
+       of the crossings' ready and active flags, loaded from their next
+       values, and takes its reset through a synchronizer of its own
+       (specification 14.11, 17.2).
+     - make mem-ooc on 0eb55ac: host_clk 178.3 to 194.3 MHz against
+       166.7 on three seeds. make pnr-seeds on 0eb55ac: eth_tx_clk 132.3
+       to 153.1 MHz on seeds 7, 11, 23 and 42, every clock and hold met
+       (runs/pnr-0eb55ac.md); 110.8 to 120.8 MHz on 30da8d9. The copies
+       are proved equal to the flags (make formal).
+     - closed
    * - F3
      - The assumed 25 ps DELAYF tap lay above the 24.7 ps limit, so a lane
        at the late end of the skew allowance with the clock lane a step
@@ -719,11 +722,11 @@ until that test or run exists and passes.
        ready and the calibration's multiplier operands and partial
        products gained registers after the trial images
        (runs/pnr-2d1ed3a.md), and the memory system's block RAMs are bound
-       next to it (specification 18.1). The image of 30da8d9 keeps
-       core_clk at 60.1 to 69.8 MHz (11% to 29%) and mem_clk at 117.2 to
-       132.5 MHz on all four seeds; it is not closed because of
-       eth_tx_clk (row F2).
-     - open
+       next to it (specification 18.1). The image of 0eb55ac keeps
+       core_clk at 65.0 to 68.7 MHz (20% to 27%) and mem_clk at 126.6 to
+       135.4 MHz on all four seeds with every other clock met
+       (runs/pnr-0eb55ac.md).
+     - closed
    * - F5
      - A read taken ahead on the receiver's notice for a frame that the
        receiver then dropped (bad FCS) stayed pending, and the next frame

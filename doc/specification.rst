@@ -3635,27 +3635,27 @@ from the lanes and the post-processing unit, which hold most of the
 placed cells and multipliers. The coordinates below are tile columns X (0 at the left
 edge) and rows Y (0 at the top edge) of the 126 by 95 tile grid.
 
-The following table gives the placement of seed 7 of the release tree
-d594a27 (``make release-image``, ``flow/placement_units.py`` on the routed
-netlist, picture ``runs/pnr-d594a27.png``). Extents run from the 10th to
-the 90th percentile of the unit's cells.
+The following table gives the placement of seed 7 of 0eb55ac (``make
+pnr-seeds``, ``flow/placement_units.py`` on the routed netlist, picture
+``runs/pnr-0eb55ac.png``). Extents run from the 10th to the 90th
+percentile of the unit's cells.
 
 ==================== ======= ============ ============ ================================
 Unit                 Cells   X extent     Y extent     Beside
 ==================== ======= ============ ============ ================================
-link 0               5,080   3 to 21      5 to 42      bank 7, left edge, ULC PLL
-link 1               4,831   4 to 38      59 to 92     bank 6, left edge, LLC PLL
-link 2               5,158   49 to 123    4 to 26      bank 2, right edge, URC PLL
-bridges 0 to 7       850     3 to 49      31 to 57     links 0 and 1, left edge
-bridges 8 to 11      434     17 to 63     21 to 43     lanes, upper left
-lanes 0 to 3         37,608  8 to 102     33 to 87     multiplier rows, centre
-averagers 0 to 11    12,044  80 to 119    19 to 68     block RAM rows, right
-post-processing      20,413  35 to 121    33 to 90     multiplier rows, lower right
-memory system        3,519   74 to 102    2 to 16      bank 1 (SDRAM), top edge
-Ethernet host port   5,468   28 to 58     3 to 18      bank 0 (RGMII), top edge
-trace taps           308     22 to 90     26 to 47     their source units
-trace tree           1,003   27 to 92     9 to 47      between taps and memory system
-control              4,287   21 to 113    17 to 89     register file, sequencer, player
+link 0               5,803   3 to 37      8 to 38      bank 7, left edge, ULC PLL
+link 1               5,081   3 to 38      56 to 92     bank 6, left edge, LLC PLL
+link 2               6,194   27 to 112    3 to 29      bank 2, right edge, URC PLL
+bridges 0 to 7       857     6 to 34      35 to 52     links 0 and 1, left edge
+bridges 8 to 11      425     16 to 68     20 to 45     lanes, upper left
+lanes 0 to 3         38,600  10 to 101    13 to 86     multiplier rows, centre
+averagers 0 to 11    13,526  73 to 116    15 to 60     block RAM rows, right
+post-processing      21,242  44 to 121    44 to 91     multiplier rows, lower right
+memory system        4,315   47 to 123    11 to 29     bank 1 (SDRAM), top edge
+Ethernet host port   5,851   20 to 49     4 to 20      bank 0 (RGMII), top edge
+trace taps           315     25 to 97     26 to 43     their source units
+trace tree           720     27 to 98     23 to 42     between taps and memory system
+control              2,627   17 to 57     24 to 55     register file, sequencer, player
 ==================== ======= ============ ============ ================================
 
 The links sit at their own banks because the gearboxes, DELAYF, edge
@@ -3664,11 +3664,13 @@ logic, about 5,000 cells each with the lane trainers, spreads along the
 edge. The four bridges of front end 2 are placed in the upper left with
 the others, because their read side and the lanes are there, so the bridge
 RAM write side is reached from link 2 across the upper half of the die in
-feN_sclk. fe2_sclk is the slowest front-end clock on seed 7 (92.99 MHz
+feN_sclk. fe2_sclk is the slowest front-end clock on seed 11 (94.81 MHz
 against 70.67). The memory system and the host port share the top edge
 with the SDRAM and RGMII banks. The averagers take the block RAM rows of
 the right half, and the post-processing unit the multiplier columns of
-the lower right.
+the lower right. The memory system's 10th percentile reaches X 47
+because the host client port's client side, its output registers and
+register copies, sits next to the host port.
 
 The trace taps are registered next to their sources, which span X 22 to
 90, and the three registered levels of the tap tree (Section 14.10) each
@@ -3699,6 +3701,7 @@ Plan total                                  54,800  172     100
 Image, synthesized and packed               62,144  164     88
 Image with the noise mode, trial            63,906  164     96
 Image with the noise mode, 30da8d9          63,934  164     96
+Image with the noise mode, 0eb55ac          64,177  164     96
 Device                                      83,640  208     156
 =============================== =========== ======= ======= =======
 
@@ -3726,7 +3729,9 @@ count is unchanged. The image of 30da8d9 (``runs/pnr-30da8d9.md``, ``make
 pnr-seeds``) packs 63,934 TRELLIS_COMB (76%) and 47,406 flip-flops (57%).
 Its client ports keep their read words in a block RAM each, and the
 host port's early reply writes its reply buffer from two registers, at no
-change of the EBR count.
+change of the EBR count. The image of 0eb55ac (``runs/pnr-0eb55ac.md``,
+``make pnr-seeds``), which meets every clock on four seeds, packs 64,177
+TRELLIS_COMB (77%) and 47,417 flip-flops (57%).
 
 20 Testbenches
 ==============

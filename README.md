@@ -22,21 +22,25 @@ read has ended and reads the first block read ahead while the request
 frame arrives, and the memory client ports keep their block RAM outputs
 out of the client clock.
 
-Release 1.1 is not made. The image of 30da8d9, the last RTL change,
-meets core_clk, mem_clk, eth_rx_clk and the front-end clocks on seeds 7,
-11, 23 and 42, with no hold violation and every crossing bounded, but
-misses eth_tx_clk on every seed (110.8 to 120.8 MHz against 125) on the
-request handshake between the host port and its memory client port,
-whose two ends sit across the top of the die (`runs/pnr-30da8d9.md`). The
-release checks ran on c3ab2a9 (`runs/release-c3ab2a9.md`), and those that
-the later commits touch were run again on them; `make top-full` was not
-run to its end on this tree.
+The image of 0eb55ac, the last RTL change, meets every clock on seeds 7,
+11, 23 and 42 with no hold violation and every crossing bounded
+(eth_tx_clk 132.3 to 153.1 MHz, core_clk 65.0 to 68.7 MHz,
+`runs/pnr-0eb55ac.md`), and its bitstream packs from seed 7. `make
+release` ran as one target from a clean clone on 556641e, one RTL change
+earlier (`runs/release-556641e.md`): its image met every clock on all
+four seeds, top-full and the other full-size runs passed, and its full
+engine bench found that a run could end before its last record word
+reached the SDRAM (review row F7), which 0eb55ac fixes. The runs that
+this change and the client ports' reset synchronizer touch were
+repeated on 0eb55ac, but `make release` was not repeated as one target
+on it, so 0eb55ac is the candidate for release 1.1 and the release is
+not declared made.
 
 Figures of release 1.0 come from its release tree d594a27
 (`make release` from a clean clone, `runs/release-d594a27.md`) and are
 listed apart below where later RTL changes make them out of date. Figures
 of the new work name the commit and target that made them; the newest
-commit they come from is 3bc79a8.
+commit they come from is 0eb55ac.
 
 ## Test command
 
@@ -52,11 +56,10 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of e26695f ended `check: 39 passed, 0
-failed` after 25 min 54 s with 11 planted faults caught, on a machine
-that also carried place and route and top-level runs (29 min 26 s on
-c3ab2a9 in its release run; 15 min 8 s on 1196ce9, before the top-level
-noise cases).
+machines. A clean-clone run of ed5703d ended `check: 39 passed, 0
+failed` after 32 min 39 s with 11 planted faults caught, on a machine
+that also carried place and route and the release run (25 min 54 s on
+e26695f; 15 min 8 s on 1196ce9, before the top-level noise cases).
 
 Full-size results and release checks are outside CI. `make release` runs
 `make -j 8 check`, then the shared inputs, then every target below side
@@ -119,23 +122,28 @@ in `runs/` hold the report lines.
 | Engine floor against the converter's quantization noise | 6.68, 2.71, 0.90 and 0.24 dB at shifts 0 to 3, within 1 dB at the default of 2 | 29e7d81 and c3ab2a9, `make noise-mode` |
 | Model tests, noise mode included | 338 passed | 29e7d81, `make model-test` (in every CI run since) |
 | Lane noise path, averager power sums, noise record and refusal | 321, 99 and 35 passed, every planted error caught | c3ab2a9, `make lane-noise-test dsp-test` in `make check` |
-| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode, identical reflectograms and noise records between modes | c3ab2a9, `make engine-full`; `make engine-test` 480 per mode in CI |
-| Top-level noise run of all twelve ports at full length on the pins | every noise record read over Ethernet equal to the model, every counted window fresh, no TX sample during the run: 90 passed, 0 failed | c3ab2a9 and 489e697, `top_tb +noise_full +noise_case=every` on the full vectors, `runs/bench-noise-c3ab2a9.md` |
+| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode on the full vectors, every case | 0eb55ac, engine bench of the release run's full vectors in each mode (`runs/release-556641e.md`; the modes' dumps not compared in that run, identical on c3ab2a9 in `make engine-full`); `make engine-test` 480 per mode in CI |
+| Top-level bench at full size on the pins: twelve ports, every record read over Ethernet, symbol load during a front-end outage, then the noise run of every port | 559 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 82.05 ms simulated | 556641e, `make top-full` in `make release`, `runs/release-556641e.md` |
 | Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed; 7 planted errors caught | e26695f, `make top-smoke` in `bash .ci/run`; 489e697, `make top-noise-selftest` (the 8 of `make top-noise-full-selftest` were caught with the bench of 94ef9ed on an earlier host port) |
-| Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | 712 passed; the memory reset case fails 2 checks on an SDRAM tRAS violation (open items) | c3ab2a9, `make top-noise-full` |
+| Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | on the full vectors, each alone from reset: 180, 41, 47, 74, 187, 79, 81, 55 and 100 passed, 0 failed; on the short vectors 714 passed, 0 failed | 556641e, `make top-full`; e30fad9 and a77403b, `make top-noise-full` |
+| Run end after the last write has reached the SDRAM (review row F7) | engine bench silicon mode on the full vectors 1,658 passed, 0 failed (1,656 and 2 failed on 556641e) | 0eb55ac, engine bench of `runs/release-556641e.md` |
+| SDRAM reset with a row open (review row F6) | resets in a read and in a write burst with no model violation at a tRAS(max) below the power-up wait; quiet first power-up; the old sequence planted is caught by 4 checks | 0567e2d, `make mem-test` (in CI) |
+| Registered copies of the client ports' crossing flags | proved equal to the flags in every step for two synchronizer depths, each of three planted next values fails the proof; the FIFO bench compares them in every cycle, planted fault caught | 0567e2d, `make formal formal-selftest mem-test` (in CI) |
 | Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
-| Host block read with the trace and reference stores | 418.9 Mb/s against 396 Mb/s, 99 of 99 figures | c3ab2a9, `make rates` in `make release`, `runs/host-read-rate.md` |
-| Full-length rates with a noise run | 169 passed, 0 failed: lane load 98.141% and 0 nonzero TX words at the pins during the noise run, trace 863.6 Mb/s with no gap, block read 539.5 Mb/s | d7fa9eb with the bench of d310ed1, `make rates`, `runs/rates.md` |
-| Host port benches | early-reply bench from the specification alone 75 passed, every check failed by a planted input; host port bench 116 passed; 19 of 19 planted bugs caught | 3bc79a8, `make eth-early-test eth-test eth-mutants`; `make eth-early-plants` on the tree before 1f66d59 |
-| Memory host-client side out of context | host_clk 180.7 to 195.4 MHz against 166.7 on seeds 1 to 3, every clock met | 30da8d9, `make mem-ooc` |
-| DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
-| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; c3ab2a9, `make top-noise-full` case diagnostics |
-| Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | c3ab2a9, `make lane-ooc dsp-ooc trace-ooc link-ooc` |
-| Line coverage of the RTL over the benches | 95.7% of 4,348 lines, 32 runs, no problem | 489e697, `make coverage` |
-| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 489e697, `make four-state` |
-| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 489e697, `make gate-smoke gate-smoke-selftest` |
-| Image resources | 63,934 TRELLIS_COMB (76%), 47,406 FF, 164 EBR, 96 MULT18 | 30da8d9, `make pnr-seeds` |
-| Image timing except eth_tx_clk | core_clk 60.1 to 69.8 MHz, mem_clk 117.2 to 132.5, eth_rx_clk 142.2 to 159.5, fe_sclk 103.6 to 121.3 on seeds 7, 11, 23 and 42; no hold violation; every crossing bounded | 30da8d9, `make pnr-seeds`, `runs/pnr-30da8d9.md` |
+| Host block read with the trace and reference stores | 419.0 Mb/s against 396 Mb/s | 556641e, `make rates` in `make release` (418.9 Mb/s on c3ab2a9, `runs/host-read-rate.md`) |
+| Full-length rates with a noise run | 169 passed, 0 failed: 0 nonzero TX words at the pins during the noise run, trace ring without a break, block read 539.5 Mb/s during noise averaging | 556641e, `make rates` in `make release`; lane load 98.141% on d7fa9eb, `runs/rates.md` |
+| Host port benches | early-reply bench from the specification alone 75 passed, every check failed by a planted input; host port bench 116 passed; 19 of 19 planted bugs caught | 556641e, `make eth-early-test eth-test`; 3bc79a8, `make eth-mutants`; `make eth-early-plants` on the tree before 1f66d59 |
+| Memory host-client side out of context | host_clk 178.3 to 194.3 MHz against 166.7 on seeds 1 to 3, every clock met | 0eb55ac, `make mem-ooc` |
+| Host port out of context at four thirds of its clocks | rgmii_txc 170.15 to 182.08 MHz, rgmii_rxc 178.8 to 194.3 MHz against 166.69 on seeds 1 to 4 | 556641e, `make eth-ooc` in `make release` |
+| DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | 556641e and c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
+| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; 556641e, `make top-full` case diagnostics (100 passed) |
+| Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | 556641e, `make lane-ooc dsp-ooc trace-ooc link-ooc` in `make release` |
+| Line coverage of the RTL over the benches | 95.8% of 4,373 lines, no problem | 556641e, `make coverage` in `make release` |
+| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 0eb55ac, `make four-state` |
+| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 556641e, `make gate-smoke gate-smoke-selftest` in `make release` |
+| Image resources | 64,177 TRELLIS_COMB (77%), 47,417 FF, 164 EBR, 96 MULT18 | 0eb55ac, `make pnr-seeds` |
+| Whole image placed and routed, four seeds | every clock and hold met on seeds 7, 11, 23 and 42: core_clk 65.0 to 68.7 MHz, mem_clk 126.6 to 135.4, eth_tx_clk 132.3 to 153.1, eth_rx_clk 162.8 to 174.8, fe_sclk 94.8 to 118.9; nextpnr reports no hold violation; every crossing bounded | 0eb55ac, `make pnr-seeds`, `runs/pnr-0eb55ac.md`; 556641e met every clock as well in `make release-image` (eth_tx_clk 125.6 to 150.0 MHz) |
+| Bitstream | packed from seed 7, 1,730,137 bytes, not committed | 0eb55ac, `make bitstream-pack` |
 
 ### Release 1.0 figures
 
@@ -173,37 +181,20 @@ this tree.
 
 ### Open and known issues
 
-- eth_tx_clk misses in the image of 30da8d9 on seeds 7, 11, 23 and 42
-  (120.8, 110.8, 113.6 and 115.7 MHz against 125). The worst
-  path runs from the write-side control of the host client port's request
-  crossing, placed next to the memory system, through the request push
-  into the host port's request state, placed next to the host port
-  (`runs/pnr-30da8d9.md`). Two fixes of this family (c3ab2a9, 30da8d9)
-  moved the path but did not remove it. A two-entry register slice on
-  the request handshake was tried on a copy of d24aeb1 and did not land:
-  its benches passed (mem-test with a planted slice drop caught, eth-test,
-  eth-early-test, top-smoke), but seed 23 then missed at 114.5 MHz on the
-  port's `client_active`, the AND of the three crossings' status next to
-  the memory system, which also gates `rd_valid` into the host port's read
-  path. The host side of that port needs its crossing status registered
-  where it is used, not only a slice. So the image is not closed, release
-  1.1 is not made, and no bitstream of this tree is a release result.
-  Review rows F2 and F4 stay open on it.
-- `make top-full` was not run to its end on this tree. At the machine's
-  load its echo part alone would take several hours and the noise cases
-  on the full vectors more, so the noise run of all twelve ports was run
-  alone on the full vectors, and every other noise case on the short
-  vectors (`runs/bench-noise-c3ab2a9.md`). The echo part at full size was
-  last run on the release 1.0 RTL.
-- The memory reset case of `make top-noise-full` fails 2 checks: a reset
-  that arrives while a bank is open leaves it open through the
-  controller's power-up wait, beyond tRAS(max), because the first PRECHARGE
-  ALL comes after the wait (review row F6). Whether a bank is open depends
-  on the phase of the reset. The controller was not changed.
-- `make eth-ooc` misses rgmii_txc on seed 2 (160.05 MHz against the
-  166.69 MHz of four thirds; 170.5 to 184.5 MHz on the other seeds) on
-  30da8d9, and 165.67 MHz on c3ab2a9, on a path inside the host port's
-  engine.
+- eth_tx_clk is met on every seed of 0eb55ac with 6% to 22% to spare,
+  but its worst paths still cross the top of the die inside the host
+  client port, from a read-side flip-flop placed next to the memory
+  system to the request push next to the host port (7.56 ns on seed 23).
+  On 556641e one seed kept only 0.5% on a path of the same port, so the
+  margin depends on where the placer puts the port's client side. A
+  register slice between the port and the host engine would remove the
+  dependence; it was not made.
+- `make release` was not repeated as one target on 0eb55ac, the tree
+  whose image is closed (see the release-run item below).
+- `make top-full` passed in the release run of 556641e, which ended runs
+  before their last write had reached the SDRAM (review row F7). It was
+  not repeated on 0eb55ac, whose sequencer waits for those writes and
+  whose client ports synchronize their client reset once more.
 - The host block read figure of 418.9 Mb/s depends on when the bench's
   requests meet the engine's write bursts, because the bench host answers
   at once and keeps one phase against them. A host at every phase would
@@ -229,17 +220,22 @@ this tree.
   quietest line, so readings near the floor at shift 0 read low.
 - `make model-test` takes about 2 min 12 s, most of it in the n = 16
   conversion test.
-- The release target's own run was made on c3ab2a9 without
-  `release-image` and `top-full`, and six of its 19 targets failed: the
-  gate netlist's new block RAM configuration (three targets), the
-  coverage run's missing noise expectations, the listed loop-length
-  misses and eth-ooc seed 2. The first two were fixed and their targets
-  run again on 489e697, but `make release` was not repeated as one target
-  (`runs/release-c3ab2a9.md`).
-- CI time depends on the load of the machine: the check of the release
-  run took 29 min 26 s at a load of 10 to 30, and under that load the
-  link runs of an earlier check exceeded their 400 s limit, which is now
-  900 s.
+- `make release` ran as one target on 556641e from a clean clone (231
+  min 40 s) and ended with 3 of its 21 targets failed: `check`, because
+  the clean-tree link-test that planted fault M07 needs ran over its
+  1,200 s limit at a load of about 30; `engine-full`, on review row F7,
+  fixed after it in 0eb55ac; and `model-results`, the listed loop-length
+  misses (`runs/release-556641e.md`). It was not repeated on 0eb55ac.
+  Of its targets, engine-full (both modes, without the dump comparison),
+  four-state, mem-ooc and the CI targets ran again on 0eb55ac, and
+  top-noise-full on e30fad9; coverage, the gate-level runs, rates,
+  top-full and the other out-of-context runs were not repeated after
+  556641e. The release summary gives make's last error as the reason of
+  a failed engine-full, because the bench's FAIL lines are in the logs of
+  its two modes.
+- CI time depends on the load of the machine: the clean-clone check of
+  ed5703d took 32 min 39 s at a load of about 20, and at a load of about
+  30 a clean-tree link-test of the planted-fault run exceeded 1,200 s.
 
 - Loop length misses 2% or 5 m on bridged taps after the three attempts
   that the target allows. The frozen rule (specification 13.4,
@@ -256,7 +252,7 @@ this tree.
   a grid of 0.4 and 0.5 mm taps miss, review finding D4), and that shorted
   tap ends break the junction test and are never drawn (D5).
 - The LUT estimates of the specification are exceeded. The image of
-  30da8d9 packs 63,934 TRELLIS_COMB (76%, 62,144 in release 1.0) against
+  0eb55ac packs 64,177 TRELLIS_COMB (77%, 62,144 in release 1.0) against
   about 55,000, and a lane takes 4,259 LUT4 against about 4,000. Lane training costs
   about 2,200 cells per link in failure counters, so a link takes about
   4,770 cells against 2,533 before, and the three links with their twelve
