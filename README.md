@@ -20,7 +20,10 @@ lane training results and the cause of the last link loss are readable
 on the register bus. The host port starts a reply before its last block
 read has ended and reads the first block read ahead while the request
 frame arrives, and the memory client ports keep their block RAM outputs
-out of the client clock.
+out of the client clock. The client side of each memory client port uses
+registered copies of its crossings' flags and a reset synchronizer of its
+own, a run ends only once its last write has reached the SDRAM, and a
+memory reset closes an open row early in the power-up wait.
 
 The image of 0eb55ac, the last RTL change, meets every clock on seeds 7,
 11, 23 and 42 with no hold violation and every crossing bounded
@@ -195,6 +198,12 @@ this tree.
   before their last write had reached the SDRAM (review row F7). It was
   not repeated on 0eb55ac, whose sequencer waits for those writes and
   whose client ports synchronize their client reset once more.
+- The sequencer's wait for the engine's writes (review row F7) is shown
+  only by the full engine bench: its silicon-mode noise case fails on
+  556641e and passes on 0eb55ac, where that run ends 18.5 us later. The
+  short benches in CI pass with and without the wait, and the core bench
+  ties the port's `wr_idle` high. The wait lengthens every run by the
+  time the last write burst needs to reach the SDRAM.
 - The host block read figure of 418.9 Mb/s depends on when the bench's
   requests meet the engine's write bursts, because the bench host answers
   at once and keeps one phase against them. A host at every phase would
