@@ -141,7 +141,7 @@ in `runs/` hold the report lines.
 | DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | 556641e and c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
 | Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; 556641e, `make top-full` case diagnostics (100 passed) |
 | Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | 556641e, `make lane-ooc dsp-ooc trace-ooc link-ooc` in `make release` |
-| Line coverage of the RTL over the benches | 95.8% of 4,373 lines, no problem | 556641e, `make coverage` in `make release` |
+| Line coverage of the RTL over the benches | 95.8% of 4,378 lines, no problem (95.8% of 4,373 on 556641e in `make release`) | 81803b6 (RTL of 0eb55ac), `make coverage` in a clean clone |
 | Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 0eb55ac, `make four-state` |
 | Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 556641e, `make gate-smoke gate-smoke-selftest` in `make release` |
 | Image resources | 64,177 TRELLIS_COMB (77%), 47,417 FF, 164 EBR, 96 MULT18 | 0eb55ac, `make pnr-seeds` |
@@ -236,10 +236,10 @@ this tree.
   fixed after it in 0eb55ac; and `model-results`, the listed loop-length
   misses (`runs/release-556641e.md`). It was not repeated on 0eb55ac.
   Of its targets, engine-full (both modes, without the dump comparison),
-  four-state, mem-ooc and the CI targets ran again on 0eb55ac, and
-  top-noise-full on e30fad9; coverage, the gate-level runs, rates,
+  four-state, mem-ooc, coverage and the CI targets ran again on the RTL
+  of 0eb55ac, and top-noise-full on e30fad9; the gate-level runs, rates,
   top-full and the other out-of-context runs were not repeated after
-  556641e. The release summary gives make's last error as the reason of
+  556641e (the units of those out-of-context runs are unchanged since). The release summary gives make's last error as the reason of
   a failed engine-full, because the bench's FAIL lines are in the logs of
   its two modes.
 - CI time depends on the load of the machine: the clean-clone check of
