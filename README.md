@@ -133,8 +133,8 @@ in `runs/` hold the report lines.
 | SDRAM reset with a row open (review row F6) | resets in a read and in a write burst with no model violation at a tRAS(max) below the power-up wait; quiet first power-up; the old sequence planted is caught by 4 checks | 0567e2d, `make mem-test` (in CI) |
 | Registered copies of the client ports' crossing flags | proved equal to the flags in every step for two synchronizer depths, each of three planted next values fails the proof; the FIFO bench compares them in every cycle, planted fault caught | 0567e2d, `make formal formal-selftest mem-test` (in CI) |
 | Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
-| Host block read with the trace and reference stores | 419.0 Mb/s against 396 Mb/s | 556641e, `make rates` in `make release` (418.9 Mb/s on c3ab2a9, `runs/host-read-rate.md`) |
-| Full-length rates with a noise run | 169 passed, 0 failed: 0 nonzero TX words at the pins during the noise run, trace ring without a break, block read 539.5 Mb/s during noise averaging | 556641e, `make rates` in `make release`; lane load 98.141% on d7fa9eb, `runs/rates.md` |
+| Host block read with the trace and reference stores | 419.0 Mb/s against 396 Mb/s | 81803b6 (RTL of 0eb55ac), `make rates` in a clean clone, and 556641e in `make release` (418.9 Mb/s on c3ab2a9, `runs/host-read-rate.md`) |
+| Full-length rates with a noise run | 169 passed, 0 failed: 0 nonzero TX words at the pins during the noise run, trace ring without a break, block read 539.5 Mb/s during noise averaging | 81803b6 (RTL of 0eb55ac), `make rates` in a clean clone, and 556641e in `make release`; lane load 98.141% on d7fa9eb, `runs/rates.md` |
 | Host port benches | early-reply bench from the specification alone 75 passed, every check failed by a planted input; host port bench 116 passed; 19 of 19 planted bugs caught | 556641e, `make eth-early-test eth-test`; 3bc79a8, `make eth-mutants`; `make eth-early-plants` on the tree before 1f66d59 |
 | Memory host-client side out of context | host_clk 178.3 to 194.3 MHz against 166.7 on seeds 1 to 3, every clock met | 0eb55ac, `make mem-ooc` |
 | Host port out of context at four thirds of its clocks | rgmii_txc 170.15 to 182.08 MHz, rgmii_rxc 178.8 to 194.3 MHz against 166.69 on seeds 1 to 4 | 556641e, `make eth-ooc` in `make release` |
@@ -143,7 +143,7 @@ in `runs/` hold the report lines.
 | Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | 556641e, `make lane-ooc dsp-ooc trace-ooc link-ooc` in `make release` |
 | Line coverage of the RTL over the benches | 95.8% of 4,378 lines, no problem (95.8% of 4,373 on 556641e in `make release`) | 81803b6 (RTL of 0eb55ac), `make coverage` in a clean clone |
 | Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 0eb55ac, `make four-state` |
-| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 556641e, `make gate-smoke gate-smoke-selftest` in `make release` |
+| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 556641e, `make gate-smoke gate-smoke-selftest` in `make release`; `make gate-smoke` 67 passed, 0 failed on 81803b6 (RTL of 0eb55ac), the planted fault not repeated there |
 | Image resources | 64,177 TRELLIS_COMB (77%), 47,417 FF, 164 EBR, 96 MULT18 | 0eb55ac, `make pnr-seeds` |
 | Whole image placed and routed, four seeds | every clock and hold met on seeds 7, 11, 23 and 42: core_clk 65.0 to 68.7 MHz, mem_clk 126.6 to 135.4, eth_tx_clk 132.3 to 153.1, eth_rx_clk 162.8 to 174.8, fe_sclk 94.8 to 118.9; nextpnr reports no hold violation; every crossing bounded | 0eb55ac, `make pnr-seeds`, `runs/pnr-0eb55ac.md`; 556641e met every clock as well in `make release-image` (eth_tx_clk 125.6 to 150.0 MHz) |
 | Bitstream | packed from seed 7, 1,730,137 bytes, not committed | 0eb55ac, `make bitstream-pack` |
@@ -236,10 +236,11 @@ this tree.
   fixed after it in 0eb55ac; and `model-results`, the listed loop-length
   misses (`runs/release-556641e.md`). It was not repeated on 0eb55ac.
   Of its targets, engine-full (both modes, without the dump comparison),
-  four-state, mem-ooc, coverage and the CI targets ran again on the RTL
-  of 0eb55ac, and top-noise-full on e30fad9; the gate-level runs, rates,
-  top-full and the other out-of-context runs were not repeated after
-  556641e (the units of those out-of-context runs are unchanged since). The release summary gives make's last error as the reason of
+  four-state, mem-ooc, coverage, gate-smoke, rates and the CI targets ran
+  again on the RTL of 0eb55ac, and top-noise-full on e30fad9; top-full,
+  gate-smoke-selftest and the other out-of-context runs were not repeated
+  after 556641e (the units of those out-of-context runs are unchanged
+  since). The release summary gives make's last error as the reason of
   a failed engine-full, because the bench's FAIL lines are in the logs of
   its two modes.
 - CI time depends on the load of the machine: the clean-clone check of

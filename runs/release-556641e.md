@@ -54,6 +54,8 @@ changes.
 | `pnr-seeds`                                    | 0eb55ac | `runs/pnr-0eb55ac.md` |
 | `four-state`                                   | 0eb55ac | 11 passed, 0 failed |
 | `coverage`                                     | 81803b6 (RTL of 0eb55ac) | 95.8% of 4,378 RTL lines, minimum 90% |
+| `gate-smoke`                                   | 81803b6 (RTL of 0eb55ac) | 67 passed, 0 failed on the netlist |
+| `rates`                                        | 81803b6 (RTL of 0eb55ac) | 169 passed, 0 failed; block read with the trace and reference stores 419.0 Mb/s |
 | `mem-ooc`                                      | e30fad9 | host_clk 178.1 and 188.3 MHz on seeds 1 and 3; seed 2 164.72 MHz against 166.72, on the in-flight flag into the read crossing's abort |
 | `mem-ooc`                                      | 0eb55ac | host_clk 182.95, 178.28 and 194.33 MHz against 166.72 on seeds 1 to 3, mem_clk and core_clk met |
 
@@ -63,8 +65,8 @@ were run without the comparison of the two modes' dumps that
 
 ## Not run
 
-`make release` was not repeated as one target on 0eb55ac. The gate-level
-runs, rates and top-full were not repeated after e30fad9 and 0eb55ac. `make top-noise-full` ran on e30fad9 (714 passed, 0 failed) and
+`make release` was not repeated as one target on 0eb55ac. top-full and
+gate-smoke-selftest were not repeated after e30fad9 and 0eb55ac. `make top-noise-full` ran on e30fad9 (714 passed, 0 failed) and
 on a77403b (714 passed, 0 failed, the memory reset case without its
 former tRAS violation). The release summary gives make's last error as
 the reason of the engine-full failure, because the bench's FAIL lines
