@@ -43,7 +43,8 @@ Figures of release 1.0 come from its release tree d594a27
 (`make release` from a clean clone, `runs/release-d594a27.md`) and are
 listed apart below where later RTL changes make them out of date. Figures
 of the new work name the commit and target that made them; the newest
-commit they come from is 0eb55ac.
+RTL they come from is that of 0eb55ac (some runs name 81803b6, which
+changes only documents).
 
 ## Test command
 
