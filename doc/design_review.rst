@@ -773,7 +773,10 @@ until that test or run exists and passes.
        the writes, ends the wait.
      - make engine-full on 556641e: 1,656 passed, 2 failed in silicon
        mode (the same on 30da8d9). On 0eb55ac: 1,658 passed, 0 failed in
-       silicon mode, the run ending 18.5 us later.
+       silicon mode, the run ending 18.5 us later. make engine-full in
+       make release of 7eefe74 (RTL of 0eb55ac): 1,658 passed, 0 failed
+       in each mode, the modes' records identical
+       (runs/release-7eefe74.md).
      - closed
 
 2 Changes to the Plan

@@ -25,26 +25,24 @@ registered copies of its crossings' flags and a reset synchronizer of its
 own, a run ends only once its last write has reached the SDRAM, and a
 memory reset closes an open row early in the power-up wait.
 
-The image of 0eb55ac, the last RTL change, meets every clock on seeds 7,
-11, 23 and 42 with no hold violation and every crossing bounded
-(eth_tx_clk 132.3 to 153.1 MHz, core_clk 65.0 to 68.7 MHz,
-`runs/pnr-0eb55ac.md`), and its bitstream packs from seed 7. `make
-release` ran as one target from a clean clone on 556641e, one RTL change
-earlier (`runs/release-556641e.md`): its image met every clock on all
-four seeds, top-full and the other full-size runs passed, and its full
-engine bench found that a run could end before its last record word
-reached the SDRAM (review row F7), which 0eb55ac fixes. The runs that
-this change and the client ports' reset synchronizer touch were
-repeated on 0eb55ac, but `make release` was not repeated as one target
-on it, so 0eb55ac is the candidate for release 1.1 and the release is
-not declared made.
+Release 1.1 is 7eefe74, whose RTL, benches and flow are those of
+0eb55ac, the last RTL change. `make release` ran as one target from a
+clean clone of 7eefe74 (`runs/release-7eefe74.md`): its image meets
+every clock on seeds 7, 11, 23 and 42 with no hold violation and every
+crossing bounded (eth_tx_clk 132.3 to 153.1 MHz, core_clk 65.0 to 68.7
+MHz, the figures of `runs/pnr-0eb55ac.md` repeated exactly), its
+bitstream packs from seed 7, and 20 of its 21 targets passed, top-full,
+the full engine bench in both modes, gate-level smoke with its planted
+fault, rates, coverage and every out-of-context run among them. The one
+failed target, `model-results`, fails on the loop-length misses listed
+among the known issues, as in release 1.0.
 
 Figures of release 1.0 come from its release tree d594a27
 (`make release` from a clean clone, `runs/release-d594a27.md`) and are
 listed apart below where later RTL changes make them out of date. Figures
 of the new work name the commit and target that made them; the newest
-RTL they come from is that of 0eb55ac (some runs name 81803b6, which
-changes only documents).
+RTL they come from is that of 0eb55ac (runs naming 81803b6 or 7eefe74
+ran on trees that differ from it in documents only).
 
 ## Test command
 
@@ -126,28 +124,28 @@ in `runs/` hold the report lines.
 | Engine floor against the converter's quantization noise | 6.68, 2.71, 0.90 and 0.24 dB at shifts 0 to 3, within 1 dB at the default of 2 | 29e7d81 and c3ab2a9, `make noise-mode` |
 | Model tests, noise mode included | 338 passed | 29e7d81, `make model-test` (in every CI run since) |
 | Lane noise path, averager power sums, noise record and refusal | 321, 99 and 35 passed, every planted error caught | c3ab2a9, `make lane-noise-test dsp-test` in `make check` |
-| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode on the full vectors, every case | 0eb55ac, engine bench of the release run's full vectors in each mode (`runs/release-556641e.md`; the modes' dumps not compared in that run, identical on c3ab2a9 in `make engine-full`); `make engine-test` 480 per mode in CI |
-| Top-level bench at full size on the pins: twelve ports, every record read over Ethernet, symbol load during a front-end outage, then the noise run of every port | 559 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 82.05 ms simulated | 556641e, `make top-full` in `make release`, `runs/release-556641e.md` |
+| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode on the full vectors, every case; reflectograms and noise records of the two modes identical | 7eefe74 (RTL of 0eb55ac), `make engine-full` in `make release`, `runs/release-7eefe74.md`; `make engine-test` 480 per mode in CI |
+| Top-level bench at full size on the pins: twelve ports, every record read over Ethernet, symbol load during a front-end outage, then the noise run of every port | 559 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 82.05 ms simulated, 3,898 requests each answered | 7eefe74 (RTL of 0eb55ac), `make top-full` in `make release`, `runs/release-7eefe74.md`; 559 passed on 556641e |
 | Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed; 7 planted errors caught | e26695f, `make top-smoke` in `bash .ci/run`; 489e697, `make top-noise-selftest` (the 8 of `make top-noise-full-selftest` were caught with the bench of 94ef9ed on an earlier host port) |
-| Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | on the full vectors, each alone from reset: 180, 41, 47, 74, 187, 79, 81, 55 and 100 passed, 0 failed; on the short vectors 714 passed, 0 failed | 556641e, `make top-full`; e30fad9 and a77403b, `make top-noise-full` |
-| Run end after the last write has reached the SDRAM (review row F7) | engine bench silicon mode on the full vectors 1,658 passed, 0 failed (1,656 and 2 failed on 556641e) | 0eb55ac, engine bench of `runs/release-556641e.md` |
+| Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | on the full vectors, each alone from reset: 180, 41, 47, 74, 187, 79, 81, 55 and 100 passed, 0 failed; on the short vectors 714 passed, 0 failed | 7eefe74 (RTL of 0eb55ac) and 556641e, `make top-full` in `make release`; e30fad9 and a77403b, `make top-noise-full` |
+| Run end after the last write has reached the SDRAM (review row F7) | engine bench silicon mode on the full vectors 1,658 passed, 0 failed (1,656 and 2 failed on 556641e) | 7eefe74 (RTL of 0eb55ac), `make engine-full` in `make release` |
 | SDRAM reset with a row open (review row F6) | resets in a read and in a write burst with no model violation at a tRAS(max) below the power-up wait; quiet first power-up; the old sequence planted is caught by 4 checks | 0567e2d, `make mem-test` (in CI) |
 | Registered copies of the client ports' crossing flags | proved equal to the flags in every step for two synchronizer depths, each of three planted next values fails the proof; the FIFO bench compares them in every cycle, planted fault caught | 0567e2d, `make formal formal-selftest mem-test` (in CI) |
 | Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
-| Host block read with the trace and reference stores | 419.0 Mb/s against 396 Mb/s | 81803b6 (RTL of 0eb55ac), `make rates` in a clean clone, and 556641e in `make release` (418.9 Mb/s on c3ab2a9, `runs/host-read-rate.md`) |
-| Full-length rates with a noise run | 169 passed, 0 failed: 0 nonzero TX words at the pins during the noise run, trace ring without a break, block read 539.5 Mb/s during noise averaging | 81803b6 (RTL of 0eb55ac), `make rates` in a clean clone, and 556641e in `make release`; lane load 98.141% on d7fa9eb, `runs/rates.md` |
+| Host block read with the trace and reference stores | 419.0 Mb/s against 396 Mb/s | 7eefe74 (RTL of 0eb55ac), `make rates` in `make release`; the same on 81803b6 and 556641e (418.9 Mb/s on c3ab2a9, `runs/host-read-rate.md`) |
+| Full-length rates with a noise run | 169 passed, 0 failed: lane load 98.141% on each lane in the echo and in the noise run, 0 nonzero TX words at the pins during the noise run, trace ring without a break, block read 539.5 Mb/s during noise averaging | 7eefe74 (RTL of 0eb55ac), `make rates` in `make release`; the same on 81803b6 and 556641e (`runs/rates.md` for the figures of release 1.0) |
 | Host port benches | early-reply bench from the specification alone 75 passed, every check failed by a planted input; host port bench 116 passed; 19 of 19 planted bugs caught | 556641e, `make eth-early-test eth-test`; 3bc79a8, `make eth-mutants`; `make eth-early-plants` on the tree before 1f66d59 |
-| Memory host-client side out of context | host_clk 178.3 to 194.3 MHz against 166.7 on seeds 1 to 3, every clock met | 0eb55ac, `make mem-ooc` |
-| Host port out of context at four thirds of its clocks | rgmii_txc 170.15 to 182.08 MHz, rgmii_rxc 178.8 to 194.3 MHz against 166.69 on seeds 1 to 4 | 556641e, `make eth-ooc` in `make release` |
-| DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | 556641e and c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
-| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; 556641e, `make top-full` case diagnostics (100 passed) |
-| Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | 556641e, `make lane-ooc dsp-ooc trace-ooc link-ooc` in `make release` |
-| Line coverage of the RTL over the benches | 95.8% of 4,378 lines, no problem (95.8% of 4,373 on 556641e in `make release`) | 81803b6 (RTL of 0eb55ac), `make coverage` in a clean clone |
-| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 0eb55ac, `make four-state` |
-| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 556641e, `make gate-smoke gate-smoke-selftest` in `make release`; `make gate-smoke` 67 passed, 0 failed on 81803b6 (RTL of 0eb55ac), the planted fault not repeated there |
+| Memory host-client side out of context | host_clk 178.3 to 194.3 MHz against 166.7 on seeds 1 to 3, every clock met | 0eb55ac, `make mem-ooc`; 7eefe74 in `make release`, the same figures |
+| Host port out of context at four thirds of its clocks | rgmii_txc 170.15 to 182.08 MHz, rgmii_rxc 178.8 to 194.3 MHz against 166.69 on seeds 1 to 4 | 7eefe74 (RTL of 0eb55ac) and 556641e, `make eth-ooc` in `make release` |
+| DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | 7eefe74 (RTL of 0eb55ac), 556641e and c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
+| Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; 7eefe74 (RTL of 0eb55ac) and 556641e, `make top-full` case diagnostics (100 passed) |
+| Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | 7eefe74 (RTL of 0eb55ac) and 556641e, `make lane-ooc dsp-ooc trace-ooc link-ooc` in `make release` |
+| Line coverage of the RTL over the benches | 95.8% of 4,378 lines, no problem | 7eefe74 (RTL of 0eb55ac), `make coverage` in `make release`; the same on 81803b6 (95.8% of 4,373 on 556641e) |
+| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 0eb55ac, `make four-state`; 7eefe74 in `make release` |
+| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed on the whole netlist (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 7eefe74 (RTL of 0eb55ac) and 556641e, `make gate-smoke gate-smoke-selftest` in `make release` |
 | Image resources | 64,177 TRELLIS_COMB (77%), 47,417 FF, 164 EBR, 96 MULT18 | 0eb55ac, `make pnr-seeds` |
-| Whole image placed and routed, four seeds | every clock and hold met on seeds 7, 11, 23 and 42: core_clk 65.0 to 68.7 MHz, mem_clk 126.6 to 135.4, eth_tx_clk 132.3 to 153.1, eth_rx_clk 162.8 to 174.8, fe_sclk 94.8 to 118.9; nextpnr reports no hold violation; every crossing bounded | 0eb55ac, `make pnr-seeds`, `runs/pnr-0eb55ac.md`; 556641e met every clock as well in `make release-image` (eth_tx_clk 125.6 to 150.0 MHz) |
-| Bitstream | packed from seed 7, 1,730,137 bytes, not committed | 0eb55ac, `make bitstream-pack` |
+| Whole image placed and routed, four seeds | every clock and hold met on seeds 7, 11, 23 and 42: core_clk 65.0 to 68.7 MHz, mem_clk 126.6 to 135.4, eth_tx_clk 132.3 to 153.1, eth_rx_clk 162.8 to 174.8, fe_sclk 94.8 to 118.9; nextpnr reports no hold violation; every crossing bounded | 0eb55ac, `make pnr-seeds`, `runs/pnr-0eb55ac.md`; 7eefe74, `make release-image` in `make release`, the same figures |
+| Bitstream | packed from seed 7, 1,730,137 bytes, not committed | 0eb55ac, `make bitstream-pack`; 7eefe74 in `make release`, the same size |
 
 ### Release 1.0 figures
 
@@ -193,15 +191,10 @@ this tree.
   margin depends on where the placer puts the port's client side. A
   register slice between the port and the host engine would remove the
   dependence; it was not made.
-- `make release` was not repeated as one target on 0eb55ac, the tree
-  whose image is closed (see the release-run item below).
-- `make top-full` passed in the release run of 556641e, which ended runs
-  before their last write had reached the SDRAM (review row F7). It was
-  not repeated on 0eb55ac, whose sequencer waits for those writes and
-  whose client ports synchronize their client reset once more.
 - The sequencer's wait for the engine's writes (review row F7) is shown
   only by the full engine bench: its silicon-mode noise case fails on
-  556641e and passes on 0eb55ac, where that run ends 18.5 us later. The
+  556641e and passes on 0eb55ac (and in the release run of 7eefe74),
+  where that run ends 18.5 us later. The
   short benches in CI pass with and without the wait, and the core bench
   ties the port's `wr_idle` high. The wait lengthens every run by the
   time the last write burst needs to reach the SDRAM.
@@ -230,29 +223,24 @@ this tree.
   quietest line, so readings near the floor at shift 0 read low.
 - `make model-test` takes about 2 min 12 s, most of it in the n = 16
   conversion test.
-- `make release` ran as one target on 556641e from a clean clone (231
-  min 40 s) and ended with 3 of its 21 targets failed: `check`, because
-  the clean-tree link-test that planted fault M07 needs ran over its
-  1,200 s limit at a load of about 30; `engine-full`, on review row F7,
-  fixed after it in 0eb55ac; and `model-results`, the listed loop-length
-  misses (`runs/release-556641e.md`). It was not repeated on 0eb55ac.
-  Of its targets, engine-full (both modes, without the dump comparison),
-  four-state, mem-ooc, coverage, gate-smoke, rates and the CI targets ran
-  again on the RTL of 0eb55ac, and top-noise-full on e30fad9; top-full,
-  gate-smoke-selftest and the other out-of-context runs were not repeated
-  after 556641e (the units of those out-of-context runs are unchanged
-  since). The release summary gives make's last error as the reason of
-  a failed engine-full, because the bench's FAIL lines are in the logs of
-  its two modes.
-- CI time depends on the load of the machine: the clean-clone check of
-  ed5703d took 32 min 39 s at a load of about 20, and at a load of about
-  30 a clean-tree link-test of the planted-fault run exceeded 1,200 s.
+- `make release` exits 2 while the loop-length misses below stand,
+  because `model-results` fails on them; the release run of 7eefe74
+  ended with that target as its only failure. The release summary takes
+  a failed target's reason from its own log, so a failed `engine-full`,
+  whose FAIL lines are in the logs of its two modes, would show make's
+  last error as its reason.
+- CI time depends on the load of the machine: `make -j 8 check` took
+  23 min 40 s on a quiet machine in the release run of 7eefe74, the
+  clean-clone check of ed5703d took 32 min 39 s at a load of about 20,
+  and at a load of about 30 (release run of 556641e) a clean-tree
+  link-test of the planted-fault run exceeded its 1,200 s limit.
 
 - Loop length misses 2% or 5 m on bridged taps after the three attempts
   that the target allows. The frozen rule (specification 13.4,
   `runs/model-loop-length-lead-lobe.md`) meets 34 of the 35 old loops
   (5 of 6 tapped), 33 of 48 development loops and 21 of 32 judging loops,
-  8 of the 18 with a bridged tap (d594a27, `make model-results`). Double
+  8 of the 18 with a bridged tap (d594a27, `make model-results`, the
+  same in the release run of 7eefe74). Double
   taps (1 of 4 judged), taps longer than the rest of the loop (0 of 3,
   flagged `TAP_AMBIGUOUS`), shorted loop ends behind a tap and a tap whose
   end hides in the junction echo miss, every miss printed with its loop.
