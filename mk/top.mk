@@ -54,10 +54,11 @@ top-lint: top-units | $(TOP_BUILD)
 	verilator --lint-only --timing --top-module selt_top $(TOP_BUILD)/lint.vlt \
 	  $(TOP_SIM_MODELS) $(TOP_BUILD)/lint_cells.v $(TOP_SOURCES)
 
-# The planted sequencer lacks its abort test between commands. Its copy
-# is built at -O0 on three jobs to keep the target short.
+# The planted sequencers lack their abort test between commands and their
+# wait for the engine's writes. Every build runs on three jobs and the
+# planted copies at -O0, to keep the target short.
 core-test: | $(TOP_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_core \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_core \
 	  -Mdir $(TOP_BUILD)/core_test rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
 	  rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv rtl/core/selt_sequencer.sv \
 	  rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_test.log 2>&1
@@ -91,6 +92,24 @@ core-test: | $(TOP_BUILD)
 	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_planted/run.out \
 	  || { echo "core-test: sequencer without its abort test between commands not caught"; exit 1; }
 	@echo "core-test: sequencer without its abort test between commands caught by the abort sweep"
+	mkdir -p $(TOP_BUILD)/core_planted_writes
+	test "$$(grep -c "if (mem_writes_idle) begin" rtl/core/selt_sequencer.sv)" = 1 \
+	  || { echo "core-test: wait for the engine's writes not found once in the sequencer"; exit 1; }
+	sed "s/if (mem_writes_idle) begin/if (1'b1) begin/" rtl/core/selt_sequencer.sv \
+	  > $(TOP_BUILD)/core_planted_writes/selt_sequencer.sv
+	verilator --binary --timing -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_core -Mdir $(TOP_BUILD)/core_planted_writes/obj rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
+	  rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv $(TOP_BUILD)/core_planted_writes/selt_sequencer.sv \
+	  rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_planted_writes/build.log 2>&1
+	timeout 60 $(TOP_BUILD)/core_planted_writes/obj/tb_core > $(TOP_BUILD)/core_planted_writes/run.out 2>&1 || true
+	for run in "measurement" "noise run" "reference store" "ABORT in FINISH" "ABORT during STORE_MEAS"; do \
+	  grep -q "^FAIL .*writes in flight, $$run: run reported done or idle" $(TOP_BUILD)/core_planted_writes/run.out || \
+	    { echo "core-test: sequencer without its wait for the writes not caught in the $$run case"; exit 1; }; \
+	done
+	grep -q "^FAIL .*writes in flight, measurement: SEQ_STATUS" $(TOP_BUILD)/core_planted_writes/run.out && \
+	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_planted_writes/run.out \
+	  || { echo "core-test: sequencer without its wait for the writes not caught"; exit 1; }
+	@echo "core-test: sequencer without its wait for the writes caught by the writes in flight cases"
 
 # Host symbol writes against TX copy refills, with four planted errors
 # that must each fail the bench.

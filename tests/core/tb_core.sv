@@ -99,6 +99,7 @@ module tb_core;
   logic [13:0] txcopy_data;
   logic        refill_busy;
   logic [5:0]  domain_in_reset;
+  logic        mem_writes_idle = 1'b1;
 
   assign domain_in_reset = {3'b000, 1'b0, 1'b0, !core_rst_n};
   for (genvar f = 0; f < 3; f++) begin : g_status
@@ -137,7 +138,7 @@ module tb_core;
     .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
     .round_trip, .tx_enable, .rx_enable, .cfg_noise_shift,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
-    .fe_running (link_ready), .settings_current, .mem_in_reset (1'b0), .mem_writes_idle (1'b1),
+    .fe_running (link_ready), .settings_current, .mem_in_reset (1'b0), .mem_writes_idle,
     .noise_shift, .avg_mode,
     .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0),
     .avg_lane_overflow (avg_lane_overflow | lane_forced),
@@ -278,16 +279,20 @@ module tb_core;
   end
 
   // where the ABORT pulse meets the commands
-  bit         abort_seen    = 1'b0;
-  bit         abort_during  = 1'b0;
-  bit         abort_at_done = 1'b0;
-  logic [7:0] abort_command = '0;
+  bit         abort_seen      = 1'b0;
+  bit         abort_during    = 1'b0;
+  bit         abort_at_done   = 1'b0;
+  logic [7:0] abort_command   = '0;
+  logic [3:0] abort_state     = '0;
+  bit         abort_in_flight = 1'b0;
   always_ff @(posedge clk)
     if (seq_abort) begin
-      abort_seen    <= 1'b1;
-      abort_during  <= cmd_running && !cmd_done;
-      abort_at_done <= cmd_done;
-      abort_command <= cmd_now;
+      abort_seen      <= 1'b1;
+      abort_during    <= cmd_running && !cmd_done;
+      abort_at_done   <= cmd_done;
+      abort_command   <= cmd_now;
+      abort_state     <= seq_state;
+      abort_in_flight <= !mem_writes_idle;
     end
 
   // cycles of the held done, the ABORT pulse and the last control write
@@ -309,6 +314,43 @@ module tb_core;
       abort_at         <= cycle;
       offered_by_abort <= offered || cmd_valid;
     end
+  end
+
+  // Engine writes in flight. With writes_tail set, every command taken
+  // lowers mem_writes_idle, and it rises writes_tail cycles after the done
+  // of the last command. A tail of 0 leaves it high.
+  int writes_tail  = 0;
+  int writes_timer = 0;
+  always_ff @(posedge clk)
+    if (writes_tail > 0 && cmd_valid && cmd_ready) begin
+      mem_writes_idle <= 1'b0;
+      writes_timer    <= 0;
+    end else if (writes_tail > 0 && cmd_done) begin
+      writes_timer <= writes_tail;
+    end else if (writes_timer > 1) begin
+      writes_timer <= writes_timer - 1;
+    end else if (writes_timer == 1) begin
+      writes_timer    <= 0;
+      mem_writes_idle <= 1'b1;
+    end
+
+  // Outputs in one cycle answer the inputs of the cycle before, so the run
+  // must still show busy in the cycle after the last one with writes in
+  // flight. Counted in every cycle of the bench.
+  logic idle_before    = 1'b1;
+  logic busy_before    = 1'b0;
+  int   writes_rose_at = -1;
+  int   last_done_at   = -1;
+  int   busy_fell_at   = -1;
+  int   early_ends     = 0;
+  always_ff @(posedge clk) begin
+    idle_before <= mem_writes_idle;
+    busy_before <= seq_busy;
+    if (mem_writes_idle && !idle_before) writes_rose_at <= cycle;
+    if (cmd_done)                        last_done_at   <= cycle;
+    if (busy_before && !seq_busy)        busy_fell_at   <= cycle;
+    if ((!mem_writes_idle || !idle_before) && (!seq_busy || seq_done || seq_state == 4'd0))
+      early_ends <= early_ends + 1;
   end
 
   // Transmit enables while a lost front end is away and after its return.
@@ -419,6 +461,66 @@ module tb_core;
       polls++;
     end while (rdata[0] && polls < 2000);
     check(!rdata[0], "sequencer did not finish");
+  endtask
+
+  // Runs against the engine's writes. The specification gives no delay
+  // from the last write reaching the SDRAM to BUSY falling, so the bench
+  // allows WRITES_END_BOUND cycles from the later of the last done and the
+  // rise of mem_writes_idle, against a tail of WRITES_TAIL cycles.
+  localparam int WRITES_END_BOUND = 8;
+  localparam int WRITES_TAIL      = 500;
+
+  task automatic writes_start(input logic [31:0] control, input int tail);
+    commands.delete();
+    write_ok(32'h0048, 32'hFFF);
+    writes_tail    = tail;
+    writes_rose_at = -1;
+    last_done_at   = -1;
+    busy_fell_at   = -1;
+    early_ends     = 0;
+    write_ok(32'h0040, control);
+  endtask
+
+  task automatic writes_commands_wait(input int count);
+    while (commands.size() < count || cmd_running) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // The host must see BUSY, no DONE and FINISH while the writes drain.
+  task automatic writes_status_expect(input string what);
+    logic [31:0] status, wrong_status;
+    bit          error;
+    int          wrong = 0;
+    for (int i = 0; i < 16; i++) begin
+      access(1'b0, 32'h0044, 0, status, error);
+      if (error || (status & 32'hF3) != 32'h71) begin
+        wrong++;
+        wrong_status = status;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: SEQ_STATUS = 0x%08h in %0d of 16 reads while the writes were in flight, expected BUSY in FINISH",
+                                what, wrong_status, wrong));
+    check(!mem_writes_idle, $sformatf("%s: writes drained before the status reads ended", what));
+  endtask
+
+  task automatic writes_end_expect(input string what);
+    int after;
+    wait_idle();
+    wait (mem_writes_idle);
+    repeat (2) @(posedge clk);
+    after = writes_rose_at > last_done_at ? writes_rose_at : last_done_at;
+    if (writes_rose_at < 0)
+      $display("tb_core: %s, BUSY fell %0d cycles after the last done", what, busy_fell_at - last_done_at);
+    else
+      $display("tb_core: %s, BUSY fell %0d cycles after the last done and %0d after the writes drained",
+               what, busy_fell_at - last_done_at, busy_fell_at - writes_rose_at);
+    check(early_ends == 0,
+          $sformatf("%s: run reported done or idle in %0d cycles while the writes were in flight", what, early_ends));
+    check(last_done_at >= 0 && busy_fell_at > after && busy_fell_at - after <= WRITES_END_BOUND,
+          $sformatf("%s: BUSY fell at cycle %0d, last done at %0d, writes idle at %0d, bound %0d cycles",
+                    what, busy_fell_at, last_done_at, writes_rose_at, WRITES_END_BOUND));
+    read_expect(32'h0044, 32'h02, 32'hF3, {what, ": SEQ_STATUS after the run"});
+    writes_tail = 0;
   endtask
 
   // ================================================================
@@ -742,6 +844,82 @@ module tb_core;
     commands_expect('{8'h00}, "store with ports 0 and 3 masked, port 3 receive off");
     write_ok(32'h0028, 32'hFFF);
     write_ok(32'h0048, 32'hFFF);
+
+    // The engine's writes are still in flight when the last command of a
+    // run on ports 0 and 5 ends, and drain WRITES_TAIL cycles later.
+    $display("tb_core: writes in flight, measurement");
+    write_ok(32'h004C, 32'h021);
+    writes_start(32'h01, WRITES_TAIL);
+    writes_commands_wait(4);
+    writes_status_expect("writes in flight, measurement");
+    writes_end_expect("writes in flight, measurement");
+    commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, "writes in flight, measurement");
+    flags_expect(0, 32'h20, 32'h23, "writes in flight, measurement");
+    flags_expect(5, 32'h20, 32'h23, "writes in flight, measurement");
+    read_expect(32'h0048, 32'h00, 32'hFFF, "writes in flight, measurement: SEQ_ERROR");
+
+    $display("tb_core: writes in flight, noise run");
+    noise_started = 1'b1;
+    writes_start(32'h21, WRITES_TAIL);
+    writes_commands_wait(2);
+    writes_status_expect("writes in flight, noise run");
+    writes_end_expect("writes in flight, noise run");
+    noise_started = 1'b0;
+    commands_expect('{8'hC0, 8'hC5}, "writes in flight, noise run");
+    flags_expect(0, 32'h400, 32'h403, "writes in flight, noise run");
+    flags_expect(5, 32'h400, 32'h403, "writes in flight, noise run");
+    read_expect(32'h0048, 32'h00, 32'hFFF, "writes in flight, noise run: SEQ_ERROR");
+
+    $display("tb_core: writes in flight, reference store");
+    writes_start(32'h11, WRITES_TAIL);
+    writes_commands_wait(2);
+    writes_status_expect("writes in flight, reference store");
+    writes_end_expect("writes in flight, reference store");
+    commands_expect('{8'h00, 8'h05}, "writes in flight, reference store");
+    read_expect(32'h0060, 32'h221, 32'h221, "writes in flight, reference store");
+    read_expect(32'h0048, 32'h00, 32'hFFF, "writes in flight, reference store: SEQ_ERROR");
+
+    // ABORT while the run waits for the writes. Every port already has its
+    // result, so only SEQ_ERROR.ABORTED shows it.
+    $display("tb_core: writes in flight, ABORT in FINISH");
+    writes_start(32'h01, WRITES_TAIL);
+    writes_commands_wait(4);
+    abort_seen = 1'b0;
+    write_ok(32'h0040, 32'h02);
+    writes_status_expect("writes in flight, ABORT in FINISH");
+    writes_end_expect("writes in flight, ABORT in FINISH");
+    check(abort_seen && abort_in_flight && abort_state == 4'd7,
+          $sformatf("writes in flight, ABORT in FINISH: ABORT met state %0d with mem_writes_idle %0d",
+                    abort_state, !abort_in_flight));
+    commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, "writes in flight, ABORT in FINISH");
+    flags_expect(0, 32'h20, 32'h23, "writes in flight, ABORT in FINISH");
+    flags_expect(5, 32'h20, 32'h23, "writes in flight, ABORT in FINISH");
+    read_expect(32'h0048, 32'h80, 32'hFFF, "writes in flight, ABORT in FINISH: SEQ_ERROR");
+
+    // ABORT during port 5's STORE_MEAS, whose writes then drain
+    $display("tb_core: writes in flight, ABORT during STORE_MEAS");
+    cmd_latency = 400;
+    abort_seen  = 1'b0;
+    writes_start(32'h01, WRITES_TAIL);
+    wait (cmd_running && cmd_now[7:6] == 2'd1 && cmd_now[3:0] == 4'd5);
+    write_ok(32'h0040, 32'h02);
+    writes_commands_wait(3);
+    writes_status_expect("writes in flight, ABORT during STORE_MEAS");
+    writes_end_expect("writes in flight, ABORT during STORE_MEAS");
+    check(abort_seen && abort_during && abort_command[7:6] == 2'd1 && abort_command[3:0] == 4'd5,
+          "writes in flight, ABORT during STORE_MEAS: the ABORT did not meet the STORE_MEAS of port 5");
+    cmd_latency = 10;
+    commands_expect('{8'h40, 8'h80, 8'h45}, "writes in flight, ABORT during STORE_MEAS");
+    flags_expect(0, 32'h20, 32'h23, "writes in flight, ABORT during STORE_MEAS");
+    flags_expect(5, 32'h02, 32'h23, "writes in flight, ABORT during STORE_MEAS");
+    read_expect(32'h0048, 32'h80, 32'hFFF, "writes in flight, ABORT during STORE_MEAS: SEQ_ERROR");
+
+    // no write in flight when the last command ends
+    $display("tb_core: writes drained, measurement");
+    writes_start(32'h01, 0);
+    writes_end_expect("writes drained, measurement");
+    commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, "writes drained, measurement");
+    flags_expect(5, 32'h20, 32'h23, "writes drained, measurement");
 
     // a change of L invalidates every reference
     $display("tb_core: a change of L invalidates every reference");
