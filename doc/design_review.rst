@@ -776,7 +776,9 @@ until that test or run exists and passes.
        silicon mode, the run ending 18.5 us later. make engine-full in
        make release of 7eefe74 (RTL of 0eb55ac): 1,658 passed, 0 failed
        in each mode, the modes' records identical
-       (runs/release-7eefe74.md).
+       (runs/release-7eefe74.md). make core-test on 4dad4e8: the core bench holds
+       mem_writes_idle low after the last command of five runs, and a
+       sequencer without the wait fails 17 checks.
      - closed
 
 2 Changes to the Plan

@@ -35,7 +35,9 @@ bitstream packs from seed 7, and 20 of its 21 targets passed, top-full,
 the full engine bench in both modes, gate-level smoke with its planted
 fault, rates, coverage and every out-of-context run among them. The one
 failed target, `model-results`, fails on the loop-length misses listed
-among the known issues, as in release 1.0.
+among the known issues, as in release 1.0. The commits after 7eefe74
+add core bench cases for the run end (4dad4e8) and change documents;
+the RTL and the image are unchanged.
 
 Figures of release 1.0 come from its release tree d594a27
 (`make release` from a clean clone, `runs/release-d594a27.md`) and are
@@ -128,7 +130,7 @@ in `runs/` hold the report lines.
 | Top-level bench at full size on the pins: twelve ports, every record read over Ethernet, symbol load during a front-end outage, then the noise run of every port | 559 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 82.05 ms simulated, 3,898 requests each answered | 7eefe74 (RTL of 0eb55ac), `make top-full` in `make release`, `runs/release-7eefe74.md`; 559 passed on 556641e |
 | Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed; 7 planted errors caught | e26695f, `make top-smoke` in `bash .ci/run`; 489e697, `make top-noise-selftest` (the 8 of `make top-noise-full-selftest` were caught with the bench of 94ef9ed on an earlier host port) |
 | Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | on the full vectors, each alone from reset: 180, 41, 47, 74, 187, 79, 81, 55 and 100 passed, 0 failed; on the short vectors 714 passed, 0 failed | 7eefe74 (RTL of 0eb55ac) and 556641e, `make top-full` in `make release`; e30fad9 and a77403b, `make top-noise-full` |
-| Run end after the last write has reached the SDRAM (review row F7) | engine bench silicon mode on the full vectors 1,658 passed, 0 failed (1,656 and 2 failed on 556641e) | 7eefe74 (RTL of 0eb55ac), `make engine-full` in `make release` |
+| Run end after the last write has reached the SDRAM (review row F7) | engine bench silicon mode on the full vectors 1,658 passed, 0 failed (1,656 and 2 failed on 556641e); core bench with writes in flight after the last command of five runs, a sequencer without the wait caught by 17 checks | 7eefe74 (RTL of 0eb55ac), `make engine-full` in `make release`; 4dad4e8, `make core-test` (in CI) |
 | SDRAM reset with a row open (review row F6) | resets in a read and in a write burst with no model violation at a tRAS(max) below the power-up wait; quiet first power-up; the old sequence planted is caught by 4 checks | 0567e2d, `make mem-test` (in CI) |
 | Registered copies of the client ports' crossing flags | proved equal to the flags in every step for two synchronizer depths, each of three planted next values fails the proof; the FIFO bench compares them in every cycle, planted fault caught | 0567e2d, `make formal formal-selftest mem-test` (in CI) |
 | Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
@@ -191,13 +193,18 @@ this tree.
   margin depends on where the placer puts the port's client side. A
   register slice between the port and the host engine would remove the
   dependence; it was not made.
-- The sequencer's wait for the engine's writes (review row F7) is shown
-  only by the full engine bench: its silicon-mode noise case fails on
-  556641e and passes on 0eb55ac (and in the release run of 7eefe74),
-  where that run ends 18.5 us later. The
-  short benches in CI pass with and without the wait, and the core bench
-  ties the port's `wr_idle` high. The wait lengthens every run by the
-  time the last write burst needs to reach the SDRAM.
+- The core bench holds the sequencer's `mem_writes_idle` low for 500
+  cycles after the last command of a measurement, a noise run, a
+  reference store and two aborted runs, and requires BUSY to fall within
+  8 cycles of its rise, a bound the specification does not give. A
+  sequencer without the wait fails 17 of its checks (4dad4e8, `make
+  core-test`, in CI). The memory reset that also ends the wait
+  (specification 16.1) is not driven in the core bench, and whether the
+  memory reset case of `make top-full` meets a run in that wait was not
+  examined.
+  The wait lengthens every run by the time the last write burst needs to
+  reach the SDRAM (18.5 us in the silicon-mode noise case of the engine
+  bench).
 - The host block read figure of 418.9 Mb/s depends on when the bench's
   requests meet the engine's write bursts, because the bench host answers
   at once and keeps one phase against them. A host at every phase would
