@@ -60,10 +60,10 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of ed5703d ended `check: 39 passed, 0
-failed` after 32 min 39 s with 11 planted faults caught, on a machine
-that also carried place and route and the release run (25 min 54 s on
-e26695f; 15 min 8 s on 1196ce9, before the top-level noise cases).
+machines. A clean-clone run of 7356968 ended `check: 39 passed, 0
+failed` after 23 min 41 s with 11 planted faults caught (32 min 39 s on
+ed5703d on a machine that also carried place and route and a release
+run; 15 min 8 s on 1196ce9, before the top-level noise cases).
 
 Full-size results and release checks are outside CI. `make release` runs
 `make -j 8 check`, then the shared inputs, then every target below side
