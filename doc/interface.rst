@@ -457,8 +457,8 @@ without all three references (``NO_REFERENCE``, which also sets
 ``SEQ_ERROR.NO_REFERENCE``). A port can carry more than one of these
 flags. With no port left the run ends at once with ``NO_PORT``. The
 port flags ``LOST``, ``RX_DISABLED`` and, for a measurement,
-``NO_REFERENCE`` are set for the masked ports even when the run is
-refused.
+``NO_REFERENCE`` are set for the masked ports whenever a run is refused,
+by ``BAD_OPERATION``, ``BAD_STANDARD``, ``BAD_AVG_LOG2`` or ``NO_PORT``.
 
 The run then goes through these steps:
 
@@ -495,8 +495,8 @@ end that is reset because it did not acknowledge the enables in step 1.
 The other ports continue, and a run whose every front end is lost goes
 on through steps 3 to 5 with no port left. A loss in steps 3 and 4 has no
 effect on the run. ``ABORT`` stops the run after the command in
-progress, marks every port without a result or a stored noise record
-``ABORTED`` and sets ``SEQ_ERROR.ABORTED``. A command that ends with
+progress, marks every port without a result, a stored reference or a
+stored noise record ``ABORTED`` and sets ``SEQ_ERROR.ABORTED``. A command that ends with
 ``cmd_error`` marks its port ``POST_ERROR`` and sets
 ``SEQ_ERROR.POST_ERROR``, and a measurement then gives that port no
 CALIBRATE.
@@ -553,9 +553,9 @@ answered with an ARP reply to the sender. A request is an IPv4 datagram
 without options (header length 5), not fragmented (MF 0, offset 0), of
 protocol 17, to ``LOCAL_IP`` and ``LOCAL_PORT``. Its header checksum must
 be correct, and its UDP checksum must be correct unless it is zero. Any
-other frame is dropped without reply, as is a frame with a bad FCS, a
-frame shorter than 64 or longer than 1522 bytes, and a frame with a VLAN
-tag. The reply goes to the MAC address, IPv4 address and UDP port that the
+other frame is dropped without reply, as is a frame received with RX_ER,
+a frame with a bad FCS, a frame shorter than 64 or longer than 1522
+bytes, and a frame with a VLAN tag. The reply goes to the MAC address, IPv4 address and UDP port that the
 request came from, with source port ``LOCAL_PORT``, DF set, TTL 64,
 identification 0 and UDP checksum 0.
 

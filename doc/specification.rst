@@ -13,7 +13,8 @@ into a reflectogram with an event list and a loop length.
 
 The engine is written for silicon. Memories, clock gates and dividers are
 reached only through wrappers, each with an FPGA variant and a generic
-variant. The prototype image places the engine on an LFE5U-85F, speed grade
+variant. A read of ``selt_ram_sdp`` from the address written at the same
+edge returns the old word, in both variants. The prototype image places the engine on an LFE5U-85F, speed grade
 7, CABGA554, together with three LVDS front-end links, a 256-Mbit SDRAM, a
 trace unit and a gigabit Ethernet host port.
 
