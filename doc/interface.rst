@@ -246,10 +246,11 @@ Offset Name             Access Reset      Fields
 0x002C LINK_CONTROL     S      0x6        [3:0] TRAIN_LOG2, phase training dwell
                                           of 2^(n+1) frames and data lane
                                           dwell of 2^L samples per tap, L = n
-                                          limited to 6 to 10, [6:4] FE_RESET,
-                                          drives ``fe_reset_n[N]`` low. A
-                                          change of an FE_RESET bit relocks
-                                          and retrains that front end
+                                          limited to 6 to 10, taken by each
+                                          link when it next locks, [6:4]
+                                          FE_RESET, drives ``fe_reset_n[N]``
+                                          low. A change of an FE_RESET bit
+                                          relocks and retrains that front end
 0x0030 LINK_STATUS0     RO/W1C 0          [0] PLL lock, [1] trained, [2]
 0x0034 LINK_STATUS1                       aligned, [3] armed, [4] running, [5]
 0x0038 LINK_STATUS2                       refill active, [6] lost since last
@@ -314,7 +315,7 @@ code, a loss in the same cycle as a host clear leaves the new code, and a
 reset of the core domain clears every code.
 
 A reference is marked stored when its STORE_REF command ends without
-error. Every mark is cleared by a change of ``ROUND_TRIP``, by a reset of
+error (Section 3.1). Every mark is cleared by a change of ``ROUND_TRIP``, by a reset of
 the memory domain and by a reset of the core domain, because the stored
 references then no longer match the capture or may be lost.
 
@@ -473,8 +474,9 @@ The run then goes through these steps:
    ``AVG_LOG2`` and the sequencer waits for all of them.
 3. The transmitters are stopped.
 4. Port by port in increasing order, STORE_REF(port, STANDARD) or
-   STORE_MEAS(port) then CALIBRATE(port) is given to post-processing,
-   each after the previous one has ended.
+   STORE_MEAS(port) then CALIBRATE(port) is given to post-processing.
+   A command ends once post-processing has ended it and its writes have
+   reached the SDRAM, and the next one follows.
 5. Once every write of the run has reached the SDRAM, ``BUSY`` falls and
    ``DONE`` is set, so a host block read issued after ``DONE`` returns the
    stored records.
@@ -496,10 +498,19 @@ The other ports continue, and a run whose every front end is lost goes
 on through steps 3 to 5 with no port left. A loss in steps 3 and 4 has no
 effect on the run. ``ABORT`` stops the run after the command in
 progress, marks every port without a result, a stored reference or a
-stored noise record ``ABORTED`` and sets ``SEQ_ERROR.ABORTED``. A command that ends with
-``cmd_error`` marks its port ``POST_ERROR`` and sets
-``SEQ_ERROR.POST_ERROR``, and a measurement then gives that port no
-CALIBRATE.
+stored noise record ``ABORTED`` and sets ``SEQ_ERROR.ABORTED``.
+
+A port gets ``RESULT`` when its CALIBRATE ends without error, so a
+reference store and a noise run leave it clear. A command fails when it
+ends with ``cmd_error``, when a reset of the memory domain begins between
+its offer and its end, or when the engine's memory client port reports a
+transfer lost to a memory reset in that time. A failed command marks its
+port ``POST_ERROR`` and sets ``SEQ_ERROR.POST_ERROR``, and it stores no
+reference mark and no noise record. A measurement gives no CALIBRATE to a
+port whose STORE_MEAS failed or whose reference marks are clear by the end
+of its STORE_MEAS, as after a memory reset in the run, and marks that port
+``POST_ERROR`` too. A command that is offered while the memory domain is
+already in reset waits for the memory and does not fail for it.
 
 The following table gives the sequencer states shown in
 ``SEQ_STATUS`` bits 7 to 4 and in trace tap 26.
@@ -514,7 +525,8 @@ Code  State        Step
 3     STOP         step 3, one cycle
 4     NEXT_PORT    step 4, choosing the next port
 5     ISSUE        step 4, command offered to post-processing
-6     WAIT_CMD     step 4, command running
+6     WAIT_CMD     step 4, command running, then until its writes have
+                   reached the SDRAM
 7     FINISH       step 5, until the last write has reached the SDRAM,
                    then flags and ``DONE``
 ===== ============ ========================================================

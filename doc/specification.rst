@@ -2571,8 +2571,14 @@ The SDRAM clock leaves through an ODDRX1F on the PLL output
 ``sdram_pll_clk``, which must lag mem_clk by 6.656 ns (two VCO periods and
 seven eighths of one at a 432 MHz VCO). Commands, addresses, DQM and write
 data leave through ODDRX1F cells on mem_clk, and read data is captured by
-IDDRX1F cells on mem_clk four cycles after the READ leaves the pin. The
-following table gives the budget. Figures marked assumed are not taken
+IDDRX1F cells on mem_clk four cycles after the READ leaves the pin. Each
+DQ output enable leaves from the tristate register (OFS1P3BX) in the I/O
+logic of its own pin, loaded on the edge that sends the WRITE with the
+first data word, so no fabric route lies between the enable and the pad
+and the first word's delay is fixed like that of the others. The pack
+check of the image (``flow/check_io_registers.py``) fails when any SDRAM
+output or enable is not driven from I/O logic. The following table gives
+the budget. Figures marked assumed are not taken
 from a data sheet and must be replaced by the figures of the ECP5 and
 ECP5-5G Family Data Sheet, External Switching Characteristics, and of the
 board.
@@ -2584,6 +2590,7 @@ mem_clk period T                             9.259 ns
 SDRAM clock lag                              6.656 ns       PLL setting
 Clock to data output skew, both ways         0.7 ns         assumed
 Clock output and board there and back, K     1.5 to 3.5 ns  assumed
+Output enable to driven pin, beyond the data 1.0 ns         assumed
 Input register setup at the pin              0.5 ns         assumed
 Input register hold at the pin               1.0 ns         assumed
 ============================================ ============== ===========
@@ -2595,6 +2602,7 @@ following table.
 Check              Arithmetic                          Margin
 ================== =================================== ==========
 Command setup      6.656 - 0.7 - 1.5                   4.46 ns
+First write word   6.656 - 0.7 - 1.0 - 1.5             3.46 ns
 Command hold       9.259 - 6.656 - 0.7 - 0.8           1.10 ns
 Read data setup    2T - 6.656 - 3.5 - 5.4 - 0.5        2.46 ns
 Read data hold     6.656 + 1.5 + 3.0 - T - 1.0         0.90 ns
@@ -3247,7 +3255,19 @@ the host share the SDRAM. The host's reads take another client port, so
 a read could overtake that word. The sequencer therefore ends a run only
 once the engine client port reports no write in flight (``wr_idle``, a
 write counts until its completion toggle of Section 14.8 has returned),
-and a memory reset, which aborts the writes, ends the wait as well.
+and a memory reset, which aborts the writes, ends the wait as well. The
+same wait ends every command, so the next command starts only after the
+last one's writes are in the SDRAM.
+
+A memory reset loses the SDRAM contents (Section 14.4) and clears every
+reference mark, and it can fall between two bursts of a command, where no
+transfer of the engine is in flight to be aborted. The sequencer therefore
+fails a command when ``mem_in_reset`` rises between its offer and its end
+or when the engine client port reports an aborted transfer (``abort``) in
+that time, and before it offers a CALIBRATE it checks the port's reference
+marks again. The outcome for the host is given in the interface document,
+Section 3.1. A command offered while the memory is already in reset waits
+at the client port, loses nothing and does not fail.
 
 A front end that stops being ready while the sequencer waits for the
 settings, during the transient guard or while its ports are averaging,
@@ -3429,8 +3449,15 @@ core   sequencer, player, averagers, lanes,       board PLL, memory domain,
 mem    SDRAM controller and arbiter, memory side  engine state except the
        of every client FIFO. A transfer in        reference marks, which are
        flight is aborted with a flag to its       cleared, so references must
-       client, and both sides of each FIFO are    be stored again
-       emptied
+       client, and both sides of each FIFO are    be stored again. A command
+       emptied                                    of a run that the reset
+                                                  meets fails with
+                                                  ``POST_ERROR``, and a
+                                                  measurement gives no
+                                                  CALIBRATE to a port whose
+                                                  marks it cleared, so no
+                                                  port reports ``RESULT``
+                                                  from lost references
 eth    receive, transmit and core sides of the    engine, memory domain
        Ethernet host port, which is the
        register bus master
@@ -3477,9 +3504,14 @@ feN_sclk             core_clk             bridge slot-full and overrun toggles, 
 core_clk             feN_sclk             settings payload held stable and taken by a   bounded
                                           request and acknowledge handshake,
                                           acknowledged once in force, bounded by
-                                          ``SETTINGS_TIMEOUT``. Training length and
-                                          slot release toggle through two flops,
-                                          gearbox and monitor resets. The TX copy
+                                          ``SETTINGS_TIMEOUT``. ``TRAIN_LOG2`` is
+                                          taken into a core_clk register only while
+                                          the link supervisor holds the link PLL in
+                                          reset, so it never changes while the link
+                                          is out of reset, and passes two flops
+                                          that the link reset clears. Slot release
+                                          toggles through two flops, gearbox and
+                                          monitor resets. The TX copy
                                           dual-clock RAM is written only while the
                                           transmitter is stopped or in a refill
 feN_sclk             feN_eclk             CLKDIVF ``ALIGNWD`` pulse, after which the    bounded, source

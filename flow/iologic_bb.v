@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// iologic_bb.v - IOLOGIC black box for synthesis
+// iologic_bb.v - I/O cell black boxes for synthesis
 // ------------------------------------------------------------------
 // The yosys ECP5 library has no IOLOGIC cell. Defaults are those of the
 // cell that nextpnr creates when it packs an I/O gearbox, so the netlist
@@ -38,5 +38,29 @@ module IOLOGIC #(
   output RXDATA4,
   output RXDATA5,
   output RXDATA6
+);
+endmodule
+
+// The yosys ECP5 library holds BB and OFS1P3BX only as mapping rules, so
+// the front end needs their ports here. synth_ecp5 maps them to TRELLIS_IO
+// and an I/O flip-flop.
+(* blackbox *)
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  PD,
+  input  D,
+  input  SP,
+  input  SCLK,
+  output Q
 );
 endmodule

@@ -10,7 +10,8 @@ ENGINE_RTL    := rtl/pkg/selt_pkg.sv rtl/lib/selt_sync.sv rtl/lib/selt_reset_syn
                  rtl/lane/selt_fft_pkg.sv rtl/lane/selt_fft_delay.sv rtl/lane/selt_fft_butterfly.sv \
                  rtl/lane/selt_fft_rotator.sv rtl/lane/selt_fft_rotator_w8.sv rtl/lane/selt_fft_sdf.sv \
                  rtl/lane/selt_echo_lane.sv $(sort $(wildcard rtl/dsp/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
-                 rtl/sim/sdram/IDDRX1F.sv rtl/sim/sdram/ODDRX1F.sv rtl/sim/sdram/selt_sdram_model.sv \
+                 rtl/sim/sdram/IDDRX1F.sv rtl/sim/sdram/ODDRX1F.sv rtl/sim/sdram/OFS1P3BX.sv rtl/sim/sdram/BB.sv \
+                 rtl/sim/sdram/selt_sdram_model.sv \
                  rtl/core/selt_sequencer.sv rtl/core/selt_regfile.sv rtl/core/selt_player.sv \
                  rtl/core/selt_clock_monitor.sv
 ENGINE_BENCH  := tests/engine/engine_link.sv tests/engine/engine_tb.sv
@@ -136,6 +137,7 @@ TOPBENCH_BUILD   := $(BENCH_BUILD)/top
 TOPBENCH_SIM     := $(TOPBENCH_BUILD)/obj/top_tb
 TOPBENCH_RTL      = $(filter-out %_tb.sv,$(foreach pattern,$(shell cat rtl/top/selt_top.f),$(wildcard $(pattern))))
 TOPBENCH_MODELS  := $(sort $(wildcard rtl/sim/ecp5/*.sv)) rtl/sim/sdram/IDDRX1F.sv rtl/sim/sdram/ODDRX1F.sv \
+                    rtl/sim/sdram/OFS1P3BX.sv rtl/sim/sdram/BB.sv \
                     rtl/sim/sdram/selt_sdram_model.sv tests/top/top_cells.sv
 TOPBENCH_BENCH   := tests/top/top_fe_model.sv tests/top/top_host.sv tests/top/top_tb.sv
 TOPBENCH_PLL     := +ecp5_pll_lock_ps=1000000

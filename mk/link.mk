@@ -20,7 +20,7 @@ LINK_PLL     := +ecp5_pll_lock_ps=1000000 +ecp5_pll_phase_spread_ps=150
 LINK_ICARUS  := $(LINK_BUILD)/icarus
 
 LINK_TOPS := selt_link_relock_tb selt_link_settings_tb selt_bridge_tb selt_link_handoff_tb selt_link_skew_tb \
-             selt_link_review_tb
+             selt_link_review_tb selt_link_train_tb
 
 # Data lane skew against the clock lane, one lane at a time and four
 # lanes apart, at the receive budget's 80 ps of jitter. CI relocks each
@@ -81,6 +81,7 @@ LINK_RUNS := relock:selt_link_relock_tb:+runs=50:+limit_us=15000 \
              handoff-hold-run:selt_link_handoff_tb:+cases=hold-run \
              handoff-hold-all:selt_link_handoff_tb:+cases=hold-all \
              handoff-hold-idle:selt_link_handoff_tb:+cases=hold-idle \
+             train-log2:selt_link_train_tb: \
              $(call LINK_SKEW_RUNS,+runs=8) $(LINK_REVIEW_RUNS)
 
 # name : bench : arguments that must make the bench fail

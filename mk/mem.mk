@@ -5,7 +5,7 @@ MEM_BUILD  := $(BUILD)/mem
 MEM_LIB    := rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv rtl/lib/selt_fifo_async.sv \
               rtl/lib/generic/selt_ram_2clk.sv rtl/lib/generic/selt_ram_sdp.sv
 MEM_RTL    := $(wildcard rtl/mem/*.sv)
-MEM_CELLS  := rtl/sim/sdram/ODDRX1F.sv rtl/sim/sdram/IDDRX1F.sv
+MEM_CELLS  := rtl/sim/sdram/ODDRX1F.sv rtl/sim/sdram/IDDRX1F.sv rtl/sim/sdram/OFS1P3BX.sv rtl/sim/sdram/BB.sv
 MEM_MODEL  := rtl/sim/sdram/selt_sdram_model.sv
 MEM_SIM    := verilator --binary --timing -Wno-fatal -O3 --build-jobs 2
 MEM_DEVICE := --85k --package CABGA554 --speed 7

@@ -8,7 +8,7 @@ TOP_IODB       := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 TOP_SEED       ?= 7
 TOP_SEEDS      ?= 11 23 42
 TOP_SOURCES     = $(filter-out %_tb.sv %/tb_%.sv,$(foreach pattern,$(shell cat rtl/top/selt_top.f),$(wildcard $(pattern))))
-TOP_SIM_MODELS  = $(wildcard rtl/sim/ecp5/*.sv)
+TOP_SIM_MODELS  = $(wildcard rtl/sim/ecp5/*.sv) rtl/sim/sdram/OFS1P3BX.sv rtl/sim/sdram/BB.sv
 TOP_CELLS      := $(dir $(shell which yosys))../share/yosys/ecp5/cells_bb.v
 
 .PHONY: synth pack-check pnr pnr-seeds bitstream top-lint top-pins top-pins-selftest top-units top-mode-check core-test \
@@ -54,9 +54,11 @@ top-lint: top-units | $(TOP_BUILD)
 	verilator --lint-only --timing --top-module selt_top $(TOP_BUILD)/lint.vlt \
 	  $(TOP_SIM_MODELS) $(TOP_BUILD)/lint_cells.v $(TOP_SOURCES)
 
-# The planted sequencers lack their abort test between commands and their
-# wait for the engine's writes. Every build runs on three jobs and the
-# planted copies at -O0, to keep the target short.
+# The planted sequencers lack their abort test between commands, their
+# wait for the engine's writes, the edge test of mem_in_reset, the
+# mem_abort input or the reference check before a CALIBRATE. Every build
+# runs on three jobs and the planted copies at -O0, to keep the target
+# short.
 core-test: | $(TOP_BUILD)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_core \
 	  -Mdir $(TOP_BUILD)/core_test rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
@@ -74,7 +76,7 @@ core-test: | $(TOP_BUILD)
 	@echo "core-test: planted rx_disabled caught by SEQ_ERROR"
 	timeout 60 $(TOP_BUILD)/core_test/tb_core +bad=abort_timing > $(TOP_BUILD)/core_test_bad_abort.out 2>&1 || true
 	grep -q "^FAIL .*abort 1 cycle after the STORE_MEAS done: ABORT reached the sequencer 2 cycles" $(TOP_BUILD)/core_test_bad_abort.out && \
-	  grep -q "^FAIL .*no ABORT met the gap" $(TOP_BUILD)/core_test_bad_abort.out \
+	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_test_bad_abort.out \
 	  || { echo "core-test: planted abort_timing not caught"; exit 1; }
 	@echo "core-test: planted abort_timing caught by the abort sweep"
 	mkdir -p $(TOP_BUILD)/core_planted
@@ -87,22 +89,23 @@ core-test: | $(TOP_BUILD)
 	  rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv $(TOP_BUILD)/core_planted/selt_sequencer.sv \
 	  rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_planted/build.log 2>&1
 	timeout 60 $(TOP_BUILD)/core_planted/obj/tb_core > $(TOP_BUILD)/core_planted/run.out 2>&1 || true
-	grep -q "^FAIL .*abort 1 cycle after the STORE_MEAS done: commands .* CALIBRATE(5), expected" $(TOP_BUILD)/core_planted/run.out && \
-	  grep -q "^FAIL .*abort 1 cycle after the STORE_MEAS done: port 5 FLAGS" $(TOP_BUILD)/core_planted/run.out && \
+	grep -q "^FAIL .*abort [0-9] cycles\? after the STORE_MEAS done: commands .* CALIBRATE(5), expected" $(TOP_BUILD)/core_planted/run.out && \
+	  grep -q "^FAIL .*abort [0-9] cycles\? after the STORE_MEAS done: port 5 FLAGS" $(TOP_BUILD)/core_planted/run.out && \
 	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_planted/run.out \
 	  || { echo "core-test: sequencer without its abort test between commands not caught"; exit 1; }
 	@echo "core-test: sequencer without its abort test between commands caught by the abort sweep"
 	mkdir -p $(TOP_BUILD)/core_planted_writes
-	test "$$(grep -c "if (mem_writes_idle) begin" rtl/core/selt_sequencer.sv)" = 1 \
-	  || { echo "core-test: wait for the engine's writes not found once in the sequencer"; exit 1; }
-	sed "s/if (mem_writes_idle) begin/if (1'b1) begin/" rtl/core/selt_sequencer.sv \
-	  > $(TOP_BUILD)/core_planted_writes/selt_sequencer.sv
+	test "$$(grep -c "if (mem_writes_idle) begin" rtl/core/selt_sequencer.sv)" = 1 && \
+	  test "$$(grep -c " && command_ended && writes_drained && mem_writes_idle;" rtl/core/selt_sequencer.sv)" = 1 \
+	  || { echo "core-test: waits for the engine's writes not found once each in the sequencer"; exit 1; }
+	sed "s/if (mem_writes_idle) begin/if (1'b1) begin/; s/ && command_ended && writes_drained && mem_writes_idle;/ \&\& command_ended;/" \
+	  rtl/core/selt_sequencer.sv > $(TOP_BUILD)/core_planted_writes/selt_sequencer.sv
 	verilator --binary --timing -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_core -Mdir $(TOP_BUILD)/core_planted_writes/obj rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
 	  rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv $(TOP_BUILD)/core_planted_writes/selt_sequencer.sv \
 	  rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_planted_writes/build.log 2>&1
 	timeout 60 $(TOP_BUILD)/core_planted_writes/obj/tb_core > $(TOP_BUILD)/core_planted_writes/run.out 2>&1 || true
-	for run in "measurement" "noise run" "reference store" "ABORT in FINISH" "ABORT during STORE_MEAS"; do \
+	for run in "measurement" "noise run" "reference store" "ABORT after the last done" "ABORT during STORE_MEAS"; do \
 	  grep -q "^FAIL .*writes in flight, $$run: run reported done or idle" $(TOP_BUILD)/core_planted_writes/run.out || \
 	    { echo "core-test: sequencer without its wait for the writes not caught in the $$run case"; exit 1; }; \
 	done
@@ -110,6 +113,35 @@ core-test: | $(TOP_BUILD)
 	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_planted_writes/run.out \
 	  || { echo "core-test: sequencer without its wait for the writes not caught"; exit 1; }
 	@echo "core-test: sequencer without its wait for the writes caught by the writes in flight cases"
+	mkdir -p $(TOP_BUILD)/core_planted_level $(TOP_BUILD)/core_planted_abort $(TOP_BUILD)/core_planted_recheck
+	test "$$(grep -c "assign memory_met  = (mem_in_reset && !mem_in_reset_last) || mem_abort;" rtl/core/selt_sequencer.sv)" = 1 && \
+	  test "$$(grep -c " && !missing_ref\[port\]) begin" rtl/core/selt_sequencer.sv)" = 1 \
+	  || { echo "core-test: memory reset rules not found once each in the sequencer"; exit 1; }
+	sed "s/assign memory_met  = (mem_in_reset && !mem_in_reset_last) || mem_abort;/assign memory_met  = mem_in_reset || mem_abort;/" \
+	  rtl/core/selt_sequencer.sv > $(TOP_BUILD)/core_planted_level/selt_sequencer.sv
+	sed "s/assign memory_met  = (mem_in_reset && !mem_in_reset_last) || mem_abort;/assign memory_met  = mem_in_reset \&\& !mem_in_reset_last;/" \
+	  rtl/core/selt_sequencer.sv > $(TOP_BUILD)/core_planted_abort/selt_sequencer.sv
+	sed "s/ && !missing_ref\[port\]) begin/) begin/" rtl/core/selt_sequencer.sv > $(TOP_BUILD)/core_planted_recheck/selt_sequencer.sv
+	set -e; for planted in level abort recheck; do \
+	  verilator --binary --timing -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_core -Mdir $(TOP_BUILD)/core_planted_$$planted/obj rtl/lib/selt_sync.sv rtl/lib/selt_reset_sync.sv \
+	    rtl/lib/generic/selt_ram_sdp.sv rtl/core/selt_regfile.sv $(TOP_BUILD)/core_planted_$$planted/selt_sequencer.sv \
+	    rtl/core/selt_player.sv tests/core/tb_core.sv -o tb_core > $(TOP_BUILD)/core_planted_$$planted/build.log 2>&1; \
+	  timeout 60 $(TOP_BUILD)/core_planted_$$planted/obj/tb_core > $(TOP_BUILD)/core_planted_$$planted/run.out 2>&1 || true; \
+	  grep -q "tb_core: FAIL" $(TOP_BUILD)/core_planted_$$planted/run.out \
+	    || { echo "core-test: planted sequencer $$planted not caught"; exit 1; }; \
+	done
+	grep -q "^FAIL .*STORE_NOISE offered in a memory reset: port 0 FLAGS" $(TOP_BUILD)/core_planted_level/run.out && \
+	  grep -q "^FAIL .*STORE_REF offered in a memory reset: REF_LOAD" $(TOP_BUILD)/core_planted_level/run.out \
+	  || { echo "core-test: sequencer failing commands offered in a memory reset not caught"; exit 1; }
+	@echo "core-test: sequencer failing commands offered in a memory reset caught"
+	grep -q "^FAIL .*transfer lost after the STORE_NOISE done: port 0 FLAGS" $(TOP_BUILD)/core_planted_abort/run.out \
+	  || { echo "core-test: sequencer without mem_abort not caught"; exit 1; }
+	@echo "core-test: sequencer without mem_abort caught by the lost STORE_NOISE transfer"
+	grep -q "^FAIL .*memory reset while averaging: commands .* CALIBRATE(0)" $(TOP_BUILD)/core_planted_recheck/run.out && \
+	  grep -q "^FAIL .*memory reset while averaging: port 1 FLAGS" $(TOP_BUILD)/core_planted_recheck/run.out \
+	  || { echo "core-test: sequencer without the reference check before CALIBRATE not caught"; exit 1; }
+	@echo "core-test: sequencer without the reference check before CALIBRATE caught by the memory reset while averaging"
 
 # Host symbol writes against TX copy refills, with four planted errors
 # that must each fail the bench.
@@ -154,6 +186,49 @@ timing-selftest: | $(TOP_BUILD)
 
 TEST_TARGETS += timing-selftest
 
+# The I/O register check must pass on the fixture with its pads fed from
+# I/O logic cells, and fail on the fabric variants, on a missing port, on a
+# netlist without pads and on a cut-off file.
+IO_REGISTERS_CASE  := tests/cases/io_registers
+IO_REGISTERS_BUILD := $(TOP_BUILD)/io_registers
+IO_REGISTERS_CHECK := $(PYTHON) flow/check_io_registers.py
+IO_REGISTERS_PORTS := dq command_pin
+
+.PHONY: io-registers-selftest
+io-registers-selftest: | $(TOP_BUILD)
+	mkdir -p $(IO_REGISTERS_BUILD)
+	set -e; for variant in "registered 1 1" "fabric_enable 1 0" "fabric_output 0 1"; do \
+	  set -- $$variant; \
+	  yosys -q -l $(IO_REGISTERS_BUILD)/$$1-synth.log -p "read_verilog $(IO_REGISTERS_CASE)/io_registers.v; \
+	    chparam -set OUTPUT_REGISTER $$2 -set ENABLE_REGISTER $$3 io_registers; \
+	    synth_ecp5 -top io_registers -json $(IO_REGISTERS_BUILD)/$$1.json" > /dev/null 2>&1 \
+	    || { echo "io-registers-selftest: synthesis of $$1 failed"; exit 1; }; \
+	  nextpnr-ecp5 $(TOP_DEVICE) --json $(IO_REGISTERS_BUILD)/$$1.json --lpf $(IO_REGISTERS_CASE)/io_registers.lpf \
+	    --pack-only --write $(IO_REGISTERS_BUILD)/$$1-packed.json --log $(IO_REGISTERS_BUILD)/$$1-pack.log > /dev/null 2>&1 \
+	    || { echo "io-registers-selftest: packing of $$1 failed"; exit 1; }; \
+	done
+	$(IO_REGISTERS_CHECK) $(IO_REGISTERS_BUILD)/registered-packed.json $(IO_REGISTERS_PORTS)
+	! $(IO_REGISTERS_CHECK) $(IO_REGISTERS_BUILD)/fabric_enable-packed.json $(IO_REGISTERS_PORTS) \
+	  > $(IO_REGISTERS_BUILD)/fabric_enable.out
+	grep "FAIL dq\[0\] .*: T through fabric routing from TRELLIS_COMB .* after TRELLIS_FF" $(IO_REGISTERS_BUILD)/fabric_enable.out
+	grep "FAIL dq\[1\] .*: T through fabric routing from TRELLIS_COMB .* after TRELLIS_FF" $(IO_REGISTERS_BUILD)/fabric_enable.out
+	grep "3 pins (2 tristated), 1 passed, 2 failed" $(IO_REGISTERS_BUILD)/fabric_enable.out
+	! $(IO_REGISTERS_CHECK) $(IO_REGISTERS_BUILD)/fabric_output-packed.json $(IO_REGISTERS_PORTS) \
+	  > $(IO_REGISTERS_BUILD)/fabric_output.out
+	grep "FAIL command_pin .*: I through fabric routing from TRELLIS_FF" $(IO_REGISTERS_BUILD)/fabric_output.out
+	grep "3 pins (2 tristated), 2 passed, 1 failed" $(IO_REGISTERS_BUILD)/fabric_output.out
+	! $(IO_REGISTERS_CHECK) $(IO_REGISTERS_BUILD)/registered-packed.json dq sdram_dq > $(IO_REGISTERS_BUILD)/missing.out
+	grep "no port matches 'sdram_dq'" $(IO_REGISTERS_BUILD)/missing.out
+	sed 's/"type": "TRELLIS_IO"/"type": "TRELLIS_PIO"/' $(IO_REGISTERS_BUILD)/registered-packed.json \
+	  > $(IO_REGISTERS_BUILD)/no_pads.json
+	! $(IO_REGISTERS_CHECK) $(IO_REGISTERS_BUILD)/no_pads.json $(IO_REGISTERS_PORTS) > $(IO_REGISTERS_BUILD)/no_pads.out
+	grep "FAIL dq\[0\]: 0 TRELLIS_IO pads" $(IO_REGISTERS_BUILD)/no_pads.out
+	head -c 4000 $(IO_REGISTERS_BUILD)/registered-packed.json > $(IO_REGISTERS_BUILD)/cut.json
+	! $(IO_REGISTERS_CHECK) $(IO_REGISTERS_BUILD)/cut.json $(IO_REGISTERS_PORTS) > $(IO_REGISTERS_BUILD)/cut.out
+	grep "cannot parse" $(IO_REGISTERS_BUILD)/cut.out
+
+TEST_TARGETS += io-registers-selftest
+
 # Outside CI. nextpnr's hold report on a clock delayed through eight LUT4,
 # with the safe path back to the early clock (1) and without it (0), and
 # the clock delay that it takes for registers on one global net.
@@ -190,8 +265,11 @@ synth: top-units | $(TOP_BUILD)
 # Place and route
 # ==================================================================
 pack-check: synth
-	nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_BUILD)/selt_top.json --lpf $(TOP_LPF) \
-	  --pack-only --log $(TOP_BUILD)/pack.log
+	/usr/bin/time -f "pack wall %e s, peak %M KiB" -o $(TOP_BUILD)/pack_time.txt \
+	  nextpnr-ecp5 $(TOP_DEVICE) --json $(TOP_BUILD)/selt_top.json --lpf $(TOP_LPF) \
+	  --pack-only --write $(TOP_BUILD)/packed.json --log $(TOP_BUILD)/pack.log
+	cat $(TOP_BUILD)/pack_time.txt
+	$(PYTHON) flow/check_io_registers.py $(TOP_BUILD)/packed.json
 
 pnr: synth
 	flow/pnr.sh $(TOP_BUILD) $(TOP_SEED)

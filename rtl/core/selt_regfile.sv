@@ -508,10 +508,23 @@ module selt_regfile #(
   // ----------------------------------------------------------------
   // Threshold and length tables
   // ----------------------------------------------------------------
-  logic       table_wr_en;
-  logic [6:0] table_host_addr;
+  logic        table_wr_en;
+  logic [6:0]  table_host_addr;
+  logic [31:0] table_wr_data;
 
   assign table_host_addr = {target == T_LENGTH, req_addr[7:2]};
+
+  // unlisted bits of the length entries are stored as zero
+  always_comb begin
+    if (target == T_THRESHOLD)
+      table_wr_data = {{14{req_wdata[17]}}, req_wdata[17:0]};
+    else if (req_addr[3:2] == 2'd3)
+      table_wr_data = req_wdata;
+    else if (req_addr[3:2] == 2'd2)
+      table_wr_data = {15'd0, req_wdata[16:0]};
+    else
+      table_wr_data = {16'd0, req_wdata[15:0]};
+  end
   assign table_wr_en     = (bus == BUS_TABLE) && !table_rd_en && req_write;
   assign table_host_rd   = (bus == BUS_TABLE) && !table_rd_en && !req_write;
 
@@ -519,7 +532,7 @@ module selt_regfile #(
     .clk     (core_clk),
     .wr_en   (table_wr_en),
     .wr_addr (table_host_addr),
-    .wr_data (target == T_THRESHOLD ? {{14{req_wdata[17]}}, req_wdata[17:0]} : req_wdata),
+    .wr_data (table_wr_data),
     .rd_en   (table_rd_en || table_host_rd),
     .rd_addr (table_rd_en ? table_rd_addr : table_host_addr),
     .rd_data (table_ram_data)

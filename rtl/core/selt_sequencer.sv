@@ -29,6 +29,7 @@ module selt_sequencer #(
   input  logic [2:0]  settings_current,
   input  logic        mem_in_reset,
   input  logic        mem_writes_idle,
+  input  logic        mem_abort,
 
   // lanes and averagers
   output logic [1:0]  noise_shift,
@@ -118,6 +119,9 @@ module selt_sequencer #(
   logic        aborting;
   logic [3:0]  port;
   logic        second_command;
+  logic        command_ended;
+  logic        command_failed;
+  logic        writes_drained;
   logic        lane_flags_live;
   logic [1:0]  done_ignore;
 
@@ -200,14 +204,33 @@ module selt_sequencer #(
     assign missing_ref[p] = !(&ref_valid[p]);
   end
 
-  assign ref_store_ok = (state == WAIT_CMD) && cmd_done && !cmd_error && op_store_ref;
+  // ----------------------------------------------------------------
+  // Command end
+  // ----------------------------------------------------------------
+  // A command ends once post-processing has ended it and its writes have
+  // reached the SDRAM. A memory reset can fall between two of its bursts,
+  // where nothing is in flight to abort, so the rise of mem_in_reset fails
+  // the command as an aborted transfer does. A command offered during the
+  // reset waits at the client port and loses nothing.
+  logic mem_in_reset_last;
+  logic memory_met;
+  logic command_end;
+  logic end_failed;
+
+  assign memory_met  = (mem_in_reset && !mem_in_reset_last) || mem_abort;
+  assign command_end = (state == WAIT_CMD) && command_ended && writes_drained && mem_writes_idle;
+  assign end_failed  = command_failed || memory_met;
+
+  assign ref_store_ok = command_end && !end_failed && op_store_ref;
 
   always_ff @(posedge core_clk or negedge rst_n)
     if (!rst_n) begin
-      round_trip_last <= '0;
+      round_trip_last   <= '0;
+      mem_in_reset_last <= 1'b1;
       for (int p = 0; p < 12; p++) ref_valid[p] <= '0;
     end else begin
-      round_trip_last <= round_trip;
+      round_trip_last   <= round_trip;
+      mem_in_reset_last <= mem_in_reset;
       if (mem_in_reset || round_trip != round_trip_last) begin
         for (int p = 0; p < 12; p++) ref_valid[p] <= '0;
       end else if (ref_store_ok) begin
@@ -219,6 +242,7 @@ module selt_sequencer #(
   // Measurement sequence
   // ----------------------------------------------------------------
   logic [11:0] start_ports;
+  logic [11:0] port_ref_stored;
   logic [11:0] lost_now;
   logic [11:0] remaining;
   logic [3:0]  first_remaining;
@@ -256,6 +280,10 @@ module selt_sequencer #(
       aborting          <= 1'b0;
       port              <= '0;
       second_command    <= 1'b0;
+      command_ended     <= 1'b0;
+      command_failed    <= 1'b0;
+      writes_drained    <= 1'b0;
+      port_ref_stored   <= '0;
       done_ignore       <= '0;
       guard_count       <= '0;
       avg_start         <= '0;
@@ -309,6 +337,7 @@ module selt_sequencer #(
             aborting          <= 1'b0;
             port_rx_disabled  <= port_mask & ~rx_enable;
             port_noise_record <= '0;
+            port_ref_stored   <= '0;
             port_lane_overflow <= '0;
             lane_flags_live   <= 1'b0;
             for (int p = 0; p < 12; p++) begin
@@ -392,6 +421,8 @@ module selt_sequencer #(
           end else begin
             port           <= first_remaining;
             second_command <= 1'b0;
+            command_ended  <= 1'b0;
+            command_failed <= 1'b0;
             state          <= ISSUE;
           end
 
@@ -412,26 +443,44 @@ module selt_sequencer #(
             end
           end
 
-        WAIT_CMD:
+        // The end is taken after two cycles of idle writes, so an abort
+        // that comes with the idle flag of a cleared port still counts.
+        WAIT_CMD: begin
           if (cmd_done) begin
-            if (cmd_error) begin
+            command_ended <= 1'b1;
+            if (cmd_error) command_failed <= 1'b1;
+          end
+          writes_drained <= command_ended && mem_writes_idle;
+
+          if (command_end) begin
+            command_ended  <= 1'b0;
+            writes_drained <= 1'b0;
+            if (end_failed) begin
               port_flags[port][FLAG_POST] <= 1'b1;
               error_set[ERR_POST]         <= 1'b1;
             end
+
             // an abort ends the run after STORE_MEAS, without its CALIBRATE
-            if (!op_store_ref && !op_noise && !second_command && !cmd_error &&
-                !aborting && !abort_request) begin
+            if (!op_store_ref && !op_noise && !second_command && !end_failed &&
+                !aborting && !abort_request && !missing_ref[port]) begin
               second_command <= 1'b1;
+              command_failed <= 1'b0;
               state          <= ISSUE;
             end else begin
-              if (!cmd_error && op_noise)
-                port_noise_record[port] <= 1'b1;
-              if (!cmd_error && (op_store_ref || second_command))
-                port_flags[port][FLAG_RESULT] <= 1'b1;
+              // references lost since the START give no CALIBRATE
+              if (!op_store_ref && !op_noise && !second_command && !end_failed &&
+                  !aborting && !abort_request) begin
+                port_flags[port][FLAG_POST] <= 1'b1;
+                error_set[ERR_POST]         <= 1'b1;
+              end
+              if (!end_failed && op_noise)       port_noise_record[port]      <= 1'b1;
+              if (!end_failed && op_store_ref)   port_ref_stored[port]        <= 1'b1;
+              if (!end_failed && second_command) port_flags[port][FLAG_RESULT] <= 1'b1;
               remaining[port] <= 1'b0;
               state           <= NEXT_PORT;
             end
           end
+        end
 
         // The run ends only once the engine's last write has reached the
         // SDRAM, so a host read that follows the done cannot overtake it.
@@ -441,7 +490,7 @@ module selt_sequencer #(
             if (aborting) begin
               error_set[ERR_ABORTED] <= 1'b1;
               for (int p = 0; p < 12; p++)
-                if (active_ports[p] && !port_flags[p][FLAG_RESULT] && !port_noise_record[p])
+                if (active_ports[p] && !port_flags[p][FLAG_RESULT] && !port_ref_stored[p] && !port_noise_record[p])
                   port_flags[p][FLAG_ABORTED] <= 1'b1;
             end
             active_ports <= '0;
@@ -451,6 +500,8 @@ module selt_sequencer #(
           end
         end
       endcase
+
+      if ((state == ISSUE || state == WAIT_CMD) && memory_met) command_failed <= 1'b1;
     end
 
 endmodule

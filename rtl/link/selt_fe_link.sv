@@ -271,12 +271,19 @@ module selt_fe_link #(
   logic [19:0] payload;
   logic        session_seen;
   logic        request_seen;
+  logic [3:0]  train_log2_held;
   logic [3:0]  train_log2_seen;
+
+  // The training length is taken only while the supervisor holds the PLL
+  // in reset, so it never changes while the link clock domain runs and
+  // its bits cannot arrive apart.
+  always_ff @(posedge core_clk)
+    if (pll_reset) train_log2_held <= cfg_train_log2;
 
   selt_sync #(.WIDTH(6)) settings_sync (
     .clk   (fe_sclk),
     .rst_n (fe_sclk_rst_n),
-    .d     ({session, request, cfg_train_log2}),
+    .d     ({session, request, train_log2_held}),
     .q     ({session_seen, request_seen, train_log2_seen})
   );
 

@@ -40,13 +40,6 @@ module selt_sdram_phy #(
   assign control = {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
   assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} = control_pin;
 
-  // Each DQ bit has its own enable register so that the enable does not
-  // fan out to sixteen pads from one flop.
-  (* keep *) logic [15:0] dq_enable;
-
-  always_ff @(posedge mem_clk)
-    dq_enable <= {16{dq_drive}};
-
   if (ECP5_CELLS) begin : gen_ecp5
     // ----------------------------------------------------------------
     // ECP5 I/O registers
@@ -74,8 +67,12 @@ module selt_sdram_phy #(
       );
     end
 
+    // Each DQ enable leaves from the tristate register of its own I/O
+    // logic, so the first word of a write burst reaches the pin with the
+    // data's fixed delay and no fabric route. The pad is instantiated so
+    // that the register drives its T input directly (high is off).
     for (genvar i = 0; i < 16; i++) begin : gen_dq
-      logic pad_out;
+      logic pad_out, pad_off, pad_in;
 
       ODDRX1F output_register (
         .SCLK (mem_clk),
@@ -85,12 +82,25 @@ module selt_sdram_phy #(
         .Q    (pad_out)
       );
 
-      assign sdram_dq[i] = dq_enable[i] ? pad_out : 1'bz;
+      OFS1P3BX enable_register (
+        .SCLK (mem_clk),
+        .SP   (1'b1),
+        .PD   (1'b0),
+        .D    (!dq_drive),
+        .Q    (pad_off)
+      );
+
+      BB pad (
+        .I (pad_out),
+        .T (pad_off),
+        .O (pad_in),
+        .B (sdram_dq[i])
+      );
 
       IDDRX1F input_register (
         .SCLK (mem_clk),
         .RST  (1'b0),
-        .D    (sdram_dq[i]),
+        .D    (pad_in),
         .Q0   (dq_in[i]),
         .Q1   ()
       );
@@ -100,6 +110,7 @@ module selt_sdram_phy #(
     // Same registers without device cells
     // ----------------------------------------------------------------
     logic [15:0] pad_out, capture;
+    logic        dq_enable;
 
     initial control_pin = '0;
 
@@ -108,13 +119,12 @@ module selt_sdram_phy #(
     always_ff @(posedge mem_clk) begin
       control_pin <= control;
       pad_out     <= dq_out;
+      dq_enable   <= dq_drive;
       capture     <= sdram_dq;
       dq_in       <= capture;
     end
 
-    for (genvar i = 0; i < 16; i++) begin : gen_dq
-      assign sdram_dq[i] = dq_enable[i] ? pad_out[i] : 1'bz;
-    end
+    assign sdram_dq = dq_enable ? pad_out : 'z;
   end
 
 endmodule

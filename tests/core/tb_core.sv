@@ -100,8 +100,10 @@ module tb_core;
   logic        refill_busy;
   logic [5:0]  domain_in_reset;
   logic        mem_writes_idle = 1'b1;
+  logic        mem_reset       = 1'b0;
+  logic        mem_abort       = 1'b0;
 
-  assign domain_in_reset = {3'b000, 1'b0, 1'b0, !core_rst_n};
+  assign domain_in_reset = {3'b000, 1'b0, mem_reset, !core_rst_n};
   for (genvar f = 0; f < 3; f++) begin : g_status
     assign link_status[f]  = {13'd0, link_ready[f], link_ready[f], link_ready[f]};
     assign relock_count[f] = '0;
@@ -138,7 +140,10 @@ module tb_core;
     .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
     .round_trip, .tx_enable, .rx_enable, .cfg_noise_shift,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
-    .fe_running (link_ready), .settings_current, .mem_in_reset (1'b0), .mem_writes_idle,
+    .fe_running (link_ready), .settings_current, .mem_in_reset (mem_reset), .mem_writes_idle,
+`ifndef SEQ_NO_MEM_ABORT
+    .mem_abort,
+`endif
     .noise_shift, .avg_mode,
     .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0),
     .avg_lane_overflow (avg_lane_overflow | lane_forced),
@@ -316,13 +321,28 @@ module tb_core;
     end
   end
 
+  // A memory reset clears the engine's client port, which reports the lost
+  // transfers with one abort pulse in the cycle in which mem_writes_idle
+  // rises.
+  logic lose_writes = 1'b0;
+  always_ff @(posedge clk) mem_abort <= lose_writes;
+
+  // reference marks of port 0 seen while ref_watch is set
+  bit ref_watch  = 1'b0;
+  int marks_seen = 0;
+  always_ff @(posedge clk)
+    if (ref_watch && ref_valid[0] != '0) marks_seen <= marks_seen + 1;
+
   // Engine writes in flight. With writes_tail set, every command taken
   // lowers mem_writes_idle, and it rises writes_tail cycles after the done
   // of the last command. A tail of 0 leaves it high.
   int writes_tail  = 0;
   int writes_timer = 0;
   always_ff @(posedge clk)
-    if (writes_tail > 0 && cmd_valid && cmd_ready) begin
+    if (lose_writes) begin
+      mem_writes_idle <= 1'b1;
+      writes_timer    <= 0;
+    end else if (writes_tail > 0 && cmd_valid && cmd_ready) begin
       mem_writes_idle <= 1'b0;
       writes_timer    <= 0;
     end else if (writes_tail > 0 && cmd_done) begin
@@ -486,19 +506,20 @@ module tb_core;
     repeat (4) @(posedge clk);
   endtask
 
-  // The host must see BUSY, no DONE and FINISH while the writes drain.
+  // The last command holds the run in WAIT_CMD until its writes drain, and
+  // the host must see BUSY and no DONE meanwhile.
   task automatic writes_status_expect(input string what);
     logic [31:0] status, wrong_status;
     bit          error;
     int          wrong = 0;
     for (int i = 0; i < 16; i++) begin
       access(1'b0, 32'h0044, 0, status, error);
-      if (error || (status & 32'hF3) != 32'h71) begin
+      if (error || (status & 32'hF3) != 32'h61) begin
         wrong++;
         wrong_status = status;
       end
     end
-    check(wrong == 0, $sformatf("%s: SEQ_STATUS = 0x%08h in %0d of 16 reads while the writes were in flight, expected BUSY in FINISH",
+    check(wrong == 0, $sformatf("%s: SEQ_STATUS = 0x%08h in %0d of 16 reads while the writes were in flight, expected BUSY in WAIT_CMD",
                                 what, wrong_status, wrong));
     check(!mem_writes_idle, $sformatf("%s: writes drained before the status reads ended", what));
   endtask
@@ -523,6 +544,63 @@ module tb_core;
     writes_tail = 0;
   endtask
 
+  // Memory domain resets as the sequencer sees them, mem_in_reset high for
+  // the given cycles, with or without a lost transfer at its start
+  task automatic memory_reset(input int cycles, input bit with_abort);
+    @(negedge clk);
+    mem_reset   = 1'b1;
+    lose_writes = with_abort;
+    @(negedge clk);
+    lose_writes = 1'b0;
+    repeat (cycles - 1) @(negedge clk);
+    mem_reset = 1'b0;
+  endtask
+
+  task automatic memory_abort();
+    @(negedge clk);
+    lose_writes = 1'b1;
+    @(negedge clk);
+    lose_writes = 1'b0;
+  endtask
+
+  // all three references of the masked ports, each store without error
+  task automatic references_store(input logic [11:0] ports, input string what);
+    for (int standard = 0; standard < 3; standard++) begin
+      write_ok(32'h0048, 32'hFFF);
+      write_ok(32'h0040, 32'h11 | (standard << 8));
+      wait_idle();
+      read_expect(32'h0048, 32'h000, 32'hFFF, $sformatf("%s: SEQ_ERROR of reference store %0d", what, standard));
+      read_expect(32'h0060 + 4 * standard, ports, ports,
+                  $sformatf("%s: mark of reference store %0d", what, standard));
+      for (int p = 0; p < 12; p++)
+        if (ports[p]) flags_expect(p, 32'h000, 32'h7FF, $sformatf("%s: reference store %0d", what, standard));
+    end
+  endtask
+
+  task automatic state_wait(input logic [3:0] state, input string what);
+    logic [31:0] status;
+    bit          error;
+    int          polls = 0;
+    do begin
+      access(1'b0, 32'h0044, 0, status, error);
+      polls++;
+    end while (status[7:4] != state && status[0] && polls < 2000);
+    check(status[7:4] == state, $sformatf("%s: SEQ_STATUS never showed state %0d", what, state));
+  endtask
+
+  // Sampled on the falling edge, where the command list and cmd_running
+  // agree.
+  task automatic command_end_wait(input int count);
+    do @(negedge clk);
+    while (commands.size() < count || cmd_running);
+  endtask
+
+  task automatic no_calibrate_expect(input string what);
+    int given = 0;
+    foreach (commands[i]) if (commands[i][7:6] == 2'd2) given++;
+    check(given == 0, $sformatf("%s: commands%s, expected no CALIBRATE", what, command_list(commands)));
+  endtask
+
   // ================================================================
   // Cases
   // ================================================================
@@ -531,6 +609,7 @@ module tb_core;
   int          earlier [3];
   int          abort_delay;
   int          gap_runs;
+  int          offered_runs;
 
   initial begin
     if (!$value$plusargs("bad=%s", bad)) bad = "";
@@ -552,6 +631,30 @@ module tb_core;
     read_expect(32'h0054, 32'd2);
     read_expect(32'h005C, 32'h07FE_0001);
     read_expect(32'h0074, 32'd48);
+
+    // Length entries keep only their listed bits, and thresholds read
+    // back with bit 17 repeated above it.
+    $display("tb_core: table bits not listed");
+    write_ok(32'h0500, 32'hABCD_0123);
+    write_ok(32'h0504, 32'h1234_0456);
+    write_ok(32'h0508, 32'hFFFE_0001);
+    write_ok(32'h050C, 32'hFFFF_1234);
+    write_ok(32'h05F0, 32'h8000_FFFF);
+    write_ok(32'h05F4, 32'hFFFF_8001);
+    write_ok(32'h05F8, 32'h0003_FFFF);
+    write_ok(32'h05FC, 32'h8000_0001);
+    write_ok(32'h0400, 32'hABC2_0001);
+    write_ok(32'h04FC, 32'hFFF1_2345);
+    read_expect(32'h0500, 32'h0000_0123, 32'hFFFF_FFFF, "P[0]");
+    read_expect(32'h0504, 32'h0000_0456, 32'hFFFF_FFFF, "LEN[0]");
+    read_expect(32'h0508, 32'h0000_0001, 32'hFFFF_FFFF, "SL[0]");
+    read_expect(32'h050C, 32'hFFFF_1234, 32'hFFFF_FFFF, "LB[0]");
+    read_expect(32'h05F0, 32'h0000_FFFF, 32'hFFFF_FFFF, "P[15]");
+    read_expect(32'h05F4, 32'h0000_8001, 32'hFFFF_FFFF, "LEN[15]");
+    read_expect(32'h05F8, 32'h0001_FFFF, 32'hFFFF_FFFF, "SL[15]");
+    read_expect(32'h05FC, 32'h8000_0001, 32'hFFFF_FFFF, "LB[15]");
+    read_expect(32'h0400, 32'hFFFE_0001, 32'hFFFF_FFFF, "T[0]");
+    read_expect(32'h04FC, 32'h0001_2345, 32'hFFFF_FFFF, "T[63]");
 
     // symbol writes reach ready links only, and a refill copies the master
     $display("tb_core: symbol writes reach ready links only");
@@ -704,8 +807,8 @@ module tb_core;
           $sformatf("return run: ports 0 and 1 transmit enables lost in %0d cycles of averaging", tx_others_off));
     check(lost_restarts == 0, "return run: averagers of front end 2 started again");
     check(cfg_tx_enable[0] == '0 && cfg_tx_enable[2] == '0, "return run: transmit enables left set after the run");
-    flags_expect(0, 32'h20, 32'h23, "return run");
-    flags_expect(1, 32'h20, 32'h23, "return run");
+    flags_expect(0, 32'h00, 32'h23, "return run");
+    flags_expect(1, 32'h00, 32'h23, "return run");
     flags_expect(8, 32'h01, 32'h23, "return run");
     flags_expect(9, 32'h01, 32'h23, "return run");
     read_expect(32'h0048, 32'h20, 32'hA0, "return run: SEQ_ERROR");
@@ -754,7 +857,7 @@ module tb_core;
     cmd_latency = 10;
     held_port   = -1;
 
-    // ABORT one, two and three cycles after the done of port 5's
+    // ABORT one to five cycles after the done of port 5's
     // STORE_MEAS, each in a measurement on ports 0, 5 and 9. An abort that
     // meets no offered command must end the run without port 5's
     // CALIBRATE. Once the CALIBRATE is offered it is the command in
@@ -766,8 +869,9 @@ module tb_core;
     write_ok(32'h0040, 32'h02);
     repeat (8) @(posedge clk);
     abort_delay = abort_at >= control_taken ? abort_at - control_taken : -1;
-    gap_runs    = 0;
-    for (int gap = 1; gap <= 3; gap++) begin
+    gap_runs     = 0;
+    offered_runs = 0;
+    for (int gap = 1; gap <= 5; gap++) begin
       string what;
       int    write_wait, release_wait;
       what = gap == 1 ? "abort 1 cycle after the STORE_MEAS done"
@@ -806,6 +910,7 @@ module tb_core;
       check(abort_delay >= 0 && abort_at - held_done_at == gap,
             $sformatf("%s: ABORT reached the sequencer %0d cycles after the done", what, abort_at - held_done_at));
       if (offered_by_abort) begin
+        offered_runs++;
         commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, what);
         flags_expect(5, 32'h20, 32'h23, what);
       end else begin
@@ -819,6 +924,7 @@ module tb_core;
       read_expect(32'h0044, 32'h2, 32'h3, {what, ": SEQ_STATUS"});
     end
     check(gap_runs > 0, "abort sweep: no ABORT met the gap between STORE_MEAS and CALIBRATE");
+    check(offered_runs > 0, "abort sweep: no ABORT met an offered CALIBRATE");
     held_port     = -1;
     held_by_bench = 1'b0;
 
@@ -840,7 +946,7 @@ module tb_core;
     wait_idle();
     read_expect(32'h0048, 32'h800, 32'hFFF);
     flags_expect(3, 32'h200, 32'h220, "port 3 beside port 0, receive off");
-    flags_expect(0, 32'h020, 32'h220, "port 0 beside port 3");
+    flags_expect(0, 32'h000, 32'h220, "port 0 beside port 3");
     commands_expect('{8'h00}, "store with ports 0 and 3 masked, port 3 receive off");
     write_ok(32'h0028, 32'hFFF);
     write_ok(32'h0048, 32'hFFF);
@@ -879,22 +985,22 @@ module tb_core;
     read_expect(32'h0060, 32'h221, 32'h221, "writes in flight, reference store");
     read_expect(32'h0048, 32'h00, 32'hFFF, "writes in flight, reference store: SEQ_ERROR");
 
-    // ABORT while the run waits for the writes. Every port already has its
-    // result, so only SEQ_ERROR.ABORTED shows it.
-    $display("tb_core: writes in flight, ABORT in FINISH");
+    // ABORT while the last command's writes drain. Every port already has
+    // its result, so only SEQ_ERROR.ABORTED shows it.
+    $display("tb_core: writes in flight, ABORT after the last done");
     writes_start(32'h01, WRITES_TAIL);
     writes_commands_wait(4);
     abort_seen = 1'b0;
     write_ok(32'h0040, 32'h02);
-    writes_status_expect("writes in flight, ABORT in FINISH");
-    writes_end_expect("writes in flight, ABORT in FINISH");
-    check(abort_seen && abort_in_flight && abort_state == 4'd7,
-          $sformatf("writes in flight, ABORT in FINISH: ABORT met state %0d with mem_writes_idle %0d",
+    writes_status_expect("writes in flight, ABORT after the last done");
+    writes_end_expect("writes in flight, ABORT after the last done");
+    check(abort_seen && abort_in_flight && abort_state == 4'd6,
+          $sformatf("writes in flight, ABORT after the last done: ABORT met state %0d with mem_writes_idle %0d",
                     abort_state, !abort_in_flight));
-    commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, "writes in flight, ABORT in FINISH");
-    flags_expect(0, 32'h20, 32'h23, "writes in flight, ABORT in FINISH");
-    flags_expect(5, 32'h20, 32'h23, "writes in flight, ABORT in FINISH");
-    read_expect(32'h0048, 32'h80, 32'hFFF, "writes in flight, ABORT in FINISH: SEQ_ERROR");
+    commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, "writes in flight, ABORT after the last done");
+    flags_expect(0, 32'h20, 32'h23, "writes in flight, ABORT after the last done");
+    flags_expect(5, 32'h20, 32'h23, "writes in flight, ABORT after the last done");
+    read_expect(32'h0048, 32'h80, 32'hFFF, "writes in flight, ABORT after the last done: SEQ_ERROR");
 
     // ABORT during port 5's STORE_MEAS, whose writes then drain
     $display("tb_core: writes in flight, ABORT during STORE_MEAS");
@@ -920,6 +1026,181 @@ module tb_core;
     writes_end_expect("writes drained, measurement");
     commands_expect('{8'h40, 8'h80, 8'h45, 8'h85}, "writes drained, measurement");
     flags_expect(5, 32'h20, 32'h23, "writes drained, measurement");
+
+    // A memory reset between two bursts of port 0's CALIBRATE comes with
+    // no abort. It clears every mark, and the CALIBRATE must fail.
+    $display("tb_core: memory reset during CALIBRATE");
+    write_ok(32'h004C, 32'h001);
+    write_ok(32'h0050, 32'd0);
+    write_ok(32'h0054, 32'd0);
+    references_store(12'h001, "memory reset during CALIBRATE");
+    commands.delete();
+    write_ok(32'h0048, 32'hFFF);
+    cmd_latency = 200;
+    write_ok(32'h0040, 32'h01);
+    wait (cmd_running && cmd_now[7:6] == 2'd2 && cmd_now[3:0] == 4'd0);
+    repeat (50) @(posedge clk);
+    memory_reset(20, 1'b0);
+    check(cmd_running && cmd_now[7:6] == 2'd2,
+          "memory reset during CALIBRATE: CALIBRATE ended before the reset did");
+    wait_idle();
+    cmd_latency = 10;
+    commands_expect('{8'h40, 8'h80}, "memory reset during CALIBRATE");
+    read_expect(32'h0060, 32'h000, 32'hFFF, "memory reset during CALIBRATE: REF_OPEN");
+    read_expect(32'h0064, 32'h000, 32'hFFF, "memory reset during CALIBRATE: REF_SHORT");
+    read_expect(32'h0068, 32'h000, 32'hFFF, "memory reset during CALIBRATE: REF_LOAD");
+    read_expect(32'h0048, 32'h040, 32'hFFF, "memory reset during CALIBRATE: SEQ_ERROR");
+    flags_expect(0, 32'h10, 32'h3F, "memory reset during CALIBRATE");
+
+    // A memory reset while ports 0 and 1 average leaves their STORE_MEAS
+    // without references, so neither port gets a CALIBRATE.
+    $display("tb_core: memory reset while averaging");
+    write_ok(32'h004C, 32'h003);
+    write_ok(32'h0050, 32'd1);
+    references_store(12'h003, "memory reset while averaging");
+    commands.delete();
+    write_ok(32'h0048, 32'hFFF);
+    for (int p = 0; p < 12; p++) avg_length[p] = 400;
+    write_ok(32'h0040, 32'h01);
+    state_wait(4'd2, "memory reset while averaging");
+    memory_reset(20, 1'b0);
+    check(seq_state == 4'd2, "memory reset while averaging: averaging ended before the reset did");
+    wait_idle();
+    for (int p = 0; p < 12; p++) avg_length[p] = 40;
+    no_calibrate_expect("memory reset while averaging");
+    read_expect(32'h0060, 32'h000, 32'h003, "memory reset while averaging: REF_OPEN");
+    read_expect(32'h0048, 32'h040, 32'hFFF, "memory reset while averaging: SEQ_ERROR");
+    flags_expect(0, 32'h10, 32'h3F, "memory reset while averaging");
+    flags_expect(1, 32'h10, 32'h3F, "memory reset while averaging");
+
+    // A memory reset between two bursts of port 0's STORE_REF. Port 5's
+    // STORE_REF follows the reset and stores its mark.
+    $display("tb_core: memory reset during STORE_REF");
+    write_ok(32'h004C, 32'h021);
+    write_ok(32'h0048, 32'hFFF);
+    commands.delete();
+    cmd_latency = 200;
+    write_ok(32'h0040, 32'h111);
+    wait (cmd_running && cmd_now[7:6] == 2'd0 && cmd_now[3:0] == 4'd0);
+    repeat (50) @(posedge clk);
+    memory_reset(20, 1'b0);
+    check(cmd_running && cmd_now[7:6] == 2'd0 && cmd_now[3:0] == 4'd0,
+          "memory reset during STORE_REF: STORE_REF ended before the reset did");
+    marks_seen = 0;
+    ref_watch  = 1'b1;
+    wait_idle();
+    ref_watch   = 1'b0;
+    cmd_latency = 10;
+    check(marks_seen == 0,
+          $sformatf("memory reset during STORE_REF: a mark of port 0 set in %0d cycles after the reset", marks_seen));
+    commands_expect('{8'h00, 8'h05}, "memory reset during STORE_REF");
+    read_expect(32'h0064, 32'h020, 32'h021, "memory reset during STORE_REF: REF_SHORT");
+    read_expect(32'h0048, 32'h040, 32'hFFF, "memory reset during STORE_REF: SEQ_ERROR");
+    flags_expect(0, 32'h10, 32'h3F, "memory reset during STORE_REF");
+    flags_expect(5, 32'h00, 32'h3F, "memory reset during STORE_REF");
+
+    // Port 0's STORE_MEAS has ended at post-processing, and a memory reset
+    // aborts its writes still in flight.
+    $display("tb_core: transfer lost after the STORE_MEAS done");
+    write_ok(32'h004C, 32'h001);
+    references_store(12'h001, "transfer lost after the STORE_MEAS done");
+    writes_start(32'h01, WRITES_TAIL);
+    command_end_wait(1);
+    repeat (100) @(posedge clk);
+    check(!mem_writes_idle, "transfer lost after the STORE_MEAS done: writes drained before the reset");
+    memory_reset(20, 1'b1);
+    wait_idle();
+    writes_tail = 0;
+    commands_expect('{8'h40}, "transfer lost after the STORE_MEAS done");
+    read_expect(32'h0048, 32'h040, 32'hFFF, "transfer lost after the STORE_MEAS done: SEQ_ERROR");
+    flags_expect(0, 32'h10, 32'h3F, "transfer lost after the STORE_MEAS done");
+
+    // The client port reports a write of port 0's STORE_NOISE lost. The
+    // abort alone must fail the command.
+    $display("tb_core: transfer lost after the STORE_NOISE done");
+    write_ok(32'h004C, 32'h021);
+    noise_started = 1'b1;
+    writes_start(32'h21, WRITES_TAIL);
+    command_end_wait(1);
+    repeat (100) @(posedge clk);
+    check(!mem_writes_idle, "transfer lost after the STORE_NOISE done: writes drained before the abort");
+    memory_abort();
+    wait_idle();
+    noise_started = 1'b0;
+    writes_tail   = 0;
+    commands_expect('{8'hC0, 8'hC5}, "transfer lost after the STORE_NOISE done");
+    read_expect(32'h0048, 32'h040, 32'hFFF, "transfer lost after the STORE_NOISE done: SEQ_ERROR");
+    flags_expect(0, 32'h010, 32'h413, "transfer lost after the STORE_NOISE done");
+    flags_expect(5, 32'h400, 32'h413, "transfer lost after the STORE_NOISE done");
+
+    // Commands offered while the memory domain is already in reset wait for
+    // it and must not fail. The reset rises during STOP and ends while the
+    // first command runs.
+    for (int run = 0; run < 2; run++) begin
+      string what;
+      what = run == 0 ? "STORE_NOISE offered in a memory reset" : "STORE_REF offered in a memory reset";
+      $display("tb_core: %s", what);
+      write_ok(32'h004C, run == 0 ? 32'h021 : 32'h001);
+      write_ok(32'h0048, 32'hFFF);
+      commands.delete();
+      cmd_latency   = 200;
+      noise_started = run == 0;
+      write_ok(32'h0040, run == 0 ? 32'h21 : 32'h211);
+      wait (seq_state == 4'd3);
+      fork
+        memory_reset(20, 1'b0);
+        begin
+          wait (cmd_valid);
+          check(mem_reset, $sformatf("%s: command offered after the reset", what));
+        end
+      join
+      check(cmd_running && cmd_now[3:0] == 4'd0, $sformatf("%s: command ended before the reset did", what));
+      wait_idle();
+      cmd_latency   = 10;
+      noise_started = 1'b0;
+      read_expect(32'h0048, 32'h000, 32'hFFF, {what, ": SEQ_ERROR"});
+      if (run == 0) begin
+        commands_expect('{8'hC0, 8'hC5}, what);
+        flags_expect(0, 32'h400, 32'h413, what);
+        flags_expect(5, 32'h400, 32'h413, what);
+      end else begin
+        commands_expect('{8'h00}, what);
+        read_expect(32'h0068, 32'h001, 32'h001, {what, ": REF_LOAD"});
+        flags_expect(0, 32'h000, 32'h7FF, what);
+      end
+    end
+
+    // a reference store gives no RESULT
+    $display("tb_core: no RESULT after a reference store");
+    write_ok(32'h004C, 32'h001);
+    write_ok(32'h0048, 32'hFFF);
+    write_ok(32'h0040, 32'h011);
+    wait_idle();
+    read_expect(32'h0048, 32'h000, 32'hFFF, "no RESULT after a reference store: SEQ_ERROR");
+    flags_expect(0, 32'h000, 32'h7FF, "no RESULT after a reference store");
+
+    // ABORT during port 5's STORE_REF in a store on ports 0, 5 and 9.
+    // Ports 0 and 5 have their references stored, so only port 9 is
+    // aborted.
+    $display("tb_core: abort during a reference store");
+    write_ok(32'h004C, 32'h221);
+    write_ok(32'h0048, 32'hFFF);
+    commands.delete();
+    cmd_latency = 200;
+    abort_seen  = 1'b0;
+    write_ok(32'h0040, 32'h011);
+    wait (cmd_running && cmd_now[7:6] == 2'd0 && cmd_now[3:0] == 4'd5);
+    write_ok(32'h0040, 32'h02);
+    wait_idle();
+    cmd_latency = 10;
+    check(abort_seen && abort_during && abort_command[7:6] == 2'd0 && abort_command[3:0] == 4'd5,
+          "abort during a reference store: the ABORT did not meet the STORE_REF of port 5");
+    commands_expect('{8'h00, 8'h05}, "abort during a reference store");
+    read_expect(32'h0060, 32'h021, 32'h221, "abort during a reference store: REF_OPEN");
+    read_expect(32'h0048, 32'h080, 32'hFFF, "abort during a reference store: SEQ_ERROR");
+    flags_expect(0, 32'h00, 32'h3F, "abort during a reference store");
+    flags_expect(5, 32'h00, 32'h3F, "abort during a reference store");
+    flags_expect(9, 32'h02, 32'h3F, "abort during a reference store");
 
     // a change of L invalidates every reference
     $display("tb_core: a change of L invalidates every reference");

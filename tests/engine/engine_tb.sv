@@ -616,6 +616,7 @@ module engine_tb #(
       .settings_current       (settings_current),
       .mem_in_reset           (domain_in_reset[1]),
       .mem_writes_idle        (engine_writes_idle),
+      .mem_abort              (engine_abort),
       .noise_shift            (noise_shift),
       .avg_mode               (avg_mode),
       .avg_start              (avg_start),

@@ -148,7 +148,7 @@ module selt_link_handoff_tb;
     .operation (seq_operation), .standard (seq_standard), .port_mask, .avg_log2, .settle,
     .round_trip, .tx_enable, .rx_enable,
     .cfg_round_trip, .cfg_tx_enable, .cfg_rx_enable, .cfg_update,
-    .fe_running, .settings_current, .mem_in_reset (1'b0), .mem_writes_idle (1'b1),
+    .fe_running, .settings_current, .mem_in_reset (1'b0), .mem_writes_idle (1'b1), .mem_abort (1'b0),
     .avg_start, .avg_abort, .avg_settle, .avg_log2_out, .avg_done, .avg_overflow (12'd0), .avg_lane_overflow (12'd0),
     .cmd_valid, .cmd_ready, .cmd_op, .cmd_port, .cmd_standard, .cmd_done, .cmd_error (1'b0),
     .busy (seq_busy), .done (seq_done), .error_set (seq_error_set), .state_code (seq_state),
@@ -484,6 +484,7 @@ module selt_link_handoff_tb;
   localparam logic [31:0] PORT_MASK    = 32'h004C;
   localparam logic [31:0] AVG_LOG2     = 32'h0050;
   localparam logic [31:0] SETTLE       = 32'h0054;
+  localparam logic [31:0] REF_OPEN     = 32'h0060;
   localparam logic [31:0] PORT_FLAGGED = 32'h0070;
   localparam logic [31:0] SYMBOL       = 32'h2000;
 
@@ -535,18 +536,21 @@ module selt_link_handoff_tb;
   endtask
 
   // after a run in which link lost_link failed: its ports lost, no start
-  // on them, the other links untouched and their echo at the base latency
+  // on them, the other links untouched and their echo at the base latency,
+  // their open reference stored
   task automatic expect_run(input string what, input int lost_link);
     logic [31:0] value;
+    logic [31:0] stored;
     read(SEQ_ERROR, value);
     check(value[5] == (lost_link >= 0), $sformatf("%s: FRONT_END_LOST %0d", what, value[5]));
+    read(REF_OPEN, stored);
     for (int p = 0; p < 12; p++) begin
       bit lost;
       lost = (p / 4 == lost_link);
       read(flags_word(p), value);
-      check(value[0] == lost && value[5] == !lost,
-            $sformatf("%s: port %0d FLAGS 0x%02h, LOST %0d and RESULT %0d expected", what, p,
-                      value[5:0], lost, !lost));
+      check(value[5:0] == 6'(lost) && stored[p] == !lost,
+            $sformatf("%s: port %0d FLAGS 0x%02h and REF_OPEN %0d, LOST %0d alone and the mark %0d expected", what, p,
+                      value[5:0], stored[p], lost, !lost));
       check(starts[p] - starts_before[p] == (lost ? 0 : 1),
             $sformatf("%s: port %0d averager started %0d times", what, p, starts[p] - starts_before[p]));
       if (!lost)

@@ -1,0 +1,14 @@
+// ------------------------------------------------------------------
+// BB.sv - ECP5 bidirectional pad buffer, behavioural model
+// ------------------------------------------------------------------
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
