@@ -19,3 +19,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/link/selt_fe_link.sv" -match "*trained_p
 
 // The clock lane site is read only by nextpnr, through the BEL attribute.
 lint_off -rule UNUSEDPARAM -file "*rtl/link/selt_fe_link.sv" -match "*CLOCK_LANE_BEL*"
+
+// The PLL reset is the PLL's asynchronous input and also the load enable
+// of the held training length, which is taken only while it is high.
+lint_off -rule SYNCASYNCNET -file "*rtl/link/selt_fe_link.sv" -match "*pll_reset*"
