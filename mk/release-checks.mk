@@ -253,14 +253,14 @@ $(GATE_BUILD)/selt_top.json: $(GATE_RTL) flow/synth.tcl $(wildcard flow/*.v)
 	cat $(GATE_BUILD)/synth_time.txt
 
 # The netlist takes its own module name, so that a shell can take the
-# top level's name and the bench's references, and its IOLOGIC cells go
-# through their own shell. Every block RAM configuration in it must be one
+# top level's name and the bench's references, and its IOLOGIC cells and
+# pads go through their own shells. Every block RAM configuration in it must be one
 # that the DP16KD bench checks.
 $(GATE_BUILD)/selt_top_gate.v: $(GATE_BUILD)/selt_top.json tests/gate/gate_quiet.py tests/gate/gate_rams.py \
                                tests/gate/dp16kd_configs.svh
 	$(PYTHON) tests/gate/gate_rams.py $< --check tests/gate/dp16kd_configs.svh
 	$(PYTHON) tests/gate/gate_quiet.py $< $(GATE_BUILD)/gate_quiet.svh
-	yosys -q -p "read_json $<; rename selt_top selt_top_gate; chtype -map IOLOGIC gate_IOLOGIC; write_verilog -noattr $@"
+	yosys -q -p "read_json $<; rename selt_top selt_top_gate; chtype -map IOLOGIC gate_IOLOGIC; chtype -map TRELLIS_IO gate_TRELLIS_IO; write_verilog -noattr $@"
 
 gate-netlist: $(GATE_BUILD)/selt_top_gate.v
 

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// gate_cells.sv - ECP5 block RAM and multiplier models for the netlist
+// gate_cells.sv - ECP5 block RAM, multiplier and pad models for netlists
 // ------------------------------------------------------------------
 `timescale 1ps / 1ps
 
@@ -294,5 +294,28 @@ module MULT18X18D #(
           SROA4, SROA3, SROA2, SROA1, SROA0} = a;
   assign {SROB17, SROB16, SROB15, SROB14, SROB13, SROB12, SROB11, SROB10, SROB9, SROB8, SROB7, SROB6, SROB5,
           SROB4, SROB3, SROB2, SROB1, SROB0} = b;
+
+endmodule
+
+// ==================================================================
+// TRELLIS_IO
+// ==================================================================
+// The yosys model compares T with z, which Verilator refuses on a pin of
+// the top level. The netlist's pads are renamed to this cell, which
+// covers the bidirectional pads of the SDRAM data bus.
+module gate_TRELLIS_IO #(
+  parameter DIR = "BIDIR"
+) (
+  inout  B,
+  input  I,
+  input  T,
+  output O
+);
+
+  initial
+    if (DIR != "BIDIR") $fatal(1, "gate_TRELLIS_IO: direction %s not modelled", DIR);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
 
 endmodule
