@@ -115,9 +115,9 @@ module four_state_tb;
   logic [BITS-1:0] pins;
   logic [BITS-1:0] pins_settled;
 
-  assign dq_enable = dut.memory.phy.dq_enable;
-
+  // each enable is the inverse of its pad's tristate register
   for (genvar i = 0; i < 16; i++) begin : g_dq
+    assign dq_enable[i] = !dut.memory.phy.gen_ecp5.gen_dq[i].pad_off;
     assign dq_driven[i] = dq_enable[i] === 1'b0 ? 1'b0 : sdram_dq[i];
   end
 
