@@ -44,11 +44,15 @@ $(MEM_BUILD)/ctrl/tb: tests/mem/tb_sdram_ctrl.sv $(MEM_MODEL) $(MEM_CELLS) $(MEM
 $(MEM_BUILD)/system/tb: tests/mem/tb_mem_system.sv $(MEM_MODEL) $(MEM_CELLS) $(MEM_LIB) $(MEM_RTL) | $(MEM_BUILD)
 	$(MEM_SIM) --top-module tb_mem_system -Mdir $(@D) -o tb $(abspath $^) > $(@D).build.log
 
-MEM_BENCHES := fifo16 fifo512 model ctrl system
+# the controller bench again on the PHY's generic registers
+$(MEM_BUILD)/ctrlgeneric/tb: tests/mem/tb_sdram_ctrl.sv $(MEM_MODEL) $(MEM_CELLS) $(MEM_LIB) $(MEM_RTL) | $(MEM_BUILD)
+	$(MEM_SIM) --top-module tb_sdram_ctrl -GECP5_CELLS=0 -Mdir $(@D) -o tb $(abspath $^) > $(@D).build.log
+
+MEM_BENCHES := fifo16 fifo512 model ctrl ctrlgeneric system
 
 # clean runs, then one run per planted fault, which must be caught
 MEM_RUNS := fifo16.seed1 fifo16.seed2 fifo16.seed3 fifo512.seed1 fifo512.seed2 model.seed1 ctrl.seed1 ctrl.seed2 \
-            system.seed1 \
+            ctrlgeneric.seed1 system.seed1 \
             $(foreach f,1 2 3 4 5 6 7 8 9,fifo16.seed4.fault$(f)) \
             $(foreach f,1 2 3 4 5 6 7 8,ctrl.seed1.fault$(f)) \
             $(foreach f,1 2 3 4 5 6 7 8 9 10,system.seed1.fault$(f))

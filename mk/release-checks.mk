@@ -56,6 +56,9 @@ cov_fifo512_options      := -GDEPTH=512 -GROUNDS=300
 cov_fifo512_sources       = tests/mem/tb_fifo_async.sv $(MEM_LIB)
 cov_sdram_ctrl_top       := tb_sdram_ctrl
 cov_sdram_ctrl_sources    = tests/mem/tb_sdram_ctrl.sv $(MEM_MODEL) $(MEM_CELLS) $(MEM_LIB) $(MEM_RTL)
+cov_sdram_generic_top    := tb_sdram_ctrl
+cov_sdram_generic_options:= -GECP5_CELLS=0
+cov_sdram_generic_sources = tests/mem/tb_sdram_ctrl.sv $(MEM_MODEL) $(MEM_CELLS) $(MEM_LIB) $(MEM_RTL)
 cov_mem_system_top       := tb_mem_system
 cov_mem_system_sources    = tests/mem/tb_mem_system.sv $(MEM_MODEL) $(MEM_CELLS) $(MEM_LIB) $(MEM_RTL)
 
@@ -82,7 +85,7 @@ cov_top_options          := --timescale 1ps/1ps -Itests/top
 cov_top_sources           = $(TOPBENCH_MODELS) $(TOPBENCH_RTL) $(TOPBENCH_BENCH)
 
 COVERAGE_BENCHES := lane_fft lane_lane lane_noise link_relock link_settings link_bridge $(COVERAGE_DSP) fifo16 fifo512 \
-                    sdram_ctrl mem_system eth core clock_monitor trace engine top
+                    sdram_ctrl sdram_generic mem_system eth core clock_monitor trace engine top
 
 # runs: bench, arguments and closing line, the line defaulting to the
 # usual count; the two long runs are listed first
@@ -120,6 +123,8 @@ $(foreach bench,$(COVERAGE_DSP), \
 $(foreach seed,1 2 3,$(eval run_fifo16_$(seed)_bench := fifo16)$(eval run_fifo16_$(seed)_arguments := +seed=$(seed)))
 $(foreach seed,1 2,$(eval run_fifo512_$(seed)_bench := fifo512)$(eval run_fifo512_$(seed)_arguments := +seed=$(seed)))
 $(foreach seed,1 2,$(eval run_sdram_ctrl_$(seed)_bench := sdram_ctrl)$(eval run_sdram_ctrl_$(seed)_arguments := +seed=$(seed)))
+run_sdram_generic_bench     := sdram_generic
+run_sdram_generic_arguments  = +seed=1
 run_mem_system_1_bench      := mem_system
 run_mem_system_1_arguments  := +seed=1
 
@@ -131,7 +136,7 @@ run_trace_bench             := trace
 
 COVERAGE_RUNS := top_smoke engine_prototype engine_silicon lane_fft lane_lane lane_noise link_relock link_relock_held \
                  link_settings link_bridge $(COVERAGE_DSP) fifo16_1 fifo16_2 fifo16_3 fifo512_1 fifo512_2 \
-                 sdram_ctrl_1 sdram_ctrl_2 mem_system_1 eth core clock_monitor trace
+                 sdram_ctrl_1 sdram_ctrl_2 sdram_generic mem_system_1 eth core clock_monitor trace
 
 define coverage-build-rule
 coverage-build-$(1):
