@@ -23,7 +23,8 @@ found ten faults (E1 to E10); testing one of its fixes found one more
 (E11). A review of release 1.0 as it landed found four more (F1 to F4),
 an independent bench of the early reply found one more (F5), and the
 top-level noise cases found one more (F6), and the full engine bench of
-the release checks one more (F7).
+the release checks one more (F7). A review of release 1.1 found five more
+(F8 to F12).
 Each row gives the failing case, its severity, the fix and the test or
 run that covers it. A row stays open
 until that test or run exists and passes.
@@ -779,6 +780,79 @@ until that test or run exists and passes.
        (runs/release-7eefe74.md). make core-test on 4dad4e8: the core bench holds
        mem_writes_idle low after the last command of five runs, and a
        sequencer without the wait fails 17 checks.
+     - closed
+   * - F8
+     - A memory reset that fell between two bursts of a command, where no
+       transfer of the engine was in flight, was seen neither by
+       post-processing nor by the sequencer. A CALIBRATE read the rest of
+       its references from the re-initialized SDRAM and its port reported
+       ``RESULT``, a reset while the run averaged gave every port a
+       CALIBRATE without references, and a reference store cut by the
+       reset set its mark afterwards.
+     - high
+     - A command ends only once its writes have reached the SDRAM. It
+       fails with ``POST_ERROR`` when ``mem_in_reset`` rises or the engine
+       client port reports an aborted transfer between its offer and its
+       end, and a measurement gives no CALIBRATE to a port whose marks are
+       clear (specification 16.1 and 17.2, interface 3.1).
+     - make core-test: reset inside a CALIBRATE, reset while averaging,
+       reset between the bursts of a reference store, a transfer lost
+       after the done of a STORE_MEAS and of a STORE_NOISE, and a command
+       offered during a reset that must not fail; each failed on the
+       sequencer before the change. Three planted sequencers (level in
+       place of the rise, abort ignored, no reference check) are caught.
+       make top-full on 3a47feb: memory reset case 81 passed, 0 failed,
+       one port failed (runs/release-3a47feb.md).
+     - closed
+   * - F9
+     - A reference store set ``FLAGS.RESULT``, so a host that read the
+       result words after a store took the last calibration's words as
+       new.
+     - medium
+     - Only a CALIBRATE that ends without error sets ``RESULT``. A port
+       whose reference was stored in the run is still not marked
+       ``ABORTED`` (interface 3.1).
+     - make core-test: FLAGS 0x000 after a reference store, and an ABORT
+       during a three-port store that marks only the port without its
+       reference; both failed before the change.
+     - closed
+   * - F10
+     - The length table stored the whole written word, so bits that
+       interface 2.5 does not list read back as written.
+     - low
+     - The register file stores P and LEN in bits 15 to 0, SL in bits 16
+       to 0 and LB whole.
+     - make core-test: P, LEN, SL and LB of entries 0 and 15 with every
+       unlisted bit set; P, LEN and SL failed before the change.
+     - closed
+   * - F11
+     - ``TRAIN_LOG2`` crossed into each link bit by bit, so a write during
+       training could give the link one feN_sclk cycle with any value from
+       0 to 15 and cut a phase step or a lane dwell short.
+     - medium
+     - Each link takes ``TRAIN_LOG2`` into a core_clk register only while
+       its supervisor holds the link PLL in reset, so the value is stable
+       whenever the link clock runs (specification 17.3).
+     - make link-test, run train-log2: four bring-ups with TRAIN_LOG2
+       changed during the phase sweep, the lane scan and word alignment,
+       its bits skewed four cycles apart. The value the link uses never
+       changes out of reset and is never an unwritten one, and every dwell
+       has its length; 19 checks failed before the change.
+     - closed
+   * - F12
+     - The sixteen SDRAM DQ output enables came from fabric flip-flops
+       through general routing, outside the pin budget, so the first word
+       of a write burst depended on a route that changed with the seed.
+     - medium
+     - Each enable leaves from the tristate register of its pin's I/O
+       logic, and the pad is instantiated so that the register drives it
+       directly (specification 14.9).
+     - make pack-check: flow/check_io_registers.py found the sixteen
+       enables routed through the fabric on the tree before the change
+       and passes all 38 SDRAM pins after it; make io-registers-selftest
+       shows the check failing on fabric-driven enables and outputs.
+       The routed image of 3a47feb passes the check on seeds 7, 11, 23
+       and 42 with every clock met (runs/pnr-3a47feb.md).
      - closed
 
 2 Changes to the Plan

@@ -35,16 +35,28 @@ bitstream packs from seed 7, and 20 of its 21 targets passed, top-full,
 the full engine bench in both modes, gate-level smoke with its planted
 fault, rates, coverage and every out-of-context run among them. The one
 failed target, `model-results`, fails on the loop-length misses listed
-among the known issues, as in release 1.0. The commits after 7eefe74
-add core bench cases for the run end (4dad4e8) and change documents;
-the RTL and the image are unchanged.
+among the known issues, as in release 1.0.
+
+The tree after release 1.1 mends five faults (review rows F8 to F12, RTL
+of 3a47feb): a memory reset now fails every command that it meets and a
+measurement gives no CALIBRATE to a port whose references it cleared,
+`FLAGS.RESULT` comes only from a CALIBRATE, the length table keeps only
+its listed bits, each link takes `TRAIN_LOG2` only while its PLL is held
+in reset, and the SDRAM DQ output enables leave from the I/O logic's
+tristate registers. `make release` of 3a47feb (`runs/release-3a47feb.md`)
+placed and routed the image on the four seeds with every clock, hold and
+crossing met (`runs/pnr-3a47feb.md`) and passed top-full, engine-full,
+rates and the link runs; gate-smoke, four-state and coverage failed there
+on benches that the change broke and passed after their mends (ace7570,
+71c20bf, 8e0a27c), and check failed on a lint waiver added in 5b344b8.
+The commits after 3a47feb change benches, make rules and documents only.
 
 Figures of release 1.0 come from its release tree d594a27
 (`make release` from a clean clone, `runs/release-d594a27.md`) and are
 listed apart below where later RTL changes make them out of date. Figures
 of the new work name the commit and target that made them; the newest
-RTL they come from is that of 0eb55ac (runs naming 81803b6 or 7eefe74
-ran on trees that differ from it in documents only).
+RTL they come from is that of 3a47feb. Rows naming 0eb55ac or 7eefe74
+come from the RTL before the five mends.
 
 ## Test command
 
@@ -60,8 +72,9 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of 7356968 ended `check: 39 passed, 0
-failed` after 23 min 41 s with 11 planted faults caught (32 min 39 s on
+machines. A clean-clone run of 5b344b8 ended `check: 40 passed, 0
+failed` after 37 min 58 s at a load of about 25 (7356968: 39 passed in
+23 min 41 s on a quiet machine) with 11 planted faults caught (32 min 39 s on
 ed5703d on a machine that also carried place and route and a release
 run; 15 min 8 s on 1196ce9, before the top-level noise cases).
 
@@ -126,11 +139,12 @@ in `runs/` hold the report lines.
 | Engine floor against the converter's quantization noise | 6.68, 2.71, 0.90 and 0.24 dB at shifts 0 to 3, within 1 dB at the default of 2 | 29e7d81 and c3ab2a9, `make noise-mode` |
 | Model tests, noise mode included | 338 passed | 29e7d81, `make model-test` (in every CI run since) |
 | Lane noise path, averager power sums, noise record and refusal | 321, 99 and 35 passed, every planted error caught | c3ab2a9, `make lane-noise-test dsp-test` in `make check` |
-| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode on the full vectors, every case; reflectograms and noise records of the two modes identical | 7eefe74 (RTL of 0eb55ac), `make engine-full` in `make release`, `runs/release-7eefe74.md`; `make engine-test` 480 per mode in CI |
-| Top-level bench at full size on the pins: twelve ports, every record read over Ethernet, symbol load during a front-end outage, then the noise run of every port | 559 passed, 0 failed, bit exact with the model, round trip 37 samples on every port, 82.05 ms simulated, 3,898 requests each answered | 7eefe74 (RTL of 0eb55ac), `make top-full` in `make release`, `runs/release-7eefe74.md`; 559 passed on 556641e |
+| Engine bench: noise runs in both modes bit exact with the model, with stalls and lost and drifting clocks; aborted echo run then noise run at SETTLE 0 and 1; guard assertion on every counted symbol | 1,658 passed, 0 failed per mode on the full vectors, every case; reflectograms and noise records of the two modes identical | 3a47feb, `make engine-full` in `make release`, `runs/release-3a47feb.md` (the same on 7eefe74); `make engine-test` 480 per mode in CI |
+| Top-level bench at full size on the pins: twelve ports, every record read over Ethernet, symbol load during a front-end outage, then the noise run of every port | 559 passed, 0 failed, bit exact with the model, round trip 37 samples on every port; the nine noise cases alone 180, 41, 47, 74, 187, 79, 81, 55 and 100 passed, 0 failed | 3a47feb, `make top-full` in `make release`, `runs/release-3a47feb.md` (82.05 ms and 3,898 requests on 7eefe74) |
 | Top-level short bench in CI: noise run over Ethernet, receive-disabled ports (N4) | 72 passed, 0 failed; 7 planted errors caught | e26695f, `make top-smoke` in `bash .ci/run`; 489e697, `make top-noise-selftest` (the 8 of `make top-noise-full-selftest` were caught with the bench of 94ef9ed on an earlier host port) |
 | Top-level noise cases of specification 20.2 (transient, noise reference, abort, lost front end, domain resets, diagnostics) | on the full vectors, each alone from reset: 180, 41, 47, 74, 187, 79, 81, 55 and 100 passed, 0 failed; on the short vectors 714 passed, 0 failed | 7eefe74 (RTL of 0eb55ac) and 556641e, `make top-full` in `make release`; e30fad9 and a77403b, `make top-noise-full` |
-| Run end after the last write has reached the SDRAM (review row F7) | engine bench silicon mode on the full vectors 1,658 passed, 0 failed (1,656 and 2 failed on 556641e); core bench with writes in flight after the last command of five runs, a sequencer without the wait caught by 17 checks | 7eefe74 (RTL of 0eb55ac), `make engine-full` in `make release`; 4dad4e8, `make core-test` (in CI) |
+| Run end after the last write has reached the SDRAM (review row F7), now the end of every command | engine bench silicon mode on the full vectors 1,658 passed, 0 failed; core bench with writes in flight after the last command of five runs, a sequencer without the waits caught by the writes cases | 3a47feb, `make engine-full` in `make release`; `make core-test` (in CI) |
+| Memory reset, RESULT, length table, TRAIN_LOG2 and DQ enable faults (review rows F8 to F12) | core bench cases for the memory reset, RESULT and table faults, each failing on the tree before; link bench train-log2 46 passed (19 failed before); I/O register check 38 of 38 SDRAM pins (16 failed before); top-full memory reset case 81 passed | 3a47feb, `make core-test link-test pack-check io-registers-selftest` (in CI), `make top-full` in `make release` |
 | SDRAM reset with a row open (review row F6) | resets in a read and in a write burst with no model violation at a tRAS(max) below the power-up wait; quiet first power-up; the old sequence planted is caught by 4 checks | 0567e2d, `make mem-test` (in CI) |
 | Registered copies of the client ports' crossing flags | proved equal to the flags in every step for two synchronizer depths, each of three planted next values fails the proof; the FIFO bench compares them in every cycle, planted fault caught | 0567e2d, `make formal formal-selftest mem-test` (in CI) |
 | Sequencer rules, abort swept around the STORE_MEAS done (E11) | core bench passes, planted sequencer caught | 4943797, `make core-test` |
@@ -142,12 +156,12 @@ in `runs/` hold the report lines.
 | DELAYF tap range | tolerated 10 to 75 ps; worst case at 10, 18, 25, 32 and 75 ps: 1,286 passed each over 50 relocks | 7eefe74 (RTL of 0eb55ac), 556641e and c3ab2a9, `make link-review-full`, `runs/link-tap-range.md` |
 | Link diagnostics | each loss cause provoked at the link and monitor ports and cleared, and over the bus on the pins | 326772d, `make link-test`; 7eefe74 (RTL of 0eb55ac) and 556641e, `make top-full` case diagnostics (100 passed) |
 | Units out of context | lane 95.6, averager 104.1, post-processing 84.3, trace 127.7/129.9 MHz against 72; one link 133.7, left pair 134.0/126.2 MHz against 94.2 | 7eefe74 (RTL of 0eb55ac) and 556641e, `make lane-ooc dsp-ooc trace-ooc link-ooc` in `make release` |
-| Line coverage of the RTL over the benches | 95.8% of 4,378 lines, no problem | 7eefe74 (RTL of 0eb55ac), `make coverage` in `make release`; the same on 81803b6 (95.8% of 4,373 on 556641e) |
-| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 0eb55ac, `make four-state`; 7eefe74 in `make release` |
-| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed on the whole netlist (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | 7eefe74 (RTL of 0eb55ac) and 556641e, `make gate-smoke gate-smoke-selftest` in `make release` |
-| Image resources | 64,177 TRELLIS_COMB (77%), 47,417 FF, 164 EBR, 96 MULT18 | 0eb55ac, `make pnr-seeds` |
-| Whole image placed and routed, four seeds | every clock and hold met on seeds 7, 11, 23 and 42: core_clk 65.0 to 68.7 MHz, mem_clk 126.6 to 135.4, eth_tx_clk 132.3 to 153.1, eth_rx_clk 162.8 to 174.8, fe_sclk 94.8 to 118.9; nextpnr reports no hold violation; every crossing bounded | 0eb55ac, `make pnr-seeds`, `runs/pnr-0eb55ac.md`; 7eefe74, `make release-image` in `make release`, the same figures |
-| Bitstream | packed from seed 7, 1,730,137 bytes, not committed | 0eb55ac, `make bitstream-pack`; 7eefe74 in `make release`, the same size |
+| Line coverage of the RTL over the benches | 95.9% of 4,413 lines, no problem | 8e0a27c, `make coverage` from a clean clone (`runs/release-3a47feb.md`) |
+| Four-state run of the top level (Icarus) | no unknown on any control pin after reset, 11 passed | 71c20bf, `make four-state` |
+| Gate-level smoke, whole short bench on the synthesized netlist | 67 passed, 0 failed on the whole netlist (the noise monitors that read internal signals are left out); the planted netlist fault fails 1 check | ace7570 (RTL of 3a47feb), `make gate-smoke gate-smoke-selftest` from a clean clone |
+| Image resources | 63,830 TRELLIS_COMB (76%), 47,444 FF, 164 EBR, 96 MULT18 | 3a47feb, `make release-image`, `runs/pnr-3a47feb.md` |
+| Whole image placed and routed, four seeds | every clock and hold met on seeds 7, 11, 23 and 42: core_clk 64.1 to 67.5 MHz, mem_clk 126.2 to 137.6, eth_tx_clk 146.1 to 158.8, eth_rx_clk 158.4 to 173.3, fe_sclk 98.8 to 118.5; nextpnr reports no hold violation; every crossing bounded; every SDRAM output and DQ enable from I/O logic | 3a47feb, `make release-image` in `make release`, `runs/pnr-3a47feb.md` |
+| Bitstream | packed from seed 7, 1,728,477 bytes, not committed | 3a47feb, `make release-image` in `make release` |
 
 ### Release 1.0 figures
 
@@ -196,15 +210,27 @@ this tree.
 - The core bench holds the sequencer's `mem_writes_idle` low for 500
   cycles after the last command of a measurement, a noise run, a
   reference store and two aborted runs, and requires BUSY to fall within
-  8 cycles of its rise, a bound the specification does not give. A
-  sequencer without the wait fails 17 of its checks (4dad4e8, `make
-  core-test`, in CI). The memory reset that also ends the wait
-  (specification 16.1) is not driven in the core bench, and whether the
-  memory reset case of `make top-full` meets a run in that wait was not
-  examined.
-  The wait lengthens every run by the time the last write burst needs to
-  reach the SDRAM (18.5 us in the silicon-mode noise case of the engine
-  bench).
+  8 cycles of its rise, a bound the specification does not give. Every
+  command now waits for its own writes, so each run is longer by the
+  drain of every command's last burst, not only the last one's (18.5 us
+  for the last command in the silicon-mode noise case of the engine
+  bench on 0eb55ac); the per-command figure was not measured.
+- A command ends after two cycles of `mem_writes_idle` so that the client
+  port's abort, which a memory reset raises in the same cycle as the idle
+  flag, still fails it. That the two arrive together rests on reading the
+  client port's RTL and on the core bench's model of it, not on a proof
+  or a bench of the whole memory system. `mem_in_reset` reaches the
+  sequencer two to three core cycles after the memory domain enters
+  reset, so a command offered in those cycles fails although it lost
+  nothing; a CALIBRATE that a reset meets runs to its end and writes its
+  result words, which FLAGS then shows without `RESULT` and with
+  `POST_ERROR`.
+- A link takes `TRAIN_LOG2` only while its supervisor holds the link PLL
+  in reset, so a value written after a link has started to lock applies
+  from its next relock. A core reset returns the register to 6 while the
+  links keep the value they took.
+- The first write word's margin (specification 14.9) uses an assumed 1.0
+  ns for the output enable beyond the data's clock to output.
 - The host block read figure of 418.9 Mb/s depends on when the bench's
   requests meet the engine's write bursts, because the bench host answers
   at once and keeps one phase against them. A host at every phase would
