@@ -199,14 +199,16 @@ this tree.
 
 ### Open and known issues
 
-- eth_tx_clk is met on every seed of 0eb55ac with 6% to 22% to spare,
-  but its worst paths still cross the top of the die inside the host
-  client port, from a read-side flip-flop placed next to the memory
-  system to the request push next to the host port (7.56 ns on seed 23).
-  On 556641e one seed kept only 0.5% on a path of the same port, so the
-  margin depends on where the placer puts the port's client side. A
-  register slice between the port and the host engine would remove the
-  dependence; it was not made.
+- eth_tx_clk is met on every seed of 3a47feb with 17% to 27% to spare,
+  but its worst paths still cross the top of the die from the host client
+  port next to the memory system to the host port (6.85 ns on seed 11,
+  `runs/pnr-3a47feb.md`; 7.56 ns on seed 23 of 0eb55ac, and 0.5% to spare
+  on one seed of 556641e). A register slice between the port and the host
+  engine would remove the dependence on placement; it was not made.
+- The release run of 3a47feb failed gate-smoke, four-state, coverage and
+  check on benches and a lint rule that the change broke. Each was mended
+  and run again alone (`runs/release-3a47feb.md`); `make release` was not
+  repeated as a whole on the final tree.
 - The core bench holds the sequencer's `mem_writes_idle` low for 500
   cycles after the last command of a measurement, a noise run, a
   reference store and two aborted runs, and requires BUSY to fall within
