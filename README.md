@@ -72,9 +72,9 @@ with the planted-fault run of `scripts/mutants.py`, which works in copies
 of the tree. It needs yosys 0.69 with
 `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5, Icarus Verilog
 13, sby with abc and Python 3.11 with numpy, as installed on the project's
-machines. A clean-clone run of 5b344b8 ended `check: 40 passed, 0
-failed` after 37 min 58 s at a load of about 25 (7356968: 39 passed in
-23 min 41 s on a quiet machine) with 11 planted faults caught (32 min 39 s on
+machines. A clean-clone run of 8e0a27c ended `check: 40 passed, 0
+failed` after 19 min 45 s on a quiet machine (5b344b8: 37 min 58 s at a
+load of about 25) with 11 planted faults caught (32 min 39 s on
 ed5703d on a machine that also carried place and route and a release
 run; 15 min 8 s on 1196ce9, before the top-level noise cases).
 
